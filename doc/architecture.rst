@@ -1,0 +1,111 @@
+Architecture
+============
+
+Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations, allocates space for newly compressed pages, and moves compressed chunks between the four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, ``crb_top``, with four copies of one hardened channel partition, ``crb_chan`` (instances ``u_chan0`` to ``u_chan3``). What is seen at the ports and registers is specified in the interface specification. This manual describes how the block is built.
+
+Data formats
+------------
+
+A host page is 4 KiB and is named by a 25-bit page number. Its level-2 entry holds a valid bit, the channel, the start sector and the size in sectors of 256 B (1 to 16). A cache line holds the entries of four consecutive pages. The cache has 256 sets of four ways. The set index is page[9:2], the entry within a line is page[1:0], and the tag is page[24:10] with a valid bit, so the four tags of a set fill one 64-bit row of the tag SRAM. Way w of every set is one row of data SRAM w.
+
+Each channel allocates from a destination window of 32,768 sectors (8 MiB) whose base is a configuration register. The bitmap holds one bit per window sector. The channel's sector space is divided into 1,024 extents of 16,384 sectors, and the extent table holds the live-sector count and the chunk count of each.
+
+Top level
+---------
+
+The top holds the lookup pipeline, the hazard tracker, the replay queue, four miss entries, the in-order response and metadata queues, the compactor with its move buffer, the balance policy, the configuration decoder and registers, and the link endpoints to the inner partitions.
+
+.. list-table:: Top-level memories
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+   * - cache data, one per way
+     - ``fakeram_256x128``
+     - 4
+   * - cache tags
+     - ``fakeram_256x64``
+     - 1
+   * - move buffer, beats 0 to 63 and 64 to 127
+     - ``fakeram7_64x256``
+     - 2
+
+Each partition adds two ``fakeram_256x128`` for its extent table and two ``fakeram_256x64`` for its bitmap, so the block holds 23 SRAMs.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+The pipeline has five stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - L0
+     - request register at the host port, assembly of two-word requests
+   * - L1
+     - selection of one operation (line write, compactor lookup, replay, host request, in that priority), tag and data SRAM addresses, compare of the page with the 16 hazard tracker entries
+   * - L2
+     - registers for the tag row and the four 128-bit data rows
+   * - L3
+     - tag compare, way select (4:1 of 128 bits), entry select (4:1 of 32 bits), decision of hit, miss or held
+   * - L4
+     - response register at the port, fed from the in-order response queue
+
+A hit is at the port in the fourth cycle after its request transfer. L1 issues an operation that produces a response only against response-queue credits that cover every operation between L1 and L4, so a hit never meets a full queue and host backpressure loses nothing.
+
+Line changes
+~~~~~~~~~~~~
+
+The SRAMs are single-port and have no write mask, so every change to a line is a read-modify-write through the pipeline. This covers fills, relocation commits, MAP and INVALIDATE. The operation reads the tag row and the way at L1, merges at L3 against the current row, and writes in the next L1 slot, which line writes take first. A fill reuses the way that already holds its line, else an invalid way, else the round-robin victim. The set is held against other line writes from the read to the write. When a line write takes L1, every lookup of the same set in L2 or L3 is sent back to the replay queue, ready at once, so no lookup acts on a row that is being rewritten.
+
+Misses and replay
+~~~~~~~~~~~~~~~~~
+
+A miss allocates one of four miss entries, one per line, and sends a line read to the metadata engine. A second miss to the same line waits on the existing entry. A miss that finds no free entry waits for the next release and then retries. Missed and held lookups go to the 16-entry replay queue. A replay entry checks its wake-up condition when it is written, so a fill or commit that happened while the lookup was in L2 or L3 is never missed. A host LOOKUP is admitted only while the replay queue has a free slot for every lookup between L1 and L3. Fills return in request order. A commit, MAP or invalidate that changes a line with a read outstanding marks that miss entry stale, and a stale fill is dropped and read again. Line reads and entry writes leave through one in-order queue, so a re-read always sees an earlier entry write.
+
+Hazard tracker and relocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hazard tracker holds up to 16 relocations, each with its page, the tag of its RELOC and its state. An entry is allocated when RELOC reaches L1, and every lookup of that page that reaches L1 in the same cycle or later is held until the entry is released. MAP of a relocating page, and RELOC of a page that is already relocating, are answered BUSY.
+
+The compactor takes one relocation at a time. It looks the page up from its own retry register, never from the replay queue, so held host lookups cannot block it. It then asks the balance policy for a destination other than the source channel and sends an ALLOC there, falling back to the other eligible channels. A relocation that finds no destination releases its tracker entry and answers FULL.
+
+The move reads the chunk from the source channel into the move buffer and writes it from there to the destination. The move buffer is two 64 by 256 SRAMs that hold beats 0 to 63 and 64 to 127 of a chunk. The drain of one overlaps the fill of the other, so the largest chunk of 16 sectors (128 beats) takes 128 cycles at each channel port. The destination partition reports WRITE_DONE once its controller has accepted the last write beat, and only then does the compactor commit. The commit is a line read-modify-write, when the line is cached, and an entry write to the metadata engine. It releases the tracker entry and the held lookups, queues the RELOC response, and sends the extent deltas of both channels. The source run is freed 1,024 cycles after the RELOC response transfers, so every response that carried the old location has been out for at least that long.
+
+Balance policy
+~~~~~~~~~~~~~~
+
+ALLOC and relocation destinations go to the enabled channel with the most free window sectors among those under their bandwidth ceiling, with ties to the lower channel. A partition reports its free count and its over-ceiling state in STATUS messages. When the chosen channel answers full, the request is sent to the next eligible channel that has not been tried, in order of free count, and FULL is answered only when every eligible channel has refused.
+
+Channel partition
+-----------------
+
+Each partition serves one channel and is the same hardened block. Its ports are registered next to their pins and its links use credits, so no combinational path crosses a partition boundary.
+
+Link endpoint and relay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine reaches only the two inner partitions, so each inner partition relays messages and data for its outer neighbour. A partition takes the down messages addressed to its ``part_id`` and passes the others on. Its own up traffic and its neighbour's share the up link, and data bursts are never interleaved.
+
+Extent table
+~~~~~~~~~~~~
+
+The extent table is two 256 by 128 banks (bank extent[9], row extent[8:1], half extent[0]). Its update pipeline reads the row, registers the SRAM output and updates in one cycle. The updated row stays in a result register of its bank and is forwarded to the next update of the same row, so the update loop closes in one cycle and a run of reports to one row costs one read. The row is written back when an update needs another row of that bank, or in an idle slot. Because the SRAMs have no write mask, forwarding is by row, not by extent. SIZE reports and the compactor's deltas share one queue, and a read of one bank can share a cycle with a write of the other. Only SIZE at its full rate to different rows of one bank, with relocation deltas on top, can fill the queue, and the host port then backs up.
+
+Bitmap and run allocator
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bitmap is two 256 by 64 SRAMs, and row r of both holds window sectors 128r to 128r + 127. The allocator holds the current window of ``SEARCH_WIDTH`` sectors in flops, finds the first run of n free sectors at or after its cursor in one cycle, marks it and answers. A second window register holds the next window, prefetched while the current one serves, and the old window is written back in a free slot. A summary of each row's longest free run, capped at 16, is kept in flops so that the prefetch skips rows that cannot serve. Changing rows takes two SRAM slots, and even at 64 sectors a window serves at least four allocations of 16, so allocation stays at one per cycle. FREE and MARK change bits in either window register, or in the SRAM row by read-modify-write in an idle slot, and update the row summary. A free-sector count is kept for the balance policy.
+
+Bandwidth counters
+~~~~~~~~~~~~~~~~~~
+
+The counters add the read and write sectors of the channel over a configurable window, from the controller's traffic report and from the partition's own moves. The totals of each finished window are readable, and decide whether the channel is over its ceiling for the next window.
+
+Clocks, resets and test
+-----------------------
+
+The only clock is ``clk``, at 1.25 ns in functional mode and 10 ns in scan shift. Clock gates are ASAP7 ICG cells behind a wrapper, with their test enable on ``scan_en``. ``rst_n`` is synchronous and reaches each level's logic through a two-stage register pipeline. The top passes its ``rst_n`` pin straight to each partition, which has its own pipeline, so every unit leaves reset in the same cycle. Scan is full scan with muxed-D flops. Each level has its own chains of at most 2,000 flops, stitched by location: eight at the top and six in each partition, whose chains are brought to top ports.

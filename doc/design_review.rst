@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each fault below was shown with a failing case. The fix is now part of the specification, and the last column names the testbench run, model or layout run that covers it. A run named in that column is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - Two misses in one set are outstanding. The SRAMs have no write mask, so each fill rewrites the whole tag row from its own copy, and the second fill restores the tag that the first replaced. A cache invalidate during an outstanding read is undone the same way.
+     - Every line change (fill, commit, MAP, invalidate) is a read-modify-write through the pipeline with its set held from read to write. A fill reuses the way that already holds its line. An invalidate marks outstanding miss entries of its line stale.
+     - ``same_set``
+   * - DR-2
+     - high
+     - A lookup read its set one cycle before a fill or commit wrote it, reaches L3 after the wake-up has passed, and either sends a second read (the line lands in two ways) or waits in the replay queue forever.
+     - A line write at L1 sends every lookup of its set in L2 or L3 back to replay, ready at once. A replay entry checks its wake-up condition when it is written.
+     - pipeline model, ``same_set``
+   * - DR-3
+     - high
+     - Sixteen lookups of a page under relocation fill the replay queue, so the compactor's own lookup finds no slot and the relocation never commits. A relocation with no destination space blocks the same way.
+     - The compactor looks up and commits from its own retry register. A relocation without a destination releases its tracker entry and answers FULL.
+     - message model, ``hot_page``
+   * - DR-4
+     - high
+     - No opcode installed a new entry, so after the host had compressed and allocated a page, the cache still returned the old entry, and the host freed a run that a relocation had already moved.
+     - MAP installs an entry by read-modify-write with write-through, answers with the previous entry, which is the run that the host frees, and answers BUSY while the page relocates.
+     - ``map_reloc``
+   * - DR-5
+     - high
+     - ALLOC 16 to one channel empties a 128-sector window in 8 cycles, and reloading the single-port bitmap costs 3 more, so allocation falls to 8 in 11 cycles.
+     - A second window register is prefetched while the current one serves, write-back uses a free slot, and a row summary of the longest free run lets the prefetch skip rows.
+     - ``workload`` (FIGURE alloc_per_kcycle), ``fragmented``
+   * - DR-6
+     - high
+     - With the response port held low, hits keep reaching L3 and overflow the response queue. A fifth miss with all four miss entries busy was parked and never retried.
+     - L1 issues an operation that produces a response only against response-queue credits that cover L1 to L4. A miss without a free entry retries when one is released.
+     - ``backpressure``
+   * - DR-7
+     - high
+     - A lookup in L2 when RELOC is accepted returns the old location, and backpressure holds that response past the commit. The source run, freed 1,024 cycles after the commit, is reallocated while the host may still read it.
+     - Responses leave in order, and the source run is freed 1,024 cycles after the RELOC response transfers.
+     - ``backpressure``
+   * - DR-8
+     - high
+     - Reset in mid-traffic while the metadata engine owes a line, or a controller holds part of a write burst. After reset the old line fills a new miss, or the old burst absorbs the next move's beats. The bitmap also comes up free while the metadata still maps chunks in the windows.
+     - ``rst_n`` resets the whole clock domain, and the metadata engine and controllers abandon their transfers with it. Reset forgets allocation state, and the host marks live runs before it enables a channel.
+     - ``reset``
+   * - DR-9
+     - high
+     - The kit update withdraws the SLVT cells of the way select, the compares and the allocator, and their LVT twins are about 20% slower. With 8% more wire capacitance a critical path can lose 80 ps that the frozen design never reserved.
+     - The four loops are kept short enough to close with LVT alone, and the frozen flow repairs to 40 ps of setup margin at SS. The ECO swaps banned cells to their LVT twins in place, then repairs.
+     - placement run with the loops' LVT slack, ECO run
+   * - DR-10
+     - medium
+     - With one source point per bump 50 um apart, the spine's seven SRAMs alone take about 1.6% of drop against a top share of 1.8%, while a partition uses 0.2% of its 0.7%.
+     - The budget is 0.5% in a partition and 2.0% at the top. Sources are points along the M9 straps under 16 um pads, and the spine has M7 straps at half pitch.
+     - sign-off IR at each level
+   * - DR-11
+     - medium
+     - The tag SRAM and the move buffer pair fill 83 of the spine's 108 um at mid height, where only M6 runs east to west, so the link lanes from both sides (about 600 wires each) and the move buffer's pins do not fit.
+     - The tag SRAM joins the data SRAMs in the north row. A routing band of 10 to 15 um under that row carries the links, and the move buffers face one central channel.
+     - global route of the top with its congestion map
+   * - DR-12
+     - medium
+     - The extent table drains one update every two cycles, so SIZE at its allowed rate uses all of it, the compactor's deltas overflow the queue and the host port stalls.
+     - The updated row stays in a result register per bank and is written back only when another row is needed or a slot is idle. A read of one bank can share a cycle with a write of the other. Full-rate SIZE to different rows of one bank with deltas on top backs up the host port, as specified.
+     - ``size_stream``
+   * - DR-13
+     - medium
+     - A commit's entry write and a line read issued just after its stale check could reach the metadata engine in either order, so the re-read could return the old entry.
+     - Line reads and entry writes share one in-order request queue.
+     - pipeline model, ``same_set``
+   * - DR-14
+     - high
+     - A chunk moves from channel 0 to channel 3. The compactor commits when the move buffer drains, while the last beats still wait in the partitions because ``ch3_wr_ready`` is low. The host then reads channel 3 through its own path and gets old contents.
+     - The destination partition reports WRITE_DONE only when its controller has accepted the last write beat, and the commit waits for it. Controllers order later reads behind accepted writes (integration requirement).
+     - message model, ``reloc_hold``
+   * - DR-15
+     - high
+     - With base 0, ALLOC returns sectors 0 to 15 and the host maps a page there. Moving the window base and back either shows those sectors free, or keeps stale marks in the new window, and both lead to data being overwritten. After a reset the windows come up free while the metadata still maps pages into them.
+     - A base change is a fixed sequence: disable the channel and drain it, write the base (which clears the bitmap), mark live runs with MARK, enable. The same sequence follows every reset.
+     - ``window``
+   * - DR-16
+     - high
+     - LOOKUP returns location S. A relocation then moves the page to D and commits, and the host, trusting the 1,024-cycle validity, rewrites the page in place at S. The next LOOKUP returns D with the old data and S is later freed, so the write is lost.
+     - A location returned by LOOKUP is read-only. Every page write goes to a newly allocated run followed by MAP. This is a rule of the host interface, with no logic behind it.
+     - interface rule, no test
+   * - DR-17
+     - medium
+     - Channel 0 has the most free sectors, but only in runs of 8. The policy sends every ALLOC 16 there, the answer is always FULL, and relocations of large chunks stop, while channel 1 has long free runs.
+     - When the chosen channel cannot serve the size, the remaining eligible channels are tried in order of free count, and the answer is FULL only when all have refused.
+     - ``fragmented``

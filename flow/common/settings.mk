@@ -1,0 +1,38 @@
+export PLATFORM = asap7
+
+# corners
+# the SRAMs have only a typical view, which stands in at both corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis
+# slang reads the RTL's concurrent assertions, which the stock Verilog frontend refuses
+export SYNTH_HDL_FRONTEND = slang
+export YOSYS_FLAGS = -v 3 -m slang
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan
+export POST_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/common/scan_replace.tcl
+export TAPCELL_TCL = $(PROJECT_HOME)/flow/common/tapcell.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/common/post_place.tcl
+export SCAN_CHAIN_LIMIT = 2000
+
+# clock tree and repair
+# the frozen flow repairs to 40 ps of setup margin at SS, a reserve for the kit update
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_HOME)/flow/common/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 10

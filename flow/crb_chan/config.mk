@@ -1,0 +1,29 @@
+export DESIGN_NAME = crb_chan
+export DESIGN_NICKNAME = crb_chan
+export VERILOG_FILES = $(CHAN_VERILOG_FILES)
+export SDC_FILE = $(PROJECT_HOME)/constraints/crb_chan_flow.sdc
+
+# macros
+CHAN_MACROS = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(CHAN_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(CHAN_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+include $(PROJECT_HOME)/flow/common/settings.mk
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/crb_chan/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_HOME)/flow/crb_chan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/crb_chan/macros.tcl
+export PDN_TCL = $(PROJECT_HOME)/flow/crb_chan/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# power straps on M6, which the side pins keep clear of, and the link band under the SRAMs
+export M6_STRAP_WIDTH = 0.288
+export M6_STRAP_SPACING = 0.096
+export M6_STRAP_PITCH = 5.4
+export M6_STRAP_OFFSET = 0.513
+export LINK_BAND_TOP = 43.0
+
+# placement
+export PLACE_DENSITY = 0.60

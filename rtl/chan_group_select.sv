@@ -1,0 +1,71 @@
+module chan_group_select #(
+  parameter int GROUPS = 256,
+  localparam int GROUP_BITS = $clog2(GROUPS)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [GROUPS*5-1:0]   bounds,
+  input  logic                  bounds_changed,
+  input  logic [GROUP_BITS-1:0] base_group,
+  input  logic [GROUP_BITS-1:0] current_group,
+  input  logic [4:0]            threshold,
+  output logic                  fresh,
+  output logic                  found,
+  output logic [GROUP_BITS-1:0] group
+);
+
+  logic [GROUPS-1:0]     eligible;
+  logic [GROUPS-1:0]     above_base;
+  logic                  found_above;
+  logic [GROUP_BITS-1:0] first_above;
+  logic                  found_any;
+  logic [GROUP_BITS-1:0] first_any;
+  logic [GROUP_BITS-1:0] base_group_q;
+  logic [GROUP_BITS-1:0] current_group_q;
+  logic [4:0]            threshold_q;
+  logic                  changed_q;
+
+  function automatic logic [GROUP_BITS:0] find_first(input logic [GROUPS-1:0] vector);
+    logic [GROUP_BITS:0] node [2*GROUPS];
+    for (int i = 0; i < GROUPS; i++)
+      node[GROUPS+i] = {vector[i], GROUP_BITS'(i)};
+    for (int i = GROUPS - 1; i >= 1; i--)
+      node[i] = node[2*i][GROUP_BITS] ? node[2*i] : node[2*i+1];
+    node[0] = '0;
+    return node[1];
+  endfunction
+
+  // groups that may serve, in ring order after the base group
+  always_comb begin
+    for (int i = 0; i < GROUPS; i++) begin
+      eligible[i] = bounds[5*i +: 5] >= threshold
+                 && GROUP_BITS'(i) != current_group
+                 && GROUP_BITS'(i) != base_group;
+      above_base[i] = GROUP_BITS'(i) > base_group;
+    end
+  end
+
+  assign {found_above, first_above} = find_first(eligible & above_base);
+  assign {found_any, first_any} = find_first(eligible);
+
+  always_ff @(posedge clk) begin
+    found <= found_any;
+    group <= found_above ? first_above : first_any;
+    base_group_q <= base_group;
+    current_group_q <= current_group;
+    threshold_q <= threshold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      changed_q <= 1'b1;
+    else
+      changed_q <= bounds_changed;
+  end
+
+  assign fresh = !changed_q
+              && base_group_q == base_group
+              && current_group_q == current_group
+              && threshold_q == threshold;
+
+endmodule
