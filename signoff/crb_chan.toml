@@ -1,0 +1,62 @@
+include = "signoff/crb_chan.limits.toml"
+design = "designs/crb_chan.json"
+
+[files]
+synth = "build/flow/crb_chan/results/asap7/crb_chan/base/1_2_yosys.v"
+odb = "build/flow/crb_chan/results/asap7/crb_chan/base/6_final.odb"
+gds = "build/flow/crb_chan/results/asap7/crb_chan/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crb_chan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crb_chan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
+
+# partition budgets, derived in the flow manual
+[[timing.port]]
+name = "ch_*"
+modes = ["func"]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ch_*"
+modes = ["shift"]
+input_ns = [0.0, 2.54]
+output_ns = [0.0, 2.54]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.625]
+output_ns = [0.0, 2.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
