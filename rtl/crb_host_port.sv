@@ -167,11 +167,15 @@ module crb_host_port
       skid_word <= word;
   end
 
+  logic [5:0] head_route;
+
+  assign head_route = {head_side, head_lookup, head_map, head_reloc, head_invalidate, head_error};
+
   skid_only_behind_complete: assert property (@(posedge clk) disable iff (!rst_n)
-    skid_valid |-> head_valid && head_complete);
+    !skid_valid || (head_valid && head_complete));
   no_transfer_while_skid: assert property (@(posedge clk) disable iff (!rst_n)
-    skid_valid |-> !host_req_ready);
+    !skid_valid || !host_req_ready);
   one_route: assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid |-> $onehot({head_side, head_lookup, head_map, head_reloc, head_invalidate, head_error}));
+    !head_valid || (head_route != '0 && (head_route & (head_route - 1'b1)) == '0));
 
 endmodule

@@ -1,5 +1,5 @@
 module crb_meta_queue #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -52,9 +52,6 @@ module crb_meta_queue #(
   logic [WIDTH-1:0] port_next;
   logic             pop;
   logic             port_open;
-  logic             port_from_queue;
-  logic             port_from_push;
-  logic             port_from_reread;
   logic             port_load;
 
   // queue behind it
@@ -64,11 +61,8 @@ module crb_meta_queue #(
   logic [INDEX-1:0] read_index;
   logic [COUNT-1:0] fill;
   logic             queue_empty;
-  logic             write_push;
-  logic             write_reread;
   logic             write0;
   logic             write1;
-  logic [WIDTH-1:0] data0;
 
   // credits
   logic [COUNT-1:0] free;
@@ -91,26 +85,21 @@ module crb_meta_queue #(
   assign port_open = !port_valid || pop;
   assign queue_empty = fill == '0;
 
-  assign port_from_queue = port_open && !queue_empty;
-  assign port_from_push = port_open && queue_empty && push_valid;
-  assign port_from_reread = port_open && queue_empty && !push_valid && reread_valid;
-  assign port_load = port_from_queue || port_from_push || port_from_reread;
+  assign port_load = port_open && (!queue_empty || push_valid || reread_valid);
 
   always_comb begin
-    if (port_from_queue)
+    if (!queue_empty)
       port_next = entries[read_index];
-    else if (port_from_push)
+    else if (push_valid)
       port_next = push_word;
     else
       port_next = reread_word;
   end
 
-  // the pipeline request comes from an older operation than a re-read of the same cycle
-  assign write_push = push_valid && !port_from_push;
-  assign write_reread = reread_valid && !port_from_reread;
-  assign write0 = write_push || write_reread;
-  assign write1 = write_push && write_reread;
-  assign data0 = write_push ? push_word : reread_word;
+  // every request is written into the queue, and a port register that loads the word being
+  // written consumes its entry at once, which keeps meta_req_ready off the write enables
+  assign write0 = push_valid || reread_valid;
+  assign write1 = push_valid && reread_valid;
   assign write_index_next = write_index + INDEX'(1);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -126,7 +115,7 @@ module crb_meta_queue #(
       .clk(clk),
       .scan_en(scan_en),
       .enable(hit0 || hit1),
-      .d(hit1 ? reread_word : data0),
+      .d(hit0 && push_valid ? push_word : reread_word),
       .q(entries[i])
     );
   end
@@ -158,8 +147,8 @@ module crb_meta_queue #(
       if (port_open)
         port_valid <= port_load;
       write_index <= write_index + INDEX'(write0) + INDEX'(write1);
-      read_index <= read_index + INDEX'(port_from_queue);
-      fill <= fill + COUNT'(write0) + COUNT'(write1) - COUNT'(port_from_queue);
+      read_index <= read_index + INDEX'(port_load);
+      fill <= fill + COUNT'(write0) + COUNT'(write1) - COUNT'(port_load);
       free <= free_next;
       credit_available <= free_next != '0;
     end
@@ -217,16 +206,16 @@ module crb_meta_queue #(
 
   depth_is_power_of_two: assert property (@(posedge clk) (DEPTH & (DEPTH - 1)) == 0);
   credit_taken_only_when_available: assert property (@(posedge clk) disable iff (!rst_n)
-    credit_take |-> credit_available);
+    !credit_take || credit_available);
   credits_bounded: assert property (@(posedge clk) disable iff (!rst_n)
     free <= COUNT'(CAPACITY));
   queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
-    (COUNT + 1)'(fill) + (COUNT + 1)'(write0) + (COUNT + 1)'(write1) <= (COUNT + 1)'(DEPTH));
+    (COUNT + 1)'(fill) + (COUNT + 1)'(write0) + (COUNT + 1)'(write1) <= (COUNT + 1)'(DEPTH) + (COUNT + 1)'(port_load));
   reads_bounded: assert property (@(posedge clk) disable iff (!rst_n)
     order_count <= 3'd4);
   no_line_without_read: assert property (@(posedge clk) disable iff (!rst_n)
-    capture |-> order_count > captured_count);
+    !capture || (order_count > captured_count));
   pop_only_captured: assert property (@(posedge clk) disable iff (!rst_n)
-    fill_pop |-> fill_pending);
+    !fill_pop || fill_pending);
 
 endmodule

@@ -1,7 +1,7 @@
 module crb_rsp_queue
   import crb_pkg::*;
 #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,6 +17,10 @@ module crb_rsp_queue
   input  logic [3:0]  pipe_status,
   input  logic [31:0] pipe_entry,
   input  logic [31:0] pipe_source,
+
+  // sources of relocation responses not yet sent
+  input  logic        source_take,
+  output logic        source_available,
 
   input  logic        side_rsp_reserve,
   output logic        side_rsp_can_reserve,
@@ -34,14 +38,15 @@ module crb_rsp_queue
   localparam int CAPACITY = DEPTH + 1;
   localparam int INDEX = $clog2(DEPTH);
   localparam int COUNT = $clog2(CAPACITY + 1);
-  localparam int WIDTH = 80;
+  localparam int WIDTH = 48;
+  localparam int SOURCES = 4;
 
-  // word layout: tag, opcode, status, entry, relocation source
+  // word layout: tag, opcode, status, entry
   logic [WIDTH-1:0] pipe_word;
   logic [WIDTH-1:0] side_word;
 
-  assign pipe_word = {pipe_tag, pipe_opcode, pipe_status, pipe_entry, pipe_source};
-  assign side_word = {side_rsp_data[63:48], side_rsp_data[31:0], 32'd0};
+  assign pipe_word = {pipe_tag, pipe_opcode, pipe_status, pipe_entry};
+  assign side_word = {side_rsp_data[63:48], side_rsp_data[31:0]};
 
   // port register
   logic             port_valid;
@@ -50,9 +55,6 @@ module crb_rsp_queue
   logic             pop;
   logic             port_open;
   logic             port_load;
-  logic             port_from_queue;
-  logic             port_from_pipe;
-  logic             port_from_side;
 
   // queue behind it
   logic [WIDTH-1:0] entries [DEPTH];
@@ -61,40 +63,40 @@ module crb_rsp_queue
   logic [INDEX-1:0] read_index;
   logic [COUNT-1:0] fill;
   logic             queue_empty;
-  logic             write_pipe;
-  logic             write_side;
   logic             write0;
   logic             write1;
-  logic [WIDTH-1:0] data0;
 
   // credits
   logic [COUNT-1:0] free;
   logic [COUNT-1:0] free_next;
 
+  // relocation sources, in the order of their responses
+  logic [31:0] sources [SOURCES];
+  logic [1:0]  source_write;
+  logic [1:0]  source_read;
+  logic [2:0]  sources_reserved;
+  logic [2:0]  sources_reserved_next;
+  logic        source_push;
+  logic        source_sent;
+
   assign pop = port_valid && host_rsp_ready;
   assign port_open = !port_valid || pop;
   assign queue_empty = fill == '0;
-
-  assign port_from_queue = port_open && !queue_empty;
-  assign port_from_pipe = port_open && queue_empty && pipe_valid;
-  assign port_from_side = port_open && queue_empty && !pipe_valid && side_rsp_valid;
-  assign port_load = port_from_queue || port_from_pipe || port_from_side;
+  assign port_load = port_open && (!queue_empty || pipe_valid || side_rsp_valid);
 
   always_comb begin
-    if (port_from_queue)
+    if (!queue_empty)
       port_next = entries[read_index];
-    else if (port_from_pipe)
+    else if (pipe_valid)
       port_next = pipe_word;
     else
       port_next = side_word;
   end
 
-  // a pipeline response goes ahead of a side response of the same cycle
-  assign write_pipe = pipe_valid && !port_from_pipe;
-  assign write_side = side_rsp_valid && !port_from_side;
-  assign write0 = write_pipe || write_side;
-  assign write1 = write_pipe && write_side;
-  assign data0 = write_pipe ? pipe_word : side_word;
+  // every response is written into the queue, and a port register that loads the word being
+  // written consumes its entry at once, which keeps host_rsp_ready off the write enables
+  assign write0 = pipe_valid || side_rsp_valid;
+  assign write1 = pipe_valid && side_rsp_valid;
   assign write_index_next = write_index + INDEX'(1);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -110,7 +112,7 @@ module crb_rsp_queue
       .clk(clk),
       .scan_en(scan_en),
       .enable(hit0 || hit1),
-      .d(hit1 ? side_word : data0),
+      .d(hit0 && pipe_valid ? pipe_word : side_word),
       .q(entries[i])
     );
   end
@@ -145,31 +147,57 @@ module crb_rsp_queue
       if (port_open)
         port_valid <= port_load;
       write_index <= write_index + INDEX'(write0) + INDEX'(write1);
-      read_index <= read_index + INDEX'(port_from_queue);
-      fill <= fill + COUNT'(write0) + COUNT'(write1) - COUNT'(port_from_queue);
+      read_index <= read_index + INDEX'(port_load);
+      fill <= fill + COUNT'(write0) + COUNT'(write1) - COUNT'(port_load);
       free <= free_next;
       credit_available <= free_next != '0;
       side_rsp_can_reserve <= free_next >= COUNT'(2);
-      reloc_sent_valid <= pop && port_word[71:68] == OP_RELOC && port_word[67:64] == STATUS_OK;
+      reloc_sent_valid <= source_sent;
     end
   end
 
+  assign host_rsp_valid = port_valid;
+  assign host_rsp_data = {port_word[47:32], 16'd0, port_word[31:0]};
+
+  // relocation sources
+  assign source_push = pipe_valid && pipe_opcode == OP_RELOC && pipe_status == STATUS_OK;
+  assign source_sent = pop && port_word[39:36] == OP_RELOC && port_word[35:32] == STATUS_OK;
+  assign sources_reserved_next = sources_reserved + 3'(source_take) - 3'(source_sent);
+
   always_ff @(posedge clk) begin
-    reloc_sent_source <= port_word[31:0];
+    if (source_push)
+      sources[source_write] <= pipe_source;
+    if (source_sent)
+      reloc_sent_source <= sources[source_read];
   end
 
-  assign host_rsp_valid = port_valid;
-  assign host_rsp_data = {port_word[79:64], 16'd0, port_word[63:32]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_write <= 2'd0;
+      source_read <= 2'd0;
+      sources_reserved <= 3'd0;
+      source_available <= 1'b0;
+    end else begin
+      source_write <= source_write + 2'(source_push);
+      source_read <= source_read + 2'(source_sent);
+      sources_reserved <= sources_reserved_next;
+      source_available <= sources_reserved_next < 3'(SOURCES);
+    end
+  end
 
   depth_is_power_of_two: assert property (@(posedge clk) (DEPTH & (DEPTH - 1)) == 0);
   credit_taken_only_when_available: assert property (@(posedge clk) disable iff (!rst_n)
-    credit_take |-> credit_available);
+    !credit_take || credit_available);
   reserve_only_when_allowed: assert property (@(posedge clk) disable iff (!rst_n)
-    side_rsp_reserve |-> side_rsp_can_reserve);
+    !side_rsp_reserve || side_rsp_can_reserve);
+  source_taken_only_when_available: assert property (@(posedge clk) disable iff (!rst_n)
+    !source_take || source_available);
+  source_reserved_before_push: assert property (@(posedge clk) disable iff (!rst_n)
+    !source_push || sources_reserved != 3'd0);
   credits_bounded: assert property (@(posedge clk) disable iff (!rst_n)
     free <= COUNT'(CAPACITY));
   queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
-    (COUNT + 1)'(fill) + (COUNT + 1)'(write0) + (COUNT + 1)'(write1) <= (COUNT + 1)'(DEPTH));
+    (COUNT + 1)'(fill) + (COUNT + 1)'(write0) + (COUNT + 1)'(write1) <= (COUNT + 1)'(DEPTH) + (COUNT + 1)'(port_load));
   occupancy_within_credits: assert property (@(posedge clk) disable iff (!rst_n)
     (COUNT + 1)'(fill) + (COUNT + 1)'(port_valid) + (COUNT + 1)'(free) <= (COUNT + 1)'(CAPACITY));
 
