@@ -46,25 +46,51 @@ The pipeline has five stages.
    * - L0
      - request register at the host port, assembly of two-word requests
    * - L1
-     - selection of one operation (line write, compactor lookup, replay, host request, in that priority), tag and data SRAM addresses, compare of the page with the 16 hazard tracker entries
+     - selection of one operation, tag and data SRAM addresses
    * - L2
-     - registers for the tag row and the four 128-bit data rows
+     - registers for the tag row and the four 128-bit data rows, tag compare, compare of the page with the 16 hazard tracker entries, tracker allocation for RELOC
    * - L3
-     - tag compare, way select (4:1 of 128 bits), entry select (4:1 of 32 bits), decision of hit, miss or held
+     - way select (4:1 of 128 bits), entry select (4:1 of 32 bits), decision of hit, miss or held
    * - L4
      - response register at the port, fed from the in-order response queue
 
+L1 takes one operation a cycle in this priority: line write, fill (or the drop and re-read of a stale fill), relocation commit, relocation release, compactor lookup, replay, host request. A host request issues only when no replay entry is ready.
+
+The hazard compare and the tag compare sit at L2, where the SRAM output arrives, rather than at L1 and L3. Every operation passes L2 in the order in which it left L1, so the ordering that the hazard tracker gives is the same, while L1 and L3 become shorter. A RELOC allocates its tracker entry at L2, and a lookup of the page that reaches L2 in the same cycle or later is held.
+
 A hit is at the port in the fourth cycle after its request transfer. L1 issues an operation that produces a response only against response-queue credits that cover every operation between L1 and L4, so a hit never meets a full queue and host backpressure loses nothing.
+
+.. list-table:: Queue sizes and credits
+   :header-rows: 1
+
+   * - resource
+     - size
+     - rule
+   * - response queue
+     - 32 entries and the L4 register
+     - L1 takes a credit for each operation that may produce a response and returns it at L3 if none is produced. The side path reserves a slot before it accepts ALLOC or a CONFIG read, while at least two slots are free.
+   * - relocation sources
+     - 4
+     - a commit waits while four OK RELOC responses are unsent
+   * - metadata queue
+     - 5 entries
+     - LOOKUP, MAP, compactor lookup, commit and a stale re-read take a slot at L1
+   * - replay queue
+     - 16 entries
+     - a host LOOKUP or MAP is admitted while parked and in-flight lookups number under 16
+   * - ALLOC in flight
+     - 32
+     - every ALLOC in flight fits in the side path's retry queue, so an up message never waits on a down lane
 
 Line changes
 ~~~~~~~~~~~~
 
-The SRAMs are single-port and have no write mask, so every change to a line is a read-modify-write through the pipeline. This covers fills, relocation commits, MAP and INVALIDATE. The operation reads the tag row and the way at L1, merges at L3 against the current row, and writes in the next L1 slot, which line writes take first. A fill reuses the way that already holds its line, else an invalid way, else the round-robin victim. The set is held against other line writes from the read to the write. When a line write takes L1, every lookup of the same set in L2 or L3 is sent back to the replay queue, ready at once, so no lookup acts on a row that is being rewritten.
+The SRAMs are single-port and have no write mask, so every change to a line is a read-modify-write through the pipeline. A line change takes effect at its L3, where its response is produced, its entry write queued, the miss entry of its line marked stale and its tracker entry released. The SRAM write follows at the next L1. A commit or INVALIDATE of a line that is not cached writes no line. INVALIDATE clears only the way of its own line. This covers fills, relocation commits, MAP and INVALIDATE. The operation reads the tag row and the way at L1, merges at L3 against the current row, and writes in the next L1 slot, which line writes take first. A fill reuses the way that already holds its line, else an invalid way, else the round-robin victim. The set is held against other line writes from the read to the write. When a line write takes L1, every lookup of the same set in L2 or L3 is sent back to the replay queue, ready at once, so no lookup acts on a row that is being rewritten.
 
 Misses and replay
 ~~~~~~~~~~~~~~~~~
 
-A miss allocates one of four miss entries, one per line, and sends a line read to the metadata engine. A second miss to the same line waits on the existing entry. A miss that finds no free entry waits for the next release and then retries. Missed and held lookups go to the 16-entry replay queue. A replay entry checks its wake-up condition when it is written, so a fill or commit that happened while the lookup was in L2 or L3 is never missed. A host LOOKUP is admitted only while the replay queue has a free slot for every lookup between L1 and L3. Fills return in request order. A commit, MAP or invalidate that changes a line with a read outstanding marks that miss entry stale, and a stale fill is dropped and read again. Line reads and entry writes leave through one in-order queue, so a re-read always sees an earlier entry write.
+A miss allocates one of four miss entries, one per line, and sends a line read to the metadata engine. A second miss to the same line waits on the existing entry. A miss that finds no free entry waits for the next release and then retries. Missed and held lookups go to the 16-entry replay queue. A replay entry checks its wake-up condition when it is written, counting events of the same cycle, so a fill or commit that happened while the lookup was in L2 or L3 is never missed. The conditions are: ready at once when the lookup was sent back by a line write, the fill of its miss entry, the release of any miss entry when none was free, or the release of its tracker entry. The queue issues its oldest ready entry, and an entry keeps the age of its first admission until it leaves L3, so a MAP and a LOOKUP that wait for one fill replay in the order in which they arrived. A MAP that misses waits in the replay queue like a LOOKUP and counts toward its admission limit. A miss entry is released when its fill is written. A host LOOKUP is admitted only while the replay queue has a free slot for every lookup between L1 and L3. Fills return in request order. A commit, MAP or invalidate that changes a line with a read outstanding marks that miss entry stale, and a stale fill is dropped and read again. Line reads and entry writes leave through one in-order queue, so a re-read always sees an earlier entry write.
 
 Hazard tracker and relocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

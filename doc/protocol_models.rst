@@ -375,3 +375,10 @@ P11, miss without a free miss entry (DR-6, run ``backpressure``). LOOKUP C misse
 P12, metadata queue credits. MAP P and LOOKUP B miss, the MAP replays and writes through, and RELOC P, a LOOKUP of C and the commit follow while the metadata engine holds ``meta_req_ready`` low. Correct: ``meta_req_valid`` stays high with its request unchanged, nothing is lost, and every request completes when the engine resumes. Broken: the metadata request queue overflows.
 
 P13, LOOKUP sent after a MAP (run ``map_reloc``). P's line is not cached. MAP P, then two LOOKUPs of P. The MAP and the first LOOKUP miss and wait for the same fill and become ready together. Correct: the MAP replays first, and both LOOKUPs return the MAP's entry. Broken: the first LOOKUP replays first and returns the entry that the MAP replaced, which the interface specification does not allow.
+
+Departures of the RTL from the pipeline model
+---------------------------------------------
+
+The pipeline model has one set, so every line that it fills shares the set of every waiting lookup. In the RTL a fill of another set can release a miss entry without sending any lookup back. A MAP that waited for a free miss entry is then parked again behind a later LOOKUP of its own line, becomes the younger entry under the model's park-order rule, and replays after that LOOKUP, which returns the replaced entry. The RTL therefore ages a replay entry by its first admission and keeps that age until the operation leaves L3. The model still uses park order and does not show this case; a second set in the model is the way to cover it. The top-level testbench runs ``map_reloc`` and ``same_set`` cover the MAP-then-LOOKUP order on the RTL.
+
+The RTL also moves the hazard compare and the tag compare from L1 and L3 to L2. Operations pass L2 in L1 order, so the model's ordering still holds, but the model steps the pipeline with the compare at L1 and has not been run with the RTL's stage assignment.
