@@ -58,6 +58,8 @@ L1 takes one operation a cycle in this priority: line write, fill (or the drop a
 
 The hazard compare and the tag compare sit at L2, where the SRAM output arrives, rather than at L1 and L3. Every operation passes L2 in the order in which it left L1, so the ordering that the hazard tracker gives is the same, while L1 and L3 become shorter. A RELOC allocates its tracker entry at L2, and a lookup of the page that reaches L2 in the same cycle or later is held.
 
+A MAP or RELOC can wait at L0 behind a full replay queue for as long as a relocation runs. The tracker therefore also compares the page at the head of L0, and a MAP or RELOC whose page relocates while it waits there is flagged and answered BUSY at L3 with no replay slot and no tracker entry, so it cannot take effect after the commit that it overlapped. The request port's ready is registered, so one more word can wait in a skid register behind the head. A RELOC that moves from the skid register to the head issues one cycle later than one that arrives at an empty head, so that a release in that cycle is still seen.
+
 A hit is at the port in the fourth cycle after its request transfer. L1 issues an operation that produces a response only against response-queue credits that cover every operation between L1 and L4, so a hit never meets a full queue and host backpressure loses nothing.
 
 .. list-table:: Queue sizes and credits
@@ -77,7 +79,7 @@ A hit is at the port in the fourth cycle after its request transfer. L1 issues a
      - LOOKUP, MAP, compactor lookup, commit and a stale re-read take a slot at L1
    * - replay queue
      - 16 entries
-     - a host LOOKUP or MAP is admitted while parked and in-flight lookups number under 16
+     - a host LOOKUP or MAP is admitted while parked and in-flight lookups number under 16, except a MAP of a relocating page, which is answered BUSY without a slot
    * - ALLOC in flight
      - 32
      - every ALLOC in flight fits in the side path's retry queue, so an up message never waits on a down lane
@@ -124,7 +126,9 @@ The extent table is two 256 by 128 banks (bank extent[9], row extent[8:1], half 
 Bitmap and run allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bitmap is two 256 by 64 SRAMs, and row r of both holds window sectors 128r to 128r + 127. The allocator holds the current window of ``SEARCH_WIDTH`` sectors in flops, finds the first run of n free sectors at or after its cursor in one cycle, marks it and answers. A second window register holds the next window, prefetched while the current one serves, and the old window is written back in a free slot. A summary of each row's longest free run, capped at 16, is kept in flops so that the prefetch skips rows that cannot serve. Changing rows takes two SRAM slots, and even at 64 sectors a window serves at least four allocations of 16, so allocation stays at one per cycle. FREE and MARK change bits in either window register, or in the SRAM row by read-modify-write in an idle slot, and update the row summary. A free-sector count is kept for the balance policy.
+The bitmap is two 256 by 64 SRAMs, and row r of both holds window sectors 128r to 128r + 127. The allocator holds the current group of ``SEARCH_WIDTH`` sectors in flops, finds the first run of n free sectors at or after its cursor in one cycle, marks it and answers. The search also reports whether another run of the same size remains, so that the next request of that size or larger goes straight to the other group register when none does. A second group register holds the next group, prefetched while the current one serves. After the two are exchanged, the group after that is read in the slot that the write-back of the old group would have used, and the write-back follows in the next slot.
+
+A summary of each group's longest free run, capped at 16, is kept in flops so that the prefetch skips groups that cannot serve. The summary is exact: every write of a bitmap row, whether a write-back or the read-modify-write of a FREE or MARK, measures the group's longest free run and stores it, and so does a failed search of the prefetched group. Even at 64 sectors a group serves at least four allocations of 16, so allocation stays at one per cycle except after a group that held a single run of the requested size. FREE and MARK change bits in either group register, or in the SRAM row by read-modify-write in an idle slot. A free-sector count is kept for the balance policy, and a STATUS is held back in the cycle in which an allocation answer is queued, so that the spine never counts an allocation twice.
 
 Bandwidth counters
 ~~~~~~~~~~~~~~~~~~

@@ -382,3 +382,5 @@ Departures of the RTL from the pipeline model
 The pipeline model has one set, so every line that it fills shares the set of every waiting lookup. In the RTL a fill of another set can release a miss entry without sending any lookup back. A MAP that waited for a free miss entry is then parked again behind a later LOOKUP of its own line, becomes the younger entry under the model's park-order rule, and replays after that LOOKUP, which returns the replaced entry. The RTL therefore ages a replay entry by its first admission and keeps that age until the operation leaves L3. The model still uses park order and does not show this case; a second set in the model is the way to cover it. The top-level testbench runs ``map_reloc`` and ``same_set`` cover the MAP-then-LOOKUP order on the RTL.
 
 The RTL also moves the hazard compare and the tag compare from L1 and L3 to L2. Operations pass L2 in L1 order, so the model's ordering still holds, but the model steps the pipeline with the compare at L1 and has not been run with the RTL's stage assignment.
+
+The models require a replay slot for every MAP and have no L0 skid register. In the RTL a MAP or RELOC that waits at L0 while its page relocates is answered BUSY without a slot, because otherwise it would take effect after the commit that it overlapped, against the order of transfer. The decision above that a MAP waits even when it will be answered BUSY holds only for a MAP that is already at L1, and case M2 is met by a MAP that completes or is answered BUSY. The models have not been rerun with this rule.

@@ -288,7 +288,9 @@ module chan_decoder
   logic [15:0] sent_count;
   logic        sent_over;
 
-  assign status_valid = free_count != sent_count || over_ceiling != sent_over;
+  // the count already holds an allocation whose ALLOC_DONE is still being queued, and the
+  // spine subtracts that one itself, so STATUS waits until the answer is ahead of it
+  assign status_valid = !run_rsp_valid && (free_count != sent_count || over_ceiling != sent_over);
   assign status_data = {part_id, UP_STATUS, 41'd0, over_ceiling, free_count};
 
   always_ff @(posedge clk) begin

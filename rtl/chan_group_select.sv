@@ -63,9 +63,10 @@ module chan_group_select #(
       changed_q <= bounds_changed;
   end
 
+  // a swap makes the old base current, and that group was already left out
   assign fresh = !changed_q
               && base_group_q == base_group
-              && current_group_q == current_group
+              && (current_group_q == current_group || current_group == base_group_q)
               && threshold_q == threshold;
 
 endmodule

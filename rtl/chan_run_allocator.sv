@@ -88,6 +88,12 @@ module chan_run_allocator
   logic spare;
   assign spare = !current;
 
+  // an exchange reads the next group first and writes the old one back in the next slot
+  logic                  exchange;
+  logic                  swap_exchange;
+  logic                  write_owed;
+  logic [GROUP_BITS-1:0] owed_group;
+
   // bitmap SRAMs
   logic         bitmap_clear_start;
   logic         bitmap_clearing;
@@ -156,6 +162,8 @@ module chan_run_allocator
   logic [OFFSET_BITS-1:0]  found_offset;
   logic [SEARCH_WIDTH-1:0] run_mask;
   logic [SEARCH_WIDTH-1:0] next_mask;
+  logic                    search_more;
+  logic                    current_spent;
   logic                    hit;
   logic                    answer_full;
   logic                    count_delta_valid;
@@ -164,7 +172,9 @@ module chan_run_allocator
   assign size_ok = head_size != 5'd0 && head_size <= 5'd16;
   assign count_short = !count_delta_valid && free_count < {11'd0, head_size};
 
-  assign search_other = !wrap && (tried_current || !cursor_mask[SEARCH_WIDTH-1]);
+  // a group left with no run of the last size after the cursor goes straight to the spare for that size or more
+  assign search_other = !wrap && (tried_current || !cursor_mask[SEARCH_WIDTH-1]
+                                  || (current_spent && head_size >= last_size));
   assign search_index = current ^ search_other;
   assign search_bits = window[search_index];
   assign search_start_mask = (search_other || wrap) ? '1 : cursor_mask;
@@ -180,20 +190,14 @@ module chan_run_allocator
     .found(found),
     .start(found_offset),
     .run_mask(run_mask),
-    .next_mask(next_mask)
+    .next_mask(next_mask),
+    .more(search_more)
   );
 
   logic searching;
-  assign searching = alloc_active && size_ok && !count_short && !selecting;
+  assign searching = alloc_active && size_ok && !count_short && (!selecting || spare_usable);
   assign hit = searching && found && search_allowed;
   assign answer_full = alloc_active && (!size_ok || count_short || (searching && !hit && wrap));
-
-  // a failed search of a whole group shows that it holds no run of n
-  logic [GROUP_BITS-1:0] searched_group;
-  logic [4:0]            size_below;
-
-  assign searched_group = window_group[search_index];
-  assign size_below = head_size - 5'd1;
 
   // group selection for the spare register
   logic                  prefetch_active;
@@ -243,6 +247,7 @@ module chan_run_allocator
     start_writeback = 1'b0;
     drop_spare = 1'b0;
     retarget_spare = 1'b0;
+    exchange = 1'b0;
     if (prefetch_active) begin
       if (spare_state == SPARE_VALID && window_group[spare] == select_group)
         retarget_spare = 1'b1;
@@ -252,6 +257,8 @@ module chan_run_allocator
         start_writeback = 1'b1;
       else if (spare_state == SPARE_VALID)
         drop_spare = 1'b1;
+      else if (spare_state == SPARE_WRITEBACK && BEATS == 1 && window_group[spare] != select_group)
+        exchange = 1'b1;
     end
   end
 
@@ -259,8 +266,8 @@ module chan_run_allocator
   assign part_group = part_offset[14 -: GROUP_BITS];
   assign part_in_current = part_group == window_group[current];
   assign part_in_spare = part_group == window_group[spare];
-  assign part_waits = part_valid && !part_in_current && part_in_spare
-                   && (spare_state == SPARE_LOADING || spare_state == SPARE_WRITEBACK);
+  assign part_waits = part_valid && (write_owed || (!part_in_current && part_in_spare
+                   && (spare_state == SPARE_LOADING || spare_state == SPARE_WRITEBACK)));
 
   always_comb begin
     logic [7:0] room;
@@ -322,10 +329,10 @@ module chan_run_allocator
   logic         transfer_write;
   logic [GROUP_BITS-1:0] transfer_group;
 
-  assign transfer_group = start_load ? select_group : window_group[spare];
-  assign transfer_write = spare_state == SPARE_WRITEBACK;
+  assign transfer_group = write_owed ? owed_group : (start_load || exchange || swap_exchange) ? select_group : window_group[spare];
+  assign transfer_write = write_owed || (spare_state == SPARE_WRITEBACK && !exchange);
   assign transfer_request = !bitmap_clearing && !clear_wait
-                         && (spare_state == SPARE_WRITEBACK || start_load
+                         && (write_owed || swap_exchange || spare_state == SPARE_WRITEBACK || start_load
                              || (spare_state == SPARE_LOADING && !loading_issued));
 
   if (SEARCH_WIDTH == 64) begin : g_map64
@@ -344,7 +351,10 @@ module chan_run_allocator
 
   logic rmw_read;
   assign rmw_read = part_rmw && !rmw_write;
-  assign transfer_grant = transfer_request && !rmw_read && !rmw_write;
+  // a write-back waits while a FREE raises a bound, so that the bound table takes one write a cycle
+  logic part_raise;
+  assign part_raise = part_valid && !part_waits && part_free && !rmw_write;
+  assign transfer_grant = transfer_request && !rmw_read && !rmw_write && !(transfer_write && part_raise);
 
   always_comb begin
     bitmap_ce = 2'b00;
@@ -386,6 +396,10 @@ module chan_run_allocator
   logic                    window_load [2];
 
   assign swap = hit && search_other;
+
+  // a swap starts the exchange at once when the next group is already chosen, so a group with one or two runs still hands over in time
+  assign swap_exchange = swap && BEATS == 1 && spare_ahead && select_fresh && select_found
+                      && !bitmap_clearing && !clear_wait;
   assign clear_now = head_valid && head_kind == RUN_CLEAR && idle;
 
   for (genvar x = 0; x < 2; x++) begin : g_window
@@ -456,9 +470,20 @@ module chan_run_allocator
           selecting <= 1'b0;
         end
       end
-      if (start_load)
+      if (start_load || exchange)
         window_group[spare] <= select_group;
+      if (swap_exchange)
+        window_group[current] <= select_group;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now)
+      current_spent <= 1'b0;
+    else if (hit)
+      current_spent <= !search_more;
+    else if (part_register && part_free && part_index == current)
+      current_spent <= 1'b0;
   end
 
   // spare register state
@@ -489,7 +514,11 @@ module chan_run_allocator
         end
       end
 
-      if (swap) begin
+      if (exchange || swap_exchange) begin
+        spare_state <= SPARE_LOADING;
+        spare_dirty <= 1'b0;
+        spare_threshold <= prefetch_threshold;
+      end else if (swap) begin
         spare_state <= SPARE_WRITEBACK;
         spare_dirty <= 1'b1;
         spare_threshold <= UNUSABLE;
@@ -523,25 +552,86 @@ module chan_run_allocator
     end
   end
 
+  // write-back owed by an exchange
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now)
+      write_owed <= 1'b0;
+    else if (exchange || swap_exchange)
+      write_owed <= 1'b1;
+    else if (transfer_grant)
+      write_owed <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (exchange)
+      owed_group <= window_group[spare];
+    else if (swap_exchange)
+      owed_group <= window_group[current];
+  end
+
   // longest free run bounds, capped at 16
-  logic all_allocated;
+  function automatic logic [4:0] longest_free(input logic [SEARCH_WIDTH-1:0] allocated);
+    logic [SEARCH_WIDTH-1:0] run [17];
+    logic [4:0] length;
+    run[1] = ~allocated;
+    for (int k = 2; k <= 16; k++) begin
+      int power;
+      power = k > 8 ? 8 : k > 4 ? 4 : k > 2 ? 2 : 1;
+      run[k] = run[power] & (run[power] >> (k - power));
+    end
+    length = 5'd0;
+    for (int k = 1; k <= 16; k++) begin
+      if (|run[k])
+        length = 5'(k);
+    end
+    return length;
+  endfunction
+
+  // a row write measures the bound of the group it holds
+  logic                    row_exact;
+  logic [GROUP_BITS-1:0]   row_group;
+  logic [SEARCH_WIDTH-1:0] row_bits;
+
+  if (SEARCH_WIDTH == 64) begin : g_row64
+    assign row_exact = rmw_write;
+    assign row_group = {rmw_row, rmw_offset[6]};
+    assign row_bits = rmw_offset[6] ? bitmap_wdata[127:64] : bitmap_wdata[63:0];
+  end else if (SEARCH_WIDTH == 128) begin : g_row128
+    assign row_exact = rmw_write;
+    assign row_group = rmw_row;
+    assign row_bits = bitmap_wdata;
+  end else begin : g_row_wide
+    // a row is only part of a group, so a read-modify-write keeps the bound as an upper bound
+    assign row_exact = 1'b0;
+    assign row_group = '0;
+    assign row_bits = '0;
+  end
+
+  logic       measure_writeback;
+  logic       measure_failure;
+  logic [4:0] measured_bound;
+
+  assign measure_writeback = transfer_grant && transfer_write && transfer_beat == BEAT_BITS'(BEATS - 1);
+  assign measure_failure = searching && !hit && search_other && spare_usable;
+  assign measured_bound = longest_free(row_exact ? row_bits : window[spare]);
+
   logic bound_request;
   logic [GROUP_BITS-1:0] bound_request_index;
   logic [4:0] bound_request_value;
 
-  assign all_allocated = &window[current];
-
   always_comb begin
     bound_request = 1'b0;
-    bound_request_index = searched_group;
-    bound_request_value = size_below;
-    if (swap) begin
-      bound_request = all_allocated;
-      bound_request_index = window_group[current];
-      bound_request_value = 5'd0;
-    end else if (searching && !hit && (wrap || (search_other && spare_usable))) begin
+    bound_request_index = window_group[spare];
+    bound_request_value = measured_bound;
+    if (row_exact) begin
       bound_request = 1'b1;
-    end else if (part_valid && !part_waits && part_free && !rmw_write) begin
+      bound_request_index = row_group;
+    end else if (measure_writeback) begin
+      bound_request = 1'b1;
+      bound_request_index = write_owed ? owed_group : window_group[spare];
+    end else if (measure_failure) begin
+      bound_request = 1'b1;
+    end else if (part_raise) begin
       bound_request = 1'b1;
       bound_request_index = part_group;
       bound_request_value = 5'd16;
@@ -563,7 +653,7 @@ module chan_run_allocator
 
   assign bounds_reset = !rst_n || clear_now;
 
-  // only a raise can hide a group from a selection already made
+  // only a raise can hide a group from a selection already made, and a measured bound never raises
   assign bound_raise = bound_write && bound_value == 5'd16;
 
   always_ff @(posedge clk) begin
@@ -689,6 +779,9 @@ module chan_run_allocator
     spare_state == SPARE_EMPTY || window_group[0] != window_group[1]);
   count_in_range: assert property (@(posedge clk) disable iff (!rst_n) free_count <= 16'd32768);
   queue_bounded: assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 2'd2);
+  one_bound_write: assert property (@(posedge clk) disable iff (!rst_n)
+    32'(row_exact) + 32'(measure_writeback) + 32'(measure_failure) + 32'(part_raise) <= 1);
+  owed_write_taken: assert property (@(posedge clk) disable iff (!rst_n) !write_owed || transfer_grant);
   one_access: assert property (@(posedge clk) disable iff (!rst_n) !(rmw_write && transfer_grant));
 
 endmodule

@@ -9,7 +9,8 @@ module chan_run_search #(
   output logic                  found,
   output logic [INDEX_BITS-1:0] start,
   output logic [WIDTH-1:0]      run_mask,
-  output logic [WIDTH-1:0]      next_mask
+  output logic [WIDTH-1:0]      next_mask,
+  output logic                  more
 );
 
   logic [WIDTH-1:0] free1;
@@ -74,5 +75,8 @@ module chan_run_search #(
   // marked run and the cursor after it
   assign next_mask = prefix[LEVELS] << size;
   assign run_mask = prefix[LEVELS] & ~next_mask;
+
+  // another run of the same size after the marked one
+  assign more = |(candidate & next_mask);
 
 endmodule

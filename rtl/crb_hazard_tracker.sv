@@ -9,6 +9,10 @@ module crb_hazard_tracker (
   output logic [3:0]  probe_index,
   output logic        free_available,
 
+  // compare of the host request waiting at L0
+  input  logic [24:0] host_page,
+  output logic        host_match,
+
   input  logic        allocate,
   input  logic [7:0]  allocate_tag,
 
@@ -18,6 +22,7 @@ module crb_hazard_tracker (
 
   input  logic [3:0]  read_index,
   output logic [7:0]  read_tag,
+  output logic [24:0] read_page,
   input  logic [3:0]  page_index,
   output logic [24:0] page,
   output logic [15:0] valid,
@@ -31,6 +36,7 @@ module crb_hazard_tracker (
   logic [24:0] pages [16];
   logic [7:0]  tags [16];
   logic [15:0] match;
+  logic [15:0] host_hits;
   logic [3:0]  free_index;
 
   // jobs in order of allocation
@@ -44,7 +50,12 @@ module crb_hazard_tracker (
     assign match[e] = valid[e] && pages[e] == probe_page;
   end
 
+  for (genvar e = 0; e < 16; e++) begin : g_host_compare
+    assign host_hits[e] = valid[e] && pages[e] == host_page;
+  end
+
   assign probe_match = match != 16'd0;
+  assign host_match = host_hits != 16'd0;
   assign free_available = valid != 16'hffff;
 
   always_comb begin
@@ -62,6 +73,7 @@ module crb_hazard_tracker (
   end
 
   assign read_tag = tags[read_index];
+  assign read_page = pages[read_index];
   assign page = pages[page_index];
 
   always_ff @(posedge clk) begin

@@ -19,7 +19,13 @@ module crb_host_port
   output logic [3:0]  op_opcode,
   output logic [24:0] op_page,
   output logic [31:0] op_entry,
+  output logic        op_busy,
   input  logic        op_take,
+
+  // relocation of the page of an L0 word
+  input  logic        relocating,
+  input  logic        release_valid,
+  input  logic [24:0] release_page,
 
   output logic        side_req_valid,
   input  logic        side_req_ready,
@@ -42,6 +48,10 @@ module crb_host_port
   logic        head_error;
   logic        skid_valid;
   logic [63:0] skid_word;
+  logic        head_busy;
+  logic        head_from_skid;
+  logic        skid_busy;
+  logic        skid_released;
 
   logic        transfer;
   logic        pop;
@@ -90,7 +100,7 @@ module crb_host_port
   assign word_two_words = word_map || word_config_write;
 
   // routing
-  assign op_valid = head_valid && head_complete && !head_side;
+  assign op_valid = head_valid && head_complete && !head_side && !(head_from_skid && head_reloc);
   assign op_lookup = head_lookup;
   assign op_map = head_map;
   assign op_reloc = head_reloc;
@@ -166,6 +176,29 @@ module crb_host_port
     if (load_skid)
       skid_word <= word;
   end
+
+  // a MAP or RELOC that meets its page's relocation in L0 is answered busy, even when the
+  // relocation ends before the word leaves L0, because the word was accepted during it.
+  // A RELOC taken from the skid word waits one cycle for the compare of its page, which
+  // the release of that cycle would otherwise slip past.
+  assign skid_released = skid_valid && skid_word[63:60] == OP_RELOC && release_valid && release_page == skid_word[24:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_busy <= 1'b0;
+      head_from_skid <= 1'b0;
+      skid_busy <= 1'b0;
+    end else begin
+      head_from_skid <= load_header && skid_valid;
+      if (load_header)
+        head_busy <= skid_valid && (skid_busy || skid_released);
+      else if (head_valid && head_complete && (head_map || head_reloc) && relocating)
+        head_busy <= 1'b1;
+      skid_busy <= load_skid && skid_valid && (skid_busy || skid_released);
+    end
+  end
+
+  assign op_busy = head_busy;
 
   logic [5:0] head_route;
 

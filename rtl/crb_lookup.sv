@@ -70,6 +70,7 @@ module crb_lookup (
   logic [3:0]  host_opcode;
   logic [24:0] host_page;
   logic [31:0] host_entry;
+  logic        host_busy;
   logic        host_take;
 
   // replay queue
@@ -105,6 +106,8 @@ module crb_lookup (
   logic        tracker_match;
   logic [3:0]  tracker_match_index;
   logic        tracker_free;
+  logic        tracker_host_match;
+  logic [24:0] tracker_read_page;
   logic        tracker_allocate;
   logic [7:0]  tracker_allocate_tag;
   logic        tracker_release_valid;
@@ -178,7 +181,11 @@ module crb_lookup (
     .op_opcode(host_opcode),
     .op_page(host_page),
     .op_entry(host_entry),
+    .op_busy(host_busy),
     .op_take(host_take),
+    .relocating(tracker_host_match),
+    .release_valid(tracker_release_valid),
+    .release_page(tracker_read_page),
     .side_req_valid(side_req_valid),
     .side_req_ready(side_req_ready),
     .side_req_opcode(side_req_opcode),
@@ -202,6 +209,7 @@ module crb_lookup (
     .host_opcode(host_opcode),
     .host_page(host_page),
     .host_entry(host_entry),
+    .host_busy(host_busy),
     .host_take(host_take),
     .replay_valid(replay_valid),
     .replay_map(replay_map),
@@ -338,12 +346,15 @@ module crb_lookup (
     .probe_match(tracker_match),
     .probe_index(tracker_match_index),
     .free_available(tracker_free),
+    .host_page(host_page),
+    .host_match(tracker_host_match),
     .allocate(tracker_allocate),
     .allocate_tag(tracker_allocate_tag),
     .release_valid(tracker_release_valid),
     .release_index(tracker_release_index),
     .read_index(tracker_release_index),
     .read_tag(tracker_read_tag),
+    .read_page(tracker_read_page),
     .page_index(commit_page_index),
     .page(tracker_page),
     .valid(tracker_valid),

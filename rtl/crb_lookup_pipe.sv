@@ -17,6 +17,7 @@ module crb_lookup_pipe
   input  logic [3:0]   host_opcode,
   input  logic [24:0]  host_page,
   input  logic [31:0]  host_entry,
+  input  logic         host_busy,
   output logic         host_take,
 
   // replay queue
@@ -172,6 +173,7 @@ module crb_lookup_pipe
   logic [31:0]      l2_entry;
   logic [1:0]       l2_miss;
   logic             l2_again;
+  logic             l2_forced_busy;
   logic [3:0]       l2_slot;
 
   // L3 registers
@@ -183,6 +185,7 @@ module crb_lookup_pipe
   logic [31:0]      l3_entry;
   logic [1:0]       l3_miss;
   logic             l3_again;
+  logic             l3_forced_busy;
   logic [3:0]       l3_slot;
   logic             l3_killed;
   logic             l3_held;
@@ -217,7 +220,7 @@ module crb_lookup_pipe
 
   // an L2 MAP counts as a change until L3 knows whether it is answered busy
   function automatic logic set_held(input logic [7:0] set);
-    return held_by(l2_valid, l2_kind, 1'b0, l2_page[9:2], set)
+    return held_by(l2_valid, l2_kind, l2_forced_busy, l2_page[9:2], set)
         || held_by(l3_valid, l3_kind, l3_held, l3_page[9:2], set);
   endfunction
 
@@ -259,8 +262,11 @@ module crb_lookup_pipe
     host_ok = 1'b0;
     if (host_lookup)
       host_ok = replay_credit && meta_credit && rsp_credit;
-    if (host_map)
+    // a MAP that met its page's relocation at L0 is answered busy and needs no replay slot
+    if (host_map && !host_busy)
       host_ok = replay_credit && meta_credit && rsp_credit && !set_held(host_page[9:2]);
+    if (host_map && host_busy)
+      host_ok = rsp_credit;
     if (host_reloc || host_error)
       host_ok = rsp_credit;
     if (host_invalidate)
@@ -347,14 +353,14 @@ module crb_lookup_pipe
 
   assign host_take = sel_host;
   assign replay_take = sel_replay;
-  assign replay_admit = sel_host && (host_lookup || host_map);
+  assign replay_admit = sel_host && (host_lookup || (host_map && !host_busy));
   assign fill_pop = sel_fill || sel_reread;
   assign miss_reread = sel_reread;
   assign reread_valid = sel_reread;
   assign reread_page = fill_page;
   assign reread_index = fill_index;
 
-  assign meta_take = sel_reread || sel_commit || sel_comp || sel_replay || (sel_host && (host_lookup || host_map));
+  assign meta_take = sel_reread || sel_commit || sel_comp || sel_replay || replay_admit;
   assign source_take = sel_commit;
   assign rsp_take = sel_commit || sel_release || sel_replay || (sel_host && !host_invalidate);
 
@@ -437,6 +443,7 @@ module crb_lookup_pipe
     l2_entry <= issue_entry;
     l2_miss <= fill_index;
     l2_again <= sel_replay;
+    l2_forced_busy <= sel_host && host_busy;
     l2_slot <= replay_slot;
   end
 
@@ -448,7 +455,7 @@ module crb_lookup_pipe
   // hazard compare and relocation entry at L2
   assign tracker_probe_page = l2_page;
   assign l2_busy = tracker_match || !tracker_free;
-  assign tracker_allocate = l2_valid && l2_kind[K_RELOC] && !l2_busy;
+  assign tracker_allocate = l2_valid && l2_kind[K_RELOC] && !l2_busy && !l2_forced_busy;
   assign tracker_allocate_tag = l2_tag;
   assign l2_lookup_like = l2_kind[K_LOOKUP] || l2_kind[K_MAP] || l2_kind[K_COMP];
 
@@ -468,11 +475,12 @@ module crb_lookup_pipe
     l3_entry <= l2_entry;
     l3_miss <= l2_miss;
     l3_again <= l2_again;
+    l3_forced_busy <= l2_forced_busy;
     l3_slot <= l2_slot;
     l3_killed <= sel_write && l2_lookup_like && write_set == l2_page[9:2];
-    l3_held <= (l2_kind[K_LOOKUP] || l2_kind[K_MAP]) && tracker_match;
+    l3_held <= ((l2_kind[K_LOOKUP] || l2_kind[K_MAP]) && tracker_match) || (l2_kind[K_MAP] && l2_forced_busy);
     l3_held_index <= tracker_match_index;
-    l3_busy <= l2_busy;
+    l3_busy <= l2_busy || l2_forced_busy;
     l3_way_hit <= l2_way_hit;
   end
 
@@ -586,8 +594,9 @@ module crb_lookup_pipe
   assign is_comp = l3_valid && l3_kind[K_COMP];
   assign lookup_like = is_lookup || is_map || is_comp;
 
-  // a line write of this set at L1 sends the L3 lookup back, as the L2 one was marked
-  assign killed = lookup_like && (l3_killed || (sel_write && write_set == l3_page[9:2]));
+  // a line write of this set at L1 sends the L3 lookup back, as the L2 one was marked,
+  // except a busy MAP, whose answer does not depend on the line
+  assign killed = lookup_like && !(is_map && l3_held) && (l3_killed || (sel_write && write_set == l3_page[9:2]));
   assign active = lookup_like && !killed && !((is_lookup || is_map) && l3_held);
   assign take_miss = active && !hit;
   assign miss_new = take_miss && !miss_found && miss_free;
@@ -613,7 +622,7 @@ module crb_lookup_pipe
   assign park_wait_any = !killed && !l3_held && !miss_found && !miss_free;
   assign park_miss_index = miss_found ? miss_found_index : miss_free_index;
   assign park_release_index = l3_held_index;
-  assign replay_leave = (is_lookup || is_map) && !park_valid;
+  assign replay_leave = (is_lookup || is_map) && !park_valid && !l3_forced_busy;
   assign done_valid = replay_leave && l3_again;
   assign done_slot = l3_slot;
 
@@ -623,7 +632,7 @@ module crb_lookup_pipe
   assign meta_push_page = miss_new ? {l3_page[24:2], 2'b00} : l3_page;
   assign meta_push_entry = miss_new ? 32'd0 : l3_entry;
   assign meta_push_index = miss_free_index;
-  assign meta_return = lookup_like && !meta_push_valid;
+  assign meta_return = lookup_like && !meta_push_valid && !l3_forced_busy;
 
   // responses
   always_comb begin
@@ -800,7 +809,9 @@ module crb_lookup_pipe
   no_compactor_lookup_overlap: assert property (@(posedge clk) disable iff (!rst_n)
     !(comp_lookup_valid && comp_lookup_ready) || !comp_busy);
   line_change_not_overlapped: assert property (@(posedge clk) disable iff (!rst_n)
-    !line_change || !(l2_valid && l2_page[9:2] == l3_page[9:2] && (l2_kind[K_FILL] || l2_kind[K_COMMIT] || l2_kind[K_INVALIDATE] || l2_kind[K_MAP])));
+    !line_change || !(l2_valid && l2_page[9:2] == l3_page[9:2] && (l2_kind[K_FILL] || l2_kind[K_COMMIT] || l2_kind[K_INVALIDATE] || (l2_kind[K_MAP] && !l2_forced_busy))));
+  busy_at_port_never_parks: assert property (@(posedge clk) disable iff (!rst_n)
+    !(l3_valid && l3_forced_busy) || (!park_valid && rsp_push_valid && rsp_push_status == STATUS_BUSY));
   line_write_takes_first_slot: assert property (@(posedge clk) disable iff (!rst_n)
     !(write_valid && !init_active) || sel_write);
 
