@@ -1,12 +1,13 @@
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+include checks/checks.mk
 
-.PHONY: all ci model lock bench bench-top bench-chan mutants early clean
+.PHONY: all ci ci-function ci-layout model lock bench bench-top bench-chan mutants mutants-top mutants-chan early early-chan early-top floorplan-bad clean
 
-all: chan-place
+all: chan-place top-synth
 
 # protocol models, run outside ci
 model:
@@ -24,16 +25,44 @@ bench-chan:
 bench-top:
 	$(SIGNOFF) run signoff/crb_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/crb_top.bench
 
-mutants:
+mutants: mutants-chan mutants-top
+
+mutants-chan:
 	$(SIGNOFF) run signoff/crb_chan.toml --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/crb_chan.mutants
+
+mutants-top:
 	$(SIGNOFF) run signoff/crb_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/crb_top.mutants
 
 # constraints before routing: the placed partition, and the top from its netlist
-early: chan-place top-synth
+early: early-chan early-top
+
+early-chan: chan-place
 	$(SIGNOFF) run signoff/crb_chan.toml --early $(CHAN_PLACED) --out $(SIGNOFF_OUT)/crb_chan.early
+
+early-top: top-synth
 	$(SIGNOFF) run signoff/crb_top.toml --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/crb_top.early
 
-ci: lock bench mutants chan-place chan-check early
+# the floorplan check must refuse a placed partition with a turned SRAM
+floorplan-bad: chan-place
+	! $(MAKE) --no-print-directory chan-check-rotated
+
+# the test command: function checks beside the partition's placement and the top's synthesis
+ci: lock
+	$(MAKE) -j 4 ci-function ci-layout
+
+ci-function:
+	$(MAKE) bench-chan
+	$(MAKE) bench-top
+	$(MAKE) mutants
+
+ci-layout:
+	$(MAKE) chan-place
+	$(MAKE) early-chan floorplan-check floorplan-bad
+	$(MAKE) top-synth
+	$(MAKE) early-top
+
+floorplan-check: chan-place
+	$(CHAN_CHECK_ENV) PLACED_ODB=$(CHAN_PLACED) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 
 clean:
 	rm -rf build/*

@@ -1,7 +1,7 @@
 Physical flow
 =============
 
-Each level is built by OpenROAD-flow-scripts (ORFS) on ASAP7, with the project's own constraints, floorplan, pin, power grid and scan scripts as hooks. The channel partition ``crb_chan`` is built first. The top level ``crb_top`` reuses the shared settings and hooks in ``flow/common`` and is not set up yet. The flow runs each level into ``build/flow/<level>`` with ``NUM_CORES`` threads (4 by default).
+Each level is built by OpenROAD-flow-scripts (ORFS) on ASAP7, with the project's own constraints, floorplan, pin, power grid and scan scripts as hooks. The channel partition ``crb_chan`` is built first. Its abstract and timing models then stand for the four copies in the top level ``crb_top``, which reuses the shared settings and hooks in ``flow/common``. The flow runs each level into ``build/flow/<level>`` with ``NUM_CORES`` threads (4 by default).
 
 .. list-table:: Make targets (``make -f flow/flow.mk TARGET``)
    :header-rows: 1
@@ -16,10 +16,38 @@ Each level is built by OpenROAD-flow-scripts (ORFS) on ASAP7, with the project's
      - ``signoff run signoff/crb_chan.toml --early`` and ``flow/check_floorplan.tcl`` on ``3_place.odb``
    * - ``chan-check-rotated``
      - expected to fail: ``check_floorplan.tcl`` on a copy of ``3_place.odb`` whose first SRAM is turned R90
+   * - ``chan-loops``
+     - slack of the extent update and run allocator loops, as placed and with every cell swapped to LVT (``3_8_loop_slack.log``)
+   * - ``chan-views``
+     - the abstract ``crb_chan.lef`` and the timing models ``crb_chan_slow.lib`` and ``crb_chan_fast.lib`` in ``build/flow/crb_chan/views``, from ``CHAN_VIEW_SOURCE`` (``3_place.odb`` until the partition is routed)
    * - ``chan-clean``
      - removes ``build/flow/crb_chan``
+   * - ``top-pin-order``
+     - regenerates the committed ``flow/crb_top/pin_order.txt`` from the port list of ``rtl/crb_top.sv``
+   * - ``top-synth``
+     - the top's netlist ``1_2_yosys.v``, with ``crb_chan`` as a black box
+   * - ``top-floorplan``
+     - ``2_1_floorplan.odb`` to ``2_floorplan.odb``, from the partition's views
+   * - ``top-place``
+     - ``3_1_place_gp_skip_io.odb`` to ``3_place.odb``, then ``check_placed.tcl``
+   * - ``top-grt``
+     - clock tree (``4_cts.odb``) and global route (``5_1_grt.odb``)
+   * - ``top-check``
+     - ``signoff run signoff/crb_top.toml --early`` and ``check_floorplan.tcl`` on the top's ``3_place.odb``
+   * - ``top-check-unmirrored``
+     - expected to fail: ``check_floorplan.tcl`` on a copy of the top's ``3_place.odb`` with ``u_chan2`` turned upright
+   * - ``top-loops``
+     - slack of the way select and the hazard compare, as placed and with every cell swapped to LVT
+   * - ``top-band``
+     - global-route usage and overflow of the link band by layer (``5_2_band_congestion.log``) and ``crb_top_congestion.png``
+   * - ``top-clean``
+     - removes ``build/flow/crb_top``
+   * - ``plan-outline``
+     - the partition outline and the spine width from the two synthesis reports
+   * - ``layout-images``
+     - ``crb_chan_placed.png`` and ``crb_top_placed.png`` in each level's build folder
 
-The RTL file list comes from ``designs/crb_chan.json``. ``CHAN_SEARCH_WIDTH`` sets the parameter ``SEARCH_WIDTH``, and ``CHAN_CORE_SITES`` widens the core for a trial off the planned outline (``check_floorplan.tcl`` then fails on the outline).
+The RTL file lists come from ``designs/crb_chan.json`` and ``design.json``. ``CHAN_VERILOG_FILES`` and ``TOP_VERILOG_FILES`` replace them, for example with a copy of the RTL taken for one run. ``CHAN_SEARCH_WIDTH`` sets the parameter ``SEARCH_WIDTH``.
 
 Settings and hooks
 ------------------
@@ -32,22 +60,29 @@ Settings and hooks
    * - stage
      - settings and hooks
    * - synthesis
-     - slow corner (``CORNER = WC``), Vt order LVT, RVT, SLVT, no adder map, ``SYNTH_ARGS = -noabc``, hierarchical synthesis keeping every module, slang frontend (the RTL has concurrent assertions). The RTL instantiates its clock gates through ``crb_clock_gate``, so Yosys infers none.
+     - slow corner (``CORNER = WC``), Vt order LVT, RVT, no adder map, ``SYNTH_ARGS = -noabc``, hierarchical synthesis keeping every module, slang frontend (the RTL has concurrent assertions). The RTL instantiates its clock gates through ``crb_clock_gate``, so Yosys infers none. At the top ``crb_chan`` is a black box, and the default parameter that slang writes on each copy is removed from the netlist, because OpenROAD's netlist reader refuses it.
    * - floorplan
-     - ``crb_chan/floorplan.tcl`` (outline, before initialization), ``crb_chan/pins.tcl`` (as ``FOOTPRINT_TCL``, so ORFS places no pin itself), ``common/scan_replace.tcl`` (after the floorplan)
+     - ``<level>/floorplan.tcl`` (outline, before initialization), ``crb_chan/pins.tcl`` or ``crb_top/footprint.tcl`` (as ``FOOTPRINT_TCL``, so ORFS places no pin itself), ``common/scan_replace.tcl`` (after the floorplan)
    * - macros, taps, grid
-     - ``crb_chan/macros.tcl``, ``common/tapcell.tcl``, ``crb_chan/pdn.tcl``
+     - ``<level>/macros.tcl``, ``common/tapcell.tcl``, ``<level>/pdn.tcl``. ``MACRO_PLACE_HALO`` is 2 um, because the macro placer still runs after the script and refuses a full-height partition with the platform's 10 um.
    * - placement
-     - ``common/scan_stitch.tcl`` after global placement, ``common/post_place.tcl`` after legal placement (setup repair without margin, legal placement again, supply connections of the added cells)
+     - ``common/scan_stitch.tcl`` after global placement, ``common/post_place.tcl`` after legal placement (setup repair without margin, legal placement again, supply connections of the added cells). At the top the legalizer may move a cell up to 1,100 sites and 220 rows, because repair buffers the nets that cross a partition along Steiner trees that run over it.
    * - clock tree
      - ``SKIP_CTS_REPAIR_TIMING = 1``, with ``common/post_cts.tcl`` reading the SDC again once the tree is built, then repairing setup to 40 ps and hold to 10 ps of margin at both corners
    * - all
-     - ``CORNERS = slow fast`` with the SS and FF libraries of the three Vt flavours, and the SRAMs' typical view in both
+     - ``CORNERS = slow fast`` with the SS and FF libraries of both Vt flavours, the SRAMs' typical view in both, and at the top the partition's model of each corner
+
+Threshold voltage
+-----------------
+
+The flow uses LVT and RVT cells and no SLVT (``ASAP7_USE_VT = LVT RVT``). A trial of the first RTL with SLVT allowed placed at -2.7 ps with 28.5% of its cells in SLVT, over the specification's 28%, and the kit update withdraws the SLVT cells that repair reaches for first. Without SLVT the same RTL places at -198.8 ps (see Placed results). The misses are logic depth in RTL, which the choice of Vt should not hide, so SLVT stays out until the RTL has been shortened and a remaining miss is shown to need it.
+
+``flow/common/loop_slack.tcl`` reports each of the four loops named in the timing budget on a placed database at SS, first as placed, then after every standard cell is swapped in place to its LVT twin. With no SLVT in the design the swap only speeds RVT cells up, so the lower of the two figures is the one to hold against the budget.
 
 Constraints
 -----------
 
-Each level has a sign-off SDC per mode and a flow SDC. The flow SDC reads the functional one and lifts its case analysis on ``scan_en``, so that placement and repair also see the scan shift paths and repair their hold.
+Each level has a sign-off SDC per mode and a flow SDC. The flow SDC reads the functional one and lifts its case analysis on ``scan_en``, so that placement and repair also see the scan shift paths and repair their hold. Because ``scan_en`` only changes under the 10 ns shift clock, the flow SDC gives its paths eight core clock cycles for setup and keeps their hold at the launch edge. Without that the top's repair chased 11,406 endpoints behind ``scan_en`` at up to -388 ps.
 
 .. list-table::
    :header-rows: 1
@@ -63,11 +98,14 @@ Each level has a sign-off SDC per mode and a flow SDC. The flow SDC reads the fu
      - 1 by case analysis
    * - ``constraints/crb_chan_flow.sdc``, ``crb_top_flow.sdc``
      - ``core_clk``, 1,250 ps
+     - free, with a multicycle of 8 from the port
+   * - ``constraints/crb_chan_views.sdc``
+     - ``core_clk``, 1,250 ps
      - free
 
-Every file sets 30 ps of setup and 8 ps of hold uncertainty, 5% early and late derates on cells and nets, and 10% on the cells of the SRAMs, which have only a typical view. Inputs are driven by ``BUFx4_ASAP7_75t_R``. Port delays count from the mean clock arrival at the registers (``at_mean_arrival``), and every minimum delay is 0. The top's budgets are those of the specification's limits. Its outputs load 4 fF, and 8 fF on the metadata and host ports.
+Every file sets 30 ps of setup and 8 ps of hold uncertainty, 5% early and late derates on cells and nets, and 10% on the cells of the SRAMs, which have only a typical view. Inputs are driven by ``BUFx4_ASAP7_75t_R``, except in the views SDC, which sets no driving cell because ``write_timing_model`` would count its delay into every arc of the model. Port delays count from the mean clock arrival at the registers (``at_mean_arrival``), and every minimum delay is 0. The top's budgets are those of the specification's limits. Its outputs load 4 fF, and 8 fF on the metadata and host ports.
 
-The partition's budgets are derived from the top's. A channel port of the partition passes through one port buffer of the top, in the 5 um strip along the south edge, and about 5 um of wire. A ``BUFx2`` driving 5 fF takes 35 ps at SS with the 5% derate, so the top's 500 ps grows by 40 ps. A link port connects a register next to the partition's pin with one next to the pin of the spine or of the neighbouring partition. The cycle is split into 500 ps on each side and 250 ps for the top's wire, so the delay outside each pin is 750 ps. Reset, ``part_id`` and the scan ports come from the top's pins in the spine's segment of the south edge, up to about 225 um away. That route is buffered at the top and is allowed 125 ps on top of the top's 625 ps. In shift mode the same allowances are added to the top's 2,500 ps. Every output of the partition loads 4 fF.
+The partition's budgets are derived from the top's. A channel port of the partition passes through one port buffer of the top, in the strip along the south edge, and about 5 um of wire. A ``BUFx2`` driving 5 fF takes 35 ps at SS with the 5% derate, so the top's 500 ps grows by 40 ps. A link port connects a register next to the partition's pin with one next to the pin of the spine or of the neighbouring partition. The cycle is split into 500 ps on each side and 250 ps for the top's wire, so the delay outside each pin is 750 ps. Reset, ``part_id`` and the scan ports come from the top's pins in the spine's segment of the south edge, up to about 225 um away. That route is buffered at the top and is allowed 125 ps on top of the top's 625 ps. In shift mode the same allowances are added to the top's 2,500 ps. Every output of the partition loads 4 fF.
 
 .. list-table:: Partition port budgets (maximum input and output delay)
    :header-rows: 1
@@ -85,14 +123,48 @@ The partition's budgets are derived from the top's. A channel port of the partit
      - 750 ps
      - 2,625 ps
 
+Outline
+-------
+
+The outline follows from the synthesized cell area of both levels, and ``flow/plan_outline.tcl`` (``make plan-outline``) derives it again whenever the RTL changes. The cell area counts each flop as the scan flop that replaces it. The partition's core is sized for 54% utilization by its cells and SRAMs. The spine is the full-height column between ``u_chan1`` and ``u_chan2``, sized for 52% by the top's own cells and SRAMs. The four partitions are as tall as the die less the port buffer strip of 5.184 um below them and one row above, and the die is 2.5 times as wide as it is tall. Its width is the four partitions, two plain channels of 4.992 um, two outer margins of 4.992 um and the spine. Because a taller die makes the partitions and the spine narrower, one height satisfies all of this, and the script finds it by bisection.
+
+The height is then rounded to whole rows. The partition's rows plus one are a multiple of 8, which puts its core top on an M4 track, so that its SRAMs flush with the core top have their pins on track. The partition's width is rounded up to whole sites and the spine's to whole M5 tracks. The results are set in the levels' ``config.mk`` as ``CHAN_CORE_SITES``, ``CHAN_CORE_ROWS`` and ``TOP_SPINE_WIDTH``, and the top's die follows from them and the partition's abstract.
+
+.. list-table:: Outline from the current RTL (``SEARCH_WIDTH`` 128)
+   :header-rows: 1
+
+   * - item
+     - ``crb_chan``
+     - ``crb_top`` own
+   * - cells after synthesis
+     - 69,150
+     - 76,516
+   * - cell area with scan flops
+     - 9,604 um²
+     - 10,974 um²
+   * - SRAM area
+     - 4,213 um²
+     - 9,432 um²
+   * - utilization target
+     - 54%
+     - 52% of the spine
+   * - area
+     - core 25,587 um²
+     - spine 39,243 um²
+   * - outline
+     - 1,997 sites by 879 rows, die 108.270 by 237.870 um
+     - spine 160.992 um wide, die 614.088 by 244.350 um (2.51 to 1)
+
+The SRAMs of a partition need 84 um for the extent table, 40 um for the link band and 42 um for the bitmap, with their halos about 170 um, which the 237 um partition holds. The spine's north row needs 122 um of its 161 um.
+
 Floorplan of the partition
 --------------------------
 
-The planned partition holds 25,000 cells of about 0.13 um² (3,250 um²) and four SRAMs (4,212 um²), which fill 54% of 13,800 um². The core is 1,492 sites by 631 rows (80.57 by 170.37 um), inset by four sites and one row in a die of 81.0 by 170.91 um, so that the outer rails and the cells' shapes stay inside the die. The core's top edge (170.64 um) is a whole number of M4 tracks, which puts the pins of an SRAM flush with it on track.
+The core is ``CHAN_CORE_SITES`` by ``CHAN_CORE_ROWS``, inset by four sites and one row in the die, so that the outer rails and the cells' shapes stay inside it.
 
-The four SRAMs stand in two columns against the outer (west) edge, the extent table against the north edge and the bitmap below it. In each pair the outer SRAM is mirrored (MY) so that its pins, which are all on the left edge on M4, face east across a channel of 300 sites (16.2 um) to the pins of the inner one (R0). The channel holds the registers at the SRAM pins and their hold buffers. Both columns are flush with the west and north core edges, and the gap of 0.96 um between the pairs is under the row halo, so no short row is left between them. ``macros.tcl`` finds the SRAMs by master name and places them on the site grid with their pins on M4 tracks.
+The four SRAMs stand in two columns against the outer (west) edge. In each pair the outer SRAM is mirrored (MY) so that its pins, which are all on the left edge on M4, face east across a channel of 300 sites (16.2 um) to the pins of the inner one (R0). The channel holds the registers at the SRAM pins and their hold buffers. The extent table is flush with the north and west core edges. The link band runs from edge to edge under it, clear of its halo, and the bitmap stands below the band on an M4 track. ``macros.tcl`` finds the SRAMs by master name and places them on the site grid with their pins on M4 tracks.
 
-.. list-table:: SRAM placement (core origin at 0.216, 0.27 um)
+.. list-table:: SRAM placement at the current outline (core origin at 0.216, 0.27 um)
    :header-rows: 1
 
    * - master
@@ -101,14 +173,14 @@ The four SRAMs stand in two columns against the outer (west) edge, the extent ta
      - inner (R0)
    * - ``fakeram_256x128``
      - extent table
-     - 0.216, 86.64
-     - 33.156, 86.64
+     - 0.216, 153.600
+     - 33.156, 153.600
    * - ``fakeram_256x64``
      - bitmap
-     - 0.216, 43.68
-     - 33.156, 43.68
+     - 0.216, 67.584
+     - 33.156, 67.584
 
-Below the SRAMs the south-west and south-east quarters stay free for the channel data path from the south edge and for the relay between the side edges.
+East of the SRAM columns and below the bitmap the core stays free for the channel data path from the south edge and for the relay between the side edges.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -120,22 +192,45 @@ Below the SRAMs the south-west and south-east quarters stay free for the channel
      - ``ch_cmd_*``, ``ch_rd_*``, ``ch_wr_*``, ``ch_bw_*`` in that order from west to east, spread over the edge
      - M5
    * - east (inner)
-     - ``up_dat_*``, ``dn_dat_*``, ``up_msg_*``, ``dn_msg_*`` from the south upwards, from 2 um; ``scan_in``, ``scan_en``, ``rst_n``, ``clk``, ``part_id``, ``scan_out`` about the middle, every fourth track
+     - ``up_dat_*``, ``dn_dat_*``, ``up_msg_*``, ``dn_msg_*`` from the top of the link band downwards; ``clk``, ``rst_n``, ``scan_en``, ``part_id``, ``scan_in``, ``scan_out`` from 2 um above the south edge, every fourth track
      - M4 and M6, M4 for the control pins
    * - west (outer)
      - ``nbr_up_*`` and ``nbr_dn_*``, each level with its inner twin (``up_*`` and ``dn_*``) on the same layer
      - M4 and M6
 
-The link band uses every other track of M4 and of M6 and skips the M6 slots within 0.1 um of a power strap. The twin pins of two copies placed side by side line up, so the relay wires cross the 5 um channel between ``u_chan0`` and ``u_chan1`` straight.
+The link band is ``LINK_BAND_HEIGHT`` (40 um) high. Its top lies 2 um under the extent table, which puts it level with the spine's routing band at the top, and the data lanes take its upper part, next to that band. It uses every other track of M4 and of M6 and skips the M6 slots within 0.1 um of a power strap. The twin pins of two copies placed side by side line up, so the relay wires cross the channel between ``u_chan0`` and ``u_chan1`` straight. The control pins sit at the south end of the inner edge because the top drives them from the spine's segment of the south edge, and for an outer partition that route runs through the port buffer strip under the inner one.
 
 The power grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch, offset 0.513 um), and its supply pins are the M6 straps, which the top's M7 straps cross. The SRAMs' VDD and VSS run across them on M4 and are joined by vias to the M5 straps over them. Taps stand every 25 um in each row, and each row segment ends in a tap cell on both sides. The partition routes on M2 to M6.
+
+Partition views
+---------------
+
+``chan-views`` writes the partition's abstract with ``write_abstract_lef -bloat_occupied_layers`` and its timing models with ``write_timing_model``, from the placed database until the routed one exists. Each model is written in a session that has read only its own corner's libraries, because with several corners loaded every model gets the slow clock-to-output. The sessions read ``constraints/crb_chan_views.sdc``, without a driving cell, set the source latency to zero and propagate the clock once a tree exists. The models of a placed partition have ideal clocks and placement parasitics, so top-level figures that rest on them are estimates.
+
+Floorplan of the top
+--------------------
+
+The top's die follows from the partition's abstract and ``TOP_SPINE_WIDTH`` (``crb_top/floorplan.tcl``). The core is inset by four sites and one row, and its top is a multiple of 2.16 um, a whole number of rows and of M4 tracks, so that SRAMs flush with it have their pins on track.
+
+``crb_top/partitions.tcl`` finds the four copies of ``crb_chan`` by master and places them in a row on the south edge, 5.184 um above the die edge, west to east ``u_chan0`` and ``u_chan1`` upright (R0) and ``u_chan2`` and ``u_chan3`` mirrored (MY), so that every inner edge faces the spine. Each copy's left edge is on the M5 track grid, and a mirrored copy's right edge lies half a pitch off it, so that the south pins of every copy are on the top's M5 tracks. The plain channels between the outer and inner copies are 5.010 um wide. The strip under the partitions holds the top's port buffers and the control routes to the outer partitions, and the margins at the die's east and west edges hold the ties of the outer partitions' unused relay inputs. The partitions' offset of 5.184 um is a whole number of M4 and M6 tracks, so their link pins stay on the top's tracks.
+
+``crb_top/macros.tcl`` places the spine's SRAMs by query, each on the site grid and with its pins on M4 tracks.
+
+- The north row, flush with the core top and centred in the spine, holds the data SRAMs of ways 0 and 1 as a pin-facing pair (MY and R0) around a channel of 10.8 um that holds their L2 registers, then the tag SRAM back to back with way 1 and mirrored, so that its pins face a middle channel of 16.2 um, then ways 2 and 3 as a second pair. The way select sits in the middle channel and under the tag SRAM, between the two pairs.
+- The link band, ``TOP_BAND_HEIGHT`` (15 um) high, runs across the spine under the north row. Over the SRAMs only M6 runs east to west, so the partition links cross the spine here. A soft placement blockage keeps the placer's cells out of the band and still lets repair buffer the lanes.
+- The move buffer pair stands directly under the band, centred, with both SRAMs facing one central channel of 10.8 um that opens into the band.
+- The host and metadata logic is left to the placer in the south of the spine, where its pins are.
+
+Every signal pin of the top is on the south edge on M5, in the order of ``flow/crb_top/pin_order.txt``. That file is written by ``flow/crb_top/pin_order.tcl`` from the port list of ``rtl/crb_top.sv`` and is committed as the pin order handed to the controller complex. It lists channel 0, channel 1, the host ports, ``clk``, ``rst_n`` and the scan ports, the metadata ports, channel 2 and channel 3. Each channel group is in its partition's south order, reversed for the mirrored copies. ``crb_top/pins.tcl`` places every channel pin straight below the partition pin that its net reaches, and spreads the other pins over the spine's segment of the edge, at least two M5 tracks apart.
+
+The top's grid has M1 and M2 rails, M5 and M6 straps as in the partition, M7 straps (0.544 um) and the chip's M8 and M9 straps (1.6 um, each rail every 50 um). Over the partitions the M7 straps stand at 21.6 um a pair and cross the partitions' M6 supply pins, and over the spine and the strips at 10.8 um, half that pitch, for the spine's seven SRAMs. The partitions have a macro grid of their own whose M7 straps replace the core grid's over them. The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8 to M9 one of 0.114 um, because pdngen's default arrays break the kit's via spacing. The supply pins of the top are its M9 straps. The top routes signals on M2 to M7.
 
 Scan
 ----
 
 ``scan_replace.tcl`` swaps every ``DFFHQNx<n>`` for the ``SDFHx<n>`` of the same Vt after the floorplan, connects its SE to ``scan_en``, and stops on any other register without a scan twin. It also connects to ``scan_en`` the test enable of any clock gate that is tied off. Both flops store D inverted on QN, and SDFH also inverts SI, so each flop of a chain inverts.
 
-``scan_stitch.tcl`` runs after global placement. It walks the flops in rows of 5.4 um, in alternate directions, and cuts the walk into one chain per ``scan_in`` bit (six in the partition), each of at most 2,000 flops. A chain starts at a buffer on ``scan_in[i]`` and ends at a buffer on ``scan_out[i]``, with an inverter ahead of it when the chain is odd, so that every chain passes its data through uninverted. The RTL's tie on ``scan_out`` is removed. Repair and legal placement then follow. The chain figures of a run stand in the log of its global placement (FLW-0133).
+``scan_stitch.tcl`` runs after global placement. It walks the flops in rows of 5.4 um, in alternate directions, and cuts the walk into one chain per ``scan_in`` bit of the level, each of at most 2,000 flops. A ``scan_in`` bit that already reaches a hardened partition belongs to that partition's chain and is left alone, so the partition stitches six chains and the top eight (``scan_in[7:0]``), while bits 8 to 31 pass through the partitions as the RTL connects them. A chain starts at a buffer on ``scan_in[i]`` and ends at a buffer on ``scan_out[i]``, with an inverter ahead of it when the chain is odd, so that every chain passes its data through uninverted. The RTL's tie on ``scan_out`` is removed. Repair and legal placement then follow. The chain figures of a run stand in the log of its global placement (FLW-0133).
 
 Checks
 ------
@@ -145,9 +240,89 @@ Checks
 
    * - script
      - fails on
-   * - ``flow/common/check_placed.tcl`` (end of ``chan-place``)
-     - a warning while the flow SDC is read (a name that matches nothing), any finding of ``check_setup`` (unconstrained endpoints, unclocked registers, loops), an SRAM that is not fixed, leaves the core or overlaps another, ``check_placement``, a supply pin that is not on a supply net, ``check_power_grid`` on VDD or VSS
-   * - ``signoff run --early`` (``chan-check``)
+   * - ``flow/common/check_placed.tcl`` (end of ``chan-place`` and ``top-place``)
+     - a warning while the flow SDC is read (a name that matches nothing), any finding of ``check_setup`` (unconstrained endpoints, unclocked registers, loops), a macro without a timing view, a macro that is not fixed, leaves the core or overlaps another, ``check_placement``, a supply pin that is not on a supply net, ``check_power_grid`` on VDD or VSS
+   * - ``signoff run --early`` (``chan-check``, ``top-check``)
      - the SDC checks, the exceptions and the tap rule, in both modes
-   * - ``flow/check_floorplan.tcl`` (``chan-check``)
-     - an outline off 81 by 171 um, utilization off 54% by more than 6 points, an SRAM that is not upright, off the site grid or M4 tracks, less than 14 um from a core edge without being flush, with pins toward a core edge or facing no other SRAM, a cell in an SRAM's keep-out, a pin on the wrong edge, out of the south order, off its twin's height, above M6, on a supply strap or over an SRAM, supply pins off M6, routing layers beyond M6, a chain that breaks, forks or does not end at its own ``scan_out``, more than 2,000 flops on a chain, a register on no chain, an SE off ``scan_en``
+   * - ``flow/check_floorplan.tcl`` on a partition (``chan-check``)
+     - an outline off ``CHAN_CORE_SITES`` by ``CHAN_CORE_ROWS``, a core top off the M4 tracks, utilization off 54% by more than 6 points, an SRAM that is not upright or fixed, off the site grid or M4 tracks, less than 14 um from a core edge without being flush, with pins toward a core edge or facing no other SRAM within 30 um, a cell in an SRAM's keep-out, a pin on the wrong edge, out of the south order, off its twin's height, above M6, on a supply strap or over an SRAM, supply pins off M6, routing layers beyond M6, a chain that breaks, forks or does not end at its own ``scan_out``, more than 2,000 flops on a chain, a register on no chain, an SE off ``scan_en``
+   * - ``flow/check_floorplan.tcl`` on the top (``top-check``)
+     - an aspect ratio off 2.5 by more than 0.2, a spine off ``TOP_SPINE_WIDTH`` or off 52% utilization by more than 6 points, partitions out of the order ``u_chan0`` to ``u_chan3``, not R0, R0, MY, MY, not fixed, not level, more than 6 um above the core's south edge, a plain channel over 10 um, the SRAM rules above (the tag SRAM facing the middle channel instead of another SRAM), an SRAM outside the spine, a data or tag SRAM off the north row, no link band of 10 to 15 um under the row or a macro in it, a move buffer that is not directly under the band or whose halves do not face each other, a cell in a macro's or partition's keep-out, M7 straps over the spine at other than twice the density over a partition, supply pins off M9, a signal pin above M7, off the south edge, out of the pin order file's order, a channel pin not straight below its partition's pin, another pin outside the spine's segment, the scan rules above, where a chain may pass through a partition from its ``scan_in`` to the ``scan_out`` of the same bit
+
+First synthesis
+---------------
+
+The partition's first synthesis (slow corner, before scan) set ``SEARCH_WIDTH``. The counts include the buffers that ABC inserts, and the areas are those of the cells without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SEARCH_WIDTH``
+     - cells
+     - flops
+     - cell area
+   * - 64
+     - 77,244
+     - 12,620
+     - 9,670 um²
+   * - 128
+     - 69,154
+     - 11,526
+     - 8,763 um²
+   * - 256
+     - 75,108
+     - 11,267
+     - 9,361 um²
+
+128 comes nearest to the planned 25,000 instances and stays the parameter's value. At 64 the row summaries add more flops than six chains of 2,000 can hold. Even at 128 the partition has 2.8 times the planned cells. The four link receivers, each with an 8-entry buffer, take 28,184 cells and the run allocator 14,476. The top's own logic synthesizes to 76,516 cells (9,892 um²) and 14,876 flops, of which the spine's two 8-entry link receivers take 28,824 cells. At the planned 81 by 171 um the partition's floorplan is 94.5% full before scan and macro placement stops (MPL-0065), so the outline above replaces the planned one.
+
+Placed results
+--------------
+
+.. list-table:: Placement at SS (RTL of the first synthesis, ``SEARCH_WIDTH`` 128, LVT and RVT)
+   :header-rows: 1
+
+   * - level
+     - cells
+     - utilization
+     - WNS
+     - TNS
+     - place time
+   * - ``crb_chan``
+     - 70,837 and 4,016 taps
+     - 55.2% of the core
+     - -198.8 ps
+     - -7,013 ps
+     - 26 min
+   * - ``crb_top``
+     - 75,211 and 13,833 taps
+     - 51.4% of the spine
+     - 0.0 ps (estimate)
+     - 0 ps (estimate)
+     - 17 min
+
+The top's slack rests on the partition's model from its placed database and on the SRAMs' typical view, so it is an estimate. The partition misses on the run allocator. Of 331 failing endpoints, 135 are its window registers, 66 its cursor mask and 20 its free count, and 83 are relay data registers.
+
+.. list-table:: Timing loops at SS after placement (``chan-loops``, ``top-loops``)
+   :header-rows: 1
+
+   * - loop
+     - as placed
+     - with LVT cells alone
+     - worst path
+   * - L3 way select
+     - 168.6 ps
+     - 270.8 ps
+     - ``u_l3_tags`` to the response queue
+   * - L1 hazard compare
+     - 222.2 ps
+     - 361.8 ps
+     - tracker ``pages`` to tracker ``pages``
+   * - extent update
+     - 110.5 ps
+     - 236.8 ps
+     - queue read index to ``result_bits``
+   * - run allocator
+     - -60.4 ps
+     - -60.8 ps
+     - ``current`` to the window registers

@@ -14,26 +14,28 @@ CHAN_RESULTS = $(CHAN_WORK)/results/asap7/crb_chan/base
 CHAN_LOGS = $(CHAN_WORK)/logs/asap7/crb_chan/base
 CHAN_REPORTS = $(CHAN_WORK)/reports/asap7/crb_chan/base
 CHAN_DESIGN = $(PROJECT_HOME)/designs/crb_chan.json
-CHAN_VERILOG_FILES ?= $(addprefix $(PROJECT_HOME)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHAN_DESIGN)))
+CHAN_VERILOG_FILES ?= $(addprefix $(PROJECT_HOME)/,$(shell test -f $(CHAN_DESIGN) && \
+	python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHAN_DESIGN)))
 CHAN_SEARCH_WIDTH ?=
-CHAN_CORE_SITES ?=
 CHAN_SIGNOFF_CONFIG ?= signoff/crb_chan.toml
 CHAN_PLACED = $(CHAN_RESULTS)/3_place.odb
+CHAN_VIEWS = $(CHAN_WORK)/views
+# the placed database stands in until the partition is routed
+CHAN_VIEW_SOURCE ?= $(CHAN_PLACED)
 
 CHAN_FLOW = cd $(PROJECT_HOME) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_HOME)/flow/crb_chan/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(CHAN_WORK) PROJECT_HOME=$(PROJECT_HOME) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' CHAN_VERILOG_FILES='$(CHAN_VERILOG_FILES)' \
-	$(if $(CHAN_SEARCH_WIDTH),VERILOG_TOP_PARAMS='SEARCH_WIDTH $(CHAN_SEARCH_WIDTH)') \
-	$(if $(CHAN_CORE_SITES),CHAN_CORE_SITES=$(CHAN_CORE_SITES))
+	$(if $(CHAN_SEARCH_WIDTH),VERILOG_TOP_PARAMS='SEARCH_WIDTH $(CHAN_SEARCH_WIDTH)')
 
 CHAN_CHECK_ENV = cd $(PROJECT_HOME) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	FLOW_CONFIG=flow/crb_chan/config.mk FLOW_SDC=constraints/crb_chan_flow.sdc
 
-.PHONY: chan-synth chan-place chan-check chan-check-rotated chan-clean
+.PHONY: chan-synth chan-place chan-check chan-check-rotated chan-loops chan-views chan-clean
 
 chan-synth:
-	test -n "$(CHAN_VERILOG_FILES)"
+	@test -n "$(CHAN_VERILOG_FILES)" || { echo "chan-synth: no RTL files, $(CHAN_DESIGN) is missing"; false; }
 	$(CHAN_FLOW) synth
 	awk '/design hierarchy/ {found = 1} found && $$3 == "crb_chan" {print "crb_chan: " $$1 " cells, " $$2 " um2 with the SRAMs"; exit}' \
 	  $(CHAN_REPORTS)/synth_stat.txt
@@ -55,10 +57,106 @@ chan-check-rotated:
 	$(CHAN_CHECK_ENV) PLACED_ODB=$(CHAN_RESULTS)/3_place_rotated.odb \
 	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 
+# slack of the extent update and run allocator loops, as placed and with LVT cells alone
+chan-loops:
+	$(CHAN_CHECK_ENV) PLACED_ODB=$(CHAN_PLACED) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -log $(CHAN_LOGS)/3_8_loop_slack.log -exit flow/common/loop_slack.tcl
+
+# abstract and timing models, one corner a session
+chan-views:
+	mkdir -p $(CHAN_VIEWS)
+	for corner in slow fast; do \
+	  cd $(PROJECT_HOME) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner VIEW_DIR=$(CHAN_VIEWS) \
+	    VIEW_ODB=$(CHAN_VIEW_SOURCE) $(OPENROAD) -no_init -log $(CHAN_VIEWS)/views_$$corner.log -exit flow/crb_chan/views.tcl \
+	    || exit 1; \
+	done
+
 chan-clean:
 	rm -rf $(CHAN_WORK)
 
 # crb_top
-.PHONY: top-synth top-place
-top-synth top-place:
-	@echo "$@: the top level is not set up yet (flow/crb_top/config.mk)"; false
+TOP_WORK = $(FLOW_BUILD)/crb_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/crb_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/crb_top/base
+TOP_DESIGN = $(PROJECT_HOME)/design.json
+TOP_VERILOG_FILES ?= $(addprefix $(PROJECT_HOME)/,$(shell test -f $(TOP_DESIGN) && \
+	python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN)))
+TOP_SYNTH = $(TOP_RESULTS)/1_2_yosys.v
+TOP_SIGNOFF_CONFIG ?= signoff/crb_top.toml
+TOP_PLACED = $(TOP_RESULTS)/3_place.odb
+TOP_ROUTED = $(TOP_RESULTS)/5_1_grt.odb
+
+TOP_FLOW = cd $(PROJECT_HOME) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_HOME)/flow/crb_top/config.mk FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(TOP_WORK) PROJECT_HOME=$(PROJECT_HOME) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' CHAN_VIEWS=$(CHAN_VIEWS)
+
+TOP_CHECK_ENV = cd $(PROJECT_HOME) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DIR=$(CHAN_VIEWS) \
+	FLOW_CONFIG=flow/crb_top/config.mk FLOW_SDC=constraints/crb_top_flow.sdc
+
+.PHONY: top-synth top-floorplan top-place top-grt top-check top-check-unmirrored top-loops top-band top-pin-order top-clean
+
+# The partition is a black box here, so the top's netlist needs no views. The slang frontend writes the
+# partition's default parameter on each copy, which OpenROAD's netlist reader refuses, so it is dropped.
+top-synth:
+	@test -n "$(TOP_VERILOG_FILES)" || { echo "top-synth: no RTL files, $(TOP_DESIGN) is missing"; false; }
+	$(TOP_FLOW) $(TOP_SYNTH)
+	! grep -q "crb_chan #" $(TOP_SYNTH) || perl -0pi -e 's/crb_chan #\(\s*\.SEARCH_WIDTH\([^)]*\)\s*\) /crb_chan /g' $(TOP_SYNTH)
+	@! grep -q "crb_chan #" $(TOP_SYNTH) || { echo "top-synth: a partition copy keeps a parameter"; false; }
+
+top-floorplan: top-synth
+	@test -f $(CHAN_VIEWS)/crb_chan.lef || { echo "top-floorplan: no partition views, run chan-views"; false; }
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+	$(TOP_CHECK_ENV) PLACED_ODB=$(TOP_PLACED) \
+	  $(OPENROAD) -no_init -log $(TOP_LOGS)/3_6_check_placed.log -exit flow/common/check_placed.tcl
+
+top-grt: top-place
+	$(TOP_CHECK_ENV) PLACED_ODB=$(TOP_PLACED) ROUTED_ODB=$(TOP_ROUTED) CONGESTION_REPORT=$(TOP_WORK)/congestion.rpt \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -log $(TOP_LOGS)/5_1_grt.log -exit flow/crb_top/global_route.tcl
+
+top-check:
+	cd $(PROJECT_HOME) && $(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --early $(TOP_PLACED)
+	$(TOP_CHECK_ENV) PLACED_ODB=$(TOP_PLACED) \
+	  $(OPENROAD) -no_init -log $(TOP_LOGS)/3_7_check_floorplan.log -exit flow/check_floorplan.tcl
+
+# expected to fail: check_floorplan.tcl must refuse the placed top with u_chan2 turned upright
+top-check-unmirrored:
+	$(TOP_CHECK_ENV) PLACED_ODB=$(TOP_PLACED) ROTATED_ODB=$(TOP_RESULTS)/3_place_unmirrored.odb ROTATE_INST=u_chan2 ROTATE_ORIENT=R0 \
+	  $(OPENROAD) -no_init -exit flow/common/rotate_macro.tcl
+	$(TOP_CHECK_ENV) PLACED_ODB=$(TOP_RESULTS)/3_place_unmirrored.odb \
+	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+
+# slack of the way select and hazard compare, as placed and with LVT cells alone
+top-loops:
+	$(TOP_CHECK_ENV) PLACED_ODB=$(TOP_PLACED) \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -log $(TOP_LOGS)/3_8_loop_slack.log -exit flow/common/loop_slack.tcl
+
+# global-route congestion of the link band, with a picture of the die
+top-band:
+	$(TOP_CHECK_ENV) ROUTED_ODB=$(TOP_ROUTED) CONGESTION_PNG=$(TOP_WORK)/crb_top_congestion.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui -log $(TOP_LOGS)/5_2_band_congestion.log -exit flow/crb_top/band_congestion.tcl
+
+# the pin order file is committed, and this regenerates it from the RTL's port list
+top-pin-order:
+	cd $(PROJECT_HOME) && tclsh flow/crb_top/pin_order.tcl rtl/crb_top.sv flow/crb_top/pin_order.txt
+
+top-clean:
+	rm -rf $(TOP_WORK)
+
+# both levels
+.PHONY: plan-outline layout-images
+
+# partition outline and spine width from the two synthesis reports
+plan-outline:
+	cd $(PROJECT_HOME) && tclsh flow/plan_outline.tcl $(CHAN_REPORTS)/synth_stat.txt \
+	  $(TOP_WORK)/reports/asap7/crb_top/base/synth_stat.txt $(FLOW_HOME)/platforms/asap7
+
+# placed layout of each level as a PNG
+layout-images:
+	cd $(PROJECT_HOME) && QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(CHAN_PLACED) LAYOUT_PNG=$(CHAN_WORK)/crb_chan_placed.png \
+	  $(OPENROAD) -no_splash -gui -exit flow/common/layout_image.tcl
+	cd $(PROJECT_HOME) && QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(TOP_PLACED) LAYOUT_PNG=$(TOP_WORK)/crb_top_placed.png \
+	  $(OPENROAD) -no_splash -gui -exit flow/common/layout_image.tcl

@@ -16,8 +16,17 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib
   }
 }
+# a macro's view is the kit's, or else a hardened partition's slow model
 foreach master [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]] {
-  read_liberty $platform/lib/NLDM/$master.lib
+  set view $platform/lib/NLDM/$master.lib
+  if {![file exists $view] && [info exists ::env(VIEW_DIR)]} {
+    set view $::env(VIEW_DIR)/${master}_slow.lib
+  }
+  if {![file exists $view]} {
+    fail "no timing view of $master"
+    continue
+  }
+  read_liberty $view
 }
 
 # constraints that match nothing

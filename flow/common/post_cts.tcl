@@ -7,6 +7,6 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement
 global_connect

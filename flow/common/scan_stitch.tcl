@@ -64,20 +64,54 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 
-set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+# chains of this level
+# A scan_in bit that reaches a hardened block, through port buffers, belongs to that block's chain and is
+# left alone.
+proc reaches_block {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        return 1
+      }
+      if {[regexp {^(BUF|INV)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] && ![reaches_block [$bterm getNet]]} {
+    lappend chains $index
+  }
+}
+set chains [lsort -integer $chains]
 set limit $::env(SCAN_CHAIN_LIMIT)
-set length [expr {([llength $flops] + $chains - 1) / $chains}]
-if {$chains == 0 || $length > $limit} {
-  utl::error FLW 131 "[llength $flops] scan flops on $chains chains need $length a chain, over the limit of $limit"
+set length [expr {[llength $chains] ? ([llength $flops] + [llength $chains] - 1) / [llength $chains] : 0}]
+if {[llength $chains] == 0 || $length > $limit} {
+  utl::error FLW 131 "[llength $flops] scan flops on [llength $chains] chains need $length a chain, over the limit of $limit"
 }
 
 # stitching
 # The first flop takes scan_in through a buffer. An odd chain ends in an inverter ahead of the scan_out buffer,
 # so that each chain passes its data through uninverted.
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * [llength $flops] / $chains}] [expr {($chain + 1) * [llength $flops] / $chains - 1}]]
+set count [llength $chains]
+for {set position 0} {$position < $count} {incr position} {
+  set chain [lindex $chains $position]
+  set members [lrange $flops [expr {$position * [llength $flops] / $count}] [expr {($position + 1) * [llength $flops] / $count - 1}]]
   set first [lindex $members 0 2]
-  set previous [add_cell $buffer_master scan_in_buffer_$chain $first [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {[$scan_in getNet] eq "NULL"} {
+    $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
+  }
+  set previous [add_cell $buffer_master scan_in_buffer_$chain $first [$scan_in getNet]]
   foreach member $members {
     set inst [lindex $member 2]
     [$inst findITerm SI] connect $previous

@@ -6,7 +6,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export ASAP7_USE_VT = LVT RVT SLVT
+export ASAP7_USE_VT = LVT RVT
 
 # synthesis
 # slang reads the RTL's concurrent assertions, which the stock Verilog frontend refuses
@@ -23,6 +23,9 @@ export POST_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/common/scan_replace.tcl
 export TAPCELL_TCL = $(PROJECT_HOME)/flow/common/tapcell.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# Every macro is placed by script, but the macro placer still runs and refuses a macro that does not fit
+# the core with this halo, which a full-height partition at the top does with the platform's 10 um.
+export MACRO_PLACE_HALO = 2 2
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/common/scan_stitch.tcl

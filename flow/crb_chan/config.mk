@@ -11,6 +11,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(CHAN_MACROS),$(PLATFORM_DIR)/lib/NLDM
 include $(PROJECT_HOME)/flow/common/settings.mk
 
 # floorplan
+# outline, derived from the synthesized cell area by flow/plan_outline.tcl
+export CHAN_CORE_SITES = 2007
+export CHAN_CORE_ROWS = 895
 export PRE_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/crb_chan/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_HOME)/flow/crb_chan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/crb_chan/macros.tcl
@@ -18,12 +21,12 @@ export PDN_TCL = $(PROJECT_HOME)/flow/crb_chan/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# power straps on M6, which the side pins keep clear of, and the link band under the SRAMs
+# power straps on M6, which the side pins keep clear of, and the link band under the extent table
 export M6_STRAP_WIDTH = 0.288
 export M6_STRAP_SPACING = 0.096
 export M6_STRAP_PITCH = 5.4
 export M6_STRAP_OFFSET = 0.513
-export LINK_BAND_TOP = 43.0
+export LINK_BAND_HEIGHT = 40.0
 
 # placement
 export PLACE_DENSITY = 0.60

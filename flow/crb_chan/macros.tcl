@@ -36,13 +36,18 @@ set inner_x [expr {round($inner_x / 0.054) * 0.054}]
 # extent table against the north edge
 # A top edge flush with the core keeps the SRAM's M4 pins on track, since the height is a whole number of tracks.
 set extent [instances_of fakeram_256x128]
-set extent_y [expr {$core_top - 84.0}]
+set extent_height [expr {[[[lindex $extent 0] getMaster] getHeight] / double($dbu)}]
+set extent_y [expr {$core_top - $extent_height}]
 place [lindex $extent 0] $outer_x $extent_y MY
 place [lindex $extent 1] $inner_x $extent_y R0
 
-# bitmap below it
-# The gap of 20 M4 tracks is under twice the row halo, so no row is cut between the two pairs.
+# bitmap below the link band
+# The link band runs from edge to edge under the extent table, clear of both halos, and the bitmap stands
+# below it on an M4 track.
+set halo $::env(MACRO_ROWS_HALO_Y)
+set band_bottom [expr {$extent_y - $halo - $::env(LINK_BAND_HEIGHT)}]
 set bitmap [instances_of fakeram_256x64]
-set bitmap_y [expr {$extent_y - 20 * 0.048 - 42.0}]
+set bitmap_height [expr {[[[lindex $bitmap 0] getMaster] getHeight] / double($dbu)}]
+set bitmap_y [expr {0.048 * floor(($band_bottom - $halo - $bitmap_height) / 0.048)}]
 place [lindex $bitmap 0] $outer_x $bitmap_y MY
 place [lindex $bitmap 1] $inner_x $bitmap_y R0

@@ -60,11 +60,15 @@ foreach name $channel {
 }
 
 # link band on both side edges
-# A lane's inner pin (up_*, dn_*) and its outer twin (nbr_up_*, nbr_dn_*) share height and layer, so the relay
-# wires of two abutting copies run straight across the channel between them. The band uses every other
-# track of M4 and M6, and M6 slots keep clear of the power straps.
-set band_low 2.0
-set band_high $::env(LINK_BAND_TOP)
+# The band lies under the extent table, level with the spine's routing band at the top. A lane's inner pin
+# (up_*, dn_*) and its outer twin (nbr_up_*, nbr_dn_*) share height and layer, so the relay wires of two
+# abutting copies run straight across the channel between them. The band uses every other track of M4 and
+# M6, and M6 slots keep clear of the power straps. Data lanes take the top of the band, next to the
+# spine's band, and message lanes the bottom.
+set core [$block getCoreArea]
+set extent_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / double($dbu)}]
+set band_high [expr {[$core yMax] / double($dbu) - $extent_height - $::env(MACRO_ROWS_HALO_Y)}]
+set band_low [expr {$band_high - $::env(LINK_BAND_HEIGHT)}]
 set strap_pitch $::env(M6_STRAP_PITCH)
 set strap_offset $::env(M6_STRAP_OFFSET)
 set strap_span [expr {2 * $::env(M6_STRAP_WIDTH) + $::env(M6_STRAP_SPACING)}]
@@ -78,7 +82,7 @@ foreach y [lmap {y skip} [track_positions M6 y $band_low $band_high] {set y}] {
     lappend slots [list $y M6]
   }
 }
-set slots [lsort -real -index 0 $slots]
+set slots [lsort -real -decreasing -index 0 $slots]
 
 set link [concat [port_names up_dat_*] [port_names dn_dat_*] [port_names up_msg_*] [port_names dn_msg_*]]
 if {[llength $link] > [llength $slots]} {
@@ -90,14 +94,14 @@ foreach name $link slot [lrange $slots 0 [expr {[llength $link] - 1}]] {
   place_on nbr_$name $layer west $y
 }
 
-# clock, reset, scan and partition number in the middle of the inner edge
-set control [concat [port_names scan_in*] scan_en rst_n clk [port_names part_id*] [port_names scan_out*]]
-set tracks [track_positions M4 y 0 $die_height]
-set middle [lsearch -sorted -real -bisect $tracks [expr {$die_height / 2}]]
-set first [expr {$middle - 2 * [llength $control]}]
+# clock, reset, scan and partition number at the south end of the inner edge
+# The top drives them from its pins in the spine's segment of the south edge, and for an outer partition
+# the route runs through the port buffer strip under the inner one, so the pins sit just above that strip.
+set control [concat clk rst_n scan_en [port_names part_id*] [port_names scan_in*] [port_names scan_out*]]
+set tracks [track_positions M4 y 2.0 $band_low]
 set index 0
 foreach name $control {
-  place_on $name M4 east [lindex $tracks [expr {$first + 4 * $index}]]
+  place_on $name M4 east [lindex $tracks [expr {4 * $index}]]
   incr index
 }
 

@@ -4,12 +4,45 @@ export VERILOG_FILES = $(TOP_VERILOG_FILES)
 export SDC_FILE = $(PROJECT_HOME)/constraints/crb_top_flow.sdc
 
 # macros
+# The partition enters as its abstract and one timing model a corner, written by chan-views.
 TOP_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
-export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(CHAN_VIEWS)/crb_chan.lef
 export ADDITIONAL_LIBS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 include $(PROJECT_HOME)/flow/common/settings.mk
 
+export SLOW_LIB_FILES += $(CHAN_VIEWS)/crb_chan_slow.lib
+export FAST_LIB_FILES += $(CHAN_VIEWS)/crb_chan_fast.lib
+
+# synthesis
+export SYNTH_BLACKBOXES = crb_chan
+
 # floorplan
+# The die follows from the partition's abstract and the spine width, which flow/plan_outline.tcl derives from
+# the synthesized cell area.
+export TOP_SPINE_WIDTH = 159.840
+export TOP_STRIP_HEIGHT = 5.184
+export TOP_CHANNEL_WIDTH = 4.992
+export TOP_MARGIN = 4.992
+export TOP_BAND_HEIGHT = 15.0
+export PRE_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/crb_top/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_HOME)/flow/crb_top/footprint.tcl
+export TOP_PIN_ORDER = $(PROJECT_HOME)/flow/crb_top/pin_order.txt
+export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/crb_top/macros.tcl
+export PDN_TCL = $(PROJECT_HOME)/flow/crb_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# power grid
+# M7 straps over the spine stand at half the pitch used over the partitions, for the spine's seven SRAMs.
+export M7_STRAP_WIDTH = 0.544
+export M7_PARTITION_PITCH = 21.6
+export M7_SPINE_PITCH = 10.8
+export CHIP_STRAP_WIDTH = 1.6
+export CHIP_STRAP_PITCH = 50.0
+
+# placement
+# Repair buffers the nets that cross a partition along their Steiner trees, which run over it, and the
+# legalizer must be allowed to move such a buffer out past the partition's half width.
+export PLACE_DENSITY = 0.60
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1100 220}

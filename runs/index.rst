@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack is at SS with the derates and uncertainty of the specification. A dash means that the stage did not produce the figure. Figures that rest on the partition's placed model or on the SRAMs' typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``chan_width_sweep``
+     - ``crb_chan``
+     - snapshot before ``ffdb491``
+     - synthesis at 64, 128, 256
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 8,763 um² cells at 128
+   * - ``chan_planned_outline``
+     - ``crb_chan``
+     - snapshot before ``ffdb491``
+     - macro placement, stopped (MPL-0065)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 81 by 171 um planned
+   * - ``chan_trial_slvt``
+     - ``crb_chan``
+     - snapshot before ``ffdb491``
+     - placement
+     - -2.7 ps
+     - -6.4 ps
+     - not run
+     - \-
+     - \-
+     - die 150.55 by 170.91 um, 54.2%
+   * - ``chan_place_lvt_rvt``
+     - ``crb_chan``
+     - snapshot of 18:40, before ``cace9d2``
+     - placement
+     - -198.8 ps
+     - -7,013 ps
+     - -9.6 ps at FF, ideal clocks
+     - \-
+     - \-
+     - die 108.27 by 237.87 um, 55.2%
+   * - ``top_place_grt``
+     - ``crb_top``
+     - snapshot of 18:40, before ``cace9d2``
+     - global route
+     - 0.0 ps (estimate)
+     - 0 ps (estimate)
+     - not run
+     - 0
+     - \-
+     - die 614.09 by 244.35 um, spine 51.4%
+
+The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
+
+.. toctree::
+
+   chan_first_synthesis
+   chan_outline_and_vt
+   top_trial_placement
