@@ -97,3 +97,8 @@ The plan was reviewed before design work by reading it against the requirements 
      - Channel 0 has the most free sectors, but only in runs of 8. The policy sends every ALLOC 16 there, the answer is always FULL, and relocations of large chunks stop, while channel 1 has long free runs.
      - When the chosen channel cannot serve the size, the remaining eligible channels are tried in order of free count, and the answer is FULL only when all have refused.
      - ``fragmented``
+
+Status
+------
+
+Every testbench run named above passes on the RTL of commit ``9a91075``, and the protocol models pass with each broken variant failing. DR-9 has the placed loops' slack with LVT cells alone in the run records, where the run allocator misses. DR-11 holds at global route of the trial top, with no overflow in the link band. DR-10 waits for the first IR-drop analysis, which needs the routed levels.

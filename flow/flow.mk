@@ -23,7 +23,7 @@ CHAN_VIEWS = $(CHAN_WORK)/views
 # the placed database stands in until the partition is routed
 CHAN_VIEW_SOURCE ?= $(CHAN_PLACED)
 
-CHAN_FLOW = cd $(PROJECT_HOME) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+CHAN_FLOW = cd $(PROJECT_HOME) && $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_HOME)/flow/crb_chan/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(CHAN_WORK) PROJECT_HOME=$(PROJECT_HOME) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' CHAN_VERILOG_FILES='$(CHAN_VERILOG_FILES)' \
@@ -86,7 +86,7 @@ TOP_SIGNOFF_CONFIG ?= signoff/crb_top.toml
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 TOP_ROUTED = $(TOP_RESULTS)/5_1_grt.odb
 
-TOP_FLOW = cd $(PROJECT_HOME) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+TOP_FLOW = cd $(PROJECT_HOME) && $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_HOME)/flow/crb_top/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(TOP_WORK) PROJECT_HOME=$(PROJECT_HOME) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' CHAN_VIEWS=$(CHAN_VIEWS)

@@ -66,6 +66,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - \-
      - die 614.09 by 244.35 um, spine 51.4%
+   * - ``chan_place_9a91075``
+     - ``crb_chan``
+     - ``9a91075``
+     - placement
+     - -366.9 ps
+     - -109,542 ps
+     - not run
+     - \-
+     - \-
+     - die 108.81 by 242.19 um, 55.4%, 78,975 instances
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -74,3 +84,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    chan_first_synthesis
    chan_outline_and_vt
    top_trial_placement
+   chan_place_9a91075
