@@ -19,7 +19,7 @@ Each level is built by OpenROAD-flow-scripts (ORFS) on ASAP7, with the project's
    * - ``chan-loops``
      - slack of the extent update and run allocator loops, as placed and with every cell swapped to LVT (``3_8_loop_slack.log``)
    * - ``chan-views``
-     - the abstract ``crb_chan.lef`` and the timing models ``crb_chan_slow.lib`` and ``crb_chan_fast.lib`` in ``build/flow/crb_chan/views``, from ``CHAN_VIEW_SOURCE`` (``3_place.odb`` until the partition is routed)
+     - the abstract ``crb_chan.lef`` and the timing models ``crb_chan_slow.lib``, ``crb_chan_fast.lib`` and ``crb_chan_typical.lib`` in ``build/flow/crb_chan/views``, from ``CHAN_VIEW_SOURCE`` (``3_place.odb`` until the partition is routed)
    * - ``chan-clean``
      - removes ``build/flow/crb_chan``
    * - ``top-pin-order``
@@ -31,7 +31,7 @@ Each level is built by OpenROAD-flow-scripts (ORFS) on ASAP7, with the project's
    * - ``top-place``
      - ``3_1_place_gp_skip_io.odb`` to ``3_place.odb``, then ``check_placed.tcl``
    * - ``top-grt``
-     - clock tree (``4_cts.odb``) and global route (``5_1_grt.odb``)
+     - global route of the placed top (``5_1_grt.odb``) before its clock tree, with the clock routed as a signal and no repair after the route
    * - ``top-check``
      - ``signoff run signoff/crb_top.toml --early`` and ``check_floorplan.tcl`` on the top's ``3_place.odb``
    * - ``top-check-unmirrored``
@@ -68,7 +68,7 @@ Settings and hooks
    * - placement
      - ``common/scan_stitch.tcl`` after global placement, ``common/post_place.tcl`` after legal placement (setup repair without margin, legal placement again, supply connections of the added cells). At the top the legalizer may move a cell up to 1,100 sites and 220 rows, because repair buffers the nets that cross a partition along Steiner trees that run over it.
    * - clock tree
-     - ``SKIP_CTS_REPAIR_TIMING = 1``, with ``common/post_cts.tcl`` reading the SDC again once the tree is built, then repairing setup to 40 ps and hold to 10 ps of margin at both corners
+     - ``SKIP_CTS_REPAIR_TIMING = 1``, with ``common/post_cts.tcl`` reading the SDC again once the tree is built, then repairing setup to 40 ps and hold to 10 ps of margin at both corners. The top has no tree yet: the stock tree builder balanced the partitions and SRAMs against the registers with 5,162 delay buffers, and the timing report after it did not finish in 13 minutes, so the top's tree needs a macro tree of its own first.
    * - all
      - ``CORNERS = slow fast`` with the SS and FF libraries of both Vt flavours, the SRAMs' typical view in both, and at the top the partition's model of each corner
 
@@ -137,11 +137,11 @@ The height is then rounded to whole rows. The partition's rows plus one are a mu
      - ``crb_chan``
      - ``crb_top`` own
    * - cells after synthesis
-     - 69,150
-     - 76,516
+     - 72,139
+     - 78,335
    * - cell area with scan flops
-     - 9,604 um²
-     - 10,974 um²
+     - 9,928 um²
+     - 11,187 um²
    * - SRAM area
      - 4,213 um²
      - 9,432 um²
@@ -149,13 +149,13 @@ The height is then rounded to whole rows. The partition's rows plus one are a mu
      - 54%
      - 52% of the spine
    * - area
-     - core 25,587 um²
-     - spine 39,243 um²
+     - core 26,189 um²
+     - spine 39,652 um²
    * - outline
-     - 1,997 sites by 879 rows, die 108.270 by 237.870 um
-     - spine 160.992 um wide, die 614.088 by 244.350 um (2.51 to 1)
+     - 2,007 sites by 895 rows, die 108.810 by 242.190 um
+     - spine 159.840 um wide, die 615.060 by 248.670 um (2.47 to 1)
 
-The SRAMs of a partition need 84 um for the extent table, 40 um for the link band and 42 um for the bitmap, with their halos about 170 um, which the 237 um partition holds. The spine's north row needs 122 um of its 161 um.
+The SRAMs of a partition need 84 um for the extent table, 40 um for the link band and 42 um for the bitmap, with their halos about 170 um, which the 242 um partition holds. The spine's north row needs 122 um of its 160 um. A reduction of the link buffers, which take about 40% of the cells at both levels, will shrink every figure of this table, and the outline is derived again from its synthesis.
 
 Floorplan of the partition
 --------------------------
@@ -173,12 +173,12 @@ The four SRAMs stand in two columns against the outer (west) edge. In each pair 
      - inner (R0)
    * - ``fakeram_256x128``
      - extent table
-     - 0.216, 153.600
-     - 33.156, 153.600
+     - 0.216, 157.920
+     - 33.156, 157.920
    * - ``fakeram_256x64``
      - bitmap
-     - 0.216, 67.584
-     - 33.156, 67.584
+     - 0.216, 71.904
+     - 33.156, 71.904
 
 East of the SRAM columns and below the bitmap the core stays free for the channel data path from the south edge and for the relay between the side edges.
 
@@ -205,14 +205,14 @@ The power grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um pitc
 Partition views
 ---------------
 
-``chan-views`` writes the partition's abstract with ``write_abstract_lef -bloat_occupied_layers`` and its timing models with ``write_timing_model``, from the placed database until the routed one exists. Each model is written in a session that has read only its own corner's libraries, because with several corners loaded every model gets the slow clock-to-output. The sessions read ``constraints/crb_chan_views.sdc``, without a driving cell, set the source latency to zero and propagate the clock once a tree exists. The models of a placed partition have ideal clocks and placement parasitics, so top-level figures that rest on them are estimates.
+``chan-views`` writes the partition's abstract with ``write_abstract_lef -bloat_occupied_layers`` and its timing models at SS, FF and TT with ``write_timing_model``, from the placed database until the routed one exists. The flow reads the first two, and sign-off also needs the typical one. Each model is written in a session that has read only its own corner's libraries, because with several corners loaded every model gets the slow clock-to-output. The sessions read ``constraints/crb_chan_views.sdc``, without a driving cell, set the source latency to zero and propagate the clock once a tree exists. The models of a placed partition have ideal clocks and placement parasitics, so top-level figures that rest on them are estimates.
 
 Floorplan of the top
 --------------------
 
 The top's die follows from the partition's abstract and ``TOP_SPINE_WIDTH`` (``crb_top/floorplan.tcl``). The core is inset by four sites and one row, and its top is a multiple of 2.16 um, a whole number of rows and of M4 tracks, so that SRAMs flush with it have their pins on track.
 
-``crb_top/partitions.tcl`` finds the four copies of ``crb_chan`` by master and places them in a row on the south edge, 5.184 um above the die edge, west to east ``u_chan0`` and ``u_chan1`` upright (R0) and ``u_chan2`` and ``u_chan3`` mirrored (MY), so that every inner edge faces the spine. Each copy's left edge is on the M5 track grid, and a mirrored copy's right edge lies half a pitch off it, so that the south pins of every copy are on the top's M5 tracks. The plain channels between the outer and inner copies are 5.010 um wide. The strip under the partitions holds the top's port buffers and the control routes to the outer partitions, and the margins at the die's east and west edges hold the ties of the outer partitions' unused relay inputs. The partitions' offset of 5.184 um is a whole number of M4 and M6 tracks, so their link pins stay on the top's tracks.
+``crb_top/partitions.tcl`` finds the four copies of ``crb_chan`` by master and places them in a row on the south edge, 5.184 um above the die edge, west to east ``u_chan0`` and ``u_chan1`` upright (R0) and ``u_chan2`` and ``u_chan3`` mirrored (MY), so that every inner edge faces the spine. Each copy's left edge is on the M5 track grid, and a mirrored copy's right edge lies half a pitch off it, so that the south pins of every copy are on the top's M5 tracks. The plain channels between the outer and inner copies are about 5 um wide (4.998 um at the current outline). The strip under the partitions holds the top's port buffers and the control routes to the outer partitions, and the margins at the die's east and west edges hold the ties of the outer partitions' unused relay inputs. The partitions' offset of 5.184 um is a whole number of M4 and M6 tracks, so their link pins stay on the top's tracks.
 
 ``crb_top/macros.tcl`` places the spine's SRAMs by query, each on the site grid and with its pins on M4 tracks.
 
@@ -279,31 +279,45 @@ The partition's first synthesis (slow corner, before scan) set ``SEARCH_WIDTH``.
 Placed results
 --------------
 
-.. list-table:: Placement at SS (RTL of the first synthesis, ``SEARCH_WIDTH`` 128, LVT and RVT)
+Two runs have been placed at each level. The first took the RTL of the first synthesis, with the control pins of the partition in the middle of its inner edge. The second took the RTL of the current allocator and the outline of this manual. No level has been routed in detail or signed off, and the top's figures rest on the partition's model from its placed database and on the SRAMs' typical view, so they are estimates.
+
+.. list-table:: Placement at SS (``SEARCH_WIDTH`` 128, LVT and RVT)
    :header-rows: 1
 
-   * - level
+   * - run
      - cells
      - utilization
      - WNS
      - TNS
      - place time
-   * - ``crb_chan``
+   * - ``crb_chan``, first
      - 70,837 and 4,016 taps
      - 55.2% of the core
      - -198.8 ps
      - -7,013 ps
      - 26 min
-   * - ``crb_top``
+   * - ``crb_chan``, second
+     - 74,941 and 4,080 taps
+     - 55.4% of the core
+     - -366.9 ps
+     - -109,542 ps
+     - 21 min
+   * - ``crb_top``, first
      - 75,211 and 13,833 taps
      - 51.4% of the spine
-     - 0.0 ps (estimate)
-     - 0 ps (estimate)
+     - 0.0 ps
+     - 0 ps
+     - 17 min
+   * - ``crb_top``, second
+     - 76,813 and 14,041 taps
+     - 51.4% of the spine
+     - 0.0 ps
+     - 0 ps
      - 17 min
 
-The top's slack rests on the partition's model from its placed database and on the SRAMs' typical view, so it is an estimate. The partition misses on the run allocator. Of 331 failing endpoints, 135 are its window registers, 66 its cursor mask and 20 its free count, and 83 are relay data registers.
+The partition misses in the run allocator. In the first run, of 331 failing endpoints, 135 were its window registers, 66 its cursor mask and 20 its free count, and 83 were relay data registers. The worst path ran from the offset of a freed run through its mask and a 128-bit population count to the free count delta, 37 cells deep.
 
-.. list-table:: Timing loops at SS after placement (``chan-loops``, ``top-loops``)
+.. list-table:: Timing loops at SS after placement (``chan-loops``, ``top-loops``, second run)
    :header-rows: 1
 
    * - loop
@@ -311,18 +325,63 @@ The top's slack rests on the partition's model from its placed database and on t
      - with LVT cells alone
      - worst path
    * - L3 way select
-     - 168.6 ps
-     - 270.8 ps
-     - ``u_l3_tags`` to the response queue
+     - 238.1 ps
+     - 399.0 ps
+     - L2 data row to the response port register
    * - L1 hazard compare
-     - 222.2 ps
-     - 361.8 ps
-     - tracker ``pages`` to tracker ``pages``
+     - 247.2 ps
+     - 391.4 ps
+     - tracker entry to the relocation job registers
    * - extent update
-     - 110.5 ps
-     - 236.8 ps
-     - queue read index to ``result_bits``
+     - 192.4 ps
+     - 278.0 ps
+     - queue read index to the result register
    * - run allocator
-     - -60.4 ps
-     - -60.8 ps
-     - ``current`` to the window registers
+     - -273.9 ps
+     - -272.3 ps
+     - queue read index to the window registers
+
+In the first run the run allocator loop missed by 60.4 ps, from the ``current`` window select to the window registers, and the other three loops held at least 110 ps.
+
+The top's global route (second run) took 4.5 minutes and ended with no overflow on any layer. Without repair after the route its slack was -30.7 ps, on 47 paths from the L3 park register to the response queue. In the first run, with the partition's control pins in the middle of its inner edge, the routes from the spine's pins to the outer partitions' ``scan_in`` and ``rst_n`` went around the inner partitions and missed by up to 361 ps, which moved those pins to the south end of the edge.
+
+.. list-table:: Global route of the link band (``top-band``, second run, band 159.8 by 15 um)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - tracks used in the band
+     - used under the band
+     - overflow
+   * - M2
+     - horizontal
+     - 64.0%
+     - 72.1%
+     - 0
+   * - M3
+     - vertical
+     - 38.9%
+     - 62.4%
+     - 0
+   * - M4
+     - horizontal
+     - 61.0%
+     - 50.1%
+     - 0
+   * - M5
+     - vertical
+     - 41.4%
+     - 43.3%
+     - 0
+   * - M6
+     - horizontal
+     - 64.0%
+     - 47.6%
+     - 0
+   * - M7
+     - vertical
+     - 44.6%
+     - 42.6%
+     - 0
+
+The used share counts every track that the router may not take, so it includes the supply straps and the platform's reserve of 25% on every layer. The band carries the links on its horizontal layers (M4 and M6 above the rest of the spine), and the densest region of the congestion picture is where the lanes turn down into the move buffer's central channel.

@@ -65,7 +65,7 @@ chan-loops:
 # abstract and timing models, one corner a session
 chan-views:
 	mkdir -p $(CHAN_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  cd $(PROJECT_HOME) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner VIEW_DIR=$(CHAN_VIEWS) \
 	    VIEW_ODB=$(CHAN_VIEW_SOURCE) $(OPENROAD) -no_init -log $(CHAN_VIEWS)/views_$$corner.log -exit flow/crb_chan/views.tcl \
 	    || exit 1; \

@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "crb_chan"
 lef = "build/flow/crb_chan/views/crb_chan.lef"
 gds = "build/flow/crb_chan/results/asap7/crb_chan/base/6_final.gds"
-lib = { slow = "build/flow/crb_chan/views/crb_chan_slow.lib", fast = "build/flow/crb_chan/views/crb_chan_fast.lib" }
+lib = { slow = "build/flow/crb_chan/views/crb_chan_slow.lib", typical = "build/flow/crb_chan/views/crb_chan_typical.lib", fast = "build/flow/crb_chan/views/crb_chan_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

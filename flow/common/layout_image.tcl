@@ -16,6 +16,7 @@ gui::fit
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
-set resolution [expr {max([lindex $area 2], [lindex $area 3]) / 1600.0}]
+# a cell row must span a pixel or the cells are not drawn
+set resolution 0.15
 save_image -area $area -resolution $resolution $::env(LAYOUT_PNG)
 utl::info FLW 161 "layout of [file tail $::env(LAYOUT_ODB)] in $::env(LAYOUT_PNG)"

@@ -1,6 +1,4 @@
-# Slack of the four timing loops at the slow corner on a placed database, as built and again with every
-# standard cell swapped to its LVT twin, which the kit update leaves in place of the withdrawn SLVT cells.
-# Nothing is written back.
+# The swap to LVT twins below stays in this session, and nothing is written back.
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set level [$block getName]
@@ -24,8 +22,8 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
 # loops by the registers that they start from and end at
-# The way select starts at the L2 row and tag registers, and the hazard compare at the tracker's pages and
-# the L2 page. The extent update ends at the result registers of its banks and the run allocator at its
+# The way select starts at the L2 row and tag registers, and the hazard compare at the tracker's entries
+# and valid bits. The extent update ends at the result registers of its banks and the run allocator at its
 # window and cursor registers, from wherever they start, and the clock gate enables of those registers
 # are part of the loop.
 set loops [dict create \
@@ -34,7 +32,7 @@ set loops [dict create \
     "run allocator" {*} {u_runs/g_window*bits* u_runs/g_window*u_gate* u_runs/cursor_mask*}] \
   crb_top [list \
     "L3 way select" {u_lookup/u_pipe/*u_l3_row* u_lookup/u_pipe/*u_l3_tags*} {*} \
-    "L1 hazard compare" {u_lookup/u_tracker/pages* u_lookup/u_pipe/l2_page*} {*}]]
+    "L1 hazard compare" {u_lookup/u_tracker/g_entry*u_entry/q* u_lookup/u_tracker/valid*} {*}]]
 if {![dict exists $loops $level]} {
   utl::error FLW 171 "no loops named for $level"
 }

@@ -1,5 +1,4 @@
-# Writes the partition's timing model for one corner, and at the slow corner also its abstract. A session
-# reads one corner only, because with several loaded every model gets the slow clock-to-output.
+# A session reads one corner only, because with several loaded every model gets the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -10,7 +9,7 @@ set block [ord::get_db_block]
 
 # libraries of the corner
 source $platform/liberty_suppressions.tcl
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS fast FF typical TT} $corner]
 foreach vt {LVT RVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {
     read_liberty $lib

@@ -1,5 +1,3 @@
-# Global-route congestion of the spine's link band, layer by layer, from the routing grid that the global
-# router keeps in the database, and a picture of the congestion over the die.
 read_db $::env(ROUTED_ODB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -112,6 +110,7 @@ proc report_region {title box} {
 lassign $band_box bx0 by0 bx1 by1
 report_region [format "link band, %.2f to %.2f um by %.2f to %.2f um" \
   [expr {$bx0 / double($dbu)}] [expr {$bx1 / double($dbu)}] [expr {$by0 / double($dbu)}] [expr {$by1 / double($dbu)}]] $band_box
+report_region "spine under the band" [list $bx0 0 $bx1 $by0]
 report_region "whole die" [list 0 0 {*}$die_box]
 
 # congestion picture
