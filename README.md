@@ -48,7 +48,7 @@ Open, each with its entry in `signoff/pending` where the check is `signoff`'s:
 - The flow SDC gives `scan_en` a multicycle of eight core cycles, which rests on `scan_en` changing only in test, with no proof or assertion yet.
 - Clock trees, routing, GDS, the hand-off views, the full sign-off runs, coverage, flat timing, IR drop and the ECO have not been run. RTL freeze has not been declared, and the outline is not fixed.
 - The locked limits plan 50,000 cells for the partition and 32,000 for the top, twice the requirements' estimates of 25,000 and 16,000. The size check is judged against the locked figures, which are kept unchanged.
-- CI runs the partition's placement, which takes about 25 minutes, so the CI run is over its 20-minute aim.
+- CI runs the partition's placement, which takes about 25 minutes, and a rehearsal of `.ci/run` in a fresh clone with an empty HOME took 37 minutes, over the 20-minute aim.
 
 ## Layout of the repository
 
