@@ -50,9 +50,17 @@ set_output_delay {*}$outside -max 625 $host_outputs
 set_output_delay {*}$outside -min 0 $host_outputs
 
 # reset and scan
-set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set control_inputs [get_ports {rst_n scan_in[*]}]
 set control_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 625 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 625 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
+
+# scan enable
+# The flow SDC sets scan_enable_clock and times scan_en against the test clock instead. A port delay with a
+# reference pin cannot be replaced later, so it is left out here.
+if {![info exists scan_enable_clock]} {
+  set_input_delay {*}$outside -max 625 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}

@@ -82,7 +82,7 @@ The flow uses LVT and RVT cells and no SLVT (``ASAP7_USE_VT = LVT RVT``). A tria
 Constraints
 -----------
 
-Each level has a sign-off SDC per mode and a flow SDC. The flow SDC reads the functional one and lifts its case analysis on ``scan_en``, so that placement and repair also see the scan shift paths and repair their hold. Its paths keep the core clock's single cycle and need no exception, so the repair builds a fanout tree from ``scan_en`` to every scan flop that meets 1.25 ns. An earlier flow SDC gave them eight cycles, which rested on ``scan_en`` changing only under the shift clock and had no proof, and it was dropped.
+Each level has a sign-off SDC per mode and a flow SDC. The flow SDC reads the functional one and lifts its case analysis on ``scan_en``, so that placement and repair also see the scan shift paths and repair their hold. It adds ``scan_clk``, the shift mode's 10 ns clock, on ``clk`` beside ``core_clk``, declares the two physically exclusive, and gives ``scan_en`` its input delay against ``scan_clk`` alone. This follows the interface rule that ``scan_en`` changes only while ``clk`` runs at the shift period (Interface specification, Clock, reset and test), and both sign-off modes hold ``scan_en`` constant, so no sign-off figure rests on it. Timed at the core clock, the fanout from ``scan_en`` to the 11,600 scan flops and 315 clock gates of a partition missed by up to 199 ps after the clock tree (run record ``chan_clock_tree``), because a clock gate sees the clock about 240 ps before the registers. At-speed capture with ``scan_en`` switching between core clock edges is not supported.
 
 .. list-table::
    :header-rows: 1

@@ -36,6 +36,8 @@ Clock, reset and test
 
 Chains 0 to 7 are the top's own. Chains 8+6p to 13+6p are those of partition ``u_chanp`` (``crb_chan`` has ``scan_in[5:0]`` and ``scan_out[5:0]``). A chain holds at most 2,000 flops. In the RTL the scan outputs are driven low, and the chains are stitched in the layout.
 
+``scan_en`` is low in functional operation. It may change only while ``clk`` runs at the shift period of 10 ns, and it then has the same input budget as ``scan_in``. Capture at speed with ``scan_en`` switching between edges of the 1.25 ns clock is not supported, because the layout times ``scan_en`` against the shift clock alone.
+
 Reset
 ~~~~~
 

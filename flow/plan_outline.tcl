@@ -1,7 +1,8 @@
-# Derives the partition outline and the spine width from the synthesized cell areas of both levels.
-# usage: tclsh flow/plan_outline.tcl CHAN_SYNTH_STAT TOP_SYNTH_STAT PLATFORM_DIR
+# Derives the partition outline and the spine width from the synthesized cell areas of both levels, or
+# from their placed areas where the two placement logs are given.
+# usage: tclsh flow/plan_outline.tcl CHAN_SYNTH_STAT TOP_SYNTH_STAT PLATFORM_DIR ?CHAN_PLACE_LOG TOP_PLACE_LOG?
 
-lassign $argv chan_stat top_stat platform
+lassign $argv chan_stat top_stat platform chan_place_log top_place_log
 
 set site 0.054
 set row 0.27
@@ -72,6 +73,31 @@ proc level_areas {path} {
 
 lassign [level_areas $chan_stat] chan_cells chan_logic chan_macros
 lassign [level_areas $top_stat] top_cells top_logic top_macros
+
+# placed areas
+# The clock trees, hold buffers and later repair add to the placed area. The allowance of 7% for them is an
+# estimate. The first routed partition, on older RTL, grew 14.6% from placement to its final database, most
+# of it in hold buffers that the scan enable's single-cycle timing then cost.
+set growth 1.07
+proc placed_area {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {Design area ([0-9.]+) um\^2} $text -> area]} {
+    error "no design area in $path"
+  }
+  return $area
+}
+if {$chan_place_log ne ""} {
+  set file [open flow/crb_chan/config.mk]
+  set config [read $file]
+  close $file
+  regexp {CHAN_CORE_SITES = ([0-9]+)} $config -> chan_sites_placed
+  regexp {CHAN_CORE_ROWS = ([0-9]+)} $config -> chan_rows_placed
+  set chan_footprint [expr {($chan_sites_placed + 8) * $site * ($chan_rows_placed + 2) * $row}]
+  set chan_logic [expr {$growth * [placed_area $chan_place_log] - $chan_macros}]
+  set top_logic [expr {$growth * ([placed_area $top_place_log] - 4 * $chan_footprint) - $top_macros}]
+}
 set chan_area [expr {($chan_logic + $chan_macros) / $chan_utilization}]
 set spine_area [expr {($top_logic + $top_macros) / $spine_utilization}]
 

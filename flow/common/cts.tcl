@@ -1,3 +1,8 @@
+# shift clock
+# The tree builder stops on a clock pin that carries two clocks (CTS-0114), so the flow SDC's shift clock
+# is removed here. post_cts.tcl reads the SDC again once the tree is built.
+delete_clock [get_clocks scan_clk]
+
 # clock wires
 # The tree is routed on M4 to M6 and estimated as M5 (19 ohm/um). The platform's default clock wire has
 # 51 ohm/um, which makes the builder insert buffers for wire that the router never lays.

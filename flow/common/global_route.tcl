@@ -4,8 +4,18 @@
 # cells were routed again. Setup is repaired after the tree, and only slew, load and hold here.
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# slew and load
+# A margin of 10% keeps the slew under the limit once the nets are extracted, where the first routed
+# run had seven pins up to 6.5 ps over at SS.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
 repair_design_helper
-repair_timing_helper -hold
+
+# hold
+# the hold buffers, which the platform's list bars with the other xp cells, as after the tree
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing_helper -hold -max_buffer_percent 30
 
 detailed_placement
 

@@ -12,8 +12,8 @@ include $(PROJECT_HOME)/flow/common/settings.mk
 
 # floorplan
 # outline, derived from the synthesized cell area by flow/plan_outline.tcl
-export CHAN_CORE_SITES = 1854
-export CHAN_CORE_ROWS = 807
+export CHAN_CORE_SITES = 1959
+export CHAN_CORE_ROWS = 855
 export PRE_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/crb_chan/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_HOME)/flow/crb_chan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/crb_chan/macros.tcl

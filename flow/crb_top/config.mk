@@ -20,7 +20,7 @@ export SYNTH_BLACKBOXES = crb_chan
 # floorplan
 # The die follows from the partition's abstract and the spine width, which flow/plan_outline.tcl derives from
 # the synthesized cell area.
-export TOP_SPINE_WIDTH = 143.088
+export TOP_SPINE_WIDTH = 148.992
 export TOP_STRIP_HEIGHT = 5.184
 export TOP_CHANNEL_WIDTH = 4.992
 export TOP_MARGIN = 4.992

@@ -1,3 +1,8 @@
+# shift clock
+# The tree builder stops on a clock pin that carries two clocks (CTS-0114), so the flow SDC's shift clock
+# is removed here. post_cts.tcl reads the SDC again once the tree is built.
+delete_clock [get_clocks scan_clk]
+
 source $::env(PROJECT_HOME)/flow/crb_top/scan_enable.tcl
 
 # clock wires
@@ -50,7 +55,7 @@ foreach port [lsort -unique [concat {*}[lmap clock [all_clocks] {get_full_name [
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu) / double($dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu) / double($dbu)}]
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx24_ASAP7_75t_$suffix -location [list $x $y] \
-    -buffer_name ${port}_root -net_name ${port}_root
+    -buffer_name ${port}_root -net_name ${port}_tree
   foreach iterm [[$bterm getNet] getITerms] {
     [$iterm getInst] setSourceType NETLIST
     utl::info FLW 262 "root buffer [[$iterm getInst] getName] of $port at $x $y"

@@ -52,7 +52,7 @@ foreach entry $::top_sram_clock_pins {
     continue
   }
   set sram_buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_[incr sram_index]]
-  set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
+  set sram_net [odb::dbNet_create $block sram_clock_${sram_index}_out]
   $sram_net setSigType CLOCK
   [$sram_buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
   [$sram_buffer findITerm Y] connect $sram_net
@@ -82,9 +82,8 @@ proc clock_tree_path {lib_file type} {
 
 proc add_buffer {master name x y input_net} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block $master $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
@@ -157,7 +156,12 @@ read_sdc $::env(FLOW_SDC)
 # timing repair
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_timing_helper -hold
+
+# hold
+# The SRAMs need 50 ps of hold on every input, which plain buffers meet only five or more deep. The
+# platform's list bars the hold buffers with the other xp cells, so they are allowed for this repair.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing_helper -hold -max_buffer_percent 30
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement
 global_connect
