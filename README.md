@@ -19,7 +19,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit o
 | bench runs | all pass | 10 of 10 at each level | `signoff run --only lock,design,bench`, both levels, c61bfaa |
 | mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only mutants`, crb_chan, RTL of c61bfaa with the testbench of the next commit |
 | coverage | 90% of lines and of branches | partition 99.0% and 96.9%, top 99.3% and 97.7%, no exclusions | `signoff run --only coverage`, both levels, same |
-| mutants, top | 26 of 30, 14 of 20 | 25 of 30 (missed), 16 of 20 | `signoff run --only mutants`, crb_top, testbench of the next commit on the RTL of 31c9516 |
+| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants`, crb_top, testbench of the next commit on the RTL of 31c9516 |
 | size, top's own logic | at most 1.5 times 32,000 planned cells | 40,785 | `signoff run --only size`, crb_top, c61bfaa |
 | setup at SS, partition placed | WNS at least -62 ps (trial) | -1.7 ps | `place_c61bfaa`, c61bfaa |
 | setup at SS, top placed | WNS at least -62 ps (trial) | -30.0 ps, estimate on the partition's placed model | `place_c61bfaa`, c61bfaa |
@@ -41,7 +41,7 @@ Closed: the interface specification, the architecture and integration manuals, t
 
 Open, each with its entry in `signoff/pending` where the check is `signoff`'s:
 
-- Mutants at the top: 25 of 30 are caught, one under the bar. A new test in `fragmented` catches the STATUS compare mutant, but the P15 rounds added to `hot_page` changed its later allocations, so a stuck free-run bit of `chan_free_runs` that `hot_page` used to catch now survives. The relay's owner count compare, a link credit counter bit, the extent table's clearing flag and the reset value of a spine buffer pointer survive as well and need better tests. Until commit 31c9516 the top's mutant runs could not start, because Verilator reads a variable part-select with a signed base, which Yosys writes for two writes in `crb_lookup_pipe`, as if the base were 0. Those writes now loop over constant slices.
+- Mutants at the top: 26 of 30 are caught, 17 of 20 in control logic. The `window` run sweeps first-fit allocations of every size over both group registers of an unused window, which catches a stuck free-run bit of `chan_free_runs`, and `size_stream` steps channel 0 over its bandwidth ceiling, which catches a lost over-ceiling status message. Four survive: the relay's owner count compare (two mutants) and a link credit counter bit, which need more waiting move writes than one move at a time produces, the reset value of a spine buffer slot pointer, which needs six beats held in the buffer, and the extent table's clearing flag, which only repeats write-backs of the same data. Until commit 31c9516 the top's mutant runs could not start, because Verilator reads a variable part-select with a signed base, which Yosys writes for two writes in `crb_lookup_pipe`, as if the base were 0. Those writes now loop over constant slices.
 - Instances. The partition has about twice and the top's own logic three and a half times the requirements' estimates of 25,000 and 16,000 instances. The locked limits plan 50,000 and 32,000 cells, and both levels now pass the size check against them.
 - The pipeline model now follows the RTL's admission-order ageing, L2 compares and BUSY answer at L0, with a second set, at three sizes of under four minutes each. Its new counterexamples are testbench cases: P14 in `same_set` (45 combinations of delays, seen to fail on a replay queue that ages by park order) and P15 in `hot_page` (RELOC and LOOKUP back to back, eight rounds, not seen to fail on a broken variant).
 - Clock trees and routing. On older RTL the partition's tree had 133 ps of skew and up to 472 ps of insertion and missed setup by 296.8 ps at global route, and on the current placement its hold repair stopped after 11,246 buffers (RSZ-0060). The top's tree met setup at global route on older RTL with about 11,700 hold buffers. GDS, the hand-off views from routed databases, the full sign-off runs, `make signoff`, flat timing, IR drop and the ECO have not been run to the end. RTL freeze has not been declared, and the outline is not fixed.
