@@ -126,11 +126,11 @@ The partition's budgets are derived from the top's. A channel port of the partit
 Outline
 -------
 
-The outline follows from the synthesized cell area of both levels, and ``flow/plan_outline.tcl`` (``make plan-outline``) derives it again whenever the RTL changes. The cell area counts each flop as the scan flop that replaces it. The partition's core is sized for 54% utilization by its cells and SRAMs. The spine is the full-height column between ``u_chan1`` and ``u_chan2``, sized for 52% by the top's own cells and SRAMs. The four partitions are as tall as the die less the port buffer strip of 5.184 um below them and one row above, and the die is 2.5 times as wide as it is tall. Its width is the four partitions, two plain channels of 4.992 um, two outer margins of 4.992 um and the spine. Because a taller die makes the partitions and the spine narrower, one height satisfies all of this, and the script finds it by bisection.
+The outline at RTL freeze follows from the placed areas of both levels, and ``flow/plan_outline.tcl`` (``make plan-outline``) derives it. Given the two synthesis reports alone, the script sizes the levels from the synthesized cell area, with each flop counted as the scan flop that replaces it. Given the two placement logs as well, it takes each level's placed area, the top's less its four partitions, and adds 7% for the clock trees, hold buffers and later repair. That allowance is an estimate, since the first routed partition grew 14.6% from its placement to its final database, most of it in hold buffers that the scan enable then cost. The partition's core is sized for 54% utilization by its cells and SRAMs. The spine is the full-height column between ``u_chan1`` and ``u_chan2``, sized for 52% by the top's own cells and SRAMs. The four partitions are as tall as the die less the port buffer strip of 5.184 um below them and one row above, and the die is 2.5 times as wide as it is tall. Its width is the four partitions, two plain channels of 4.992 um, two outer margins of 4.992 um and the spine. Because a taller die makes the partitions and the spine narrower, one height satisfies all of this, and the script finds it by bisection.
 
 The height is then rounded to whole rows. The partition's rows plus one are a multiple of 8, which puts its core top on an M4 track, so that its SRAMs flush with the core top have their pins on track. The partition's width is rounded up to whole sites and the spine's to whole M5 tracks. The results are set in the levels' ``config.mk`` as ``CHAN_CORE_SITES``, ``CHAN_CORE_ROWS`` and ``TOP_SPINE_WIDTH``, and the top's die follows from them and the partition's abstract.
 
-.. list-table:: Outline from the current RTL (``SEARCH_WIDTH`` 128)
+.. list-table:: Outline at RTL freeze, from the placements of run ``place_c61bfaa``
    :header-rows: 1
 
    * - item
@@ -139,23 +139,26 @@ The height is then rounded to whole rows. The partition's rows plus one are a mu
    * - cells after synthesis
      - 45,087
      - 40,785
-   * - cell area with scan flops
-     - 7,562 um²
-     - 7,260 um²
+   * - placed area, SRAMs included
+     - 12,320 um²
+     - 17,178 um²
    * - SRAM area
      - 4,213 um²
      - 9,432 um²
+   * - area with the 7% allowance
+     - 13,182 um²
+     - 18,382 um²
    * - utilization target
      - 54%
      - 52% of the spine
    * - area
-     - core 21,807 um²
-     - spine 32,101 um²
+     - core 24,412 um²
+     - spine 35,352 um²
    * - outline
-     - 1,854 sites by 807 rows, die 100.548 by 218.430 um
-     - spine 143.088 um wide, die 565.272 by 224.910 um (2.51 to 1)
+     - 1,959 sites by 855 rows, die 106.218 by 231.390 um
+     - spine 148.992 um wide, die 593.832 by 237.870 um (2.50 to 1)
 
-The SRAMs of a partition need 84 um for the extent table, 40 um for the link band and 42 um for the bitmap, with their halos about 170 um, which the 218 um partition holds. The spine's north row needs 122 um of its 143 um. Placement adds repair buffers and taps to the synthesized area, so the placed partition stands at 56% and the spine at 52.3%.
+The SRAMs of a partition need 84 um for the extent table, 40 um for the link band and 42 um for the bitmap, with their halos about 170 um, which the 231 um partition holds. The spine's north row needs 122 um of its 149 um.
 
 Floorplan of the partition
 --------------------------

@@ -260,10 +260,12 @@ top-clean:
 # both levels
 .PHONY: plan-outline layout-images
 
-# partition outline and spine width from the two synthesis reports
+# partition outline and spine width from the two synthesis reports, or from the placed areas where
+# PLACE_LOGS names the partition's and the top's detailed placement logs, in that order
+PLACE_LOGS ?=
 plan-outline:
 	cd $(PROJECT_HOME) && tclsh flow/plan_outline.tcl $(CHAN_REPORTS)/synth_stat.txt \
-	  $(TOP_WORK)/reports/asap7/crb_top/base/synth_stat.txt $(FLOW_HOME)/platforms/asap7
+	  $(TOP_WORK)/reports/asap7/crb_top/base/synth_stat.txt $(FLOW_HOME)/platforms/asap7 $(PLACE_LOGS)
 
 # placed layout of each level as a PNG
 layout-images:

@@ -136,9 +136,9 @@ set die_height [expr {$core_top + $row}]
 set spine_width [expr {0.048 * ceil($spine_area / ($die_height - 2 * $row) / 0.048)}]
 set die_width [expr {2 * $margin + 4 * $chan_width + 2 * $channel + $spine_width}]
 
-puts [format "crb_chan: %d cells, %.0f um2 of cells with scan, %.0f um2 of SRAMs, core of %.0f um2 at %.0f%%" \
+puts [format "crb_chan: %d cells, %.0f um2 of cells, %.0f um2 of SRAMs, core of %.0f um2 at %.0f%%" \
   $chan_cells $chan_logic $chan_macros $chan_area [expr {100 * $chan_utilization}]]
-puts [format "crb_top: %d cells, %.0f um2 of cells with scan, %.0f um2 of SRAMs, spine of %.0f um2 at %.0f%%" \
+puts [format "crb_top: %d cells, %.0f um2 of cells, %.0f um2 of SRAMs, spine of %.0f um2 at %.0f%%" \
   $top_cells $top_logic $top_macros $spine_area [expr {100 * $spine_utilization}]]
 puts [format "partition: %d sites by %d rows, die %.3f by %.3f um, utilization %.1f%%" \
   $chan_sites $chan_rows $chan_width $chan_height \

@@ -117,9 +117,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # timing repair
-# Setup repair works through the worst tenth of the failing endpoints only, and stops after 300 passes.
+# Setup repair works through the worst tenth of the failing endpoints only, and stops after 250 iterations,
+# by which the partition's repair had made most of its gain.
 estimate_parasitics -placement
-repair_timing_helper -setup -repair_tns 10 -max_passes 300
+repair_timing_helper -setup -repair_tns 10 -max_iterations 250
 
 # hold
 # The SRAMs need 50 ps of hold on every input, which plain buffers meet only five or more deep. The
