@@ -68,7 +68,9 @@ Settings and hooks
    * - placement
      - ``common/scan_stitch.tcl`` after global placement, ``common/post_place.tcl`` after legal placement (setup repair without margin, legal placement again, supply connections of the added cells). At the top the legalizer may move a cell up to 1,100 sites and 220 rows, because repair buffers the nets that cross a partition along Steiner trees that run over it.
    * - clock tree
-     - ``SKIP_CTS_REPAIR_TIMING = 1``, with ``common/post_cts.tcl`` reading the SDC again once the tree is built, then repairing setup to 40 ps and hold to 10 ps of margin at both corners. The top has no tree yet: the stock tree builder balanced the partitions and SRAMs against the registers with 5,162 delay buffers, and the timing report after it did not finish in 13 minutes, so the top's tree needs a macro tree of its own first.
+     - ``common/cts.tcl`` or ``crb_top/cts.tcl`` before the tree: the shift clock comes off ``clk`` (the builder stops on two clocks, CTS-0114), the SRAM and partition clock pins come off the net, the ``scan_en`` fanout is rebuilt as a tree by location, and clock wires are estimated on M5 (M5 and M6 at the top). ``SKIP_CTS_REPAIR_TIMING = 1``, with ``common/post_cts.tcl`` or ``crb_top/post_cts.tcl`` after it: a strong buffer at the clock pin, each SRAM on the earliest register leaf within 40 um (the partition) or on a twin of a nearby leaf buffer (the top), at the top a feed to each partition's clock pin with delay stages that meet the top's mean latency less the partition's own, then the SDC again, setup repair to 20 ps of margin (at most 250 iterations in the partition) and hold repair to 10 ps at both corners with the HB hold cells allowed.
+   * - global route
+     - ``common/global_route.tcl`` after it (``SKIP_INCREMENTAL_REPAIR = 1``): slew and load repair with 10% margins and hold repair, on the routed parasitics. The top first repairs setup there (``crb_top/post_global_route.tcl``).
    * - all
      - ``CORNERS = slow fast`` with the SS and FF libraries of both Vt flavours, the SRAMs' typical view in both, and at the top the partition's model of each corner
 
@@ -156,7 +158,7 @@ The height is then rounded to whole rows. The partition's rows plus one are a mu
      - spine 35,352 um²
    * - outline
      - 1,959 sites by 855 rows, die 106.218 by 231.390 um
-     - spine 148.992 um wide, die 593.832 by 237.870 um (2.50 to 1)
+     - spine 148.992 um wide, die 593.838 by 237.870 um (2.50 to 1)
 
 The SRAMs of a partition need 84 um for the extent table, 40 um for the link band and 42 um for the bitmap, with their halos about 170 um, which the 231 um partition holds. The spine's north row needs 122 um of its 149 um.
 

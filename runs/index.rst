@@ -129,6 +129,36 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - \-
      - 107,636 instances
+   * - ``chan_clock_tree``
+     - ``crb_chan``
+     - ``c61bfaa``, flow of ``2456e41``
+     - clock tree
+     - -51.1 ps
+     - -507 ps
+     - +7.3 ps at FF
+     - \-
+     - \-
+     - 13,020 um², 8,372 hold buffers
+   * - ``first_pass``
+     - ``crb_chan``
+     - ``c61bfaa``, flow of ``2456e41``
+     - GDS, whole sign-off
+     - -86.9 ps
+     - -9,811 ps
+     - -1.3 ps at SS
+     - 0
+     - 0 from the router, sign-off DRC pass
+     - 13,908 um², 56.9% by ``checks/utilization.tcl``
+   * - ``first_pass``
+     - ``crb_top``
+     - ``31c9516``, flow of ``2456e41``
+     - global route
+     - -62.1 ps (estimate)
+     - -146.9 ps
+     - -10.3 ps at FF
+     - 0
+     - \-
+     - 40.2% of its own area placed
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -141,3 +171,5 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    chan_allocator_loop
    place_c61bfaa
    trial_clock_route
+   chan_clock_tree
+   first_pass

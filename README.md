@@ -2,13 +2,25 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-![crb_top placed at commit c61bfaa: four partitions in a row on the south edge, the spine between the inner two with the lookup SRAMs in its north row and the move buffer under the link band](runs/crb_top_placed.png)
+![crb_chan routed at commit 2456e41: the two extent table SRAMs in the north west, the link band below them and the two bitmap SRAMs further down, with the partition's logic routed around them](runs/crb_chan_routed.png)
 
-The design is not signed off, and no `signoff` run has given SIGNOFF PASS at any level. Both levels are placed within the trial's timing target and the top has been routed globally. The project's clock tree, routing and hand-off stages exist and have been tried on older RTL, which took the partition to GDS with no router violations but 280.7 ps short of setup (run record `trial_clock_route`). No level of the current RTL has been routed, so no full sign-off run has been made. The RTL is not frozen. What is closed and what is open is listed below.
+The design is not signed off, and no `signoff` run has given SIGNOFF PASS at any level. This is the first full pass. The partition `crb_chan` is routed to GDS with no router violations, and its whole `signoff` run passes 23 checks and fails slack, clock slew, IR drop and the gate-level simulation (run record `first_pass`). The top `crb_top` is placed, its clock tree built and globally routed; its detailed route, GDS and whole sign-off run are open. The RTL is frozen (see below). What is closed and what is open is listed below.
+
+## RTL freeze
+
+The RTL is frozen at commit 31c9516, whose `rtl/` is that of every layout in this pass. From here on an RTL change needs a reason from a report, a review or a failing test, and names it in its commit. The outline is fixed with it.
+
+| item | value |
+| --- | --- |
+| die | 593.838 by 237.870 um (2.50 to 1), `die_area_um2` 141,256 |
+| top core | 593.406 by 237.330 um, from (0.216, 0.270) |
+| partition | 106.218 by 231.390 um, a core of 1,959 sites by 855 rows (105.786 by 230.850 um) |
+| spine | 148.992 um wide |
+| channels | 4.992 um between the partitions, 4.992 um outer margins |
 
 ## Targets
 
-Each figure names the run that measured it (records in `runs/`) and the commit of its RTL.
+Each figure names the run that measured it (records in `runs/`) and the commit of its flow. The partition's RTL is that of c61bfaa and the top's that of 31c9516.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -16,37 +28,49 @@ Each figure names the run that measured it (records in `runs/`) and the commit o
 | hit latency | at most 5 cycles | 4 | same |
 | ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 | same |
 | chunk move, 16 sectors | at most 128 cycles | 128 | same |
-| bench runs | all pass | 10 of 10 at each level | `signoff run --only lock,design,bench`, both levels, c61bfaa |
-| mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run --only mutants`, crb_chan, RTL of c61bfaa with the testbench of the next commit |
-| coverage | 90% of lines and of branches | partition 99.0% and 96.9%, top 99.3% and 97.7%, no exclusions | `signoff run --only coverage`, both levels, same |
-| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants`, crb_top, testbench of the next commit on the RTL of 31c9516 |
+| bench runs | all pass | 10 of 10 at each level | `first_pass`, whole sign-off of crb_chan, 2456e41 |
+| mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `first_pass`, whole sign-off of crb_chan, 2456e41 |
+| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants`, crb_top, testbench of 5a68d8f |
+| coverage | 90% of lines and of branches | partition 99.0% and 96.9%, top 99.3% and 97.7%, no exclusions | `signoff run --only coverage`, both levels, 31c9516 |
 | size, top's own logic | at most 1.5 times 32,000 planned cells | 40,785 | `signoff run --only size`, crb_top, c61bfaa |
-| setup at SS, partition placed | WNS at least -62 ps (trial) | -1.7 ps | `place_c61bfaa`, c61bfaa |
-| setup at SS, top placed | WNS at least -62 ps (trial) | -30.0 ps, estimate on the partition's placed model | `place_c61bfaa`, c61bfaa |
-| four loops, LVT alone | close | way select 405.4, hazard compare 402.2, extent update 180.8, run allocator 31.7 ps | `place_c61bfaa`, c61bfaa |
-| SLVT share | at most 28% | 0% of 50,458 and 43,329 logic cells | `checks/vt_share.tcl` on `place_c61bfaa`, c61bfaa |
-| partition utilization | 54% | 56% placed | `place_c61bfaa`, c61bfaa |
-| top utilization over its own area | 52% | 52.3% placed | `place_c61bfaa`, c61bfaa |
-| outline | about 2.5 to 1 | die 565.27 by 224.91 um (2.51 to 1), partition 100.55 by 218.43 um; not frozen | `place_c61bfaa`, c61bfaa |
-| channels between partitions | at most 10 um | 5.00 um | `place_c61bfaa`, c61bfaa |
-| link band congestion (DR-11) | no overflow | 0, M6 at 77.8% in the band | `place_c61bfaa`, c61bfaa |
-| instances | about 25,000 a partition, 16,000 at the top | 53,925 a partition, 56,089 at the top, placed | `place_c61bfaa`, c61bfaa |
-| scan chains | at most 2,000 flops | 6 of at most 1,939 in the partition, 8 at the top | `place_c61bfaa`, c61bfaa |
-| clock trees | skew and insertion measured, hold met | partition 133 ps skew, 339 to 472 ps insertion; top about 380 ps insertion; on older RTL | `trial_clock_route` |
-| hold at FF, IR drop, DRC, LVS, routed timing | as specified | not run | no routed level of the current RTL |
+| setup at SS, partition | met | -86.9 ps routed, 431 endpoints, TNS -9.8 ns (missed) | `first_pass`, whole sign-off of crb_chan, 2456e41 |
+| hold, partition | met | -1.3 ps at SS on one path from `scan_in[5]` (missed), met at FF | same |
+| setup at SS, top | met | -62.1 ps at global route, estimate on the partition's clock-tree model | `first_pass`, 2456e41 |
+| hold at FF, top | met | -10.3 ps at global route, estimate | same |
+| clock tree, partition | measured | insertion 326.0 to 499.6 ps at SS, skew 173.6 ps (routed); clock slew 85.7 ps at TT at 7 pins against 60 ps (missed) | `first_pass`, 2456e41 |
+| clock tree, top | measured | top registers 224.2 to 373.9 ps at FF with the partitions by their model, partition clock pins 111 to 134 ps at SS | `first_pass`, 2456e41 |
+| IR drop, partition | 0.5% | 1.04% on VSS (missed) | `first_pass`, whole sign-off of crb_chan, 2456e41 |
+| DRC and LVS, partition | clean | DRC pass (53 of 264 windows drawn by the deck), LVS pass on metal and vias traced to the cells' pins | same |
+| SLVT share | at most 28% | partition 0% of 61,032 logic cells | `checks/vt_share.tcl`, `first_pass`, 2456e41 |
+| partition utilization | 54% | 56.9% in the final database, taps included (missed by 0.9 point beyond the 2-point tolerance) | `checks/utilization.tcl`, `first_pass`, 2456e41 |
+| top utilization over its own area | 52% | 40.2% placed, over the core less the partitions; the outline sized the spine alone for 52% (missed) | `checks/utilization.tcl` on the top's placement, `first_pass`, 2456e41 |
+| outline | about 2.5 to 1 | 2.50 to 1, see RTL freeze | `first_pass`, 2456e41 |
+| channels between partitions | at most 10 um | 5.00 um, both pairs | `checks/channels.tcl` on the top's placement, `first_pass`, 2456e41 |
+| scan chains | at most 2,000 flops, every chain shifts | partition 6 chains of at most 1,939 flops, each shifts 256 bits through in exactly its length | `checks/scan_shift.py`, `first_pass`, 2456e41 |
+| four-state after reset | no control output unknown | none of 15 in the routed partition | `checks/xprop.py`, `first_pass`, 2456e41 |
+| routing, partition | no violations | 0 after detailed route, 0 global route overflow | `first_pass`, 2456e41 |
+| instances | about 25,000 a partition, 16,000 at the top | 61,032 logic cells in the routed partition | `first_pass`, 2456e41 |
+| flat timing, top GDS and views, top sign-off | as specified | not run | the top's detailed route is open |
 
 ## Open items
 
-Closed: the interface specification, the architecture and integration manuals, the review table (DR-1 to DR-20), the protocol models, the RTL of both levels at full size, the testbench and reference model with every review case and model counterexample as a run, all four bench goals, the size of the top's own logic, placement of both levels within the trial's timing target, the four loops with LVT cells alone, and the link band's congestion at global route.
+Closed: the interface specification, the architecture and integration manuals, the review table (DR-1 to DR-20), the protocol models, the RTL of both levels at full size and its freeze, the testbench and reference model with every review case and model counterexample as a run, all four bench goals, coverage and mutants at both levels, the size of the top's own logic, the outline, and the partition's route to GDS with no router violations and its DRC and LVS.
 
 Open, each with its entry in `signoff/pending` where the check is `signoff`'s:
 
-- Mutants at the top: 26 of 30 are caught, 17 of 20 in control logic. The `window` run sweeps first-fit allocations of every size over both group registers of an unused window, which catches a stuck free-run bit of `chan_free_runs`, and `size_stream` steps channel 0 over its bandwidth ceiling, which catches a lost over-ceiling status message. Four survive: the relay's owner count compare (two mutants) and a link credit counter bit, which need more waiting move writes than one move at a time produces, the reset value of a spine buffer slot pointer, which needs six beats held in the buffer, and the extent table's clearing flag, which only repeats write-backs of the same data. Until commit 31c9516 the top's mutant runs could not start, because Verilator reads a variable part-select with a signed base, which Yosys writes for two writes in `crb_lookup_pipe`, as if the base were 0. Those writes now loop over constant slices.
-- Instances. The partition has about twice and the top's own logic three and a half times the requirements' estimates of 25,000 and 16,000 instances. The locked limits plan 50,000 and 32,000 cells, and both levels now pass the size check against them.
-- The pipeline model now follows the RTL's admission-order ageing, L2 compares and BUSY answer at L0, with a second set, at three sizes of under four minutes each. Its new counterexamples are testbench cases: P14 in `same_set` (45 combinations of delays, seen to fail on a replay queue that ages by park order) and P15 in `hot_page` (RELOC and LOOKUP back to back, eight rounds, not seen to fail on a broken variant).
-- Clock trees and routing. On older RTL the partition's tree had 133 ps of skew and up to 472 ps of insertion and missed setup by 296.8 ps at global route, and on the current placement its hold repair stopped after 11,246 buffers (RSZ-0060). The top's tree met setup at global route on older RTL with about 11,700 hold buffers. GDS, the hand-off views from routed databases, the full sign-off runs, `make signoff`, flat timing, IR drop and the ECO have not been run to the end. RTL freeze has not been declared, and the outline is not fixed.
+- Partition timing. The routed partition misses setup at SS by 86.9 ps (TNS -9.8 ns over 431 endpoints) in the run allocator, from registers behind clock gates, which the tree clocks up to 156 ps after the ungated registers, and hold by 1.3 ps on one path from `scan_in[5]`. The tree builder balances gated against ungated leaves coarsely, and 8,372 hold buffers, 6,166 of them on scan inputs, make up the same skew on the shift paths (run record `chan_clock_tree`). No ECO stage has run.
+- Partition clock slew: 85.7 ps at TT against 60 ps at 7 clock pins of one leaf.
+- Partition IR drop: 1.04% on VSS against 0.5%, worst at the core's bottom right corner; the cause has not been analysed.
+- Gate-level simulation of the partition: every run stops in its first cycle on the top's `jobs_bounded` assertion, which the RTL passes. The likely cause, not yet confirmed by a run, is that the gate-level bench starts every register at a random value, so the internal reset from the two-stage reset pipeline is high for the first cycles and the assertions that it disables check random state.
+- Partition utilization: 56.9% in the final database against 54% with a tolerance of 2 points. The outline was sized from the placed area with a 7% allowance by the flow's count, which leaves out the taps that the check counts.
+- Partition scan_out ports: the partition's model gives 842 ps from `clk` to `scan_out[5]` at SS, which leaves the top's `scan_out[31]` 62 ps short at global route; the last flop of each chain is far from its port.
+- The top: detailed route, GDS with the partitions merged, hand-off views, its whole sign-off run, flat timing across the hierarchy, and the checks that read the final top (scan shift and four-state simulation at the top, SLVT share, channels and pin order on the final database) have not run in this pass.
+- Top utilization: 40.2% placed over the top's own area, against 52%. The outline sizes the spine alone for 52%, while the check divides by the whole core less the partitions, which adds the port buffer strip, the channels and the margins.
 - The four-state check holds the top's metadata response and channel read lanes idle, because it has no model of their senders.
-- The locked limits plan 50,000 cells for the partition and 32,000 for the top, twice the requirements' estimates. The size check is judged against the locked figures, which are kept unchanged.
+- Mutants at the top: 26 of 30 are caught, 17 of 20 in control logic. The `window` run sweeps first-fit allocations of every size over both group registers of an unused window, which catches a stuck free-run bit of `chan_free_runs`, and `size_stream` steps channel 0 over its bandwidth ceiling, which catches a lost over-ceiling status message. Four survive: the relay's owner count compare (two mutants) and a link credit counter bit, which need more waiting move writes than one move at a time produces, the reset value of a spine buffer slot pointer, which needs six beats held in the buffer, and the extent table's clearing flag, which only repeats write-backs of the same data.
+- `scan_en` is timed against the shift clock in the flow, on the interface rule that it changes only at the shift period, so capture at speed is not supported.
+- Instances. The partition has about two and a half times and the top's own logic three and a half times the requirements' estimates of 25,000 and 16,000 instances. The locked limits plan 50,000 and 32,000 cells, and both levels pass the size check against them.
+- The SDC sets no limit on clock-path slew, so the project has no clock slew check of its own; `signoff` judges clock slew against 60 ps.
 
 ## Layout of the repository
 
@@ -76,7 +100,7 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make model` | builds and runs the Murphi models (not in CI) |
 | `make chan-place` | synthesis, floorplan and placement of `crb_chan` |
 | `make top-synth` | synthesis of `crb_top` with the partition as a black box |
-| `make signoff` | both levels from RTL to GDS and hand-off views (`chan-*` and `top-*` stages in `flow/flow.mk`), then `signoff` at each level and the project's checks; takes hours and has not yet run to the end |
+| `make signoff` | both levels from RTL to GDS and hand-off views (`chan-*` and `top-*` stages in `flow/flow.mk`), then `signoff run --record` at each level, which writes the run's figures to `runs/signoff.csv`, and the project's checks; takes hours and has not yet run to the end in one go |
 | `make checks` | the project's own checks on the final netlists: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing |
 
 A rehearsal of `.ci/run` in a fresh clone with an empty HOME passed in 22 minutes 37 seconds at commit ea482b8, with the machine under other load. The top's full mutant run (about 19 minutes) is the longest step.
