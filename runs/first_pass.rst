@@ -20,10 +20,10 @@ Both levels ran from the outline at RTL freeze (1,959 sites by 855 rows a partit
      - 0 overflow; setup -62.1 ps, hold -10.3 ps at FF; 31 minutes
    * - detailed route
      - 21,682 violations after the first pass, 0 after the seventh; 115 minutes
-     - 20,177 after the first pass, 2,931 after the second; not finished in this record
+     - 20,177 after the first pass, 0 after the eighth; 147 minutes at six threads
    * - final
      - setup -86.9 ps (TNS -9.8 ns), hold -1.3 ps at SS, GDS written
-     - \-
+     - setup -24.3 ps at ``scan_out[28]``, hold -49.2 ps at FF (TNS -7.97 ns), GDS with the partitions merged
 
 .. code-block:: text
 
@@ -43,5 +43,7 @@ Both levels ran from the outline at RTL freeze (1,959 sites by 855 rows a partit
 The partition's whole sign-off run passed lock, design, bench, coverage, mutants, rtl, equiv, size, structure, crossings, placement, macros, grid, routing, power, drc, lvs, parasitics, corners, electrical, sdc, constrained and exceptions. Its misses come from three causes. The tree clocks the registers behind clock gates up to 156 ps after the ungated ones, which costs the run allocator's paths from gated to ungated registers their setup and the shift paths thousands of hold buffers. One leaf of the tree is underdriven. The gate-level bench stops in its first cycle on an assertion of the top's RTL, which the RTL bench passes. IR drop on VSS has not been analysed.
 
 The project's own checks on the routed partition: SLVT share 0% of 61,032 logic cells, scan shift through all six chains (at most 1,939 flops) in exactly their length, no control output unknown in the four-state simulation, and utilization 56.9% against 54% with a tolerance of 2 points, a miss. On the top's placement, channels are 5.00 um and the 2,687 south pins follow the pin order file, while utilization over the top's own area is 40.2% against 52%, a miss, because the outline sizes the spine alone.
+
+The top's whole sign-off run, on the partition's final views, is recorded beside the partition's in ``runs/signoff.csv``. Its hold misses sit on the channel read data into the partitions, where the top's repair worked with the partition's clock-tree model. The project's own checks on the routed top: SLVT share 0% of 57,830 logic cells, no control output unknown in the four-state simulation, channels 5.00 um, the south pins in the order of the pin order file, and utilization 45.1% against 52%, a miss. Flat timing does not run: with the partition's SPEF read for each copy, 3,629 drivers on the partitions' port nets stay without parasitics, and the check refuses to time.
 
 The top's worst path at global route leaves the partition's ``scan_out[5]``, which the partition's model gives 842 ps after its clock, for the top's ``scan_out[31]``. The next pass balances the gated branches of the partition's tree, buffers the chains' last flops toward their ports, and closes the last misses by an ECO stage.

@@ -8,6 +8,8 @@ export SDC_FILE = $(PROJECT_HOME)/constraints/crb_top_flow.sdc
 TOP_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(CHAN_VIEWS)/crb_chan.lef
 export ADDITIONAL_LIBS = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# the partition's layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(CHAN_GDS)
 
 include $(PROJECT_HOME)/flow/common/settings.mk
 
