@@ -4,7 +4,7 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 ![crb_top routed at commit 2456e41: the four partitions in a row, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_routed.png)
 
-The design is not signed off, and no `signoff` run has given SIGNOFF PASS at any level. This is the first full pass (run record `first_pass`). Both levels are routed to GDS with no router violations, the top's GDS holds the partitions' layout, and each level's whole `signoff` run has been made and recorded in `runs/signoff.csv`. The partition passes 23 checks and misses slack, clock slew, IR drop and the gate-level simulation. The top misses hold by 49.2 ps at FF, the slew limit at 32 pins, and the structure check's list of constant outputs and unread inputs, and the figures of its run are below. Flat timing across the hierarchy does not run yet. The RTL is frozen (see below). What is closed and what is open is listed below, and the partition's routed layout is in `runs/crb_chan_routed.png`.
+The design is not signed off, and no `signoff` run has given SIGNOFF PASS at any level. This is the first full pass (run record `first_pass`). Both levels are routed to GDS with no router violations, the top's GDS holds the partitions' layout, and each level's whole `signoff` run has been made and recorded in `runs/signoff.csv`. The partition passes 23 checks and misses slack, clock slew, IR drop and the gate-level simulation. The top misses hold by 49.2 ps at FF, the slew limit at 32 pins, IR drop, clock slew and port skew, the RTL comparison of 35 registers, the gate-level simulation and the structure check's list of constant outputs and unread inputs, and the figures of its run are below. Flat timing across the hierarchy does not run yet. The RTL is frozen (see below). What is closed and what is open is listed below, and the partition's routed layout is in `runs/crb_chan_routed.png`.
 
 ## RTL freeze
 
@@ -40,6 +40,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit o
 | clock tree, partition | measured | insertion 326.0 to 499.6 ps at SS, skew 173.6 ps (routed); clock slew 85.7 ps at TT at 7 pins against 60 ps (missed) | `first_pass`, 2456e41 |
 | clock tree, top | measured | top registers 359.8 to 561.3 ps at SS (mean 468.4 ps), with the partitions' registers by their final model 359.8 to 647.6 ps; partition clock pins 145 to 182 ps | `flow/crb_top/clock_report.tcl` on the routed top, `first_pass`, 2456e41 |
 | IR drop, partition | 0.5% | 1.04% on VSS (missed) | `first_pass`, whole sign-off of crb_chan, 2456e41 |
+| IR drop, top | 2% | 2.57% on VDD, 7.40% on VSS (missed) | `first_pass`, whole sign-off of crb_top, 2456e41 |
 | DRC and LVS, partition | clean | DRC pass (53 of 264 windows drawn by the deck), LVS pass on metal and vias traced to the cells' pins | same |
 | SLVT share | at most 28% | 0% of 61,032 logic cells in the partition and of 57,830 at the top | `checks/vt_share.tcl`, `first_pass`, 2456e41 |
 | partition utilization | 54% | 56.9% in the final database, taps included (missed by 0.9 point beyond the 2-point tolerance) | `checks/utilization.tcl`, `first_pass`, 2456e41 |
@@ -68,6 +69,10 @@ Open, each with its entry in `signoff/pending` where the check is `signoff`'s:
 - Partition scan_out ports: the partition's model gives 842 ps from `clk` to `scan_out[5]` at SS, which leaves the top's `scan_out[31]` 62 ps short at global route; the last flop of each chain is far from its port.
 - Top timing. Hold misses by 49.2 ps at FF on 625 endpoints, worst on the channel read data into the partitions: the top's hold repair worked with the partition's clock-tree model, and sign-off reads its final model. Setup misses by 24.3 ps at four `scan_out` ports, which the partition's model gives up to 842 ps from its clock, because the last flop of each chain is far from its port. The top's own registers are clocked 359.8 to 561.3 ps at SS, and the partitions' registers by their model up to 647.6 ps.
 - Top slew: 32 pins over the 320 ps limit at SS, worst 377.8 ps; the cause has not been analysed.
+- Top IR drop: 2.57% on VDD and 7.40% on VSS against 2%, worst at the clock root buffer on the south edge, with the supplies fed over the 12 pin shapes on M9; the cause has not been analysed.
+- Top clock tree: slew at TT reaches 119.6 ps against 60 ps at 48 clock pins, and one spine link register is clocked 69.3 ps after the mean against a port skew limit of 62.5 ps.
+- Top RTL comparison: 35 of 12,340 registers of the synthesized top take next states that differ from the RTL's, among them bit 32 of every response queue entry. The cause has not been analysed.
+- Gate-level simulation of the top: every run stops early on the `write_one_hot` assertion of a partition's link receiver, which the RTL passes, most likely for the same reason as the partition's runs.
 - Top structure: 87 constant outputs and 8 unread inputs of the host port are not yet listed under `[[allow]]` with their reasons.
 - Flat timing: `checks/flat_timing.tcl` reads both final netlists and the SPEF of each level, the partition's once for each copy, and refuses to time because 3,629 drivers on the partitions' port nets stay without parasitics.
 - Top utilization: 45.1% in the final database (40.2% placed) over the top's own area, against 52%. The outline sizes the spine alone for 52%, while the check divides by the whole core less the partitions, which adds the port buffer strip, the channels and the margins.
