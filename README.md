@@ -30,9 +30,9 @@ Each figure names the run that measured it (records in `runs/`) and the commit o
 | chunk move, 16 sectors | at most 128 cycles | 128 | same |
 | bench runs | all pass | 10 of 10 at each level | `first_pass`, whole sign-off of crb_chan, 2456e41 |
 | mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `first_pass`, whole sign-off of crb_chan, 2456e41 |
-| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants`, crb_top, testbench of 5a68d8f |
+| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `first_pass`, whole sign-off of crb_top, 2456e41 |
 | coverage | 90% of lines and of branches | partition 99.0% and 96.9%, top 99.3% and 97.7%, no exclusions | `signoff run --only coverage`, both levels, 31c9516 |
-| size, top's own logic | at most 1.5 times 32,000 planned cells | 40,785 | `signoff run --only size`, crb_top, c61bfaa |
+| size, top's own logic | at most 1.5 times 32,000 planned cells | 40,046 | `first_pass`, whole sign-off of crb_top, 2456e41 |
 | setup at SS, partition | met | -86.9 ps routed, 431 endpoints, TNS -9.8 ns (missed) | `first_pass`, whole sign-off of crb_chan, 2456e41 |
 | hold, partition | met | -1.3 ps at SS on one path from `scan_in[5]` (missed), met at FF | same |
 | setup at SS, top | met | -24.3 ps at `scan_out[28]` (4 output endpoints), met inside; on the partition's final model | `first_pass`, whole sign-off of crb_top, 2456e41 |
@@ -42,6 +42,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit o
 | IR drop, partition | 0.5% | 1.04% on VSS (missed) | `first_pass`, whole sign-off of crb_chan, 2456e41 |
 | IR drop, top | 2% | 2.57% on VDD, 7.40% on VSS (missed) | `first_pass`, whole sign-off of crb_top, 2456e41 |
 | DRC and LVS, partition | clean | DRC pass (53 of 264 windows drawn by the deck), LVS pass on metal and vias traced to the cells' pins | same |
+| DRC and LVS, top | clean | DRC pass (288 of 1,440 windows drawn by the deck), LVS pass | `first_pass`, whole sign-off of crb_top, 2456e41 |
 | SLVT share | at most 28% | 0% of 61,032 logic cells in the partition and of 57,830 at the top | `checks/vt_share.tcl`, `first_pass`, 2456e41 |
 | partition utilization | 54% | 56.9% in the final database, taps included (missed by 0.9 point beyond the 2-point tolerance) | `checks/utilization.tcl`, `first_pass`, 2456e41 |
 | top utilization over its own area | 52% | 45.1% in the final database (40.2% placed), over the core less the partitions; the outline sized the spine alone for 52% (missed) | `checks/utilization.tcl` on the top's placement, `first_pass`, 2456e41 |
@@ -54,6 +55,7 @@ Each figure names the run that measured it (records in `runs/`) and the commit o
 | routing, top | no violations | 0 after detailed route, 0 global route overflow, 167,815 instances (118,934 cells, 48,870 fill and taps) | `first_pass`, 2456e41 |
 | flat timing | met in every mode at SS and FF | not timed: the check refuses 3,629 drivers without parasitics | `checks/flat_timing.tcl`, `first_pass`, 2456e41 |
 | four-state after reset, top | no control output unknown | none of 24 | `checks/xprop.py` on the routed top, `first_pass`, 2456e41 |
+| scan chains, top | every chain shifts | 32 chains, 58,753 registers, each shifts 256 bits through in exactly its length | `checks/scan_shift.py` on the routed top, `first_pass`, 2456e41 |
 
 ## Open items
 
