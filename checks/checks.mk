@@ -1,12 +1,14 @@
 # the level paths come from flow/flow.mk, which is included first
-CHECKS_BUILD = $(PROJECT_HOME)/build/checks
+CHECKS_BUILD ?= $(PROJECT_HOME)/build/checks
 CHECK_STAGE ?= 6_final
 CHAN_CHECK_ODB ?= $(CHAN_RESULTS)/$(CHECK_STAGE).odb
 TOP_CHECK_ODB ?= $(TOP_RESULTS)/$(CHECK_STAGE).odb
 STA ?= sta
 PYTHON ?= python3
 
-CHECK_ENV = cd $(PROJECT_HOME) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLOW_HOME=$(FLOW_HOME)
+# the kit that the checked layouts were built with; the ECO's checks give the updated copy
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_ENV = cd $(PROJECT_HOME) && PLATFORM_DIR=$(CHECK_PLATFORM) FLOW_HOME=$(FLOW_HOME)
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 CHECK_MODELS = $(wildcard $(PROJECT_HOME)/tb/models/fakeram*.sv)
 CHECK_CELLS = $(CHECKS_BUILD)/cells

@@ -51,7 +51,7 @@ Sign-off with the updated kit
 
 ``signoff`` extracts parasitics with the kit's ``rcx_patterns.rules`` and times with the kit's Liberty of the flavours that the layout uses. ``signoff/crb_chan_eco.toml`` and ``signoff/crb_top_eco.toml`` include the same limits as the frozen configurations and list the SS, TT and FF corners with the copy's rules as ``rcx`` and its Liberty of all three flavours as ``lib``. Their ``[frozen]`` table compares the ECO's final database with the frozen one and keeps the ports, the logic, the pins, the pin order and the outline. It leaves out placement, because that item counts every standard cell that the repair resizes and moves. The SRAMs and, at the top, the partitions are held by ``checks/kit_macros.tcl``, which refuses any macro whose master, location, orientation or placement status differs from the frozen database.
 
-The configurations name their results through ``[vars]`` (``eco``, ``chan_eco`` and ``kit``), so a run on results elsewhere is ``signoff run signoff/crb_chan_eco.toml -D eco=DIR``.
+The configurations name their results through ``[vars]`` (``flow`` and ``kit``), as the frozen ones do, so a run on the layouts of another flow folder is ``signoff run signoff/crb_chan_eco.toml -D flow=DIR``.
 
 ECO
 ---
@@ -61,9 +61,10 @@ The ECO runs on one level's frozen final database. The partition goes first. Its
 #. ``flow/eco/figures.tcl`` extracts the frozen database with the updated rules and times it with the flow SDC. These are the ECO's figures before. Extraction drops the router's patches from the database in memory, so it runs in a session of its own that writes only the SPEF.
 #. ``flow/eco/eco.tcl`` reads the frozen database with that SPEF. The filler cells are removed and an incremental global route is started from the guides that the database holds. Unchanged nets keep their extracted parasitics, and repair estimates the nets that it changes from the global route.
 #. Every banned instance is swapped (see below).
-#. Slew and load are repaired with margins of 10%, setup to ``ECO_SETUP_MARGIN`` (10 ps) at SS over the worst tenth of the failing endpoints in at most 250 iterations, and hold to ``ECO_HOLD_MARGIN`` (10 ps) with the HB hold buffers. Repair keeps to the frozen flow's cell list and flavours (``ECO_REPAIR_VT``, LVT and RVT), and never to a withdrawn cell.
-#. The legalizer runs with every unchanged cell locked, so that only new and resized cells move, each with a site of padding on both sides so that the wires next to it leave its pins an access. SRAMs and partitions are fixed, and no pin is touched.
-#. The wires of every net whose pins changed, or whose cells moved or changed master, are removed, and those nets are routed again globally. ``flow/eco/route.tcl`` then routes them in detail in a session without the libraries. The router leaves every net that keeps its wires alone in its first passes and afterwards repairs any violation next to the new wires. The fillers go back and the supplies are connected.
+#. Vt twins, with the procedures of the frozen flow's setup closure (``flow/common/vt_twins.tcl``; flow manual, Settings and hooks): the cells of every path under ``ECO_SETUP_MARGIN`` (15 ps) of setup slack at SS take their SLVT twin, round by round, in up to ``ECO_ROUNDS`` (8) rounds and while the SLVT share stays under ``ECO_SLVT_SHARE`` (20%); drivers of nets over ``ECO_MAX_SLEW`` (300 ps) at SS, and clock leaf drivers over ``ECO_MAX_CLOCK_SLEW`` (70 ps), take theirs; and LVT cells of paths that miss hold at FF take their RVT twin where they keep ``ECO_SETUP_GUARD`` (40 ps) of setup slack. No flop, clock gate, gate of four or more inputs or withdrawn cell takes an SLVT twin, and no cell within ``ECO_HOLD_GUARD`` (15 ps) of a hold miss does. A twin has the same footprint and pins, so these swaps move no cell and no wire.
+#. Repair runs only where the twins left a miss: slew and load with margins of 10%, setup to ``ECO_SETUP_MARGIN`` at SS over the worst tenth of the failing endpoints in at most 250 iterations, and hold to ``ECO_HOLD_MARGIN`` (0 ps) with the HB hold buffers. Repair keeps to the frozen flow's cell list in every flavour (``ECO_REPAIR_VT``, LVT, RVT and SLVT), and never to a withdrawn cell. Before it, the global-route estimate and the extracted parasitics are read again, because swaps under loaded parasitics leave the estimator in a state that repair refuses (EST-0104).
+#. The legalizer runs with every unchanged cell locked, so that only new and resized cells move, each with a site of padding on both sides so that the wires next to it leave its pins an access. A cell that only took its Vt twin counts as unchanged. SRAMs and partitions are fixed, and no pin is touched.
+#. The wires of every net whose pins changed, or whose cells moved or changed footprint, are removed, and those nets are routed again globally. ``flow/eco/route.tcl`` then routes them in detail in a session without the libraries; with no such net it places the fillers alone. The router leaves every net that keeps its wires alone in its first passes and afterwards repairs any violation next to the new wires. Where it stops on a pin without an access point (DRT-1231), the make recipe starts it again, and each new attempt first removes the wires of the nets of the pins that the earlier attempts' logs name, up to ``ECO_ROUTE_ATTEMPTS`` (6). The fillers go back and the supplies are connected.
 #. The layout is written as ``6_1_fill.odb``. ORFS then writes the final database, netlist, SPEF and GDS with the copy as ``PLATFORM_DIR``, and ``flow/eco/figures.tcl`` gives the figures after from that SPEF.
 
 A banned instance first goes to its LVT twin, which shares its footprint. With the timing brought up to date, each one that keeps at least ``ECO_RVT_SLACK`` (100 ps) of setup slack at SS goes on to its RVT twin, and each one left with negative slack goes to the smallest allowed SLVT cell of the same function, which may be wider and then moves. A swap to RVT that the timing then shows with negative slack goes back to LVT.

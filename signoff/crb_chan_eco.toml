@@ -2,19 +2,19 @@ include = "signoff/crb_chan.limits.toml"
 name = "crb_chan-eco"
 design = "designs/crb_chan.json"
 
-# the ECO's results and the updated kit, both built by make
+# -D flow=DIR reads the layouts of another flow folder; the ECO's results and the updated kit, both built by make
 [vars]
-eco = "build/flow/crb_chan_eco"
+flow = "build/flow"
 kit = "build/kit/asap7"
 
 # no RTL change, so the frozen synthesis stands
 [files]
-synth = "build/flow/crb_chan/results/asap7/crb_chan/base/1_2_yosys.v"
-odb = "$eco/results/asap7/crb_chan/base/6_final.odb"
-gds = "$eco/results/asap7/crb_chan/base/6_final.gds"
+synth = "$flow/crb_chan/results/asap7/crb_chan/base/1_2_yosys.v"
+odb = "$flow/crb_chan_eco/results/asap7/crb_chan/base/6_final.odb"
+gds = "$flow/crb_chan_eco/results/asap7/crb_chan/base/6_final.gds"
 
 [frozen]
-start = "build/flow/crb_chan/results/asap7/crb_chan/base/6_final.odb"
+start = "$flow/crb_chan/results/asap7/crb_chan/base/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 
 [[corner]]

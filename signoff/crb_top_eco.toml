@@ -2,20 +2,19 @@ include = "signoff/crb_top.limits.toml"
 name = "crb_top-eco"
 design = "design.json"
 
-# the ECO's results at both levels and the updated kit, all built by make
+# -D flow=DIR reads the layouts of another flow folder; the ECO's results at both levels and the updated kit, all built by make
 [vars]
-eco = "build/flow/crb_top_eco"
-chan_eco = "build/flow/crb_chan_eco"
+flow = "build/flow"
 kit = "build/kit/asap7"
 
 # no RTL change, so the frozen synthesis stands
 [files]
-synth = "build/flow/crb_top/results/asap7/crb_top/base/1_2_yosys.v"
-odb = "$eco/results/asap7/crb_top/base/6_final.odb"
-gds = "$eco/results/asap7/crb_top/base/6_final.gds"
+synth = "$flow/crb_top/results/asap7/crb_top/base/1_2_yosys.v"
+odb = "$flow/crb_top_eco/results/asap7/crb_top/base/6_final.odb"
+gds = "$flow/crb_top_eco/results/asap7/crb_top/base/6_final.gds"
 
 [frozen]
-start = "build/flow/crb_top/results/asap7/crb_top/base/6_final.odb"
+start = "$flow/crb_top/results/asap7/crb_top/base/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 
 [[corner]]
@@ -105,9 +104,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "crb_chan"
-lef = "$chan_eco/views/crb_chan.lef"
-gds = "$chan_eco/results/asap7/crb_chan/base/6_final.gds"
-lib = { slow = "$chan_eco/views/crb_chan_slow.lib", typical = "$chan_eco/views/crb_chan_typical.lib", fast = "$chan_eco/views/crb_chan_fast.lib" }
+lef = "$flow/crb_chan_eco/views/crb_chan.lef"
+gds = "$flow/crb_chan_eco/results/asap7/crb_chan/base/6_final.gds"
+lib = { slow = "$flow/crb_chan_eco/views/crb_chan_slow.lib", typical = "$flow/crb_chan_eco/views/crb_chan_typical.lib", fast = "$flow/crb_chan_eco/views/crb_chan_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -11,16 +11,41 @@ TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/asap7/crb_top/base
 TOP_ECO_LOGS = $(TOP_ECO_WORK)/logs/asap7/crb_top/base
 TOP_ECO_REPORTS = $(TOP_ECO_WORK)/reports/asap7/crb_top/base
 TOP_ECO_FINAL = $(TOP_ECO_RESULTS)/6_final.odb
+TOP_ECO_VIEWS = $(TOP_ECO_WORK)/views
 
-# repair settings; the frozen flow's cell list and flavours
+# repair settings; the frozen flow's cell list, and every flavour but the withdrawn cells
+# The Vt twins (flow/common/vt_twins.tcl) take the frozen closure's guards and limits, at 15 ps of setup margin.
 ECO_RVT_SLACK ?= 100
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 10
-ECO_REPAIR_VT ?= LVT RVT
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_GUARD ?= 15
+ECO_SETUP_GUARD ?= 40
+ECO_ROUNDS ?= 8
+ECO_SLVT_SHARE ?= 20
+ECO_MAX_SLEW ?= 300
+ECO_MAX_CLOCK_SLEW ?= 70
+ECO_REPAIR_VT ?= LVT RVT SLVT
 ECO_STOP ?=
 ECO_ENV = cd $(PROJECT_HOME) && ECO_PLATFORM=$(KIT_PLATFORM) ECO_DONT_USE='$(FLOW_DONT_USE)' \
 	ECO_RVT_SLACK=$(ECO_RVT_SLACK) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS) \
+	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) ECO_MAX_SLEW=$(ECO_MAX_SLEW) ECO_MAX_CLOCK_SLEW=$(ECO_MAX_CLOCK_SLEW) \
 	ECO_REPAIR_VT='$(ECO_REPAIR_VT)' ECO_STOP=$(ECO_STOP)
+
+# Detailed route of the ECO, again after a stop on a pin without an access point (DRT-1231): route.tcl then
+# takes the wires off the nets of the pins that the earlier attempts' logs name, and the router routes them
+# anew along their guides. $(1) is the level's environment, $(2) its log folder.
+ECO_ROUTE_ATTEMPTS ?= 6
+define eco_route
+	rm -f $(2)/6_0_route_*.log
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  if $(1) ECO_ROUTE_LOGS=$(2) $(ECO_OPENROAD) -log $(2)/6_0_route_$$attempt.log flow/eco/route.tcl; then \
+	    exit 0; \
+	  fi; \
+	  grep -q 'DRT-1231' $(2)/6_0_route_$$attempt.log || exit 1; \
+	done; \
+	echo "eco route: still a pin without access point after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+endef
 ECO_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 CHAN_ECO_ENV = $(ECO_ENV) ECO_SDC=constraints/crb_chan_flow.sdc ECO_RESULTS=$(CHAN_ECO_RESULTS) \
@@ -47,7 +72,7 @@ TOP_ECO_FLOW = cd $(PROJECT_HOME) && $(MAKE) -j1 --no-print-directory --file=$(F
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' CHAN_VIEWS=$(CHAN_ECO_VIEWS) \
 	CHAN_GDS=$(CHAN_ECO_RESULTS)/6_final.gds
 
-.PHONY: chan-eco chan-eco-views top-eco eco-swap-test check-macros-chan check-macros-top check-macros-bad
+.PHONY: chan-eco chan-eco-views top-eco top-eco-views eco-swap-test check-macros-chan check-macros-top check-macros-bad
 
 chan-eco: $(KIT_WITHDRAWN)
 	@test -f $(CHAN_FINAL) || { echo "chan-eco: no frozen database $(CHAN_FINAL)"; false; }
@@ -55,19 +80,16 @@ chan-eco: $(KIT_WITHDRAWN)
 	$(CHAN_ECO_ENV) ECO_START=$(CHAN_FINAL) ECO_SPEF=$(CHAN_ECO_RESULTS)/6_0_start.spef ECO_STAGE=start \
 	  $(ECO_OPENROAD) -log $(CHAN_ECO_LOGS)/6_0_start.log flow/eco/figures.tcl
 	$(CHAN_ECO_ENV) ECO_START=$(CHAN_FINAL) $(ECO_OPENROAD) -log $(CHAN_ECO_LOGS)/6_0_eco.log flow/eco/eco.tcl
-	$(CHAN_ECO_ENV) $(ECO_OPENROAD) -log $(CHAN_ECO_LOGS)/6_0_route.log flow/eco/route.tcl
+	$(call eco_route,$(CHAN_ECO_ENV),$(CHAN_ECO_LOGS))
 	$(CHAN_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 	$(CHAN_ECO_ENV) ECO_START=$(CHAN_ECO_FINAL) ECO_SPEF=$(CHAN_ECO_RESULTS)/6_final.spef ECO_STAGE=final \
 	  $(ECO_OPENROAD) -log $(CHAN_ECO_LOGS)/6_4_final.log flow/eco/figures.tcl
 
 chan-eco-views:
-	@test -f $(CHAN_ECO_FINAL) || { echo "chan-eco-views: no $(CHAN_ECO_FINAL), run chan-eco"; false; }
-	mkdir -p $(CHAN_ECO_VIEWS)
-	for corner in slow fast typical; do \
-	  cd $(PROJECT_HOME) && PLATFORM_DIR=$(KIT_PLATFORM) VIEW_CORNER=$$corner VIEW_DIR=$(CHAN_ECO_VIEWS) \
-	    VIEW_ODB=$(CHAN_ECO_FINAL) $(OPENROAD) -no_init -log $(CHAN_ECO_VIEWS)/views_$$corner.log -exit flow/crb_chan/views.tcl \
-	    || exit 1; \
-	done
+	$(call hand_off_views,crb_chan,$(CHAN_ECO_FINAL),$(KIT_PLATFORM),$(CHAN_ECO_VIEWS))
+
+top-eco-views:
+	$(call hand_off_views,crb_top,$(TOP_ECO_FINAL),$(KIT_PLATFORM),$(TOP_ECO_VIEWS),CHAN_VIEWS=$(CHAN_ECO_VIEWS))
 
 top-eco: $(KIT_WITHDRAWN)
 	@test -f $(TOP_FINAL) || { echo "top-eco: no frozen database $(TOP_FINAL)"; false; }
@@ -76,7 +98,7 @@ top-eco: $(KIT_WITHDRAWN)
 	$(TOP_ECO_ENV) ECO_START=$(TOP_FINAL) ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_start.spef ECO_STAGE=start \
 	  $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_0_start.log flow/eco/figures.tcl
 	$(TOP_ECO_ENV) ECO_START=$(TOP_FINAL) $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_0_eco.log flow/eco/eco.tcl
-	$(TOP_ECO_ENV) $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_0_route.log flow/eco/route.tcl
+	$(call eco_route,$(TOP_ECO_ENV),$(TOP_ECO_LOGS))
 	$(TOP_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 	$(TOP_ECO_ENV) ECO_START=$(TOP_ECO_FINAL) ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_STAGE=final \
 	  $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_4_final.log flow/eco/figures.tcl
@@ -106,3 +128,12 @@ check-macros-bad:
 	  $(KIT_CHECK_OPENROAD) flow/common/rotate_macro.tcl
 	cd $(PROJECT_HOME) && sh checks/expect_fail.sh $@ "check-macros: FAIL" $(KIT_BUILD)/bad/macros.log \
 	  env CHECK_START=$(CHAN_FINAL) CHECK_ODB=$(KIT_BUILD)/bad/crb_chan_rotated.odb $(KIT_CHECK_OPENROAD) checks/kit_macros.tcl
+
+# The project's checks on the ECO's layouts at both levels with the updated kit, in a folder of their own, and
+# the ECO's own: the kit copy, no withdrawn instance at either level, and the SRAMs where the frozen databases
+# hold them.
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) -k checks CHAN_RESULTS=$(CHAN_ECO_RESULTS) TOP_RESULTS=$(TOP_ECO_RESULTS) CHECK_PLATFORM=$(KIT_PLATFORM) \
+	  CHECKS_BUILD=$(PROJECT_HOME)/build/checks_eco
+	$(MAKE) -k check-kit check-banned-chan check-banned-top check-macros-chan check-macros-top

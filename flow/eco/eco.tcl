@@ -11,28 +11,35 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 # routed layout as the ECO starts
-# Unchanged nets keep their extracted parasitics, and repair estimates the nets that it changes from the
-# global route, which the frozen database still holds.
-set fill_masters [lsort -unique [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] isFiller] ? [[$inst getMaster] getName] : [continue]}
-}]]
-remove_fillers
+# The filler masters of the frozen layout, in every flavour that the database holds: once a cell has taken
+# its SLVT twin, the filler placer wants fillers of that implant too (DPL-0050).
+set fill_masters {}
+foreach base [lsort -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isFiller] ? [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}] : [continue]}
+}]] {
+  foreach flavour {L R SL} {
+    if {[$db findMaster ${base}_ASAP7_75t_$flavour] ne "NULL"} {
+      lappend fill_masters ${base}_ASAP7_75t_$flavour
+    }
+  }
+}
+# A cell keeps its state when it keeps its place, orientation and footprint: a Vt twin, which differs only
+# in the flavour at the end of its name, has the same footprint and pins, so neither it nor its nets move.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}]
+}
+proc cell_state {inst} {
+  return [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
+}
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set start_cells [$inst getName] [cell_state $inst]
 }
 set start_nets [dict create]
 foreach net [$block getNets] {
   dict set start_nets [$net getName] [net_pins $net]
 }
 
-set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ECO_SIGNAL_LAYERS) 0.25
-global_route -start_incremental
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_0_start.spef
-}
 
 # swap of the withdrawn cells
 # Every banned cell first goes to its LVT twin, which shares its footprint. With the timing brought up to
@@ -123,6 +130,22 @@ if {$::env(ECO_STOP) eq "swap"} {
   exit
 }
 
+# Vt twins on the routed layout, ahead of any new cell: cells of the paths under ECO_SETUP_MARGIN at SS take
+# their SLVT twin, drivers of nets over ECO_MAX_SLEW and clock leaf drivers over ECO_MAX_CLOCK_SLEW at SS
+# theirs, and LVT cells on hold misses at FF their RVT twin. None of them moves or needs new routing, and
+# none takes a withdrawn cell.
+source [file join [file dirname [info script]] .. common vt_twins.tcl]
+set ::twin_guard(hold) $::env(ECO_HOLD_GUARD)
+set ::twin_guard(setup) $::env(ECO_SETUP_GUARD)
+set twins_setup [vt_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_ROUNDS) $::env(ECO_SLVT_SHARE)]
+set twins_slew [vt_slew $::env(ECO_MAX_SLEW)]
+set twins_clock [vt_clock_slew $::env(ECO_MAX_CLOCK_SLEW)]
+set twins_hold [vt_hold $::env(ECO_ROUNDS)]
+utl::info FLW 409 [format "Vt twins: %d to SLVT for setup, %d for slew, %d clock drivers to SLVT, %d to RVT for hold, SLVT %.2f%%" \
+  $twins_setup $twins_slew $twins_clock $twins_hold [slvt_share]]
+sta::delays_invalid
+report_figures twins
+
 # cells for repair: the frozen flow's list and flavours, and the hold buffers that its repair allows
 # The SLVT cells that reading the database marked are freed again where SLVT is a repair flavour, the
 # withdrawn ones never.
@@ -139,9 +162,36 @@ foreach vt $::env(ECO_REPAIR_VT) {
   unset_dont_use [get_lib_cells */HB?xp67_ASAP7_75t_[dict get {LVT L RVT R SLVT SL} $vt]]
 }
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 250
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 30
+# incremental global route
+# It starts only now, because it takes every net of a cell that changes after its start as one to route
+# again: started before the swaps, it stripped the wires of 481 nets whose cells had only taken a twin.
+# Unchanged nets keep their extracted parasitics, and repair estimates the nets that it changes from the
+# global route, which the frozen database still holds. Swaps under loaded parasitics leave the estimator in
+# a state that repair refuses (EST-0104), so the estimate and the extracted parasitics are read after them.
+remove_fillers
+set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ECO_SIGNAL_LAYERS) 0.25
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_0_start.spef
+}
+
+# Repair runs only where the twins left a miss, so that a layout that they close keeps every cell in place
+# and every wire.
+set repair_slew [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set repair_setup [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}]
+set repair_hold [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}]
+utl::info FLW 412 "repair of slew and load: $repair_slew, of setup: $repair_setup, of hold: $repair_hold"
+if {$repair_slew} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$repair_setup} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 250
+}
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 30
+}
 report_figures repaired
 
 # Only new and resized cells move: the rest is locked around the legalizer and placed again after it.
@@ -149,7 +199,7 @@ report_figures repaired
 # neighbours leave open. Without it the router stopped on a scan flop's SE pin (DRT-1231).
 set changed [lmap inst [$block getInsts] {
   set name [$inst getName]
-  expr {![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]
+  expr {![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] ne [footprint [$inst getMaster]]
     ? $inst : [continue]}
 }]
 if {[llength $changed]} {
@@ -159,7 +209,7 @@ set relock {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells $name]
-      && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $start_cells $name] 0] eq [footprint [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend relock $inst
   }
@@ -174,8 +224,7 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne $now} {
+  if {![dict exists $start_cells $name] || [dict get $start_cells $name] ne [cell_state $inst]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
