@@ -81,24 +81,30 @@ ci-top:
 floorplan-check: chan-place
 	$(CHAN_CHECK_ENV) PLACED_ODB=$(CHAN_PLACED) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 
-# Every level from its RTL to GDS and the hand-off views, the sign-off command at each level and the project's
-# own checks on the final netlists. The partition's sign-off runs beside the top's flow, on its own threads.
-# A failing flow step stops the build, and a failing sign-off or check lets the rest run and fails the target
-# at the end. In closure_1 the partition took about 95 minutes at 8 threads and the top about 110.
-.PHONY: signoff signoff-chan signoff-chan-run signoff-top signoff-top-run
+# Every level from its RTL to GDS and the hand-off views, then the kit update's ECO of both levels on those
+# databases, the sign-off command at each level and for each ECO, and the project's own checks on the final
+# layouts of both. The partition's sign-off and its ECO run beside the top's flow, and the top's sign-off beside
+# the top's ECO, each on threads of its own. A failing flow step stops the build, and a failing sign-off or
+# check lets the rest run and fails the target at the end.
+.PHONY: signoff signoff-chan signoff-chan-run signoff-top signoff-top-run signoff-chan-eco signoff-top-eco
+CHAN_THREADS = 12
 SIGNOFF_THREADS = 8
+ECO_THREADS = 4
 # The layouts are named to the sign-off command inside the project, so that its runs count them among their
 # inputs: the top's levels check found no run of the partition on its GDS when the folder was given as an
 # absolute path outside the project.
 SIGNOFF_FLOW = $(patsubst $(PROJECT_HOME)/%,%,$(FLOW_BUILD))
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -D flow=$(SIGNOFF_FLOW) -j $(2) --record --out $(SIGNOFF_OUT)/$(1) \
+	|| touch $(SIGNOFF_STATUS)/$(1)
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) signoff-chan NUM_CORES=$(SIGNOFF_THREADS)
-	$(MAKE) -j2 signoff-chan-run signoff-top
-	$(MAKE) signoff-top-run
+	$(MAKE) signoff-chan NUM_CORES=$(CHAN_THREADS)
+	$(MAKE) -j3 signoff-chan-run signoff-top signoff-chan-eco
+	$(MAKE) -j2 signoff-top-run signoff-top-eco
 	$(MAKE) -k checks || touch $(SIGNOFF_STATUS)/checks
+	$(MAKE) -k eco-checks || touch $(SIGNOFF_STATUS)/eco-checks
 	@! ls $(SIGNOFF_STATUS)/* >/dev/null 2>&1 || { echo "signoff: failed: $$(ls $(SIGNOFF_STATUS))"; false; }
 
 signoff-chan:
@@ -111,8 +117,7 @@ signoff-chan:
 	$(MAKE) chan-views
 
 signoff-chan-run:
-	$(SIGNOFF) run signoff/crb_chan.toml -D flow=$(SIGNOFF_FLOW) -j 6 --record --out $(SIGNOFF_OUT)/crb_chan \
-	  || touch $(SIGNOFF_STATUS)/crb_chan
+	$(call signoff_run,crb_chan,4)
 
 signoff-top:
 	$(MAKE) top-place NUM_CORES=$(SIGNOFF_THREADS)
@@ -125,8 +130,18 @@ signoff-top:
 	$(MAKE) top-views NUM_CORES=$(SIGNOFF_THREADS)
 
 signoff-top-run:
-	$(SIGNOFF) run signoff/crb_top.toml -D flow=$(SIGNOFF_FLOW) -j 8 --record --out $(SIGNOFF_OUT)/crb_top \
-	  || touch $(SIGNOFF_STATUS)/crb_top
+	$(call signoff_run,crb_top,6)
+
+signoff-chan-eco:
+	$(MAKE) kit-update
+	$(MAKE) chan-eco NUM_CORES=$(ECO_THREADS)
+	$(MAKE) chan-eco-views
+	$(call signoff_run,crb_chan_eco,4)
+
+signoff-top-eco:
+	$(MAKE) top-eco NUM_CORES=$(SIGNOFF_THREADS)
+	$(MAKE) top-eco-views
+	$(call signoff_run,crb_top_eco,6)
 
 clean:
 	rm -rf build/*

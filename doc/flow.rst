@@ -72,7 +72,7 @@ Settings and hooks
    * - global route
      - ``common/global_route.tcl`` after it (``SKIP_INCREMENTAL_REPAIR = 1``): slew and load repair with a 10% load margin and a slew margin of ``GRT_SLEW_MARGIN`` (10% in the partition, 25% at the top, whose long spine nets came out up to 18% over the limit once extracted), and hold repair, on the routed parasitics. The top first repairs setup there (``crb_top/post_global_route.tcl``).
    * - setup closure
-     - ``common/close_setup.tcl`` (``chan-close``) on the routed and filled database, before the final stage: extraction as in the final report, then the cells of every path under ``CLOSE_SETUP_MARGIN`` (20 ps, the flow's repair margin, kept in reserve for the kit update) of setup slack at SS take their SLVT twin, in up to ``CLOSE_ROUNDS`` rounds and under ``CLOSE_SLVT_SHARE`` (20%) of the cells. Flops, clock cells and gates of four or more inputs keep their Vt, since the kit update withdraws the x1 SLVT flops and the SLVT complex gates. The twins have the same footprint and pins, so no wire moves. This stage and the later ones read the SLVT views (``ASAP7_USE_VT = LVT RVT SLVT``).
+     - ``common/close_setup.tcl`` (``chan-close``) on the routed and filled database, before the final stage: extraction as in the final report, then the cells of every path under ``CLOSE_SETUP_MARGIN`` (20 ps, the flow's repair margin, kept in reserve for the kit update) of setup slack at SS take their SLVT twin, in up to ``CLOSE_ROUNDS`` rounds and under ``CLOSE_SLVT_SHARE`` (20%) of the cells. Flops, clock cells and gates of four or more inputs keep their Vt, since the kit update withdraws the x1 SLVT flops and the SLVT complex gates. The twins have the same footprint and pins, so no wire moves. The procedures of the twins stand in ``common/vt_twins.tcl``, which the kit update's ECO uses too (Kit update manual, ECO). This stage and the later ones read the SLVT views (``ASAP7_USE_VT = LVT RVT SLVT``).
    * - all
      - ``CORNERS = slow fast`` with the SS and FF libraries of both Vt flavours, the SRAMs' typical view in both, and at the top the partition's model of each corner
 
@@ -134,7 +134,7 @@ Utilization
 
 Utilization is the area of the placed cells and SRAMs of a level over the level's own area. Every standard cell counts except fillers and decaps, which the LEF marks as spacers. Tap and end cap cells count, because they hold sites that no other cell can take, while fillers and decaps only take the space that the rest leaves after routing. The flow's design area counts the same cells, so a placement log and a final database give comparable figures.
 
-The partition's own area is its core. The top's own area is the spine, the full-height column between ``u_chan1`` and ``u_chan2`` where the top's logic and SRAMs stand, and its cells are those whose origin lies in it. The port buffer strip, the plain channels and the outer margins belong to the row of partitions, since the partitions' height and pins and the channel rule fix their size, and in the first routed top they held only taps (402 um2 of 19,169 um2). Counting them as the top's would put the top at 45.1% of its core less the partitions, and no split of the locked die between spine and partitions could then bring both levels within 2 points of their targets, because the partitions would fall under 52% first. ``flow/plan_outline.tcl`` holds the rule, and ``checks/utilization.tcl`` and ``flow/check_floorplan.tcl`` read it from there, so that the derivation and the checks agree. By this rule the first routed top stood at 53.1%.
+The partition's own area is its core. The top's own area is the spine, the full-height column between ``u_chan1`` and ``u_chan2`` where the top's logic and SRAMs stand, and its cells are those whose origin lies in it. The port buffer strip, the plain channels and the outer margins belong to the row of partitions, since the partitions' height and pins and the channel rule fix their size, and in the first routed top they held only taps (402 um2 of 19,169 um2). Counting them as the top's would put the top at 45.1% of its core less the partitions, and no split of the locked die between spine and partitions could then bring both levels within 2 points of their targets, because the partitions would fall under 52% first. ``flow/plan_outline.tcl`` holds the rule, and ``checks/utilization.tcl`` and ``flow/check_floorplan.tcl`` read it from there, so that the derivation and the checks agree. By this rule the first routed top stood at 53.1%, and closure run 1's at 49.0%, after which the spine was sized again from the measured area (see Outline).
 
 Outline
 -------
@@ -172,6 +172,11 @@ The height is then rounded to whole rows. The partition's rows plus one are a mu
      - spine 148.992 um wide, die 593.838 by 237.870 um (2.50 to 1)
 
 The SRAMs of a partition need 84 um for the extent table, 40 um for the link band and 42 um for the bitmap, with their halos about 170 um, which the 231 um partition holds. The spine's north row needs 122 um of its 149 um.
+
+Spine after closure run 1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allowance of 7% for the clock trees and repairs proved too large for the top once its tree no longer needed hold and delay buffers in bulk: the spine of closure run 1's final database held 17,339 um² of cells and SRAMs (7,907 um² of cells, taps included, and 9,432 um² of SRAMs), 49.0% of its 35,357 um², against 52% with 2 points of tolerance, while the partitions held 52.3% of their cores. With the die locked, a wider partition would take the partitions under 52% before the spine reached 50%. Given ``SPINE_FINAL_AREA=17339`` with the placement logs and the locked die (``make plan-outline``), ``flow/plan_outline.tcl`` sizes the spine for 52% from that area, keeps the partitions' outline, and gives the rest of the die's width to the two plain channels: a spine of 140.544 um and plain channels of 9.216 um, within the channel rule of 10 um. The die, the partitions, their SRAMs and pins, and the order of the south pins are unchanged; ``u_chan1`` stands 4.224 um further east and ``u_chan2`` 4.224 um further west, and the pins of channels 1 and 2 move with them. The top placed with this outline (run record ``spine_trial``) held 50.2% of the spine at placement, against 47.3% for closure run 1's placement, whose final database then held 1.7 points more.
 
 Floorplan of the partition
 --------------------------
@@ -222,6 +227,13 @@ Partition views
 ---------------
 
 ``chan-views`` writes the partition's abstract with ``write_abstract_lef -bloat_occupied_layers`` and its timing models at SS, FF and TT with ``write_timing_model``, from the placed database until the routed one exists. The flow reads the first two, and sign-off also needs the typical one. Each model is written in a session that has read only its own corner's libraries, because with several corners loaded every model gets the slow clock-to-output. The sessions read ``constraints/crb_chan_views.sdc``, without a driving cell, set the source latency to zero and propagate the clock once a tree exists. The models of a placed partition have ideal clocks and placement parasitics, so top-level figures that rest on them are estimates. Before it writes the abstract, ``views.tcl`` cuts each M6 supply strap halfway between the M5 vias that feed it, because the top's IR-drop analysis ties a macro's current to the middle of each of its pin shapes, and a strap written whole put each partition's current on its centre line. The pieces abut, so the metal is unchanged.
+
+The models' arcs are constants, each taken at one slew on its input pin. The slow model is written with ``CHAN_PIN_SLEW`` (60 ps) set as the transition of every input but the clock, which is the worst case for setup at any slew below it; the fast and typical models are written with ideal edges, the worst case for hold. Every model gives each of those inputs a ``max_transition`` of ``CHAN_PIN_SLEW``, so the top's repair buffers any net that would reach a partition pin slower, and the top's sign-off checks it. In closure run 1, written without the limit, the routed top drove 517 of the partitions' 3,724 input pins slower than 60 ps at SS and 15 slower than 200 ps, up to 444 ps at ``u_chan0/scan_in[1]``, which no check saw, since the models gave those pins no limit. At ``u_chan0/rst_n`` (306 ps) the partition's first cell took 285 ps at SS with its input wire in flat timing, where the model had assumed a sharp edge, and flat timing missed setup there by 37.7 ps while the top's own sign-off met it by 73.2 ps.
+
+Hand-off views
+--------------
+
+Once a level has its final database, ``chan-views`` and ``top-views`` (and ``chan-eco-views`` and ``top-eco-views`` for the kit update's ECO, with the updated copy of the kit) write the full set that chip integration receives into the level's ``views`` folder, through the recipe ``hand_off_views`` of ``flow/flow.mk``: the abstract (``LEVEL.lef``), a timing model at each of SS, FF and TT (``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``), the SDC of each mode as the layout resolves it (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, with each port's reference pin), the final netlist (``LEVEL.v``), the extracted parasitics under each corner's name (``LEVEL_SS.spef``, ``LEVEL_FF.spef``, ``LEVEL_TT.spef``) and the GDS (``LEVEL.gds``, at the top with the partitions merged). The kit has one set of extraction rules for all three corners, so the three SPEF files hold the same extraction; they are named by corner so that a chip flow that reads one a corner finds each. Every timing model and every mode's SDC is written in a session of its own.
 
 Floorplan of the top
 --------------------

@@ -21,6 +21,8 @@ CHAN_SIGNOFF_CONFIG ?= signoff/crb_chan.toml
 CHAN_PLACED = $(CHAN_RESULTS)/3_place.odb
 CHAN_FINAL = $(CHAN_RESULTS)/6_final.odb
 CHAN_VIEWS = $(CHAN_WORK)/views
+# the slew within which the top drives every input pin of the partition, as its timing models assume
+export CHAN_PIN_SLEW ?= 60
 # the views come from the final database; CHAN_VIEW_SOURCE=$(CHAN_PLACED) lets the top start earlier
 CHAN_VIEW_SOURCE ?= $(CHAN_FINAL)
 
@@ -89,15 +91,42 @@ chan-loops:
 	$(CHAN_CHECK_ENV) PLACED_ODB=$(CHAN_PLACED) \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -log $(CHAN_LOGS)/3_8_loop_slack.log -exit flow/common/loop_slack.tcl
 
-# abstract and timing models, one corner a session
+# Hand-off views of a level: abstract, a timing model a corner (one corner a session), the SDC of each mode as
+# the layout resolves it, the final netlist, the extracted parasitics under each corner's name (the kit has one
+# set of extraction rules for all three corners, so the three files are the same extraction), and the GDS.
+# $(1) level, $(2) final database, $(3) platform, $(4) views folder, $(5) more environment for views.tcl
+VIEW_CORNERS = slow fast typical
+VIEW_SPEF_CORNERS = SS FF TT
+define hand_off_views
+	@test -f $(2) || { echo "$(1) views: no final database $(2)"; false; }
+	mkdir -p $(4)
+	for corner in $(VIEW_CORNERS); do \
+	  cd $(PROJECT_HOME) && PLATFORM_DIR=$(3) VIEW_CORNER=$$corner VIEW_DIR=$(4) VIEW_ODB=$(2) $(5) \
+	    $(OPENROAD) -no_init -log $(4)/views_$$corner.log -exit flow/$(1)/views.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	  cd $(PROJECT_HOME) && PLATFORM_DIR=$(3) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(4) VIEW_ODB=$(2) $(5) \
+	    $(OPENROAD) -no_init -log $(4)/sdc_$$mode.log -exit flow/$(1)/views.tcl || exit 1; \
+	done
+	cp $(dir $(2))6_final.v $(4)/$(1).v
+	for corner in $(VIEW_SPEF_CORNERS); do cp $(dir $(2))6_final.spef $(4)/$(1)_$$corner.spef || exit 1; done
+	cp $(dir $(2))6_final.gds $(4)/$(1).gds
+endef
+
+# The top's flow reads the partition's abstract and models; CHAN_VIEW_SOURCE=$(CHAN_PLACED) writes those two
+# from the placed database.
 chan-views:
-	@test -f $(CHAN_VIEW_SOURCE) || { echo "chan-views: no $(CHAN_VIEW_SOURCE), run chan-final"; false; }
+ifeq ($(CHAN_VIEW_SOURCE),$(CHAN_FINAL))
+	$(call hand_off_views,crb_chan,$(CHAN_FINAL),$(FLOW_HOME)/platforms/asap7,$(CHAN_VIEWS))
+else
+	@test -f $(CHAN_VIEW_SOURCE) || { echo "chan-views: no $(CHAN_VIEW_SOURCE)"; false; }
 	mkdir -p $(CHAN_VIEWS)
-	for corner in slow fast typical; do \
+	for corner in $(VIEW_CORNERS); do \
 	  cd $(PROJECT_HOME) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner VIEW_DIR=$(CHAN_VIEWS) \
 	    VIEW_ODB=$(CHAN_VIEW_SOURCE) $(OPENROAD) -no_init -log $(CHAN_VIEWS)/views_$$corner.log -exit flow/crb_chan/views.tcl \
 	    || exit 1; \
 	done
+endif
 
 chan-clean:
 	rm -rf $(CHAN_WORK)
@@ -219,22 +248,9 @@ top-gds:
 	@test -f $(CHAN_GDS) || { echo "top-gds: no partition GDS at $(CHAN_GDS)"; false; }
 	$(TOP_FLOW) $(CLOSE_VT) do-klayout do-gds
 
-# hand-off views: abstract, one timing model a session, netlist, SPEF and an SDC of each mode
+# hand-off views, with the partition's views of the same run
 top-views:
-	@test -f $(TOP_FINAL) || { echo "top-views: no final database, run top-final"; false; }
-	mkdir -p $(TOP_VIEWS)
-	for corner in slow fast typical; do \
-	  cd $(PROJECT_HOME) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) \
-	    CHAN_VIEWS=$(CHAN_VIEWS) VIEW_ODB=$(TOP_FINAL) \
-	    $(OPENROAD) -no_init -log $(TOP_VIEWS)/views_$$corner.log -exit flow/crb_top/views.tcl || exit 1; \
-	done
-	for mode in func shift; do \
-	  cd $(PROJECT_HOME) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(TOP_VIEWS) \
-	    CHAN_VIEWS=$(CHAN_VIEWS) VIEW_ODB=$(TOP_FINAL) \
-	    $(OPENROAD) -no_init -log $(TOP_VIEWS)/sdc_$$mode.log -exit flow/crb_top/views.tcl || exit 1; \
-	done
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/crb_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/crb_top.spef
+	$(call hand_off_views,crb_top,$(TOP_FINAL),$(FLOW_HOME)/platforms/asap7,$(TOP_VIEWS),CHAN_VIEWS=$(CHAN_VIEWS))
 
 # clock figures and timing of any stage's database, named by STAGE_ODB
 top-clock:
@@ -279,10 +295,12 @@ top-bumps:
 	cd $(PROJECT_HOME) && python3 flow/crb_top/bump_sources.py > signoff/crb_top_bumps.toml
 
 # partition outline and spine width from the two synthesis reports, or from the placed areas where
-# PLACE_LOGS names the partition's and the top's detailed placement logs, in that order
+# PLACE_LOGS names the partition's and the top's detailed placement logs, in that order, and the locked die's
+# width and height; SPINE_FINAL_AREA (um2 in the spine of a final database) sizes the spine from that instead
 PLACE_LOGS ?=
+SPINE_FINAL_AREA ?=
 plan-outline:
-	cd $(PROJECT_HOME) && tclsh flow/plan_outline.tcl $(CHAN_REPORTS)/synth_stat.txt \
+	cd $(PROJECT_HOME) && $(if $(SPINE_FINAL_AREA),SPINE_FINAL_AREA=$(SPINE_FINAL_AREA)) tclsh flow/plan_outline.tcl $(CHAN_REPORTS)/synth_stat.txt \
 	  $(TOP_WORK)/reports/asap7/crb_top/base/synth_stat.txt $(FLOW_HOME)/platforms/asap7 $(PLACE_LOGS)
 
 # placed layout of each level as a PNG

@@ -1,4 +1,5 @@
 # usage: tclsh flow/plan_outline.tcl CHAN_SYNTH_STAT TOP_SYNTH_STAT PLATFORM_DIR ?CHAN_PLACE_LOG TOP_PLACE_LOG ?DIE_WIDTH DIE_HEIGHT??
+#        with SPINE_FINAL_AREA=UM2 in the environment and a locked die: the spine sized from a final database
 
 # utilization, shared with checks/utilization.tcl and flow/check_floorplan.tcl
 # Utilization is the area of every placed cell other than fillers and decaps, the taps included, and of the
@@ -210,3 +211,25 @@ puts [format "top die: %.3f by %.3f um, aspect %.2f" $die_width $die_height [exp
 puts "CHAN_CORE_SITES = $chan_sites"
 puts "CHAN_CORE_ROWS = $chan_rows"
 puts [format "TOP_SPINE_WIDTH = %.3f" $spine_width]
+
+# spine from a final database
+# Given the area of the cells and SRAMs in the spine of a final database (SPINE_FINAL_AREA, the figure that
+# checks/utilization.tcl prints, taps included) and a locked die, the spine is sized for the top's target from
+# that area, the partitions keep the outline in their config.mk, and the two plain channels share what the die
+# leaves, on whole M5 tracks and within the channel rule of 10 um.
+if {[info exists ::env(SPINE_FINAL_AREA)]} {
+  if {$die_height eq "" || $chan_place_log eq ""} {
+    error "SPINE_FINAL_AREA needs the placement logs and the locked die"
+  }
+  set final_spine [expr {0.048 * ceil($::env(SPINE_FINAL_AREA) / $top_utilization / $core_height / 0.048)}]
+  set frozen_width [expr {($chan_sites_placed + 8) * $site}]
+  set final_channel [expr {0.048 * floor(($die_width - 2 * $margin - 4 * $frozen_width - $final_spine) / 2 / 0.048)}]
+  if {$final_channel > 10.0 || $final_channel < $channel} {
+    error [format "a spine of %.3f um leaves plain channels of %.3f um, outside %.3f to 10 um" \
+      $final_spine $final_channel $channel]
+  }
+  puts [format "final: spine of %.3f um for %.0f um2 at %.0f%%, plain channels of %.3f um" \
+    $final_spine $::env(SPINE_FINAL_AREA) [expr {100 * $top_utilization}] $final_channel]
+  puts [format "TOP_SPINE_WIDTH = %.3f" $final_spine]
+  puts [format "TOP_CHANNEL_WIDTH = %.3f" $final_channel]
+}

@@ -200,6 +200,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 from the router
      - 49.0% of the spine
+   * - ``spine_trial``
+     - ``crb_top``
+     - ``a57807b``, outline of the spine from ``closure_1``'s final area
+     - placement
+     - -0.14 ps at placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - 50.2% of the spine at placement
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -216,3 +226,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    first_pass
    chan_clock_gates
    closure_1
+   spine_trial
