@@ -228,7 +228,7 @@ Partition views
 
 ``chan-views`` writes the partition's abstract with ``write_abstract_lef -bloat_occupied_layers`` and its timing models at SS, FF and TT with ``write_timing_model``, from the placed database until the routed one exists. The flow reads the first two, and sign-off also needs the typical one. Each model is written in a session that has read only its own corner's libraries, because with several corners loaded every model gets the slow clock-to-output. The sessions read ``constraints/crb_chan_views.sdc``, without a driving cell, set the source latency to zero and propagate the clock once a tree exists. The models of a placed partition have ideal clocks and placement parasitics, so top-level figures that rest on them are estimates. Before it writes the abstract, ``views.tcl`` cuts each M6 supply strap halfway between the M5 vias that feed it, because the top's IR-drop analysis ties a macro's current to the middle of each of its pin shapes, and a strap written whole put each partition's current on its centre line. The pieces abut, so the metal is unchanged.
 
-The models' arcs are constants, each taken at one slew on its input pin. The slow model is written with ``CHAN_PIN_SLEW`` (60 ps) set as the transition of every input but the clock, which is the worst case for setup at any slew below it; the fast and typical models are written with ideal edges, the worst case for hold. Every model gives each of those inputs a ``max_transition`` of ``CHAN_PIN_SLEW``, so the top's repair buffers any net that would reach a partition pin slower, and the top's sign-off checks it. In closure run 1, written without the limit, the routed top drove 517 of the partitions' 3,724 input pins slower than 60 ps at SS and 15 slower than 200 ps, up to 444 ps at ``u_chan0/scan_in[1]``, which no check saw, since the models gave those pins no limit. At ``u_chan0/rst_n`` (306 ps) the partition's first cell took 285 ps at SS with its input wire in flat timing, where the model had assumed a sharp edge, and flat timing missed setup there by 37.7 ps while the top's own sign-off met it by 73.2 ps.
+The models' arcs are constants, each taken at one slew on its input pin, and the models give the inputs no slew limit. In closure run 1 the routed top drove 517 of the partitions' 3,724 input pins slower than 60 ps at SS and 15 slower than 200 ps, up to 444 ps at ``u_chan0/scan_in[1]``, and no check saw it, since the models set no limit there. At ``u_chan0/rst_n`` (306 ps) the partition's first cell took 285 ps at SS, its input wire included, in flat timing, where the model had assumed a sharp edge: flat timing missed setup there by 37.7 ps, while the top's timing on the model met it by 73.2 ps (OpenROAD on the flow's extraction). A limit of 60 ps on every data input of the models, with the slow model taken at that slew, stopped the top's timing-driven global placement in the resizer (RSZ-2008, wire step options empty, at a port buffer), and a limit of 100 ps stopped it too (RSZ-2007, then a logger error), on the placement of run ``spine_trial``. The limit is therefore not in the flow, and the partition pins' slew is a listed weakness.
 
 Hand-off views
 --------------

@@ -21,8 +21,6 @@ CHAN_SIGNOFF_CONFIG ?= signoff/crb_chan.toml
 CHAN_PLACED = $(CHAN_RESULTS)/3_place.odb
 CHAN_FINAL = $(CHAN_RESULTS)/6_final.odb
 CHAN_VIEWS = $(CHAN_WORK)/views
-# the slew within which the top drives every input pin of the partition, as its timing models assume
-export CHAN_PIN_SLEW ?= 60
 # the views come from the final database; CHAN_VIEW_SOURCE=$(CHAN_PLACED) lets the top start earlier
 CHAN_VIEW_SOURCE ?= $(CHAN_FINAL)
 

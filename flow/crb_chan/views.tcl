@@ -48,34 +48,8 @@ if {$stage >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# input slew
-# The model's arcs are constants, taken at one slew on each input, so the top must drive every input pin of
-# the partition within the slew that they were taken at. The slow model takes CHAN_PIN_SLEW at every input
-# but the clock, which is the worst case for setup below that slew; the fast and typical ones take the ideal
-# edge, the worst case for hold. Every model limits its inputs to CHAN_PIN_SLEW, so the top's repair buffers
-# any net that would reach a partition pin slower. Without the limit the first routed tops drove a partition
-# pin at up to 444 ps at SS, and flat timing saw the partition's first cells slow down by up to 150 ps there.
-set pin_slew $::env(CHAN_PIN_SLEW)
-set data_inputs [get_ports [lmap port [get_ports -filter "direction == input" *] {
-  expr {[get_name $port] eq "clk" ? [continue] : [get_name $port]}
-}]]
-if {$corner eq "slow"} {
-  set_input_transition $pin_slew $data_inputs
-}
-
 write_timing_model -library_name crb_chan_$corner -cell_name crb_chan $views/crb_chan_$corner.lib
-set stream [open $views/crb_chan_$corner.lib]
-set text [read $stream]
-close $stream
-# The model lists the supply pins as inputs too; they take no limit.
-set limited [regsub -all {(\n(\s*)pin\("(?!clk"|VDD"|VSS")[^"]*"\) \{\n\s*direction : input;)} $text "\\1\n\\2  max_transition : $pin_slew;" text]
-if {$limited != [llength $data_inputs]} {
-  utl::error FLW 155 "$limited input pins of [llength $data_inputs] took the slew limit in crb_chan_$corner.lib"
-}
-set stream [open $views/crb_chan_$corner.lib w]
-puts -nonewline $stream $text
-close $stream
-utl::info FLW 151 "timing model for the $corner corner from [file tail $::env(VIEW_ODB)], inputs within $pin_slew ps"
+utl::info FLW 151 "timing model for the $corner corner from [file tail $::env(VIEW_ODB)]"
 
 if {$corner eq "slow"} {
   # supply pins in pieces
