@@ -228,7 +228,7 @@ Partition views
 
 ``chan-views`` writes the partition's abstract with ``write_abstract_lef -bloat_occupied_layers`` and its timing models at SS, FF and TT with ``write_timing_model``, from the placed database until the routed one exists. The flow reads the first two, and sign-off also needs the typical one. Each model is written in a session that has read only its own corner's libraries, because with several corners loaded every model gets the slow clock-to-output. The sessions read ``constraints/crb_chan_views.sdc``, without a driving cell, set the source latency to zero and propagate the clock once a tree exists. The models of a placed partition have ideal clocks and placement parasitics, so top-level figures that rest on them are estimates. Before it writes the abstract, ``views.tcl`` cuts each M6 supply strap halfway between the M5 vias that feed it, because the top's IR-drop analysis ties a macro's current to the middle of each of its pin shapes, and a strap written whole put each partition's current on its centre line. The pieces abut, so the metal is unchanged.
 
-The models' arcs are constants, each taken at one slew on its input pin, and the models give the inputs no slew limit. In closure run 1 the routed top drove 517 of the partitions' 3,724 input pins slower than 60 ps at SS and 15 slower than 200 ps, up to 444 ps at ``u_chan0/scan_in[1]``, and no check saw it, since the models set no limit there. At ``u_chan0/rst_n`` (306 ps) the partition's first cell took 285 ps at SS, its input wire included, in flat timing, where the model had assumed a sharp edge: flat timing missed setup there by 37.7 ps, while the top's timing on the model met it by 73.2 ps (OpenROAD on the flow's extraction). A limit of 60 ps on every data input of the models, with the slow model taken at that slew, stopped the top's timing-driven global placement in the resizer (RSZ-2008, wire step options empty, at a port buffer), and a limit of 100 ps stopped it too (RSZ-2007, then a logger error), on the placement of run ``spine_trial``. The limit is therefore not in the flow, and the partition pins' slew is a listed weakness.
+The models' arcs are constants, each taken at one slew on its input pin, and the models give the inputs no slew limit. In closure run 1 the routed top drove 517 of the partitions' 3,724 input pins slower than 60 ps at SS and 15 slower than 200 ps, up to 444 ps at ``u_chan0/scan_in[1]``, and no check saw it, since the models set no limit there. At ``u_chan0/rst_n`` (306 ps) the partition's first cell took 285 ps at SS, its input wire included, in flat timing, where the model had assumed a sharp edge: flat timing missed setup there by 37.7 ps, while the top's timing on the model met it by 73.2 ps (OpenROAD on the flow's extraction). A limit of 60 ps on every data input of the models, with the slow model taken at that slew, stopped the top's timing-driven global placement in the resizer (RSZ-2008, wire step options empty, at a port buffer), and a limit of 100 ps stopped it too (RSZ-2007, then a logger error), on the placement of run ``spine_trial``. The limit is therefore not in the models. Instead ``crb_top/pin_buffers.tcl``, sourced by the top's ``post_cts.tcl`` before timing repair, puts a dont-touch ``BUFx4`` next to the pins of each partition that a net reaches slower than ``CHAN_PIN_SLEW`` (60 ps, ``crb_top/config.mk``) at SS, so that a short wire from a strong buffer drives them (run record ``pin_buffer_trial``: 573 buffers, 12 inputs left between 70.6 and 96.5 ps after the tree's repair). No check of ``signoff`` judges the slew at a partition pin, since the models set no limit there; flat timing sees its effect.
 
 Hand-off views
 --------------

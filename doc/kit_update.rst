@@ -83,9 +83,13 @@ A banned instance first goes to its LVT twin, which shares its footprint. With t
    * - ``chan-eco``
      - the partition's ECO in ``build/flow/crb_chan_eco``, to its final database, SPEF and GDS
    * - ``chan-eco-views``
-     - the partition's abstract and timing models from its ECO, in ``build/flow/crb_chan_eco/views``
+     - the partition's hand-off views from its ECO, in ``build/flow/crb_chan_eco/views``, which the top's ECO reads
    * - ``top-eco``
      - the top's ECO in ``build/flow/crb_top_eco``, on the partition's ECO views and GDS
+   * - ``top-eco-views``
+     - the top's hand-off views from its ECO, in ``build/flow/crb_top_eco/views`` (flow manual, Hand-off views)
+   * - ``eco-checks``
+     - the project's checks (``make checks``) on the ECO's layouts of both levels with the updated kit, in ``build/checks_eco``, then ``check-kit``, ``check-banned-chan``, ``check-banned-top``, ``check-macros-chan`` and ``check-macros-top``
    * - ``check-banned-chan``, ``check-banned-top``
      - ``checks/kit_banned.tcl`` on each level's ECO result
    * - ``check-banned-bad``

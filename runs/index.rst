@@ -210,6 +210,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - \-
      - \-
      - 50.2% of the spine at placement
+   * - ``pin_buffer_trial``
+     - ``crb_top``
+     - ``a57807b``, outline of ``spine_trial``, buffers at the partition pins
+     - global route
+     - +20.5 ps at global route
+     - 0
+     - +10.0 ps at global route
+     - 0
+     - \-
+     - \-
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -227,3 +237,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    chan_clock_gates
    closure_1
    spine_trial
+   pin_buffer_trial

@@ -28,6 +28,8 @@ export TOP_STRIP_HEIGHT = 5.184
 export TOP_CHANNEL_WIDTH = 9.216
 export TOP_MARGIN = 4.992
 export TOP_BAND_HEIGHT = 15.0
+# slew within which the top drives each partition input (crb_top/pin_buffers.tcl)
+export CHAN_PIN_SLEW = 60
 export PRE_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/crb_top/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_HOME)/flow/crb_top/footprint.tcl
 export TOP_PIN_ORDER = $(PROJECT_HOME)/flow/crb_top/pin_order.txt

@@ -217,8 +217,9 @@ report_clock_skew -setup -include_internal_latency
 # The SDC counts port delays from the mean clock arrival, which exists only once the tree is built.
 read_sdc $::env(FLOW_SDC)
 
-# timing repair
+# partition pins, then timing repair
 estimate_parasitics -placement
+source $::env(PROJECT_HOME)/flow/crb_top/pin_buffers.tcl
 repair_timing_helper -setup
 
 # hold

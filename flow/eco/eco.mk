@@ -77,6 +77,7 @@ TOP_ECO_FLOW = cd $(PROJECT_HOME) && $(MAKE) -j1 --no-print-directory --file=$(F
 chan-eco: $(KIT_WITHDRAWN)
 	@test -f $(CHAN_FINAL) || { echo "chan-eco: no frozen database $(CHAN_FINAL)"; false; }
 	mkdir -p $(CHAN_ECO_LOGS)
+	date +%s > $(CHAN_ECO_LOGS)/6_0_begin.stamp
 	$(CHAN_ECO_ENV) ECO_START=$(CHAN_FINAL) ECO_SPEF=$(CHAN_ECO_RESULTS)/6_0_start.spef ECO_STAGE=start \
 	  $(ECO_OPENROAD) -log $(CHAN_ECO_LOGS)/6_0_start.log flow/eco/figures.tcl
 	$(CHAN_ECO_ENV) ECO_START=$(CHAN_FINAL) $(ECO_OPENROAD) -log $(CHAN_ECO_LOGS)/6_0_eco.log flow/eco/eco.tcl
@@ -84,6 +85,7 @@ chan-eco: $(KIT_WITHDRAWN)
 	$(CHAN_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 	$(CHAN_ECO_ENV) ECO_START=$(CHAN_ECO_FINAL) ECO_SPEF=$(CHAN_ECO_RESULTS)/6_final.spef ECO_STAGE=final \
 	  $(ECO_OPENROAD) -log $(CHAN_ECO_LOGS)/6_4_final.log flow/eco/figures.tcl
+	date +%s > $(CHAN_ECO_LOGS)/6_9_end.stamp
 
 chan-eco-views:
 	$(call hand_off_views,crb_chan,$(CHAN_ECO_FINAL),$(KIT_PLATFORM),$(CHAN_ECO_VIEWS))
@@ -95,6 +97,7 @@ top-eco: $(KIT_WITHDRAWN)
 	@test -f $(TOP_FINAL) || { echo "top-eco: no frozen database $(TOP_FINAL)"; false; }
 	@test -f $(CHAN_ECO_VIEWS)/crb_chan_slow.lib || { echo "top-eco: no partition views of the ECO, run chan-eco-views"; false; }
 	mkdir -p $(TOP_ECO_LOGS)
+	date +%s > $(TOP_ECO_LOGS)/6_0_begin.stamp
 	$(TOP_ECO_ENV) ECO_START=$(TOP_FINAL) ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_start.spef ECO_STAGE=start \
 	  $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_0_start.log flow/eco/figures.tcl
 	$(TOP_ECO_ENV) ECO_START=$(TOP_FINAL) $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_0_eco.log flow/eco/eco.tcl
@@ -102,6 +105,7 @@ top-eco: $(KIT_WITHDRAWN)
 	$(TOP_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 	$(TOP_ECO_ENV) ECO_START=$(TOP_ECO_FINAL) ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_STAGE=final \
 	  $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_4_final.log flow/eco/figures.tcl
+	date +%s > $(TOP_ECO_LOGS)/6_9_end.stamp
 
 # The swap alone on the partition with its cells turned to their SLVT twins (check-banned-bad), which must
 # leave no withdrawn cell behind.
