@@ -267,7 +267,7 @@ Clock gates
 
 The RTL has 315 clock gates in a partition, some with 640 registers. The tree builder puts clock gates on a tree of its own, balances their clock pins against the registers without the gates' own delay, and builds a subtree below each gate. In the first routed partition a gate then saw the clock up to 150 ps before its registers, so that its enable path lost that time, and its registers came up to 156 ps after the ungated ones, which cost 8,372 hold buffers.
 
-The flow therefore builds the tree as if every gate were a register. ``gate_proxies.tcl`` clones each gate for every group of at most ``CTS_GATE_FANOUT`` (24) of its registers that fit within twice ``CTS_CLUSTER_DIAMETER``, split by location, and sets every gate to ``CTS_GATE_CELL`` (``ICGx4_ASAP7_75t_L``). Each gate is then stood in for by ``CTS_GATE_PROXIES`` (5) fixed ``DFFHQNx1`` flops at its place, because its clock pin loads 2.13 fF against a flop's 0.46 fF. They stand a site apart and off the origin of any other cell, since the builder keeps only one of several sinks at one point. After the tree, ``gate_leaves.tcl`` connects each gate to the leaf net that most of its stand-ins joined, gives the ungated registers of each leaf a ``CTS_TWIN_CELL`` (``BUFx4``) of their own on that leaf, and buffers the enable nets, which now reach every clone. Every register then sits one stage below a leaf buffer, behind a gate or a buffer of about the same delay. The stand-ins are removed after hold repair, because removing them earlier made ``repair_design`` stop (ORD-2018). The run record ``chan_clock_gates`` compares this tree with the first one and with the variants that failed.
+The flow therefore builds the tree as if every gate were a register. ``gate_proxies.tcl`` clones each gate for every group of at most ``CTS_GATE_FANOUT`` (24 in the partition, 16 at the top, where 24 left the response queue entries' leaves at 60.2 to 66.2 ps of clock slew at TT; run record ``clock_gate_trial``) of its registers that fit within twice ``CTS_CLUSTER_DIAMETER``, split by location, and sets every gate to ``CTS_GATE_CELL`` (``ICGx4_ASAP7_75t_L``). Each gate is then stood in for by ``CTS_GATE_PROXIES`` (5) fixed ``DFFHQNx1`` flops at its place, because its clock pin loads 2.13 fF against a flop's 0.46 fF. They stand a site apart and off the origin of any other cell, since the builder keeps only one of several sinks at one point. After the tree, ``gate_leaves.tcl`` connects each gate to the leaf net that most of its stand-ins joined, gives the ungated registers of each leaf a ``CTS_TWIN_CELL`` (``BUFx4``) of their own on that leaf, and buffers the enable nets, which now reach every clone. Every register then sits one stage below a leaf buffer, behind a gate or a buffer of about the same delay. The stand-ins are removed after hold repair, because removing them earlier made ``repair_design`` stop (ORD-2018). The run record ``chan_clock_gates`` compares this tree with the first one and with the variants that failed.
 
 Checks
 ------

@@ -220,6 +220,26 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - \-
      - \-
+   * - ``eco_1``
+     - both
+     - ``a57807b``, ECO of ``2ac8bd6`` on ``closure_1``'s databases with the updated kit
+     - GDS, sign-off of both ECO configurations
+     - +16.3 ps partition, +19.2 ps top
+     - 0
+     - +3.3 ps and +5.4 ps at FF
+     - \-
+     - 0 (sign-off DRC pass)
+     - 52.3%; 49.0% of the spine
+   * - ``clock_gate_trial``
+     - ``crb_top``
+     - ``a57807b``, ``pin_buffer_trial`` with 16 registers a clock gate
+     - clock tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 117,188 um² design area
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -238,3 +258,5 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    closure_1
    spine_trial
    pin_buffer_trial
+   eco_1
+   clock_gate_trial

@@ -57,6 +57,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1100 220}
 export PRE_CTS_TCL = $(PROJECT_HOME)/flow/crb_top/cts.tcl
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/crb_top/post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M5
+# At most 16 registers on a clock gate: at 24, closure_1's top reached 66.2 ps of clock slew at TT (limit 60)
+# at the response queue entries' registers, 23 on one ICGx4 over 23 by 15 um, and the clean run of 0ae6df7
+# still 60.2 ps with that gate's SLVT twin. On the placement of run spine_trial, 16 took the worst clock
+# slew at TT with placement parasitics from 62.1 to 43.4 ps (run record clock_gate_trial).
+export CTS_GATE_FANOUT = 16
 
 # global route
 # The top repairs setup again on the routed parasitics before the shared repair of slew, load and hold.

@@ -136,8 +136,10 @@ check-macros-bad:
 # The project's checks on the ECO's layouts at both levels with the updated kit, in a folder of their own, and
 # the ECO's own: the kit copy, no withdrawn instance at either level, and the SRAMs where the frozen databases
 # hold them.
-.PHONY: eco-checks
-eco-checks:
+# Each is a prerequisite of its own, so that make -k runs the rest after a failure.
+.PHONY: eco-checks eco-project-checks
+eco-checks: eco-project-checks check-kit check-banned-chan check-banned-top check-macros-chan check-macros-top
+
+eco-project-checks:
 	$(MAKE) -k checks CHAN_RESULTS=$(CHAN_ECO_RESULTS) TOP_RESULTS=$(TOP_ECO_RESULTS) CHECK_PLATFORM=$(KIT_PLATFORM) \
 	  CHECKS_BUILD=$(PROJECT_HOME)/build/checks_eco
-	$(MAKE) -k check-kit check-banned-chan check-banned-top check-macros-chan check-macros-top
