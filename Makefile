@@ -86,7 +86,8 @@ floorplan-check: chan-place
 # layouts of both. The partition's sign-off and its ECO run beside the top's flow, and the top's sign-off beside
 # the top's ECO, each on threads of its own. A failing flow step stops the build, and a failing sign-off or
 # check lets the rest run and fails the target at the end.
-.PHONY: signoff signoff-chan signoff-chan-run signoff-top signoff-top-run signoff-chan-eco signoff-top-eco
+.PHONY: signoff signoff-chan signoff-chan-run signoff-top signoff-top-run signoff-chan-eco signoff-top-eco \
+	signoff-checks signoff-eco-checks
 CHAN_THREADS = 12
 SIGNOFF_THREADS = 8
 ECO_THREADS = 4
@@ -103,9 +104,15 @@ signoff:
 	$(MAKE) signoff-chan NUM_CORES=$(CHAN_THREADS)
 	$(MAKE) -j3 signoff-chan-run signoff-top signoff-chan-eco
 	$(MAKE) -j2 signoff-top-run signoff-top-eco
-	$(MAKE) -k checks || touch $(SIGNOFF_STATUS)/checks
-	$(MAKE) -k eco-checks || touch $(SIGNOFF_STATUS)/eco-checks
+	$(MAKE) -j2 signoff-checks signoff-eco-checks
 	@! ls $(SIGNOFF_STATUS)/* >/dev/null 2>&1 || { echo "signoff: failed: $$(ls $(SIGNOFF_STATUS))"; false; }
+
+# the project's checks on the frozen layouts and on the ECO's, side by side
+signoff-checks:
+	$(MAKE) -k checks || touch $(SIGNOFF_STATUS)/checks
+
+signoff-eco-checks:
+	$(MAKE) -k eco-checks || touch $(SIGNOFF_STATUS)/eco-checks
 
 signoff-chan:
 	$(MAKE) chan-place

@@ -200,6 +200,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 from the router
      - 49.0% of the spine
+   * - ``closure_2``
+     - both
+     - ``a57807b``, flow of ``0ae6df7``, clean ``make signoff``
+     - GDS, views, both sign-offs, project's checks
+     - +20.9 ps partition, +27.0 ps top
+     - 0
+     - +2.3 ps and +3.9 ps at FF
+     - 0
+     - 0 (sign-off DRC pass)
+     - 52.3%; 49.0% of the spine
    * - ``spine_trial``
      - ``crb_top``
      - ``a57807b``, outline of the spine from ``closure_1``'s final area
@@ -256,6 +266,7 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    first_pass
    chan_clock_gates
    closure_1
+   closure_2
    spine_trial
    pin_buffer_trial
    eco_1

@@ -10,8 +10,8 @@ crb_chan,excepted_endpoints,0
 crb_chan,exceptions,2
 crb_chan,hold_slack_ns,0.002284
 crb_chan,period_ns,1.25
-crb_chan,power_mw,25.047
-crb_chan,setup_slack_ns,0.010916
+crb_chan,power_mw,25.0624
+crb_chan,setup_slack_ns,0.020894
 crb_chan,synth_cells,45087
 crb_chan,timed_endpoints,50516
 crb_chan,wire_length_um,462704
@@ -40,9 +40,9 @@ crb_top,core_area_um2,140833
 crb_top,die_area_um2,141256
 crb_top,excepted_endpoints,0
 crb_top,exceptions,2
-crb_top,hold_slack_ns,0.004679
+crb_top,hold_slack_ns,0.003883
 crb_top,period_ns,1.25
-crb_top,power_mw,42.1771
+crb_top,power_mw,142.443
 crb_top,setup_slack_ns,0.026967
 crb_top,synth_cells,40362
 crb_top,timed_endpoints,61332
