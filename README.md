@@ -75,7 +75,6 @@ Open, each with its entry in `signoff/pending` where the check is `signoff`'s:
 - Mutants: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). A bench of the partition alone catches three that need link traffic the top never sends.
 - The link receivers hold eight entries, two more than the credit loop of six cycles needs (integration and architecture manuals); no document gives a reason for eight.
 - `scan_en` is timed against the shift clock in the flow, on the interface rule that it changes only at the shift period, so capture at speed is not supported.
-- The integration notes' clock insertion figures are still those of the first pass.
 
 ## Layout of the repository
 
