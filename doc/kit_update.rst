@@ -104,25 +104,14 @@ A banned instance first goes to its LVT twin, which shares its footprint. With t
 Status
 ------
 
-The update and its check run, and neither the first pass's databases nor those of closure run 1 hold a withdrawn cell: the first pass used LVT and RVT alone, and closure run 1's setup closure gave SLVT only to cells that the update keeps (514 of 52,777 logic cells in the partition, 9 of 46,416 at the top, ``checks/kit_banned.tcl``). The figures below are of the first pass's partition. The swap has run on a copy of the partition with every cell turned to its SLVT twin, which holds 21,285 banned instances. It put 20,069 of them on RVT and 1,216 on LVT and none on another SLVT cell, and a fresh session then timed the copy at 3.0 ps of setup slack at SS, where the SLVT copy had 161.2 ps.
+Neither the first pass's databases nor those of closure runs 1 and 2 hold a withdrawn cell: the flow places and routes with LVT and RVT, and the setup closure gives SLVT only to cells that the update keeps (``checks/kit_banned.tcl``). The capacitance change is therefore the ECO's whole work.
 
-The partition's ECO runs through repair and the incremental global route. Its detailed route stops in the router's first pass with DRT-1231 on the SE pin of a scan flop that the ECO leaves untouched and whose net keeps its wires. On the repaired and globally routed database, which adds 190 cells, resizes 530, moves 303 and leaves 1,551 nets to route, ``signoff``'s frozen and placement checks pass, and so do ``checks/kit_banned.tcl`` and ``checks/kit_macros.tcl``. No level has a routed ECO result yet, so the top's ECO has not run and neither ECO configuration has been judged on its own results.
+The ECO has run on the databases of closure run 1 (run record ``eco_1``), with the partition first and the top on the partition's ECO views and GDS. With the updated kit the frozen partition missed setup at SS by 12.4 ps at 8 endpoints and the frozen top by 12.8 ps at 24 (the flow's own timing). The Vt twins closed both, with 238 twins in the partition and 50 at the top (39 of them clock leaf drivers), so repair, legalization and detailed routing had nothing to do: no cell was added, removed or moved and no net was routed again. Each level's ECO took about 13 minutes at 6 threads.
 
-.. list-table:: Partition with the updated kit and the flow SDC, before the ECO on its extracted parasitics and after repair on the estimate for the changed nets
-   :header-rows: 1
+- ``crb_chan-eco``: SIGNOFF PASS, 28 checks, setup +16.3 ps at SS, hold +3.3 ps at FF, clock slew 49.7 ps at TT, IR drop 0.34%; ``[frozen]`` found 0 changes of ports, logic, pins, pin order and outline, and 238 resized cells.
+- ``crb_top-eco``: SIGNOFF FAIL on clock slew at TT alone, 63.0 ps at 8 of 12,220 clock pins (the frozen top of that run: 66.2 ps at 23), with setup +19.2 ps, hold +5.4 ps at FF, IR drop 1.41% and 1.58%, levels pass.
+- The project's checks on the ECO's layouts (``make eco-checks``): no withdrawn instance at either level, the SRAMs and partitions where the frozen databases hold them, the kit copy, scan shift, four-state, SLVT share (1.4% and 0.1%), the partition's utilization, channels and pin order pass; the spine's utilization (49.0%, the outline of that run) and flat timing (-55.5 ps at SS at three partition inputs) fail, as on the frozen design.
 
-   * - figure
-     - frozen layout, updated kit
-     - after repair, before the detailed route
-   * - setup at SS
-     - -117.6 ps, 694 endpoints, TNS -24.3 ns
-     - -74.8 ps, 28 endpoints, TNS -0.9 ns
-   * - hold at FF
-     - 5.1 ps
-     - 10.0 ps
-   * - slew violations
-     - 2
-     - 0
-   * - changes
-     - \-
-     - 501 Vt swaps, 65 cells sized up, 37 buffers, 7 clones, 37 pin swaps, 95 hold buffers, 720 cells moved by at most 3.7 um, 1,726 nets to route again
+The before-and-after table of both levels is in the run record ``eco_1``, written by ``flow/eco/eco_table.py`` from the sign-off reports and the ECO's logs. ``make signoff`` now runs the ECO of both levels after the frozen design, and that whole target has not yet run.
+
+Earlier attempts, each fixed in the scripts: on the first pass's partition the detailed route stopped with DRT-1231 on a pin that the ECO left untouched (now the router is started again with that pin's net rerouted); the repair after the twins stopped with EST-0104 (now the estimate and the parasitics are read again first); the incremental global route, started before the twins, stripped 481 nets whose cells had only taken a twin (now it starts after them); and the filler placer refused SLVT neighbours with DPL-0050 (now it gets fillers of every flavour).
