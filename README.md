@@ -110,6 +110,6 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make chan-views`, `make top-views` | the hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode (`chan-eco-views`, `top-eco-views` for the ECO) |
 | `make checks` | the project's own checks on the final netlists: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing |
 
-A rehearsal of `.ci/run` in a fresh clone with an empty HOME passed in 18 minutes 34 seconds at commit 39abd1a, with the machine under other load. The top's full mutant run (about 20 minutes) is the longest step.
+A rehearsal of `.ci/run` in a fresh clone with an empty HOME passed in 25 minutes 56 seconds at commit 26e50a5, run at low priority beside a full top flow and a partition's checks on this machine (18 minutes 34 seconds at 39abd1a under lighter load). The top's full mutant run (about 20 minutes) is the longest step.
 
 `build/` holds every result and is not committed. Each result is rebuilt from the committed files.
