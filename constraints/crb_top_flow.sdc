@@ -16,3 +16,21 @@ unset_case_analysis [get_ports scan_en]
 set test_outside [at_mean_arrival $scan_enable_clock]
 set_input_delay {*}$test_outside -max 2500 [get_ports scan_en]
 set_input_delay {*}$test_outside -min 0 [get_ports scan_en]
+
+# hold margin behind the partitions' outputs
+# The partitions' fast models and the top's estimates read the hold of a path from a partition output into
+# a register of the top up to 26 ps better than flat timing of the routed and extracted layout does: in
+# closure_3 such paths held +9.2 ps at global route, -8.9 ps in the top's own sign-off and -17.1 ps flat, at
+# the spine link's entry registers that u_chan2's up_dat_data outputs drive directly. The flow therefore
+# repairs the paths into every register on a net that a partition output drives with 20 ps more of hold
+# uncertainty at its clock pin. Only the flow reads this file; sign-off keeps the specification's uncertainty.
+set partition_capture_clocks {}
+foreach cell [get_cells -quiet -of_objects [get_nets -of_objects [get_pins -filter "direction == output" u_chan*/*]]] {
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $clock_pin]} {
+    lappend partition_capture_clocks [get_full_name $clock_pin]
+  }
+}
+if {[llength $partition_capture_clocks]} {
+  set_clock_uncertainty -hold 28 [get_pins $partition_capture_clocks]
+}

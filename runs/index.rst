@@ -250,6 +250,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - \-
      - \-
      - 117,188 um² design area
+   * - ``closure_3``
+     - ``crb_top``
+     - ``a57807b``, flow of ``26e50a5``, partition of ``closure_2``
+     - GDS, views, sign-off of timing and clocks, project's checks
+     - +30.6 ps
+     - 0
+     - -8.9 ps at FF (missed)
+     - 0
+     - 0 from the router
+     - 52.2% of the spine
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -271,3 +281,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    pin_buffer_trial
    eco_1
    clock_gate_trial
+   closure_3
