@@ -2,9 +2,9 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-**The design is not signed off, and release 1.0 has not been made.** One `make signoff` from a clean checkout of 0ae6df7 (run `closure_2`) built both levels from RTL to GDS and their views in about four hours: the partition `crb_chan` ended in SIGNOFF PASS, and the top `crb_top` in SIGNOFF OPEN, with one check open, clock slew at TT (60.2 ps at 2 of 12,220 clock pins against 60 ps). Two of the project's own checks fail on that run: the top's utilization (49.0% of the spine against 52% with 2 points of tolerance) and flat timing (-36.4 ps of setup at SS at one endpoint, `rst_n` into `u_chan0`, a partition input that the top drives with a slow edge). The kit update's ECO (run `eco_1`, on the databases of closure run 1) ended in SIGNOFF PASS for the partition and failed the same clock slew check at the top (63.0 ps at 8 pins). The flow now carries a fix for each of the three misses, each judged at placement, clock tree or global route (runs `spine_trial`, `pin_buffer_trial`, `clock_gate_trial`), and `make signoff` now runs the ECO too; no full run of that flow has ended yet. What is closed and what is open is listed below.
+**The design is not signed off, and release 1.0 has not been made.** One `make signoff` from a clean checkout of 0ae6df7 (run `closure_2`) built both levels from RTL to GDS and their views in 3 h 57 min: the partition `crb_chan` ended in SIGNOFF PASS, and the top `crb_top` in SIGNOFF OPEN, with one check open, clock slew at TT (60.2 ps at 2 of 12,220 clock pins against 60 ps). Two of the project's own checks failed on that run: the top's utilization (49.0% of the spine against 52% with 2 points of tolerance) and flat timing (-36.4 ps of setup at SS at `rst_n` into `u_chan0`, a partition input that the top drives with a slow edge). The flow now carries a fix for each (runs `spine_trial`, `pin_buffer_trial`, `clock_gate_trial`), and the top of that flow on `closure_2`'s partition (run `closure_3`) met all three: clock slew 48.7 ps, the spine at 52.2%, flat setup met. It missed hold at FF by 8.9 ps in sign-off (17.1 ps flat) on single nets from a partition's outputs into the spine link's registers; the flow now repairs those paths with 20 ps more of hold uncertainty, which no run has measured yet. The kit update's ECO (run `eco_1`, on the databases of closure run 1) ended in SIGNOFF PASS for the partition and failed only the clock slew check at the top (63.0 ps at 8 pins), the miss that the clock gate fix closed on the frozen top. `make signoff` now runs the ECO of both levels too, and has not yet run end to end in that form. What is closed and what is open is listed below.
 
-![crb_top of closure_1: the four partitions in a row, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_1.png)
+![crb_top of closure_3: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_3.png)
 
 ## RTL freeze
 
@@ -15,12 +15,12 @@ The RTL was frozen at commit 31c9516 with the outline. Since then it has changed
 | die | 593.838 by 237.870 um (2.50 to 1), `die_area_um2` 141,256 |
 | top core | 593.406 by 237.330 um, from (0.216, 0.270) |
 | partition | 106.218 by 231.390 um, a core of 1,959 sites by 855 rows (105.786 by 230.850 um) |
-| spine | 148.992 um wide in every run so far, the top's own area (flow manual, Utilization); 140.544 um in the flow from 0ae6df7 on (flow manual, Outline) |
-| channels | 4.992 um between the partitions in every run so far, 9.216 um in the flow from 0ae6df7 on; 4.992 um outer margins |
+| spine | 148.992 um wide in every run so far, the top's own area (flow manual, Utilization); 140.544 um in the flow from cc8d77d on, measured 140.532 um between the partitions in `closure_3` (flow manual, Outline) |
+| channels | 4.992 um between the partitions in every run so far, 9.216 um in the flow from cc8d77d on (9.22 um in `closure_3`); 4.992 um outer margins |
 
 ## Targets
 
-Each figure names the run that measured it (records in `runs/`, table in `runs/index.rst`) and its commit. `closure_2` is one `make signoff` from a clean checkout of 0ae6df7 (flow and RTL a57807b unchanged since): both levels from RTL, the partition's sign-off beside the top's flow, the top's sign-off, then the project's checks, 3 h 57 min (21:44 to 01:42) on this machine at 8 flow threads. `eco_1` is the kit update's ECO of 2ac8bd6 on the databases of `closure_1` (partition flow of c567c9c, top flow of 9ec468a), with the updated kit.
+Each figure names the run that measured it (records in `runs/`, table in `runs/index.rst`) and its commit. `closure_2` is one `make signoff` from a clean checkout of 0ae6df7 (flow and RTL a57807b unchanged since): both levels from RTL, the partition's sign-off beside the top's flow, the top's sign-off, then the project's checks, 3 h 57 min (21:44 to 01:42) on this machine at 8 flow threads. `eco_1` is the kit update's ECO of 2ac8bd6 on the databases of `closure_1` (partition flow of c567c9c, top flow of 9ec468a), with the updated kit. `closure_3` is the top of the flow of 26e50a5 on `closure_2`'s partition, judged by `signoff run --only timing,clocks` and the project's checks; where it changed a figure, the frozen column gives it after the figure of `closure_2`.
 
 | target | specification | frozen design (`closure_2`, 0ae6df7) | ECO with the updated kit (`eco_1`, 2ac8bd6) |
 | --- | --- | --- | --- |
@@ -40,19 +40,19 @@ Each figure names the run that measured it (records in `runs/`, table in `runs/i
 | DRC, LVS, routing | clean | pass at both levels, 0 router violations | pass at both levels |
 | SLVT share | at most 28% | partition 1.3% (691 of 52,777 logic cells), top 0.1% (38 of 46,416) | 1.4% (752), 0.1% (59) |
 | partition utilization | 54% +/- 2 | 52.3% | 52.3% |
-| setup at SS, top | met | +27.0 ps | +19.2 ps (-12.8 ps before, flow timing) |
-| hold, top | met | +3.9 ps at FF, +10.0 ps at SS | +5.4 ps at FF, +14.2 ps at SS |
+| setup at SS, top | met | +27.0 ps. `closure_3`: +30.6 ps | +19.2 ps (-12.8 ps before, flow timing) |
+| hold, top | met | +3.9 ps at FF, +10.0 ps at SS. `closure_3`: -8.9 ps at FF at 37 endpoints (missed) | +5.4 ps at FF, +14.2 ps at SS |
 | slew at SS, top | at most 320 ps | none over, worst 282.1 ps | none over, worst 301.3 ps |
-| clock tree, top | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 60.2 ps at 2 of 12,220 pins (missed); port skew 21.6 ps | slew 63.0 ps at 8 pins (missed); port skew 22.1 ps |
+| clock tree, top | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 60.2 ps at 2 of 12,220 pins (missed); port skew 21.6 ps. `closure_3`: slew 48.7 ps, port skew 36.8 ps | slew 63.0 ps at 8 pins (missed); port skew 22.1 ps |
 | IR drop, top | 2% | 1.41% VDD, 1.58% VSS, fed at the bump pads | 1.41%, 1.58% |
 | levels | the partition's run passes on the top's GDS | pass | pass |
-| top utilization, the spine | 52% +/- 2 | 49.0% (missed) | 49.0% (missed, outline of `closure_1`) |
+| top utilization, the spine | 52% +/- 2 | 49.0% (missed). `closure_3`: 52.2% of a spine of 140.532 um | 49.0% (missed, outline of `closure_1`) |
 | outline | about 2.5 to 1, die at most 141,257 um2 | 593.838 by 237.870 um, 2.50 to 1 | unchanged |
-| channels between partitions | at most 10 um | 5.00 um | 5.00 um |
+| channels between partitions | at most 10 um | 5.00 um. `closure_3`: 9.22 um | 5.00 um |
 | pin order | the committed order | pass, 2,687 south pins | pass |
 | scan chains | at most 2,000 flops, every chain shifts | partition 6 chains of at most 1,939 flops; top 32 chains, 58,752 registers; each shifts 256 bits through in exactly its length | same |
 | four-state after reset | no control output unknown | none of 15 in the partition and of 24 at the top | same |
-| flat timing | met in every mode at SS and FF | func SS setup -36.4 ps at one endpoint (`rst_n` into `u_chan0`), met at FF and in shift mode (missed) | func SS -55.5 ps at 3 endpoints, all partition inputs (missed) |
+| flat timing | met in every mode at SS and FF | func SS setup -36.4 ps at one endpoint (`rst_n` into `u_chan0`), met at FF and in shift mode (missed). `closure_3`: setup met everywhere; hold -17.1 ps at FF and -2.5 ps at SS (missed) | func SS -55.5 ps at 3 endpoints, all partition inputs (missed) |
 | withdrawn cells | none in the ECO's layouts | \- | none at either level; none in the frozen layouts either |
 | macros where frozen | SRAMs and partitions unmoved | \- | 4 in the partition, 11 at the top |
 | ECO run time | \- | \- | partition 12 min 23 s, top 13 min 28 s (both at 6 threads), sign-offs 34 and 57 min |
@@ -64,14 +64,14 @@ The ECO's before-and-after table at both levels (WNS, TNS, hold at SS and FF, wo
 
 Closed: the interface specification, the architecture and integration manuals, the review table (DR-1 to DR-20), the protocol models, the RTL of both levels at full size, the testbench and reference model, all four bench goals, coverage and mutants at both levels, the size of the top's own logic, the outline, the partition's whole sign-off from a clean `make signoff` (`closure_2`) and that of its ECO (`eco_1`), at the top of `closure_2` every check of `signoff` but clock slew (setup and hold in both modes at SS and FF, slew and load, port skew, IR drop at the bump pads, RTL comparison, gate-level simulation, structure, DRC, LVS, routing, levels), the kit update with its check, the ECO's Vt twin repair at both levels with no cell added or moved, the project's own checks but two, and the hand-off views of both levels for the frozen design and the ECO.
 
-Open, each with its entry in `signoff/pending` where the check is `signoff`'s:
+Open, each with its entry in `signoff/pending` where it is still open in the latest measurement of the current flow:
 
-- Top clock slew at TT: 60.2 ps at 2 of 12,220 clock pins in `closure_2`, 63.0 ps at 8 pins in `eco_1`, always at the response queue entries' registers, 23 on one clock gate. Attempts: SLVT twins of the clock leaf drivers (66.2 to 60.2 ps); the ECO's twins (63.0 ps); clock gates for at most 16 registers at the top (run `clock_gate_trial`: 62.1 to 43.4 ps at TT on placement parasitics), now in the flow, not yet measured on a routed top.
-- Top utilization: 49.0% of the spine in `closure_2` against 52% +/- 2. The spine is now sized from that final area (140.544 um, plain channels of 9.216 um, run `spine_trial`: 50.2% at placement against 47.3% before), not yet measured in a final database.
-- Flat timing: -36.4 ps of setup at SS in the functional mode at `rst_n` into `u_chan0`'s reset pipeline (`closure_2`), and -55.5 ps at three partition inputs in `eco_1`. Cause: the partition's timing models hold constant arcs taken with sharp edges and give their inputs no slew limit, while the top drives 517 partition inputs slower than 60 ps at SS, up to 444 ps. A slew limit in the models stopped the resizer (RSZ-2008, RSZ-2007); buffers at the slow partition pins (`flow/crb_top/pin_buffers.tcl`, run `pin_buffer_trial`: 517 to 12 inputs over 60 ps, worst 96.5 ps) are in the flow, not yet measured flat.
-- No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views).
-- The flow with these three fixes, the ECO inside `make signoff`, and the hand-off views written by one recipe have not run end to end; a top of the current flow on the partition of `closure_2` was still running when this was written.
-- Release 1.0: not made. It needs one `make signoff` from a clean checkout that rebuilds the frozen design and the ECO at both levels, and `signoff run --release` at each level.
+- Hold of the top at FF: -8.9 ps at 37 endpoints in `closure_3`'s sign-off and -17.1 ps in its flat timing, on single nets from `u_chan2`'s `up_dat_data` outputs into the spine link's entry registers; +9.2 ps at global route. The top's flow SDC now gives the clock pins of the 535 registers that partition outputs drive 20 ps more of hold uncertainty; not yet measured on a routed top. In `closure_2` the same class held +3.9 ps.
+- Flat timing: the setup misses of `closure_2` (-36.4 ps) and `eco_1` (-55.5 ps) came from partition inputs driven with slow edges, which the partition's models (constant arcs, no slew limit) do not see. Buffers at the slow partition pins (`flow/crb_top/pin_buffers.tcl`) closed them in `closure_3`; the hold misses above remain. A slew limit in the models instead stopped the resizer (RSZ-2008, RSZ-2007).
+- No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
+- Clock slew at TT and the spine's utilization, open in `closure_2`, are met by the current flow's top (`closure_3`: 48.7 ps; 52.2%), which has not yet run as part of a whole `make signoff`; their pending rows are removed.
+- The whole `make signoff` with the ECO inside it, the hold fix above and the hand-off views written by one recipe has not run end to end. Its frozen part took 3 h 57 min at 0ae6df7; the ECO adds about 15 minutes a level beside the other stages and an ECO sign-off of about 35 and 60 minutes.
+- Release 1.0: not made. It needs that run from a clean checkout, rebuilding the frozen design and the ECO at both levels, and `signoff run --release` at each level.
 - Mutants: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). A bench of the partition alone catches three that need link traffic the top never sends.
 - The link receivers hold eight entries, two more than the credit loop of six cycles needs (integration and architecture manuals); no document gives a reason for eight.
 - `scan_en` is timed against the shift clock in the flow, on the interface rule that it changes only at the shift period, so capture at speed is not supported.
