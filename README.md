@@ -15,8 +15,8 @@ The RTL was frozen at commit 31c9516 with the outline. Since then it has changed
 | die | 593.838 by 237.870 um (2.50 to 1), `die_area_um2` 141,256 |
 | top core | 593.406 by 237.330 um, from (0.216, 0.270) |
 | partition | 106.218 by 231.390 um, a core of 1,959 sites by 855 rows (105.786 by 230.850 um) |
-| spine | 148.992 um wide in every run so far, the top's own area (flow manual, Utilization); 140.544 um in the flow from cc8d77d on, measured 140.532 um between the partitions in `closure_3` (flow manual, Outline) |
-| channels | 4.992 um between the partitions in every run so far, 9.216 um in the flow from cc8d77d on (9.22 um in `closure_3`); 4.992 um outer margins |
+| spine | 148.992 um wide in every run up to `closure_2`, the top's own area (flow manual, Utilization); 140.544 um in the flow from cc8d77d on, measured 140.532 um between the partitions in `closure_3` (flow manual, Outline) |
+| channels | 4.992 um between the partitions in every run up to `closure_2`, 9.216 um in the flow from cc8d77d on (9.22 um in `closure_3`); 4.992 um outer margins |
 
 ## Targets
 
