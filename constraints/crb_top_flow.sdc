@@ -19,11 +19,13 @@ set_input_delay {*}$test_outside -min 0 [get_ports scan_en]
 
 # hold margin behind the partitions' outputs
 # The partitions' fast models and the top's estimates read the hold of a path from a partition output into
-# a register of the top up to 26 ps better than flat timing of the routed and extracted layout does: in
-# closure_3 such paths held +9.2 ps at global route, -8.9 ps in the top's own sign-off and -17.1 ps flat, at
-# the spine link's entry registers that u_chan2's up_dat_data outputs drive directly. The flow therefore
-# repairs the paths into every register on a net that a partition output drives with 20 ps more of hold
-# uncertainty at its clock pin. Only the flow reads this file; sign-off keeps the specification's uncertainty.
+# a register of the top about 32 ps better than flat timing of the routed and extracted layout does: in
+# closure_3 the spine link's entry registers that u_chan2's up_dat_data outputs drive directly held +14.5 ps
+# at global route (specification's uncertainty), -8.9 ps in the top's own sign-off and -17.1 ps flat. With
+# 20 ps more of hold uncertainty at their clock pins the flow's repair left them +33.4 ps at global route
+# (run record closure_3), about 2 ps above that loss, so the flow adds 30 ps at the clock pin of every
+# register on a net that a partition output drives. Only the flow reads this file; sign-off keeps the
+# specification's uncertainty.
 set partition_capture_clocks {}
 foreach cell [get_cells -quiet -of_objects [get_nets -of_objects [get_pins -filter "direction == output" u_chan*/*]]] {
   set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
@@ -32,5 +34,5 @@ foreach cell [get_cells -quiet -of_objects [get_nets -of_objects [get_pins -filt
   }
 }
 if {[llength $partition_capture_clocks]} {
-  set_clock_uncertainty -hold 28 [get_pins $partition_capture_clocks]
+  set_clock_uncertainty -hold 38 [get_pins $partition_capture_clocks]
 }

@@ -17,7 +17,7 @@ The project's checks of the top:
 - ``check-channels``: PASS, 9.22 um; ``check-pin-order``: PASS; ``check-vt-top``: 0 SLVT cells of 47,515.
 - ``check-flat-timing``: setup now met in every mode at SS and FF (``closure_2``: -36.4 ps at ``rst_n`` into ``u_chan0``), so the buffers at the partition pins closed the flat setup misses. Hold fails: -17.1 ps at FF (67 endpoints, -574.6 ps in all) and -2.5 ps at SS (2 endpoints), all from ``u_chan2/u_relay/u_up_dat/payload`` registers into ``u_spine_link/east_entry``.
 
-So the hold of a path from a partition output straight into a top register reads 18 ps worse in the top's sign-off than at global route and another 8 ps worse flat than through the partition's fast model. The flow SDC of the top (``constraints/crb_top_flow.sdc``, which only the flow reads) now gives the clock pins of the 535 registers on nets that a partition output drives 20 ps more of hold uncertainty, so that the flow's repair leaves about 30 ps there; on this run's final database that selects the 535 spine link entry registers and reads the worst of them at -28.9 ps at FF. A margin of 25 ps for all of the top's hold repair was weighed and not taken, because it would add hold buffers on every scan input of the top.
+So the hold of a path from a partition output straight into a top register reads about 23 ps worse in the top's sign-off than at global route (the worst entry register held +14.5 ps there with the specification's uncertainty) and another 8 ps worse flat than through the partition's fast model. A trial rebuilt this top's tree and global route from its placement (``make top-cts`` and ``make top-global-route`` at 10 threads) with the flow SDC giving the clock pins of the 535 registers on nets that a partition output drives 20 ps more of hold uncertainty: 2,049 hold buffers after the tree (1,323 before) and 270 at global route (284), setup +21.3 ps, and the entry registers' worst hold at FF, read with the specification's uncertainty on the global route, +33.4 ps (+14.5 ps before). That is about 2 ps above the loss seen from global route to flat timing, so the top's flow SDC (``constraints/crb_top_flow.sdc``, which only the flow reads) now adds 30 ps there. A margin of 25 ps for all of the top's hold repair was weighed and not taken, because it would add hold buffers on every scan input of the top.
 
 Design area 116,186 um² in all (the partitions included), 1,323 hold buffers after the tree and 284 at global route. The layout is ``runs/crb_top_closure_3.png``: the plain channels of 9.2 um are the visible gaps between the outer and inner partitions.
 

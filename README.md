@@ -2,7 +2,7 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-**The design is not signed off, and release 1.0 has not been made.** One `make signoff` from a clean checkout of 0ae6df7 (run `closure_2`) built both levels from RTL to GDS and their views in 3 h 57 min: the partition `crb_chan` ended in SIGNOFF PASS, and the top `crb_top` in SIGNOFF OPEN, with one check open, clock slew at TT (60.2 ps at 2 of 12,220 clock pins against 60 ps). Two of the project's own checks failed on that run: the top's utilization (49.0% of the spine against 52% with 2 points of tolerance) and flat timing (-36.4 ps of setup at SS at `rst_n` into `u_chan0`, a partition input that the top drives with a slow edge). The flow now carries a fix for each (runs `spine_trial`, `pin_buffer_trial`, `clock_gate_trial`), and the top of that flow on `closure_2`'s partition (run `closure_3`) met all three: clock slew 48.7 ps, the spine at 52.2%, flat setup met. It missed hold at FF by 8.9 ps in sign-off (17.1 ps flat) on single nets from a partition's outputs into the spine link's registers; the flow now repairs those paths with 20 ps more of hold uncertainty, which no run has measured yet. The kit update's ECO (run `eco_1`, on the databases of closure run 1) ended in SIGNOFF PASS for the partition and failed only the clock slew check at the top (63.0 ps at 8 pins), the miss that the clock gate fix closed on the frozen top. `make signoff` now runs the ECO of both levels too, and has not yet run end to end in that form. What is closed and what is open is listed below.
+**The design is not signed off, and release 1.0 has not been made.** One `make signoff` from a clean checkout of 0ae6df7 (run `closure_2`) built both levels from RTL to GDS and their views in 3 h 57 min: the partition `crb_chan` ended in SIGNOFF PASS, and the top `crb_top` in SIGNOFF OPEN, with one check open, clock slew at TT (60.2 ps at 2 of 12,220 clock pins against 60 ps). Two of the project's own checks failed on that run: the top's utilization (49.0% of the spine against 52% with 2 points of tolerance) and flat timing (-36.4 ps of setup at SS at `rst_n` into `u_chan0`, a partition input that the top drives with a slow edge). The flow now carries a fix for each (runs `spine_trial`, `pin_buffer_trial`, `clock_gate_trial`), and the top of that flow on `closure_2`'s partition (run `closure_3`) met all three: clock slew 48.7 ps, the spine at 52.2%, flat setup met. It missed hold at FF by 8.9 ps in sign-off (17.1 ps flat) on single nets from a partition's outputs into the spine link's registers; the flow now repairs those paths with 30 ps more of hold uncertainty, judged at global route (+33.4 ps with 20 ps more) but not yet on a routed top. The kit update's ECO (run `eco_1`, on the databases of closure run 1) ended in SIGNOFF PASS for the partition and failed only the clock slew check at the top (63.0 ps at 8 pins), the miss that the clock gate fix closed on the frozen top. `make signoff` now runs the ECO of both levels too, and has not yet run end to end in that form. What is closed and what is open is listed below.
 
 ![crb_top of closure_3: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_3.png)
 
@@ -66,7 +66,7 @@ Closed: the interface specification, the architecture and integration manuals, t
 
 Open, each with its entry in `signoff/pending` where it is still open in the latest measurement of the current flow:
 
-- Hold of the top at FF: -8.9 ps at 37 endpoints in `closure_3`'s sign-off and -17.1 ps in its flat timing, on single nets from `u_chan2`'s `up_dat_data` outputs into the spine link's entry registers; +9.2 ps at global route. The top's flow SDC now gives the clock pins of the 535 registers that partition outputs drive 20 ps more of hold uncertainty; not yet measured on a routed top. In `closure_2` the same class held +3.9 ps.
+- Hold of the top at FF: -8.9 ps at 37 endpoints in `closure_3`'s sign-off and -17.1 ps in its flat timing, on single nets from `u_chan2`'s `up_dat_data` outputs into the spine link's entry registers; +9.2 ps at global route. The top's flow SDC now gives the clock pins of the 535 registers that partition outputs drive 30 ps more of hold uncertainty; with 20 ps more the tree and global route left them +33.4 ps (was +14.5 ps), not yet measured on a routed top. In `closure_2` the same class held +3.9 ps.
 - Flat timing: the setup misses of `closure_2` (-36.4 ps) and `eco_1` (-55.5 ps) came from partition inputs driven with slow edges, which the partition's models (constant arcs, no slew limit) do not see. Buffers at the slow partition pins (`flow/crb_top/pin_buffers.tcl`) closed them in `closure_3`; the hold misses above remain. A slew limit in the models instead stopped the resizer (RSZ-2008, RSZ-2007).
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
 - Clock slew at TT and the spine's utilization, open in `closure_2`, are met by the current flow's top (`closure_3`: 48.7 ps; 52.2%), which has not yet run as part of a whole `make signoff`; their pending rows are removed.
