@@ -10,21 +10,25 @@
 set pin_slew $::env(CHAN_PIN_SLEW)
 set pin_buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_[dict get {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]] 0]
 
-proc pin_slew {pin} {
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+# every data input of the partitions with its slew at SS, the worst first
+proc partition_input_slews {} {
+  set slews {}
+  foreach pin [get_pins -filter "direction == input" u_chan*/*] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend slews [list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] $pin]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $slews]
 }
 
 # slow partition inputs, by net and partition
+set slews [partition_input_slews]
+set worst_before [lindex $slews 0 0]
 set slow_pins [dict create]
-set worst_before 0.0
-foreach pin [get_pins -filter "direction == input" u_chan*/*] {
-  if {[get_property $pin lib_pin_name] eq "clk"} {
-    continue
-  }
-  set slew [pin_slew $pin]
-  set worst_before [expr {max($worst_before, $slew)}]
+foreach entry $slews {
+  lassign $entry slew pin
   if {$slew <= $pin_slew} {
-    continue
+    break
   }
   set iterm [sta::sta_to_db_pin $pin]
   dict lappend slow_pins [list [[$iterm getNet] getName] [[$iterm getInst] getName]] $iterm
@@ -51,17 +55,8 @@ dict for {key iterms} $slow_pins {
 detailed_placement
 estimate_parasitics -placement
 
-set worst_after 0.0
-set over 0
-foreach pin [get_pins -filter "direction == input" u_chan*/*] {
-  if {[get_property $pin lib_pin_name] eq "clk"} {
-    continue
-  }
-  set slew [pin_slew $pin]
-  set worst_after [expr {max($worst_after, $slew)}]
-  if {$slew > $pin_slew} {
-    incr over
-  }
-}
+set slews [partition_input_slews]
+set worst_after [lindex $slews 0 0]
+set over [llength [lmap entry $slews {expr {[lindex $entry 0] > $pin_slew ? 1 : [continue]}}]]
 utl::info FLW 285 [format "%d buffers at partition pins over %.0f ps; worst partition input slew %.1f ps before and %.1f ps after, %d still over" \
   $inserted $pin_slew $worst_before $worst_after $over]
