@@ -21,4 +21,6 @@ So the hold of a path from a partition output straight into a top register reads
 
 Design area 116,186 um² in all (the partitions included), 1,323 hold buffers after the tree and 284 at global route. The layout is ``runs/crb_top_closure_3.png``: the plain channels of 9.2 um are the visible gaps between the outer and inner partitions.
 
-This run is not a whole ``make signoff``: the partition was not rebuilt, the ECO did not run, and the levels check has no run of the partition in this clone to find.
+The whole ``signoff run`` of this top (``-j 6``, 02:06 to 03:01) ended in SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing, IR drop, gate-level simulation, RTL comparison, mutants and the record among them, IR drop 1.42% on VDD and 1.59% on VSS at the bump pads, mutants 27 of 30 and 17 of 20, and three failed: slack (the hold miss above), clocks (only because the clone's pending list still held the row ``crb_top:clocks``, under which nothing failed; the row is gone since), and levels (no run of the partition in this clone had judged its GDS, since the partition was taken from ``closure_2``'s folder).
+
+This run is not a whole ``make signoff``: the partition was not rebuilt and the ECO did not run.

@@ -2,7 +2,7 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-**The design is not signed off, and release 1.0 has not been made.** One `make signoff` from a clean checkout of 0ae6df7 (run `closure_2`) built both levels from RTL to GDS and their views in 3 h 57 min: the partition `crb_chan` ended in SIGNOFF PASS, and the top `crb_top` in SIGNOFF OPEN, with one check open, clock slew at TT (60.2 ps at 2 of 12,220 clock pins against 60 ps). Two of the project's own checks failed on that run: the top's utilization (49.0% of the spine against 52% with 2 points of tolerance) and flat timing (-36.4 ps of setup at SS at `rst_n` into `u_chan0`, a partition input that the top drives with a slow edge). The flow now carries a fix for each (runs `spine_trial`, `pin_buffer_trial`, `clock_gate_trial`), and the top of that flow on `closure_2`'s partition (run `closure_3`) met all three: clock slew 48.7 ps, the spine at 52.2%, flat setup met. It missed hold at FF by 8.9 ps in sign-off (17.1 ps flat) on single nets from a partition's outputs into the spine link's registers; the flow now repairs those paths with 30 ps more of hold uncertainty, judged at global route (+33.4 ps with 20 ps more) but not yet on a routed top. The kit update's ECO (run `eco_1`, on the databases of closure run 1) ended in SIGNOFF PASS for the partition and failed only the clock slew check at the top (63.0 ps at 8 pins), the miss that the clock gate fix closed on the frozen top. `make signoff` now runs the ECO of both levels too, and has not yet run end to end in that form. What is closed and what is open is listed below.
+**The design is not signed off, and release 1.0 has not been made.** One `make signoff` from a clean checkout of 0ae6df7 (run `closure_2`) built both levels from RTL to GDS and their views in 3 h 57 min: the partition `crb_chan` ended in SIGNOFF PASS, and the top `crb_top` in SIGNOFF OPEN, with one check open, clock slew at TT (60.2 ps at 2 of 12,220 clock pins against 60 ps). Two of the project's own checks failed on that run: the top's utilization (49.0% of the spine against 52% with 2 points of tolerance) and flat timing (-36.4 ps of setup at SS at `rst_n` into `u_chan0`, a partition input that the top drives with a slow edge). The flow now carries a fix for each (runs `spine_trial`, `pin_buffer_trial`, `clock_gate_trial`), and the top of that flow on `closure_2`'s partition (run `closure_3`) met all three: clock slew 48.7 ps, the spine at 52.2%, flat setup met. Its whole sign-off passed 26 checks (DRC, LVS, IR drop 1.42% and 1.59% among them) and missed hold at FF by 8.9 ps (17.1 ps flat) on single nets from a partition's outputs into the spine link's registers; the flow now repairs those paths with 30 ps more of hold uncertainty, judged at global route (+33.4 ps with 20 ps more) but not yet on a routed top. The kit update's ECO (run `eco_1`, on the databases of closure run 1) ended in SIGNOFF PASS for the partition and failed only the clock slew check at the top (63.0 ps at 8 pins), the miss that the clock gate fix closed on the frozen top. `make signoff` now runs the ECO of both levels too, and has not yet run end to end in that form. What is closed and what is open is listed below.
 
 ![crb_top of closure_3: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_3.png)
 
