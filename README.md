@@ -66,7 +66,7 @@ Closed: the interface specification, the architecture and integration manuals, t
 
 Open, each with its entry in `signoff/pending` where it is still open in the latest measurement of the current flow:
 
-- Hold of the top at FF: -8.9 ps at 37 endpoints in `closure_3`'s sign-off and -17.1 ps in its flat timing, on single nets from `u_chan2`'s `up_dat_data` outputs into the spine link's entry registers; +9.2 ps at global route. The top's flow SDC now gives the clock pins of the 535 registers that partition outputs drive 30 ps more of hold uncertainty; with 20 ps more the tree and global route left them +33.4 ps (was +14.5 ps), not yet measured on a routed top. In `closure_2` the same class held +3.9 ps.
+- Hold of the top at FF: -8.9 ps at 37 endpoints in `closure_3`'s sign-off and -17.1 ps in its flat timing, on single nets from `u_chan2`'s `up_dat_data` outputs into the spine link's entry registers; +9.2 ps at global route. The top's flow SDC now gives the clock pins of the 535 registers that partition outputs drive 30 ps more of hold uncertainty; with 20 ps more the tree and global route left them +33.4 ps (was +14.5 ps), not yet measured on a routed top. In `closure_2` the top's worst hold at FF was +3.9 ps.
 - Flat timing: the setup misses of `closure_2` (-36.4 ps) and `eco_1` (-55.5 ps) came from partition inputs driven with slow edges, which the partition's models (constant arcs, no slew limit) do not see. Buffers at the slow partition pins (`flow/crb_top/pin_buffers.tcl`) closed them in `closure_3`; the hold misses above remain. A slew limit in the models instead stopped the resizer (RSZ-2008, RSZ-2007).
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
 - Clock slew at TT and the spine's utilization, open in `closure_2`, are met by the current flow's top (`closure_3`: 48.7 ps; 52.2%), which has not yet run as part of a whole `make signoff`; their pending rows are removed.
