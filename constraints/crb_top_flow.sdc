@@ -24,8 +24,12 @@ set_input_delay {*}$test_outside -min 0 [get_ports scan_en]
 # at global route (specification's uncertainty), -8.9 ps in the top's own sign-off and -17.1 ps flat. With
 # 20 ps more of hold uncertainty at their clock pins the flow's repair left them +33.4 ps at global route
 # (run record closure_3), about 2 ps above that loss, so the flow adds 30 ps at the clock pin of every
-# register on a net that a partition output drives. Only the flow reads this file; sign-off keeps the
-# specification's uncertainty.
+# register on a net that a partition output drives. The kit update's ECO, which times the extracted layout,
+# sets partition_hold_margin to 10 ps, for the flat read alone. Only the flow reads this file; sign-off keeps
+# the specification's uncertainty.
+if {![info exists partition_hold_margin]} {
+  set partition_hold_margin 30
+}
 set partition_capture_clocks {}
 foreach cell [get_cells -quiet -of_objects [get_nets -of_objects [get_pins -filter "direction == output" u_chan*/*]]] {
   set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
@@ -34,5 +38,5 @@ foreach cell [get_cells -quiet -of_objects [get_nets -of_objects [get_pins -filt
   }
 }
 if {[llength $partition_capture_clocks]} {
-  set_clock_uncertainty -hold 38 [get_pins $partition_capture_clocks]
+  set_clock_uncertainty -hold [expr {8 + $partition_hold_margin}] [get_pins $partition_capture_clocks]
 }

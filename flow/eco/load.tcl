@@ -56,6 +56,10 @@ if {![dict size $withdrawn]} {
   utl::error FLW 403 "the Liberty of $platform withdraws no cell, so it is not the updated kit"
 }
 
+# The top's flow SDC adds hold uncertainty behind the partitions' outputs for the loss from global route to
+# the extracted layout; on the extracted layout only the flat read's own loss is kept.
+set ::partition_hold_margin $::env(ECO_PARTITION_HOLD_MARGIN)
+
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
