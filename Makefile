@@ -96,7 +96,11 @@ ECO_THREADS = 4
 # absolute path outside the project.
 SIGNOFF_FLOW = $(patsubst $(PROJECT_HOME)/%,%,$(FLOW_BUILD))
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -D flow=$(SIGNOFF_FLOW) -j $(2) --record --out $(SIGNOFF_OUT)/$(1) \
+# RELEASE=1 judges every level by the release bars (an open item fails, and an extra bench counts for no
+# coverage or mutant): make signoff RELEASE=1 is the release run.
+RELEASE =
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -D flow=$(SIGNOFF_FLOW) -j $(2) --record $(if $(RELEASE),--release) \
+	--out $(SIGNOFF_OUT)/$(1) \
 	|| touch $(SIGNOFF_STATUS)/$(1)
 
 signoff:
