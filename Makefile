@@ -96,12 +96,13 @@ ECO_THREADS = 4
 # absolute path outside the project.
 SIGNOFF_FLOW = $(patsubst $(PROJECT_HOME)/%,%,$(FLOW_BUILD))
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
-# RELEASE=1 judges every level by the release bars (an open item fails, and an extra bench counts for no
-# coverage or mutant): make signoff RELEASE=1 is the release run.
-RELEASE =
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -D flow=$(SIGNOFF_FLOW) -j $(2) --record $(if $(RELEASE),--release) \
-	--out $(SIGNOFF_OUT)/$(1) \
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -D flow=$(SIGNOFF_FLOW) -j $(2) --record --out $(SIGNOFF_OUT)/$(1) \
 	|| touch $(SIGNOFF_STATUS)/$(1)
+# The release bars (an open item fails, an extra bench counts for no coverage or mutant, and the main figures
+# must lie within 2% of runs/signoff.csv) in a run of their own, since signoff refuses --release beside
+# --record: make signoff, then make release in the same checkout, which compares with the record just written.
+release_run = $(SIGNOFF) run signoff/$(1).toml -D flow=$(SIGNOFF_FLOW) -j $(2) --release --out $(SIGNOFF_OUT)/$(1).release \
+	|| touch $(SIGNOFF_STATUS)/$(1).release
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
@@ -153,6 +154,25 @@ signoff-top-eco:
 	$(MAKE) top-eco NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) top-eco-views
 	$(call signoff_run,crb_top_eco,6)
+
+# the release run: the four configurations by the release bars, side by side, after make signoff
+.PHONY: release release-chan release-top release-chan-eco release-top-eco
+release:
+	rm -f $(SIGNOFF_STATUS)/*.release && mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j4 release-chan release-chan-eco release-top release-top-eco
+	@! ls $(SIGNOFF_STATUS)/*.release >/dev/null 2>&1 || { echo "release: failed: $$(ls $(SIGNOFF_STATUS))"; false; }
+
+release-chan:
+	$(call release_run,crb_chan,3)
+
+release-chan-eco:
+	$(call release_run,crb_chan_eco,3)
+
+release-top:
+	$(call release_run,crb_top,4)
+
+release-top-eco:
+	$(call release_run,crb_top_eco,4)
 
 clean:
 	rm -rf build/*

@@ -30,8 +30,17 @@ set_input_delay {*}$test_outside -min 0 [get_ports scan_en]
 if {![info exists partition_hold_margin]} {
   set partition_hold_margin 30
 }
+# An unconnected partition output has no net, and get_nets gives NULL for it, which get_cells would report as an
+# object not found (STA-0101) and the placed check counts as a failure: only connected outputs are taken.
+set partition_output_nets {}
+foreach pin [get_pins -filter "direction == output" u_chan*/*] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && $net ne "NULL"} {
+    lappend partition_output_nets $net
+  }
+}
 set partition_capture_clocks {}
-foreach cell [get_cells -quiet -of_objects [get_nets -of_objects [get_pins -filter "direction == output" u_chan*/*]]] {
+foreach cell [get_cells -quiet -of_objects $partition_output_nets] {
   set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
   if {[llength $clock_pin]} {
     lappend partition_capture_clocks [get_full_name $clock_pin]
