@@ -96,11 +96,14 @@ ECO_THREADS = 4
 # absolute path outside the project.
 SIGNOFF_FLOW = $(patsubst $(PROJECT_HOME)/%,%,$(FLOW_BUILD))
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -D flow=$(SIGNOFF_FLOW) -j $(2) --record --out $(SIGNOFF_OUT)/$(1) \
-	|| touch $(SIGNOFF_STATUS)/$(1)
-# The release bars (an open item fails, an extra bench counts for no coverage or mutant, and the main figures
-# must lie within 2% of runs/signoff.csv) in a run of their own, since signoff refuses --release beside
-# --record: make signoff, then make release in the same checkout, which compares with the record just written.
+# make signoff writes each run's main figures to runs/signoff.csv (--record). RELEASE=1 judges each level by
+# the release bars instead (an open item fails, an extra bench counts for no coverage or mutant, and the main
+# figures must lie within 2% of the committed runs/signoff.csv), since signoff refuses --release beside
+# --record: make signoff RELEASE=1 from a clean checkout is the release run, on the record that a make signoff
+# of the same flow wrote. make release judges an existing build by the release bars after make signoff.
+RELEASE =
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -D flow=$(SIGNOFF_FLOW) -j $(2) $(if $(RELEASE),--release,--record) \
+	--out $(SIGNOFF_OUT)/$(1) || touch $(SIGNOFF_STATUS)/$(1)
 release_run = $(SIGNOFF) run signoff/$(1).toml -D flow=$(SIGNOFF_FLOW) -j $(2) --release --out $(SIGNOFF_OUT)/$(1).release \
 	|| touch $(SIGNOFF_STATUS)/$(1).release
 
