@@ -260,6 +260,26 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 from the router
      - 52.2% of the spine
+   * - ``closure_4``
+     - ``crb_chan``
+     - ``a57807b``, flow of ``cb684a1``
+     - GDS, views, ECO, sign-off with ``--record`` and ``--release`` for both
+     - +20.9 ps
+     - 0
+     - +2.3 ps at FF
+     - 0
+     - 0 from the router
+     - 52.3%
+   * - ``closure_4``
+     - ``crb_top``
+     - ``a57807b``, flow of ``7ce3895`` on the partition of ``cb684a1``
+     - GDS, views, ECO, sign-off with ``--record``, project's checks
+     - +24.2 ps
+     - 0
+     - -7.2 ps at FF (missed)
+     - 0
+     - 0 from the router
+     - 52.5% of the spine
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -282,3 +302,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    eco_1
    clock_gate_trial
    closure_3
+   closure_4

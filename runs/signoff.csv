@@ -26,8 +26,8 @@ crb_chan-eco,excepted_endpoints,0
 crb_chan-eco,exceptions,2
 crb_chan-eco,hold_slack_ns,0.003253
 crb_chan-eco,period_ns,1.25
-crb_chan-eco,power_mw,25.1232
-crb_chan-eco,setup_slack_ns,0.016324
+crb_chan-eco,power_mw,25.128
+crb_chan-eco,setup_slack_ns,0.016841
 crb_chan-eco,synth_cells,45087
 crb_chan-eco,timed_endpoints,50516
 crb_chan-eco,wire_length_um,462704
@@ -35,18 +35,18 @@ crb_top,bench_alloc_per_kcycle,1000
 crb_top,bench_chunk_move_cycles,128
 crb_top,bench_hit_latency_cycles,4
 crb_top,bench_hit_lookups_per_kcycle,1000
-crb_top,cell_area_um2,7928.39
+crb_top,cell_area_um2,8136.21
 crb_top,core_area_um2,140833
 crb_top,die_area_um2,141256
 crb_top,excepted_endpoints,0
 crb_top,exceptions,2
-crb_top,hold_slack_ns,0.003883
+crb_top,hold_slack_ns,-0.007186
 crb_top,period_ns,1.25
-crb_top,power_mw,142.443
-crb_top,setup_slack_ns,0.026967
+crb_top,power_mw,142.757
+crb_top,setup_slack_ns,0.024238
 crb_top,synth_cells,40362
-crb_top,timed_endpoints,61332
-crb_top,wire_length_um,543911
+crb_top,timed_endpoints,61552
+crb_top,wire_length_um,544060
 crb_top-eco,bench_alloc_per_kcycle,1000
 crb_top-eco,bench_chunk_move_cycles,128
 crb_top-eco,bench_hit_latency_cycles,4

@@ -2,9 +2,9 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-**The design is not signed off, and release 1.0 has not been made.** One `make signoff` from a clean checkout of 0ae6df7 (run `closure_2`) built both levels from RTL to GDS and their views in 3 h 57 min: the partition `crb_chan` ended in SIGNOFF PASS, and the top `crb_top` in SIGNOFF OPEN, with one check open, clock slew at TT (60.2 ps at 2 of 12,220 clock pins against 60 ps). Two of the project's own checks failed on that run: the top's utilization (49.0% of the spine against 52% with 2 points of tolerance) and flat timing (-36.4 ps of setup at SS at `rst_n` into `u_chan0`, a partition input that the top drives with a slow edge). The flow now carries a fix for each (runs `spine_trial`, `pin_buffer_trial`, `clock_gate_trial`), and the top of that flow on `closure_2`'s partition (run `closure_3`) met all three: clock slew 48.7 ps, the spine at 52.2%, flat setup met. Its whole sign-off passed 26 checks (DRC, LVS, IR drop 1.42% and 1.59% among them) and missed hold at FF by 8.9 ps (17.1 ps flat) on single nets from a partition's outputs into the spine link's registers; the flow now repairs those paths with 30 ps more of hold uncertainty, judged at global route (+33.4 ps with 20 ps more) but not yet on a routed top. The kit update's ECO (run `eco_1`, on the databases of closure run 1) ended in SIGNOFF PASS for the partition and failed only the clock slew check at the top (63.0 ps at 8 pins), the miss that the clock gate fix closed on the frozen top. `make signoff` now runs the ECO of both levels too, and has not yet run end to end in that form. What is closed and what is open is listed below.
+**The design is not signed off, and release 1.0 has not been made.** The latest full build (run `closure_4`) rebuilt both levels from RTL to GDS with their hand-off views and the kit update's ECO of both, in one checkout: `make signoff RELEASE=1` of cb684a1 built the partition, its views and its ECO, and then stopped at the top's placement check, and the top was rebuilt from synthesis at 7ce3895, which fixed that check and the sign-off recipe (only the Makefile and the top's flow SDC differ). So it is not the one `make signoff` from a clean checkout that a release needs. Its verdicts: the partition `crb_chan` SIGNOFF PASS, also under the release bars (`signoff run --release`); the partition's ECO SIGNOFF PASS, also under the release bars; the top `crb_top` SIGNOFF FAIL (28 checks pass, slack fails); the top's ECO repaired in the ECO's own timing, its sign-off not finished at this commit. The top's one miss is hold at FF, -7.2 ps at 18 write data inputs of one move buffer SRAM whose clock arrives late on the routed top (run record `closure_4`); the hold fix of `closure_3` closed the spine link's misses, and clock slew, the spine's utilization and flat setup stay met. The project's checks pass on the frozen layouts but flat timing, which misses the same hold paths at FF; those on the ECO's layouts had not finished at this commit. What is closed and what is open is listed below.
 
-![crb_top of closure_3: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_3.png)
+![crb_top of closure_4: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_4.png)
 
 ## RTL freeze
 
@@ -20,59 +20,58 @@ The RTL was frozen at commit 31c9516 with the outline. Since then it has changed
 
 ## Targets
 
-Each figure names the run that measured it (records in `runs/`, table in `runs/index.rst`) and its commit. `closure_2` is one `make signoff` from a clean checkout of 0ae6df7 (flow and RTL a57807b unchanged since): both levels from RTL, the partition's sign-off beside the top's flow, the top's sign-off, then the project's checks, 3 h 57 min (21:44 to 01:42) on this machine at 8 flow threads. `eco_1` is the kit update's ECO of 2ac8bd6 on the databases of `closure_1` (partition flow of c567c9c, top flow of 9ec468a), with the updated kit. `closure_3` is the top of the flow of 26e50a5 on `closure_2`'s partition, judged by `signoff run --only timing,clocks` and the project's checks; where it changed a figure, the frozen column gives it after the figure of `closure_2`.
+Each figure names the run that measured it (records in `runs/`, table in `runs/index.rst`) and its commit. `closure_4` is the latest full build, in one checkout: the partition, its views and its ECO from a clean checkout of cb684a1 (RTL of a57807b), and the top, its views and its ECO rebuilt from synthesis at 7ce3895, which changed only the Makefile's sign-off recipe and the top's flow SDC; each level's sign-off with `--record` and the project's checks, and the partition's and its ECO's sign-off again with `--release`. It is not one `make signoff` from a clean checkout. Where the ECO column's top figures come from the ECO's own timing in the flow and not from sign-off, the cell says so.
 
-| target | specification | frozen design (`closure_2`, 0ae6df7) | ECO with the updated kit (`eco_1`, 2ac8bd6) |
+| target | specification | frozen design (`closure_4`) | ECO with the updated kit (`closure_4`) |
 | --- | --- | --- | --- |
-| verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 28 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged |
-| verdict, top | SIGNOFF PASS | SIGNOFF OPEN: 27 pass, clocks open | SIGNOFF FAIL: 29 pass, clocks fail |
+| verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks; under the release bars SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; under the release bars SIGNOFF PASS, 29 checks |
+| verdict, top | SIGNOFF PASS | SIGNOFF FAIL: 28 pass, slack fails (hold at FF) | repaired in the ECO's own timing, its sign-off not finished at this commitERDICT |
 | hit throughput, hit latency | 1000 per 1000 cycles, at most 5 cycles | 1000, 4 | same RTL |
 | ALLOC throughput, one channel; chunk move of 16 sectors | 1000 per 1000 cycles; at most 128 cycles | 1000; 128 | same RTL |
 | bench runs | all pass | 13 of 13 at each level | 13 of 13 at each level |
-| mutants, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 29 of 30, 17 of 20 (on the ECO's netlist) |
-| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| coverage | 90% of lines and of branches | partition 99.0% and 97.0%, top 99.3% and 97.8%, no exclusions | same |
+| mutants, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; under the release bars (own bench alone) 29 of 30, 17 of 20 | 29 of 30, 17 of 20 (on the ECO's netlist), the same under the release bars |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off run not finished at this commit |
+| coverage | 90% of lines and of branches | partition 99.0% and 97.0% by its own bench alone, top 99.3% and 97.8%, no exclusions | same |
 | size, top's own logic | at most 1.5 times 32,000 planned cells | 40,362 after synthesis | same netlist |
-| setup at SS, partition | met | +20.9 ps | +16.3 ps (updated kit on the frozen layout: -12.4 ps, flow timing) |
+| setup at SS, partition | met | +20.9 ps | +16.8 ps (updated kit on the frozen layout: +2.6 ps, flow timing) |
 | hold, partition | met | +2.3 ps at FF, +10.4 ps at SS | +3.3 ps at FF, +12.3 ps at SS |
 | clock tree, partition | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 48.4 ps, port skew 19.5 ps | slew 49.7 ps, port skew 20.4 ps |
 | IR drop, partition | 0.5% | 0.34% VDD, 0.34% VSS | 0.34%, 0.34% |
-| DRC, LVS, routing | clean | pass at both levels, 0 router violations | pass at both levels |
-| SLVT share | at most 28% | partition 1.3% (691 of 52,777 logic cells), top 0.1% (38 of 46,416) | 1.4% (752), 0.1% (59) |
+| DRC, LVS, routing | clean | pass at both levels, 0 router violations | partition pass; top sign-off run not finished at this commit |
+| SLVT share | at most 28% | partition 1.3% (691 of 52,777 logic cells), top 0.0% (0 of 48,278) | partition 1.56% (flow count), top 0.04% (flow count) |
 | partition utilization | 54% +/- 2 | 52.3% | 52.3% |
-| setup at SS, top | met | +27.0 ps. `closure_3`: +30.6 ps | +19.2 ps (-12.8 ps before, flow timing) |
-| hold, top | met | +3.9 ps at FF, +10.0 ps at SS. `closure_3`: -8.9 ps at FF at 37 endpoints (missed) | +5.4 ps at FF, +14.2 ps at SS |
-| slew at SS, top | at most 320 ps | none over, worst 282.1 ps | none over, worst 301.3 ps |
-| clock tree, top | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 60.2 ps at 2 of 12,220 pins (missed); port skew 21.6 ps. `closure_3`: slew 48.7 ps, port skew 36.8 ps | slew 63.0 ps at 8 pins (missed); port skew 22.1 ps |
-| IR drop, top | 2% | 1.41% VDD, 1.58% VSS, fed at the bump pads | 1.41%, 1.58% |
-| levels | the partition's run passes on the top's GDS | pass | pass |
-| top utilization, the spine | 52% +/- 2 | 49.0% (missed). `closure_3`: 52.2% of a spine of 140.532 um | 49.0% (missed, outline of `closure_1`) |
+| setup at SS, top | met | +24.2 ps | +27.4 ps, flow timing (updated kit on the frozen layout: +5.1 ps, flow timing) |
+| hold, top | met | -7.2 ps at FF at 18 endpoints (missed), +23.4 ps at SS | +0.3 ps at FF after 19 hold buffers, flow timing (-8.2 ps before) |
+| slew at SS, top | at most 320 ps | none over, worst 287.6 ps | none over, flow timing |
+| clock tree, top | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 46.7 ps, port skew 29.0 ps | sign-off run not finished at this commit |
+| IR drop, top | 2% | 1.42% VDD, 1.59% VSS, fed at the bump pads | sign-off run not finished at this commit |
+| levels | the partition's run passes on the top's GDS | pass | sign-off run not finished at this commit |
+| top utilization, the spine | 52% +/- 2 | 52.5% of a spine of 140.532 um | same cells but 19 hold buffers |
 | outline | about 2.5 to 1, die at most 141,257 um2 | 593.838 by 237.870 um, 2.50 to 1 | unchanged |
-| channels between partitions | at most 10 um | 5.00 um. `closure_3`: 9.22 um | 5.00 um |
-| pin order | the committed order | pass, 2,687 south pins | pass |
-| scan chains | at most 2,000 flops, every chain shifts | partition 6 chains of at most 1,939 flops; top 32 chains, 58,752 registers; each shifts 256 bits through in exactly its length | same |
-| four-state after reset | no control output unknown | none of 15 in the partition and of 24 at the top | same |
-| flat timing | met in every mode at SS and FF | func SS setup -36.4 ps at one endpoint (`rst_n` into `u_chan0`), met at FF and in shift mode (missed). `closure_3`: setup met everywhere; hold -17.1 ps at FF and -2.5 ps at SS (missed) | func SS -55.5 ps at 3 endpoints, all partition inputs (missed) |
-| withdrawn cells | none in the ECO's layouts | \- | none at either level; none in the frozen layouts either |
-| macros where frozen | SRAMs and partitions unmoved | \- | 4 in the partition, 11 at the top |
-| ECO run time | \- | \- | partition 12 min 23 s, top 13 min 28 s (both at 6 threads), sign-offs 34 and 57 min |
+| channels between partitions | at most 10 um | 9.22 um | 9.22 um |
+| pin order | the committed order | pass, 2,687 south pins | checks not finished at this commit |
+| scan chains | at most 2,000 flops, every chain shifts | partition 6 chains of at most 1,939 flops; top 32 chains, 58,752 registers; each shifts 256 bits through in exactly its length | checks not finished at this commit |
+| four-state after reset | no control output unknown | none of 15 in the partition and of 24 at the top | checks not finished at this commit |
+| flat timing | met in every mode at SS and FF | setup met everywhere, hold met at SS; hold at FF -7.2 ps at 18 endpoints in both modes (missed) | checks not finished at this commit |
+| withdrawn cells | none in the ECO's layouts | none in the frozen layouts | none at either level in the ECO's logs; the check of the layouts not finished at this commit |
+| macros where frozen | SRAMs and partitions unmoved | \- | checks not finished at this commit |
+| ECO run time | \- | \- | partition 18 min at 4 threads, top 52 min at 8 threads (three routing attempts, DRT-1231 twice) |
 | instances | about 25,000 a partition, 16,000 at the top | 45,087 cells after synthesis in the partition and 40,362 at the top; the architecture manual (Size) gives the cause | same |
 
-The ECO's before-and-after table at both levels (WNS, TNS, hold at SS and FF, worst slew, clock slew, IR drop, cells added, removed, resized and moved, banned instances, SLVT share) is in the run record `eco_1`, written by `flow/eco/eco_table.py` from the sign-off reports.
+The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, worst slew, clock slew, IR drop, cells added, removed, resized and moved, banned instances, SLVT share, run time) is in the run record `closure_4`, written by `flow/eco/eco_table.py` from the sign-off reports and the ECO's logs; the record `eco_1` holds that of the ECO on the databases of `closure_1`.
 
 ## Open items
 
-Closed: the interface specification, the architecture and integration manuals, the review table (DR-1 to DR-20), the protocol models, the RTL of both levels at full size, the testbench and reference model, all four bench goals, coverage and mutants at both levels, the size of the top's own logic, the outline, the partition's whole sign-off from a clean `make signoff` (`closure_2`) and that of its ECO (`eco_1`), at the top of `closure_2` every check of `signoff` but clock slew (setup and hold in both modes at SS and FF, slew and load, port skew, IR drop at the bump pads, RTL comparison, gate-level simulation, structure, DRC, LVS, routing, levels), the kit update with its check, the ECO's Vt twin repair at both levels with no cell added or moved, the project's own checks but two, and the hand-off views of both levels for the frozen design and the ECO.
+Closed: the interface specification, the architecture and integration manuals, the review table (DR-1 to DR-20), the protocol models, the RTL of both levels at full size, the testbench and reference model, all four bench goals, coverage and mutants at both levels, the size of the top's own logic, the outline, the partition's whole sign-off and that of its ECO, each also under the release bars (`closure_4`), at the top of `closure_4` every check of `signoff` but hold at FF (setup in both modes, hold at SS, slew and load, clock slew, port skew, IR drop at the bump pads, RTL comparison, gate-level simulation, structure, DRC, LVS, routing, levels; setup +24.2 ps, clock slew 46.7 ps, port skew 29.0 ps, IR drop 1.42% and 1.59%), the kit update with its check, the project's own checks but flat timing at FF, and the hand-off views of both levels for the frozen design and the ECO.
 
-Open, each with its entry in `signoff/pending` where it is still open in the latest measurement of the current flow:
+Open, each with its entry in `signoff/pending` where `signoff` or a project's check still fails it:
 
-- Hold of the top at FF: -8.9 ps at 37 endpoints in `closure_3`'s sign-off and -17.1 ps in its flat timing, on single nets from `u_chan2`'s `up_dat_data` outputs into the spine link's entry registers; +9.2 ps at global route. The top's flow SDC now gives the clock pins of the 535 registers that partition outputs drive 30 ps more of hold uncertainty; with 20 ps more the tree and global route left them +33.4 ps (was +14.5 ps), not yet measured on a routed top. In `closure_2` the top's worst hold at FF was +3.9 ps.
-- Flat timing: the setup misses of `closure_2` (-36.4 ps) and `eco_1` (-55.5 ps) came from partition inputs driven with slow edges, which the partition's models (constant arcs, no slew limit) do not see. Buffers at the slow partition pins (`flow/crb_top/pin_buffers.tcl`) closed them in `closure_3`; the hold misses above remain. A slew limit in the models instead stopped the resizer (RSZ-2008, RSZ-2007).
+- Hold of the top at FF: -7.2 ps at 18 endpoints in `closure_4`, in sign-off and in flat timing alike, at the write data inputs of the move buffer's second SRAM (`u_move_buffer/g_bank[1].u_sram`), whose clock arrives 75 ps after its write data registers' on the routed top (+33.2 ps from the mean of the top's registers at FF, +21.0 ps after the tree). The flow's hold repair at global route had left these paths above its 10 ps margin, and nothing repairs hold after routing in the frozen design's flow. The kit update's ECO closed the same paths in the flow's timing with 19 hold buffers on the routed top. Two fixes follow from the cause and have not run: more hold uncertainty at the SRAM clock pins in the top's flow SDC before routing, as behind the partition outputs, and a scripted hold repair on the routed top. The spine link's misses of `closure_3` (-8.9 ps, -17.1 ps flat) are closed by the flow's 30 ps of hold uncertainty behind the partition outputs.
+- Release 1.0: not made. `closure_4` built every stage in one checkout but is not one `make signoff` from a clean checkout, and the top misses hold. The release run is `make signoff RELEASE=1` from a clean checkout, on the record that `closure_4` wrote to `runs/signoff.csv`; the partition's figures repeat exactly at a fixed thread count (`closure_4` equals `closure_2`), so its record holds.
+- The whole `make signoff` has not run end to end as one command in its present form. In `closure_4` its stages, in one checkout, took about 6 h 10 min from the first step to the top ECO's sign-off, 53 minutes of it lost to the top's stopped first placement and some to the partition's and its ECO's release runs beside the top's flow, against the 5 hours that the closure asks; the top's flow alone took 1 h 54 min at 8 threads beside two sign-off runs (detailed route 53 min).
+- The top's sign-off under the release bars was not run in `closure_4`, since its record run had already failed on hold; the top's ECO's sign-off had not finished at this commit.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
-- Clock slew at TT and the spine's utilization, open in `closure_2`, are met by the current flow's top (`closure_3`: 48.7 ps; 52.2%), which has not yet run as part of a whole `make signoff`; their pending rows are removed.
-- The whole `make signoff` with the ECO inside it, the hold fix above and the hand-off views written by one recipe has not run end to end. Its frozen part took 3 h 57 min at 0ae6df7; the ECO adds about 15 minutes a level beside the other stages and an ECO sign-off of about 35 and 60 minutes.
-- Release 1.0: not made. It needs that run from a clean checkout, rebuilding the frozen design and the ECO at both levels, and `signoff run --release` at each level.
-- Mutants: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). A bench of the partition alone catches three that need link traffic the top never sends.
+- Mutants: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). A bench of the partition alone catches three that need link traffic the top never sends; it counts for nothing under the release bars, where the partition reaches 29 of 30 and 17 of 20 without it (bars 26 and 14), with survivors at `rtl/crb_chan.sv:82`, `rtl/chan_relay.sv:206`, `rtl/chan_move_port.sv:59` and `rtl/chan_run_allocator.sv:780` (release runs of the partition and of its ECO in `closure_4`).
 - The link receivers hold eight entries, two more than the credit loop of six cycles needs (integration and architecture manuals); no document gives a reason for eight.
 - `scan_en` is timed against the shift clock in the flow, on the interface rule that it changes only at the shift period, so capture at speed is not supported.
 
@@ -104,12 +103,14 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make model` | builds and runs the Murphi models (not in CI) |
 | `make chan-place` | synthesis, floorplan and placement of `crb_chan` |
 | `make top-synth` | synthesis of `crb_top` with the partition as a black box |
-| `make signoff` | both levels from RTL to GDS with the setup closure and the hand-off views (`chan-*` and `top-*` stages in `flow/flow.mk`; partition at 12 threads, top at 8), the partition's sign-off and the partition's kit update ECO beside the top's flow, the top's sign-off beside the top's ECO, `signoff run --record` for each of the four configurations (which writes the run's figures to `runs/signoff.csv`), then the project's checks on the frozen layouts and on the ECO's (`make checks`, `make eco-checks`) side by side. The frozen part ran in 3 h 57 min from a clean checkout of 0ae6df7 (`closure_2`), before the ECO joined the target; the whole target has not yet run end to end |
+| `make signoff` | both levels from RTL to GDS with the setup closure and the hand-off views (`chan-*` and `top-*` stages in `flow/flow.mk`; partition at 12 threads, top at 8), the partition's sign-off and the partition's kit update ECO beside the top's flow, the top's sign-off beside the top's ECO, `signoff run --record` for each of the four configurations (which writes the run's figures to `runs/signoff.csv`), then the project's checks on the frozen layouts and on the ECO's (`make checks`, `make eco-checks`) side by side. Its stages took about 6 h 10 min in one checkout in `closure_4` (run record), with a stop and the release runs of the partition inside that time; it has not yet run as one command end to end in its present form |
+| `make signoff RELEASE=1` | the release run: the same, with `signoff run --release` in place of `--record` at each level, which judges by the release bars (nothing may be open, an extra bench counts for no coverage or mutant, and the main figures must lie within 2% of the committed `runs/signoff.csv`). `signoff` refuses `--release` beside `--record`, so the record comes from an earlier `make signoff` of the same flow |
+| `make release` | `signoff run --release` of the four configurations on an existing build, side by side, after `make signoff` in the same checkout |
 | `make kit-update`, `make check-kit` | the kit update applied to a copy of the installed kit under `build/kit`, and its check against the installed kit (manual Kit update) |
 | `make chan-eco`, `make top-eco`, `make eco-checks` | the kit update's ECO of each level on its frozen database, and the checks of the ECO's layouts (Kit update manual) |
 | `make chan-views`, `make top-views` | the hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode (`chan-eco-views`, `top-eco-views` for the ECO) |
 | `make checks` | the project's own checks on the final netlists: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing |
 
-A rehearsal of `.ci/run` in a fresh clone with an empty HOME passed in 25 minutes 56 seconds at commit 26e50a5, run at low priority beside a full top flow and a partition's checks on this machine (18 minutes 34 seconds at 39abd1a under lighter load). The top's full mutant run (about 20 minutes) is the longest step.
+A rehearsal of `.ci/run` in a fresh clone with an empty HOME passed in 24 minutes 34 seconds at commit cb684a1, run at low priority beside the partition's flow at 12 threads on this machine (25 minutes 56 seconds at 26e50a5 beside a full top flow, 18 minutes 34 seconds at 39abd1a under lighter load). The top's full mutant run (about 20 minutes) is the longest step.
 
 `build/` holds every result and is not committed. Each result is rebuilt from the committed files.
