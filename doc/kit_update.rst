@@ -104,14 +104,19 @@ A banned instance first goes to its LVT twin, which shares its footprint. With t
 Status
 ------
 
-Neither the first pass's databases nor those of closure runs 1 and 2 hold a withdrawn cell: the flow places and routes with LVT and RVT, and the setup closure gives SLVT only to cells that the update keeps (``checks/kit_banned.tcl``). The capacitance change is therefore the ECO's whole work.
+Neither the first pass's databases nor those of closure runs 1, 2 and 4 hold a withdrawn cell: the flow places and routes with LVT and RVT, and the setup closure gives SLVT only to cells that the update keeps (``checks/kit_banned.tcl``). The capacitance change is therefore the ECO's whole work.
 
-The ECO has run on the databases of closure run 1 (run record ``eco_1``), with the partition first and the top on the partition's ECO views and GDS. With the updated kit the frozen partition missed setup at SS by 12.4 ps at 8 endpoints and the frozen top by 12.8 ps at 24 (the flow's own timing). The Vt twins closed both, with 238 twins in the partition and 50 at the top (39 of them clock leaf drivers), so repair, legalization and detailed routing had nothing to do: no cell was added, removed or moved and no net was routed again. Each level's ECO took about 13 minutes at 6 threads.
+The ECO first ran on the databases of closure run 1 (run record ``eco_1``), with the partition first and the top on the partition's ECO views and GDS. With the updated kit the frozen partition missed setup at SS by 12.4 ps at 8 endpoints and the frozen top by 12.8 ps at 24 (the flow's own timing). The Vt twins closed both, with 238 twins in the partition and 50 at the top (39 of them clock leaf drivers), so repair, legalization and detailed routing had nothing to do: no cell was added, removed or moved and no net was routed again. Each level's ECO took about 13 minutes at 6 threads.
 
 - ``crb_chan-eco``: SIGNOFF PASS, 28 checks, setup +16.3 ps at SS, hold +3.3 ps at FF, clock slew 49.7 ps at TT, IR drop 0.34%; ``[frozen]`` found 0 changes of ports, logic, pins, pin order and outline, and 238 resized cells.
 - ``crb_top-eco``: SIGNOFF FAIL on clock slew at TT alone, 63.0 ps at 8 of 12,220 clock pins (the frozen top of that run: 66.2 ps at 23), with setup +19.2 ps, hold +5.4 ps at FF, IR drop 1.41% and 1.58%, levels pass.
 - The project's checks on the ECO's layouts (``make eco-checks``): no withdrawn instance at either level, the SRAMs and partitions where the frozen databases hold them, the kit copy, scan shift, four-state, SLVT share (1.4% and 0.1%), the partition's utilization, channels and pin order pass; the spine's utilization (49.0%, the outline of that run) and flat timing (-55.5 ps at SS at three partition inputs) fail, as on the frozen design.
 
-The before-and-after table of both levels is in the run record ``eco_1``, written by ``flow/eco/eco_table.py`` from the sign-off reports and the ECO's logs. ``make signoff`` now runs the ECO of both levels after the frozen design, and that whole target has not yet run.
+The ECO then ran inside the build of closure run 4 (run record ``closure_4``), after the frozen design of each level, by the recipes of ``make signoff``. With the updated kit the frozen partition held setup (+2.6 ps, the flow's timing), and 126 twins restored the ECO's setup margin; the frozen top held setup (+5.1 ps) and missed hold at FF by 8.2 ps at 19 write data inputs of a move buffer SRAM, the miss that its frozen design has with the installed kit too. 20 twins and 19 hold buffers closed the top in the flow's timing (setup +27.4 ps, hold +0.3 ps), and the incremental detailed route needed three attempts, twice stopped by DRT-1231 on nets that the ECO had not touched. The partition's ECO took 18 minutes at 4 threads and the top's 55 at 8.
+
+- ``crb_chan-eco``: SIGNOFF PASS, 28 checks, and SIGNOFF PASS under the release bars: setup +16.8 ps at SS, hold +3.3 ps at FF and +12.3 ps at SS, clock slew 49.7 ps at TT, IR drop 0.34%.
+- ``crb_top-eco``: the sign-off run had not ended when this was written (run record ``closure_4``).
+
+The before-and-after tables are in the run records ``eco_1`` and ``closure_4``, written by ``flow/eco/eco_table.py`` from the sign-off reports and the ECO's logs. ``make signoff`` runs the ECO of both levels after the frozen design; it has not yet run as one command end to end.
 
 Earlier attempts, each fixed in the scripts: on the first pass's partition the detailed route stopped with DRT-1231 on a pin that the ECO left untouched (now the router is started again with that pin's net rerouted); the repair after the twins stopped with EST-0104 (now the estimate and the parasitics are read again first); the incremental global route, started before the twins, stripped 481 nets whose cells had only taken a twin (now it starts after them); and the filler placer refused SLVT neighbours with DPL-0050 (now it gets fillers of every flavour).
