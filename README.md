@@ -67,7 +67,7 @@ Closed: the interface specification, the architecture and integration manuals, t
 Open, each with its entry in `signoff/pending` where `signoff` or a project's check still fails it:
 
 - Hold of the top at FF: -7.2 ps at 18 endpoints in `closure_4`, in sign-off and in flat timing alike, at the write data inputs of the move buffer's second SRAM (`u_move_buffer/g_bank[1].u_sram`), whose clock arrives 75 ps after its write data registers' on the routed top (+33.2 ps from the mean of the top's registers at FF, +21.0 ps after the tree). The flow's hold repair at global route had left these paths above its 10 ps margin, and nothing repairs hold after routing in the frozen design's flow. The kit update's ECO closed the same paths in the flow's timing with 19 hold buffers on the routed top. Two fixes follow from the cause and have not run: more hold uncertainty at the SRAM clock pins in the top's flow SDC before routing, as behind the partition outputs, and a scripted hold repair on the routed top. The spine link's misses of `closure_3` (-8.9 ps, -17.1 ps flat) are closed by the flow's 30 ps of hold uncertainty behind the partition outputs.
-- Release 1.0: not made. `closure_4` built every stage in one checkout but is not one `make signoff` from a clean checkout, and the top misses hold. The release run is `make signoff RELEASE=1` from a clean checkout, on the record that `closure_4` wrote to `runs/signoff.csv`; the partition's figures repeat exactly at a fixed thread count (`closure_4` equals `closure_2`), so its record holds.
+- Release 1.0: not made. `closure_4` built every stage in one checkout but is not one `make signoff` from a clean checkout, and the top misses hold. The release run is `make signoff RELEASE=1` from a clean checkout, on a record in `runs/signoff.csv` that a `make signoff` of the same flow wrote. The partition's figures repeat exactly at a fixed thread count (`closure_4` equals `closure_2`), so its record holds; the top's will change with the hold fix.
 - The whole `make signoff` has not run end to end as one command in its present form. In `closure_4` its stages, in one checkout, took about 6 h 10 min from the first step to the top ECO's sign-off, 53 minutes of it lost to the top's stopped first placement and some to the partition's and its ECO's release runs beside the top's flow, against the 5 hours that the closure asks; the top's flow alone took 1 h 54 min at 8 threads beside two sign-off runs (detailed route 53 min).
 - The top's sign-off under the release bars was not run in `closure_4`, since its record run had already failed on hold; the top's ECO's sign-off had not finished at this commit.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
