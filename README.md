@@ -2,7 +2,7 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-**The design is not signed off, and release 1.0 has not been made.** The latest full build (run `closure_4`) rebuilt both levels from RTL to GDS with their hand-off views and the kit update's ECO of both, in one checkout: `make signoff RELEASE=1` of cb684a1 built the partition, its views and its ECO, and then stopped at the top's placement check, and the top was rebuilt from synthesis at 7ce3895, which fixed that check and the sign-off recipe (only the Makefile and the top's flow SDC differ). So it is not the one `make signoff` from a clean checkout that a release needs. Its verdicts: the partition `crb_chan` SIGNOFF PASS, also under the release bars (`signoff run --release`); the partition's ECO SIGNOFF PASS, also under the release bars; the top `crb_top` SIGNOFF FAIL (28 checks pass, slack fails); the top's ECO repaired in the ECO's own timing, its sign-off not finished at this commit. The top's one miss is hold at FF, -7.2 ps at 18 write data inputs of one move buffer SRAM whose clock arrives late on the routed top (run record `closure_4`); the hold fix of `closure_3` closed the spine link's misses, and clock slew, the spine's utilization and flat setup stay met. The project's checks pass on the frozen layouts but flat timing, which misses the same hold paths at FF; those on the ECO's layouts had not finished at this commit. What is closed and what is open is listed below.
+**The design is not signed off, and release 1.0 has not been made.** The latest full build (run `closure_4`) rebuilt both levels from RTL to GDS with their hand-off views and the kit update's ECO of both, in one checkout: `make signoff RELEASE=1` of cb684a1 built the partition, its views and its ECO, and then stopped at the top's placement check, and the top was rebuilt from synthesis at 7ce3895, which fixed that check and the sign-off recipe (only the Makefile and the top's flow SDC differ). So it is not the one `make signoff` from a clean checkout that a release needs. Its verdicts: the partition `crb_chan` SIGNOFF PASS, also under the release bars (`signoff run --release`); the partition's ECO SIGNOFF PASS, also under the release bars; the top `crb_top` SIGNOFF FAIL (28 checks pass, slack fails); the top's ECO, with 19 hold buffers, passed every check of its sign-off that had ended at this commit (slack, clocks, IR drop, `[frozen]`, LVS, routing, gate-level simulation and 15 more), with mutants, DRC and levels still running. The top's one miss is hold at FF, -7.2 ps at 18 write data inputs of one move buffer SRAM whose clock arrives late on the routed top (run record `closure_4`); the hold fix of `closure_3` closed the spine link's misses, and clock slew, the spine's utilization and flat setup stay met. The project's checks pass on the frozen layouts but flat timing, which misses the same hold paths at FF; on the ECO's layouts the checks that had ended at this commit passed, flat timing at FF in the functional mode among them. What is closed and what is open is listed below.
 
 ![crb_top of closure_4: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_4.png)
 
@@ -38,7 +38,7 @@ Each figure names the run that measured it (records in `runs/`, table in `runs/i
 | clock tree, partition | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 48.4 ps, port skew 19.5 ps | slew 49.7 ps, port skew 20.4 ps |
 | IR drop, partition | 0.5% | 0.34% VDD, 0.34% VSS | 0.34%, 0.34% |
 | DRC, LVS, routing | clean | pass at both levels, 0 router violations | partition pass; top sign-off run not finished at this commit |
-| SLVT share | at most 28% | partition 1.3% (691 of 52,777 logic cells), top 0.0% (0 of 48,278) | partition 1.56% (flow count), top 0.04% (flow count) |
+| SLVT share | at most 28% | partition 1.3% (691 of 52,777 logic cells), top 0.0% (0 of 48,278) | partition 1.5% (817), top 0.0% (20 of 48,297) |
 | partition utilization | 54% +/- 2 | 52.3% | 52.3% |
 | setup at SS, top | met | +24.2 ps | +27.4 ps, flow timing (updated kit on the frozen layout: +5.1 ps, flow timing) |
 | hold, top | met | -7.2 ps at FF at 18 endpoints (missed), +23.4 ps at SS | +0.3 ps at FF after 19 hold buffers, flow timing (-8.2 ps before) |
@@ -46,13 +46,13 @@ Each figure names the run that measured it (records in `runs/`, table in `runs/i
 | clock tree, top | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 46.7 ps, port skew 29.0 ps | sign-off run not finished at this commit |
 | IR drop, top | 2% | 1.42% VDD, 1.59% VSS, fed at the bump pads | sign-off run not finished at this commit |
 | levels | the partition's run passes on the top's GDS | pass | sign-off run not finished at this commit |
-| top utilization, the spine | 52% +/- 2 | 52.5% of a spine of 140.532 um | same cells but 19 hold buffers |
+| top utilization, the spine | 52% +/- 2 | 52.5% of a spine of 140.532 um | 52.5% |
 | outline | about 2.5 to 1, die at most 141,257 um2 | 593.838 by 237.870 um, 2.50 to 1 | unchanged |
 | channels between partitions | at most 10 um | 9.22 um | 9.22 um |
-| pin order | the committed order | pass, 2,687 south pins | checks not finished at this commit |
-| scan chains | at most 2,000 flops, every chain shifts | partition 6 chains of at most 1,939 flops; top 32 chains, 58,752 registers; each shifts 256 bits through in exactly its length | checks not finished at this commit |
-| four-state after reset | no control output unknown | none of 15 in the partition and of 24 at the top | checks not finished at this commit |
-| flat timing | met in every mode at SS and FF | setup met everywhere, hold met at SS; hold at FF -7.2 ps at 18 endpoints in both modes (missed) | checks not finished at this commit |
+| pin order | the committed order | pass, 2,687 south pins | pass |
+| scan chains | at most 2,000 flops, every chain shifts | partition 6 chains of at most 1,939 flops; top 32 chains, 58,752 registers; each shifts 256 bits through in exactly its length | same |
+| four-state after reset | no control output unknown | none of 15 in the partition and of 24 at the top | same |
+| flat timing | met in every mode at SS and FF | setup met everywhere, hold met at SS; hold at FF -7.2 ps at 18 endpoints in both modes (missed) | met at SS and FF in the functional mode; shift mode had not ended at this commit |
 | withdrawn cells | none in the ECO's layouts | none in the frozen layouts | none at either level in the ECO's logs; the check of the layouts not finished at this commit |
 | macros where frozen | SRAMs and partitions unmoved | \- | checks not finished at this commit |
 | ECO run time | \- | \- | partition 18 min at 4 threads, top 52 min at 8 threads (three routing attempts, DRT-1231 twice) |
@@ -111,6 +111,6 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make chan-views`, `make top-views` | the hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode (`chan-eco-views`, `top-eco-views` for the ECO) |
 | `make checks` | the project's own checks on the final netlists: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing |
 
-A rehearsal of `.ci/run` in a fresh clone with an empty HOME passed in 24 minutes 34 seconds at commit cb684a1, run at low priority beside the partition's flow at 12 threads on this machine (25 minutes 56 seconds at 26e50a5 beside a full top flow, 18 minutes 34 seconds at 39abd1a under lighter load). The top's full mutant run (about 20 minutes) is the longest step.
+A rehearsal of `.ci/run` in a fresh clone with an empty HOME passed in 21 minutes 20 seconds at commit 27d0d5f, run at low priority beside the top ECO's sign-off and checks on this machine, and in 24 minutes 34 seconds at cb684a1 beside the partition's flow at 12 threads (25 minutes 56 seconds at 26e50a5 beside a full top flow, 18 minutes 34 seconds at 39abd1a under lighter load). The top's full mutant run (about 20 minutes) is the longest step.
 
 `build/` holds every result and is not committed. Each result is rebuilt from the committed files.
