@@ -115,7 +115,8 @@ The ECO first ran on the databases of closure run 1 (run record ``eco_1``), with
 The ECO then ran inside the build of closure run 4 (run record ``closure_4``), after the frozen design of each level, by the recipes of ``make signoff``. With the updated kit the frozen partition held setup (+2.6 ps, the flow's timing), and 126 twins restored the ECO's setup margin; the frozen top held setup (+5.1 ps) and missed hold at FF by 8.2 ps at 19 write data inputs of a move buffer SRAM, the miss that its frozen design has with the installed kit too. 20 twins and 19 hold buffers closed the top in the flow's timing (setup +27.4 ps, hold +0.3 ps), and the incremental detailed route needed three attempts, twice stopped by DRT-1231 on nets that the ECO had not touched. The partition's ECO took 18 minutes at 4 threads and the top's 55 at 8.
 
 - ``crb_chan-eco``: SIGNOFF PASS, 28 checks, and SIGNOFF PASS under the release bars: setup +16.8 ps at SS, hold +3.3 ps at FF and +12.3 ps at SS, clock slew 49.7 ps at TT, IR drop 0.34%.
-- ``crb_top-eco``: the sign-off run had not ended when this was written (run record ``closure_4``).
+- ``crb_top-eco``: SIGNOFF PASS, 30 checks, with ``[frozen]`` finding 0 changes of ports, logic, pins, pin order and outline: setup +27.4 ps, hold +0.3 ps at FF and +23.7 ps at SS, clock slew 49.0 ps, IR drop 1.42% and 1.59%, levels pass on the partition ECO's release run. Its run under the release bars has not been made.
+- The project's checks on the ECO's layouts (``make eco-checks``) all pass, flat timing in both modes at SS and FF and no withdrawn instance at either level among them.
 
 The before-and-after tables are in the run records ``eco_1`` and ``closure_4``, written by ``flow/eco/eco_table.py`` from the sign-off reports and the ECO's logs. ``make signoff`` runs the ECO of both levels after the frozen design; it has not yet run as one command end to end.
 

@@ -13,7 +13,7 @@ Verdicts of the sign-off runs (the record runs write ``runs/signoff.csv``; each 
 - ``crb_chan``: SIGNOFF PASS, 26 checks (``--record``, 05:35 to 06:25), and SIGNOFF PASS under the release bars, 28 checks with the lock and the record (``--release``, 06:25 to 07:12). Every figure equals that of ``closure_2``, as the partition's flow and inputs have not changed: setup +20.9 ps at SS, hold +2.3 ps at FF and +10.4 ps at SS, worst slew 297 ps at SS, clock slew 48.4 ps at TT, port skew 19.5 ps, IR drop 0.34% on VDD and on VSS, mutants 30 of 30 and 19 of 20, lines 99.0% and branches 97.0% by the design's own bench alone, which is what binds at a release. The picture of its final database, made by ``flow/common/layout_image.tcl``, is byte for byte ``runs/crb_chan_closure_1.png``.
 - ``crb_chan-eco``: SIGNOFF PASS, 28 checks with ``[frozen]`` (05:46 to 06:39), and SIGNOFF PASS under the release bars, 29 checks (06:39 to 07:26): setup +16.8 ps at SS, hold +3.3 ps at FF and +12.3 ps at SS, worst slew 305.9 ps, clock slew 49.7 ps, mutants 29 of 30 and 17 of 20 on the ECO's netlist.
 - ``crb_top``: SIGNOFF FAIL, 28 checks pass and slack fails (``--record``, 07:54 to 08:57, beside the top's ECO and the project's checks): hold at FF -7.2 ps at 18 of 29,475 endpoints in both modes, -55.3 ps in all (below). Setup +24.2 ps at SS, hold +23.4 ps at SS, worst slew 287.6 ps at SS, clock slew 46.7 ps at TT (0 of 12,220 pins over 60 ps), port skew 29.0 ps, IR drop 1.42% on VDD and 1.59% on VSS at the bump pads, worst at the tag SRAM, DRC, LVS and routing clean, levels passed on the partition's release run, mutants 27 of 30 and 17 of 20, lines 99.3% and branches 97.8%. Its release run was not made, since the record run had already failed.
-- ``crb_top-eco``: the sign-off run had not finished when this record was first written.
+- ``crb_top-eco``: SIGNOFF PASS, 30 checks with ``[frozen]`` (ports, logic, pins, pin order and outline: 0 changes) and levels on the partition ECO's release run (``--record``, 08:52 to 09:52): setup +27.4 ps at SS, hold +0.3 ps at FF and +23.7 ps at SS, worst slew 299.4 ps, clock slew 49.0 ps at TT, port skew 29.7 ps, IR drop 1.42% and 1.59%, DRC, LVS and routing clean, mutants 27 of 30 and 17 of 20. Its release run was not made in this session, which had no hour left for it before its landing.
 
 The top's hold miss
 -------------------
@@ -53,13 +53,13 @@ The same miss is in the kit update's ECO of this top before its repair (-8.2 ps 
      - 55 min, three routing attempts
    * - whole sign-off with ``--record`` (``-j 4``, ``-j 6`` at the top)
      - 50 min; ECO 53 min
-     - 63 min; ECO not finished at this commit
+     - 63 min; ECO 60 min
    * - whole sign-off with ``--release``
      - 47 min; ECO 47 min
-     - not run; ECO not run at this commit
+     - not run; ECO not run
    * - project's checks (``make -k checks``, ``make -k eco-checks``)
      - \-
-     - 45 min; ECO not finished at this commit
+     - 45 min; ECO 42 min
 
 The partition's placement took longer than in ``closure_2`` (9.8 min) because a CI rehearsal ran beside it at low priority, and the top's detailed route longer (37.2 min there) because two sign-off runs ran beside it. The top's first placement (05:11 to 05:41) was lost to the stop above.
 
@@ -140,4 +140,68 @@ Neither frozen database holds a withdrawn cell (the ECO logs: 0 instances before
      - 18 min
 
 
-The table of the top is written by the same generator once the ECO's sign-off has ended.
+.. list-table:: ``crb_top``: frozen design signed off, its layout with the updated kit, and the ECO
+   :header-rows: 1
+
+   * - figure
+     - frozen, installed kit (sign-off)
+     - frozen layout, updated kit (flow timing)
+     - ECO, updated kit (sign-off)
+   * - verdict
+     - SIGNOFF FAIL
+     - \-
+     - SIGNOFF PASS
+   * - setup WNS at SS
+     - +24.2 ps
+     - +5.1 ps
+     - +27.4 ps
+   * - setup TNS at SS
+     - 0
+     - 0.0 ps
+     - 0
+   * - hold at SS
+     - +23.4 ps
+     - \-
+     - +23.7 ps
+   * - hold at FF
+     - -7.2 ps
+     - -8.2 ps
+     - +0.3 ps
+   * - worst slew
+     - 287.6 ps
+     - \-
+     - 299.4 ps
+   * - clock slew at TT
+     - 46.7 ps
+     - \-
+     - 49.0 ps
+   * - IR drop VDD, VSS
+     - 1.42%, 1.59%
+     - \-
+     - 1.42%, 1.59%
+   * - cells added, removed, resized, moved
+     - \-
+     - \-
+     - 19, 0, 20, 0
+   * - nets rerouted
+     - \-
+     - \-
+     - 55
+   * - Vt twins: SLVT for setup, for slew, clock drivers, RVT for hold
+     - \-
+     - \-
+     - 18, 2, 0, 0
+   * - banned instances
+     - \-
+     - 0
+     - 0
+   * - SLVT share (flow count)
+     - \-
+     - \-
+     - 0.04%
+   * - ECO run time
+     - \-
+     - \-
+     - 55 min
+
+The project's checks on the ECO's layouts (``make -k eco-checks``, 08:52 to 09:34) all pass: scan shift and four-state at both levels, SLVT 1.5% (817 of 52,777) and 0.0% (20 of 48,297), utilization 52.3% and 52.5%, channels, pin order, flat timing in both modes at SS and FF (hold met at FF, where the frozen top misses), no withdrawn instance at either level (92 withdrawn cells by the check's count, as the kit update manual gives them; the ECO's own log line counts 89 in the Liberty that it loads, a difference that this run did not look into), the macros of both levels where the frozen databases hold them, and the kit copy's check.

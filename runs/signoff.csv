@@ -51,15 +51,15 @@ crb_top-eco,bench_alloc_per_kcycle,1000
 crb_top-eco,bench_chunk_move_cycles,128
 crb_top-eco,bench_hit_latency_cycles,4
 crb_top-eco,bench_hit_lookups_per_kcycle,1000
-crb_top-eco,cell_area_um2,7928.39
+crb_top-eco,cell_area_um2,8138.15
 crb_top-eco,core_area_um2,140833
 crb_top-eco,die_area_um2,141256
 crb_top-eco,excepted_endpoints,0
 crb_top-eco,exceptions,2
-crb_top-eco,hold_slack_ns,0.0054
+crb_top-eco,hold_slack_ns,0.000315
 crb_top-eco,period_ns,1.25
-crb_top-eco,power_mw,142.81
-crb_top-eco,setup_slack_ns,0.019195
+crb_top-eco,power_mw,143.147
+crb_top-eco,setup_slack_ns,0.027366
 crb_top-eco,synth_cells,40362
-crb_top-eco,timed_endpoints,61332
-crb_top-eco,wire_length_um,543911
+crb_top-eco,timed_endpoints,61552
+crb_top-eco,wire_length_um,544083
