@@ -62,7 +62,7 @@ The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, wor
 
 ## Open items
 
-Closed: the interface specification, the architecture and integration manuals, the review table (DR-1 to DR-20), the protocol models, the RTL of both levels at full size, the testbench and reference model, all four bench goals, coverage and mutants at both levels, the size of the top's own logic, the outline, the partition's whole sign-off and that of its ECO, each also under the release bars (`closure_4`), at the top of `closure_4` every check of `signoff` but hold at FF (setup in both modes, hold at SS, slew and load, clock slew, port skew, IR drop at the bump pads, RTL comparison, gate-level simulation, structure, DRC, LVS, routing, levels; setup +24.2 ps, clock slew 46.7 ps, port skew 29.0 ps, IR drop 1.42% and 1.59%), the kit update with its check, the project's own checks but flat timing at FF, and the hand-off views of both levels for the frozen design and the ECO.
+Closed: the interface specification, the architecture and integration manuals, the review table (DR-1 to DR-20), the protocol models, the RTL of both levels at full size, the testbench and reference model, all four bench goals, coverage and mutants at both levels, the size of the top's own logic, the outline, the partition's whole sign-off and that of its ECO, each also under the release bars, and the whole sign-off of the top's ECO with every project check on the ECO's layouts (`closure_4`), at the top of `closure_4` every check of `signoff` but hold at FF (setup in both modes, hold at SS, slew and load, clock slew, port skew, IR drop at the bump pads, RTL comparison, gate-level simulation, structure, DRC, LVS, routing, levels; setup +24.2 ps, clock slew 46.7 ps, port skew 29.0 ps, IR drop 1.42% and 1.59%), the kit update with its check, the project's own checks but flat timing at FF, and the hand-off views of both levels for the frozen design and the ECO.
 
 Open, each with its entry in `signoff/pending` where `signoff` or a project's check still fails it:
 
