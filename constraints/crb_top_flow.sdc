@@ -49,3 +49,25 @@ foreach cell [get_cells -quiet -of_objects $partition_output_nets] {
 if {[llength $partition_capture_clocks]} {
   set_clock_uncertainty -hold [expr {8 + $partition_hold_margin}] [get_pins $partition_capture_clocks]
 }
+
+# hold margin at the top's SRAMs
+# The SRAMs' clock arrives later on the routed and extracted top than global route's estimate has it: in run
+# closure_4 the hold slack at FF of the move buffer's second SRAM fell from +10.1 ps at global route to -7.2 ps
+# in sign-off (its write data inputs, behind a clock leaf of 27.8 fF), and that of the lookup's first data
+# SRAM from +20.9 to +8.5 ps. The flow therefore adds 20 ps of hold uncertainty at every SRAM clock pin of the
+# top, above that 17.3 ps loss, so that its repair at global route leaves these inputs at least 30 ps. The kit
+# update's ECO, which times the extracted layout, sets sram_hold_margin to 0. Sign-off keeps the
+# specification's uncertainty.
+if {![info exists sram_hold_margin]} {
+  set sram_hold_margin 20
+}
+set sram_clock_pins {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] {
+  set clock_pin [get_pins -quiet [get_full_name $cell]/clk]
+  if {[llength $clock_pin]} {
+    lappend sram_clock_pins [get_full_name $clock_pin]
+  }
+}
+if {[llength $sram_clock_pins] && $sram_hold_margin > 0} {
+  set_clock_uncertainty -hold [expr {8 + $sram_hold_margin}] [get_pins $sram_clock_pins]
+}

@@ -25,13 +25,14 @@ ECO_SLVT_SHARE ?= 20
 ECO_MAX_SLEW ?= 300
 ECO_MAX_CLOCK_SLEW ?= 70
 ECO_PARTITION_HOLD_MARGIN ?= 10
+ECO_SRAM_HOLD_MARGIN ?= 0
 ECO_REPAIR_VT ?= LVT RVT SLVT
 ECO_STOP ?=
 ECO_ENV = cd $(PROJECT_HOME) && ECO_PLATFORM=$(KIT_PLATFORM) ECO_DONT_USE='$(FLOW_DONT_USE)' \
 	ECO_RVT_SLACK=$(ECO_RVT_SLACK) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) ECO_MAX_SLEW=$(ECO_MAX_SLEW) ECO_MAX_CLOCK_SLEW=$(ECO_MAX_CLOCK_SLEW) \
-	ECO_PARTITION_HOLD_MARGIN=$(ECO_PARTITION_HOLD_MARGIN) \
+	ECO_PARTITION_HOLD_MARGIN=$(ECO_PARTITION_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) \
 	ECO_REPAIR_VT='$(ECO_REPAIR_VT)' ECO_STOP=$(ECO_STOP)
 
 # Detailed route of the ECO, again after a stop on a pin without an access point (DRT-1231): route.tcl then
