@@ -37,6 +37,8 @@ Where the wording of the update leaves a cell in doubt, the wider reading is tak
 
 The rule withdraws 92 cells: 11 storage cells of drive x1 and 81 gates of four to nine inputs. Each gets ``dont_use : true`` in every Liberty file of the copy that holds it, 21 files over the SS, TT and FF corners. The LEF and GDS keep the cells, so that a database that holds one can still be read and timed. Any instance of a withdrawn cell is a banned instance, which ``checks/kit_banned.tcl`` refuses. OpenROAD's repair takes the Liberty mark as dont-use.
 
+The ECO's log line (``flow/eco/load.tcl``, FLW-0401) counts 89 withdrawn cells, not 92, because it counts only the cells of the Liberty that it loads: the platform's dated files of each flavour (``*_nldm_2[12]*``). Three of the 92 withdrawn storage cells, the SLVT multi-bit flops ``DFFHQNH2V2Xx1``, ``DFFHQNV2Xx1`` and ``DFFHQNV4Xx1``, have only the platform's ``*_nldm_FAKE.lib`` views, which the flow loads only for flop clustering and which neither the frozen flow nor the ECO reads. Neither can therefore place one of them. ``checks/kit_banned.tcl`` reads every SS Liberty file of the updated kit, the ``FAKE`` views included, finds all 92 marks and refuses an instance of any of them, these three included.
+
 Wire capacitance
 ----------------
 
@@ -59,7 +61,7 @@ ECO
 The ECO runs on one level's frozen final database. The partition goes first. Its result gives new partition views, and the top's ECO then times against them. ``flow/eco/load.tcl`` reads a level with the updated kit: the Liberty of every flavour at SS and FF with the SRAMs' views, and at the top the partition's models from its ECO.
 
 #. ``flow/eco/figures.tcl`` extracts the frozen database with the updated rules and times it with the flow SDC. These are the ECO's figures before. Extraction drops the router's patches from the database in memory, so it runs in a session of its own that writes only the SPEF.
-#. ``flow/eco/eco.tcl`` reads the frozen database with that SPEF. At the top the flow SDC adds hold uncertainty at the registers behind the partitions' outputs; the ECO, which times the extracted layout, sets it to ``ECO_PARTITION_HOLD_MARGIN`` (10 ps, for the flat read's loss against the partition's fast model) in place of the flow's 30 ps. The filler cells are removed and an incremental global route is started from the guides that the database holds. Unchanged nets keep their extracted parasitics, and repair estimates the nets that it changes from the global route.
+#. ``flow/eco/eco.tcl`` reads the frozen database with that SPEF. At the top the flow SDC adds hold uncertainty at the registers behind the partitions' outputs; the ECO, which times the extracted layout, sets it to ``ECO_PARTITION_HOLD_MARGIN`` (10 ps, for the flat read's loss against the partition's fast model) in place of the flow's 30 ps. The flow SDC's 20 ps of hold uncertainty at the top's SRAM clock pins, which covers the loss from global route to the extracted layout, is set to ``ECO_SRAM_HOLD_MARGIN`` (0 ps). The filler cells are removed and an incremental global route is started from the guides that the database holds. Unchanged nets keep their extracted parasitics, and repair estimates the nets that it changes from the global route.
 #. Every banned instance is swapped (see below).
 #. Vt twins, with the procedures of the frozen flow's setup closure (``flow/common/vt_twins.tcl``; flow manual, Settings and hooks): the cells of every path under ``ECO_SETUP_MARGIN`` (15 ps) of setup slack at SS take their SLVT twin, round by round, in up to ``ECO_ROUNDS`` (8) rounds and while the SLVT share stays under ``ECO_SLVT_SHARE`` (20%); drivers of nets over ``ECO_MAX_SLEW`` (300 ps) at SS, and clock leaf drivers over ``ECO_MAX_CLOCK_SLEW`` (70 ps), take theirs; and LVT cells of paths that miss hold at FF take their RVT twin where they keep ``ECO_SETUP_GUARD`` (40 ps) of setup slack. No flop, clock gate, gate of four or more inputs or withdrawn cell takes an SLVT twin, and no cell within ``ECO_HOLD_GUARD`` (15 ps) of a hold miss does. A twin has the same footprint and pins, so these swaps move no cell and no wire.
 #. Repair runs only where the twins left a miss: slew and load with margins of 10%, setup to ``ECO_SETUP_MARGIN`` at SS over the worst tenth of the failing endpoints in at most 250 iterations, and hold to ``ECO_HOLD_MARGIN`` (0 ps) with the HB hold buffers. Repair keeps to the frozen flow's cell list in every flavour (``ECO_REPAIR_VT``, LVT, RVT and SLVT), and never to a withdrawn cell. Before it, the global-route estimate and the extracted parasitics are read again, because swaps under loaded parasitics leave the estimator in a state that repair refuses (EST-0104).

@@ -280,6 +280,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 from the router
      - 52.5% of the spine
+   * - ``sram_hold_trial``
+     - ``crb_top``
+     - ``a57807b``, clock tree of ``closure_4``, SDC of ``125d3c4``
+     - global route with repair
+     - +20.2 ps
+     - 0
+     - +10.0 ps at FF with 28 ps at the SRAMs
+     - 0
+     - \-
+     - \-
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -303,3 +313,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    clock_gate_trial
    closure_3
    closure_4
+   sram_hold_trial

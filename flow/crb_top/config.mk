@@ -68,6 +68,8 @@ export CTS_GATE_FANOUT = 16
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/crb_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/crb_top/post_global_route.tcl
 export GRT_SLEW_MARGIN = 25
+# rounds of hold repair after the incremental route (post_global_route.tcl)
+export TOP_HOLD_ROUNDS = 3
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_HOME)/flow/crb_top/pre_final_report.tcl
