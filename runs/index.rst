@@ -290,6 +290,26 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - \-
      - \-
+   * - ``closure_5``
+     - ``crb_chan``
+     - ``a57807b``, flow of ``48bb30e``
+     - GDS, views, ECO, sign-off with ``--record`` and ``--release`` for both, project's checks
+     - +20.9 ps
+     - 0
+     - +2.3 ps at FF
+     - 0
+     - 0 from the router
+     - 52.3%
+   * - ``closure_5``
+     - ``crb_top``
+     - ``a57807b``, flow of ``48bb30e``, one ``make signoff``
+     - GDS, views, ECO, sign-off with ``--record`` and ``--release`` for both, project's checks
+     - +8.9 ps
+     - 0
+     - +7.0 ps at FF
+     - 0
+     - 0 from the router
+     - 52.6% of the spine
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -314,3 +334,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    closure_3
    closure_4
    sram_hold_trial
+   closure_5

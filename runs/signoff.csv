@@ -35,31 +35,31 @@ crb_top,bench_alloc_per_kcycle,1000
 crb_top,bench_chunk_move_cycles,128
 crb_top,bench_hit_latency_cycles,4
 crb_top,bench_hit_lookups_per_kcycle,1000
-crb_top,cell_area_um2,8136.21
+crb_top,cell_area_um2,8163.46
 crb_top,core_area_um2,140833
 crb_top,die_area_um2,141256
 crb_top,excepted_endpoints,0
 crb_top,exceptions,2
-crb_top,hold_slack_ns,-0.007186
+crb_top,hold_slack_ns,0.006959
 crb_top,period_ns,1.25
 crb_top,power_mw,142.757
-crb_top,setup_slack_ns,0.024238
+crb_top,setup_slack_ns,0.008901
 crb_top,synth_cells,40362
-crb_top,timed_endpoints,61552
-crb_top,wire_length_um,544060
+crb_top,timed_endpoints,61582
+crb_top,wire_length_um,541229
 crb_top-eco,bench_alloc_per_kcycle,1000
 crb_top-eco,bench_chunk_move_cycles,128
 crb_top-eco,bench_hit_latency_cycles,4
 crb_top-eco,bench_hit_lookups_per_kcycle,1000
-crb_top-eco,cell_area_um2,8138.15
+crb_top-eco,cell_area_um2,8163.46
 crb_top-eco,core_area_um2,140833
 crb_top-eco,die_area_um2,141256
 crb_top-eco,excepted_endpoints,0
 crb_top-eco,exceptions,2
-crb_top-eco,hold_slack_ns,0.000315
+crb_top-eco,hold_slack_ns,0.007162
 crb_top-eco,period_ns,1.25
-crb_top-eco,power_mw,143.147
-crb_top-eco,setup_slack_ns,0.027366
+crb_top-eco,power_mw,143.152
+crb_top-eco,setup_slack_ns,0.041542
 crb_top-eco,synth_cells,40362
-crb_top-eco,timed_endpoints,61552
-crb_top-eco,wire_length_um,544083
+crb_top-eco,timed_endpoints,61582
+crb_top-eco,wire_length_um,541229

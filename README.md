@@ -2,9 +2,9 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-**The design is not signed off, and release 1.0 has not been made.** The latest full build (run `closure_4`) rebuilt both levels from RTL to GDS with their hand-off views and the kit update's ECO of both, in one checkout: `make signoff RELEASE=1` of cb684a1 built the partition, its views and its ECO, and then stopped at the top's placement check, and the top was rebuilt from synthesis at 7ce3895, which fixed that check and the sign-off recipe (only the Makefile and the top's flow SDC differ). So it is not the one `make signoff` from a clean checkout that a release needs. Its verdicts: the partition `crb_chan` SIGNOFF PASS, also under the release bars (`signoff run --release`); the partition's ECO SIGNOFF PASS, also under the release bars; the top `crb_top` SIGNOFF FAIL (28 checks pass, slack fails); the top's ECO SIGNOFF PASS, 30 checks, with 19 hold buffers that close at FF the miss of the frozen top (its release run was not made). The top's one miss is hold at FF, -7.2 ps at 18 write data inputs of one move buffer SRAM whose clock arrives late on the routed top (run record `closure_4`); the hold fix of `closure_3` closed the spine link's misses, and clock slew, the spine's utilization and flat setup stay met. The project's checks pass on the frozen layouts but flat timing, which misses the same hold paths at FF; on the ECO's layouts every one passes, flat timing among them. What is closed and what is open is listed below.
+**Both levels and both kit update ECOs pass every check of `signoff`; release 1.0 is not yet declared.** Run `closure_5` is one `make signoff` from an empty build folder, with the flow of 48bb30e (RTL of a57807b): both levels from RTL to GDS with their hand-off views, the kit update's ECO of both, the sign-off runs with `--record` and the project's checks. Its verdicts: the partition `crb_chan` SIGNOFF PASS (27 checks); the partition's ECO SIGNOFF PASS (28); the top's ECO SIGNOFF PASS (30); the top `crb_top` SIGNOFF FAIL in that run on one item alone, the pending row that still listed the hold miss of `closure_4`, and SIGNOFF PASS (29 checks) when run again on the same build once the row was removed. The top's hold at FF, the one miss of `closure_4`, is closed at +7.0 ps (the SRAM inputs +24.7 ps or more), and every project check passes on the frozen layouts and on the ECO's. Under the release bars (`signoff run --release` on the same build) the partition and its ECO pass; the top's and the top ECO's release runs are not finished (below). What is closed and what is open is listed below.
 
-![crb_top of closure_4: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_4.png)
+![crb_top of closure_5: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_5.png)
 
 ## RTL freeze
 
@@ -20,12 +20,12 @@ The RTL was frozen at commit 31c9516 with the outline. Since then it has changed
 
 ## Targets
 
-Each figure names the run that measured it (records in `runs/`, table in `runs/index.rst`) and its commit. `closure_4` is the latest full build, in one checkout: the partition, its views and its ECO from a clean checkout of cb684a1 (RTL of a57807b), and the top, its views and its ECO rebuilt from synthesis at 7ce3895, which changed only the Makefile's sign-off recipe and the top's flow SDC; each level's sign-off with `--record` and the project's checks, and the partition's and its ECO's sign-off again with `--release`. It is not one `make signoff` from a clean checkout. Where a figure of the ECO column comes from the ECO's own timing in the flow and not from sign-off, the cell says so.
+Each figure names the run that measured it (records in `runs/`, table in `runs/index.rst`) and its commit. `closure_5` is one `make signoff` from an empty build folder in a fresh clone, every stage of it from the files of 48bb30e (RTL of a57807b; the clone, made at 125d3c4, was brought to 48bb30e before the top's first stage, and no file that the partition's stages read differs between them), with each level's sign-off with `--record`, the project's checks, and `signoff run --release` of each configuration on the same build. Where a figure of the ECO column comes from the ECO's own timing in the flow and not from sign-off, the cell says so.
 
-| target | specification | frozen design (`closure_4`) | ECO with the updated kit (`closure_4`) |
+| target | specification | frozen design (`closure_5`) | ECO with the updated kit (`closure_5`) |
 | --- | --- | --- | --- |
-| verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 26 checks; under the release bars SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; under the release bars SIGNOFF PASS, 29 checks |
-| verdict, top | SIGNOFF PASS | SIGNOFF FAIL: 28 pass, slack fails (hold at FF) | SIGNOFF PASS, 30 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; release run not made |
+| verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; under the release bars SIGNOFF PASS, 29 checks |
+| verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (second `--record` run on the same build; the first failed only on the stale pending row); release run not finished | SIGNOFF PASS, 30 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; release run not finished |
 | hit throughput, hit latency | 1000 per 1000 cycles, at most 5 cycles | 1000, 4 | same RTL |
 | ALLOC throughput, one channel; chunk move of 16 sectors | 1000 per 1000 cycles; at most 128 cycles | 1000; 128 | same RTL |
 | bench runs | all pass | 13 of 13 at each level | 13 of 13 at each level |
@@ -38,40 +38,40 @@ Each figure names the run that measured it (records in `runs/`, table in `runs/i
 | clock tree, partition | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 48.4 ps, port skew 19.5 ps | slew 49.7 ps, port skew 20.4 ps |
 | IR drop, partition | 0.5% | 0.34% VDD, 0.34% VSS | 0.34%, 0.34% |
 | DRC, LVS, routing | clean | pass at both levels, 0 router violations | pass at both levels |
-| SLVT share | at most 28% | partition 1.3% (691 of 52,777 logic cells), top 0.0% (0 of 48,278) | partition 1.5% (817), top 0.0% (20 of 48,297) |
+| SLVT share | at most 28% | partition 1.3% (691 of 52,777 logic cells), top 0.0% (2 of 48,529) | partition 1.5% (817), top 0.2% (89 of 48,529) |
 | partition utilization | 54% +/- 2 | 52.3% | 52.3% |
-| setup at SS, top | met | +24.2 ps | +27.4 ps (updated kit on the frozen layout: +5.1 ps, flow timing) |
-| hold, top | met | -7.2 ps at FF at 18 endpoints (missed), +23.4 ps at SS | +0.3 ps at FF after 19 hold buffers (-8.2 ps before, flow timing), +23.7 ps at SS |
-| slew at SS, top | at most 320 ps | none over, worst 287.6 ps | none over, worst 299.4 ps |
-| clock tree, top | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 46.7 ps, port skew 29.0 ps | slew 49.0 ps, port skew 29.7 ps |
+| setup at SS, top | met | +8.9 ps | +41.5 ps (updated kit on the frozen layout: -14.0 ps at 3 endpoints, flow timing) |
+| hold, top | met | +7.0 ps at FF, +24.1 ps at SS | +7.2 ps at FF, +23.8 ps at SS |
+| slew at SS, top | at most 320 ps | none over, worst 296.1 ps | none over, worst 301.9 ps |
+| clock tree, top | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 50.3 ps, port skew 33.8 ps | slew 51.4 ps, port skew 35.8 ps |
 | IR drop, top | 2% | 1.42% VDD, 1.59% VSS, fed at the bump pads | 1.42%, 1.59% |
 | levels | the partition's run passes on the top's GDS | pass | pass, on the partition ECO's release run |
-| top utilization, the spine | 52% +/- 2 | 52.5% of a spine of 140.532 um | 52.5% |
+| top utilization, the spine | 52% +/- 2 | 52.6% of a spine of 140.532 um | 52.6% |
 | outline | about 2.5 to 1, die at most 141,257 um2 | 593.838 by 237.870 um, 2.50 to 1 | unchanged |
 | channels between partitions | at most 10 um | 9.22 um | 9.22 um |
 | pin order | the committed order | pass, 2,687 south pins | pass |
 | scan chains | at most 2,000 flops, every chain shifts | partition 6 chains of at most 1,939 flops; top 32 chains, 58,752 registers; each shifts 256 bits through in exactly its length | same |
 | four-state after reset | no control output unknown | none of 15 in the partition and of 24 at the top | same |
-| flat timing | met in every mode at SS and FF | setup met everywhere, hold met at SS; hold at FF -7.2 ps at 18 endpoints in both modes (missed) | met in both modes at SS and FF |
+| flat timing | met in every mode at SS and FF | met in both modes at SS and FF: setup +8.9 ps, hold +24.1 ps at SS and +2.3 ps at FF | met: setup +16.8 ps, hold +23.8 ps at SS and +3.3 ps at FF |
 | withdrawn cells | none in the ECO's layouts | none in the frozen layouts | none at either level (`make eco-checks`) |
 | macros where frozen | SRAMs and partitions unmoved | \- | 4 in the partition, 11 at the top |
-| ECO run time | \- | \- | partition 18 min at 4 threads, top 55 min at 8 threads (three routing attempts, DRT-1231 twice) |
+| ECO run time | \- | \- | partition 19 min at 4 threads, top 17 min at 8 threads (Vt twins only) |
 | instances | about 25,000 a partition, 16,000 at the top | 45,087 cells after synthesis in the partition and 40,362 at the top; the architecture manual (Size) gives the cause | same |
 
-The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, worst slew, clock slew, IR drop, cells added, removed, resized and moved, banned instances, SLVT share, run time) is in the run record `closure_4`, written by `flow/eco/eco_table.py` from the sign-off reports and the ECO's logs; the record `eco_1` holds that of the ECO on the databases of `closure_1`.
+The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, worst slew, clock slew, IR drop, cells added, removed, resized and moved, banned instances, SLVT share, run time) is in the run record `closure_5`, written by `flow/eco/eco_table.py` from the sign-off reports and the ECO's logs; the records `eco_1` and `closure_4` hold those of the ECO on earlier databases.
 
 ## Open items
 
-Closed: the interface specification, the architecture and integration manuals, the review table (DR-1 to DR-20), the protocol models, the RTL of both levels at full size, the testbench and reference model, all four bench goals, coverage and mutants at both levels, the size of the top's own logic, the outline, the partition's whole sign-off and that of its ECO, each also under the release bars, and the whole sign-off of the top's ECO with every project check on the ECO's layouts (`closure_4`), at the top of `closure_4` every check of `signoff` but hold at FF (setup in both modes, hold at SS, slew and load, clock slew, port skew, IR drop at the bump pads, RTL comparison, gate-level simulation, structure, DRC, LVS, routing, levels; setup +24.2 ps, clock slew 46.7 ps, port skew 29.0 ps, IR drop 1.42% and 1.59%), the kit update with its check, the project's own checks but flat timing at FF, and the hand-off views of both levels for the frozen design and the ECO.
+Closed: the interface specification, the architecture and integration manuals, the review table (DR-1 to DR-20), the protocol models, the RTL of both levels at full size, the testbench and reference model, all four bench goals, coverage and mutants at both levels, the size of the top's own logic, the outline, the whole sign-off of both levels and of both ECOs (`closure_5`: every check of `signoff` passes at `crb_chan`, `crb_top`, `crb_chan-eco` and `crb_top-eco`), the top's hold at the SRAMs (+24.7 ps or more at FF on the routed top, -7.2 ps in `closure_4`), every project check on the frozen layouts and on the ECO's, flat timing among them, the kit update with its check, and the hand-off views of both levels for the frozen design and the ECO. `signoff/pending` is empty.
 
-Open, each with its entry in `signoff/pending` where `signoff` or a project's check still fails it:
+Open:
 
-- Hold of the top at FF: -7.2 ps at 18 endpoints in `closure_4`, in sign-off and in flat timing alike, at the write data inputs of the move buffer's second SRAM (`u_move_buffer/g_bank[1].u_sram`), whose clock arrives 75 ps after its write data registers' on the routed top (+33.2 ps from the mean of the top's registers at FF, +21.0 ps after the tree). The flow's hold repair at global route had left these paths above its 10 ps margin, and nothing repairs hold after routing in the frozen design's flow. The kit update's ECO closed the same paths in the flow's timing with 19 hold buffers on the routed top. Two fixes follow from the cause and have not run: more hold uncertainty at the SRAM clock pins in the top's flow SDC before routing, as behind the partition outputs, and a scripted hold repair on the routed top. The spine link's misses of `closure_3` (-8.9 ps, -17.1 ps flat) are closed by the flow's 30 ps of hold uncertainty behind the partition outputs.
-- Release 1.0: not made. `closure_4` built every stage in one checkout but is not one `make signoff` from a clean checkout, and the top misses hold. The release run is `make signoff RELEASE=1` from a clean checkout, on a record in `runs/signoff.csv` that a `make signoff` of the same flow wrote. The partition's figures repeat exactly at a fixed thread count (`closure_4` equals `closure_2`), so its record holds; the top's will change with the hold fix.
-- The whole `make signoff` has not run end to end as one command in its present form. In `closure_4` its stages, in one checkout, took about 6 h 10 min from the first step to the top ECO's sign-off, 53 minutes of it lost to the top's stopped first placement and some to the partition's and its ECO's release runs beside the top's flow, against the 5 hours that the closure asks; the top's flow alone took 1 h 54 min at 8 threads beside two sign-off runs (detailed route 53 min).
-- The top's sign-off under the release bars was not run in `closure_4`, since its record run had already failed on hold, and neither was the top ECO's, whose record run ended in SIGNOFF PASS an hour before this session's landing limit.
+- Release 1.0: not declared. The release runs of the partition and its ECO passed on the build of `closure_5`. The top's release run is not finished, and the top ECO's first release run failed its `rtl` check (323 registers and 2 SRAM inputs not matched, after the check had turned to an optimised reading of the RTL that recodes registers), under a load above the core count; the record run of the same build passed that check in full, and the release run is being repeated.
+- `make signoff` took 5 h 28 min as one command in `closure_5`, against the 5 hours that the closure asks: the partition's flow (84 min), the top's flow (102 min), the top ECO's sign-off (70 min) and the checks (49 min) lie on its critical path, and the top's sign-off and its ECO's ran beside each other with the checks under a load above the core count.
+- That run's own sign-off of the top ended in SIGNOFF FAIL on one item, the pending row that still listed the hold miss of `closure_4` (`nothing fails under the pending row crb_top:slack: remove the row`); every other check passed. The row was removed and the same sign-off, run again on the same build with `--record`, passed. The clone of that run was made at 125d3c4 and brought to 48bb30e before the top's first stage, so its build is that of 48bb30e, but it was not checked out at one commit from the start (run record `closure_5`).
+- The frozen top meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update (24.2 ps in `closure_4`). The worst path ends at the tag SRAM's address, whose inputs now carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
-- Mutants: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). A bench of the partition alone catches three that need link traffic the top never sends; it counts for nothing under the release bars, where the partition reaches 29 of 30 and 17 of 20 without it (bars 26 and 14), with survivors at `rtl/crb_chan.sv:82`, `rtl/chan_relay.sv:206`, `rtl/chan_move_port.sv:59` and `rtl/chan_run_allocator.sv:780` (release runs of the partition and of its ECO in `closure_4`).
+- Mutants: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). A bench of the partition alone catches three that need link traffic the top never sends; it counts for nothing under the release bars, where the partition reaches 29 of 30 and 17 of 20 without it (bars 26 and 14), with survivors at `rtl/crb_chan.sv:82`, `rtl/chan_relay.sv:206`, `rtl/chan_move_port.sv:59` and `rtl/chan_run_allocator.sv:780` (release runs of the partition and of its ECO in `closure_5`).
 - The link receivers hold eight entries, two more than the credit loop of six cycles needs (integration and architecture manuals); no document gives a reason for eight.
 - `scan_en` is timed against the shift clock in the flow, on the interface rule that it changes only at the shift period, so capture at speed is not supported.
 
@@ -103,7 +103,7 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make model` | builds and runs the Murphi models (not in CI) |
 | `make chan-place` | synthesis, floorplan and placement of `crb_chan` |
 | `make top-synth` | synthesis of `crb_top` with the partition as a black box |
-| `make signoff` | both levels from RTL to GDS with the setup closure and the hand-off views (`chan-*` and `top-*` stages in `flow/flow.mk`; partition at 12 threads, top at 8), the partition's sign-off and the partition's kit update ECO beside the top's flow, the top's sign-off beside the top's ECO, `signoff run --record` for each of the four configurations (which writes the run's figures to `runs/signoff.csv`), then the project's checks on the frozen layouts and on the ECO's (`make checks`, `make eco-checks`) side by side. Its stages took about 6 h 10 min in one checkout in `closure_4` (run record), with a stop and the release runs of the partition inside that time; it has not yet run as one command end to end in its present form |
+| `make signoff` | both levels from RTL to GDS with the setup closure and the hand-off views (`chan-*` and `top-*` stages in `flow/flow.mk`; partition at 12 threads, top at 8), the partition's sign-off and the partition's kit update ECO beside the top's flow, the top's sign-off beside the top's ECO, `signoff run --record` for each of the four configurations (which writes the run's figures to `runs/signoff.csv`), then the project's checks on the frozen layouts and on the ECO's (`make checks`, `make eco-checks`) side by side. As one command it took 5 h 28 min in `closure_5` (run record) |
 | `make signoff RELEASE=1` | the release run: the same, with `signoff run --release` in place of `--record` at each level, which judges by the release bars (nothing may be open, an extra bench counts for no coverage or mutant, and the main figures must lie within 2% of the committed `runs/signoff.csv`). `signoff` refuses `--release` beside `--record`, so the record comes from an earlier `make signoff` of the same flow |
 | `make release` | `signoff run --release` of the four configurations on an existing build, side by side, after `make signoff` in the same checkout |
 | `make kit-update`, `make check-kit` | the kit update applied to a copy of the installed kit under `build/kit`, and its check against the installed kit (manual Kit update) |
