@@ -10,8 +10,8 @@ The sign-off runs of ``make signoff`` (``--record``), each followed by ``signoff
 
 - ``crb_chan``: SIGNOFF PASS, 27 checks (``--record``, 11:45 to 12:32), and SIGNOFF PASS under the release bars, 28 checks (13:01 to 13:51). Every figure equals that of ``closure_4`` and ``closure_2``, and ``runs/signoff.csv`` did not change for it: setup +20.9 ps at SS, hold +2.3 ps at FF.
 - ``crb_chan-eco``: SIGNOFF PASS, 28 checks with ``[frozen]`` (12:06 to 12:55), and SIGNOFF PASS under the release bars, 29 checks (13:01 to 13:53): setup +16.8 ps, hold +3.3 ps at FF, the figures of ``closure_4``.
-- ``crb_top``: SIGNOFF FAIL in the run of ``make signoff`` (13:27 to 14:39): 28 checks passed and slack failed on one item alone, ``pending/*``: ``nothing fails under the pending row crb_top:slack: remove the row``. Every slack item passed: setup +8.9 ps at SS, hold +7.0 ps at FF and +24.1 ps at SS in both modes. The row, which listed the hold miss of ``closure_4``, was removed (``f83bc8c``), and the same sign-off ran again on the same build by ``make signoff-top-run`` (``--record``, from 14:40): SIGNOFF PASS, 29 checks (14:40 to 15:57). Its run under the release bars (from 14:40) had not ended when this record was written.
-- ``crb_top-eco``: SIGNOFF PASS, 30 checks with ``[frozen]`` (ports, logic, pins, pin order and outline: 0 changes) and levels on the partition ECO's release run (13:50 to 15:00): setup +41.5 ps at SS, hold +7.2 ps at FF and +23.8 ps at SS, worst slew 301.9 ps at SS, clock slew 51.4 ps at TT, port skew 35.8 ps, IR drop 1.42% and 1.59%. Its first run under the release bars (15:05 to 16:01) failed the ``rtl`` check: ``323 of 12239 registers' next states differ from the RTL`` and ``2 of 4881 macro inputs differ`` (the move buffer SRAMs' ``ce_in``), with ``34 registers of the RTL have no partner: u_spine_link.beat_read_slot[5]``. In that run the check had turned, 43 minutes after reading the RTL as written, to a second reading of it through Yosys's ``synth -run coarse:fine`` (``read_slang-optimised``), which recodes and merges registers, while the record run of the same netlist proved 12,256 of 12,332 registers equal and left 76 to 64 random runs without a difference, and the top's release run passed the same check in 7 items. It ran beside two other sign-off runs of the top and the project's checks, at a load average of about 19 on 15 cores. It was stopped and started again at 16:02.
+- ``crb_top``: SIGNOFF FAIL in the run of ``make signoff`` (13:27 to 14:39): 28 checks passed and slack failed on one item alone, ``pending/*``: ``nothing fails under the pending row crb_top:slack: remove the row``. Every slack item passed: setup +8.9 ps at SS, hold +7.0 ps at FF and +24.1 ps at SS in both modes. The row, which listed the hold miss of ``closure_4``, was removed (``f83bc8c``), and the same sign-off ran again on the same build by ``make signoff-top-run`` (``--record``, from 14:40): SIGNOFF PASS, 29 checks (14:40 to 15:57). Its run under the release bars (14:40 to 16:22, beside the record run): SIGNOFF PASS, 30 checks, the lock and the record among them, every recorded figure equal to the record.
+- ``crb_top-eco``: SIGNOFF PASS, 30 checks with ``[frozen]`` (ports, logic, pins, pin order and outline: 0 changes) and levels on the partition ECO's release run (13:50 to 15:00): setup +41.5 ps at SS, hold +7.2 ps at FF and +23.8 ps at SS, worst slew 301.9 ps at SS, clock slew 51.4 ps at TT, port skew 35.8 ps, IR drop 1.42% and 1.59%. Its first run under the release bars (15:05 to 16:01) failed the ``rtl`` check: ``323 of 12239 registers' next states differ from the RTL`` and ``2 of 4881 macro inputs differ`` (the move buffer SRAMs' ``ce_in``), with ``34 registers of the RTL have no partner: u_spine_link.beat_read_slot[5]``. In that run the check had turned, 43 minutes after reading the RTL as written, to a second reading of it through Yosys's ``synth -run coarse:fine`` (``read_slang-optimised``), which recodes and merges registers, while the record run of the same netlist proved 12,256 of 12,332 registers equal and left 76 to 64 random runs without a difference, and the top's release run passed the same check in 7 items. It ran beside two other sign-off runs of the top and the project's checks, at a load average of about 19 on 15 cores. It was stopped and started again at 16:02, with less load beside it; in that run ``rtl`` passed in full, ``7 of 7 items passed, 2338 s``, without the second reading.
 
 The top's hold at the SRAMs
 ---------------------------
@@ -248,7 +248,7 @@ Stage times
      - 72 min; ECO 70 min
    * - sign-off with ``--release`` (``-j 3``, ``-j 4`` at the top)
      - 50 min; ECO 52 min
-     - not ended; ECO repeated
+     - 102 min beside the record run; ECO repeated (first run stopped after 56 min)
    * - project's checks, frozen and ECO side by side
      - 49 min (15:00 to 15:49)
      -
