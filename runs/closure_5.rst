@@ -11,7 +11,7 @@ The sign-off runs of ``make signoff`` (``--record``), each followed by ``signoff
 - ``crb_chan``: SIGNOFF PASS, 27 checks (``--record``, 11:45 to 12:32), and SIGNOFF PASS under the release bars, 28 checks (13:01 to 13:51). Every figure equals that of ``closure_4`` and ``closure_2``, and ``runs/signoff.csv`` did not change for it: setup +20.9 ps at SS, hold +2.3 ps at FF.
 - ``crb_chan-eco``: SIGNOFF PASS, 28 checks with ``[frozen]`` (12:06 to 12:55), and SIGNOFF PASS under the release bars, 29 checks (13:01 to 13:53): setup +16.8 ps, hold +3.3 ps at FF, the figures of ``closure_4``.
 - ``crb_top``: SIGNOFF FAIL in the run of ``make signoff`` (13:27 to 14:39): 28 checks passed and slack failed on one item alone, ``pending/*``: ``nothing fails under the pending row crb_top:slack: remove the row``. Every slack item passed: setup +8.9 ps at SS, hold +7.0 ps at FF and +24.1 ps at SS in both modes. The row, which listed the hold miss of ``closure_4``, was removed (``f83bc8c``), and the same sign-off ran again on the same build by ``make signoff-top-run`` (``--record``, from 14:40): SIGNOFF PASS, 29 checks (14:40 to 15:57). Its run under the release bars (14:40 to 16:22, beside the record run): SIGNOFF PASS, 30 checks, the lock and the record among them, every recorded figure equal to the record.
-- ``crb_top-eco``: SIGNOFF PASS, 30 checks with ``[frozen]`` (ports, logic, pins, pin order and outline: 0 changes) and levels on the partition ECO's release run (13:50 to 15:00): setup +41.5 ps at SS, hold +7.2 ps at FF and +23.8 ps at SS, worst slew 301.9 ps at SS, clock slew 51.4 ps at TT, port skew 35.8 ps, IR drop 1.42% and 1.59%. Its first run under the release bars (15:05 to 16:01) failed the ``rtl`` check: ``323 of 12239 registers' next states differ from the RTL`` and ``2 of 4881 macro inputs differ`` (the move buffer SRAMs' ``ce_in``), with ``34 registers of the RTL have no partner: u_spine_link.beat_read_slot[5]``. In that run the check had turned, 43 minutes after reading the RTL as written, to a second reading of it through Yosys's ``synth -run coarse:fine`` (``read_slang-optimised``), which recodes and merges registers, while the record run of the same netlist proved 12,256 of 12,332 registers equal and left 76 to 64 random runs without a difference, and the top's release run passed the same check in 7 items. It ran beside two other sign-off runs of the top and the project's checks, at a load average of about 19 on 15 cores. It was stopped and started again at 16:02, with less load beside it; in that run ``rtl`` passed in full, ``7 of 7 items passed, 2338 s``, without the second reading.
+- ``crb_top-eco``: SIGNOFF PASS, 30 checks with ``[frozen]`` (ports, logic, pins, pin order and outline: 0 changes) and levels on the partition ECO's release run (13:50 to 15:00): setup +41.5 ps at SS, hold +7.2 ps at FF and +23.8 ps at SS, worst slew 301.9 ps at SS, clock slew 51.4 ps at TT, port skew 35.8 ps, IR drop 1.42% and 1.59%. Its first run under the release bars (15:05 to 16:01) failed the ``rtl`` check: ``323 of 12239 registers' next states differ from the RTL`` and ``2 of 4881 macro inputs differ`` (the move buffer SRAMs' ``ce_in``), with ``34 registers of the RTL have no partner: u_spine_link.beat_read_slot[5]``. In that run the check had turned, 43 minutes after reading the RTL as written, to a second reading of it through Yosys's ``synth -run coarse:fine`` (``read_slang-optimised``), which recodes and merges registers, while the record run of the same netlist proved 12,256 of 12,332 registers equal and left 76 to 64 random runs without a difference, and the top's release run passed the same check in 7 items. It ran beside two other sign-off runs of the top and the project's checks, at a load average of about 19 on 15 cores. It was stopped and started again at 16:02, with less load beside it; in that run ``rtl`` passed in full, ``7 of 7 items passed, 2338 s``, without the second reading, and the run ended at 17:35 in SIGNOFF PASS, 31 checks, the lock and the record among them.
 
 The top's hold at the SRAMs
 ---------------------------
@@ -65,6 +65,8 @@ The flow's repair at global route found 485 endpoints under its 10 ps hold margi
 The top's worst hold at FF is now +7.0 ps, from the input ``host_req_data[4]`` to ``u_lookup/u_host_port/skid_word[4]``, within the port budget. Setup fell from +24.2 to +8.9 ps at SS; the worst path now ends at the tag SRAM's address (``u_lookup/u_replay/ready[6]`` to ``u_lookup/u_pipe/u_tags/u_macro/addr_in[2]``), whose inputs carry the new hold buffers, and the global-route estimate had read it at -3.0 ps, which the detailed route recovered. The setup closure after routing found nothing under its 20 ps margin to swap (``[INFO FLW-0192] before: setup WNS 25.2 ps``, in the flow SDC's view).
 
 Other figures of the top: clock slew 50.3 ps at TT (0 of 12,220 pins over 60 ps), port skew 33.8 ps at SS, worst slew 296.1 ps at SS, IR drop 1.42% on VDD and 1.59% on VSS at the bump pads, worst at the tag SRAM, DRC, LVS and routing clean, levels on the partition's release run, mutants 27 of 30 and 17 of 20, lines 99.3% and branches 97.8%. ``runs/crb_top_closure_5.png`` is the routed top (``flow/common/layout_image.tcl``).
+
+The run built every hand-off view of both levels for the frozen design and for the ECO (``build/flow/crb_chan/views``, ``crb_top/views``, ``crb_chan_eco/views``, ``crb_top_eco/views``): GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF for each corner and SDC for each mode.
 
 The kit update's ECO
 --------------------
@@ -248,7 +250,7 @@ Stage times
      - 72 min; ECO 70 min
    * - sign-off with ``--release`` (``-j 3``, ``-j 4`` at the top)
      - 50 min; ECO 52 min
-     - 102 min beside the record run; ECO repeated (first run stopped after 56 min)
+     - 102 min beside the record run; ECO 56 min, stopped, and repeated from 16:02 to 17:35
    * - project's checks, frozen and ECO side by side
      - 49 min (15:00 to 15:49)
      -

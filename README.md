@@ -2,7 +2,7 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-**Both levels and both kit update ECOs pass every check of `signoff`; release 1.0 is not yet declared.** Run `closure_5` is one `make signoff` from an empty build folder, with the flow of 48bb30e (RTL of a57807b): both levels from RTL to GDS with their hand-off views, the kit update's ECO of both, the sign-off runs with `--record` and the project's checks. Its verdicts: the partition `crb_chan` SIGNOFF PASS (27 checks); the partition's ECO SIGNOFF PASS (28); the top's ECO SIGNOFF PASS (30); the top `crb_top` SIGNOFF FAIL in that run on one item alone, the pending row that still listed the hold miss of `closure_4`, and SIGNOFF PASS (29 checks) when run again on the same build once the row was removed. The top's hold at FF, the one miss of `closure_4`, is closed at +7.0 ps (the SRAM inputs +24.7 ps or more), and every project check passes on the frozen layouts and on the ECO's. Under the release bars (`signoff run --release` on the same build, with the lock and the record) the partition (28 checks), its ECO (29) and the top (30) pass; the top ECO's release run is not finished (below). What is closed and what is open is listed below.
+**Release 1.0: commit f83bc8c, built by run `closure_5`. Both levels and both kit update ECOs are signed off: SIGNOFF PASS under the release bars at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco`.** Run `closure_5` is one `make signoff` from an empty build folder, every stage of it from the files of 48bb30e (RTL of a57807b; f83bc8c only removes the top's pending row), followed by `signoff run --release` of each configuration on the same build, which compares its figures with the record that the run wrote (`runs/signoff.csv`). Verdicts of the run's sign-off with `--record`: the partition SIGNOFF PASS (27 checks), its ECO SIGNOFF PASS (28), the top's ECO SIGNOFF PASS (30), and the top SIGNOFF FAIL on one item alone, the pending row that still listed the hold miss of `closure_4` (`nothing fails under the pending row crb_top:slack: remove the row`); with the row removed, the same sign-off on the same build gave SIGNOFF PASS (29). Under the release bars: partition 28 checks, its ECO 29, top 30, top ECO 31, all SIGNOFF PASS; the top ECO's first release run had failed its `rtl` check under a load above the core count and passed when repeated. The top's hold at FF, the one miss of `closure_4`, is closed at +7.0 ps (the SRAM inputs +24.7 ps or more), and every project check passes on the frozen layouts and on the ECO's, flat timing among them. What is closed and what is open is listed below.
 
 ![crb_top of closure_5: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_5.png)
 
@@ -25,7 +25,7 @@ Each figure names the run that measured it (records in `runs/`, table in `runs/i
 | target | specification | frozen design (`closure_5`) | ECO with the updated kit (`closure_5`) |
 | --- | --- | --- | --- |
 | verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; under the release bars SIGNOFF PASS, 29 checks |
-| verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (second `--record` run on the same build; the first failed only on the stale pending row); under the release bars SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; release run not finished |
+| verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (second `--record` run on the same build; the first failed only on the stale pending row); under the release bars SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; under the release bars SIGNOFF PASS, 31 checks (second run; the first failed `rtl` under load) |
 | hit throughput, hit latency | 1000 per 1000 cycles, at most 5 cycles | 1000, 4 | same RTL |
 | ALLOC throughput, one channel; chunk move of 16 sectors | 1000 per 1000 cycles; at most 128 cycles | 1000; 128 | same RTL |
 | bench runs | all pass | 13 of 13 at each level | 13 of 13 at each level |
@@ -66,7 +66,7 @@ Closed: the interface specification, the architecture and integration manuals, t
 
 Open:
 
-- Release 1.0: not declared. The release runs of the partition, its ECO and the top passed on the build of `closure_5`. The top ECO's first release run failed its `rtl` check (323 registers and 2 SRAM inputs not matched, after the check had turned to an optimised reading of the RTL that recodes registers), under a load above the core count; the record run of the same build passed that check in full, and in the second release run, started at 16:02, `rtl` passed in full (7 of 7 items), but that run has not ended.
+- Release 1.0 is declared on a build whose own `make signoff` ended in failure for the top's stale pending row and whose clone was brought from 125d3c4 to 48bb30e before the top's first stage; a `make signoff` of one commit from its first step, which now has an empty pending list, has not run. The top ECO's release run passed only when repeated with less load beside it.
 - `make signoff` took 5 h 28 min as one command in `closure_5`, against the 5 hours that the closure asks: the partition's flow (84 min), the top's flow (102 min), the top ECO's sign-off (70 min) and the checks (49 min) lie on its critical path, and the top's sign-off and its ECO's ran beside each other with the checks under a load above the core count.
 - That run's own sign-off of the top ended in SIGNOFF FAIL on one item, the pending row that still listed the hold miss of `closure_4` (`nothing fails under the pending row crb_top:slack: remove the row`); every other check passed. The row was removed and the same sign-off, run again on the same build with `--record`, passed. The clone of that run was made at 125d3c4 and brought to 48bb30e before the top's first stage, so its build is that of 48bb30e, but it was not checked out at one commit from the start (run record `closure_5`).
 - The frozen top meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update (24.2 ps in `closure_4`). The worst path ends at the tag SRAM's address, whose inputs now carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there.
