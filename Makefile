@@ -87,7 +87,7 @@ floorplan-check: chan-place
 # the top's ECO, each on threads of its own. A failing flow step stops the build, and a failing sign-off or
 # check lets the rest run and fails the target at the end.
 .PHONY: signoff signoff-chan signoff-chan-run signoff-top signoff-top-run signoff-chan-eco signoff-top-eco \
-	signoff-checks signoff-eco-checks
+	signoff-checks signoff-eco-checks signoff-late signoff-all-checks signoff-top-eco-build signoff-top-eco-run
 CHAN_THREADS = 12
 SIGNOFF_THREADS = 8
 ECO_THREADS = 4
@@ -111,16 +111,23 @@ signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) signoff-chan NUM_CORES=$(CHAN_THREADS)
 	$(MAKE) -j3 signoff-chan-run signoff-top signoff-chan-eco
-	$(MAKE) -j2 signoff-top-run signoff-top-eco
-	$(MAKE) -j2 signoff-checks signoff-eco-checks
+	$(MAKE) -j3 signoff-late
 	@! ls $(SIGNOFF_STATUS)/* >/dev/null 2>&1 || { echo "signoff: failed: $$(ls $(SIGNOFF_STATUS))"; false; }
 
-# the project's checks on the frozen layouts and on the ECO's, side by side
+# After the top's flow: the top's sign-off beside the top's ECO and its sign-off; the project's checks start
+# when the top's sign-off has ended and the ECO's layout exists, beside the ECO's sign-off (closure_5 ran them
+# after both sign-off runs, 49 minutes at the end of the critical path).
+signoff-late: signoff-top-eco-run signoff-all-checks
+
+signoff-all-checks: signoff-top-run signoff-top-eco-build
+	$(MAKE) -j2 signoff-checks signoff-eco-checks
+
+# the project's checks on the frozen layouts and on the ECO's, side by side, two jobs each
 signoff-checks:
-	$(MAKE) -k checks || touch $(SIGNOFF_STATUS)/checks
+	$(MAKE) -j2 -k checks || touch $(SIGNOFF_STATUS)/checks
 
 signoff-eco-checks:
-	$(MAKE) -k eco-checks || touch $(SIGNOFF_STATUS)/eco-checks
+	$(MAKE) -j2 -k eco-checks || touch $(SIGNOFF_STATUS)/eco-checks
 
 signoff-chan:
 	$(MAKE) chan-place
@@ -153,9 +160,13 @@ signoff-chan-eco:
 	$(MAKE) chan-eco-views
 	$(call signoff_run,crb_chan_eco,4)
 
-signoff-top-eco:
+signoff-top-eco: signoff-top-eco-run
+
+signoff-top-eco-build:
 	$(MAKE) top-eco NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) top-eco-views
+
+signoff-top-eco-run: signoff-top-eco-build
 	$(call signoff_run,crb_top_eco,6)
 
 # the release run: the four configurations by the release bars, side by side, after make signoff

@@ -103,7 +103,7 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make model` | builds and runs the Murphi models (not in CI) |
 | `make chan-place` | synthesis, floorplan and placement of `crb_chan` |
 | `make top-synth` | synthesis of `crb_top` with the partition as a black box |
-| `make signoff` | both levels from RTL to GDS with the setup closure and the hand-off views (`chan-*` and `top-*` stages in `flow/flow.mk`; partition at 12 threads, top at 8), the partition's sign-off and the partition's kit update ECO beside the top's flow, the top's sign-off beside the top's ECO, `signoff run --record` for each of the four configurations (which writes the run's figures to `runs/signoff.csv`), then the project's checks on the frozen layouts and on the ECO's (`make checks`, `make eco-checks`) side by side. As one command it took 5 h 28 min in `closure_5` (run record) |
+| `make signoff` | both levels from RTL to GDS with the setup closure and the hand-off views (`chan-*` and `top-*` stages in `flow/flow.mk`; partition at 12 threads, top at 8), the partition's sign-off and the partition's kit update ECO beside the top's flow, the top's sign-off beside the top's ECO, `signoff run --record` for each of the four configurations (which writes the run's figures to `runs/signoff.csv`), and the project's checks on the frozen layouts and on the ECO's (`make checks`, `make eco-checks`, two jobs each) side by side, from the end of the top's sign-off run, beside the top ECO's sign-off run. As one command it took 5 h 28 min in `closure_5` (run record) |
 | `make signoff RELEASE=1` | the release run: the same, with `signoff run --release` in place of `--record` at each level, which judges by the release bars (nothing may be open, an extra bench counts for no coverage or mutant, and the main figures must lie within 2% of the committed `runs/signoff.csv`). `signoff` refuses `--release` beside `--record`, so the record comes from an earlier `make signoff` of the same flow |
 | `make release` | `signoff run --release` of the four configurations on an existing build, side by side, after `make signoff` in the same checkout |
 | `make kit-update`, `make check-kit` | the kit update applied to a copy of the installed kit under `build/kit`, and its check against the installed kit (manual Kit update) |
