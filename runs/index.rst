@@ -310,6 +310,26 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 from the router
      - 52.6% of the spine
+   * - ``closure_6``
+     - ``crb_chan``
+     - ``a57807b``, flow of ``48bb30e``, one ``make signoff`` of ``3cc1699``
+     - GDS, views, ECO, sign-off with ``--record`` and ``--release`` for both, project's checks
+     - +20.9 ps
+     - 0
+     - +2.3 ps at FF
+     - 0
+     - 0 from the router
+     - 52.3%
+   * - ``closure_6``
+     - ``crb_top``
+     - ``a57807b``, flow of ``48bb30e``, one ``make signoff`` of ``3cc1699``
+     - GDS, views, ECO, sign-off with ``--record`` for both, project's checks
+     - +8.9 ps
+     - 0
+     - +7.0 ps at FF
+     - 0
+     - 0 from the router
+     - 52.6% of the spine
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -335,3 +355,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    closure_4
    sram_hold_trial
    closure_5
+   closure_6
