@@ -66,7 +66,7 @@ Closed: the interface specification, the architecture and integration manuals, t
 
 Open:
 
-- `make signoff` took 5 h 02 min as one command in `closure_6`, against the 5 hours that the closure asks (5 h 28 min in `closure_5`). Its critical path is the partition's flow (94 min), the top's flow (111 min), the top's sign-off (67 min) and the checks (31 min), which the top's scan shift simulation of the frozen layout ends (21 min on one thread); the two flows ran 19 minutes longer than in `closure_5` on the same inputs, for a cause not established. Starting the frozen layout's checks beside the top's sign-off run would take that simulation off the critical path; it has not run.
+- `make signoff` took 5 h 02 min as one command in `closure_6`, against the 5 hours that the closure asks (5 h 28 min in `closure_5`). Its critical path is the partition's flow (94 min), the top's flow (111 min), the top's sign-off (67 min) and the checks (31 min), which the top's scan shift simulation of the frozen layout ends (21 min on one thread); the two flows ran 19 minutes longer than in `closure_5` on the same inputs (the partition's alone, for a cause not established; the top's with the partition's release runs, which are not part of `make signoff`, beside it for 66 minutes against 26). Starting the frozen layout's checks beside the top's sign-off run would take that simulation off the critical path; it has not run.
 - Release 1.0 is declared on the build of `closure_5`, whose own `make signoff` ended in failure for the top's stale pending row and whose clone was brought from 125d3c4 to 48bb30e before the top's first stage. `closure_6` is the `make signoff` of one commit from its first step, and passed, with every figure and layout equal; the release runs of its partition and partition ECO passed, and those of its top and top ECO are not in its record. The top ECO's release run of `closure_5` passed only when repeated with less load beside it.
 - The frozen top meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update (24.2 ps in `closure_4`). The worst path ends at the tag SRAM's address, whose inputs now carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
