@@ -19,7 +19,7 @@ Every figure of the four sign-off runs equals that of ``closure_5``, the simulat
 Run time
 --------
 
-``make signoff`` took 5 h 02 min (``real 302m13.198s``), against the 5 hours that the closure asks. The checks ran from 22:31 to 23:01, beside the top ECO's sign-off, which ended at 22:52; in the order of ``closure_5`` they would have started at 22:52 and, at that run's 49 minutes, ended near 23:41. The flows themselves ran longer than in ``closure_5`` on the same inputs at the same thread counts (partition 94 min against 84, of which detailed route and fill 40.1 min against 35.4; top 111 min against 102), so the run as a whole was 26 minutes shorter than ``closure_5`` and 2 minutes over the target. The partition ran alone in its flow, so its 10 extra minutes have a cause that this record does not establish. The top's flow had beside it, besides the partition's sign-off and its ECO as in ``closure_5``, the partition's two release runs (three jobs each) from 20:18 and 20:48 to its end, the last 66 minutes of its detailed route and final stages at a load average of 14 to 15; in ``closure_5`` they overlapped only its last 26 minutes. Those release runs are not part of ``make signoff`` and may account for part of the top's 9 extra minutes.
+``make signoff`` took 5 h 02 min (``real 302m13.198s``), against the 5 hours that the closure asks. The checks ran from 22:31 to 23:01, beside the top ECO's sign-off, which ended at 22:52; in the order of ``closure_5`` they would have started at 22:52 and, at that run's 49 minutes, ended near 23:41. The flows themselves ran longer than in ``closure_5`` on the same inputs at the same thread counts (partition 94 min against 84, of which detailed route and fill 40.1 min against 35.4; top 111 min against 102), so the run as a whole was 26 minutes shorter than ``closure_5`` and 2 minutes over the target. The partition ran alone in its flow, so its 10 extra minutes have a cause that this record does not establish. The top's flow had beside it, besides the partition's sign-off and its ECO as in ``closure_5``, the partition's two release runs (three jobs each) from 20:18 and 20:48 to its end, the last 66 minutes of its detailed route and final stages at a load average of up to 15; in ``closure_5`` they overlapped only its last 26 minutes. Those release runs are not part of ``make signoff`` and may account for part of the top's 9 extra minutes.
 
 .. list-table:: Stage times (file times of each stage's results; sign-off and checks from the reports and the make log)
    :header-rows: 1
