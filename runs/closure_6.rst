@@ -66,4 +66,4 @@ The critical path was the partition's flow, the top's flow, the top's sign-off (
 Under the release bars
 ----------------------
 
-The release runs of the partition and of its ECO ran beside the top's flow, as in ``closure_5``, and passed. The release runs of the top and of the top's ECO (``make release-top``, ``make release-top-eco``, four jobs each) started at 22:53, when the top ECO's sign-off had ended, and are not part of this record.
+The release runs of the partition and of its ECO ran beside the top's flow, as in ``closure_5``, and passed. The release runs of the top and of the top's ECO (``make release-top``, ``make release-top-eco``, four jobs each, each with its own ``--out``) ran side by side from 22:53, after ``make signoff`` had ended its sign-off runs, beside its last checks: ``crb_top`` SIGNOFF PASS, 30 checks (to 00:37), and ``crb_top-eco`` SIGNOFF PASS, 31 checks (to 00:35), the lock and the record among them, so all four configurations of ``closure_6`` pass under the release bars; the top ECO's ``rtl`` passed at the first attempt.

@@ -2,7 +2,7 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-**Release 1.0: commit f83bc8c, built by run `closure_5`. Both levels and both kit update ECOs are signed off: SIGNOFF PASS under the release bars at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco`.** Run `closure_5` is one `make signoff` from an empty build folder, every stage of it from the files of 48bb30e (RTL of a57807b; f83bc8c only removes the top's pending row), followed by `signoff run --release` of each configuration on the same build, which compares its figures with the record that the run wrote (`runs/signoff.csv`). Verdicts of the run's sign-off with `--record`: the partition SIGNOFF PASS (27 checks), its ECO SIGNOFF PASS (28), the top's ECO SIGNOFF PASS (30), and the top SIGNOFF FAIL on one item alone, the pending row that still listed the hold miss of `closure_4` (`nothing fails under the pending row crb_top:slack: remove the row`); with the row removed, the same sign-off on the same build gave SIGNOFF PASS (29). Under the release bars: partition 28 checks, its ECO 29, top 30, top ECO 31, all SIGNOFF PASS; the top ECO's first release run had failed its `rtl` check under a load above the core count and passed when repeated. The top's hold at FF, the one miss of `closure_4`, is closed at +7.0 ps (the SRAM inputs +24.7 ps or more), and every project check passes on the frozen layouts and on the ECO's, flat timing among them. Run `closure_6`, one `make signoff` of commit 3cc1699 (the same flow, an empty pending list, and the project's checks moved earlier in the command) from its first step in a fresh clone, ended with every sign-off run SIGNOFF PASS with `--record` (partition 27 checks, its ECO 28, top 29, top ECO 30) and every project check passing, in 5 h 02 min; every figure and every final layout equals those of `closure_5`, and the partition's and its ECO's release runs passed again (28 and 29). What is closed and what is open is listed below.
+**Release 1.0: commit f83bc8c, built by run `closure_5`. Both levels and both kit update ECOs are signed off: SIGNOFF PASS under the release bars at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco`.** Run `closure_5` is one `make signoff` from an empty build folder, every stage of it from the files of 48bb30e (RTL of a57807b; f83bc8c only removes the top's pending row), followed by `signoff run --release` of each configuration on the same build, which compares its figures with the record that the run wrote (`runs/signoff.csv`). Verdicts of the run's sign-off with `--record`: the partition SIGNOFF PASS (27 checks), its ECO SIGNOFF PASS (28), the top's ECO SIGNOFF PASS (30), and the top SIGNOFF FAIL on one item alone, the pending row that still listed the hold miss of `closure_4` (`nothing fails under the pending row crb_top:slack: remove the row`); with the row removed, the same sign-off on the same build gave SIGNOFF PASS (29). Under the release bars: partition 28 checks, its ECO 29, top 30, top ECO 31, all SIGNOFF PASS; the top ECO's first release run had failed its `rtl` check under a load above the core count and passed when repeated. The top's hold at FF, the one miss of `closure_4`, is closed at +7.0 ps (the SRAM inputs +24.7 ps or more), and every project check passes on the frozen layouts and on the ECO's, flat timing among them. Run `closure_6`, one `make signoff` of commit 3cc1699 (the same flow, an empty pending list, and the project's checks moved earlier in the command) from its first step in a fresh clone, ended with every sign-off run SIGNOFF PASS with `--record` (partition 27 checks, its ECO 28, top 29, top ECO 30) and every project check passing, in 5 h 02 min; every figure and every final layout equals those of `closure_5`, and all four release runs on its build passed again (partition 28 checks, its ECO 29, top 30, top ECO 31). What is closed and what is open is listed below.
 
 ![crb_top of closure_5: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_5.png)
 
@@ -67,7 +67,7 @@ Closed: the interface specification, the architecture and integration manuals, t
 Open:
 
 - `make signoff` took 5 h 02 min as one command in `closure_6`, against the 5 hours that the closure asks (5 h 28 min in `closure_5`). Its critical path is the partition's flow (94 min), the top's flow (111 min), the top's sign-off (67 min) and the checks (31 min), which the top's scan shift simulation of the frozen layout ends (21 min on one thread); the two flows ran 19 minutes longer than in `closure_5` on the same inputs (the partition's alone, for a cause not established; the top's with the partition's release runs, which are not part of `make signoff`, beside it for 66 minutes against 26). Starting the frozen layout's checks beside the top's sign-off run would take that simulation off the critical path; it has not run.
-- Release 1.0 is declared on the build of `closure_5`, whose own `make signoff` ended in failure for the top's stale pending row and whose clone was brought from 125d3c4 to 48bb30e before the top's first stage. `closure_6` is the `make signoff` of one commit from its first step, and passed, with every figure and layout equal; the release runs of its partition and partition ECO passed, and those of its top and top ECO are not in its record. The top ECO's release run of `closure_5` passed only when repeated with less load beside it.
+- Release 1.0 is declared on the build of `closure_5`, whose own `make signoff` ended in failure for the top's stale pending row and whose clone was brought from 125d3c4 to 48bb30e before the top's first stage. `closure_6` is the `make signoff` of one commit (3cc1699, the same flow) from its first step, and passed, with every figure and layout equal, and its four release runs passed at the first attempt; the release is still named by f83bc8c and `closure_5`. The top ECO's release run of `closure_5` passed only when repeated with less load beside it.
 - The frozen top meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update (24.2 ps in `closure_4`). The worst path ends at the tag SRAM's address, whose inputs now carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
 - Mutants: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). A bench of the partition alone catches three that need link traffic the top never sends; it counts for nothing under the release bars, where the partition reaches 29 of 30 and 17 of 20 without it (bars 26 and 14), with survivors at `rtl/crb_chan.sv:82`, `rtl/chan_relay.sv:206`, `rtl/chan_move_port.sv:59` and `rtl/chan_run_allocator.sv:780` (release runs of the partition and of its ECO in `closure_5`).
