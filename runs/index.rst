@@ -323,7 +323,7 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
    * - ``closure_6``
      - ``crb_top``
      - ``a57807b``, flow of ``48bb30e``, one ``make signoff`` of ``3cc1699``
-     - GDS, views, ECO, sign-off with ``--record`` for both, project's checks
+     - GDS, views, ECO, sign-off with ``--record`` and ``--release`` for both, project's checks
      - +8.9 ps
      - 0
      - +7.0 ps at FF
