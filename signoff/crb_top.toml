@@ -1,6 +1,9 @@
 include = ["signoff/crb_top.limits.toml", "signoff/crb_top_bumps.toml"]
 design = "design.json"
 
+# every tool time-out tripled, since the top's checks share the machine with the other levels' runs
+patience = 3
+
 # -D flow=DIR reads the layouts of another flow folder
 [vars]
 flow = "build/flow"

@@ -1,6 +1,9 @@
-include = "signoff/crb_top.limits.toml"
+include = ["signoff/crb_top.limits.toml", "signoff/crb_top_bumps.toml"]
 name = "crb_top-eco"
 design = "design.json"
+
+# every tool time-out tripled, since the top's checks share the machine with the other levels' runs
+patience = 3
 
 # -D flow=DIR reads the layouts of another flow folder; the ECO's results at both levels and the updated kit, all built by make
 [vars]
