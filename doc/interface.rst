@@ -438,7 +438,7 @@ Partition link
 
 The spine reaches only the inner partitions (``u_chan1`` and ``u_chan2``). Each inner partition relays messages and data for its outer neighbour (``u_chan0`` and ``u_chan3``). Every link port is registered next to its pin on both sides, so no combinational path crosses a partition boundary.
 
-A link direction has a message lane (64 bits) and a data lane (256 bits and ``last``). Each lane has its own credits. A receiver buffers 8 entries per lane, and a sender starts with 8 credits per lane when its reset ends. A sender may assert ``valid`` only while it holds a credit. Each cycle in which the receiver takes an entry out of its buffer it pulses ``credit`` for one cycle, and the sender adds one credit when it sees the pulse. There is no ready signal on a link.
+A link direction has a message lane (64 bits) and a data lane (256 bits and ``last``). Each lane has its own credits. A receiver buffers 6 entries per lane, and a sender starts with 6 credits per lane when its reset ends. Six is the round trip of a credit (architecture manual, Size), so a sender that receives every credit back can send one entry in every cycle. A sender may assert ``valid`` only while it holds a credit. Each cycle in which the receiver takes an entry out of its buffer it pulses ``credit`` for one cycle, and the sender adds one credit when it sees the pulse. There is no ready signal on a link.
 
 .. list-table:: Partition ports
    :header-rows: 1

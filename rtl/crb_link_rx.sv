@@ -1,4 +1,6 @@
-module crb_link_rx #(
+module crb_link_rx
+  import crb_pkg::*;
+#(
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
@@ -12,7 +14,7 @@ module crb_link_rx #(
   output logic             credit
 );
 
-  localparam int SLOTS = 7;
+  localparam int SLOTS = LINK_PLACES - 1;
 
   logic             in_valid_q;
   logic [WIDTH-1:0] in_data_q;
@@ -28,7 +30,7 @@ module crb_link_rx #(
   assign out_valid = count != 3'd0;
   assign pop = out_valid && out_ready;
 
-  // the entry register is the eighth buffer place, so it holds while the slots are full
+  // the entry register is the last buffer place, so it holds while the slots are full
   assign hold = in_valid_q && full;
   assign write = in_valid_q && !full;
 

@@ -1,4 +1,6 @@
-module crb_link_tx #(
+module crb_link_tx
+  import crb_pkg::*;
+#(
   parameter int WIDTH = 64
 ) (
   input  logic             clk,
@@ -22,7 +24,7 @@ module crb_link_tx #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= 1'b0;
-      credits <= 4'd8;
+      credits <= 4'(LINK_PLACES);
       out_valid <= 1'b0;
     end else begin
       credit_q <= credit;
@@ -66,7 +68,7 @@ module crb_link_tx #(
       reset_seen <= 1'b1;
   end
 
-  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= 4'd8);
+  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= 4'(LINK_PLACES));
 `endif
 
 endmodule

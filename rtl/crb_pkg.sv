@@ -4,6 +4,9 @@ package crb_pkg;
   localparam int MSG_WIDTH = 64;
   localparam int DATA_WIDTH = 257;
 
+  // places of a lane's receiver, and the credits that its sender starts with
+  localparam int LINK_PLACES = 6;
+
   // down message types
   localparam logic [3:0] DN_ALLOC = 4'd0;
   localparam logic [3:0] DN_FREE = 4'd1;

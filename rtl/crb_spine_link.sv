@@ -244,8 +244,8 @@ module crb_spine_link
   // up data lanes
   // One relocation moves at a time, and its MOVE_READ leaves only after every beat of the one before
   // has been taken, so the two lanes never hold beats together and share one buffer. Each lane keeps
-  // its entry register at its own pins, and the buffer's eighth place is the entry register that holds.
-  localparam int SLOTS = 7;
+  // its entry register at its own pins, and the buffer's last place is the entry register that holds.
+  localparam int SLOTS = LINK_PLACES - 1;
 
   logic                  west_entry_valid;
   logic [DATA_WIDTH-1:0] west_entry;
@@ -367,14 +367,14 @@ module crb_spine_link
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      west_dn_msg_credits <= 4'd8;
-      east_dn_msg_credits <= 4'd8;
-      west_dn_dat_credits <= 4'd8;
-      east_dn_dat_credits <= 4'd8;
-      west_up_msg_credits <= 4'd8;
-      east_up_msg_credits <= 4'd8;
-      west_up_dat_credits <= 4'd8;
-      east_up_dat_credits <= 4'd8;
+      west_dn_msg_credits <= 4'(LINK_PLACES);
+      east_dn_msg_credits <= 4'(LINK_PLACES);
+      west_dn_dat_credits <= 4'(LINK_PLACES);
+      east_dn_dat_credits <= 4'(LINK_PLACES);
+      west_up_msg_credits <= 4'(LINK_PLACES);
+      east_up_msg_credits <= 4'(LINK_PLACES);
+      west_up_dat_credits <= 4'(LINK_PLACES);
+      east_up_dat_credits <= 4'(LINK_PLACES);
     end else begin
       west_dn_msg_credits <= west_dn_msg_credits - 4'(west_dn_msg_valid) + 4'(west_dn_msg_credit);
       east_dn_msg_credits <= east_dn_msg_credits - 4'(east_dn_msg_valid) + 4'(east_dn_msg_credit);
@@ -397,21 +397,21 @@ module crb_spine_link
   end
 
   west_dn_msg_credit_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !west_dn_msg_valid || west_dn_msg_credits != 4'd0 && west_dn_msg_credits <= 4'd8);
+    !west_dn_msg_valid || west_dn_msg_credits != 4'd0 && west_dn_msg_credits <= 4'(LINK_PLACES));
   east_dn_msg_credit_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !east_dn_msg_valid || east_dn_msg_credits != 4'd0 && east_dn_msg_credits <= 4'd8);
+    !east_dn_msg_valid || east_dn_msg_credits != 4'd0 && east_dn_msg_credits <= 4'(LINK_PLACES));
   west_dn_dat_credit_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !west_dn_dat_valid || west_dn_dat_credits != 4'd0 && west_dn_dat_credits <= 4'd8);
+    !west_dn_dat_valid || west_dn_dat_credits != 4'd0 && west_dn_dat_credits <= 4'(LINK_PLACES));
   east_dn_dat_credit_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !east_dn_dat_valid || east_dn_dat_credits != 4'd0 && east_dn_dat_credits <= 4'd8);
+    !east_dn_dat_valid || east_dn_dat_credits != 4'd0 && east_dn_dat_credits <= 4'(LINK_PLACES));
   west_up_msg_credit_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !west_up_msg_valid || west_up_msg_credits != 4'd0 && west_up_msg_credits <= 4'd8);
+    !west_up_msg_valid || west_up_msg_credits != 4'd0 && west_up_msg_credits <= 4'(LINK_PLACES));
   east_up_msg_credit_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !east_up_msg_valid || east_up_msg_credits != 4'd0 && east_up_msg_credits <= 4'd8);
+    !east_up_msg_valid || east_up_msg_credits != 4'd0 && east_up_msg_credits <= 4'(LINK_PLACES));
   west_up_dat_credit_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !west_up_dat_valid || west_up_dat_credits != 4'd0 && west_up_dat_credits <= 4'd8);
+    !west_up_dat_valid || west_up_dat_credits != 4'd0 && west_up_dat_credits <= 4'(LINK_PLACES));
   east_up_dat_credit_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    !east_up_dat_valid || east_up_dat_credits != 4'd0 && east_up_dat_credits <= 4'd8);
+    !east_up_dat_valid || east_up_dat_credits != 4'd0 && east_up_dat_credits <= 4'(LINK_PLACES));
 `endif
 
   // lane of the buffered beats
