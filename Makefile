@@ -170,23 +170,27 @@ signoff-top-eco-run: signoff-top-eco-build
 	$(call signoff_run,crb_top_eco,6)
 
 # the release run: the four configurations by the release bars, side by side, after make signoff
+# Their jobs add up to the machine's cores at most (3, 3, 4 and 4 on 15), since the top ECO's rtl check failed
+# once under a load of 19 on 15 cores, beside two other sign-off runs of the top and the project's checks.
 .PHONY: release release-chan release-top release-chan-eco release-top-eco
+RELEASE_CORES ?= $(shell nproc)
+release_jobs = $(shell echo $$(( $(RELEASE_CORES) * $(1) / 14 > 0 ? $(RELEASE_CORES) * $(1) / 14 : 1 )))
 release:
 	rm -f $(SIGNOFF_STATUS)/*.release && mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j4 release-chan release-chan-eco release-top release-top-eco
 	@! ls $(SIGNOFF_STATUS)/*.release >/dev/null 2>&1 || { echo "release: failed: $$(ls $(SIGNOFF_STATUS))"; false; }
 
 release-chan:
-	$(call release_run,crb_chan,3)
+	$(call release_run,crb_chan,$(call release_jobs,3))
 
 release-chan-eco:
-	$(call release_run,crb_chan_eco,3)
+	$(call release_run,crb_chan_eco,$(call release_jobs,3))
 
 release-top:
-	$(call release_run,crb_top,4)
+	$(call release_run,crb_top,$(call release_jobs,4))
 
 release-top-eco:
-	$(call release_run,crb_top_eco,4)
+	$(call release_run,crb_top_eco,$(call release_jobs,4))
 
 clean:
 	rm -rf build/*

@@ -307,3 +307,11 @@ layout-images:
 	  $(OPENROAD) -no_splash -gui -exit flow/common/layout_image.tcl
 	cd $(PROJECT_HOME) && QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(TOP_PLACED) LAYOUT_PNG=$(TOP_WORK)/crb_top_placed.png \
 	  $(OPENROAD) -no_splash -gui -exit flow/common/layout_image.tcl
+
+# final layout of each level as a PNG, for the run records
+.PHONY: final-images
+final-images:
+	cd $(PROJECT_HOME) && QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(CHAN_FINAL) LAYOUT_PNG=$(CHAN_WORK)/crb_chan_final.png \
+	  $(OPENROAD) -no_splash -gui -exit flow/common/layout_image.tcl
+	cd $(PROJECT_HOME) && QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_PNG=$(TOP_WORK)/crb_top_final.png \
+	  $(OPENROAD) -no_splash -gui -exit flow/common/layout_image.tcl
