@@ -15,10 +15,10 @@ CHECK_CELLS = $(CHECKS_BUILD)/cells
 
 .PHONY: checks checks-bad
 
-checks: check-scan check-xprop check-vt check-util check-channels check-pin-order check-flat-timing
+checks: check-scan check-xprop check-vt check-util check-channels check-pin-order check-flat-timing check-bumps
 
 checks-bad: check-scan-bad check-xprop-bad check-vt-bad check-util-bad check-channels-bad check-pin-order-bad \
-	check-flat-timing-bad
+	check-flat-timing-bad check-bumps-bad
 
 # netlists of each level, written from its database
 CHAN_CHECK_NETLIST = $(CHECKS_BUILD)/crb_chan/$(CHECK_STAGE).v
@@ -109,6 +109,14 @@ PIN_ORDER ?= flow/crb_top/pin_order.txt
 check-pin-order:
 	$(CHECK_ENV) CHECK_ODB=$(TOP_CHECK_ODB) PIN_ORDER=$(PIN_ORDER) $(CHECK_OPENROAD) checks/pin_order.tcl
 
+# supply sources of the IR analysis on the top's bump pad landings
+BUMP_SOURCES ?= signoff/crb_top_bumps.toml
+
+.PHONY: check-bumps
+
+check-bumps:
+	$(CHECK_ENV) CHECK_ODB=$(TOP_CHECK_ODB) BUMP_SOURCES=$(BUMP_SOURCES) $(CHECK_OPENROAD) checks/bumps.tcl
+
 # flat timing across the hierarchy, one session for each mode and corner
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_CHAN_NETLIST ?= $(CHAN_RESULTS)/6_final.v
@@ -142,7 +150,7 @@ faulty_copy = $(CHECK_ENV) CHECK_ODB=$(CHAN_BAD_ODB) CHECK_FAULT=$(1) CHECK_OUT=
 TOP_CASE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef tests/cases/crb_chan_outline.lef
 
 .PHONY: check-scan-bad check-xprop-bad check-vt-bad check-util-bad check-channels-bad check-pin-order-bad \
-	check-flat-timing-bad check-flat-timing-bad-slack check-flat-timing-bad-parasitics
+	check-flat-timing-bad check-flat-timing-bad-slack check-flat-timing-bad-parasitics check-bumps-bad
 
 check-scan-bad:
 	mkdir -p $(BAD_BUILD)
@@ -200,6 +208,25 @@ check-pin-order-bad:
 	$(EXPECT_FAIL) $@ "should lie west of" $(BAD_BUILD)/pins_swapped.log \
 	  env CHECK_ODB=tests/cases/crb_top_pins_swapped.def CHECK_LEFS='$(TOP_CASE_LEFS)' \
 	  PIN_ORDER=tests/cases/crb_top_pin_order.txt $(CHECK_OPENROAD) checks/pin_order.tcl
+
+# Sources written for another die than the placed top's: half a bump pitch narrower leaves a column of
+# landings without sources, half a pitch wider puts a column off the M9 straps, and one pitch taller puts a
+# row outside the core. The committed sources must pass first.
+bump_sources_for = $(CHECK_ENV) $(PYTHON) flow/crb_top/bump_sources.py \
+	$$(tclsh flow/crb_top/bumps.tcl | awk '$$1 == "die" {print $$2 + $(1), $$3 + $(2)}') > $(3)
+
+check-bumps-bad:
+	mkdir -p $(BAD_BUILD)
+	$(CHECK_ENV) CHECK_ODB=$(TOP_BAD_ODB) BUMP_SOURCES=$(BUMP_SOURCES) $(CHECK_OPENROAD) checks/bumps.tcl
+	$(call bump_sources_for,-25,0,$(BAD_BUILD)/bumps_narrow.toml)
+	$(EXPECT_FAIL) $@ "landings without sources" $(BAD_BUILD)/bumps_narrow.log \
+	  env CHECK_ODB=$(TOP_BAD_ODB) BUMP_SOURCES=$(BAD_BUILD)/bumps_narrow.toml $(CHECK_OPENROAD) checks/bumps.tcl
+	$(call bump_sources_for,25,0,$(BAD_BUILD)/bumps_wide.toml)
+	$(EXPECT_FAIL) $@ "sources on no M9" $(BAD_BUILD)/bumps_wide.log \
+	  env CHECK_ODB=$(TOP_BAD_ODB) BUMP_SOURCES=$(BAD_BUILD)/bumps_wide.toml $(CHECK_OPENROAD) checks/bumps.tcl
+	$(call bump_sources_for,0,50,$(BAD_BUILD)/bumps_tall.toml)
+	$(EXPECT_FAIL) $@ "sources outside the core" $(BAD_BUILD)/bumps_tall.log \
+	  env CHECK_ODB=$(TOP_BAD_ODB) BUMP_SOURCES=$(BAD_BUILD)/bumps_tall.toml $(CHECK_OPENROAD) checks/bumps.tcl
 
 check-flat-timing-bad: check-flat-timing-bad-slack check-flat-timing-bad-parasitics
 

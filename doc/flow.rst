@@ -251,7 +251,7 @@ The top's die follows from the partition's abstract and ``TOP_SPINE_WIDTH`` (``c
 
 Every signal pin of the top is on the south edge on M5, in the order of ``flow/crb_top/pin_order.txt``. That file is written by ``flow/crb_top/pin_order.tcl`` from the port list of ``rtl/crb_top.sv`` and is committed as the pin order handed to the controller complex. It lists channel 0, channel 1, the host ports, ``clk``, ``rst_n`` and the scan ports, the metadata ports, channel 2 and channel 3. Each channel group is in its partition's south order, reversed for the mirrored copies. ``crb_top/pins.tcl`` places every channel pin straight below the partition pin that its net reaches, and spreads the other pins over the spine's segment of the edge, at least two M5 tracks apart.
 
-The top's grid has M1 and M2 rails, M5 and M6 straps as in the partition, M7 straps (0.544 um), and the chip's M8 and M9 straps under the bump pads. Over the partitions the M7 straps stand at 21.6 um a pair and cross the partitions' M6 supply pins, and over the spine and the strips at 10.8 um, half that pitch, for the spine's seven SRAMs. The partitions have a macro grid of their own whose M7 straps replace the core grid's over them. Both rails share each row of bump pads, the rows 50 um apart from 25 um above the core's south edge, so that the north row lies over the spine's SRAMs for VDD and VSS alike. Each row has one M8 strap of each rail under its pads, and each pad lands on five M9 straps, so that its current enters M8 across 14.8 um of its 16 um. The M8 and M9 straps are 2 um wide, the kit's maximum. The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8 to M9 one of 0.114 um, because pdngen's default arrays break the kit's via spacing. The supply pins of the top are its M9 straps, and ``crb_top/bump_sources.py`` writes the parts of them under the pads as the supply sources of the IR-drop analysis (``signoff/crb_top_bumps.toml``). The bottom VSS rail has the partition's M3 jumpers. The top routes signals on M2 to M7.
+The top's grid has M1 and M2 rails, M5 and M6 straps as in the partition, M7 straps (0.544 um), and the chip's M8 and M9 straps under the bump pads. Over the partitions the M7 straps stand at 21.6 um a pair and cross the partitions' M6 supply pins, and over the spine and the strips at 10.8 um, half that pitch, for the spine's seven SRAMs. The partitions have a macro grid of their own whose M7 straps replace the core grid's over them. Both rails share each row of bump pads, so that the north row lies over the spine's SRAMs for VDD and VSS alike. The pad sites and rows follow the rule of the integration notes (Power), which ``crb_top/bumps.tcl`` holds. ``pdn.tcl`` sources it for the core of the database, and ``crb_top/bump_sources.py`` runs it on the die that it derives from the committed ``config.mk`` files as ``crb_top/floorplan.tcl`` does. Each row has one M8 strap of each rail under its pads, and each pad lands on five M9 straps, so that its current enters M8 across 14.8 um of its 16 um. The M8 and M9 straps are 2 um wide, the kit's maximum. The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8 to M9 one of 0.114 um, because pdngen's default arrays break the kit's via spacing. The supply pins of the top are its M9 straps, and ``crb_top/bump_sources.py`` writes the parts of them under the pads as the supply sources of the IR-drop analysis (``signoff/crb_top_bumps.toml``, ``make top-bumps``), which must be written again whenever the outline changes. ``checks/bumps.tcl`` (``make check-bumps``) fails unless every source lies on an M9 strap of its own net inside the core and every landing of the built grid has sources. The bottom VSS rail has the partition's M3 jumpers. The top routes signals on M2 to M7.
 
 Scan
 ----

@@ -288,9 +288,10 @@ top-clean:
 # both levels
 .PHONY: plan-outline layout-images top-bumps
 
-# the IR analysis's supply sources at the bump pads, committed as signoff/crb_top_bumps.toml
+# the IR analysis's supply sources at the bump pads of the committed die, committed as signoff/crb_top_bumps.toml
 top-bumps:
-	cd $(PROJECT_HOME) && python3 flow/crb_top/bump_sources.py > signoff/crb_top_bumps.toml
+	cd $(PROJECT_HOME) && python3 flow/crb_top/bump_sources.py > signoff/crb_top_bumps.toml.new && \
+	  mv signoff/crb_top_bumps.toml.new signoff/crb_top_bumps.toml || { rm -f signoff/crb_top_bumps.toml.new; false; }
 
 # partition outline and spine width from the two synthesis reports, or from the placed areas where
 # PLACE_LOGS names the partition's and the top's detailed placement logs, in that order, and the locked die's

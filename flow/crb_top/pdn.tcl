@@ -23,25 +23,28 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$::env(M7_S
   -pitch $::env(M7_SPINE_PITCH) -offset 1.0
 
 # bump pads
-# M8 and M9 belong to the chip and only carry the current to its bumps, whose 16 um pads stand 50 um apart
-# for each rail. VSS and VDD share every row of pads, so that the north row, 12 um under the core's top over
-# the spine's SRAMs, serves both rails alike, and each row has one M8 strap of each rail under the pads. Each
-# pad lands on five M9 straps, because one would take its current into M8 over 2 um of the pad's 16 um.
-# Both layers use the kit's widest strap. flow/crb_top/bump_sources.py must give the analysis the same pads.
-set chip_width 2.0
-set chip_pitch $::env(CHIP_STRAP_PITCH)
-set pad 16.0
-set first_row 25.0
-set first_column 9.2
-set landing_straps 5
-set landing_pitch 3.2
-add_pdn_stripe -grid core -layer M8 -width $chip_width -spacing [expr {$landing_pitch - $chip_width}] -pitch $chip_pitch \
-  -offset [expr {$first_row - $landing_pitch / 2}] -starts_with GROUND
-set rail 0
-for {set x $first_column} {$x + $pad / 2 <= [$core dx] / double($dbu)} {set x [expr {$x + $chip_pitch / 2}]} {
-  add_pdn_stripe -grid core -layer M9 -width $chip_width -spacing [expr {$landing_pitch - $chip_width}] -pitch $landing_pitch \
-    -offset [expr {$x - ($landing_straps - 1) * $landing_pitch / 2}] -number_of_straps $landing_straps -nets [lindex {VSS VDD} $rail]
-  set rail [expr {1 - $rail}]
+# M8 and M9 belong to the chip and only carry the current to its bumps. VSS and VDD share every row of pads,
+# so that the north row, over the spine's SRAMs, serves both rails alike, and each row has one M8 strap of
+# each rail under the pads. Each pad lands on five M9 straps, because one would take its current into M8 over
+# 2 um of the pad's 16 um. Both layers use the kit's widest strap. The sites and rows that fit the core come
+# from crb_top/bumps.tcl, which crb_top/bump_sources.py reads too, so the IR analysis gets the same pads.
+source [file join [file dirname [info script]] bumps.tcl]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set pad_sites [bump_sites $core_width]
+set pad_rows [bump_rows $core_height]
+if {$pad_sites < 2 || $pad_rows < 1} {
+  utl::error FLW 203 "a core of $core_width by $core_height um holds no bump pad of each rail"
+}
+utl::info FLW 204 "bump pads: $pad_sites sites by $pad_rows rows"
+add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing [expr {$bump_strap_pitch - $bump_strap_width}] \
+  -pitch $bump_pitch -offset [expr {$bump_first_row - $bump_strap_pitch / 2}] -number_of_straps $pad_rows \
+  -starts_with GROUND
+for {set site 0} {$site < $pad_sites} {incr site} {
+  set x [expr {$bump_first_column + $site * $bump_pitch / 2}]
+  add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing [expr {$bump_strap_pitch - $bump_strap_width}] \
+    -pitch $bump_strap_pitch -offset [expr {$x - ($bump_straps - 1) * $bump_strap_pitch / 2}] \
+    -number_of_straps $bump_straps -nets [lindex {VSS VDD} [expr {$site % 2}]]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
