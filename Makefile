@@ -6,6 +6,7 @@ include flow/flow.mk
 include checks/checks.mk
 include flow/kit/kit.mk
 include flow/eco/eco.mk
+include checks/queue_bench.mk
 
 .PHONY: all ci ci-function-chan ci-function-top ci-chan ci-top model lock bench bench-top bench-chan mutants mutants-top mutants-chan coverage coverage-chan coverage-top early early-chan early-top floorplan-bad clean
 
@@ -67,6 +68,7 @@ ci-function-chan:
 
 ci-function-top:
 	$(MAKE) bench-top
+	$(MAKE) queue-bench
 	$(MAKE) coverage-top
 	$(MAKE) mutants-top
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each fault below was shown with a failing case. The fix is now part of the specification, and the last column names the testbench run, model or layout run that covers it. A run named in that column is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. DR-18 and DR-19 record architecture changes made after the trial placement, with the hazard that each change brings or removes, and DR-20 a case that the testbench found later.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each fault below was shown with a failing case. The fix is now part of the specification, and the last column names the testbench run, model or layout run that covers it. A run named in that column is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. DR-18 and DR-19 record architecture changes made after the trial placement, with the hazard that each change brings or removes, and DR-20 a case that the testbench found later. DR-21 to DR-23 come from the review of the link receivers' reduction to the six places of their credit loop. Each gives the case that the top would fail if one of its other queues were made shallower, and the depth that is kept for the loop that the queue serves. Their runs belong to the queue bench (``make queue-bench``), a bench of ``crb_top`` beside the top-level testbench that reuses its reference model and neighbour models.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,21 @@ The plan was reviewed before design work by reading it against the requirements 
      - A RELOC from channel 2 is answered while its window is at base 119, and the host then moves the window to base 80, which holds the relocation's source run. An ALLOC gives the host that run, and the block's delayed FREE of the source arrives 1,024 cycles after the RELOC response and clears part of it, so a later ALLOC can hand the same sectors out twice. The testbench found the case in ``window``.
      - The window sequence waits 1,100 cycles after the last OK RELOC response whose source lies on the channel before WINDOW_BASE is written. This is a rule of the host interface. The reference model tracks every pending source free and fails when one lands in a window written after its RELOC's response.
      - ``window``
+   * - DR-21
+     - high
+     - A stream of ALLOC to ``u_chan0`` alone, one per cycle. Each ALLOC reaches the outer partition through the spine link and the relay of ``u_chan1``, and its response transfers 20 cycles after its request. The ALLOC accepted at the port in cycle t reserves its response slot when the side path takes it from L0 in cycle t + 1 and frees it when the response transfers in cycle t + 20, so each ALLOC holds a slot for 20 cycles and a stream of one per cycle needs 20 slots. The side path reserves only while two slots are free, so a response queue of 16 entries and the port register lets at most 16 ALLOCs be in flight, and the stream falls to 16 responses in 20 cycles. The side path's own count of ALLOCs in flight runs from the down message to the ALLOC_DONE and needs a limit of 18 for the stream, and a limit of 17 lets 17 through in 18 cycles.
+     - The response queue keeps 32 entries behind its port register, 33 places for the 20 slots that the stream needs, and the ALLOC limit stays 32 against the 18 that the stream needs. The limit is also the depth of the side path's retry queue.
+     - queue bench run ``alloc_chan0``: 1000 responses per 1000 cycles, 20 ALLOCs in flight. It fails with 16 entries (802) and with a limit of 17 (944).
+   * - DR-22
+     - medium
+     - Thirteen lookups are parked in the replay queue, eight held by relocations in flight and five misses whose line reads are slow, while the host sends a stream of hits. A host LOOKUP issues at L1 only while the parked lookups and the host lookups between L1 and L3 number under the queue's depth, and that count is registered. The hit that issues in cycle t + 1 therefore meets the 13 parked and the hits of cycles t - 1 and t, 15 in all, which 16 entries admit. With 15 entries, or with a fourteenth lookup parked, every third hit waits one cycle and the stream falls to two hits in three cycles.
+     - The replay queue keeps 16 entries, so hits keep one per cycle with up to 13 lookups parked.
+     - queue bench run ``parked_hits``: 1000 hits per 1000 cycles, worst hit 4 cycles, 13 lookups parked. It fails with 15 entries and with ``+parked=14`` (667 each).
+   * - DR-23
+     - medium
+     - Hits mixed with MAP and misses while the metadata engine holds ``meta_req_ready`` low. Every LOOKUP takes a metadata credit at L1 because it may miss, and a hit returns it at L3, so a credit taken in cycle t is free again at L1 in cycle t + 3 and a hit stream holds three. A line read or entry write pushed at L3 leaves the port register in cycle t + 3 at the earliest, so it holds its credit four cycles, and one more for every cycle that ``meta_req_ready`` is low. With two entries and the port register, an entry write and a line read left waiting on a stalled port leave one credit for the hits, and the stream falls to one hit in three cycles, answered 8 cycles after its transfer.
+     - The metadata queue keeps four entries behind its port register. Its five credits hold the three of a hit stream and two requests waiting on a stalled port, or four requests in flight with one cycle of backpressure. Under a long stall the block answers five MAPs, then stops issuing LOOKUP and MAP, and every entry write leaves once and in order when the port resumes.
+     - queue bench run ``meta_backpressure``: 1000 hits per 1000 cycles, worst hit 4 cycles, with an entry write and a line read waiting, and every response and entry write checked under random stalls. It fails with two entries (333) and with ``+meta_waiting=3`` (667).
 
 Status
 ------

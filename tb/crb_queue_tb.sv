@@ -1,0 +1,912 @@
+`timescale 1ns/1ps
+
+module crb_queue_tb;
+  import crb_model_pkg::*;
+
+  localparam int RESET_CYCLES = 8;
+  localparam int READY_LIMIT = 300;
+  localparam int STALL_LIMIT = 3000;
+  localparam int STREAM = 1024;
+
+  // hit lines, one in each of the first sets
+  localparam int HIT_SETS = 64;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  real period_ns = 1.25;
+  longint cycle = 0;
+  string test_name = "alloc_chan0";
+  int seed = 1;
+  longint cycle_limit = 40000;
+  crb_model model;
+  int failures = 0;
+
+  // targets, which plusargs can change
+  int alloc_target = 1000;
+  int hit_target = 1000;
+  int parked_target = 13;
+  int waiting_target = 2;
+
+  // ports
+  logic         host_req_valid = 1'b0;
+  logic [63:0]  host_req_data = '0;
+  logic         host_req_ready;
+  logic         host_rsp_valid;
+  logic [63:0]  host_rsp_data;
+  logic         host_rsp_ready = 1'b0;
+  logic         meta_req_valid;
+  logic [127:0] meta_req_data;
+  logic         meta_req_ready;
+  logic         meta_rsp_valid;
+  logic [127:0] meta_rsp_data;
+  logic         meta_rsp_ready;
+  logic         cmd_valid [4];
+  logic         cmd_write [4];
+  logic [23:0]  cmd_sector [4];
+  logic [4:0]   cmd_len [4];
+  logic         cmd_ready [4];
+  logic         rd_valid [4];
+  logic [255:0] rd_data [4];
+  logic         rd_last [4];
+  logic         rd_ready [4];
+  logic         wr_valid [4];
+  logic [255:0] wr_data [4];
+  logic         wr_last [4];
+  logic         wr_ready [4];
+  logic         bw_valid [4];
+  logic         bw_write [4];
+  logic [4:0]   bw_sectors [4];
+  logic [31:0]  scan_out;
+
+  // neighbour settings
+  int meta_ready_percent = 100;
+  int meta_delay_min = 2;
+  int meta_delay_max = 12;
+  int meta_hold_cycles = 0;
+  int cmd_ready_percent [4] = '{100, 100, 100, 100};
+  int rd_valid_percent [4] = '{100, 100, 100, 100};
+  int wr_ready_percent [4] = '{100, 100, 100, 100};
+  int read_latency_min [4] = '{2, 2, 2, 2};
+  int read_latency_max [4] = '{8, 8, 8, 8};
+
+  crb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .scan_in(32'h0),
+    .scan_out(scan_out),
+    .host_req_valid(host_req_valid),
+    .host_req_data(host_req_data),
+    .host_req_ready(host_req_ready),
+    .host_rsp_valid(host_rsp_valid),
+    .host_rsp_data(host_rsp_data),
+    .host_rsp_ready(host_rsp_ready),
+    .meta_req_valid(meta_req_valid),
+    .meta_req_data(meta_req_data),
+    .meta_req_ready(meta_req_ready),
+    .meta_rsp_valid(meta_rsp_valid),
+    .meta_rsp_data(meta_rsp_data),
+    .meta_rsp_ready(meta_rsp_ready),
+    .ch0_cmd_valid(cmd_valid[0]),
+    .ch0_cmd_write(cmd_write[0]),
+    .ch0_cmd_sector(cmd_sector[0]),
+    .ch0_cmd_len(cmd_len[0]),
+    .ch0_cmd_ready(cmd_ready[0]),
+    .ch0_rd_valid(rd_valid[0]),
+    .ch0_rd_data(rd_data[0]),
+    .ch0_rd_last(rd_last[0]),
+    .ch0_rd_ready(rd_ready[0]),
+    .ch0_wr_valid(wr_valid[0]),
+    .ch0_wr_data(wr_data[0]),
+    .ch0_wr_last(wr_last[0]),
+    .ch0_wr_ready(wr_ready[0]),
+    .ch0_bw_valid(bw_valid[0]),
+    .ch0_bw_write(bw_write[0]),
+    .ch0_bw_sectors(bw_sectors[0]),
+    .ch1_cmd_valid(cmd_valid[1]),
+    .ch1_cmd_write(cmd_write[1]),
+    .ch1_cmd_sector(cmd_sector[1]),
+    .ch1_cmd_len(cmd_len[1]),
+    .ch1_cmd_ready(cmd_ready[1]),
+    .ch1_rd_valid(rd_valid[1]),
+    .ch1_rd_data(rd_data[1]),
+    .ch1_rd_last(rd_last[1]),
+    .ch1_rd_ready(rd_ready[1]),
+    .ch1_wr_valid(wr_valid[1]),
+    .ch1_wr_data(wr_data[1]),
+    .ch1_wr_last(wr_last[1]),
+    .ch1_wr_ready(wr_ready[1]),
+    .ch1_bw_valid(bw_valid[1]),
+    .ch1_bw_write(bw_write[1]),
+    .ch1_bw_sectors(bw_sectors[1]),
+    .ch2_cmd_valid(cmd_valid[2]),
+    .ch2_cmd_write(cmd_write[2]),
+    .ch2_cmd_sector(cmd_sector[2]),
+    .ch2_cmd_len(cmd_len[2]),
+    .ch2_cmd_ready(cmd_ready[2]),
+    .ch2_rd_valid(rd_valid[2]),
+    .ch2_rd_data(rd_data[2]),
+    .ch2_rd_last(rd_last[2]),
+    .ch2_rd_ready(rd_ready[2]),
+    .ch2_wr_valid(wr_valid[2]),
+    .ch2_wr_data(wr_data[2]),
+    .ch2_wr_last(wr_last[2]),
+    .ch2_wr_ready(wr_ready[2]),
+    .ch2_bw_valid(bw_valid[2]),
+    .ch2_bw_write(bw_write[2]),
+    .ch2_bw_sectors(bw_sectors[2]),
+    .ch3_cmd_valid(cmd_valid[3]),
+    .ch3_cmd_write(cmd_write[3]),
+    .ch3_cmd_sector(cmd_sector[3]),
+    .ch3_cmd_len(cmd_len[3]),
+    .ch3_cmd_ready(cmd_ready[3]),
+    .ch3_rd_valid(rd_valid[3]),
+    .ch3_rd_data(rd_data[3]),
+    .ch3_rd_last(rd_last[3]),
+    .ch3_rd_ready(rd_ready[3]),
+    .ch3_wr_valid(wr_valid[3]),
+    .ch3_wr_data(wr_data[3]),
+    .ch3_wr_last(wr_last[3]),
+    .ch3_wr_ready(wr_ready[3]),
+    .ch3_bw_valid(bw_valid[3]),
+    .ch3_bw_write(bw_write[3]),
+    .ch3_bw_sectors(bw_sectors[3])
+  );
+
+  crb_meta_engine u_meta (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(meta_req_valid),
+    .req_data(meta_req_data),
+    .req_ready(meta_req_ready),
+    .rsp_valid(meta_rsp_valid),
+    .rsp_data(meta_rsp_data),
+    .rsp_ready(meta_rsp_ready),
+    .ready_percent(meta_ready_percent),
+    .delay_min(meta_delay_min),
+    .delay_max(meta_delay_max),
+    .hold_cycles(meta_hold_cycles)
+  );
+
+  crb_chan_ctrl u_ctrl0 (
+    .clk(clk), .rst_n(rst_n), .channel(2'd0),
+    .cmd_valid(cmd_valid[0]), .cmd_write(cmd_write[0]), .cmd_sector(cmd_sector[0]), .cmd_len(cmd_len[0]), .cmd_ready(cmd_ready[0]),
+    .rd_valid(rd_valid[0]), .rd_data(rd_data[0]), .rd_last(rd_last[0]), .rd_ready(rd_ready[0]),
+    .wr_valid(wr_valid[0]), .wr_data(wr_data[0]), .wr_last(wr_last[0]), .wr_ready(wr_ready[0]),
+    .bw_valid(bw_valid[0]), .bw_write(bw_write[0]), .bw_sectors(bw_sectors[0]),
+    .cmd_ready_percent(cmd_ready_percent[0]), .rd_valid_percent(rd_valid_percent[0]), .wr_ready_percent(wr_ready_percent[0]),
+    .read_latency_min(read_latency_min[0]), .read_latency_max(read_latency_max[0]), .hold_last_cycles(0), .hold_first_cycles(0), .read_pause(0), .read_pace_check(1'b1),
+    .traffic_on(1'b0), .traffic_percent(0), .traffic_constant(1'b0), .traffic_rate(0), .traffic_period(1), .traffic_write(1'b0)
+  );
+
+  crb_chan_ctrl u_ctrl1 (
+    .clk(clk), .rst_n(rst_n), .channel(2'd1),
+    .cmd_valid(cmd_valid[1]), .cmd_write(cmd_write[1]), .cmd_sector(cmd_sector[1]), .cmd_len(cmd_len[1]), .cmd_ready(cmd_ready[1]),
+    .rd_valid(rd_valid[1]), .rd_data(rd_data[1]), .rd_last(rd_last[1]), .rd_ready(rd_ready[1]),
+    .wr_valid(wr_valid[1]), .wr_data(wr_data[1]), .wr_last(wr_last[1]), .wr_ready(wr_ready[1]),
+    .bw_valid(bw_valid[1]), .bw_write(bw_write[1]), .bw_sectors(bw_sectors[1]),
+    .cmd_ready_percent(cmd_ready_percent[1]), .rd_valid_percent(rd_valid_percent[1]), .wr_ready_percent(wr_ready_percent[1]),
+    .read_latency_min(read_latency_min[1]), .read_latency_max(read_latency_max[1]), .hold_last_cycles(0), .hold_first_cycles(0), .read_pause(0), .read_pace_check(1'b1),
+    .traffic_on(1'b0), .traffic_percent(0), .traffic_constant(1'b0), .traffic_rate(0), .traffic_period(1), .traffic_write(1'b0)
+  );
+
+  crb_chan_ctrl u_ctrl2 (
+    .clk(clk), .rst_n(rst_n), .channel(2'd2),
+    .cmd_valid(cmd_valid[2]), .cmd_write(cmd_write[2]), .cmd_sector(cmd_sector[2]), .cmd_len(cmd_len[2]), .cmd_ready(cmd_ready[2]),
+    .rd_valid(rd_valid[2]), .rd_data(rd_data[2]), .rd_last(rd_last[2]), .rd_ready(rd_ready[2]),
+    .wr_valid(wr_valid[2]), .wr_data(wr_data[2]), .wr_last(wr_last[2]), .wr_ready(wr_ready[2]),
+    .bw_valid(bw_valid[2]), .bw_write(bw_write[2]), .bw_sectors(bw_sectors[2]),
+    .cmd_ready_percent(cmd_ready_percent[2]), .rd_valid_percent(rd_valid_percent[2]), .wr_ready_percent(wr_ready_percent[2]),
+    .read_latency_min(read_latency_min[2]), .read_latency_max(read_latency_max[2]), .hold_last_cycles(0), .hold_first_cycles(0), .read_pause(0), .read_pace_check(1'b1),
+    .traffic_on(1'b0), .traffic_percent(0), .traffic_constant(1'b0), .traffic_rate(0), .traffic_period(1), .traffic_write(1'b0)
+  );
+
+  crb_chan_ctrl u_ctrl3 (
+    .clk(clk), .rst_n(rst_n), .channel(2'd3),
+    .cmd_valid(cmd_valid[3]), .cmd_write(cmd_write[3]), .cmd_sector(cmd_sector[3]), .cmd_len(cmd_len[3]), .cmd_ready(cmd_ready[3]),
+    .rd_valid(rd_valid[3]), .rd_data(rd_data[3]), .rd_last(rd_last[3]), .rd_ready(rd_ready[3]),
+    .wr_valid(wr_valid[3]), .wr_data(wr_data[3]), .wr_last(wr_last[3]), .wr_ready(wr_ready[3]),
+    .bw_valid(bw_valid[3]), .bw_write(bw_write[3]), .bw_sectors(bw_sectors[3]),
+    .cmd_ready_percent(cmd_ready_percent[3]), .rd_valid_percent(rd_valid_percent[3]), .wr_ready_percent(wr_ready_percent[3]),
+    .read_latency_min(read_latency_min[3]), .read_latency_max(read_latency_max[3]), .hold_last_cycles(0), .hold_first_cycles(0), .read_pause(0), .read_pace_check(1'b1),
+    .traffic_on(1'b0), .traffic_percent(0), .traffic_constant(1'b0), .traffic_rate(0), .traffic_period(1), .traffic_write(1'b0)
+  );
+
+  // host state
+  request send_queue [$];
+  int send_words = 0;
+  bit tag_busy [256];
+  int next_tag = 0;
+  int page_list [$];
+  longint last_progress = 0;
+  longint ready_deadline = RESET_CYCLES + READY_LIMIT;
+  bit ready_seen = 1'b0;
+  bit rsp_pending = 1'b0;
+  logic [63:0] rsp_held;
+
+  // port monitors
+  int allocs_open = 0;
+  int allocs_open_max = 0;
+  request parked [$];
+  bit parked_watch = 1'b0;
+  int parked_min = 1 << 30;
+  bit backpressure = 1'b0;
+  int stall_left = 0;
+  int open_left = 0;
+  int meta_stall_cycles = 0;
+  int writes_owed = 0;
+  int writes_owed_max = 0;
+  bit [31:0] entry_writes [int][$];
+  request maps [$];
+
+  function automatic int pick(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // a figure that misses its target fails the run at its end, so every figure is still printed
+  function automatic void bench_fail(string text);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, text);
+  endfunction
+
+  // requests
+  function automatic request make(int opcode, bit [63:0] header, bit [63:0] second, int words, bit response);
+    request r = new();
+    r.opcode = opcode;
+    r.words[0] = header;
+    r.words[0][63:60] = 4'(opcode);
+    r.words[1] = second;
+    r.word_count = words;
+    r.has_response = response;
+    r.page = int'(header[24:0]);
+    return r;
+  endfunction
+
+  function automatic request lookup(int page);
+    return make(OP_LOOKUP, 64'(page), 64'h0, 1, 1'b1);
+  endfunction
+
+  function automatic request map(int page, bit [31:0] entry);
+    return make(OP_MAP, 64'(page), 64'(entry), 2, 1'b1);
+  endfunction
+
+  function automatic request alloc(int size);
+    request r = make(OP_ALLOC, 64'(size), 64'h0, 1, 1'b1);
+    r.page = 0;
+    return r;
+  endfunction
+
+  function automatic request reloc(int page);
+    return make(OP_RELOC, 64'(page), 64'h0, 1, 1'b1);
+  endfunction
+
+  function automatic request config_write(int address, bit [31:0] data);
+    bit [63:0] header = '0;
+    request r;
+    header[15:0] = 16'(address);
+    header[48] = 1'b1;
+    r = make(OP_CONFIG, header, 64'(data), 2, 1'b0);
+    r.page = 0;
+    return r;
+  endfunction
+
+  function automatic request config_read(int address);
+    request r = make(OP_CONFIG, 64'(16'(address)), 64'h0, 1, 1'b1);
+    r.page = 0;
+    return r;
+  endfunction
+
+  function automatic bit take_tag(output int tag);
+    for (int i = 0; i < 256; i++) begin
+      int candidate = (next_tag + i) & 255;
+      if (!tag_busy[candidate]) begin
+        tag_busy[candidate] = 1'b1;
+        next_tag = (candidate + 1) & 255;
+        tag = candidate;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic send(request r);
+    if (r.has_response) begin
+      int tag;
+      while (!take_tag(tag))
+        @(posedge clk);
+      r.tag = tag;
+      r.words[0][59:52] = 8'(tag);
+    end
+    send_queue.push_back(r);
+  endtask
+
+  function automatic bit busy();
+    return send_queue.size() > 0 || model.outstanding.size() > 0 || model.active_read >= 0 || model.active_write >= 0;
+  endfunction
+
+  task automatic wait_idle(int extra = 8);
+    longint limit = cycle + 20000;
+    while (busy() && cycle < limit)
+      @(posedge clk);
+    if (busy())
+      bench_fail($sformatf("bench did not reach idle: %0d queued, %0d outstanding", send_queue.size(), model.outstanding.size()));
+    repeat (extra) @(posedge clk);
+  endtask
+
+  task automatic wait_answered(request list [$]);
+    longint limit = cycle + 20000;
+    bit done = 1'b0;
+    while (!done && cycle < limit) begin
+      done = 1'b1;
+      foreach (list[i])
+        if (!list[i].answered)
+          done = 1'b0;
+      if (!done)
+        @(posedge clk);
+    end
+    if (!done)
+      bench_fail("requests not answered within 20000 cycles");
+  endtask
+
+  task automatic wait_sent();
+    longint limit = cycle + 20000;
+    while (send_queue.size() > 0 && cycle < limit)
+      @(posedge clk);
+    if (send_queue.size() > 0)
+      bench_fail($sformatf("%0d requests still queued at the host port", send_queue.size()));
+  endtask
+
+  // responses per 1000 cycles over the span from the first to the last response
+  function automatic int answer_rate(request list [$], output longint first, output longint last);
+    first = list[0].response_time;
+    last = list[0].response_time;
+    foreach (list[i]) begin
+      if (list[i].response_time < first) first = list[i].response_time;
+      if (list[i].response_time > last) last = list[i].response_time;
+    end
+    return int'(1000 * list.size() / (last - first + 1));
+  endfunction
+
+  function automatic int worst_latency(request list [$]);
+    int worst = 0;
+    foreach (list[i])
+      if (int'(list[i].response_time - list[i].accept_time) > worst)
+        worst = int'(list[i].response_time - list[i].accept_time);
+    return worst;
+  endfunction
+
+  // page table
+  function automatic void add_page(int page, bit [31:0] entry);
+    page_list.push_back(page);
+    u_meta.table_entry[page] = entry;
+    model.set_page(page, entry);
+  endfunction
+
+  // Mapped runs lie above every window at base 0, so no MARK is owed for them and no source free
+  // of a relocation lands in a window.
+  int next_sector = 1 << 20;
+
+  function automatic bit [31:0] outside_run(int c, int size);
+    bit [31:0] entry = entry_of(c, next_sector, size);
+    next_sector += 16;
+    return entry;
+  endfunction
+
+  function automatic void add_line(int line, int c);
+    for (int e = 0; e < 4; e++)
+      add_page(line * 4 + e, outside_run(c < 0 ? pick(0, 3) : c, pick(1, 16)));
+  endfunction
+
+  function automatic int line_of(int tag, int set);
+    return (tag << 8) | set;
+  endfunction
+
+  // the sequence after reset: bases, no live run inside a window, enables
+  task automatic setup_windows(bit [3:0] enables);
+    longint limit = cycle + READY_LIMIT + 64;
+    while (!(rst_n && host_req_ready) && cycle < limit)
+      @(posedge clk);
+    for (int c = 0; c < 4; c++)
+      send(config_write(REG_WINDOW_BASE + c, 32'd0));
+    send(config_write(REG_CH_ENABLE, 32'(enables)));
+    for (int c = 0; c < 4; c++)
+      send(config_read(REG_FREE_COUNT + c));
+    wait_idle(QUIET_CYCLES + 8);
+  endtask
+
+  task automatic warm(int pages [$]);
+    foreach (pages[i])
+      send(lookup(pages[i]));
+    wait_idle(CLEAN_CYCLES);
+  endtask
+
+  // moved data against the source, through the controllers' own paths
+  function automatic logic [255:0] channel_read(int c, int sector, int beat);
+    case (c)
+      0: return u_ctrl0.read_beat(sector, beat);
+      1: return u_ctrl1.read_beat(sector, beat);
+      2: return u_ctrl2.read_beat(sector, beat);
+      default: return u_ctrl3.read_beat(sector, beat);
+    endcase
+  endfunction
+
+  function automatic void check_moved_data(data_check_t item);
+    for (int s = 0; s < item.size; s++)
+      for (int b = 0; b < 8; b++)
+        if (channel_read(item.dst_channel, item.dst_start + s, b) != channel_read(item.src_channel, item.src_start + s, b)) begin
+          bench_fail($sformatf("moved data differs at ch%0d sector %0d beat %0d", item.dst_channel, item.dst_start + s, b));
+          return;
+        end
+    model.counted("moved_chunk");
+  endfunction
+
+  // ports, every cycle
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    model.tick(cycle);
+
+    if (rst_n) begin
+      if (host_req_ready)
+        ready_seen = 1'b1;
+      if (cycle == ready_deadline && !ready_seen)
+        bench_fail($sformatf("host_req_ready still low %0d cycles after reset", READY_LIMIT));
+
+      // channel moves
+      for (int c = 0; c < 4; c++) begin
+        if (cmd_valid[c] && cmd_ready[c])
+          model.move_command(c, cmd_write[c], int'(cmd_sector[c]), int'(cmd_len[c]), cycle);
+        if (rd_valid[c] && rd_ready[c])
+          model.move_beat(c, 1'b0, rd_last[c], cycle);
+        if (wr_valid[c] && wr_ready[c])
+          model.move_beat(c, 1'b1, wr_last[c], cycle);
+      end
+
+      // metadata port
+      if (meta_req_valid && meta_req_ready) begin
+        model.meta_request(meta_req_data, cycle);
+        if (meta_req_data[127]) begin
+          entry_writes[int'(meta_req_data[88:64])].push_back(meta_req_data[31:0]);
+          writes_owed--;
+        end
+      end
+      if (meta_req_valid && !meta_req_ready)
+        meta_stall_cycles++;
+      if (meta_rsp_valid && meta_rsp_ready)
+        model.meta_response(cycle);
+
+      // host request
+      if (host_req_valid && host_req_ready) begin
+        automatic request r = send_queue[0];
+        last_progress = cycle;
+        send_words++;
+        if (send_words == r.word_count) begin
+          void'(send_queue.pop_front());
+          send_words = 0;
+          model.accept(r, cycle);
+          if (r.opcode == OP_ALLOC)
+            allocs_open++;
+          if (r.opcode == OP_MAP)
+            maps.push_back(r);
+        end
+      end
+
+      // host response
+      if (rsp_pending && (!host_rsp_valid || host_rsp_data != rsp_held))
+        bench_fail($sformatf("host_rsp_valid dropped or host_rsp_data changed before its transfer (%016h)", rsp_held));
+      rsp_pending = host_rsp_valid && !host_rsp_ready;
+      rsp_held = host_rsp_data;
+      if (host_rsp_valid && host_rsp_ready) begin
+        automatic request r = model.respond(host_rsp_data, cycle);
+        last_progress = cycle;
+        if (r != null) begin
+          tag_busy[r.tag] = 1'b0;
+          if (r.opcode == OP_ALLOC)
+            allocs_open--;
+          if (r.opcode == OP_MAP && int'(r.response[51:48]) == ST_OK)
+            writes_owed++;
+        end
+      end
+    end
+
+    if (allocs_open > allocs_open_max)
+      allocs_open_max = allocs_open;
+    if (writes_owed > writes_owed_max)
+      writes_owed_max = writes_owed;
+    if (parked_watch) begin
+      automatic int waiting = 0;
+      foreach (parked[i])
+        if (!parked[i].answered)
+          waiting++;
+      if (waiting < parked_min)
+        parked_min = waiting;
+    end
+
+    while (model.data_checks.size() > 0)
+      check_moved_data(model.data_checks.pop_front());
+
+    // watchdog
+    if (cycle > cycle_limit) begin
+      bench_fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if ((send_queue.size() > 0 || model.outstanding.size() > 0) && cycle - last_progress > STALL_LIMIT) begin
+      bench_fail($sformatf("watchdog: no host transfer for %0d cycles with %0d requests queued and %0d outstanding", STALL_LIMIT, send_queue.size(), model.outstanding.size()));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // metadata backpressure in stretches
+    if (backpressure) begin
+      if (stall_left > 0) begin
+        stall_left--;
+        meta_ready_percent = 0;
+      end else if (open_left > 0) begin
+        open_left--;
+        meta_ready_percent = 100;
+      end else begin
+        stall_left = pick(1, 24);
+        open_left = pick(1, 10);
+      end
+    end
+
+    // reset, once
+    rst_n <= cycle >= RESET_CYCLES;
+
+    // host ports
+    if (!rst_n) begin
+      host_req_valid <= 1'b0;
+      host_rsp_ready <= 1'b0;
+    end else begin
+      host_rsp_ready <= 1'b1;
+      if (host_req_valid && !host_req_ready) begin
+        host_req_valid <= 1'b1;
+      end else if (send_queue.size() > 0) begin
+        host_req_valid <= 1'b1;
+        host_req_data <= send_queue[0].words[send_words];
+      end else begin
+        host_req_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ALLOC stream to u_chan0 alone, which reaches the spine through u_chan1's relay
+  task automatic test_alloc_chan0();
+    request measured [$];
+    longint first;
+    longint last;
+    int rate;
+    int accepted;
+    int shortest = 1 << 30;
+    int wrong = 0;
+    setup_windows(4'b0001);
+    allocs_open_max = 0;
+    for (int i = 0; i < STREAM; i++) begin
+      request r = alloc(16);
+      measured.push_back(r);
+      send(r);
+    end
+    wait_idle();
+    rate = answer_rate(measured, first, last);
+    foreach (measured[i]) begin
+      if (int'(measured[i].response_time - measured[i].accept_time) < shortest)
+        shortest = int'(measured[i].response_time - measured[i].accept_time);
+      if (int'(measured[i].response[51:48]) != ST_OK || entry_channel(measured[i].response[31:0]) != 0)
+        wrong++;
+    end
+    accepted = int'(1000 * STREAM / (measured[STREAM - 1].accept_time - measured[0].accept_time + 1));
+    $display("FIGURE alloc_per_kcycle %0d", rate);
+    $display("FIGURE alloc_accepted_per_kcycle %0d", accepted);
+    $display("FIGURE alloc_latency_cycles %0d to %0d", shortest, worst_latency(measured));
+    $display("FIGURE alloc_outstanding_max %0d", allocs_open_max);
+    if (wrong > 0)
+      bench_fail($sformatf("%0d of %0d ALLOC 16 with channel 0 alone enabled were not answered OK on channel 0", wrong, STREAM));
+    if (rate < alloc_target)
+      bench_fail($sformatf("ALLOC stream to u_chan0 answered %0d per 1000 cycles (responses from cycle %0d to %0d), target %0d", rate, first, last, alloc_target));
+    if (accepted < alloc_target)
+      bench_fail($sformatf("ALLOC stream to u_chan0 accepted %0d per 1000 cycles, target %0d", accepted, alloc_target));
+    model.counted("alloc_stream");
+  endtask
+
+  // hit stream while lookups wait on relocations in flight and on line reads
+  task automatic test_parked_hits();
+    int hit_pages [$];
+    int moving [$];
+    int missing [$];
+    request relocations [$];
+    request measured [$];
+    longint first;
+    longint last;
+    longint limit;
+    int rate;
+    int worst;
+    int held_count;
+    int miss_count;
+    void'($value$plusargs("parked=%d", parked_target));
+    miss_count = parked_target < 5 ? parked_target : 5;
+    held_count = parked_target - miss_count;
+
+    // hit lines in sets 0 to 63, moving pages of channel 3 in sets 100 to 103, missing lines in sets 200 to 204
+    for (int s = 0; s < HIT_SETS; s++) begin
+      add_line(line_of(1, s), -1);
+      hit_pages.push_back(line_of(1, s) * 4 + s % 4);
+    end
+    for (int k = 0; k < 4; k++) begin
+      add_line(line_of(1, 100 + k), 3);
+      moving.push_back(line_of(1, 100 + k) * 4 + 1);
+    end
+    for (int k = 0; k < miss_count; k++) begin
+      add_line(line_of(1, 200 + k), -1);
+      missing.push_back(line_of(1, 200 + k) * 4 + 2);
+    end
+    setup_windows(4'b0111);
+    warm(hit_pages);
+    warm(moving);
+
+    // four relocations from channel 3, whose controller takes no command
+    cmd_ready_percent[3] = 0;
+    foreach (moving[i]) begin
+      request r = reloc(moving[i]);
+      relocations.push_back(r);
+      send(r);
+    end
+    wait_sent();
+    limit = cycle + 2000;
+    while (!cmd_valid[3] && cycle < limit)
+      @(posedge clk);
+    if (!cmd_valid[3])
+      bench_fail("the first relocation never offered its read command to channel 3");
+    repeat (16) @(posedge clk);
+
+    // held lookups and misses whose line reads are held
+    meta_hold_cycles = 1000000;
+    for (int i = 0; i < held_count; i++) begin
+      request r = lookup(moving[i % moving.size()]);
+      parked.push_back(r);
+      send(r);
+    end
+    foreach (missing[i]) begin
+      request r = lookup(missing[i]);
+      parked.push_back(r);
+      send(r);
+    end
+    wait_sent();
+    repeat (CLEAN_CYCLES) @(posedge clk);
+    foreach (parked[i])
+      if (parked[i].answered)
+        bench_fail($sformatf("LOOKUP %0h (tag %0d) was answered, so it was not parked", parked[i].page, parked[i].tag));
+
+    // full-rate hits past them
+    parked_min = 1 << 30;
+    parked_watch = 1'b1;
+    for (int i = 0; i < STREAM; i++) begin
+      request r = lookup(hit_pages[i % hit_pages.size()]);
+      measured.push_back(r);
+      send(r);
+    end
+    wait_answered(measured);
+    parked_watch = 1'b0;
+    rate = answer_rate(measured, first, last);
+    worst = worst_latency(measured);
+    $display("FIGURE parked_lookups %0d (%0d held by relocations, %0d misses)", parked_min, held_count, miss_count);
+    $display("FIGURE hit_lookups_per_kcycle %0d", rate);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (parked_min < parked_target)
+      bench_fail($sformatf("only %0d lookups stayed parked during the hit stream, target %0d", parked_min, parked_target));
+    if (rate < hit_target)
+      bench_fail($sformatf("hit stream with %0d lookups parked answered %0d per 1000 cycles (cycles %0d to %0d), target %0d", parked_min, rate, first, last, hit_target));
+    if (worst > HIT_LIMIT)
+      bench_fail($sformatf("hit stream with %0d lookups parked: worst hit answered %0d cycles after its transfer, limit %0d", parked_min, worst, HIT_LIMIT));
+
+    // release the moves and the line reads
+    cmd_ready_percent[3] = 100;
+    meta_hold_cycles = 0;
+    u_meta.answer_all(2);
+    wait_idle();
+    foreach (relocations[i])
+      if (int'(relocations[i].response[51:48]) != ST_OK)
+        bench_fail($sformatf("RELOC %0h answered status %0d", relocations[i].page, relocations[i].response[51:48]));
+    model.counted("parked_stream");
+  endtask
+
+  // hits mixed with MAP and misses while the metadata engine stalls its request port
+  task automatic test_meta_backpressure();
+    int hit_pages [$];
+    int map_pages [$];
+    int miss_pages [$];
+    int recent [$];
+    request measured [$];
+    request waiting [$];
+    request stalled [$];
+    longint first;
+    longint last;
+    longint stop;
+    int rate;
+    int worst;
+    int waiting_seen;
+    int hits_during;
+
+    // hit lines in sets 0 to 63, MAP lines in sets 64 to 127, and six lines in each of sets 128 to 191
+    for (int s = 0; s < HIT_SETS; s++) begin
+      add_line(line_of(1, s), -1);
+      hit_pages.push_back(line_of(1, s) * 4 + s % 4);
+      add_line(line_of(1, HIT_SETS + s), -1);
+      map_pages.push_back(line_of(1, HIT_SETS + s) * 4 + s % 4);
+      for (int t = 1; t <= 6; t++) begin
+        add_line(line_of(t, 2 * HIT_SETS + s), -1);
+        miss_pages.push_back(line_of(t, 2 * HIT_SETS + s) * 4 + pick(0, 3));
+      end
+    end
+    setup_windows(4'b0000);
+    warm(hit_pages);
+    warm(map_pages);
+
+    // a stalled metadata port holding an entry write and a line read, and a full-rate hit stream past them
+    void'($value$plusargs("meta_waiting=%d", waiting_target));
+    meta_ready_percent = 0;
+    repeat (4) @(posedge clk);
+    writes_owed_max = writes_owed;
+    for (int i = 0; i < waiting_target; i++) begin
+      request r = i % 2 == 0 ? map(map_pages[i], outside_run(pick(0, 3), pick(1, 16))) : lookup(miss_pages[i]);
+      waiting.push_back(r);
+      send(r);
+    end
+    wait_sent();
+    repeat (CLEAN_CYCLES) @(posedge clk);
+    foreach (waiting[i])
+      if (waiting[i].opcode == OP_MAP && !waiting[i].answered)
+        bench_fail($sformatf("MAP %0h (tag %0d) not answered while its entry write waits", waiting[i].page, waiting[i].tag));
+    waiting_seen = writes_owed;
+    foreach (waiting[i])
+      if (waiting[i].opcode == OP_LOOKUP && !waiting[i].answered)
+        waiting_seen++;
+    for (int i = 0; i < STREAM; i++) begin
+      request r = lookup(hit_pages[i % hit_pages.size()]);
+      measured.push_back(r);
+      send(r);
+    end
+    wait_answered(measured);
+    rate = answer_rate(measured, first, last);
+    worst = worst_latency(measured);
+    $display("FIGURE meta_requests_waiting %0d (entry writes and line reads held by the stalled metadata port)", waiting_seen);
+    $display("FIGURE hit_lookups_per_kcycle %0d", rate);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (waiting_seen < waiting_target)
+      bench_fail($sformatf("%0d metadata requests waited during the hit stream, target %0d", waiting_seen, waiting_target));
+    if (rate < hit_target)
+      bench_fail($sformatf("hit stream with %0d metadata requests waiting answered %0d per 1000 cycles (cycles %0d to %0d), target %0d", waiting_seen, rate, first, last, hit_target));
+    if (worst > HIT_LIMIT)
+      bench_fail($sformatf("hit stream with %0d metadata requests waiting: worst hit answered %0d cycles after its transfer, limit %0d", waiting_seen, worst, HIT_LIMIT));
+    meta_ready_percent = 100;
+    wait_idle();
+
+    // a long stall: MAP answers stop when every metadata credit is held
+    meta_ready_percent = 0;
+    repeat (4) @(posedge clk);
+    writes_owed_max = writes_owed;
+    stop = cycle + 400;
+    for (int i = 0; i < 64; i++) begin
+      request r = i % 2 == 1 ? map(map_pages[i], outside_run(pick(0, 3), pick(1, 16))) : lookup(hit_pages[i]);
+      stalled.push_back(r);
+      send(r);
+    end
+    while (cycle < stop)
+      @(posedge clk);
+    hits_during = 0;
+    foreach (stalled[i])
+      if (stalled[i].answered && stalled[i].opcode == OP_LOOKUP)
+        hits_during++;
+    $display("FIGURE stall_writes_owed %0d (MAP answered OK with the entry write not yet transferred, after 400 stalled cycles)", writes_owed_max);
+    $display("FIGURE stall_hits_answered %0d of 32", hits_during);
+    if (writes_owed_max == 0)
+      bench_fail("no MAP answer while the metadata port stalled, so the stall exercised no entry write");
+    meta_ready_percent = 100;
+    wait_idle();
+
+    // random mix under stretches of backpressure
+    backpressure = 1'b1;
+    stop = cycle + 6000;
+    while (cycle < stop) begin
+      int choice;
+      @(posedge clk);
+      if (send_queue.size() >= 4)
+        continue;
+      choice = pick(1, 100);
+      if (choice <= 45) begin
+        send(lookup(hit_pages[pick(0, hit_pages.size() - 1)]));
+      end else if (choice <= 65) begin
+        int page = pick(0, 1) == 1 ? map_pages[pick(0, map_pages.size() - 1)] : miss_pages[pick(0, miss_pages.size() - 1)];
+        send(map(page, outside_run(pick(0, 3), pick(1, 16))));
+        recent.push_back(page);
+        if (recent.size() > 8)
+          void'(recent.pop_front());
+      end else if (choice <= 90 || recent.size() == 0) begin
+        send(lookup(miss_pages[pick(0, miss_pages.size() - 1)]));
+      end else begin
+        send(lookup(recent[pick(0, recent.size() - 1)]));
+      end
+    end
+    backpressure = 1'b0;
+    meta_ready_percent = 100;
+    wait_idle(32);
+    $display("FIGURE meta_stall_cycles %0d", meta_stall_cycles);
+    $display("FIGURE writes_owed_max %0d", writes_owed_max);
+
+    // every OK MAP wrote its entry once, in the order of the MAPs of its page
+    if (writes_owed != 0)
+      bench_fail($sformatf("%0d entry writes of MAP answered OK never reached the metadata port", writes_owed));
+    foreach (page_list[i]) begin
+      int page = page_list[i];
+      bit [31:0] expected [$];
+      foreach (maps[k])
+        if (maps[k].page == page && maps[k].answered && int'(maps[k].response[51:48]) == ST_OK)
+          expected.push_back(maps[k].words[1][31:0]);
+      if (!entry_writes.exists(page) && expected.size() > 0)
+        bench_fail($sformatf("page %0h: %0d MAP answered OK, no entry write reached the metadata port", page, expected.size()));
+      else if (entry_writes.exists(page) && entry_writes[page] != expected)
+        bench_fail($sformatf("page %0h: entry writes %p, MAP answered OK in order %p", page, entry_writes[page], expected));
+      else if (expected.size() > 1)
+        model.counted("write_order");
+      if (u_meta.entry(page) != model.current_value(page))
+        bench_fail($sformatf("page %0h: metadata engine holds %s, the model %s", page, entry_text(u_meta.entry(page)), entry_text(model.current_value(page))));
+    end
+    model.counted("meta_stream");
+  endtask
+
+  task automatic finish_run(string stream);
+    wait_idle(16);
+    model.drain_check();
+    if (model.checks(stream) == 0)
+      bench_fail($sformatf("run %s did not complete its stream", test_name));
+    begin
+      string summary = "";
+      foreach (model.count[name])
+        summary = {summary, $sformatf(" %s=%0d", name, model.count[name])};
+      $display("checks:%s", summary);
+    end
+    $display("cycles %0d, metadata stall cycles %0d", cycle, meta_stall_cycles);
+    if (model.failures == 0 && failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("alloc_target=%d", alloc_target));
+    void'($value$plusargs("hit_target=%d", hit_target));
+    void'($urandom(seed));
+    model = new();
+    for (int i = 0; i < 256; i++)
+      tag_busy[i] = 1'b0;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+    case (test_name)
+      "alloc_chan0": begin
+        test_alloc_chan0();
+        finish_run("alloc_stream");
+      end
+      "parked_hits": begin
+        test_parked_hits();
+        finish_run("parked_stream");
+      end
+      "meta_backpressure": begin
+        test_meta_backpressure();
+        finish_run("meta_stream");
+      end
+      default: begin
+        bench_fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
