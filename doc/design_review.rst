@@ -99,7 +99,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - ``fragmented``
    * - DR-18
      - high
-     - The spine's two up data lanes share one buffer of seven slots. If a relocation's MOVE_READ left while beats of the one before were still on the other lane, beats of two lanes would meet in the buffer, and a credit returned on the wrong lane would let a partition overrun it.
+     - The spine's two up data lanes share one buffer of five slots (seven in release 1.0). If a relocation's MOVE_READ left while beats of the one before were still on the other lane, beats of two lanes would meet in the buffer, and a credit returned on the wrong lane would let a partition overrun it.
      - The compactor runs one move at a time and sends a move's MOVE_READ only after every beat of the previous move has been taken from the buffer. The credit returns on the lane of the move's source. Assertions in the spine link check that the lanes never hold beats together and that a beat arrives on the source's lane.
      - assertions ``up_lanes_apart``, ``up_beats_on_source_lane``, ``up_entry_never_lost``; every run with relocations
    * - DR-19

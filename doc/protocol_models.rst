@@ -6,7 +6,7 @@ The ordering and replay rules of the lookup pipeline, the hazard tracker and the
 Running the models
 ------------------
 
-``make -C model`` generates each verifier into ``build/model/`` (``BUILD`` selects another folder), compiles it with ``cc -O2 -mcx16`` and runs it on two threads (``THREADS``). The pipeline model runs with its own constants and as two copies in which the makefile sets other sizes, ``crb_pipeline_invalidate`` and ``crb_pipeline_one_miss``. A model passes only when the verifier prints ``No error found``, which requires every invariant, assertion, liveness property and cover statement to hold. ``make -C model check-bugs`` builds each broken variant listed in the makefile, runs it on one thread so that the trace is the shortest and the same on every run, and fails unless the variant fails on its expected property. Neither target runs in CI. The normal run takes about 9 minutes, no single model runs longer than 4 minutes, and ``check-bugs`` takes about 16 minutes.
+``make -C model`` generates each verifier into ``build/model/`` (``BUILD`` selects another folder), compiles it with ``cc -O2 -mcx16`` and runs it on two threads (``THREADS``). The pipeline model runs with its own constants and as two copies in which the makefile sets other sizes, ``crb_pipeline_invalidate`` and ``crb_pipeline_one_miss``. A model passes only when the verifier prints ``No error found``, which requires every invariant, assertion, liveness property and cover statement to hold. ``make -C model check-bugs`` builds each broken variant listed in the makefile, runs it on one thread so that the trace is the shortest and the same on every run, and fails unless the variant fails on its expected property. Neither target runs in CI. The normal run takes about 9 minutes, no single model runs longer than 4 minutes, and ``check-bugs`` takes about 19 minutes.
 
 A variant is selected by the ``BUG_`` constants at the top of each model. All of them are false in the normal run.
 
@@ -15,7 +15,7 @@ Message model
 
 The host sends LOOKUP, MAP with the ALLOC before it and the FREE after it, and RELOC through the L0 register, one request at a time and in any order within its budget. A request passes L1 to L3 in one step, in the priority of the architecture (commit, compactor lookup, replay, host). A LOOKUP is held while the page relocates, misses when the line is not cached, and waits in the replay queue. A MAP needs the previous entry, so a MAP that misses waits in the replay queue like a LOOKUP. The line of the page can be evicted at any time, which stands for the fills of other lines of its set.
 
-The compactor takes a relocation from the tracker, looks the page up from its retry register, allocates a destination on another channel or answers FULL, and hands the chunk to the mover. The mover sends the write beats to the destination partition. The destination controller accepts them one at a time, and the partition reports WRITE_DONE after the last accepted beat. The commit updates the cached line, marks an outstanding line read stale, queues the entry write, releases the tracker entry and queues the RELOC response. The metadata engine serves line reads and entry writes strictly in order.
+The compactor takes a relocation from the tracker, looks the page up from its retry register, allocates a destination on another channel or answers FULL, and hands the chunk to the mover. The mover sends the write beats to the destination partition over a data lane with credits. The destination controller accepts them one at a time, and the partition reports WRITE_DONE after the last accepted beat. The commit updates the cached line, marks an outstanding line read stale, queues the entry write, releases the tracker entry and queues the RELOC response. The metadata engine serves line reads and entry writes strictly in order.
 
 Every run of the two channels has an owner (free, allocated to the host, mapped, returned by MAP, relocation destination, relocation source, or another page). A location that the host takes from a LOOKUP response is leased for 1,024 cycles from the response transfer, and the source run of a relocation is freed 1,024 cycles after the RELOC response transfers. All these timers have the same length, so they expire in the order in which they started. The model keeps them in one queue that expires its oldest timer at any time, which is exact for every delay of the host and needs no cycle count.
 
@@ -52,9 +52,14 @@ Every run of the two channels has an owner (free, allocated to the host, mapped,
    * - chunk
      - up to 128 beats
      - 2 beats
+   * - data lane to the destination
+     - 6 credits, one lane to an inner partition and a second one through its relay to an outer partition
+     - one lane of 2 credits
    * - host requests
      -
      - 3 LOOKUP of P or Q, 1 MAP with its ALLOC and FREE, 2 RELOC of P
+
+The model's lane stands for the whole path from the spine to the destination controller. Like the other sizes it is cut down, with 2 credits where a lane of the design has 6. Two credits hold the model's whole chunk, so the mover never waits for a credit. The move is therefore checked at 2 credits and not at 6. The model checks that WRITE_DONE and the commit wait until the controller has accepted the last beat, even when that beat has left the spine and still waits in the lane (M7, M8), which the design can reach at any credit count. It does not check the count of 6, the credit return, a mover that waits for credits, or the relay's second lane. These are left to the link assertions in the RTL, which check that no sender holds more than 6 credits and that no entry reaches a receiver whose places are full.
 
 The message model leaves out cycle timing inside the pipeline, other sets and lines, SIZE, CONFIG and the extent table, the response of ALLOC (the run goes straight to the host), RELOC of an unmapped page, the bitmap search (a run is one slot), the balance policy (any other channel with a free run can be chosen), the source read timing, the partition relay and reset.
 
@@ -186,7 +191,7 @@ Cover statements show that the collisions are reached in the normal run: the com
 Results
 -------
 
-The normal runs were made with Rumur 2025.02.02 on two threads. The time includes the liveness pass, which is single-threaded and takes most of it.
+The figures below are from the models of this commit, run with Rumur 2025.02.02 on two threads while other jobs loaded the machine. The time includes the liveness pass, which is single-threaded and takes most of it.
 
 .. list-table::
    :header-rows: 1
@@ -199,25 +204,25 @@ The normal runs were made with Rumur 2025.02.02 on two threads. The time include
    * - message
      - 1,263,404
      - 4,830,627
-     - 25 s (7 s exploration)
+     - 28 s (8 s exploration)
      - no error
    * - ``crb_pipeline``
      - 1,322,667
      - 3,877,262
-     - 218 s (46 s exploration)
+     - 209 s (47 s exploration)
      - no error
    * - ``crb_pipeline_invalidate``
      - 995,396
      - 2,628,598
-     - 128 s (29 s exploration)
+     - 161 s (32 s exploration)
      - no error
    * - ``crb_pipeline_one_miss``
      - 509,015
      - 1,383,479
-     - 116 s (20 s exploration)
+     - 121 s (22 s exploration)
      - no error
 
-Each variant below was run on one thread. The pipeline variants run with the model's own constants, except that P3, P9 and P11 run with one set (lines A, B and C), whose liveness pass is shorter, P4 and P6 at the size of ``crb_pipeline_invalidate``, and P14 at the size of ``crb_pipeline_one_miss``. The variant of P14 finds no error at the model's own size.
+Each variant below was run on one thread with the models of this commit. The pipeline variants run with the model's own constants, except that P3, P9 and P11 run with one set (lines A, B and C), whose liveness pass is shorter, P4 and P6 at the size of ``crb_pipeline_invalidate``, and P14 at the size of ``crb_pipeline_one_miss``. The variant of P14 finds no error at the model's own size.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +241,7 @@ Each variant below was run on one thread. The pipeline variants run with the mod
      - ``full_keeps_entry``
      - every request completes
      - 1,191,995
-     - 35 s
+     - 37 s
    * - M3
      - ``map_not_busy``
      - relocation source is no longer the page's run
@@ -246,12 +251,12 @@ Each variant below was run on one thread. The pipeline variants run with the mod
      - ``reloc_not_busy_overlap``
      - relocation source is no longer the page's run
      - 847,543
-     - 8 s
+     - 10 s
    * - M5
      - ``no_stale_mark``
      - LOOKUP returned a stale location
      - 240,300
-     - 2 s
+     - 3 s
    * - M6
      - ``split_meta_queues``
      - LOOKUP returned a stale location
@@ -266,12 +271,12 @@ Each variant below was run on one thread. The pipeline variants run with the mod
      - ``done_per_beat``
      - WRITE_DONE while no move waits for it
      - 12,424
-     - 1 s
+     - 0 s
    * - M9
      - ``reread_at_mark``
      - line with no read outstanding
      - 259,700
-     - 2 s
+     - 3 s
    * - M10
      - ``free_at_commit``
      - a location the host holds is intact
@@ -281,17 +286,17 @@ Each variant below was run on one thread. The pipeline variants run with the mod
      - ``no_replay_on_write``
      - LOOKUP returned a stale location
      - 224,710
-     - 13 s
+     - 16 s
    * - P2
      - ``no_reuse_no_replay``
      - no line in two ways
      - 8,559
-     - 0 s
+     - 1 s
    * - P3
      - ``no_wake_check``
      - every lookup is answered
      - 546,653
-     - 112 s
+     - 120 s
    * - P4
      - ``no_set_hold``
      - an invalidate is never undone
@@ -301,27 +306,27 @@ Each variant below was run on one thread. The pipeline variants run with the mod
      - ``no_set_hold_no_map``
      - LOOKUP returned an entry of another line
      - 317,240
-     - 18 s
+     - 20 s
    * - P6
      - ``no_stale_mark``
      - an invalidate is never undone
      - 63,852
-     - 3 s
+     - 4 s
    * - P7
      - ``no_stale_mark_no_invalidate``
      - MAP returned a stale previous entry
      - 1,322,511
-     - 85 s
+     - 103 s
    * - P8
      - ``split_meta_queues``
      - compactor read a stale location
      - 1,425,054
-     - 102 s
+     - 120 s
    * - P9
      - ``compactor_uses_replay``
      - every lookup is answered
      - 506,440
-     - 100 s
+     - 111 s
    * - P10
      - ``admit_on_one_slot``
      - replay queue full, lookup lost
@@ -331,32 +336,32 @@ Each variant below was run on one thread. The pipeline variants run with the mod
      - ``no_miss_retry``
      - every lookup is answered
      - 561,208
-     - 105 s
+     - 117 s
    * - P12
      - ``no_meta_credit``
      - metadata request queue overflow
      - 886,174
-     - 51 s
+     - 55 s
    * - P13
      - ``replay_any_order``
      - LOOKUP sent after a MAP returned the entry that the MAP replaced
      - 139,060
-     - 8 s
+     - 9 s
    * - P14
      - ``park_order_age``
      - LOOKUP sent after a MAP returned the entry that the MAP replaced
      - 383,093
-     - 26 s
+     - 32 s
    * - P15
      - ``hazard_at_l1``
      - LOOKUP sent after a RELOC answered before the relocation ended
      - 234,672
-     - 13 s
+     - 14 s
    * - P16
      - ``no_l0_busy``
      - MAP accepted during a relocation of its page changed the entry
      - 668,653
-     - 38 s
+     - 40 s
 
 Two rules were found to carry no safety on their own. With the send-back and one miss entry per line, a fill never finds its line already in the set, so the variant without the reuse rule passes, and P2 needs the send-back removed as well. The rule stays as a guard, and no test can reach it. With a compactor that takes one relocation at a time, a second RELOC of a relocating page would only queue a second move, so the variant that accepts it passes. The BUSY answer becomes necessary as soon as the compactor looks up the next relocation during a move (M4).
 

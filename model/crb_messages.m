@@ -10,7 +10,10 @@ const
   REPLAY_DEPTH : 2;
   RESPONSE_DEPTH : 2;
   META_DEPTH : 2;
+
+  -- the design's lanes hold 6 beats, and 2 credits hold the model's whole chunk
   LINK_DEPTH : 2;
+
   TIMER_DEPTH : 5;
   VERSIONS : 2;
 
