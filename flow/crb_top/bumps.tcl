@@ -18,11 +18,13 @@ if {$bump_alone} {
 
 # pads
 # Each bump has a 16 um pad and lands on five M9 straps of its rail. VSS and VDD alternate every half pitch
-# along a row, starting with VSS, and the rows stand one pitch apart.
+# along a row, starting with VSS, and the rows stand one pitch apart. The north row is placed from the core's
+# top, 12.33 um under it as on the outline of release 1.0, so that it stays over the spine's north row of
+# SRAMs on any core height, and the other rows follow to the south while a whole pad fits.
 set bump_pitch $::env(CHIP_STRAP_PITCH)
 set bump_pad 16.0
 set bump_first_column 9.2
-set bump_first_row 25.0
+set bump_north_row 12.33
 set bump_straps 5
 set bump_strap_pitch 3.2
 set bump_strap_width 2.0
@@ -36,8 +38,14 @@ proc bump_sites {core_width} {
 }
 
 proc bump_rows {core_height} {
-  global bump_pitch bump_pad bump_first_row
-  return [expr {int(floor(($core_height - $bump_first_row - $bump_pad / 2) / $bump_pitch + 1e-9)) + 1}]
+  global bump_pitch bump_pad bump_north_row
+  return [expr {int(floor(($core_height - $bump_north_row - $bump_pad / 2) / $bump_pitch + 1e-9)) + 1}]
+}
+
+# centre of the south row above the core's south edge
+proc bump_first_row {core_height} {
+  global bump_pitch bump_north_row
+  return [expr {round(1000 * ($core_height - $bump_north_row - ([bump_rows $core_height] - 1) * $bump_pitch)) / 1000.0}]
 }
 
 if {!$bump_alone} {
@@ -81,7 +89,7 @@ foreach {net first} {VSS 0 VDD 1} {
   for {set site $first} {$site < $sites} {incr site 2} {
     for {set row 0} {$row < $rows} {incr row} {
       set x [expr {$core_x0 + $bump_first_column + $site * $bump_pitch / 2}]
-      set y [expr {$core_y0 + $bump_first_row + $row * $bump_pitch}]
+      set y [expr {$core_y0 + [bump_first_row [expr {$core_y1 - $core_y0}]] + $row * $bump_pitch}]
       puts "pad $net $x $y"
     }
   }

@@ -38,7 +38,7 @@ if {$pad_sites < 2 || $pad_rows < 1} {
 }
 utl::info FLW 204 "bump pads: $pad_sites sites by $pad_rows rows"
 add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing [expr {$bump_strap_pitch - $bump_strap_width}] \
-  -pitch $bump_pitch -offset [expr {$bump_first_row - $bump_strap_pitch / 2}] -number_of_straps $pad_rows \
+  -pitch $bump_pitch -offset [expr {[bump_first_row $core_height] - $bump_strap_pitch / 2}] -number_of_straps $pad_rows \
   -starts_with GROUND
 for {set site 0} {$site < $pad_sites} {incr site} {
   set x [expr {$bump_first_column + $site * $bump_pitch / 2}]
