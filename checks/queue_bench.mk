@@ -5,7 +5,7 @@ QUEUE_BENCH_BUILD ?= $(QUEUE_BENCH_HOME)/build/queue_bench
 QUEUE_BENCH_RTL ?= $(QUEUE_BENCH_HOME)
 QUEUE_BENCH_JOBS ?= 2
 QUEUE_BENCH_ARGS ?=
-QUEUE_BENCH_RUNS = alloc_chan0 parked_hits meta_backpressure
+QUEUE_BENCH_RUNS = alloc_chan0 parked_hits meta_backpressure extent_rows
 
 # the RTL list of design.json, the locked models and the bench
 QUEUE_BENCH_FILES = $(addprefix $(QUEUE_BENCH_RTL)/,$(shell python3 -c \
@@ -40,7 +40,8 @@ $(addprefix queue-bench-,$(QUEUE_BENCH_RUNS)): queue-bench-%: queue-bench-build
 
 # bad inputs
 # Each run must fail on a copy of the RTL with the queue or limit that it covers made too small, and the hit
-# stream also with one lookup more parked than the replay queue leaves room for.
+# stream also with one lookup more parked than the replay queue leaves room for. The extent run must fail with the
+# miss condition of bank 1 of the extent table inverted.
 QUEUE_BAD = $(QUEUE_BENCH_BUILD)/bad
 queue_bad_copy = rm -rf $(QUEUE_BAD)/$(1) && mkdir -p $(QUEUE_BAD)/$(1) && cp -r $(QUEUE_BENCH_HOME)/rtl $(QUEUE_BAD)/$(1)/ \
 	&& sed -i 's/$(3)/$(4)/' $(QUEUE_BAD)/$(1)/rtl/$(2) && grep -q '$(4)' $(QUEUE_BAD)/$(1)/rtl/$(2)
@@ -58,3 +59,5 @@ queue-bench-bad:
 	$(call queue_bad_run,parked_14,parked_hits,lookups parked answered,+parked=14)
 	$(call queue_bad_copy,meta_2,crb_meta_queue.sv,parameter int DEPTH = 4,parameter int DEPTH = 2)
 	$(call queue_bad_run,meta_2,meta_backpressure,metadata requests waiting answered)
+	$(call queue_bad_copy,extent_bank1,chan_extent_table.sv,end else if (miss_here) begin,end else if (b == 1 ? !miss_here : miss_here) begin)
+	$(call queue_bad_run,extent_bank1,extent_rows,of ch0 reads chunks)

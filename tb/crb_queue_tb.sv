@@ -219,6 +219,7 @@ module crb_queue_tb;
   int next_tag = 0;
   int page_list [$];
   longint last_progress = 0;
+  longint last_size_cycle = -8;
   longint ready_deadline = RESET_CYCLES + READY_LIMIT;
   bit ready_seen = 1'b0;
   bit rsp_pending = 1'b0;
@@ -288,6 +289,18 @@ module crb_queue_tb;
     header[15:0] = 16'(address);
     header[48] = 1'b1;
     r = make(OP_CONFIG, header, 64'(data), 2, 1'b0);
+    r.page = 0;
+    return r;
+  endfunction
+
+  function automatic request size_report(int c, int extent, int live, int chunks);
+    bit [63:0] header = '0;
+    request r;
+    header[15:0] = 16'(live);
+    header[31:16] = 16'(chunks);
+    header[41:32] = 10'(extent);
+    header[49:48] = 2'(c);
+    r = make(OP_SIZE, header, 64'h0, 1, 1'b0);
     r.page = 0;
     return r;
   endfunction
@@ -489,6 +502,8 @@ module crb_queue_tb;
             allocs_open++;
           if (r.opcode == OP_MAP)
             maps.push_back(r);
+          if (r.opcode == OP_SIZE)
+            last_size_cycle = cycle;
         end
       end
 
@@ -563,7 +578,7 @@ module crb_queue_tb;
       host_rsp_ready <= 1'b1;
       if (host_req_valid && !host_req_ready) begin
         host_req_valid <= 1'b1;
-      end else if (send_queue.size() > 0) begin
+      end else if (send_queue.size() > 0 && !(send_words == 0 && send_queue[0].opcode == OP_SIZE && cycle + 1 - last_size_cycle < 2)) begin
         host_req_valid <= 1'b1;
         host_req_data <= send_queue[0].words[send_words];
       end else begin
@@ -855,6 +870,170 @@ module crb_queue_tb;
     model.counted("meta_stream");
   endtask
 
+  // expected counts of u_chan0's extents, from the reports sent and the relocations answered OK
+  int extent_live [int];
+  int extent_chunks [int];
+  int reports_sent = 0;
+
+  task automatic report(int c, int extent);
+    int live = pick(-300, 300);
+    int chunks = pick(-3, 3);
+    if (c == 0) begin
+      if (!extent_live.exists(extent)) begin
+        extent_live[extent] = 0;
+        extent_chunks[extent] = 0;
+      end
+      extent_live[extent] += live;
+      extent_chunks[extent] += chunks;
+      reports_sent++;
+    end
+    send(size_report(c, extent, live, chunks));
+  endtask
+
+  // SIZE reports, relocation deltas and reads on rows of bank 1 of u_chan0's extent table (extent[9] set),
+  // so that rows miss, dirty rows are written back and idle slots come and go
+  task automatic test_extent_rows();
+    int rows [$] = '{0, 1, 2, 7, 8, 63, 64, 100, 128, 200, 254, 255};
+    int upper [$];
+    int lower [$] = '{2, 15, 200, 511};
+    int moving [$];
+    bit [31:0] moving_entry [$];
+    bit others [int];
+    request relocations [$];
+    request reads [$];
+    request finals [$];
+    longint stop;
+    longint next_move;
+    int checks_before;
+    int checked;
+
+    foreach (rows[i]) begin
+      upper.push_back(512 + 2 * rows[i]);
+      upper.push_back(512 + 2 * rows[i] + 1);
+    end
+
+    // pages on channel 0 whose runs lie in bank 1, moved to channel 1 or 2 while the reports run
+    for (int k = 0; k < 4; k++) begin
+      int line = line_of(1, 40 + k);
+      moving_entry.push_back(entry_of(0, (upper[5 * k + 1] << 14) + 16 * k, pick(1, 16)));
+      for (int e = 0; e < 4; e++)
+        add_page(line * 4 + e, e == 1 ? moving_entry[k] : outside_run(pick(0, 3), pick(1, 16)));
+      moving.push_back(line * 4 + 1);
+    end
+    setup_windows(4'b0110);
+    warm(moving);
+    checks_before = model.checks("extent");
+
+    // Both halves of each row are reported in turn at the full SIZE rate. The second report of a row hits the
+    // result register and the next row's first report misses right behind it, so the hit must still be written back.
+    for (int round = 0; round < 2; round++) begin
+      rows.shuffle();
+      foreach (rows[i]) begin
+        report(0, 512 + 2 * rows[i] + round);
+        report(0, 512 + 2 * rows[i] + 1 - round);
+      end
+    end
+    wait_sent();
+
+    // sweeps at the full SIZE rate, each report to another row of bank 1
+    for (int round = 0; round < 4; round++) begin
+      upper.shuffle();
+      foreach (upper[i])
+        report(0, upper[i]);
+    end
+    wait_sent();
+
+    // a mix with reads, relocations, the other bank and channels, and idle gaps
+    stop = cycle + 2400;
+    next_move = cycle + 100;
+    while (cycle < stop) begin
+      int choice;
+      @(posedge clk);
+      if (send_queue.size() >= 4)
+        continue;
+      if (relocations.size() < moving.size() && cycle >= next_move) begin
+        request r = reloc(moving[relocations.size()]);
+        relocations.push_back(r);
+        send(r);
+        next_move = cycle + 500;
+        continue;
+      end
+      choice = pick(1, 100);
+      if (choice <= 66) begin
+        report(0, upper[pick(0, upper.size() - 1)]);
+      end else if (choice <= 78) begin
+        report(0, lower[pick(0, lower.size() - 1)]);
+      end else if (choice <= 82) begin
+        int extent = upper[pick(0, upper.size() - 1)];
+        report(pick(1, 3), extent);
+        others[extent] = 1'b1;
+      end else if (choice <= 95) begin
+        request r = config_read(REG_EXTENT + (pick(0, 4) == 0 ? lower[pick(0, lower.size() - 1)] : upper[pick(0, upper.size() - 1)]));
+        reads.push_back(r);
+        send(r);
+      end else begin
+        wait_sent();
+        repeat (pick(1, 12)) @(posedge clk);
+      end
+    end
+    wait_idle();
+
+    // a relocation takes its chunk and its sectors from the source extent
+    foreach (relocations[i]) begin
+      int extent = entry_start(moving_entry[i]) >> 14;
+      if (int'(relocations[i].response[51:48]) != ST_OK) begin
+        bench_fail($sformatf("RELOC %0h answered status %0d", relocations[i].page, relocations[i].response[51:48]));
+      end else begin
+        extent_live[extent] -= entry_size(moving_entry[i]);
+        extent_chunks[extent] -= 1;
+      end
+    end
+    if (relocations.size() < moving.size())
+      bench_fail($sformatf("only %0d of %0d relocations were sent", relocations.size(), moving.size()));
+
+    // each extent reported and read back at once, then every extent read after idle slots
+    upper.shuffle();
+    foreach (upper[i]) begin
+      request r = config_read(REG_EXTENT + upper[i]);
+      report(0, upper[i]);
+      reads.push_back(r);
+      send(r);
+    end
+    wait_idle(64);
+    foreach (upper[i])
+      finals.push_back(config_read(REG_EXTENT + upper[i]));
+    foreach (lower[i])
+      finals.push_back(config_read(REG_EXTENT + lower[i]));
+    foreach (others[extent])
+      for (int c = 1; c < 4; c++)
+        finals.push_back(config_read(REG_EXTENT + 'h400 * c + extent));
+    for (int c = 1; c < 3; c++)
+      for (int e = 0; e < 2; e++)
+        finals.push_back(config_read(REG_EXTENT + 'h400 * c + e));
+    foreach (finals[i])
+      send(finals[i]);
+    wait_idle();
+
+    // final counts of u_chan0 against the sums, beside the model's check of every read
+    foreach (finals[i]) begin
+      int address = int'(finals[i].words[0][15:0]) - REG_EXTENT;
+      bit [31:0] expected;
+      if (address >= 'h400)
+        continue;
+      expected = {16'(extent_chunks[address]), 16'(extent_live[address])};
+      if (!finals[i].answered || int'(finals[i].response[51:48]) != ST_OK)
+        bench_fail($sformatf("CONFIG read of extent %0d of ch0 not answered OK", address));
+      else if (finals[i].response[31:0] != expected)
+        bench_fail($sformatf("extent %0d of ch0 reads chunks %0d live %0d at the end (bank %0d, row %0d), expected chunks %0d live %0d", address, finals[i].response[31:16], finals[i].response[15:0], address >> 9, (address >> 1) & 255, expected[31:16], expected[15:0]));
+    end
+    checked = model.checks("extent") - checks_before;
+    $display("FIGURE extent_reports %0d SIZE to ch0, %0d relocations out of bank 1", reports_sent, relocations.size());
+    $display("FIGURE extent_reads_checked %0d of %0d", checked, reads.size() + finals.size());
+    if (checked != reads.size() + finals.size())
+      bench_fail($sformatf("the model checked %0d of %0d extent reads", checked, reads.size() + finals.size()));
+    model.counted("extent_rows");
+  endtask
+
   task automatic finish_run(string stream);
     wait_idle(16);
     model.drain_check();
@@ -900,6 +1079,10 @@ module crb_queue_tb;
       "meta_backpressure": begin
         test_meta_backpressure();
         finish_run("meta_stream");
+      end
+      "extent_rows": begin
+        test_extent_rows();
+        finish_run("extent_rows");
       end
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
