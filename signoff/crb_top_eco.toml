@@ -151,3 +151,9 @@ names = [
   "host_req_data[42]", "host_req_data[43]", "host_req_data[44]", "host_req_data[45]", "host_req_data[46]", "host_req_data[47]", "host_req_data[50]", "host_req_data[51]"
 ]
 reason = "no request header defines bits [51:50] or [47:42], and unused bits must be zero (Interface specification, Request words)"
+
+# the queue bench, for queue depths and extent table traffic that the top-level testbench does not reach
+[[extra_bench]]
+top = "crb_queue_tb"
+files = ["tb/crb_model.sv", "tb/crb_meta_engine.sv", "tb/crb_chan_ctrl.sv", "tb/crb_queue_tb.sv"]
+plusargs = ["+test=alloc_chan0 +seed=1", "+test=parked_hits +seed=1", "+test=meta_backpressure +seed=1", "+test=extent_rows +seed=1"]
