@@ -172,11 +172,12 @@ signoff-top-eco-run: signoff-top-eco-build
 	$(call signoff_run,crb_top_eco,6)
 
 # the release run: the four configurations by the release bars, side by side, after make signoff
-# Their jobs add up to the machine's cores at most (3, 3, 4 and 4 on 15), since the top ECO's rtl check failed
-# once under a load of 19 on 15 cores, beside two other sign-off runs of the top and the project's checks.
+# The runs keep within the machine's cores: each takes a share of them less one core for the sign-off
+# command's own process, which keeps most of a core busy (2, 2, 3 and 3 jobs on 15 cores). With 3, 3, 4 and
+# 4 jobs the four runs kept about 17 cores busy.
 .PHONY: release release-chan release-top release-chan-eco release-top-eco
 RELEASE_CORES ?= $(shell nproc)
-release_jobs = $(shell echo $$(( $(RELEASE_CORES) * $(1) / 14 > 0 ? $(RELEASE_CORES) * $(1) / 14 : 1 )))
+release_jobs = $(shell echo $$(( ($(RELEASE_CORES) - 4) * $(1) / 14 > 0 ? ($(RELEASE_CORES) - 4) * $(1) / 14 : 1 )))
 release:
 	rm -f $(SIGNOFF_STATUS)/*.release && mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j4 release-chan release-chan-eco release-top release-top-eco
