@@ -4,7 +4,9 @@ module crb_chan_tb;
 
   localparam int RESET_CYCLES = 8;
   localparam int INIT_CYCLES = 256;
-  localparam int CREDITS = 8;
+  // typed in from the interface specification (Partition link) rather than read from crb_pkg, so that a
+  // partition built with another count fails here
+  localparam int CREDITS = 6;
   localparam int CYCLE_LIMIT = 20000;
 
   // the bench stands in for the spine on the inner side and for channel 0 on the outer side
@@ -56,7 +58,12 @@ module crb_chan_tb;
   logic [255:0] dn_dat_data = '0;
   logic         dn_dat_last = 1'b0;
   logic         dn_dat_credit;
+  logic         nbr_up_msg_valid = 1'b0;
+  logic [63:0]  nbr_up_msg_data = '0;
   logic         nbr_up_msg_credit;
+  logic         nbr_up_dat_valid = 1'b0;
+  logic [255:0] nbr_up_dat_data = '0;
+  logic         nbr_up_dat_last = 1'b0;
   logic         nbr_up_dat_credit;
   logic         nbr_dn_msg_valid;
   logic [63:0]  nbr_dn_msg_data;
@@ -104,12 +111,12 @@ module crb_chan_tb;
     .dn_dat_data(dn_dat_data),
     .dn_dat_last(dn_dat_last),
     .dn_dat_credit(dn_dat_credit),
-    .nbr_up_msg_valid(1'b0),
-    .nbr_up_msg_data(64'h0),
+    .nbr_up_msg_valid(nbr_up_msg_valid),
+    .nbr_up_msg_data(nbr_up_msg_data),
     .nbr_up_msg_credit(nbr_up_msg_credit),
-    .nbr_up_dat_valid(1'b0),
-    .nbr_up_dat_data(256'h0),
-    .nbr_up_dat_last(1'b0),
+    .nbr_up_dat_valid(nbr_up_dat_valid),
+    .nbr_up_dat_data(nbr_up_dat_data),
+    .nbr_up_dat_last(nbr_up_dat_last),
     .nbr_up_dat_credit(nbr_up_dat_credit),
     .nbr_dn_msg_valid(nbr_dn_msg_valid),
     .nbr_dn_msg_data(nbr_dn_msg_data),
@@ -137,6 +144,10 @@ module crb_chan_tb;
   beat_t       down_beats [$];
   int          message_credits = 0;
   int          beat_credits = 0;
+  logic [63:0] neighbour_messages [$];
+  beat_t       neighbour_beats [$];
+  int          neighbour_message_credits = 0;
+  int          neighbour_beat_credits = 0;
   logic [63:0] up_messages [$];
   beat_t       up_beats [$];
   logic [63:0] relayed_messages [$];
@@ -144,6 +155,7 @@ module crb_chan_tb;
 
   // entries that each receiver of the bench holds until it returns their credits
   int held [4];
+  bit withhold [4] = '{default: 1'b0};
 
   localparam int UP_MSG = 0;
   localparam int UP_DAT = 1;
@@ -184,11 +196,11 @@ module crb_chan_tb;
       return;
     held[lane]++;
     if (held[lane] > CREDITS)
-      fail($sformatf("%s sent a ninth entry with no credit", LANE_NAMES[lane]));
+      fail($sformatf("%s sent entry %0d with its %0d credits spent", LANE_NAMES[lane], held[lane], CREDITS));
   endfunction
 
   function automatic bit give_credit(int lane);
-    if (held[lane] == 0 || pick(0, 3) > 0)
+    if (held[lane] == 0 || withhold[lane] || pick(0, 3) > 0)
       return 1'b0;
     held[lane]--;
     return 1'b1;
@@ -206,6 +218,12 @@ module crb_chan_tb;
       beat_credits = CREDITS;
       down_messages.delete();
       down_beats.delete();
+      neighbour_message_credits = CREDITS;
+      neighbour_beat_credits = CREDITS;
+      neighbour_messages.delete();
+      neighbour_beats.delete();
+      nbr_up_msg_valid <= 1'b0;
+      nbr_up_dat_valid <= 1'b0;
       for (int lane = 0; lane < 4; lane++)
         held[lane] = 0;
       dn_msg_valid <= 1'b0;
@@ -237,6 +255,10 @@ module crb_chan_tb;
       // inputs, one entry per credit
       message_credits += int'(dn_msg_credit);
       beat_credits += int'(dn_dat_credit);
+      if (message_credits > CREDITS)
+        fail($sformatf("dn_msg returned credit %0d with only %0d places", message_credits, CREDITS));
+      if (beat_credits > CREDITS)
+        fail($sformatf("dn_dat returned credit %0d with only %0d places", beat_credits, CREDITS));
       if (message_credits > 0 && down_messages.size() > 0 && pick(0, 3) > 0) begin
         dn_msg_valid <= 1'b1;
         dn_msg_data <= down_messages.pop_front();
@@ -254,10 +276,34 @@ module crb_chan_tb;
         dn_dat_valid <= 1'b0;
       end
 
+      // up traffic of the outer neighbour, one entry per credit
+      neighbour_message_credits += int'(nbr_up_msg_credit);
+      neighbour_beat_credits += int'(nbr_up_dat_credit);
+      if (neighbour_message_credits > CREDITS)
+        fail($sformatf("nbr_up_msg returned credit %0d with only %0d places", neighbour_message_credits, CREDITS));
+      if (neighbour_beat_credits > CREDITS)
+        fail($sformatf("nbr_up_dat returned credit %0d with only %0d places", neighbour_beat_credits, CREDITS));
+      if (neighbour_message_credits > 0 && neighbour_messages.size() > 0 && pick(0, 3) > 0) begin
+        nbr_up_msg_valid <= 1'b1;
+        nbr_up_msg_data <= neighbour_messages.pop_front();
+        neighbour_message_credits--;
+      end else begin
+        nbr_up_msg_valid <= 1'b0;
+      end
+      if (neighbour_beat_credits > 0 && neighbour_beats.size() > 0 && pick(0, 3) > 0) begin
+        automatic beat_t beat = neighbour_beats.pop_front();
+        nbr_up_dat_valid <= 1'b1;
+        nbr_up_dat_data <= beat[255:0];
+        nbr_up_dat_last <= beat[256];
+        neighbour_beat_credits--;
+      end else begin
+        nbr_up_dat_valid <= 1'b0;
+      end
+
       // nothing leaves the partition or is taken from its links until its initialization has ended
       if (reset_rise >= 0 && cycle < reset_rise + INIT_CYCLES
           && (ch_cmd_valid || ch_rd_ready || ch_wr_valid || up_msg_valid || up_dat_valid || nbr_dn_msg_valid
-              || nbr_dn_dat_valid || dn_msg_credit || dn_dat_credit))
+              || nbr_dn_dat_valid || dn_msg_credit || dn_dat_credit || nbr_up_msg_credit || nbr_up_dat_credit))
         fail($sformatf("partition active %0d cycles after its reset ended, before its initialization of %0d cycles", cycle - reset_rise, INIT_CYCLES));
     end
   end
@@ -290,6 +336,24 @@ module crb_chan_tb;
       fail($sformatf("%s: %0d of %0d beats after %0d cycles", what, queue.size(), count, limit));
   endtask
 
+  // with the lane's credits kept back, the partition must send exactly its first credits and then stop
+  task automatic spend_credits(int lane, string what, int limit);
+    longint stop = cycle + limit;
+    while (held[lane] < CREDITS && cycle < stop)
+      @(posedge clk);
+    repeat (16) @(posedge clk);
+    if (held[lane] != CREDITS)
+      fail($sformatf("%s: %s sent %0d entries on its first credits, expected %0d", what, LANE_NAMES[lane], held[lane], CREDITS));
+  endtask
+
+  // every credit of the bench's senders is back once the partition has taken all it was sent
+  function automatic void expect_credits_back(string what);
+    if (message_credits != CREDITS || beat_credits != CREDITS || neighbour_message_credits != CREDITS
+        || neighbour_beat_credits != CREDITS)
+      fail($sformatf("%s: dn_msg returned %0d, dn_dat %0d, nbr_up_msg %0d and nbr_up_dat %0d of %0d credits", what,
+                     message_credits, beat_credits, neighbour_message_credits, neighbour_beat_credits, CREDITS));
+  endfunction
+
   function automatic void expect_write_done(logic [63:0] word, string what);
     if (word[63:62] != PART || word[61:58] != UP_WRITE_DONE || word[57:0] != '0)
       fail($sformatf("%s: up message %016h, expected WRITE_DONE of channel %0d", what, word, PART));
@@ -307,8 +371,11 @@ module crb_chan_tb;
   // a MOVE_READ sent in the first cycle after reset waits for the initialization, then reads its chunk
   task automatic test_initialization();
     int sector = pick(0, 100000);
+    withhold[UP_DAT] = 1'b1;
     reset_partition();
     down_messages.push_back(move_message(PART, DN_MOVE_READ, sector, 2));
+    spend_credits(UP_DAT, "MOVE_READ after reset", INIT_CYCLES + 1000);
+    withhold[UP_DAT] = 1'b0;
     wait_beats("MOVE_READ after reset", up_beats, 16, INIT_CYCLES + 1000);
     foreach (up_beats[i]) begin
       if (up_beats[i] != {i == 15, u_ctrl.read_beat(sector + i / 8, i % 8)})
@@ -317,6 +384,7 @@ module crb_chan_tb;
     repeat (40) @(posedge clk);
     if (up_messages.size() != 0 || relayed_messages.size() != 0 || relayed_beats.size() != 0 || up_beats.size() != 16)
       fail("MOVE_READ after reset: more traffic than its 16 beats");
+    expect_credits_back("MOVE_READ after reset");
   endtask
 
   // four MOVE_WRITE messages for the neighbour, one of the partition's own behind them, then all five bursts:
@@ -340,6 +408,17 @@ module crb_chan_tb;
       if (i >= 32)
         own_burst.push_back(beats[i]);
     end
+
+    // relay held up: the neighbour's lane and the partition's data receiver both fill
+    withhold[NBR_DAT] = 1'b1;
+    spend_credits(NBR_DAT, "bursts of the neighbour", 1000);
+    for (int wait_cycles = 0; wait_cycles < 200 && beat_credits > 0; wait_cycles++)
+      @(posedge clk);
+    repeat (16) @(posedge clk);
+    if (beat_credits != 0)
+      fail($sformatf("bursts of the neighbour: dn_dat returned %0d credits with its relay stopped", beat_credits));
+    withhold[NBR_DAT] = 1'b0;
+
     wait_for("MOVE_WRITE of the partition's own", up_messages, 1);
     wait_beats("bursts of the neighbour", relayed_beats, 32);
     repeat (40) @(posedge clk);
@@ -356,6 +435,7 @@ module crb_chan_tb;
     if (up_messages.size() > 0)
       expect_write_done(up_messages[0], "MOVE_WRITE of the partition's own");
     expect_written(own_burst, own_sector, "MOVE_WRITE of the partition's own");
+    expect_credits_back("MOVE_WRITE of the neighbour and of the partition's own");
   endtask
 
   // two MOVE_WRITE messages of the partition's own, back to back: the second waits for the first write
@@ -385,6 +465,56 @@ module crb_chan_tb;
     expect_written(second, sectors[1], "second MOVE_WRITE");
     if (relayed_messages.size() != 0 || relayed_beats.size() != 0)
       fail("two MOVE_WRITE messages of the partition's own were passed to the neighbour");
+    expect_credits_back("two MOVE_WRITE messages");
+  endtask
+
+  // up traffic of the neighbour with the up link's credits kept back: both up lanes stop at their credits and
+  // the neighbour's receivers fill, then every message and beat goes up unchanged and in order
+  task automatic test_neighbour_up();
+    logic [63:0] sent [$];
+    beat_t beats [$];
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    for (int m = 0; m < 16; m++) begin
+      logic [63:0] word = {$urandom, $urandom};
+      word[63:62] = NEIGHBOUR;
+      sent.push_back(word);
+      neighbour_messages.push_back(word);
+    end
+    for (int i = 0; i < 24; i++) begin
+      beats.push_back(random_beat(i % 8 == 7));
+      neighbour_beats.push_back(beats[i]);
+    end
+
+    withhold[UP_MSG] = 1'b1;
+    withhold[UP_DAT] = 1'b1;
+    spend_credits(UP_MSG, "messages of the neighbour", 1000);
+    spend_credits(UP_DAT, "bursts of the neighbour going up", 1000);
+    for (int wait_cycles = 0; wait_cycles < 200 && neighbour_message_credits + neighbour_beat_credits > 0; wait_cycles++)
+      @(posedge clk);
+    repeat (16) @(posedge clk);
+    if (neighbour_message_credits != 0 || neighbour_beat_credits != 0)
+      fail($sformatf("up link stopped: nbr_up_msg returned %0d and nbr_up_dat %0d credits for entries it still holds",
+                     neighbour_message_credits, neighbour_beat_credits));
+    withhold[UP_MSG] = 1'b0;
+    withhold[UP_DAT] = 1'b0;
+
+    wait_for("messages of the neighbour", up_messages, 16);
+    wait_beats("bursts of the neighbour going up", up_beats, 24);
+    repeat (40) @(posedge clk);
+    if (up_messages.size() != 16)
+      fail($sformatf("%0d up messages for the neighbour's 16", up_messages.size()));
+    foreach (up_messages[i])
+      if (i < 16 && up_messages[i] != sent[i])
+        fail($sformatf("up message %0d is %016h, the neighbour sent %016h", i, up_messages[i], sent[i]));
+    if (up_beats.size() != 24)
+      fail($sformatf("%0d up beats for the neighbour's 24", up_beats.size()));
+    foreach (up_beats[i])
+      if (i < 24 && up_beats[i] != beats[i])
+        fail($sformatf("up beat %0d differs from beat %0d of the neighbour's burst %0d", i, i % 8, i / 8));
+    if (relayed_messages.size() != 0 || relayed_beats.size() != 0)
+      fail("up traffic of the neighbour came back down to it");
+    expect_credits_back("up traffic of the neighbour");
   endtask
 
   initial begin
@@ -398,6 +528,7 @@ module crb_chan_tb;
     test_initialization();
     test_owners();
     test_two_writes();
+    test_neighbour_up();
     $display("cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
