@@ -118,7 +118,7 @@ Link endpoint and relay
 
 The spine reaches only the two inner partitions, so each inner partition relays messages and data for its outer neighbour. A partition takes the down messages addressed to its ``part_id`` and passes the others on. Its own up traffic and its neighbour's share the up link, and data bursts are never interleaved.
 
-A receiver keeps the entry at its pins in a register and the rest of its eight entries in clock-gated slots, so a slot costs no multiplexer. At the spine the two up data lanes share one buffer of seven slots, and each keeps its own pin register. This is exact because the compactor runs one move at a time and sends a move's MOVE_READ only after every beat of the previous move has been taken, so beats arrive on one lane at a time. The credit returns on the lane that the move's beats came from. Assertions in the spine link check both rules.
+A receiver keeps the entry at its pins in a register and the rest of its six entries in clock-gated slots, so a slot costs no multiplexer. At the spine the two up data lanes share one buffer of five slots, and each keeps its own pin register. This is exact because the compactor runs one move at a time and sends a move's MOVE_READ only after every beat of the previous move has been taken, so beats arrive on one lane at a time. The credit returns on the lane that the move's beats came from. Assertions in the spine link check both rules.
 
 Extent table
 ~~~~~~~~~~~~
@@ -145,37 +145,69 @@ The only clock is ``clk``, at 1.25 ns in functional mode and 10 ns in scan shift
 Size
 ----
 
-The requirements estimated 25,000 instances for each partition and 16,000 for the top's own logic, about 116,000 for the block as placed. The measured design is more than twice that, and the plan takes the measured size. The figures below are those of run ``first_pass`` (partition RTL of ``c61bfaa``, top RTL of ``31c9516``, ``SEARCH_WIDTH`` at 128). The sign-off limits plan 50,000 cells for the partition and 32,000 for the top's own logic, and both levels pass the size check against them.
+The requirements estimated 25,000 instances for each partition and 16,000 for the top's own logic, about 116,000 for the block as placed. The measured design is more than twice that, and the plan takes the measured size. The table gives the figures of run ``first_pass`` (partition RTL of ``c61bfaa``, top RTL of ``31c9516``, ``SEARCH_WIDTH`` at 128) and of release 1.0 as built by run ``closure_6`` (RTL of ``a57807b``). The sign-off limits plan 50,000 cells for the partition and 32,000 for the top's own logic, and both levels pass the size check against them.
 
-.. list-table:: Size by level, run ``first_pass``
+.. list-table:: Size by level
    :header-rows: 1
 
    * - level
+     - run
      - estimate
      - cells after synthesis
      - flops after synthesis
      - instances placed
+     - of which taps
      - logic cells routed
    * - ``crb_chan``
+     - ``first_pass``
      - 25,000
      - 45,087
      - 11,633
      - 53,845
+     - 3,576
      - 61,032
+   * - ``crb_chan``
+     - ``closure_6``
+     - 25,000
+     - 45,087
+     - 11,633
+     - 53,700
+     - 3,920
+     - 52,777
    * - ``crb_top``, own logic
+     - ``first_pass``
      - 16,000
      - 40,046
      - 12,503
      - 55,797
+     - 12,577
      - 57,830
+   * - ``crb_top``, own logic
+     - ``closure_6``
+     - 16,000
+     - 40,362
+     - 12,502
+     - 56,059
+     - 13,333
+     - 48,529
    * - block, four partitions and the top
+     - ``first_pass``
      - 116,000
      - 220,394
      - 59,035
      - 271,177
+     - 26,881
      - 301,958
+   * - block, four partitions and the top
+     - ``closure_6``
+     - 116,000
+     - 220,710
+     - 59,034
+     - 270,859
+     - 29,013
+     - 259,637
 
-Placed instances include the SRAMs and the tap and end cap cells, 3,576 in a partition and 12,577 at the top, whose rows the partitions and SRAMs cut into many segments. Logic cells leave out SRAMs, taps, fill and decap cells. The top's floorplan step removes 650 cells without loads, 282 of them flops, so 12,221 of the top's flops reach the layout. From placement to route the clock trees, hold repair and the repair after global route add the rest, among them 8,372 hold buffers in the partition after its clock tree.
+Cells after synthesis leave out the SRAMs and the partitions. Placed instances are counted on the placed database (``3_place.odb``) and include the SRAMs (four in a partition, seven at the top) and the tap and end cap cells, whose rows the partitions and SRAMs cut into many segments. No fill or decap cell exists at that stage, because both are inserted after routing. Without taps the block of ``closure_6`` has 241,846 placed instances, the figure that compares with the estimate. Logic cells routed leave out SRAMs, taps, fill and decap cells (52,777 logic cells, 4 SRAMs, 3,920 taps, 31,683 fill and 46,309 decap cells in the final partition of ``closure_6``; 48,529, 7, 13,333, 32,951 and 66,558 at the top). The ``closure_6`` figures come from ``flow/common/unit_sizes.py`` on the synthesized netlists and ``flow/common/size_report.tcl`` on the databases. In ``first_pass`` the top's floorplan step removed 650 cells without loads, 282 of them flops, so 12,221 of the top's flops reached the layout, and from placement to route the clock trees, hold repair and the repair after global route added the rest, among them 8,372 hold buffers in the partition after its clock tree. By ``closure_6`` the partition's clock gates and tree took that to 1,562 hold buffers (run record ``closure_1``), so its routed logic is 13.5% smaller than in ``first_pass``.
 
 .. list-table:: Cells and flops by unit after synthesis, run ``first_pass``
    :header-rows: 1
@@ -247,7 +279,91 @@ Placed instances include the SRAMs and the tap and end cap cells, 3,576 in a par
 
 Two structures take most of the difference. In the partition the relay and the run allocator hold 36,552 of the 45,087 cells and 9,085 of the 11,633 flops.
 
-The link receivers are as deep as the credit loop of a lane. A credit spent in one cycle returns to the sender six cycles later: the sender's pin register, the receiver's pin register, the slot write, the pop with the receiver's credit register, the sender's credit register and its credit counter. A lane therefore needs six entries to carry one entry every cycle, which the data lanes must do to move a chunk of 16 sectors in 128 cycles, and the receivers hold eight. A data entry is 257 bits (256 and ``last``) and a message entry 64, so each of the partition's two data receivers has 2,075 flops and each of its two message receivers 531. With the payload registers of its four senders the relay has 5,888 flops and 12,313 cells. At the spine the two up data lanes share seven slots (1,799 flops) behind a pin register each, and the spine link has 4,073 flops and 8,552 cells.
+The link lanes are as deep as their credit loop. A credit spent in one cycle can be spent again six cycles later, counted from the cycle in which the sender takes an entry (cycle 0):
+
+.. list-table:: Credit loop of a lane
+   :header-rows: 1
+
+   * - cycle
+     - where the entry or its credit is
+   * - 0
+     - The sender takes the entry and its credit count falls by one.
+   * - 1
+     - The entry is in the sender's pin register and crosses the boundary.
+   * - 2
+     - The entry is in the receiver's pin register and is written into a slot.
+   * - 3
+     - The entry is at the head of the receiver and is popped, which sets the receiver's credit register.
+   * - 4
+     - The credit pulse is at the receiver's pin and crosses back.
+   * - 5
+     - The credit is in the sender's credit register and is added to its count.
+   * - 6
+     - The sender can spend the credit again.
+
+A lane therefore carries one entry every cycle with six credits, and never more than five entries in six cycles with five. Every lane must run at that rate: the data lanes to move a chunk of 16 sectors (128 beats) in 128 cycles at both ends, and the message lanes to carry one ALLOC down and one answer up in every cycle. A receiver with its consumer stalled must hold every entry that the sender's credits allow, six, so each receiver has its pin register and five clock-gated slots (``LINK_PLACES`` in ``crb_pkg``). Release 1.0 held eight, two places that no loop used. The spine's two up data lanes share one buffer, as in Link endpoint and relay, and a move's beats arrive on one lane, so that buffer needs the five slots of one lane behind the two pin registers. Each hop of the relay through an inner partition is a loop of its own and has the same depth. With one place fewer a chunk of 16 sectors takes more than 128 cycles (run record ``link_depth``).
+
+The relay loses 1,300 flops and the spine link 782. Their senders, the relay's forwarding and the spine's dispatch are unchanged.
+
+.. list-table:: Link receivers after synthesis, release 1.0 (eight places) and release 1.1 (six places)
+   :header-rows: 1
+
+   * - level
+     - structure
+     - cells, 1.0
+     - flops, 1.0
+     - cells, 1.1
+     - flops, 1.1
+   * - ``crb_chan``
+     - data receiver (``u_dn_dat``, ``u_nbr_up_dat``), each
+     - 3,930
+     - 2,075
+     - 2,807
+     - 1,557
+   * - ``crb_chan``
+     - message receiver (``u_dn_msg``, ``u_nbr_up_msg``), each
+     - 1,076
+     - 531
+     - 771
+     - 399
+   * - ``crb_chan``
+     - link endpoint and relay (``u_relay``)
+     - 12,313
+     - 5,888
+     - 9,445
+     - 4,588
+   * - ``crb_chan``
+     - whole partition
+     - 45,087
+     - 11,633
+     - 42,219
+     - 10,333
+   * - ``crb_top``
+     - up message receiver (``u_west_up_msg``, ``u_east_up_msg``), each
+     - 1,076
+     - 531
+     - 771
+     - 399
+   * - ``crb_top``
+     - spine link (``u_spine_link``), with the shared up data buffer
+     - 8,552
+     - 4,073
+     - 6,833
+     - 3,291
+   * - ``crb_top``
+     - top's own logic
+     - 40,362
+     - 12,502
+     - 38,646
+     - 11,720
+   * - block
+     - four partitions and the top
+     - 220,710
+     - 59,034
+     - 207,522
+     - 53,052
+
+The figures are those of each release's synthesized netlist, counted by unit with ``flow/common/unit_sizes.py``; cells leave out the SRAMs and the partitions, and flops are every flip-flop cell. The block has 6.0% fewer cells and 10.1% fewer flops.
 
 The run allocator answers one allocation every cycle from 128-sector groups held in flops. Its 3,197 flops are mostly the longest free run of each of the 256 groups, 5 bits behind a clock gate of its own (1,280 flops, 2,816 cells with the gates), the free runs of 1, 2, 4, 8 and 16 sectors registered beside both group registers so that the search starts at flops (1,280), and the two group registers (256). Its logic is the search of both group registers (3,326 cells), the choice of the next group from the 256 summaries (5,308 cells), and about 12,500 cells that update the group registers and their free runs, split FREE and MARK into parts, rewrite SRAM rows, measure the summary of every group written and keep the free count.
 

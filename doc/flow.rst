@@ -139,7 +139,7 @@ The partition's own area is its core. The top's own area is the spine, the full-
 Outline
 -------
 
-The outline at RTL freeze follows from the placed areas of both levels, and ``flow/plan_outline.tcl`` (``make plan-outline``) derives it. Given the two synthesis reports alone, the script sizes the levels from the synthesized cell area, with each flop counted as the scan flop that replaces it. Given the two placement logs as well, it takes each level's placed area, the top's less its four partitions, and adds 7% for the clock trees, hold buffers and later repair. That allowance is an estimate, since the first routed partition grew 14.6% from its placement to its final database, most of it in hold buffers that the scan enable then cost. The partition's core is sized for 54% utilization by its cells and SRAMs. The spine, the full-height column between ``u_chan1`` and ``u_chan2``, is the top's own area (see Utilization) and is sized for 52%. Given a locked die as two more arguments, the script keeps it, sizes the partitions for 54% and gives the spine the rest. The four partitions are as tall as the die less the port buffer strip of 5.184 um below them and one row above, and the die is 2.5 times as wide as it is tall. Its width is the four partitions, two plain channels of 4.992 um, two outer margins of 4.992 um and the spine. Because a taller die makes the partitions and the spine narrower, one height satisfies all of this, and the script finds it by bisection.
+The outline at RTL freeze follows from the placed areas of both levels, and ``flow/plan_outline.tcl`` (``make plan-outline``) derives it. Given the two synthesis reports alone, the script sizes the levels from the synthesized cell area, with each flop counted as the scan flop that replaces it. Given the two placement logs as well, it takes each level's placed area, the top's less its four partitions, and adds an allowance for the clock trees, hold buffers and later repair to the cells. Release 1.0 took 7%, an estimate, since the first routed partition had grown 14.6% from its placement to its final database, most of it in hold buffers that the scan enable then cost; since release 1.1 the script takes what release 1.0 measured (see Outline of release 1.1). The partition's core is sized for 54% utilization by its cells and SRAMs. The spine, the full-height column between ``u_chan1`` and ``u_chan2``, is the top's own area (see Utilization) and is sized for 52%. Given a locked die as two more arguments, the script keeps it, sizes the partitions for 54% and gives the spine the rest. The four partitions are as tall as the die less the port buffer strip of 5.184 um below them and one row above, and the die is 2.5 times as wide as it is tall. Its width is the four partitions, two plain channels of 4.992 um, two outer margins of 4.992 um and the spine. Because a taller die makes the partitions and the spine narrower, one height satisfies all of this, and the script finds it by bisection.
 
 The height is then rounded to whole rows. The partition's rows plus one are a multiple of 8, which puts its core top on an M4 track, so that its SRAMs flush with the core top have their pins on track. The partition's width is rounded up to whole sites and the spine's to whole M5 tracks. The results are set in the levels' ``config.mk`` as ``CHAN_CORE_SITES``, ``CHAN_CORE_ROWS`` and ``TOP_SPINE_WIDTH``, and the top's die follows from them and the partition's abstract.
 
@@ -177,6 +177,38 @@ Spine after closure run 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The allowance of 7% for the clock trees and repairs proved too large for the top once its tree no longer needed hold and delay buffers in bulk: the spine of closure run 1's final database held 17,339 um² of cells and SRAMs (7,907 um² of cells, taps included, and 9,432 um² of SRAMs), 49.0% of its 35,357 um², against 52% with 2 points of tolerance, while the partitions held 52.3% of their cores. With the die locked, a wider partition would take the partitions under 52% before the spine reached 50%. Given ``SPINE_FINAL_AREA=17339`` with the placement logs and the locked die (``make plan-outline``), ``flow/plan_outline.tcl`` sizes the spine for 52% from that area, keeps the partitions' outline, and gives the rest of the die's width to the two plain channels: a spine of 140.544 um and plain channels of 9.216 um, within the channel rule of 10 um. The die, the partitions, their SRAMs and pins, and the order of the south pins are unchanged; ``u_chan1`` stands 4.224 um further east and ``u_chan2`` 4.224 um further west, and the pins of channels 1 and 2 move with them. The top placed with this outline (run record ``spine_trial``) held 50.2% of the spine at placement, against 47.3% for closure run 1's placement, whose final database then held 1.7 points more.
+
+Outline of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 cut the link buffers to six places and took the outline again from its RTL, by the same script and rules with a free die. The two levels of that RTL were placed at release 1.0's outline, and the script took their placed areas. The allowance for what the clock trees and repairs add is no longer the estimate of 7% but what release 1.0 measured from placement to its final databases (run ``closure_6``): the partition's cells grew by 6.4% and the top's by 5.3%, counted from all of the top's own placed cells to those in its final spine. The partitions are then sized for 54% and the spine for 52%, with plain channels of 4.992 um.
+
+.. list-table:: Outline of release 1.1, from the placements of its RTL at release 1.0's outline
+   :header-rows: 1
+
+   * - item
+     - ``crb_chan``
+     - ``crb_top`` own
+   * - cells after synthesis
+     - 42,219
+     - 38,646
+   * - placed area, SRAMs included
+     - 11,636 um²
+     - 16,787 um², strips and channels included
+   * - SRAM area
+     - 4,213 um²
+     - 9,432 um²
+   * - area with the measured growth
+     - 12,111 um²
+     - 17,176 um²
+   * - utilization target
+     - 54%
+     - 52% of the spine
+   * - outline
+     - 1,870 sites by 823 rows, die 101.412 by 222.750 um
+     - spine 144.480 um wide, die 570.132 by 229.230 um (2.49 to 1), 130,691 um²
+
+The die is 7.5% smaller in area than release 1.0's (141,256 um²). It is shorter, so the spine is wider than before (144.480 um against 140.544 um) although it holds less. The partition keeps its four SRAMs, link band and pin order, its SRAMs need about 170 um of its 222 um, and the spine's north row 122 um of its 144 um. The bump pads keep five rows, because they are placed from the core's top. Placed at this outline, the partition held 52.0% of its core and the top 49.6% of its spine; release 1.0's placements at its own outline held 50.2% of the spine and ended at 52.6%.
 
 Floorplan of the partition
 --------------------------

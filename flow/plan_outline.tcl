@@ -109,10 +109,11 @@ set tap_share [expr {[lindex [dict get $sizes TAPCELL_ASAP7_75t_R] 0] / $tap_dis
 
 # placed areas
 # The flow's design area counts the same cells as utilization does, the taps included. The clock trees,
-# hold buffers and later repair add to the placed area, and the allowance of 7% for them is an estimate. The
-# first routed partition, on older RTL, grew 14.6% from placement to its final database, most of it in hold
-# buffers that the scan enable's single-cycle timing then cost.
-set growth 1.07
+# hold buffers and later repair add to the placed cells, by what release 1.0 measured (run closure_6): the
+# partition's cells grew from 8,056 um2 placed to 8,571 um2 final, and the top's own cells from 7,703 um2
+# placed, strips and channels included, to 8,108 um2 in the final spine.
+set chan_growth 1.064
+set top_growth 1.053
 proc placed_area {path} {
   set file [open $path]
   set text [read $file]
@@ -130,8 +131,8 @@ if {$chan_place_log ne ""} {
   regexp {CHAN_CORE_SITES = ([0-9]+)} $config -> chan_sites_placed
   regexp {CHAN_CORE_ROWS = ([0-9]+)} $config -> chan_rows_placed
   set chan_footprint [expr {($chan_sites_placed + 8) * $site * ($chan_rows_placed + 2) * $row}]
-  set chan_logic [expr {$growth * ([placed_area $chan_place_log] - $chan_macros)}]
-  set top_logic [expr {$growth * ([placed_area $top_place_log] - 4 * $chan_footprint - $top_macros)}]
+  set chan_logic [expr {$chan_growth * ([placed_area $chan_place_log] - $chan_macros)}]
+  set top_logic [expr {$top_growth * ([placed_area $top_place_log] - 4 * $chan_footprint - $top_macros)}]
 }
 set chan_area [expr {($chan_logic + $chan_macros) / ($chan_utilization - $tap_share)}]
 set top_area [expr {($top_logic + $top_macros) / ($top_utilization - $tap_share)}]

@@ -11,9 +11,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(CHAN_MACROS),$(PLATFORM_DIR)/lib/NLDM
 include $(PROJECT_HOME)/flow/common/settings.mk
 
 # floorplan
-# outline, derived from the synthesized cell area by flow/plan_outline.tcl
-export CHAN_CORE_SITES = 1959
-export CHAN_CORE_ROWS = 855
+# outline, derived from the placed areas of both levels by flow/plan_outline.tcl
+export CHAN_CORE_SITES = 1870
+export CHAN_CORE_ROWS = 823
 export PRE_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/crb_chan/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_HOME)/flow/crb_chan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/crb_chan/macros.tcl

@@ -20,12 +20,12 @@ export FAST_LIB_FILES += $(CHAN_VIEWS)/crb_chan_fast.lib
 export SYNTH_BLACKBOXES = crb_chan
 
 # floorplan
-# The die follows from the partition's abstract, the spine width and the plain channels. With the die locked,
-# flow/plan_outline.tcl sizes the spine for 52% from the area in the spine of closure run 1's final database
-# (SPINE_FINAL_AREA=17339), and the two plain channels share the rest of the die's width.
-export TOP_SPINE_WIDTH = 140.544
+# The die follows from the partition's abstract, the spine width and the plain channels. flow/plan_outline.tcl
+# sizes the spine for 52% from the placed areas of both levels (make plan-outline with PLACE_LOGS), and the
+# plain channels keep their least width.
+export TOP_SPINE_WIDTH = 144.480
 export TOP_STRIP_HEIGHT = 5.184
-export TOP_CHANNEL_WIDTH = 9.216
+export TOP_CHANNEL_WIDTH = 4.992
 export TOP_MARGIN = 4.992
 export TOP_BAND_HEIGHT = 15.0
 # slew within which the top drives each partition input (crb_top/pin_buffers.tcl)

@@ -8,7 +8,7 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 The routed partition of the same build is in `runs/crb_chan_closure_6.png`. The picture above is of `closure_5`, whose final layouts `closure_6` reproduced line for line.
 
-Main has moved on from release 1.0 toward release 1.1, which cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and will close the block at a smaller outline. Release 1.1 is not signed off; until it is, release 1.0 is the signed-off design and the table below gives its figures.
+Main has moved on from release 1.0 toward release 1.1, which cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and closes the block at a smaller outline. Release 1.1 is not signed off; until it is, release 1.0 is the signed-off design and the table below gives its figures. The RTL of 1.1 is frozen with its outline: a die of 570.132 by 229.230 um (130,691 um², 2.49 to 1, against 141,256 um² for 1.0), partitions of 101.412 by 222.750 um, a spine of 144.480 um and plain channels of 4.99 um (flow manual, Outline of release 1.1).
 
 ## Targets
 
@@ -63,7 +63,8 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- Release 1.1 is in progress and not signed off: the RTL on main holds the link buffers at six places, and the outline, the flow and every sign-off figure of 1.1 are still to be derived and measured.
+- Release 1.1 is in progress and not signed off. Its RTL and outline are frozen, and one `make signoff` of a single commit, both levels and both ECOs with `--record`, then `make release`, has not run. Measured so far on the RTL of 1.1: the locked top-level testbench passes 13 of 13 runs at 1000 hits and 1000 allocations per 1000 cycles, hit latency 4 cycles, chunk move 128 cycles (run of commit 51c76c5); top coverage 99.3% of lines and 98.1% of branches; top mutants 27 of 30 and 17 of 20 with the queue bench (27 and 16 by the top-level testbench alone); five places a lane miss both goals (chunk move 153 cycles, 833 allocations per 1000 cycles, run record `link_depth`); the partition at the new outline placed at 52.0% and globally routed with no overflow, worst setup -86.6 ps at global route against -74.8 ps in release 1.0 before its setup closure.
+- The cause of the top ECO's `rtl` failure in the first release run of `closure_5` is not established. A time-out under load was tested and not borne out (run record `release_1_0_checks`); the check passed at a similar load, and on the closure_6 build with `make release` at 2, 2, 3 and 3 jobs.
 - The frozen top of release 1.0 meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update. The worst path ends at the tag SRAM's address, whose inputs carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there.
 - `make signoff` took 5 h 02 min in `closure_6`, against the 5 hours that the closure asks. The frozen top's scan shift simulation (21 minutes on one thread) ends its critical path; starting the frozen layout's checks beside the top's sign-off run would take it off that path, and that has not run.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
@@ -75,7 +76,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | top-level testbench, reference model, and simulation models of the SRAMs and the clock gate |
+| `tb/` | top-level testbench, reference model, and simulation models of the SRAMs and the clock gate; the queue bench of the top and the partition's own bench |
 | `model/` | Murphi models of the message protocol and of the lookup pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks for each level |
@@ -95,6 +96,8 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | --- | --- |
 | `make ci` | the test command: lock, design and bench at both levels, coverage, mutants, the partition through placement with its checks, and the early sign-off of both levels |
 | `make bench` | lock, design and bench at both levels |
+| `make queue-bench` | the queue bench of the top: an ALLOC stream to `u_chan0`, hits with 13 lookups parked, hits under metadata backpressure, and extent table traffic (design review, DR-21 to DR-23) |
+| `make link-depth` | the locked testbench's workload at the committed link depth and at one place fewer; passes when the first meets the goals and the second misses one |
 | `make model` | builds and runs the Murphi models (not in CI) |
 | `make chan-place` | synthesis, floorplan and placement of `crb_chan` |
 | `make top-synth` | synthesis of `crb_top` with the partition as a black box |
@@ -104,7 +107,7 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make kit-update`, `make check-kit` | the kit update applied to a copy of the installed kit under `build/kit`, and its check against the installed kit (manual Kit update) |
 | `make chan-eco`, `make top-eco`, `make eco-checks` | the kit update's ECO of each level on its frozen database, and the checks of the ECO's layouts (Kit update manual) |
 | `make chan-views`, `make top-views` | the hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode (`chan-eco-views`, `top-eco-views` for the ECO) |
-| `make checks` | the project's own checks on the final netlists: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing |
+| `make checks` | the project's own checks on the final netlists and layouts: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing, bump sources |
 | `make final-images` | pictures of both levels' final layouts, as committed in `runs/` |
 
 CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its last rehearsal in a fresh clone with an empty HOME passed in 24 minutes 44 seconds at commit ff09a3a, beside two sign-off runs of the top; the top's full mutant run (about 20 minutes) is its longest step.
