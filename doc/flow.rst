@@ -217,7 +217,7 @@ The core is ``CHAN_CORE_SITES`` by ``CHAN_CORE_ROWS``, inset by four sites and o
 
 The four SRAMs stand in two columns against the outer (west) edge. In each pair the outer SRAM is mirrored (MY) so that its pins, which are all on the left edge on M4, face east across a channel of 300 sites (16.2 um) to the pins of the inner one (R0). The channel holds the registers at the SRAM pins and their hold buffers. The extent table is flush with the north and west core edges. The link band runs from edge to edge under it, clear of its halo, and the bitmap stands below the band on an M4 track. ``macros.tcl`` finds the SRAMs by master name and places them on the site grid with their pins on M4 tracks.
 
-.. list-table:: SRAM placement at the current outline (core origin at 0.216, 0.27 um)
+.. list-table:: SRAM placement at the outline of release 1.1 (core origin at 0.216, 0.27 um; release 1.0 had the extent table at 134.160 um and the bitmap at 48.144 um)
    :header-rows: 1
 
    * - master
@@ -226,12 +226,12 @@ The four SRAMs stand in two columns against the outer (west) edge. In each pair 
      - inner (R0)
    * - ``fakeram_256x128``
      - extent table
-     - 0.216, 134.160
-     - 33.156, 134.160
+     - 0.216, 138.480
+     - 33.156, 138.480
    * - ``fakeram_256x64``
      - bitmap
-     - 0.216, 48.144
-     - 33.156, 48.144
+     - 0.216, 52.464
+     - 33.156, 52.464
 
 East of the SRAM columns and below the bitmap the core stays free for the channel data path from the south edge and for the relay between the side edges.
 
