@@ -330,6 +330,47 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 from the router
      - 52.6% of the spine
+   * - ``release_1_0_checks``
+     - ``crb_top``, ECO
+     - ``a57807b``, build of ``closure_6``, configuration of ``e6d016e``
+     - sign-off with ``--record``, IR at the bump pads; the four release runs
+     - +41.5 ps
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0 from the router
+     - IR 1.42% and 1.59%, as over the pin shapes
+   * - ``link_depth``
+     - both
+     - ``51c76c5`` and a copy at five places
+     - workload of the top-level testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - chunk move 128 and 153 cycles, 1000 and 833 allocations per 1000 cycles
+   * - ``outline_1_1``
+     - ``crb_chan``
+     - ``51c76c5``
+     - global route at the outline of release 1.1
+     - -86.6 ps
+     - -2,440 ps
+     - +8.2 ps
+     - 0
+     - \-
+     - 54% of the core at global route
+   * - ``outline_1_1``
+     - ``crb_top``
+     - ``51c76c5``
+     - placement at the outline of release 1.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 49.6% of the spine of 144.480 um, die 130,691 um²
+
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -356,3 +397,6 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    sram_hold_trial
    closure_5
    closure_6
+   release_1_0_checks
+   link_depth
+   outline_1_1

@@ -1,0 +1,48 @@
+Release 1.0 checks: the top ECO's IR sources and the release runs
+=================================================================
+
+Two checks of release 1.0 on the build of run ``closure_6`` (commit ``3cc1699``, kept under ``/var/cache``), in its own checkout brought to ``e6d016e``. That commit changes only the two top configurations: the top ECO's sign-off includes ``signoff/crb_top_bumps.toml`` as the frozen top's does, and both set ``patience = 3``. No file that the flow, the views or the ECO read differs from ``3cc1699``.
+
+The top ECO's IR sources
+------------------------
+
+In release 1.0 ``signoff/crb_top_eco.toml`` did not include the bump pad sources, so the ECO's IR analysis was fed over the 60 M9 pin shapes of each rail (``static, with ideal supplies: VDD over its 60 pin shapes on M9``), while the frozen top's was fed at the 2,400 points of each rail under the bump pads. The top ECO's sign-off was run again with the pads:
+
+``signoff run signoff/crb_top_eco.toml -D flow=build/flow -j 6 --record --out build/signoff/crb_top_eco`` (06:10 to 07:35)
+
+::
+
+    PASS  ir           2 of 2 items passed, 1587 s
+            note: static, with ideal supplies: VDD at the 2400 points of power.sources; VSS at the 2400 points of power.sources
+    SIGNOFF PASS crb_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: The top ECO's IR drop
+   :header-rows: 1
+
+   * - sources
+     - VDD
+     - VSS
+     - worst at
+   * - 60 M9 pin shapes a rail (release 1.0, ``closure_6``)
+     - 1.4183%, 8.94 mV
+     - 1.5908%, 10 mV
+     - the tag SRAM
+   * - 2,400 points a rail under the bump pads (this run)
+     - 1.4183%, 8.94 mV
+     - 1.5908%, 10 mV
+     - the tag SRAM
+
+The figures are the same to the last digit. The M9 straps reach the rest of the grid only through the M8 straps under the pad rows, so a strap fed whole and a strap fed at its pads inject the same currents at the same M8 crossings. Every other figure of the run equals that of ``closure_6``, the RTL simulation time aside (35.3 s, now 37.7 s), and ``runs/signoff.csv`` did not change. The frozen top's 1.4173% and 1.5897% differ from the ECO's because the ECO's cells draw other currents, not because of the sources.
+
+The rtl check under load
+------------------------
+
+In ``closure_5`` the top ECO's first release run failed ``rtl`` (``323 of 12239 registers' next states differ from the RTL``), at a load average of about 19 on 15 cores beside two other sign-off runs of the top and the project's checks, and passed when repeated. Its log was overwritten by the repeated run; only the check's folder was kept. That folder holds a second, optimised reading of the RTL (``read_slang-optimised``), which the check makes only when its proof on the RTL as written leaves differences, and its points come from that reading: 12,239 registers against the 12,332 of the written reading, with the one-hot ``u_spine_link.beat_read_slot`` recoded.
+
+The first suspect was a time-out under load, since the check's solver questions stop after 3 and 2 minutes and the reading of the RTL after 15, and ``patience`` multiplies each. These runs tested it:
+
+- In this record run every solver question of the check ended within the 2 s between samples of the process list (none was seen running), at a load average of 9 to 16, and ``rtl`` passed in full (``7 of 7 items passed``, 76 of 43,029 points resting on the random runs, as in every passing run).
+- The check alone, with release 1.0's configuration (no ``patience``), under four busy loops beside the partition's placement at a load average of about 17 on 15 cores: ``PASS  rtl  7 of 7 items passed, 299 s``.
+- The last solver question of the check is the same file, byte for byte, in this run, in that loaded run and in ``closure_6``'s release run, so the check is repeatable on these inputs.
+
+So no time-out was near, and a load near that of the failing run did not make the check fail. What changed the written reading's proof in that run is not established. The configurations keep ``patience = 3``, which only lengthens every time-out of the top's runs, and ``make release`` gives its four runs 3, 3, 4 and 4 jobs on 15 cores, within the machine's cores.
