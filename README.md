@@ -53,6 +53,24 @@ Each figure is from run `closure_6` (commit 3cc1699, records in `runs/`, table i
 
 The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, worst slew, clock slew, IR drop, cells added, removed, resized and moved, banned instances, SLVT share, run time) is in the run record `closure_5`, written by `flow/eco/eco_table.py` from the sign-off reports and the ECO's logs; `closure_6` reproduced every figure of it.
 
+## Release 1.1 against release 1.0
+
+Release 1.0's figures are those of run `closure_6` (commit 3cc1699). Release 1.1's are those measured so far on its frozen RTL and outline; a dash marks a figure that only its `make signoff` will give.
+
+| figure | release 1.0 | release 1.1 so far |
+| --- | --- | --- |
+| link places a lane, credits a sender | 8 | 6 (run `link_depth`: 5 places miss both goals) |
+| cells after synthesis, partition and top's own | 45,087 and 40,362 | 42,219 and 38,646 (commit 51c76c5) |
+| flops after synthesis, block | 59,034 | 53,052 (-10.1%) |
+| cells after synthesis, block | 220,710 | 207,522 (-6.0%) |
+| placed area, partition and top's own (SRAMs included) | 12,269 and 17,135 um² | 11,657 and 16,782 um² at the new outline (run `outline_1_1`) |
+| die | 593.838 by 237.870 um, 141,256 um² | 570.132 by 229.230 um, 130,691 um² (-7.5%) |
+| partition | 106.218 by 231.390 um, core 24,421 um² | 101.412 by 222.750 um, core 22,439 um² |
+| spine, plain channels | 140.544 um, 9.216 um | 144.480 um, 4.992 um |
+| utilization, partition and spine | 52.3% and 52.6% (final) | 52.0% and 49.6% at placement; derived for 54% and 52% final |
+| partition setup at global route (flow timing) | -74.8 ps | -86.6 ps, no overflow |
+| routed logic cells, power, setup and hold at SS and FF, IR drop, the ECO's figures, CI and `make signoff` time | `closure_6`: 52,777 and 48,529 logic cells, 142.8 mW, see Targets | \- |
+
 ## Releases
 
 | release | commit | signed off by | what it holds |
