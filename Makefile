@@ -172,29 +172,32 @@ signoff-top-eco-build:
 signoff-top-eco-run: signoff-top-eco-build
 	$(call signoff_run,crb_top_eco,6)
 
-# the release run: the four configurations by the release bars, side by side, after make signoff
-# The runs keep within the machine's cores: each takes a share of them less one core for the sign-off
-# command's own process, which keeps most of a core busy (2, 2, 3 and 3 jobs on 15 cores). With 3, 3, 4 and
-# 4 jobs the four runs kept about 17 cores busy.
+# the release run: the four configurations by the release bars, after make signoff
+# The two top runs do not go side by side: each holds about 9 GB in the sign-off command's own process during
+# its rtl check and up to 10 GB in an OpenROAD session of its layout checks, and with all four runs at once the
+# kernel ended the top ECO's run when the machine's 47 GB ran out. The top ECO goes first beside both
+# partition runs, then the top alone. Each run leaves one core for the command's own process, which keeps most
+# of a core busy (3, 3 and 6 jobs, then 8, on 15 cores).
 .PHONY: release release-chan release-top release-chan-eco release-top-eco
 RELEASE_CORES ?= $(shell nproc)
-release_jobs = $(shell echo $$(( ($(RELEASE_CORES) - 4) * $(1) / 14 > 0 ? ($(RELEASE_CORES) - 4) * $(1) / 14 : 1 )))
+release_jobs = $(shell echo $$(( ($(RELEASE_CORES) - $(1)) / $(2) > 0 ? ($(RELEASE_CORES) - $(1)) / $(2) : 1 )))
 release:
 	rm -f $(SIGNOFF_STATUS)/*.release && mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) -j4 release-chan release-chan-eco release-top release-top-eco
+	$(MAKE) -j3 release-chan release-chan-eco release-top-eco
+	$(MAKE) release-top
 	@! ls $(SIGNOFF_STATUS)/*.release >/dev/null 2>&1 || { echo "release: failed: $$(ls $(SIGNOFF_STATUS))"; false; }
 
 release-chan:
-	$(call release_run,crb_chan,$(call release_jobs,3))
+	$(call release_run,crb_chan,$(call release_jobs,3,4))
 
 release-chan-eco:
-	$(call release_run,crb_chan_eco,$(call release_jobs,3))
-
-release-top:
-	$(call release_run,crb_top,$(call release_jobs,4))
+	$(call release_run,crb_chan_eco,$(call release_jobs,3,4))
 
 release-top-eco:
-	$(call release_run,crb_top_eco,$(call release_jobs,4))
+	$(call release_run,crb_top_eco,$(call release_jobs,3,2))
+
+release-top:
+	$(call release_run,crb_top,$(call release_jobs,-1,2))
 
 clean:
 	rm -rf build/*
