@@ -13,9 +13,17 @@ module crb_chan_tb;
   localparam logic [1:0] PART = 2'd1;
   localparam logic [1:0] NEIGHBOUR = 2'd0;
 
+  localparam logic [3:0] DN_ALLOC = 4'd0;
+  localparam logic [3:0] DN_MARK = 4'd2;
+  localparam logic [3:0] DN_READ_REG = 4'd5;
   localparam logic [3:0] DN_MOVE_READ = 4'd6;
   localparam logic [3:0] DN_MOVE_WRITE = 4'd7;
+  localparam logic [3:0] UP_ALLOC_DONE = 4'd0;
+  localparam logic [3:0] UP_READ_DATA = 4'd1;
   localparam logic [3:0] UP_WRITE_DONE = 4'd2;
+  localparam logic [3:0] UP_STATUS = 4'd3;
+  localparam logic [3:0] READ_FREE_COUNT = 4'd1;
+  localparam int WINDOW_SECTORS = 32768;
 
   typedef logic [256:0] beat_t;
 
@@ -157,6 +165,9 @@ module crb_chan_tb;
   int held [4];
   bit withhold [4] = '{default: 1'b0};
 
+  // steady lanes send a down message in every cycle that has a credit and return every credit at once
+  bit steady = 1'b0;
+
   localparam int UP_MSG = 0;
   localparam int UP_DAT = 1;
   localparam int NBR_MSG = 2;
@@ -200,7 +211,7 @@ module crb_chan_tb;
   endfunction
 
   function automatic bit give_credit(int lane);
-    if (held[lane] == 0 || withhold[lane] || pick(0, 3) > 0)
+    if (held[lane] == 0 || withhold[lane] || (!steady && pick(0, 3) > 0))
       return 1'b0;
     held[lane]--;
     return 1'b1;
@@ -259,7 +270,7 @@ module crb_chan_tb;
         fail($sformatf("dn_msg returned credit %0d with only %0d places", message_credits, CREDITS));
       if (beat_credits > CREDITS)
         fail($sformatf("dn_dat returned credit %0d with only %0d places", beat_credits, CREDITS));
-      if (message_credits > 0 && down_messages.size() > 0 && pick(0, 3) > 0) begin
+      if (message_credits > 0 && down_messages.size() > 0 && (steady || pick(0, 3) > 0)) begin
         dn_msg_valid <= 1'b1;
         dn_msg_data <= down_messages.pop_front();
         message_credits--;
@@ -517,6 +528,144 @@ module crb_chan_tb;
     expect_credits_back("up traffic of the neighbour");
   endtask
 
+  // window bitmap as the answers and MARK messages leave it
+  bit window_taken [WINDOW_SECTORS];
+  int window_free;
+  int alloc_tag;
+
+  function automatic logic [63:0] alloc_message(int size, int tag);
+    logic [63:0] word = '0;
+    word[63:62] = PART;
+    word[61:58] = DN_ALLOC;
+    word[4:0] = 5'(size);
+    word[12:5] = 8'(tag);
+    return word;
+  endfunction
+
+  function automatic logic [63:0] mark_message(int offset, int size);
+    logic [63:0] word = '0;
+    word[63:62] = PART;
+    word[61:58] = DN_MARK;
+    word[14:0] = 15'(offset);
+    word[20:16] = 5'(size);
+    return word;
+  endfunction
+
+  function automatic void mark_model(int offset, int size);
+    for (int sector = offset; sector < offset + size && sector < WINDOW_SECTORS; sector++) begin
+      if (!window_taken[sector])
+        window_free--;
+      window_taken[sector] = 1'b1;
+    end
+  endfunction
+
+  function automatic void send_alloc(int size);
+    down_messages.push_back(alloc_message(size, alloc_tag % 256));
+    alloc_tag++;
+  endfunction
+
+  // up messages other than STATUS, which may come at any time
+  function automatic int answers_waiting();
+    int count = 0;
+    foreach (up_messages[i])
+      if (up_messages[i][61:58] != UP_STATUS)
+        count++;
+    return count;
+  endfunction
+
+  function automatic logic [63:0] next_answer();
+    logic [63:0] word;
+    do
+      word = up_messages.pop_front();
+    while (word[61:58] == UP_STATUS);
+    return word;
+  endfunction
+
+  task automatic wait_answers(string what, int count);
+    longint stop = cycle + 2000;
+    while (answers_waiting() < count && cycle < stop)
+      @(posedge clk);
+    if (answers_waiting() < count)
+      fail($sformatf("%s: %0d of %0d answers after 2000 cycles", what, answers_waiting(), count));
+  endtask
+
+  // each answer must be a run of free window sectors, which it then takes
+  task automatic check_allocs(string what, int sizes [$], int first_tag);
+    wait_answers(what, sizes.size());
+    foreach (sizes[i]) begin
+      logic [63:0] word;
+      int start;
+      if (answers_waiting() == 0)
+        return;
+      word = next_answer();
+      start = int'(word[23:0]);
+      if (word[63:62] != PART || word[61:58] != UP_ALLOC_DONE || word[57:43] != '0 || word[42] || word[41:37] != '0
+          || word[36:29] != 8'(first_tag + i) || word[28:24] != 5'(sizes[i])) begin
+        fail($sformatf("%s: ALLOC %0d of size %0d answered %016h", what, first_tag + i, sizes[i], word));
+        continue;
+      end
+      if (start + sizes[i] > WINDOW_SECTORS) begin
+        fail($sformatf("%s: ALLOC %0d answered sector %0d, outside the window at base 0", what, first_tag + i, start));
+        continue;
+      end
+      for (int sector = start; sector < start + sizes[i]; sector++)
+        if (window_taken[sector]) begin
+          fail($sformatf("%s: ALLOC %0d answered sectors %0d to %0d, and sector %0d is not free", what, first_tag + i,
+                         start, start + sizes[i] - 1, sector));
+          break;
+        end
+      mark_model(start, sizes[i]);
+    end
+  endtask
+
+  // a MARK right behind the ALLOC that leaves a group arrives while the next group is read into the spare
+  // register and the old group's write-back is still owed. The MARK covers the start of that next group (at
+  // the 128-sector search width), so the ALLOC that later moves into it must skip the marked sectors.
+  task automatic test_mark_at_exchange();
+    int first_group [$] = '{16, 16, 16, 16, 16, 16, 16};
+    int leave_group [$] = '{15, 15};
+    int second_group [$] = '{16, 16, 16, 16, 16, 16, 16, 16, 16, 16};
+    logic [63:0] word;
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    window_taken = '{default: 1'b0};
+    window_free = WINDOW_SECTORS;
+    alloc_tag = 0;
+
+    // seven runs of 16 in the first group
+    foreach (first_group[i])
+      send_alloc(first_group[i]);
+    check_allocs("first group", first_group, 0);
+    while (message_credits < CREDITS)
+      @(posedge clk);
+    repeat (8) @(posedge clk);
+
+    // two ALLOCs of one new size back to back, then the MARK, so that the allocator takes them in three cycles
+    foreach (leave_group[i])
+      send_alloc(leave_group[i]);
+    down_messages.push_back(mark_message(256, 16));
+    check_allocs("ALLOC that leaves the group", leave_group, 7);
+    mark_model(256, 16);
+
+    // the next ALLOCs leave the second group for the one holding the MARK
+    foreach (second_group[i])
+      send_alloc(second_group[i]);
+    check_allocs("ALLOC after the MARK", second_group, 9);
+
+    down_messages.push_back({PART, DN_READ_REG, 36'd0, 8'd200, READ_FREE_COUNT, 10'd0});
+    wait_answers("FREE_COUNT after the MARK", 1);
+    if (answers_waiting() > 0) begin
+      word = next_answer();
+      if (word != {PART, UP_READ_DATA, 18'd0, 8'd200, 32'(window_free)})
+        fail($sformatf("FREE_COUNT after the MARK: answered %016h, %0d sectors are free", word, window_free));
+    end
+    repeat (40) @(posedge clk);
+    if (answers_waiting() != 0)
+      fail($sformatf("MARK at the exchange: %0d answers more than requested", answers_waiting()));
+    steady = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -529,6 +678,7 @@ module crb_chan_tb;
     test_owners();
     test_two_writes();
     test_neighbour_up();
+    test_mark_at_exchange();
     $display("cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
