@@ -45,4 +45,14 @@ The first suspect was a time-out under load, since the check's solver questions 
 - The check alone, with release 1.0's configuration (no ``patience``), under four busy loops beside the partition's placement at a load average of about 17 on 15 cores: ``PASS  rtl  7 of 7 items passed, 299 s``.
 - The last solver question of the check is the same file, byte for byte, in this run, in that loaded run and in ``closure_6``'s release run, so the check is repeatable on these inputs.
 
-So no time-out was near, and a load near that of the failing run did not make the check fail. What changed the written reading's proof in that run is not established. The configurations keep ``patience = 3``, which only lengthens every time-out of the top's runs, and ``make release`` gives its four runs 3, 3, 4 and 4 jobs on 15 cores, within the machine's cores.
+So no time-out was near, and a load near that of the failing run did not make the check fail. What changed the written reading's proof in that run is not established. The configurations keep ``patience = 3``, which only lengthens every time-out of the top's runs.
+
+The release runs
+----------------
+
+The first two attempts at ``make release`` on this build did not reach a verdict, and both were stopped:
+
+- With 3, 3, 4 and 4 jobs (the Makefile of ``e6d016e``), the four runs and a mutant run of another job kept a load average of 20 to 22 on 15 cores, and each run's own sign-off process kept most of a core busy besides its jobs. The kernel's out-of-memory killer ended an OpenROAD session of 8.9 GB at 08:02 (``Out of memory: Killed process 8597 (openroad.bin)``). The runs were stopped at 08:05.
+- With 2, 2, 3 and 3 jobs (``425cee8``) the load stayed at 11 to 15, but at 08:34 the memory ran out again: the kernel ended an OpenROAD session of 9.8 GB and then the top ECO's sign-off process itself (``Out of memory: Killed process 10049 (python3) total-vm:12915640kB, anon-rss:9046488kB``), so ``crb_top_eco rc=137``. At that moment the two top runs held 9.3 and 7.7 GB in their own processes, during their ``rtl`` checks, and OpenROAD sessions of their layout checks up to 10 GB, beside the two partition runs (4.9 and 5.8 GB) and the build of a mutant bench of another job. The other three runs were stopped at 08:42, every check that had ended having passed.
+
+The machine has 47 GB and no swap, and the two top runs together can need about 38 GB at their peaks. ``make release`` now runs the top ECO beside both partition runs (3, 3 and 6 jobs), then the top alone (8 jobs) (``d14d4f5``). The third attempt ran that way on this build.
