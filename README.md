@@ -6,13 +6,9 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 ![crb_top of release 1.0: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_5.png)
 
-The routed partition of the same build is in `runs/crb_chan_closure_6.png`. The picture above is of `closure_5`, whose final layouts `closure_6` reproduced line for line.
-
-Main has moved on from release 1.0 toward release 1.1, which cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and closes the block at a smaller outline. Release 1.1 is not signed off; until it is, release 1.0 is the signed-off design and the table below gives its figures. The RTL of 1.1 is frozen with its outline: a die of 570.132 by 229.230 um (130,691 um², 2.49 to 1, against 141,256 um² for 1.0), partitions of 101.412 by 222.750 um, a spine of 144.480 um and plain channels of 4.99 um (flow manual, Outline of release 1.1).
-
 ## Targets
 
-Each figure is from run `closure_6` (commit 3cc1699, records in `runs/`, table in `runs/index.rst`) unless the cell names another run. The ECO column is the kit update applied to the frozen databases with the RTL unchanged.
+The table gives release 1.0. Each figure is from run `closure_6` (commit 3cc1699, records in `runs/`, table in `runs/index.rst`) unless the cell names another run. The ECO column is the kit update applied to the frozen databases with the RTL unchanged. The picture above is of `closure_5`, whose final layouts `closure_6` reproduced line for line; the routed partition of `closure_6` is in `runs/crb_chan_closure_6.png`.
 
 | target | specification | frozen design | ECO with the updated kit |
 | --- | --- | --- | --- |
@@ -36,7 +32,7 @@ Each figure is from run `closure_6` (commit 3cc1699, records in `runs/`, table i
 | hold, top | met | +7.0 ps at FF, +24.1 ps at SS | +7.2 ps at FF, +23.8 ps at SS |
 | slew at SS, top | at most 320 ps | none over, worst 296.1 ps | none over, worst 301.9 ps |
 | clock tree, top | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 50.3 ps, port skew 33.8 ps | slew 51.4 ps, port skew 35.8 ps |
-| IR drop, top | 2% | 1.42% VDD, 1.59% VSS, fed at the bump pads | 1.42%, 1.59%, fed over the 60 M9 pin shapes of each rail in release 1.0 (see Releases) |
+| IR drop, top | 2% | 1.42% VDD, 1.59% VSS, fed at the bump pads | 1.42%, 1.59%, fed at the bump pads (run `release_1_0_checks`); release 1.0's configuration fed it over the 60 M9 pin shapes of each rail, with the same figures |
 | levels | the partition's run passes on the top's GDS | pass | pass, on the partition ECO's run |
 | top utilization, the spine | 52% +/- 2 | 52.6% of a spine of 140.532 um | 52.6% |
 | outline | about 2.5 to 1, die at most 141,257 um2 | 593.838 by 237.870 um, 2.50 to 1, partitions 106.218 by 231.390 um | unchanged |
@@ -54,6 +50,8 @@ Each figure is from run `closure_6` (commit 3cc1699, records in `runs/`, table i
 The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, worst slew, clock slew, IR drop, cells added, removed, resized and moved, banned instances, SLVT share, run time) is in the run record `closure_5`, written by `flow/eco/eco_table.py` from the sign-off reports and the ECO's logs; `closure_6` reproduced every figure of it.
 
 ## Release 1.1 against release 1.0
+
+Main has moved on from release 1.0 toward release 1.1, which cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and closes the block at a smaller outline. Release 1.1 is not signed off; until it is, release 1.0 is the signed-off design and the table below gives its figures. The RTL of 1.1 is frozen with its outline: a die of 570.132 by 229.230 um (130,691 um², 2.49 to 1, against 141,256 um² for 1.0), partitions of 101.412 by 222.750 um, a spine of 144.480 um and plain channels of 4.99 um (flow manual, Outline of release 1.1).
 
 Release 1.0's figures are those of run `closure_6` (commit 3cc1699). Release 1.1's are those measured so far on its frozen RTL and outline; a dash marks a figure that only its `make signoff` will give.
 
