@@ -123,7 +123,7 @@ The ECO then ran inside the build of closure run 4 (run record ``closure_4``), a
 The ECO ran last inside closure run 5 (run record ``closure_5``), the one ``make signoff`` of the flow of ``48bb30e``, on frozen databases that now meet every target. With the updated kit the frozen partition held setup (+2.6 ps, the flow's timing) as in closure run 4, and 122 twins for setup and 4 for slew restored its margin. The frozen top missed setup at SS by 14.0 ps at three endpoints and held hold at FF (+3.1 ps); 83 twins for setup, 3 for slew and one clock driver closed it, with no repair, no new cell and no net routed again. The partition's ECO took 19 minutes at 4 threads and the top's 17 at 8.
 
 - ``crb_chan-eco``: SIGNOFF PASS, 28 checks, and SIGNOFF PASS under the release bars, 29 checks: setup +16.8 ps at SS, hold +3.3 ps at FF and +12.3 ps at SS, clock slew 49.7 ps at TT, IR drop 0.34%.
-- ``crb_top-eco``: SIGNOFF PASS, 30 checks, with ``[frozen]`` finding 0 changes of ports, logic, pins, pin order and outline: setup +41.5 ps, hold +7.2 ps at FF and +23.8 ps at SS, clock slew 51.4 ps at TT, port skew 35.8 ps, IR drop 1.42% and 1.59%, levels pass on the partition ECO's release run. Its first run under the release bars failed the ``rtl`` check under a load above the core count (run record ``closure_5``); the repeated run passed that check in full and ended in SIGNOFF PASS, 31 checks.
+- ``crb_top-eco``: SIGNOFF PASS, 30 checks, with ``[frozen]`` finding 0 changes of ports, logic, pins, pin order and outline: setup +41.5 ps, hold +7.2 ps at FF and +23.8 ps at SS, clock slew 51.4 ps at TT, port skew 35.8 ps, IR drop 1.42% and 1.59% (fed over the M9 pin shapes, because the ECO's configuration did not yet include the bump pad sources; the same figures at the pads in run ``release_1_0_checks``), levels pass on the partition ECO's release run. Its first run under the release bars failed the ``rtl`` check under a load above the core count (run record ``closure_5``); the repeated run passed that check in full and ended in SIGNOFF PASS, 31 checks.
 - The project's checks on the ECO's layouts (``make eco-checks``) all pass, flat timing in both modes at SS and FF and no withdrawn instance at either level among them.
 
 The before-and-after tables are in the run records ``eco_1``, ``closure_4`` and ``closure_5``, written by ``flow/eco/eco_table.py`` from the sign-off reports and the ECO's logs. ``make signoff`` runs the ECO of both levels after the frozen design.
