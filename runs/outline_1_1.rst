@@ -80,9 +80,20 @@ The partition at the new outline was then taken through its clock tree and globa
      - \-
      - 12,128 um², 54% of the core
 
-Release 1.0's partition went from -74.8 ps at global route to +20.9 ps at sign-off through detailed routing and the setup closure by Vt twins. The new outline starts 11.8 ps worse with the same routing resource, so its margin after closure is expected to be smaller; it has not been measured. The top at the new outline was placed but not taken through its clock tree or routing.
+Release 1.0's partition went from -74.8 ps at global route to +20.9 ps at sign-off through detailed routing and the setup closure by Vt twins. The new outline starts 11.8 ps worse with the same routing resource, so its margin after closure is expected to be smaller; it has not been measured.
+
+The top at the new outline was taken into its clock tree at 3 threads, on the partition's views written from its placed database, since no routed partition of the new outline existed. The step failed:
+
+::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 3751 hold buffers.
+    [INFO DPL-0034] Detailed placement failed on the following 18 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The hold repair after the tree met -104.5 ps at ``u_chan3/ch_cmd_ready`` and could not close it, and its 3,751 buffers (334 in ``closure_6``, on the routed partition's views) left 18 of the top's input port buffers without a legal place. The top's flow is built to read the routed partition's views, whose clock insertion it balances to (flow manual), and the views of a placed partition carry ideal clocks, so this trial does not judge the new outline; the top must be tried again on the routed partition of the new outline.
 
 Not run
 -------
 
-No level was routed in detail at the new outline, no sign-off ran on it, and the top's clock tree, hold repair and routing at the shorter die are untried. The integration notes still give release 1.0's outline, pin tables and bump sites.
+No level was routed in detail at the new outline, no sign-off ran on it, and the top's clock tree, hold repair and routing at the shorter die are untried on the views that the flow uses. The integration notes still give release 1.0's outline, pin tables and bump sites.
