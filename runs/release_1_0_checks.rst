@@ -55,4 +55,26 @@ The first two attempts at ``make release`` on this build did not reach a verdict
 - With 3, 3, 4 and 4 jobs (the Makefile of ``e6d016e``), the four runs and a mutant run of another job kept a load average of 20 to 22 on 15 cores, and each run's own sign-off process kept most of a core busy besides its jobs. The kernel's out-of-memory killer ended an OpenROAD session of 8.9 GB at 08:02 (``Out of memory: Killed process 8597 (openroad.bin)``). The runs were stopped at 08:05.
 - With 2, 2, 3 and 3 jobs (``425cee8``) the load stayed at 11 to 15, but at 08:34 the memory ran out again: the kernel ended an OpenROAD session of 9.8 GB and then the top ECO's sign-off process itself (``Out of memory: Killed process 10049 (python3) total-vm:12915640kB, anon-rss:9046488kB``), so ``crb_top_eco rc=137``. At that moment the two top runs held 9.3 and 7.7 GB in their own processes, during their ``rtl`` checks, and OpenROAD sessions of their layout checks up to 10 GB, beside the two partition runs (4.9 and 5.8 GB) and the build of a mutant bench of another job. The other three runs were stopped at 08:42, every check that had ended having passed.
 
-The machine has 47 GB and no swap, and the two top runs together can need about 38 GB at their peaks. ``make release`` now runs the top ECO beside both partition runs (3, 3 and 6 jobs), then the top alone (8 jobs) (``d14d4f5``). The third attempt ran that way on this build.
+The machine has 47 GB and no swap, and the two top runs together can need about 38 GB at their peaks. ``make release`` now runs the top ECO beside both partition runs (3, 3 and 6 jobs), then the top alone (8 jobs) (``d14d4f5``). The third attempt ran that way on this build, each run with its own ``--out``, from 08:42:59:
+
+.. list-table:: Release runs of the build of ``closure_6`` (configuration of ``e6d016e``)
+   :header-rows: 1
+
+   * - configuration
+     - jobs
+     - time
+     - verdict
+   * - ``crb_top-eco``
+     - 6
+     - 08:42 to 09:55
+     - SIGNOFF PASS, 31 checks; ``rtl 7 of 7 items passed, 1972 s``; IR at the 2,400 points of each rail
+   * - ``crb_chan``
+     - 3
+     - 08:42 to 09:39
+     - SIGNOFF PASS, 28 checks
+   * - ``crb_chan-eco``
+     - 3
+     - 08:42 to 09:42
+     - SIGNOFF PASS, 29 checks
+
+The top ECO's run passed at its first attempt under this ``make release``, beside both partition runs. Sampled once a minute, the load average stood between 5.8 and 17.2 on 15 cores and the memory in use reached 35 GB; beside the three runs there were, for part of the time, a mutant run of two jobs and a trial of the top's clock tree at three threads.

@@ -80,7 +80,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 ## Open items
 
 - Release 1.1 is in progress and not signed off. Its RTL and outline are frozen, and one `make signoff` of a single commit, both levels and both ECOs with `--record`, then `make release`, has not run. Measured so far on the RTL of 1.1: the locked top-level testbench passes 13 of 13 runs at 1000 hits and 1000 allocations per 1000 cycles, hit latency 4 cycles, chunk move 128 cycles (run of commit 51c76c5); top coverage 99.3% of lines and 98.1% of branches; top mutants 27 of 30 and 17 of 20 with the queue bench (27 and 16 by the top-level testbench alone); five places a lane miss both goals (chunk move 153 cycles, 833 allocations per 1000 cycles, run record `link_depth`); the partition bench and the partition's view of the locked testbench pass (1000 hits and 1000 allocations per 1000 cycles, chunk move 128 cycles), with partition coverage 99.0% and 97.3%; the partition at the new outline placed at 52.0% and globally routed with no overflow, worst setup -86.6 ps at global route against -74.8 ps in release 1.0 before its setup closure; the top at the new outline placed at 49.6% of its spine, and its clock tree, tried on the placed partition's views and not on the routed ones that the flow reads, failed its legalization after 3,751 hold buffers (run record `outline_1_1`).
-- The cause of the top ECO's `rtl` failure in the first release run of `closure_5` is not established. A time-out under load was tested and not borne out (run record `release_1_0_checks`); the check passed at a similar load, and on the closure_6 build with `make release` at 2, 2, 3 and 3 jobs.
+- The cause of the top ECO's `rtl` failure in the first release run of `closure_5` is not established. A time-out under load was tested and not borne out, and the check passed alone at a load near 17 (run record `release_1_0_checks`). Running all four release runs at once ran the machine out of memory twice in this record, which `make release` now avoids; whether memory played a part in `closure_5` is not known.
 - The frozen top of release 1.0 meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update. The worst path ends at the tag SRAM's address, whose inputs carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there.
 - `make signoff` took 5 h 02 min in `closure_6`, against the 5 hours that the closure asks. The frozen top's scan shift simulation (21 minutes on one thread) ends its critical path; starting the frozen layout's checks beside the top's sign-off run would take it off that path, and that has not run.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
@@ -120,7 +120,7 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make top-synth` | synthesis of `crb_top` with the partition as a black box |
 | `make signoff` | both levels from RTL to GDS with the setup closure and the hand-off views (`chan-*` and `top-*` stages in `flow/flow.mk`; partition at 12 threads, top at 8), the kit update's ECO of both levels, `signoff run --record` of the four configurations (which writes the run's figures to `runs/signoff.csv`), and the project's checks on the frozen layouts and on the ECO's. About 5 hours |
 | `make signoff RELEASE=1` | the release run: the same, with `signoff run --release` in place of `--record` at each level, which judges by the release bars (nothing may be open, an extra bench counts for no coverage or mutant, and the main figures must lie within 2% of the committed `runs/signoff.csv`). `signoff` refuses `--release` beside `--record`, so the record comes from an earlier `make signoff` of the same flow |
-| `make release` | `signoff run --release` of the four configurations on an existing build, side by side, after `make signoff` in the same checkout |
+| `make release` | `signoff run --release` of the four configurations on an existing build, after `make signoff` in the same checkout: the top ECO beside both partition runs, then the top alone, since the two top runs side by side can exhaust the machine's 47 GB |
 | `make kit-update`, `make check-kit` | the kit update applied to a copy of the installed kit under `build/kit`, and its check against the installed kit (manual Kit update) |
 | `make chan-eco`, `make top-eco`, `make eco-checks` | the kit update's ECO of each level on its frozen database, and the checks of the ECO's layouts (Kit update manual) |
 | `make chan-views`, `make top-views` | the hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode (`chan-eco-views`, `top-eco-views` for the ECO) |
