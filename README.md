@@ -127,6 +127,6 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make checks` | the project's own checks on the final netlists and layouts: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing, bump sources |
 | `make final-images` | pictures of both levels' final layouts, as committed in `runs/` |
 
-CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its last rehearsal in a fresh clone with an empty HOME passed in 24 minutes 44 seconds at commit ff09a3a, beside two sign-off runs of the top; the top's full mutant run (about 20 minutes) is its longest step.
+CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its last rehearsal in a fresh clone with an empty HOME passed in 26 minutes 18 seconds at commit a6e2748 (RTL and outline of release 1.1, with the queue bench), at the lowest priority beside a release run of the top at 8 jobs; the top's full mutant run (about 20 minutes) is its longest step.
 
 `build/` holds every result and is not committed. Each result is rebuilt from the committed files.
