@@ -333,7 +333,7 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
    * - ``release_1_0_checks``
      - ``crb_top``, ECO
      - ``a57807b``, build of ``closure_6``, configuration of ``e6d016e``
-     - sign-off with ``--record``, IR at the bump pads; the four release runs
+     - sign-off with ``--record``, IR at the bump pads; the four release runs, SIGNOFF PASS each (28, 29, 30 and 31 checks)
      - +41.5 ps
      - 0
      - +7.2 ps at FF

@@ -76,5 +76,11 @@ The machine has 47 GB and no swap, and the two top runs together can need about 
      - 3
      - 08:42 to 09:42
      - SIGNOFF PASS, 29 checks
+   * - ``crb_top``, alone after the three
+     - 8
+     - 09:55 to 10:53
+     - SIGNOFF PASS, 30 checks
 
-The top ECO's run passed at its first attempt under this ``make release``, beside both partition runs. Sampled once a minute, the load average stood between 5.8 and 17.2 on 15 cores and the memory in use reached 35 GB; beside the three runs there were, for part of the time, a mutant run of two jobs and a trial of the top's clock tree at three threads.
+All four configurations of release 1.0 pass under the release bars on this build, the lock and the record among their checks, and the top ECO's run passed at its first attempt under this ``make release``, beside both partition runs. Sampled once a minute, the load average stood between 5.8 and 17.2 on 15 cores and the memory in use reached 35 GB; beside the three runs there were, for part of the time, a mutant run of two jobs and a trial of the top's clock tree at three threads.
+
+The top's run had beside it, from 10:09 to 10:35, a rehearsal of ``.ci/run`` at the lowest priority (nice 19), which passed in 26 min 18 s; the load average then reached 18.5 and the memory in use 19 GB.

@@ -80,7 +80,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 ## Open items
 
 - Release 1.1 is in progress and not signed off. Its RTL and outline are frozen, and one `make signoff` of a single commit, both levels and both ECOs with `--record`, then `make release`, has not run. Measured so far on the RTL of 1.1: the locked top-level testbench passes 13 of 13 runs at 1000 hits and 1000 allocations per 1000 cycles, hit latency 4 cycles, chunk move 128 cycles (run of commit 51c76c5); top coverage 99.3% of lines and 98.1% of branches; top mutants 27 of 30 and 17 of 20 with the queue bench (27 and 16 by the top-level testbench alone); five places a lane miss both goals (chunk move 153 cycles, 833 allocations per 1000 cycles, run record `link_depth`); the partition bench and the partition's view of the locked testbench pass (1000 hits and 1000 allocations per 1000 cycles, chunk move 128 cycles), with partition coverage 99.0% and 97.3%; the partition at the new outline placed at 52.0% and globally routed with no overflow, worst setup -86.6 ps at global route against -74.8 ps in release 1.0 before its setup closure; the top at the new outline placed at 49.6% of its spine, and its clock tree, tried on the placed partition's views and not on the routed ones that the flow reads, failed its legalization after 3,751 hold buffers (run record `outline_1_1`).
-- The cause of the top ECO's `rtl` failure in the first release run of `closure_5` is not established. A time-out under load was tested and not borne out, and the check passed alone at a load near 17 (run record `release_1_0_checks`). Running all four release runs at once ran the machine out of memory twice in this record, which `make release` now avoids; whether memory played a part in `closure_5` is not known. `make signoff` still runs the top's sign-off beside the top ECO's, which passed in `closure_5` and `closure_6` but can need about 38 GB at the two runs' peaks.
+- The cause of the top ECO's `rtl` failure in the first release run of `closure_5` is not established. A time-out under load was tested and not borne out, and the check passed alone at a load near 17 (run record `release_1_0_checks`); on the build of `closure_6`, `make release` in its new form then passed all four configurations (28, 29, 30 and 31 checks), the top ECO's at its first attempt. Running all four release runs at once ran the machine out of memory twice in this record, which `make release` now avoids; whether memory played a part in `closure_5` is not known. `make signoff` still runs the top's sign-off beside the top ECO's, which passed in `closure_5` and `closure_6` but can need about 38 GB at the two runs' peaks.
 - The frozen top of release 1.0 meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update. The worst path ends at the tag SRAM's address, whose inputs carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there.
 - `make signoff` took 5 h 02 min in `closure_6`, against the 5 hours that the closure asks. The frozen top's scan shift simulation (21 minutes on one thread) ends its critical path; starting the frozen layout's checks beside the top's sign-off run would take it off that path, and that has not run.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
