@@ -51,7 +51,7 @@ The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, wor
 
 ## Release 1.1 against release 1.0
 
-Main has moved on from release 1.0 toward release 1.1, which cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and closes the block at a smaller outline. Release 1.1 is not signed off; until it is, release 1.0 is the signed-off design and the table below gives its figures. The RTL of 1.1 is frozen with its outline: a die of 570.132 by 229.230 um (130,691 um², 2.49 to 1, against 141,256 um² for 1.0), partitions of 101.412 by 222.750 um, a spine of 144.480 um and plain channels of 4.99 um (flow manual, Outline of release 1.1).
+Main has moved on from release 1.0 toward release 1.1, which cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and closes the block at a smaller outline. Release 1.1 is not signed off; until it is, release 1.0 is the signed-off design, whose figures the Targets table gives. The RTL of 1.1 is frozen with its outline: a die of 570.132 by 229.230 um (130,691 um², 2.49 to 1, against 141,256 um² for 1.0), partitions of 101.412 by 222.750 um, a spine of 144.480 um and plain channels of 4.99 um (flow manual, Outline of release 1.1).
 
 Release 1.0's figures are those of run `closure_6` (commit 3cc1699). Release 1.1's are those measured so far on its frozen RTL and outline; a dash marks a figure that only its `make signoff` will give.
 
