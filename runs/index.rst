@@ -353,12 +353,12 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
    * - ``outline_1_1``
      - ``crb_chan``
      - ``51c76c5``
-     - global route at the outline of release 1.1
-     - -86.6 ps
-     - -2,440 ps
-     - +8.2 ps
+     - detailed route and setup closure at the outline of release 1.1
+     - +7.1 ps
      - 0
-     - \-
+     - +1.9 ps at FF
+     - 0
+     - 1 from the router (M2 spacing at the bitmap SRAM)
      - 54% of the core at global route
    * - ``outline_1_1``
      - ``crb_top``

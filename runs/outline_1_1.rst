@@ -82,6 +82,40 @@ The partition at the new outline was then taken through its clock tree and globa
 
 Release 1.0's partition went from -74.8 ps at global route to +20.9 ps at sign-off through detailed routing and the setup closure by Vt twins. The new outline starts 11.8 ps worse with the same routing resource, so its margin after closure is expected to be smaller; it has not been measured.
 
+The partition was then routed in detail and closed (``make chan-route chan-close`` at 14 threads, 11:01 to 11:31):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    Viol/Layer          M2
+    Metal Spacing        1
+    [INFO FLW-0192] before: setup WNS -90.9 ps, TNS -2205.9 ps at SS, hold WNS 1.9 ps at FF, SLVT 0.00%
+    [INFO FLW-0194] after: setup WNS 7.1 ps, TNS 0.0 ps at SS, hold WNS 1.9 ps at FF, 782 cells to SLVT for setup and 0 for slew, 0 to RVT, SLVT 1.57%
+
+.. list-table:: ``crb_chan`` routed and closed, flow timing on the extracted layout
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``closure_6``)
+     - new outline
+   * - router violations
+     - 0
+     - 1, M2 spacing at ``u_runs/bitmap_rdata[59]``, 13 nm from the west edge of the bitmap SRAM ``u_low`` (33.143 to 33.156, 65.871 to 65.889 um)
+   * - setup before the closure
+     - -68.8 ps, TNS -1,670 ps
+     - -90.9 ps, TNS -2,206 ps
+   * - setup after the closure
+     - +20.9 ps, 687 cells to SLVT in 6 rounds
+     - +7.1 ps, 782 cells to SLVT in 8 rounds, 7 paths still under the 20 ps margin
+   * - hold at FF
+     - +2.3 ps
+     - +1.9 ps
+   * - SLVT share
+     - 1.32%
+     - 1.57%
+
+The partition at the new outline meets setup and hold in the flow's timing, but keeps 7.1 ps where release 1.0 kept 20.9 ps, less than the 20 ps that the closure reserves for the kit update, and its router leaves one spacing fault at a pin of the bitmap SRAM, which now stands at 52.464 um where release 1.0 had it at 48.144 um. Neither the final stage, the views nor sign-off ran on it.
+
 The top at the new outline was taken into its clock tree at 3 threads, on the partition's views written from its placed database, since no routed partition of the new outline existed. The step failed:
 
 ::
@@ -96,4 +130,4 @@ The hold repair after the tree met -104.5 ps at ``u_chan3/ch_cmd_ready`` and cou
 Not run
 -------
 
-No level was routed in detail at the new outline, no sign-off ran on it, and the top's clock tree, hold repair and routing at the shorter die are untried on the views that the flow uses. The integration notes still give release 1.0's outline, pin tables and bump sites.
+Only the partition was routed in detail at the new outline, no sign-off ran on either level, and the top's clock tree, hold repair and routing at the shorter die are untried on the views that the flow uses. The integration notes still give release 1.0's outline, pin tables and bump sites.

@@ -66,7 +66,7 @@ Release 1.0's figures are those of run `closure_6` (commit 3cc1699). Release 1.1
 | partition | 106.218 by 231.390 um, core 24,421 um² | 101.412 by 222.750 um, core 22,439 um² |
 | spine, plain channels | 140.544 um, 9.216 um | 144.480 um, 4.992 um |
 | utilization, partition and spine | 52.3% and 52.6% (final) | 52.0% and 49.6% at placement; derived for 54% and 52% final |
-| partition setup at global route (flow timing) | -74.8 ps | -86.6 ps, no overflow |
+| partition setup at global route, and after routing and closure (flow timing) | -74.8 ps; +20.9 ps, 0 router violations | -86.6 ps, no overflow; +7.1 ps, 1 router violation (run `outline_1_1`) |
 | routed logic cells, power, setup and hold at SS and FF, IR drop, the ECO's figures, CI and `make signoff` time | `closure_6`: 52,777 and 48,529 logic cells, 142.8 mW, see Targets | \- |
 
 ## Releases
@@ -79,7 +79,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- Release 1.1 is in progress and not signed off. Its RTL and outline are frozen, and one `make signoff` of a single commit, both levels and both ECOs with `--record`, then `make release`, has not run. Measured so far on the RTL of 1.1: the locked top-level testbench passes 13 of 13 runs at 1000 hits and 1000 allocations per 1000 cycles, hit latency 4 cycles, chunk move 128 cycles (run of commit 51c76c5); top coverage 99.3% of lines and 98.1% of branches; top mutants 27 of 30 and 17 of 20 with the queue bench (27 and 16 by the top-level testbench alone); five places a lane miss both goals (chunk move 153 cycles, 833 allocations per 1000 cycles, run record `link_depth`); the partition bench and the partition's view of the locked testbench pass (1000 hits and 1000 allocations per 1000 cycles, chunk move 128 cycles), with partition coverage 99.0% and 97.3%; the partition at the new outline placed at 52.0% and globally routed with no overflow, worst setup -86.6 ps at global route against -74.8 ps in release 1.0 before its setup closure; the top at the new outline placed at 49.6% of its spine, and its clock tree, tried on the placed partition's views and not on the routed ones that the flow reads, failed its legalization after 3,751 hold buffers (run record `outline_1_1`).
+- Release 1.1 is in progress and not signed off. Its RTL and outline are frozen, and one `make signoff` of a single commit, both levels and both ECOs with `--record`, then `make release`, has not run. Measured so far on the RTL of 1.1: the locked top-level testbench passes 13 of 13 runs at 1000 hits and 1000 allocations per 1000 cycles, hit latency 4 cycles, chunk move 128 cycles (run of commit 51c76c5); top coverage 99.3% of lines and 98.1% of branches; top mutants 27 of 30 and 17 of 20 with the queue bench (27 and 16 by the top-level testbench alone); five places a lane miss both goals (chunk move 153 cycles, 833 allocations per 1000 cycles, run record `link_depth`); the partition bench and the partition's view of the locked testbench pass (1000 hits and 1000 allocations per 1000 cycles, chunk move 128 cycles), with partition coverage 99.0% and 97.3%; the partition at the new outline placed at 52.0%, globally routed with no overflow, and after detailed routing and its setup closure meets setup by +7.1 ps and hold by +1.9 ps at FF in the flow's timing (release 1.0: +20.9 and +2.3 ps), less than the 20 ps reserve for the kit update, with one M2 spacing fault from the router at a pin of the bitmap SRAM; the top at the new outline placed at 49.6% of its spine, and its clock tree, tried on the placed partition's views and not on the routed ones that the flow reads, failed its legalization after 3,751 hold buffers (run record `outline_1_1`).
 - The cause of the top ECO's `rtl` failure in the first release run of `closure_5` is not established. A time-out under load was tested and not borne out, and the check passed alone at a load near 17 (run record `release_1_0_checks`); on the build of `closure_6`, `make release` in its new form then passed all four configurations (28, 29, 30 and 31 checks), the top ECO's at its first attempt. Running all four release runs at once ran the machine out of memory twice in this record, which `make release` now avoids; whether memory played a part in `closure_5` is not known. `make signoff` still runs the top's sign-off beside the top ECO's, which passed in `closure_5` and `closure_6` but can need about 38 GB at the two runs' peaks.
 - The frozen top of release 1.0 meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update. The worst path ends at the tag SRAM's address, whose inputs carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there.
 - `make signoff` took 5 h 02 min in `closure_6`, against the 5 hours that the closure asks. The frozen top's scan shift simulation (21 minutes on one thread) ends its critical path; starting the frozen layout's checks beside the top's sign-off run would take it off that path, and that has not run.
