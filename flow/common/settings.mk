@@ -61,13 +61,19 @@ export GRT_SLEW_MARGIN = 10
 # setup closure on the routed database
 # Its margin is the flow's repair margin, which stays in reserve for the kit update.
 export CLOSE_SETUP_MARGIN = 20
-export CLOSE_ROUNDS = 8
+# In the partition at the outline of release 1.1 the eighth round still gained 1.1 ps with 7 paths under the
+# margin, so the closure has rounds to spare; it ends early when no path is under the margin.
+export CLOSE_ROUNDS = 16
 export CLOSE_SLVT_SHARE = 20
 export CLOSE_HOLD_GUARD = 15
 export CLOSE_SETUP_GUARD = 40
 export CLOSE_MAX_SLEW = 300
 export CLOSE_MAX_CLOCK_SLEW = 70
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/common/global_route.tcl
+
+# detailed route: M2 kept off the SRAMs' pin edges in the router's session (flow/common/sram_keepout.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_HOME)/flow/common/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_HOME)/flow/common/post_detail_route.tcl
 
 # final report
 export POST_FINAL_REPORT_TCL = $(PROJECT_HOME)/flow/common/final_report.tcl

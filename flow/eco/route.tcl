@@ -44,7 +44,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 413 "$unrouted nets without wires"
 if {$unrouted} {
+  # the flow's M2 keep-out at the SRAMs' pin edges, for this route as for the flow's
+  source flow/common/sram_keepout.tcl
+  sram_keepout_create
   detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  sram_keepout_remove
 }
 
 set stream [open $results/5_1_eco_fill.txt]
