@@ -71,8 +71,10 @@ Settings and hooks
      - ``common/cts.tcl`` or ``crb_top/cts.tcl`` before the tree: the shift clock comes off ``clk`` (the builder stops on two clocks, CTS-0114), the SRAM and partition clock pins come off the net, the clock gates are cloned and stood in for by flops (``common/gate_proxies.tcl``, see Clock gates), the ``scan_en`` fanout is rebuilt as a tree by location, and clock wires are estimated on M5 (M5 and M6 at the top). ``SKIP_CTS_REPAIR_TIMING = 1``, with ``common/post_cts.tcl`` or ``crb_top/post_cts.tcl`` after it: a strong buffer at the clock pin, the gates back on their leaves (``common/gate_leaves.tcl``), each SRAM on the earliest register leaf within 40 um (the partition) or on a BUFx12 of its own beside a nearby leaf buffer (the top), at the top a feed to each partition's clock pin with delay stages that meet the top's mean latency less the partition's own, and delay stages at the root of the top's own tree when the partitions' pins cannot be that early (six in ``closure_1``), the scan chains walked leaf by leaf (``common/scan_by_leaf.tcl``), then the SDC again, setup repair to 20 ps of margin (at most 250 iterations in the partition) and hold repair to 10 ps at both corners with the HB hold cells allowed.
    * - global route
      - ``common/global_route.tcl`` after it (``SKIP_INCREMENTAL_REPAIR = 1``): slew and load repair with a 10% load margin and a slew margin of ``GRT_SLEW_MARGIN`` (10% in the partition, 25% at the top, whose long spine nets came out up to 18% over the limit once extracted), and hold repair, on the routed parasitics. The top first repairs setup there (``crb_top/post_global_route.tcl``).
+   * - detailed route
+     - ``common/pre_detail_route.tcl`` and ``common/post_detail_route.tcl`` around the router (``common/sram_keepout.tcl``): an M2 obstruction 0.072 um wide, two M2 pitches, along the pin edge of each SRAM, which exists only in the router's session. The SRAMs' pins are on M4 over an obstruction that covers M1 to M4 of the macro, and the router reaches them from the M3 track just outside the edge. At the outline of release 1.1 it ended an M2 jog of the partition's net ``u_runs/bitmap_rdata[59]`` on that track, 13 nm from the SRAM's M2 obstruction, and no later pass of the 57 moved it (run record ``outline_1_1``). The kit update's ECO keeps the same obstruction whenever it routes.
    * - setup closure
-     - ``common/close_setup.tcl`` (``chan-close``) on the routed and filled database, before the final stage: extraction as in the final report, then the cells of every path under ``CLOSE_SETUP_MARGIN`` (20 ps, the flow's repair margin, kept in reserve for the kit update) of setup slack at SS take their SLVT twin, in up to ``CLOSE_ROUNDS`` rounds and under ``CLOSE_SLVT_SHARE`` (20%) of the cells. Flops, clock cells and gates of four or more inputs keep their Vt, since the kit update withdraws the x1 SLVT flops and the SLVT complex gates. The twins have the same footprint and pins, so no wire moves. The procedures of the twins stand in ``common/vt_twins.tcl``, which the kit update's ECO uses too (Kit update manual, ECO). This stage and the later ones read the SLVT views (``ASAP7_USE_VT = LVT RVT SLVT``).
+     - ``common/close_setup.tcl`` (``chan-close``) on the routed and filled database, before the final stage: extraction as in the final report, then the cells of every path under ``CLOSE_SETUP_MARGIN`` (20 ps, the flow's repair margin, kept in reserve for the kit update) of setup slack at SS take their SLVT twin, in up to ``CLOSE_ROUNDS`` (16) rounds; at the outline of release 1.1 the partition's eighth round still gained 1.1 ps with seven paths under the margin, where eight rounds had been the limit and under ``CLOSE_SLVT_SHARE`` (20%) of the cells. Flops, clock cells and gates of four or more inputs keep their Vt, since the kit update withdraws the x1 SLVT flops and the SLVT complex gates. The twins have the same footprint and pins, so no wire moves. The procedures of the twins stand in ``common/vt_twins.tcl``, which the kit update's ECO uses too (Kit update manual, ECO). This stage and the later ones read the SLVT views (``ASAP7_USE_VT = LVT RVT SLVT``).
    * - all
      - ``CORNERS = slow fast`` with the SS and FF libraries of both Vt flavours, the SRAMs' typical view in both, and at the top the partition's model of each corner
 
