@@ -14,13 +14,14 @@ TOP_ECO_FINAL = $(TOP_ECO_RESULTS)/6_final.odb
 TOP_ECO_VIEWS = $(TOP_ECO_WORK)/views
 
 # repair settings; the frozen flow's cell list, and every flavour but the withdrawn cells
-# The Vt twins (flow/common/vt_twins.tcl) take the frozen closure's guards and limits, at 15 ps of setup margin.
+# The Vt twins (flow/common/vt_twins.tcl) take the frozen closure's guards and limits, at 15 ps of setup margin,
+# in up to 16 rounds as the closure (on the partition of release 1.1 the eighth round still gained 0.9 ps).
 ECO_RVT_SLACK ?= 100
 ECO_SETUP_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 0
 ECO_HOLD_GUARD ?= 15
 ECO_SETUP_GUARD ?= 40
-ECO_ROUNDS ?= 8
+ECO_ROUNDS ?= 16
 ECO_SLVT_SHARE ?= 20
 ECO_MAX_SLEW ?= 300
 ECO_MAX_CLOCK_SLEW ?= 70
@@ -50,6 +51,17 @@ define eco_route
 	echo "eco route: still a pin without access point after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 endef
 ECO_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Vt twins on the routed layout (flow/eco/twins_routed.tcl), on the parasitics that figures.tcl extracts from
+# it with the updated rules, in a session of its own. $(1) is the level's environment, $(2) its results
+# folder, $(3) its log folder.
+define eco_routed_twins
+	rm -f $(2)/6_1_routed.spef
+	$(1) ECO_START=$(2)/6_1_fill.odb ECO_SPEF=$(2)/6_1_routed.spef ECO_STAGE=routed \
+	  $(ECO_OPENROAD) -log $(3)/6_1_routed.log flow/eco/figures.tcl
+	$(1) ECO_START=$(2)/6_1_fill.odb ECO_SPEF=$(2)/6_1_routed.spef \
+	  $(ECO_OPENROAD) -log $(3)/6_1_twins.log flow/eco/twins_routed.tcl
+endef
 
 CHAN_ECO_ENV = $(ECO_ENV) ECO_SDC=constraints/crb_chan_flow.sdc ECO_RESULTS=$(CHAN_ECO_RESULTS) \
 	ECO_REPORTS=$(CHAN_ECO_REPORTS) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_PLACEMENT_ARGS= \
@@ -85,6 +97,7 @@ chan-eco: $(KIT_WITHDRAWN)
 	  $(ECO_OPENROAD) -log $(CHAN_ECO_LOGS)/6_0_start.log flow/eco/figures.tcl
 	$(CHAN_ECO_ENV) ECO_START=$(CHAN_FINAL) $(ECO_OPENROAD) -log $(CHAN_ECO_LOGS)/6_0_eco.log flow/eco/eco.tcl
 	$(call eco_route,$(CHAN_ECO_ENV),$(CHAN_ECO_LOGS))
+	$(call eco_routed_twins,$(CHAN_ECO_ENV),$(CHAN_ECO_RESULTS),$(CHAN_ECO_LOGS))
 	$(CHAN_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 	$(CHAN_ECO_ENV) ECO_START=$(CHAN_ECO_FINAL) ECO_SPEF=$(CHAN_ECO_RESULTS)/6_final.spef ECO_STAGE=final \
 	  $(ECO_OPENROAD) -log $(CHAN_ECO_LOGS)/6_4_final.log flow/eco/figures.tcl
@@ -105,6 +118,7 @@ top-eco: $(KIT_WITHDRAWN)
 	  $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_0_start.log flow/eco/figures.tcl
 	$(TOP_ECO_ENV) ECO_START=$(TOP_FINAL) $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_0_eco.log flow/eco/eco.tcl
 	$(call eco_route,$(TOP_ECO_ENV),$(TOP_ECO_LOGS))
+	$(call eco_routed_twins,$(TOP_ECO_ENV),$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS))
 	$(TOP_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 	$(TOP_ECO_ENV) ECO_START=$(TOP_ECO_FINAL) ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_STAGE=final \
 	  $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_4_final.log flow/eco/figures.tcl

@@ -5,7 +5,8 @@ usage: eco_table.py LEVEL FROZEN_REPORT ECO_REPORT ECO_LOGS [LEVEL FROZEN_REPORT
 
 FROZEN_REPORT and ECO_REPORT are the report.json of the sign-off runs of the frozen design and of its ECO.
 ECO_LOGS is the ECO's log folder: 6_0_start.log gives the frozen layout timed with the updated kit (the
-flow's own timing, flow/eco/figures.tcl), 6_0_eco.log the Vt twins, 6_4_final.log the withdrawn cells left
+flow's own timing, flow/eco/figures.tcl), 6_0_eco.log the Vt twins, 6_1_twins.log the Vt twins on the routed
+layout (flow/eco/twins_routed.tcl), 6_4_final.log the withdrawn cells left
 in the result, and the stamps that eco.mk writes the run time. A figure that a report or log does not hold stops the script, so no cell is left blank.
 """
 import json
@@ -104,13 +105,13 @@ def flow_figures(log, stage):
     return found
 
 
-def twins(log):
+def twins(log, label="Vt twins"):
     for line in log_lines(log):
-        match = re.search(r"Vt twins: (\d+) to SLVT for setup, (\d+) for slew, (\d+) clock drivers to SLVT, "
+        match = re.search(re.escape(label) + r": (\d+) to SLVT for setup, (\d+) for slew, (\d+) clock drivers to SLVT, "
                           r"(\d+) to RVT for hold, SLVT ([0-9.]+)%", line)
         if match:
             return [int(match.group(i)) for i in range(1, 5)] + [float(match.group(5))]
-    fail(f"{log} has no Vt twin line")
+    fail(f"{log} has no line of {label}")
 
 
 def run_minutes(logs):
@@ -134,7 +135,9 @@ def rows(level, frozen_path, eco_path, logs):
     eco = load(eco_path)
     start = flow_figures(os.path.join(logs, "6_0_start.log"), "start")
     final = flow_figures(os.path.join(logs, "6_4_final.log"), "final")
-    setup_twins, slew_twins, clock_twins, hold_twins, slvt = twins(os.path.join(logs, "6_0_eco.log"))
+    setup_twins, slew_twins, clock_twins, hold_twins, _ = twins(os.path.join(logs, "6_0_eco.log"))
+    routed_twins = twins(os.path.join(logs, "6_1_twins.log"), "Vt twins on the routed layout")
+    slvt = routed_twins[4]
     frozen_drop = ir_drop(frozen, frozen_path)
     eco_drop = ir_drop(eco, eco_path)
     changes = {name: check_figure(eco, "frozen", name, eco_path)
@@ -158,6 +161,7 @@ def rows(level, frozen_path, eco_path, logs):
         ("nets rerouted", "\\-", "\\-", str(changes["nets_rerouted"])),
         ("Vt twins: SLVT for setup, for slew, clock drivers, RVT for hold", "\\-", "\\-",
          f"{setup_twins}, {slew_twins}, {clock_twins}, {hold_twins}"),
+        ("Vt twins on the routed layout, the same four", "\\-", "\\-", ", ".join(str(n) for n in routed_twins[:4])),
         ("banned instances", "\\-", str(start["banned"]), str(final["banned"])),
         ("SLVT share (flow count)", "\\-", "\\-", f"{slvt:.2f}%"),
         ("ECO run time", "\\-", "\\-", run_minutes(logs)),
