@@ -371,6 +371,26 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - \-
      - 49.6% of the spine of 144.480 um, die 130,691 um²
 
+   * - ``closure_7``
+     - ``crb_chan``
+     - ``51c76c5``, flow of ``5694e63``, one ``make signoff``
+     - GDS, views, sign-off with ``--record`` (PASS, lock not reached) and ``--release`` (PASS); ECO sign-off FAIL, setup -6.8 ps
+     - +16.3 ps
+     - 0
+     - +1.9 ps at FF
+     - 0
+     - 0 from the router
+     - 54.1%
+   * - ``closure_7``
+     - ``crb_top``
+     - ``51c76c5``, flow of ``5694e63``, one ``make signoff``
+     - GDS, views, sign-off with ``--record`` (PASS); ECO sign-off FAIL by the partition's ECO alone
+     - +27.7 ps
+     - 0
+     - +5.3 ps at FF
+     - 0
+     - 0 from the router
+     - 52.0% of the spine of 144.480 um, die 130,691 um²
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -400,3 +420,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    release_1_0_checks
    link_depth
    outline_1_1
+   closure_7

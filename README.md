@@ -53,21 +53,34 @@ The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, wor
 
 Main has moved on from release 1.0 toward release 1.1, which cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and closes the block at a smaller outline. Release 1.1 is not signed off; until it is, release 1.0 is the signed-off design, whose figures the Targets table gives. The RTL of 1.1 is frozen with its outline: a die of 570.132 by 229.230 um (130,691 um², 2.49 to 1, against 141,256 um² for 1.0), partitions of 101.412 by 222.750 um, a spine of 144.480 um and plain channels of 4.99 um (flow manual, Outline of release 1.1).
 
-Release 1.0's figures are those of run `closure_6` (commit 3cc1699). Release 1.1's are those measured so far on its frozen RTL and outline; a dash marks a figure that only its `make signoff` will give.
+Its first `make signoff` (run `closure_7`, commit 5694e63, 4 h 28 min) gave SIGNOFF PASS at `crb_chan` and `crb_top` with `--record`, and at `crb_chan` under the release bars, and every project check on the frozen layouts passed. The partition's ECO failed sign-off by 6.8 ps of setup at SS at 5 endpoints: its repair, judged on the global-route estimate, read +15.2 ps and the routed layout -6.8 ps. The top's ECO failed only through that partition (`levels`). The ECO now runs its Vt twins again on the routed and extracted layout (commit 86e16a4), which took this run's routed partition ECO to +9.5 ps in the ECO's own timing; the next `make signoff` is to show it in sign-off.
 
-| figure | release 1.0 | release 1.1 so far |
+Release 1.0's figures are those of run `closure_6` (commit 3cc1699), release 1.1's those of run `closure_7` (commit 5694e63) unless the cell names another run. `closure_7` is not a release run: its ECO figures of the partition are those of a failed sign-off.
+
+| figure | release 1.0 | release 1.1 (`closure_7` unless named) |
 | --- | --- | --- |
 | link places a lane, credits a sender | 8 | 6 (run `link_depth`: 5 places miss both goals) |
-| cells after synthesis, partition and top's own | 45,087 and 40,362 | 42,219 and 38,646 (commit 51c76c5) |
+| cells after synthesis, partition and top's own | 45,087 and 40,362 | 42,219 and 38,646 |
 | flops after synthesis, block | 59,034 | 53,052 (-10.1%) |
 | cells after synthesis, block | 220,710 | 207,522 (-6.0%) |
-| placed area, partition and top's own (SRAMs included) | 12,269 and 17,135 um² | 11,657 and 16,782 um² at the new outline (run `outline_1_1`) |
+| routed logic cells, partition and top; block | 52,777 and 48,529; 259,637 | 50,091 and 46,860; 247,224 (-4.8%) |
+| placed instances of the block (SRAMs, partitions and taps counted); without taps | 270,859; 241,846 | 256,827; 229,716 (-5.0%) |
 | die | 593.838 by 237.870 um, 141,256 um² | 570.132 by 229.230 um, 130,691 um² (-7.5%) |
-| partition | 106.218 by 231.390 um, core 24,421 um² | 101.412 by 222.750 um, core 22,439 um² |
-| spine, plain channels | 140.544 um, 9.216 um | 144.480 um, 4.992 um |
-| utilization, partition and spine | 52.3% and 52.6% (final) | 52.0% and 49.6% at placement; derived for 54% and 52% final |
-| partition setup at global route, and after routing and closure (flow timing) | -74.8 ps; +20.9 ps, 0 router violations | -86.6 ps, no overflow; +7.1 ps, 1 router violation (run `outline_1_1`) |
-| routed logic cells, power, setup and hold at SS and FF, IR drop, the ECO's figures, CI and `make signoff` time | `closure_6`: 52,777 and 48,529 logic cells, 142.8 mW, see Targets | \- |
+| core of the top; partition | 140,833 um²; 106.218 by 231.390 um, core 24,421 um² | 130,285 um²; 101.412 by 222.750 um, core 22,439 um² |
+| spine, plain channels | 140.544 um, 9.216 um | 144.480 um, 5.00 um |
+| utilization, partition and spine (project's checks) | 52.3% and 52.6% | 54.1% and 52.0% |
+| power at the workload, block (SS) | 142.76 mW: clock 3.72, leakage 1.45, SRAMs 133.78 | 141.05 mW: clock 3.64, leakage 1.42, SRAMs 132.28 |
+| setup at SS, partition and top | +20.9 and +8.9 ps | +16.3 and +27.7 ps |
+| hold at FF, partition and top | +2.3 and +7.0 ps | +1.9 and +5.3 ps |
+| hold at SS, partition and top | +10.4 and +24.1 ps | +19.8 and +24.8 ps |
+| IR drop VDD and VSS, partition; top at the bump pads | 0.34%, 0.34%; 1.42%, 1.59% | 0.34%, 0.33%; 1.41%, 1.60% |
+| clock slew at TT and port skew, partition; top | 48.4, 19.5 ps; 50.3, 33.8 ps | 47.3, 19.3 ps; 50.0, 34.6 ps |
+| flat timing, both modes at SS and FF | met (setup +8.9, hold +2.3 ps at FF) | met (setup +16.3, hold +1.9 ps at FF) |
+| ECO of the partition: setup at SS, hold at FF; cells added, resized, moved | +16.8 ps, +3.3 ps; 0, 126, 0 | **-6.8 ps at 5 endpoints, SIGNOFF FAIL**, +2.3 ps; 6, 240, 4 |
+| ECO of the top: setup at SS, hold at FF; cells resized | +41.5 ps, +7.2 ps; 87 | +15.8 ps, +6.2 ps; 25 (SIGNOFF FAIL by `levels` alone) |
+| ECO run time, partition and top | 26 and 24 min | 62 and 12 min |
+| CI (`.ci/run` in a fresh clone, empty HOME) | 26 min 18 s at a6e2748 | 25 min 11 s at 5694e63, at the lowest priority beside the partition's detailed route |
+| `make signoff` | 5 h 02 min | 4 h 28 min, failed at the partition's ECO |
 
 ## Releases
 
@@ -79,10 +92,14 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- Release 1.1 is in progress and not signed off. Its RTL and outline are frozen, and one `make signoff` of a single commit, both levels and both ECOs with `--record`, then `make release`, has not run. Measured so far on the RTL of 1.1: the locked top-level testbench passes 13 of 13 runs at 1000 hits and 1000 allocations per 1000 cycles, hit latency 4 cycles, chunk move 128 cycles (run of commit 51c76c5); top coverage 99.3% of lines and 98.1% of branches; top mutants 27 of 30 and 17 of 20 with the queue bench (27 and 16 by the top-level testbench alone); five places a lane miss both goals (chunk move 153 cycles, 833 allocations per 1000 cycles, run record `link_depth`); the partition bench and the partition's view of the locked testbench pass (1000 hits and 1000 allocations per 1000 cycles, chunk move 128 cycles), with partition coverage 99.0% and 97.3%; the partition at the new outline placed at 52.0%, globally routed with no overflow, and after detailed routing and its setup closure meets setup by +7.1 ps and hold by +1.9 ps at FF in the flow's timing (release 1.0: +20.9 and +2.3 ps), less than the 20 ps reserve for the kit update, with one M2 spacing fault from the router at a pin of the bitmap SRAM; the top at the new outline placed at 49.6% of its spine, and its clock tree, tried on the placed partition's views and not on the routed ones that the flow reads, failed its legalization after 3,751 hold buffers (run record `outline_1_1`).
+- Release 1.1 is not signed off. Its first `make signoff` (run `closure_7`, commit 5694e63) passed both frozen levels and every project check on their layouts, but the partition's ECO failed sign-off by 6.8 ps of setup at SS at 5 endpoints, and with it the top's ECO (`levels`) and the flat timing of the ECO's layouts. The fix (commit 86e16a4, Vt twins on the routed ECO layout) took the failed layout to +9.5 ps in the ECO's own timing, and has not yet run through sign-off. Release 1.1 needs one more `make signoff` of one commit, then `make release` on its build.
+- In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock.
+- The partition of release 1.1 keeps 16.3 ps of setup at SS after its closure, less than the 20 ps that the closure keeps in reserve for the kit update (release 1.0: 20.9 ps). The new outline starts 22 ps worse before the closure (-91.2 against -68.8 ps), and 16 rounds of Vt twins recover all but 4.6 ps; the kit update cost 2.4 ps of it before the ECO's twins.
+- The top's clock tree repair at the outline of release 1.1 inserted 2,350 hold buffers (334 in release 1.0), nearly all at the inputs of the lookup's data SRAMs; the cause has not been established (run record `closure_7`).
+- The router's M2 fault at the bitmap SRAM's pin in the trial of `outline_1_1` did not recur in `closure_7`, with the M2 keep-out at the SRAMs' pin edges (flow manual, Settings and hooks); that run routed at 12 threads and the trial at 14, so it does not separate the keep-out's effect from the thread count.
 - The cause of the top ECO's `rtl` failure in the first release run of `closure_5` is not established. A time-out under load was tested and not borne out, and the check passed alone at a load near 17 (run record `release_1_0_checks`); on the build of `closure_6`, `make release` in its new form then passed all four configurations (28, 29, 30 and 31 checks), the top ECO's at its first attempt. Running all four release runs at once ran the machine out of memory twice in this record, which `make release` now avoids; whether memory played a part in `closure_5` is not known. `make signoff` still runs the top's sign-off beside the top ECO's, which passed in `closure_5` and `closure_6` but can need about 38 GB at the two runs' peaks.
-- The frozen top of release 1.0 meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update. The worst path ends at the tag SRAM's address, whose inputs carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there.
-- `make signoff` took 5 h 02 min in `closure_6`, against the 5 hours that the closure asks. The frozen top's scan shift simulation (21 minutes on one thread) ends its critical path; starting the frozen layout's checks beside the top's sign-off run would take it off that path, and that has not run.
+- The frozen top of release 1.0 meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update. The worst path ends at the tag SRAM's address, whose inputs carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there. At the outline of release 1.1 the frozen top keeps +27.7 ps (`closure_7`).
+- `make signoff` took 5 h 02 min in `closure_6`, against the 5 hours that the closure asks, and 4 h 28 min in `closure_7` at the smaller outline (which failed at the partition's ECO, so no release run followed). The frozen top's scan shift simulation (21 minutes on one thread) ends its critical path; starting the frozen layout's checks beside the top's sign-off run would take it off that path, and that has not run.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
 - Mutants of release 1.0: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). Under the release bars, where extra benches count for nothing, the partition reached 29 of 30 and 17 of 20 (bars 26 and 14).
 - Mutants of release 1.1 so far: the six-place links left two new survivors that the top-level testbench caught in 1.0, each now caught by a better test of an extra bench (mutant 92 of the top by the queue bench's `extent_rows`, mutant 98 of the partition by the partition bench). With them the top reaches 27 of 30 and 17 of 20 and the partition 30 of 30 and 19 of 20, the survivors being those of release 1.0; by the top-level testbench alone, as under the release bars, 27 and 16 at the top and 28 and 16 in the partition. Both new tests hit a window of one cycle that the current link and decoder timing gives, and would pass without reaching it if that timing changed.
@@ -127,6 +144,6 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make checks` | the project's own checks on the final netlists and layouts: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing, bump sources |
 | `make final-images` | pictures of both levels' final layouts, as committed in `runs/` |
 
-CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its last rehearsal in a fresh clone with an empty HOME passed in 26 minutes 18 seconds at commit a6e2748 (RTL and outline of release 1.1, with the queue bench), at the lowest priority beside a release run of the top at 8 jobs; the top's full mutant run (about 20 minutes) is its longest step.
+CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its last rehearsal in a fresh clone with an empty HOME passed in 25 minutes 11 seconds at commit 5694e63 (RTL, outline and flow of release 1.1's first `make signoff`), at the lowest priority beside that run's partition route at 12 threads; the top's full mutant run (about 18 minutes) is its longest step.
 
 `build/` holds every result and is not committed. Each result is rebuilt from the committed files.
