@@ -182,7 +182,7 @@ The frozen layouts
 
 The partition's setup closure ran 16 rounds: -91.2 ps and -2,216 ps of TNS before, +16.3 ps after with 781 cells to SLVT, and four paths still under the 20 ps margin (trial: +7.1 ps after 8 rounds). Release 1.0 kept +20.9 ps; the new outline starts 22 ps worse before the closure (-91.2 against -68.8 ps), and the closure recovers all but 4.6 ps of that. The partition therefore keeps 16.3 ps, not the 20 ps reserve, for the kit update; the kit update cost it 2.4 ps before the twins.
 
-The top's clock tree repair inserted 2,350 hold buffers (334 in ``closure_6``), nearly all at the write data and address inputs of the lookup's data SRAMs (2,973 endpoints under the flow's hold margin after the tree, worst -68.3 ps at ``u_lookup/u_pipe/g_way[3].u_data/u_macro/wd_in[66]``), and the repair at global route 178 more (465). At global route the top met setup by 26.4 ps and hold by 8.9 ps in the flow's timing. After detailed routing the closure gave no setup twin (setup +27.7 ps) and 5 RVT twins for hold, which left -1.8 ps at FF under the flow SDC's extra hold uncertainty (20 ps at the SRAM clock pins, 30 ps behind partition outputs; flow manual, Constraints); sign-off, which keeps 8 ps, gave +5.3 ps at FF. Why the tree's repair met so many more SRAM hold misses at this outline than at release 1.0's has not been established.
+The top's clock tree repair inserted 2,350 hold buffers (334 in ``closure_6``), nearly all at the write data and address inputs of the lookup's data SRAMs (2,973 endpoints under the flow's hold margin after the tree, worst -68.3 ps at ``u_lookup/u_pipe/g_way[3].u_data/u_macro/wd_in[66]``), and the repair at global route 178 more (465). At global route the top met setup by 26.4 ps and hold by 8.9 ps in the flow's timing. After detailed routing the closure gave no setup twin (setup +27.7 ps) and 5 RVT twins for hold, which left -1.8 ps at FF under the flow SDC's extra hold uncertainty (20 ps at the SRAM clock pins, 30 ps behind partition outputs; flow manual, Constraints); sign-off, which keeps 8 ps, gave +5.3 ps at FF. The clock reports of the tree (``4_2_clock_report.log``) show why the tree's repair met so many more SRAM hold misses: the five lookup SRAMs' clock pins arrive 83 to 85 ps after the mean arrival of the top's registers at SS (508 against 424 ps), where release 1.0's arrived 21 to 37 ps after it, and the move buffer's SRAMs 6 ps after it (13 ps in 1.0). ``flow/crb_top/post_cts.tcl`` hangs each SRAM clock pin on a buffer of its own beside the leaf driver of its nearest register, and at this outline those leaves (``clkbuf_leaf_62`` and ``clkbuf_leaf_76`` of the tree) lie on late branches, while the registers that launch the SRAMs' inputs are clocked near the mean; the SRAMs' 50 ps hold time comes on top. After routing the lookup SRAMs stood 91 to 93 ps after the mean at SS (``6_3_clock_report.log``). The rule has not been changed: the frozen top meets hold at FF by 5.3 ps in sign-off with these buffers, and a new rule would want a run of the top's tree of its own.
 
 Project checks on the frozen layouts: scan shift (6 chains of 10,333 flops in the partition, the longest 1,723; 32 chains of 52,832 registers at the top; each shifts 256 bits through in exactly its length), four-state (15 and 24 control outputs, none unknown), SLVT share (1.6% and 0.0%), utilization (54.1% of the partition's core; 52.0% of the spine of 144.480 um), channels (5.00 um), pin order (2,687 south pins), bump sources on the built grid (2,400 VSS and 2,200 VDD sources), flat timing in both modes at SS and FF (functional setup +16.3 ps, hold +19.8 ps at SS and +1.9 ps at FF, the partition's own paths). On the ECO's layouts the same checks pass, with no withdrawn instance (92 withdrawn cells; 0 of 50,097 and of 46,860 logic cells), the macros where the frozen databases hold them (4 and 11) and the kit copy, except flat timing at SS as above.
 

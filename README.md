@@ -95,7 +95,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 - Release 1.1 is not signed off. Its first `make signoff` (run `closure_7`, commit 5694e63) passed both frozen levels and every project check on their layouts, but the partition's ECO failed sign-off by 6.8 ps of setup at SS at 5 endpoints, and with it the top's ECO (`levels`) and the flat timing of the ECO's layouts. The fix (commit 86e16a4, Vt twins on the routed ECO layout) took the failed layout to +9.5 ps in the ECO's own timing, and has not yet run through sign-off. Release 1.1 needs one more `make signoff` of one commit, then `make release` on its build.
 - In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock.
 - The partition of release 1.1 keeps 16.3 ps of setup at SS after its closure, less than the 20 ps that the closure keeps in reserve for the kit update (release 1.0: 20.9 ps). The new outline starts 22 ps worse before the closure (-91.2 against -68.8 ps), and 16 rounds of Vt twins recover all but 4.6 ps; the kit update cost 2.4 ps of it before the ECO's twins.
-- The top's clock tree repair at the outline of release 1.1 inserted 2,350 hold buffers (334 in release 1.0), nearly all at the inputs of the lookup's data SRAMs; the cause has not been established (run record `closure_7`).
+- The top's clock tree repair at the outline of release 1.1 inserted 2,350 hold buffers (334 in release 1.0), nearly all at the inputs of the lookup's SRAMs. Their clock pins arrive 83 to 85 ps after the mean of the top's registers after the tree (21 to 37 ps in release 1.0), because the flow hangs each SRAM beside the leaf driver of its nearest register, and at this outline those leaves are on late branches of the tree (run record `closure_7`). The rule is unchanged in 1.1; choosing the leaf by its arrival would save most of these buffers and has not been tried.
 - The router's M2 fault at the bitmap SRAM's pin in the trial of `outline_1_1` did not recur in `closure_7`, with the M2 keep-out at the SRAMs' pin edges (flow manual, Settings and hooks); that run routed at 12 threads and the trial at 14, so it does not separate the keep-out's effect from the thread count.
 - The cause of the top ECO's `rtl` failure in the first release run of `closure_5` is not established. A time-out under load was tested and not borne out, and the check passed alone at a load near 17 (run record `release_1_0_checks`); on the build of `closure_6`, `make release` in its new form then passed all four configurations (28, 29, 30 and 31 checks), the top ECO's at its first attempt. Running all four release runs at once ran the machine out of memory twice in this record, which `make release` now avoids; whether memory played a part in `closure_5` is not known. `make signoff` still runs the top's sign-off beside the top ECO's, which passed in `closure_5` and `closure_6` but can need about 38 GB at the two runs' peaks.
 - The frozen top of release 1.0 meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update. The worst path ends at the tag SRAM's address, whose inputs carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there. At the outline of release 1.1 the frozen top keeps +27.7 ps (`closure_7`).
