@@ -145,7 +145,7 @@ The only clock is ``clk``, at 1.25 ns in functional mode and 10 ns in scan shift
 Size
 ----
 
-The requirements estimated 25,000 instances for each partition and 16,000 for the top's own logic, about 116,000 for the block as placed. The measured design is more than twice that, and the plan takes the measured size. The table gives the figures of run ``first_pass`` (partition RTL of ``c61bfaa``, top RTL of ``31c9516``, ``SEARCH_WIDTH`` at 128) and of release 1.0 as built by run ``closure_6`` (RTL of ``a57807b``). The sign-off limits plan 50,000 cells for the partition and 32,000 for the top's own logic, and both levels pass the size check against them.
+The requirements estimated 25,000 instances for each partition and 16,000 for the top's own logic, about 116,000 for the block as placed. The measured design is more than twice that, and the plan takes the measured size. The table gives the figures of run ``first_pass`` (partition RTL of ``c61bfaa``, top RTL of ``31c9516``, ``SEARCH_WIDTH`` at 128), of release 1.0 as built by run ``closure_6`` (RTL of ``a57807b``), and of the RTL of release 1.1 at its outline as built by run ``closure_7`` (RTL of ``51c76c5``; its frozen layouts passed sign-off, its partition ECO did not). The sign-off limits plan 50,000 cells for the partition and 32,000 for the top's own logic, and both levels pass the size check against them.
 
 .. list-table:: Size by level
    :header-rows: 1
@@ -174,6 +174,14 @@ The requirements estimated 25,000 instances for each partition and 16,000 for th
      - 53,700
      - 3,920
      - 52,777
+   * - ``crb_chan``
+     - ``closure_7`` (1.1)
+     - 25,000
+     - 42,219
+     - 10,333
+     - 50,697
+     - 3,546
+     - 50,091
    * - ``crb_top``, own logic
      - ``first_pass``
      - 16,000
@@ -190,6 +198,14 @@ The requirements estimated 25,000 instances for each partition and 16,000 for th
      - 56,059
      - 13,333
      - 48,529
+   * - ``crb_top``, own logic
+     - ``closure_7`` (1.1)
+     - 16,000
+     - 38,646
+     - 11,720
+     - 54,039
+     - 12,927
+     - 46,860
    * - block, four partitions and the top
      - ``first_pass``
      - 116,000
@@ -206,8 +222,16 @@ The requirements estimated 25,000 instances for each partition and 16,000 for th
      - 270,859
      - 29,013
      - 259,637
+   * - block, four partitions and the top
+     - ``closure_7`` (1.1)
+     - 116,000
+     - 207,522
+     - 53,052
+     - 256,827
+     - 27,111
+     - 247,224
 
-Cells after synthesis leave out the SRAMs and the partitions. Placed instances are counted on the placed database (``3_place.odb``) and include the SRAMs (four in a partition, seven at the top) and the tap and end cap cells, whose rows the partitions and SRAMs cut into many segments. No fill or decap cell exists at that stage, because both are inserted after routing. Without taps the block of ``closure_6`` has 241,846 placed instances, the figure that compares with the estimate. Logic cells routed leave out SRAMs, taps, fill and decap cells (52,777 logic cells, 4 SRAMs, 3,920 taps, 31,683 fill and 46,309 decap cells in the final partition of ``closure_6``; 48,529, 7, 13,333, 32,951 and 66,558 at the top). The ``closure_6`` figures come from ``flow/common/unit_sizes.py`` on the synthesized netlists and ``flow/common/size_report.tcl`` on the databases. In ``first_pass`` the top's floorplan step removed 650 cells without loads, 282 of them flops, so 12,221 of the top's flops reached the layout, and from placement to route the clock trees, hold repair and the repair after global route added the rest, among them 8,372 hold buffers in the partition after its clock tree. By ``closure_6`` the partition's clock gates and tree took that to 1,562 hold buffers (run record ``closure_1``), so its routed logic is 13.5% smaller than in ``first_pass``.
+Cells after synthesis leave out the SRAMs and the partitions. Placed instances are counted on the placed database (``3_place.odb``) and include the SRAMs (four in a partition, seven at the top) and the tap and end cap cells, whose rows the partitions and SRAMs cut into many segments. No fill or decap cell exists at that stage, because both are inserted after routing. Without taps the block of ``closure_6`` has 241,846 placed instances, the figure that compares with the estimate, and that of ``closure_7`` 229,716. Logic cells routed leave out SRAMs, taps, fill and decap cells (52,777 logic cells, 4 SRAMs, 3,920 taps, 31,683 fill and 46,309 decap cells in the final partition of ``closure_6``; 48,529, 7, 13,333, 32,951 and 66,558 at the top). In the final partition of ``closure_7`` there are 50,091 logic cells, 4 SRAMs, 3,546 taps, 29,878 fill and 40,912 decap cells, and at its top 46,860, 7, 12,927, 32,661 and 59,632. The ``closure_6`` and ``closure_7`` figures come from ``flow/common/unit_sizes.py`` on the synthesized netlists and ``flow/common/size_report.tcl`` on the databases. In ``first_pass`` the top's floorplan step removed 650 cells without loads, 282 of them flops, so 12,221 of the top's flops reached the layout, and from placement to route the clock trees, hold repair and the repair after global route added the rest, among them 8,372 hold buffers in the partition after its clock tree. By ``closure_6`` the partition's clock gates and tree took that to 1,562 hold buffers (run record ``closure_1``), so its routed logic is 13.5% smaller than in ``first_pass``.
 
 .. list-table:: Cells and flops by unit after synthesis, run ``first_pass``
    :header-rows: 1
