@@ -175,7 +175,7 @@ With the updated kit the frozen partition missed setup at SS by 2.4 ps at 2 endp
 
 So the ECO now runs the Vt twins again on the routed and extracted layout, before its final report and GDS (``flow/eco/twins_routed.tcl``, commit ``86e16a4``; Kit update manual, ECO), and both twin steps take up to 16 rounds (``ECO_ROUNDS``). A twin has the footprint and pins of its cell, so this step moves no cell and changes no wire. On the routed ECO layout of this run (a copy of its ``6_1_fill.odb``, extracted again with the updated rules, which reproduced -6.8 ps at 5 endpoints), the step gave 68 SLVT twins in 16 rounds and took setup at SS to +9.5 ps, hold at FF staying at +2.3 ps, SLVT share 2.17%, no withdrawn instance. That is the ECO's own timing; sign-off has not run on the result, and the fix takes effect in the next ``make signoff``.
 
-The ECO of ``86e16a4`` was then tried on this run's frozen partition, in a clone of its own with a copy of the frozen partition and the kit update (ECO 16:25 to 17:04 with the kit update before it from 16:24, views to 17:07, 8 threads, after this run's end but for its last two minutes): the swaps left -2.4 ps at 2 endpoints as before; the twins in 16 rounds took setup to +6.8 ps (239 twins); repair read +15.6 ps on the estimate (45 nets to route again, 109 after the router's DRT-1231 stop at the same scan flop's ``SE`` pin and the second attempt); extracted after that route the layout read +8.0 ps at SS, hold +1.7 ps at FF; the twins on the routed layout gave 41 more and +15.2 ps, hold unchanged, SLVT share 2.18%, no withdrawn instance; the final report read +15.2 ps and +1.7 ps. Its sign-off (``signoff run signoff/crb_chan_eco.toml -j 8``, without ``--record``, from 17:07) passed ``slack`` (36 of 36 items) and every other check that had ended by 17:21 (lock, frozen, design, bench, coverage, gatesim, equivalence, RTL, DRC, LVS, routing, IR, power, clocks and the timing checks); its mutants were still running at the time of this record. The top's ECO of ``86e16a4`` on those partition views (from 17:07, 6 threads) took 25 twins before routing as in this run, routed nothing, read +15.8 ps on its routed layout and so took no twin there; it did not run through sign-off. This trial is not part of any ``make signoff``.
+The ECO of ``86e16a4`` was then tried on this run's frozen partition, in a clone of its own with a copy of the frozen partition and the kit update (ECO 16:25 to 17:04 with the kit update before it from 16:24, views to 17:07, 8 threads, after this run's end but for its last two minutes): the swaps left -2.4 ps at 2 endpoints as before; the twins in 16 rounds took setup to +6.8 ps (239 twins); repair read +15.6 ps on the estimate (45 nets to route again, 109 after the router's DRT-1231 stop at the same scan flop's ``SE`` pin and the second attempt); extracted after that route the layout read +8.0 ps at SS, hold +1.7 ps at FF; the twins on the routed layout gave 41 more and +15.2 ps, hold unchanged, SLVT share 2.18%, no withdrawn instance; the final report read +15.2 ps and +1.7 ps. Its sign-off (``signoff run signoff/crb_chan_eco.toml -j 8``, without ``--record``, from 17:07) ended at 17:33 with SIGNOFF FAIL, 28 checks passed and ``record`` failed. ``slack`` passed (36 of 36 items): setup +15.2 ps at SS, hold +1.7 ps at FF and +20.1 ps at SS; ``[frozen]`` passed with 4 cells added, 311 resized, 4 moved and 111 nets routed again; mutants 28 of 30 and 16 of 20 on the ECO's netlist. ``record`` compares a run that is neither ``--record`` nor ``--release`` with the committed ``runs/signoff.csv``, which is release 1.0's, and 6 of its 18 figures differ from 1.0's by the design's change (die 22,590 against 24,578 um², core, cell area, cells after synthesis, timed endpoints, wire length); in ``make signoff`` the partition ECO's run writes the record instead. The top's ECO of ``86e16a4`` on those partition views (17:07 to 17:22, 6 threads) took 25 twins before routing as in this run, routed nothing, read +15.8 ps on its routed layout and so took no twin there; it did not run through sign-off. This trial is not part of any ``make signoff``.
 
 The top's ECO closed with 25 twins alone (22 for setup, 2 for slew, 1 clock driver), as in release 1.0, and routed nothing.
 

@@ -53,7 +53,7 @@ The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, wor
 
 Main has moved on from release 1.0 toward release 1.1, which cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and closes the block at a smaller outline. Release 1.1 is not signed off; until it is, release 1.0 is the signed-off design, whose figures the Targets table gives. The RTL of 1.1 is frozen with its outline: a die of 570.132 by 229.230 um (130,691 um², 2.49 to 1, against 141,256 um² for 1.0), partitions of 101.412 by 222.750 um, a spine of 144.480 um and plain channels of 4.99 um (flow manual, Outline of release 1.1).
 
-Its first `make signoff` (run `closure_7`, commit 5694e63, 4 h 28 min) gave SIGNOFF PASS at `crb_chan` and `crb_top` with `--record`, and at `crb_chan` under the release bars, and every project check on the frozen layouts passed. The partition's ECO failed sign-off by 6.8 ps of setup at SS at 5 endpoints: its repair, judged on the global-route estimate, read +15.2 ps and the routed layout -6.8 ps. The top's ECO failed only through that partition (`levels`). The ECO now runs its Vt twins again on the routed and extracted layout (commit 86e16a4), which took this run's routed partition ECO to +9.5 ps in the ECO's own timing. In a trial of that ECO on the same frozen partition, outside any `make signoff`, the partition ECO read +15.2 ps of setup and +1.7 ps of hold at FF and its sign-off passed the slack check (run record `closure_7`); the next `make signoff` is to show it in the release's own run.
+Its first `make signoff` (run `closure_7`, commit 5694e63, 4 h 28 min) gave SIGNOFF PASS at `crb_chan` and `crb_top` with `--record`, and at `crb_chan` under the release bars, and every project check on the frozen layouts passed. The partition's ECO failed sign-off by 6.8 ps of setup at SS at 5 endpoints: its repair, judged on the global-route estimate, read +15.2 ps and the routed layout -6.8 ps. The top's ECO failed only through that partition (`levels`). The ECO now runs its Vt twins again on the routed and extracted layout (commit 86e16a4), which took this run's routed partition ECO to +9.5 ps in the ECO's own timing. In a trial of that ECO on the same frozen partition, outside any `make signoff`, the partition ECO read +15.2 ps of setup and +1.7 ps of hold at FF in sign-off, which passed every check but the comparison with release 1.0's committed record (run record `closure_7`); the next `make signoff` is to show it in the release's own run.
 
 Release 1.0's figures are those of run `closure_6` (commit 3cc1699), release 1.1's those of run `closure_7` (commit 5694e63) unless the cell names another run. `closure_7` is not a release run: its ECO figures of the partition are those of a failed sign-off.
 
@@ -92,7 +92,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- Release 1.1 is not signed off. Its first `make signoff` (run `closure_7`, commit 5694e63) passed both frozen levels and every project check on their layouts, but the partition's ECO failed sign-off by 6.8 ps of setup at SS at 5 endpoints, and with it the top's ECO (`levels`) and the flat timing of the ECO's layouts. The fix (commit 86e16a4, Vt twins on the routed ECO layout) took the failed layout to +9.5 ps in the ECO's own timing, and in a trial ECO of the same frozen partition gave +15.2 ps, with the slack check of its sign-off passing; it has not yet run in a `make signoff`. Release 1.1 needs one more `make signoff` of one commit, then `make release` on its build.
+- Release 1.1 is not signed off. Its first `make signoff` (run `closure_7`, commit 5694e63) passed both frozen levels and every project check on their layouts, but the partition's ECO failed sign-off by 6.8 ps of setup at SS at 5 endpoints, and with it the top's ECO (`levels`) and the flat timing of the ECO's layouts. The fix (commit 86e16a4, Vt twins on the routed ECO layout) took the failed layout to +9.5 ps in the ECO's own timing, and in a trial ECO of the same frozen partition gave +15.2 ps in sign-off; it has not yet run in a `make signoff`. Release 1.1 needs one more `make signoff` of one commit, then `make release` on its build.
 - In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock.
 - The partition of release 1.1 keeps 16.3 ps of setup at SS after its closure, less than the 20 ps that the closure keeps in reserve for the kit update (release 1.0: 20.9 ps). The new outline starts 22 ps worse before the closure (-91.2 against -68.8 ps), and 16 rounds of Vt twins recover all but 4.6 ps; the kit update cost 2.4 ps of it before the ECO's twins.
 - The top's clock tree repair at the outline of release 1.1 inserted 2,350 hold buffers (334 in release 1.0), nearly all at the inputs of the lookup's SRAMs. Their clock pins arrive 83 to 85 ps after the mean of the top's registers after the tree (21 to 37 ps in release 1.0), because the flow hangs each SRAM beside the leaf driver of its nearest register, and at this outline those leaves are on late branches of the tree (run record `closure_7`). The rule is unchanged in 1.1; choosing the leaf by its arrival would save most of these buffers and has not been tried.
