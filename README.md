@@ -2,13 +2,58 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
+**Release 1.1 is to be commit 035647e, run `closure_8`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with `--record` and every project check passing. Under the release bars, on the same build, the partition's two configurations passed (28 and 29 checks); the top's two release runs had not ended when this was written, and release 1.1 is declared only when they pass.**
+
 **Release 1.0 is commit 3cc1699, signed off by run `closure_6`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with every project check passing, and `make release` on the same build passed all four under the release bars.**
 
-![crb_top of release 1.0: the four partitions in a row with plain channels of 9.2 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_5.png)
+![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
-## Targets
+## Targets of release 1.1
 
-The table gives release 1.0. Each figure is from run `closure_6` (commit 3cc1699, records in `runs/`, table in `runs/index.rst`) unless the cell names another run. The ECO column is the kit update applied to the frozen databases with the RTL unchanged. The picture above is of `closure_5`, whose final layouts `closure_6` reproduced line for line; the routed partition of `closure_6` is in `runs/crb_chan_closure_6.png`.
+The table gives release 1.1. Each figure is from run `closure_8` (commit 035647e, records in `runs/`, table in `runs/index.rst`) unless the cell names another run. The ECO column is the kit update applied to the frozen databases with the RTL unchanged. The frozen layouts of `closure_8` equal those of run `closure_7` in every figure of their sign-off reports but the mutant draw at the top and the simulation time, so the picture above (of `closure_7`) shows them; the routed partition is in `runs/crb_chan_closure_7.png`. Release 1.0's figures stand beside them in the section Release 1.1 against release 1.0 and in the table of release 1.0 below.
+
+| target | specification | frozen design | ECO with the updated kit |
+| --- | --- | --- | --- |
+| verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; under the release bars SIGNOFF PASS, 29 checks |
+| verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run not ended when this was written | SIGNOFF PASS, 30 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; release run not ended when this was written |
+| hit throughput, hit latency | 1000 per 1000 cycles, at most 5 cycles | 1000, 4 (locked testbench, both levels) | same RTL |
+| ALLOC throughput, one channel; chunk move of 16 sectors | 1000 per 1000 cycles; at most 128 cycles | 1000; 128 | same RTL |
+| bench runs | all pass | 13 of 13 at each level | 13 of 13 at each level |
+| mutants, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 with the partition's own bench; 28 of 30, 16 of 20 by the top-level testbench alone, as under the release bars | 28 of 30, 16 of 20 (on the ECO's netlist, top-level testbench alone), the same under the release bars |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 17 of 20 |
+| coverage | 90% of lines and of branches | partition 99.0% and 97.3%, top 99.3% and 98.1%, no exclusions, the same under the release bars | same |
+| size, top's own logic | at most 1.5 times 32,000 planned cells | 38,646 after synthesis | same netlist |
+| setup at SS, partition | met | +16.3 ps (below the closure's 20 ps reserve, see Open items) | +15.2 ps (updated kit on the frozen layout: -2.4 ps, flow timing) |
+| hold, partition | met | +1.9 ps at FF, +19.8 ps at SS | +1.7 ps at FF, +20.1 ps at SS |
+| clock tree, partition | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 47.3 ps, port skew 19.3 ps | slew 48.7 ps, port skew 20.1 ps |
+| IR drop, partition | 0.5% | 0.34% VDD, 0.33% VSS | 0.34%, 0.33% |
+| DRC, LVS, routing | clean | pass at both levels, 0 router violations | pass at both levels, 0 router violations |
+| SLVT share | at most 28% | partition 1.6% (782 of 50,091 logic cells), top 0.0% (0 of 46,860) | partition 2.2% (1,084 of 50,095), top 0.1% (25 of 46,860) |
+| partition utilization | 54% +/- 2 | 54.1% | 54.1% |
+| setup at SS, top | met | +27.7 ps | +15.8 ps (updated kit on the frozen layout: +6.9 ps, flow timing) |
+| hold, top | met | +5.3 ps at FF, +24.8 ps at SS | +6.2 ps at FF, +25.2 ps at SS |
+| slew at SS, top | at most 320 ps | none over, worst 281.0 ps | none over, worst 295.6 ps |
+| clock tree, top | clock slew at most 60 ps at TT, port skew at most 62.5 ps | slew 50.0 ps, port skew 34.6 ps | slew 50.3 ps, port skew 35.9 ps |
+| IR drop, top | 2% | 1.41% VDD, 1.60% VSS, fed at the bump pads | 1.44%, 1.60%, fed at the bump pads |
+| levels | the partition's run passes on the top's GDS | pass | pass, on the partition ECO's run |
+| top utilization, the spine | 52% +/- 2 | 52.0% of a spine of 144.480 um | 52.0% |
+| outline | about 2.5 to 1, die at most 141,257 um2 | 570.132 by 229.230 um (130,691 um²), 2.49 to 1, partitions 101.412 by 222.750 um | unchanged |
+| channels between partitions | at most 10 um | 5.00 um | 5.00 um |
+| pin order | the committed order | pass, 2,687 south pins | pass |
+| scan chains | at most 2,000 flops, every chain shifts | partition 6 chains of at most 1,723 flops; top 32 chains, 52,832 registers; each shifts 256 bits through in exactly its length | same |
+| four-state after reset | no control output unknown | none of 15 in the partition and of 24 at the top | same |
+| flat timing | met in every mode at SS and FF | met in both modes at SS and FF: setup +16.3 ps, hold +19.8 ps at SS and +1.9 ps at FF | met: setup +6.1 ps (a scan input path in the functional mode, see Open items), hold +20.1 ps at SS and +1.7 ps at FF |
+| withdrawn cells | none in the ECO's layouts | none in the frozen layouts | none at either level (`make eco-checks`) |
+| macros where frozen | SRAMs and partitions unmoved | \- | 4 in the partition, 11 at the top |
+| ECO run time | \- | \- | partition 58 min at 4 threads, top 18 min at 8 threads (the ECO's stamps; with views 59 and 21 min) |
+| instances | about 25,000 a partition, 16,000 at the top, 116,000 placed | 256,827 placed instances in the block, 229,716 without taps (architecture manual, Size; run `closure_7`, whose layouts these are) | same |
+| `make signoff` | \- | 4 h 02 min | included |
+
+The ECO's before-and-after table of each level, written by `flow/eco/eco_table.py` from the sign-off reports and the ECO's logs, is in the run record `closure_8`.
+
+## Targets of release 1.0
+
+The table gives release 1.0. Each figure is from run `closure_6` (commit 3cc1699, records in `runs/`, table in `runs/index.rst`) unless the cell names another run. The ECO column is the kit update applied to the frozen databases with the RTL unchanged. Its layout picture is `runs/crb_top_closure_5.png`, of `closure_5`, whose final layouts `closure_6` reproduced line for line; the routed partition of `closure_6` is in `runs/crb_chan_closure_6.png`.
 
 | target | specification | frozen design | ECO with the updated kit |
 | --- | --- | --- | --- |
@@ -51,20 +96,20 @@ The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, wor
 
 ## Release 1.1 against release 1.0
 
-Main has moved on from release 1.0 toward release 1.1, which cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and closes the block at a smaller outline. Release 1.1 is not signed off; until it is, release 1.0 is the signed-off design, whose figures the Targets table gives. The RTL of 1.1 is frozen with its outline: a die of 570.132 by 229.230 um (130,691 um², 2.49 to 1, against 141,256 um² for 1.0), partitions of 101.412 by 222.750 um, a spine of 144.480 um and plain channels of 4.99 um (flow manual, Outline of release 1.1).
+Release 1.1 cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and closes the block at a smaller outline. Its RTL is frozen with its outline: a die of 570.132 by 229.230 um (130,691 um², 2.49 to 1, against 141,256 um² for 1.0), partitions of 101.412 by 222.750 um, a spine of 144.480 um and plain channels of 4.99 um (flow manual, Outline of release 1.1).
 
-Its first `make signoff` (run `closure_7`, commit 5694e63, 4 h 28 min) gave SIGNOFF PASS at `crb_chan` and `crb_top` with `--record`, and at `crb_chan` under the release bars, and every project check on the frozen layouts passed. The partition's ECO failed sign-off by 6.8 ps of setup at SS at 5 endpoints: its repair, judged on the global-route estimate, read +15.2 ps and the routed layout -6.8 ps. The top's ECO failed only through that partition (`levels`). The ECO now runs its Vt twins again on the routed and extracted layout (commit 86e16a4), which took this run's routed partition ECO to +9.5 ps in the ECO's own timing. In a trial of that ECO on the same frozen partition, outside any `make signoff`, the partition ECO read +15.2 ps of setup and +1.7 ps of hold at FF in sign-off, which passed every check but the comparison with release 1.0's committed record (run record `closure_7`); the next `make signoff` is to show it in the release's own run.
+Its first `make signoff` (run `closure_7`, commit 5694e63) passed both frozen levels, but the partition's ECO failed sign-off by 6.8 ps of setup at SS: its repair, judged on the global-route estimate, read +15.2 ps and the routed layout -6.8 ps. The ECO now runs its Vt twins again on the routed and extracted layout (commit 86e16a4). The second `make signoff` (run `closure_8`, commit 035647e, 4 h 02 min) gave SIGNOFF PASS at all four configurations with `--record`, the partition's ECO at +15.2 ps of setup and +1.7 ps of hold at FF, and every project check passed; its frozen layouts equal `closure_7`'s in every figure of their sign-off reports but the mutant draw at the top and the simulation time.
 
-Release 1.0's figures are those of run `closure_6` (commit 3cc1699), release 1.1's those of run `closure_7` (commit 5694e63) unless the cell names another run. `closure_7` is not a release run: its ECO figures of the partition are those of a failed sign-off.
+Release 1.0's figures are those of run `closure_6` (commit 3cc1699), release 1.1's those of run `closure_8` (commit 035647e) unless the cell names another run.
 
-| figure | release 1.0 | release 1.1 (`closure_7` unless named) |
+| figure | release 1.0 | release 1.1 (`closure_8` unless named) |
 | --- | --- | --- |
 | link places a lane, credits a sender | 8 | 6 (run `link_depth`: 5 places miss both goals) |
 | cells after synthesis, partition and top's own | 45,087 and 40,362 | 42,219 and 38,646 |
-| flops after synthesis, block | 59,034 | 53,052 (-10.1%) |
+| flops after synthesis, block | 59,034 | 53,052 (-10.1%; run `closure_7`, same RTL) |
 | cells after synthesis, block | 220,710 | 207,522 (-6.0%) |
 | routed logic cells, partition and top; block | 52,777 and 48,529; 259,637 | 50,091 and 46,860; 247,224 (-4.8%) |
-| placed instances of the block (SRAMs, partitions and taps counted); without taps | 270,859; 241,846 | 256,827; 229,716 (-5.0%) |
+| placed instances of the block (SRAMs, partitions and taps counted); without taps | 270,859; 241,846 | 256,827; 229,716 (-5.0%; run `closure_7`, whose layouts these are) |
 | die | 593.838 by 237.870 um, 141,256 um² | 570.132 by 229.230 um, 130,691 um² (-7.5%) |
 | core of the top; partition | 140,833 um²; 106.218 by 231.390 um, core 24,421 um² | 130,285 um²; 101.412 by 222.750 um, core 22,439 um² |
 | spine, plain channels | 140.544 um, 9.216 um | 144.480 um, 5.00 um |
@@ -76,33 +121,37 @@ Release 1.0's figures are those of run `closure_6` (commit 3cc1699), release 1.1
 | IR drop VDD and VSS, partition; top at the bump pads | 0.34%, 0.34%; 1.42%, 1.59% | 0.34%, 0.33%; 1.41%, 1.60% |
 | clock slew at TT and port skew, partition; top | 48.4, 19.5 ps; 50.3, 33.8 ps | 47.3, 19.3 ps; 50.0, 34.6 ps |
 | flat timing, both modes at SS and FF | met (setup +8.9, hold +2.3 ps at FF) | met (setup +16.3, hold +1.9 ps at FF) |
-| ECO of the partition: setup at SS, hold at FF; cells added, resized, moved | +16.8 ps, +3.3 ps; 0, 126, 0 | **-6.8 ps at 5 endpoints, SIGNOFF FAIL**, +2.3 ps; 6, 240, 4 |
-| ECO of the top: setup at SS, hold at FF; cells resized | +41.5 ps, +7.2 ps; 87 | +15.8 ps, +6.2 ps; 25 (SIGNOFF FAIL by `levels` alone) |
-| ECO run time, partition and top | 26 and 24 min | 62 and 12 min |
-| CI (`.ci/run` in a fresh clone, empty HOME) | 26 min 18 s at a6e2748 | 25 min 11 s at 5694e63, at the lowest priority beside the partition's detailed route |
-| `make signoff` | 5 h 02 min | 4 h 28 min, failed at the partition's ECO |
+| ECO of the partition: setup at SS, hold at FF; cells added, resized, moved | +16.8 ps, +3.3 ps; 0, 126, 0 | +15.2 ps, +1.7 ps; 4, 311, 4 |
+| ECO of the top: setup at SS, hold at FF; cells resized | +41.5 ps, +7.2 ps; 87 | +15.8 ps, +6.2 ps; 25 |
+| ECO's power at the workload, block | 143.15 mW | 141.48 mW |
+| ECO run time, partition and top | 26 and 24 min | 58 and 18 min |
+| CI (`.ci/run` in a fresh clone, empty HOME) | 26 min 18 s at a6e2748 | 20 min 36 s at 035647e, at the lowest priority beside the partition's flow |
+| `make signoff` | 5 h 02 min | 4 h 02 min |
 
 ## Releases
 
 | release | commit | signed off by | what it holds |
 | --- | --- | --- | --- |
+| 1.1 | 035647e | run `closure_8`: `make signoff` (four SIGNOFF PASS with `--record`, every project check) and `make release` on the same build (the partition's two configurations passed; the top's two had not ended when this was written) | RTL of 51c76c5, frozen with the outline at e984577; the flow of 5694e63; the kit update's ECO of both levels as of 86e16a4 |
 | 1.0 | 3cc1699 | run `closure_6`: `make signoff` (four SIGNOFF PASS with `--record`, every project check) and `make release` (four SIGNOFF PASS under the release bars) on one build | RTL of a57807b, frozen at 31c9516 with the outline; the flow of 48bb30e; the kit update's ECO of both levels |
 
 A released commit builds from its own checkout with `make signoff`. In release 1.0 the top ECO's sign-off fed its IR-drop analysis over the 60 M9 pin shapes of each rail, while the frozen top's was fed at the 2,400 points under the bump pads (integration notes, Power); its figure of 1.42% and 1.59% was measured so. The ECO's configuration now takes the bump pads too.
 
 ## Open items
 
-- Release 1.1 is not signed off. Its first `make signoff` (run `closure_7`, commit 5694e63) passed both frozen levels and every project check on their layouts, but the partition's ECO failed sign-off by 6.8 ps of setup at SS at 5 endpoints, and with it the top's ECO (`levels`) and the flat timing of the ECO's layouts. The fix (commit 86e16a4, Vt twins on the routed ECO layout) took the failed layout to +9.5 ps in the ECO's own timing, and in a trial ECO of the same frozen partition gave +15.2 ps in sign-off; it has not yet run in a `make signoff`. Release 1.1 needs one more `make signoff` of one commit, then `make release` on its build.
-- In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock.
-- The partition of release 1.1 keeps 16.3 ps of setup at SS after its closure, less than the 20 ps that the closure keeps in reserve for the kit update (release 1.0: 20.9 ps). The new outline starts 22 ps worse before the closure (-91.2 against -68.8 ps), and 16 rounds of Vt twins recover all but 4.6 ps; the kit update cost 2.4 ps of it before the ECO's twins.
+- Release 1.1 waits for the release runs of the top's two configurations on the build of `closure_8` (`make release-top`, `make release-top-eco`).
+- In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock. In `closure_8` every run compared it.
+- The partition of release 1.1 keeps 16.3 ps of setup at SS after its closure, less than the 20 ps that the closure keeps in reserve for the kit update (release 1.0: 20.9 ps). The new outline starts 22 ps worse before the closure (-91.2 against -68.8 ps), and 16 rounds of Vt twins recover all but 4.6 ps; the kit update cost 2.4 ps of it before the ECO's twins, and the ECO closed at +15.2 ps (`closure_8`).
 - The top's clock tree repair at the outline of release 1.1 inserted 2,350 hold buffers (334 in release 1.0), nearly all at the inputs of the lookup's SRAMs. Their clock pins arrive 83 to 85 ps after the mean of the top's registers after the tree (21 to 37 ps in release 1.0), because the flow hangs each SRAM beside the leaf driver of its nearest register, and at this outline those leaves are on late branches of the tree (run record `closure_7`). The rule is unchanged in 1.1; choosing the leaf by its arrival would save most of these buffers and has not been tried.
-- The router's M2 fault at the bitmap SRAM's pin in the trial of `outline_1_1` did not recur in `closure_7`, with the M2 keep-out at the SRAMs' pin edges (flow manual, Settings and hooks); that run routed at 12 threads and the trial at 14, so it does not separate the keep-out's effect from the thread count.
+- The router's M2 fault at the bitmap SRAM's pin in the trial of `outline_1_1` did not recur in `closure_7` or `closure_8`, with the M2 keep-out at the SRAMs' pin edges (flow manual, Settings and hooks); those runs routed at 12 threads and the trial at 14, so they do not separate the keep-out's effect from the thread count.
 - The cause of the top ECO's `rtl` failure in the first release run of `closure_5` is not established. A time-out under load was tested and not borne out, and the check passed alone at a load near 17 (run record `release_1_0_checks`); on the build of `closure_6`, `make release` in its new form then passed all four configurations (28, 29, 30 and 31 checks), the top ECO's at its first attempt. Running all four release runs at once ran the machine out of memory twice in this record, which `make release` now avoids; whether memory played a part in `closure_5` is not known. `make signoff` still runs the top's sign-off beside the top ECO's, which passed in `closure_5` and `closure_6` but can need about 38 GB at the two runs' peaks.
-- The frozen top of release 1.0 meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update. The worst path ends at the tag SRAM's address, whose inputs carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there. At the outline of release 1.1 the frozen top keeps +27.7 ps (`closure_7`).
-- `make signoff` took 5 h 02 min in `closure_6`, against the 5 hours that the closure asks, and 4 h 28 min in `closure_7` at the smaller outline (which failed at the partition's ECO, so no release run followed). The frozen top's scan shift simulation (21 minutes on one thread) ends its critical path; starting the frozen layout's checks beside the top's sign-off run would take it off that path, and that has not run.
+- The frozen top of release 1.0 meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update. The worst path ends at the tag SRAM's address, whose inputs carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there. At the outline of release 1.1 the frozen top keeps +27.7 ps (`closure_7`, `closure_8`).
+- `make signoff` took 5 h 02 min in `closure_6`, against the 5 hours that the closure asks, and at the smaller outline 4 h 28 min in `closure_7` and 4 h 02 min in `closure_8`; the partition's flow took 63 minutes in `closure_8` and 81 in `closure_7` at the same 12 threads and with the same result, for a reason that these records do not establish. The frozen top's scan shift simulation (21 minutes on one thread) ends its critical path; starting the frozen layout's checks beside the top's sign-off run would take it off that path, and that has not run.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
 - Mutants of release 1.0: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). Under the release bars, where extra benches count for nothing, the partition reached 29 of 30 and 17 of 20 (bars 26 and 14).
-- Mutants of release 1.1 so far: the six-place links left two new survivors that the top-level testbench caught in 1.0, each now caught by a better test of an extra bench (mutant 92 of the top by the queue bench's `extent_rows`, mutant 98 of the partition by the partition bench). With them the top reaches 27 of 30 and 17 of 20 and the partition 30 of 30 and 19 of 20, the survivors being those of release 1.0; by the top-level testbench alone, as under the release bars, 27 and 16 at the top and 28 and 16 in the partition. Both new tests hit a window of one cycle that the current link and decoder timing gives, and would pass without reaching it if that timing changed.
+- Mutants of release 1.1: the six-place links left two new survivors that the top-level testbench caught in 1.0, each now caught by a better test of an extra bench (mutant 92 of the top by the queue bench's `extent_rows`, mutant 98 of the partition by the partition bench). With them the top reaches 27 of 30 and 17 of 20 and the partition 30 of 30 and 19 of 20, the survivors being those of release 1.0; by the top-level testbench alone, as under the release bars, 27 and 16 at the top and 28 and 16 in the partition. Both new tests hit a window of one cycle that the current link and decoder timing gives, and would pass without reaching it if that timing changed. In `closure_8` the top's control mutants reached 18 of 20: mutant 104 (the allocator's transfer request with the bitmap's clear ignored), a survivor in `closure_7`, was set aside by the sign-off command's analysis of SRAM pins while idle, which had not finished under the load of `closure_7`, so that figure depends on the load.
+- The partition ECO's sign-off configuration runs the top-level testbench alone, without the partition's own bench that the frozen configuration adds, as in release 1.0. Its mutant figures (28 of 30 and 16 of 20 in `closure_8`, bars 26 and 14) therefore leave two survivors of its draw, a slot's write enable in the relay's link receiver stuck at 1 and the partition's `active` with both clears ignored, that the partition's bench catches in the frozen configuration's draw (run record `closure_8`).
+- Flat timing of the ECO's layouts met setup at SS by 6.1 ps in `closure_8`, 9.7 ps less than the top ECO's own sign-off (+15.8 ps), on a scan input path in the functional mode: from `scan_in[26]` through the top's buffers and a hold buffer in `u_chan3` to a scan input pin there. The top's sign-off times the partition through its views and the flat check reads both netlists with every SPEF; the difference on this path that crosses the partition's edge has not been analysed further, and the frozen layouts' figure for the same path is not in the check's report (at least +16.3 ps).
 - `scan_en` is timed against the shift clock in the flow, on the interface rule that it changes only at the shift period, so capture at speed is not supported.
 
 ## Layout of the repository
