@@ -16,7 +16,7 @@ Verdicts
 - ``crb_top-eco``: SIGNOFF PASS, 30 checks (``--record``, 20:55 to 21:55), ``levels`` on the partition ECO's run.
 - Project checks on the frozen layouts and on the ECO's (``make checks`` and ``make eco-checks`` side by side, 21:33 to 21:57): every one passed.
 
-The release runs of the top's two configurations are given under Release runs below.
+The release runs of the top's two configurations ended without a verdict (Release runs below).
 
 Figures
 -------
@@ -293,7 +293,7 @@ That flat setup figure is 9.7 ps below the top ECO's own sign-off (+15.8 ps). It
 Release runs
 ------------
 
-The partition's two release runs passed: ``crb_chan`` 28 checks (19:28 to 20:10) and ``crb_chan-eco`` 29 checks (20:34 to 21:18), the lock and the record among them. The top's two release runs started at 21:57 and had not ended when this record was written.
+The partition's two release runs passed: ``crb_chan`` 28 checks (19:28 to 20:10) and ``crb_chan-eco`` 29 checks (20:34 to 21:18), the lock and the record among them. The top's two release runs started at 21:57; a restart of the machine ended them before they gave a verdict, and the build was lost with it. Run ``closure_9`` built the same commit again and ran ``make release`` on its build (run record ``closure_9``).
 
 Run time
 --------

@@ -411,6 +411,26 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 from the router
      - 52.0% of the spine of 144.480 um, die 130,691 um²
+   * - ``closure_9``
+     - ``crb_chan``
+     - ``51c76c5``, flow of ``035647e``, one ``make signoff`` and ``make release`` on its build
+     - GDS, views, sign-off with ``--record`` (PASS) and ``--release`` (PASS); ECO sign-off PASS (``--record`` and ``--release``), setup +15.2 ps, hold +1.7 ps at FF; record equal to ``closure_8``'s
+     - +16.3 ps
+     - 0
+     - +1.9 ps at FF
+     - 0
+     - 0 from the router
+     - 54.1%
+   * - ``closure_9``
+     - ``crb_top``
+     - ``51c76c5``, flow of ``035647e``, one ``make signoff`` and ``make release`` on its build
+     - GDS, views, sign-off with ``--record`` (PASS) and ``--release`` (not ended when this was written); ECO sign-off with ``--record`` PASS and ``--release`` (not ended when this was written), setup +15.8 ps, hold +6.2 ps at FF; record equal to ``closure_8``'s
+     - +27.7 ps
+     - 0
+     - +5.3 ps at FF
+     - 0
+     - 0 from the router
+     - 52.0% of the spine of 144.480 um, die 130,691 um²
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -442,3 +462,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    outline_1_1
    closure_7
    closure_8
+   closure_9

@@ -2,7 +2,7 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-**Release 1.1 is to be commit 035647e, run `closure_8`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with `--record` and every project check passing. Under the release bars, on the same build, the partition's two configurations passed (28 and 29 checks); the top's two release runs had not ended when this was written, and release 1.1 is declared only when they pass.**
+**Release 1.1 is to be commit 035647e. Run `closure_8`, one `make signoff` of that commit from an empty build folder, gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with `--record` and every project check passing; its build was lost before the top's release runs had ended. Run `closure_9`, the same `make signoff` again, wrote the same record, and under the release bars on its build the partition's two configurations passed (28 and 29 checks); the top's two release runs had not ended when this was written, and release 1.1 is declared only when they pass.**
 
 **Release 1.0 is commit 3cc1699, signed off by run `closure_6`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with every project check passing, and `make release` on the same build passed all four under the release bars.**
 
@@ -139,7 +139,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- Release 1.1 waits for the release runs of the top's two configurations on the build of `closure_8` (`make release-top`, `make release-top-eco`).
+- Release 1.1 waits for the release runs of the top's two configurations on the build of `closure_9` (`make release-top`, `make release-top-eco`).
 - In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock. In `closure_8` every run compared it.
 - The partition of release 1.1 keeps 16.3 ps of setup at SS after its closure, less than the 20 ps that the closure keeps in reserve for the kit update (release 1.0: 20.9 ps). The new outline starts 22 ps worse before the closure (-91.2 against -68.8 ps), and 16 rounds of Vt twins recover all but 4.6 ps; the kit update cost 2.4 ps of it before the ECO's twins, and the ECO closed at +15.2 ps (`closure_8`).
 - The top's clock tree repair at the outline of release 1.1 inserted 2,350 hold buffers (334 in release 1.0), nearly all at the inputs of the lookup's SRAMs. Their clock pins arrive 83 to 85 ps after the mean of the top's registers after the tree (21 to 37 ps in release 1.0), because the flow hangs each SRAM beside the leaf driver of its nearest register, and at this outline those leaves are on late branches of the tree (run record `closure_7`). The rule is unchanged in 1.1; choosing the leaf by its arrival would save most of these buffers and has not been tried.
