@@ -3,17 +3,17 @@ Closure run 9: make signoff and make release of release 1.1 on one build
 
 ``make signoff`` (``--record``) in a fresh clone of ``035647e``, the commit of run ``closure_8``, its ``build/`` a new empty folder under ``/var/cache``, the locked files reachable from the clone's folder before the first step, started at 22:16:04 and run as one command to its end at 02:36:28, with no file changed in the clone but ``runs/signoff.csv``, which the four record runs wrote. The build of ``closure_8`` was lost with its machine before the top's two release runs had given a verdict (run record ``closure_8``, Release runs), so this run builds the same commit again and ``make release`` judges the build of the ``make signoff`` that it follows.
 
-``make release`` ran on the same build in its four parts, each ``make release-*`` in the clone with its own ``--out``: the partition's as soon as ``make signoff``'s record run of that configuration had passed (``release-chan`` from 23:54, ``release-chan-eco`` from 01:08), beside the rest of ``make signoff``; ``release-top`` from 02:20, once the top's record run had passed, beside the top ECO's record run and the project's checks; ``release-top-eco`` from 02:36, once ``make signoff`` had ended, beside ``release-top``. This order differs from that of ``make release`` (the top ECO beside the partition runs, then the top alone), because the top ECO's record run ends only with ``make signoff``.
+``make release`` ran on the same build in its four parts, each ``make release-*`` in the clone with its own ``--out``: the partition's as soon as ``make signoff``'s record run of that configuration had passed (``release-chan`` from 23:54, ``release-chan-eco`` from 01:08), beside the rest of ``make signoff``; ``release-top`` from 02:20, once the top's record run had passed, beside the top ECO's record run and the project's checks; ``release-top-eco`` from 02:36, once ``make signoff`` had ended, beside ``release-top``. This order differs from that of ``make release`` (the top ECO beside the partition runs, then the top alone), because the top ECO's record run ends only with ``make signoff``. The machine's used memory peaked at 31.2 GB of its 47 GB (``free``, every 20 s).
 
 Verdicts
 --------
 
-``make signoff`` ended with exit status 0 and an empty status folder.
+``make signoff`` ended with exit status 0 and an empty status folder, and each of the four release runs with SIGNOFF PASS and exit status 0 (its ``make release-*`` exit status and no file in the status folder): release 1.1 is signed off by this run.
 
 - ``crb_chan``: SIGNOFF PASS, 27 checks (``--record``, 23:22 to 23:54), the lock among them. Release run: SIGNOFF PASS, 28 checks (23:54 to 00:41).
 - ``crb_chan-eco``: SIGNOFF PASS, 28 checks (``--record``, 00:33 to 01:08). Release run: SIGNOFF PASS, 29 checks (01:08 to 01:55).
-- ``crb_top``: SIGNOFF PASS, 29 checks (``--record``, 01:08 to 02:08), the lock and the goals among them. Release run: started at 02:20, not ended when this record was written.
-- ``crb_top-eco``: SIGNOFF PASS, 30 checks (``--record``, 01:31 to 02:33), ``levels`` on the partition ECO's run. Release run: started at 02:36, not ended when this record was written.
+- ``crb_top``: SIGNOFF PASS, 29 checks (``--record``, 01:08 to 02:08), the lock and the goals among them. Release run: SIGNOFF PASS, 30 checks (02:20 to 03:11), the lock, the goals and the record among them; mutants by the top-level testbench alone 27 of 30 and 16 of 20 (bars 26 and 14).
+- ``crb_top-eco``: SIGNOFF PASS, 30 checks (``--record``, 01:31 to 02:33), ``levels`` on the partition ECO's run. Release run: SIGNOFF PASS, 31 checks (02:36 to 03:39); mutants 27 of 30 and 16 of 20 by the top-level testbench alone.
 - Project checks on the frozen layouts and on the ECO's (``make checks`` and ``make eco-checks`` side by side, 02:08 to 02:36): every one passed, with the lines of ``closure_8``: scan shift (6 chains of 10,333 flops, the longest 1,723; 32 chains of 52,832 registers at the top), four-state (15 and 24 control outputs, none unknown), SLVT share (1.6% and 0.0%; after the ECO 2.2% and 0.1%), utilization (54.1%; 52.0% of the spine of 144.480 um), channels (5.00 um), pin order (2,687 south pins), bump sources on the built grid (2,400 VSS and 2,200 VDD sources), flat timing in both modes at SS and FF (frozen: functional setup +16.3 ps, hold +19.8 ps at SS and +1.9 ps at FF; ECO: +6.1 ps, +20.1 ps and +1.7 ps), no withdrawn instance (92 withdrawn cells), the macros where the frozen databases hold them (4 and 11) and the kit copy.
 
 Figures
@@ -65,7 +65,7 @@ Run time
      - 60 min; ECO 61 min
    * - sign-off with ``--release``
      - 47 min; ECO 46 min
-     - not ended when this record was written
+     - 51 min; ECO 63 min
    * - project's checks, frozen and ECO side by side
      - 02:08 to 02:36, 28 min
      -

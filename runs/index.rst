@@ -424,7 +424,7 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
    * - ``closure_9``
      - ``crb_top``
      - ``51c76c5``, flow of ``035647e``, one ``make signoff`` and ``make release`` on its build
-     - GDS, views, sign-off with ``--record`` (PASS) and ``--release`` (not ended when this was written); ECO sign-off with ``--record`` PASS and ``--release`` (not ended when this was written), setup +15.8 ps, hold +6.2 ps at FF; record equal to ``closure_8``'s
+     - GDS, views, sign-off with ``--record`` (PASS) and ``--release`` (PASS); ECO sign-off with ``--record`` PASS and ``--release`` (PASS), setup +15.8 ps, hold +6.2 ps at FF; record equal to ``closure_8``'s
      - +27.7 ps
      - 0
      - +5.3 ps at FF

@@ -2,7 +2,7 @@
 
 Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It translates host page numbers to compressed locations through a four-way cache of level-2 entries, allocates space for newly compressed pages, and moves compressed chunks between four DDR5 channels to balance their fill and bandwidth. It is built in ASAP7 at 800 MHz as a top level, `crb_top`, with four copies of one hardened channel partition, `crb_chan`, and 23 SRAM macros.
 
-**Release 1.1 is to be commit 035647e. Run `closure_8`, one `make signoff` of that commit from an empty build folder, gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with `--record` and every project check passing; its build was lost before the top's release runs had ended. Run `closure_9`, the same `make signoff` again, wrote the same record, and under the release bars on its build the partition's two configurations passed (28 and 29 checks); the top's two release runs had not ended when this was written, and release 1.1 is declared only when they pass.**
+**Release 1.1 is commit 035647e, signed off by run `closure_9`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with `--record` and every project check passing, and `make release` on the same build passed all four under the release bars (28, 29, 30 and 31 checks). Run `closure_8`, the first `make signoff` of that commit, wrote the same record; its build was lost before the top's release runs had ended.**
 
 **Release 1.0 is commit 3cc1699, signed off by run `closure_6`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with every project check passing, and `make release` on the same build passed all four under the release bars.**
 
@@ -10,17 +10,17 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 ## Targets of release 1.1
 
-The table gives release 1.1. Each figure is from run `closure_8` (commit 035647e, records in `runs/`, table in `runs/index.rst`) unless the cell names another run. The ECO column is the kit update applied to the frozen databases with the RTL unchanged. The frozen layouts of `closure_8` equal those of run `closure_7` in every figure of their sign-off reports but the mutant draw at the top and the simulation time, so the picture above (of `closure_7`) shows them; the routed partition is in `runs/crb_chan_closure_7.png`. Release 1.0's figures stand beside them in the section Release 1.1 against release 1.0 and in the table of release 1.0 below.
+The table gives release 1.1. Each figure is from run `closure_9` (commit 035647e, records in `runs/`, table in `runs/index.rst`) unless the cell names another run; run `closure_8` of the same commit gave the same figures but the top's control mutants and the run times. The ECO column is the kit update applied to the frozen databases with the RTL unchanged. The frozen layouts of `closure_8` and `closure_9` equal those of run `closure_7` in every figure of their sign-off reports but the mutant draw at the top and the simulation time, so the picture above (of `closure_7`) shows them; the routed partition is in `runs/crb_chan_closure_7.png`. Release 1.0's figures stand beside them in the section Release 1.1 against release 1.0 and in the table of release 1.0 below.
 
 | target | specification | frozen design | ECO with the updated kit |
 | --- | --- | --- | --- |
 | verdict, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks; under the release bars SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; under the release bars SIGNOFF PASS, 29 checks |
-| verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run not ended when this was written | SIGNOFF PASS, 30 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; release run not ended when this was written |
+| verdict, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under the release bars SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, `[frozen]` ports, logic, pins, pin order and outline unchanged; under the release bars SIGNOFF PASS, 31 checks |
 | hit throughput, hit latency | 1000 per 1000 cycles, at most 5 cycles | 1000, 4 (locked testbench, both levels) | same RTL |
 | ALLOC throughput, one channel; chunk move of 16 sectors | 1000 per 1000 cycles; at most 128 cycles | 1000; 128 | same RTL |
 | bench runs | all pass | 13 of 13 at each level | 13 of 13 at each level |
 | mutants, partition | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 with the partition's own bench; 28 of 30, 16 of 20 by the top-level testbench alone, as under the release bars | 28 of 30, 16 of 20 (on the ECO's netlist, top-level testbench alone), the same under the release bars |
-| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 17 of 20 |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (18 of 20 in `closure_8`, see Open items); 27 of 30, 16 of 20 by the top-level testbench alone, as under the release bars | 27 of 30, 17 of 20; 27 and 16 by the top-level testbench alone |
 | coverage | 90% of lines and of branches | partition 99.0% and 97.3%, top 99.3% and 98.1%, no exclusions, the same under the release bars | same |
 | size, top's own logic | at most 1.5 times 32,000 planned cells | 38,646 after synthesis | same netlist |
 | setup at SS, partition | met | +16.3 ps (below the closure's 20 ps reserve, see Open items) | +15.2 ps (updated kit on the frozen layout: -2.4 ps, flow timing) |
@@ -45,11 +45,11 @@ The table gives release 1.1. Each figure is from run `closure_8` (commit 035647e
 | flat timing | met in every mode at SS and FF | met in both modes at SS and FF: setup +16.3 ps, hold +19.8 ps at SS and +1.9 ps at FF | met: setup +6.1 ps (a scan input path in the functional mode, see Open items), hold +20.1 ps at SS and +1.7 ps at FF |
 | withdrawn cells | none in the ECO's layouts | none in the frozen layouts | none at either level (`make eco-checks`) |
 | macros where frozen | SRAMs and partitions unmoved | \- | 4 in the partition, 11 at the top |
-| ECO run time | \- | \- | partition 58 min at 4 threads, top 18 min at 8 threads (the ECO's stamps; with views 59 and 21 min) |
+| ECO run time | \- | \- | partition 66 min at 4 threads, top 20 min at 8 threads (the ECO's stamps; with views 70 and 22 min; 58 and 18 min in `closure_8`) |
 | instances | about 25,000 a partition, 16,000 at the top, 116,000 placed | 256,827 placed instances in the block, 229,716 without taps (architecture manual, Size; run `closure_7`, whose layouts these are) | same |
-| `make signoff` | \- | 4 h 02 min | included |
+| `make signoff` | \- | 4 h 20 min (4 h 02 min in `closure_8`) | included |
 
-The ECO's before-and-after table of each level, written by `flow/eco/eco_table.py` from the sign-off reports and the ECO's logs, is in the run record `closure_8`.
+The ECO's before-and-after table of each level, written by `flow/eco/eco_table.py` from the sign-off reports and the ECO's logs, is in the run record `closure_8`; the same script gave the same tables from `closure_9`'s reports, but the ECO's run times (run record `closure_9`).
 
 ## Targets of release 1.0
 
@@ -98,7 +98,7 @@ The ECO's before-and-after table of each level (WNS, TNS, hold at SS and FF, wor
 
 Release 1.1 cuts the link buffers to the depth of their credit loop (six places a lane, from eight) and closes the block at a smaller outline. Its RTL is frozen with its outline: a die of 570.132 by 229.230 um (130,691 um², 2.49 to 1, against 141,256 um² for 1.0), partitions of 101.412 by 222.750 um, a spine of 144.480 um and plain channels of 4.99 um (flow manual, Outline of release 1.1).
 
-Its first `make signoff` (run `closure_7`, commit 5694e63) passed both frozen levels, but the partition's ECO failed sign-off by 6.8 ps of setup at SS: its repair, judged on the global-route estimate, read +15.2 ps and the routed layout -6.8 ps. The ECO now runs its Vt twins again on the routed and extracted layout (commit 86e16a4). The second `make signoff` (run `closure_8`, commit 035647e, 4 h 02 min) gave SIGNOFF PASS at all four configurations with `--record`, the partition's ECO at +15.2 ps of setup and +1.7 ps of hold at FF, and every project check passed; its frozen layouts equal `closure_7`'s in every figure of their sign-off reports but the mutant draw at the top and the simulation time.
+Its first `make signoff` (run `closure_7`, commit 5694e63) passed both frozen levels, but the partition's ECO failed sign-off by 6.8 ps of setup at SS: its repair, judged on the global-route estimate, read +15.2 ps and the routed layout -6.8 ps. The ECO now runs its Vt twins again on the routed and extracted layout (commit 86e16a4). The second `make signoff` (run `closure_8`, commit 035647e, 4 h 02 min) gave SIGNOFF PASS at all four configurations with `--record`, the partition's ECO at +15.2 ps of setup and +1.7 ps of hold at FF, and every project check passed; its frozen layouts equal `closure_7`'s in every figure of their sign-off reports but the mutant draw at the top and the simulation time. Its build was lost before the top's release runs had ended. The third (run `closure_9`, the same commit, 4 h 20 min) wrote the same record value for value, and `make release` on its build passed all four configurations under the release bars; release 1.1 is declared on it.
 
 Release 1.0's figures are those of run `closure_6` (commit 3cc1699), release 1.1's those of run `closure_8` (commit 035647e) unless the cell names another run.
 
@@ -126,32 +126,31 @@ Release 1.0's figures are those of run `closure_6` (commit 3cc1699), release 1.1
 | ECO's power at the workload, block | 143.15 mW | 141.48 mW |
 | ECO run time, partition and top | 26 and 24 min | 58 and 18 min |
 | CI (`.ci/run` in a fresh clone, empty HOME) | 26 min 18 s at a6e2748 | 20 min 36 s at 035647e, at the lowest priority beside the partition's flow |
-| `make signoff` | 5 h 02 min | 4 h 02 min |
+| `make signoff` | 5 h 02 min | 4 h 02 min (4 h 20 min in `closure_9`) |
 
 ## Releases
 
 | release | commit | signed off by | what it holds |
 | --- | --- | --- | --- |
-| 1.1 | 035647e | run `closure_8`: `make signoff` (four SIGNOFF PASS with `--record`, every project check) and `make release` on the same build (the partition's two configurations passed; the top's two had not ended when this was written) | RTL of 51c76c5, frozen with the outline at e984577; the flow of 5694e63; the kit update's ECO of both levels as of 86e16a4 |
+| 1.1 | 035647e | run `closure_9`: `make signoff` (four SIGNOFF PASS with `--record`, every project check) and `make release` (four SIGNOFF PASS under the release bars) on one build; run `closure_8`, the same `make signoff` of that commit, wrote the same record | RTL of 51c76c5, frozen with the outline at e984577; the flow of 5694e63; the kit update's ECO of both levels as of 86e16a4 |
 | 1.0 | 3cc1699 | run `closure_6`: `make signoff` (four SIGNOFF PASS with `--record`, every project check) and `make release` (four SIGNOFF PASS under the release bars) on one build | RTL of a57807b, frozen at 31c9516 with the outline; the flow of 48bb30e; the kit update's ECO of both levels |
 
 A released commit builds from its own checkout with `make signoff`. In release 1.0 the top ECO's sign-off fed its IR-drop analysis over the 60 M9 pin shapes of each rail, while the frozen top's was fed at the 2,400 points under the bump pads (integration notes, Power); its figure of 1.42% and 1.59% was measured so. The ECO's configuration now takes the bump pads too.
 
 ## Open items
 
-- Release 1.1 waits for the release runs of the top's two configurations on the build of `closure_9` (`make release-top`, `make release-top-eco`).
-- In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock. In `closure_8` every run compared it.
+- In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock. In `closure_8` and `closure_9` every run compared it.
 - The partition of release 1.1 keeps 16.3 ps of setup at SS after its closure, less than the 20 ps that the closure keeps in reserve for the kit update (release 1.0: 20.9 ps). The new outline starts 22 ps worse before the closure (-91.2 against -68.8 ps), and 16 rounds of Vt twins recover all but 4.6 ps; the kit update cost 2.4 ps of it before the ECO's twins, and the ECO closed at +15.2 ps (`closure_8`).
 - The top's clock tree repair at the outline of release 1.1 inserted 2,350 hold buffers (334 in release 1.0), nearly all at the inputs of the lookup's SRAMs. Their clock pins arrive 83 to 85 ps after the mean of the top's registers after the tree (21 to 37 ps in release 1.0), because the flow hangs each SRAM beside the leaf driver of its nearest register, and at this outline those leaves are on late branches of the tree (run record `closure_7`). The rule is unchanged in 1.1; choosing the leaf by its arrival would save most of these buffers and has not been tried.
 - The router's M2 fault at the bitmap SRAM's pin in the trial of `outline_1_1` did not recur in `closure_7` or `closure_8`, with the M2 keep-out at the SRAMs' pin edges (flow manual, Settings and hooks); those runs routed at 12 threads and the trial at 14, so they do not separate the keep-out's effect from the thread count.
 - The cause of the top ECO's `rtl` failure in the first release run of `closure_5` is not established. A time-out under load was tested and not borne out, and the check passed alone at a load near 17 (run record `release_1_0_checks`); on the build of `closure_6`, `make release` in its new form then passed all four configurations (28, 29, 30 and 31 checks), the top ECO's at its first attempt. Running all four release runs at once ran the machine out of memory twice in this record, which `make release` now avoids; whether memory played a part in `closure_5` is not known. `make signoff` still runs the top's sign-off beside the top ECO's, which passed in `closure_5` and `closure_6` but can need about 38 GB at the two runs' peaks.
 - The frozen top of release 1.0 meets setup at SS by 8.9 ps, less than the flow's 20 ps setup repair margin that the closure keeps as the reserve for the kit update. The worst path ends at the tag SRAM's address, whose inputs carry hold buffers for the SRAM hold margin. The kit update's ECO closed the top with Vt twins alone (+41.5 ps), but the reserve is not kept there. At the outline of release 1.1 the frozen top keeps +27.7 ps (`closure_7`, `closure_8`).
-- `make signoff` took 5 h 02 min in `closure_6`, against the 5 hours that the closure asks, and at the smaller outline 4 h 28 min in `closure_7` and 4 h 02 min in `closure_8`; the partition's flow took 63 minutes in `closure_8` and 81 in `closure_7` at the same 12 threads and with the same result, for a reason that these records do not establish. The frozen top's scan shift simulation (21 minutes on one thread) ends its critical path; starting the frozen layout's checks beside the top's sign-off run would take it off that path, and that has not run.
+- `make signoff` took 5 h 02 min in `closure_6`, against the 5 hours that the closure asks, and at the smaller outline 4 h 28 min in `closure_7`, 4 h 02 min in `closure_8` and 4 h 20 min in `closure_9`, where the top's sign-off started 15 minutes after the top's views, because `make signoff` starts it in a second step that waits for the partition ECO's sign-off; the partition's flow took 63 minutes in `closure_8`, 66 in `closure_9` and 81 in `closure_7` at the same 12 threads and with the same result, for a reason that these records do not establish. The frozen top's scan shift simulation (21 minutes on one thread) ends its critical path; starting the frozen layout's checks beside the top's sign-off run would take it off that path, and that has not run.
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
 - Mutants of release 1.0: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). Under the release bars, where extra benches count for nothing, the partition reached 29 of 30 and 17 of 20 (bars 26 and 14).
-- Mutants of release 1.1: the six-place links left two new survivors that the top-level testbench caught in 1.0, each now caught by a better test of an extra bench (mutant 92 of the top by the queue bench's `extent_rows`, mutant 98 of the partition by the partition bench). With them the top reaches 27 of 30 and 17 of 20 and the partition 30 of 30 and 19 of 20, the survivors being those of release 1.0; by the top-level testbench alone, as under the release bars, 27 and 16 at the top and 28 and 16 in the partition. Both new tests hit a window of one cycle that the current link and decoder timing gives, and would pass without reaching it if that timing changed. In `closure_8` the top's control mutants reached 18 of 20: mutant 104 (the allocator's transfer request with the bitmap's clear ignored), a survivor in `closure_7`, was set aside by the sign-off command's analysis of SRAM pins while idle, which had not finished under the load of `closure_7`, so that figure depends on the load.
+- Mutants of release 1.1: the six-place links left two new survivors that the top-level testbench caught in 1.0, each now caught by a better test of an extra bench (mutant 92 of the top by the queue bench's `extent_rows`, mutant 98 of the partition by the partition bench). With them the top reaches 27 of 30 and 17 of 20 and the partition 30 of 30 and 19 of 20, the survivors being those of release 1.0; by the top-level testbench alone, as under the release bars, 27 and 16 at the top and 28 and 16 in the partition. Both new tests hit a window of one cycle that the current link and decoder timing gives, and would pass without reaching it if that timing changed. In `closure_8` the top's control mutants reached 18 of 20: mutant 104 (the allocator's transfer request with the bitmap's clear ignored), a survivor in `closure_7`, was set aside by the sign-off command's analysis of SRAM pins while idle, which had not finished under the load of `closure_7`, so that figure depends on the load; in `closure_9` it survived again (17 of 20).
 - The partition ECO's sign-off configuration runs the top-level testbench alone, without the partition's own bench that the frozen configuration adds, as in release 1.0. Its mutant figures (28 of 30 and 16 of 20 in `closure_8`, bars 26 and 14) therefore leave two survivors of its draw, a slot's write enable in the relay's link receiver stuck at 1 and the partition's `active` with both clears ignored, that the partition's bench catches in the frozen configuration's draw (run record `closure_8`).
-- Flat timing of the ECO's layouts met setup at SS by 6.1 ps in `closure_8`, 9.7 ps less than the top ECO's own sign-off (+15.8 ps), on a scan input path in the functional mode: from `scan_in[26]` through the top's buffers and a hold buffer in `u_chan3` to a scan input pin there. The top's sign-off times the partition through its views and the flat check reads both netlists with every SPEF; the difference on this path that crosses the partition's edge has not been analysed further, and the frozen layouts' figure for the same path is not in the check's report (at least +16.3 ps).
+- Flat timing of the ECO's layouts met setup at SS by 6.1 ps in `closure_8`, 9.7 ps less than the top ECO's own sign-off (+15.8 ps), on a scan input path in the functional mode: from `scan_in[26]` through the top's buffers and a hold buffer in `u_chan3` to a scan input pin there. The top's sign-off times the partition through its views and the flat check reads both netlists with every SPEF. The path's input delay counts from a register at the clock's mean arrival, which in the flat netlist is a relay register in `u_chan3` clocked at 470.2 ps (late, at SS), while the top ECO's sign-off reports a mean arrival of 434.7 ps (run record `closure_9`); how much of the difference comes from that reference is not established, and the frozen layouts' figure for the same path is not in the check's report (at least +16.3 ps).
 - `scan_en` is timed against the shift clock in the flow, on the interface rule that it changes only at the shift period, so capture at speed is not supported.
 
 ## Layout of the repository
@@ -193,6 +192,6 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make checks` | the project's own checks on the final netlists and layouts: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing, bump sources |
 | `make final-images` | pictures of both levels' final layouts, as committed in `runs/` |
 
-CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its last rehearsal in a fresh clone with an empty HOME passed in 25 minutes 11 seconds at commit 5694e63 (RTL, outline and flow of release 1.1's first `make signoff`), at the lowest priority beside that run's partition route at 12 threads; the top's full mutant run (about 18 minutes) is its longest step.
+CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its last rehearsal in a fresh clone with an empty HOME passed in 20 minutes 36 seconds at commit 035647e (release 1.1), at the lowest priority beside the partition's flow of run `closure_8` at 12 threads; the top's full mutant run (about 18 minutes) is its longest step.
 
 `build/` holds every result and is not committed. Each result is rebuilt from the committed files.
