@@ -127,12 +127,12 @@ The ECO ran last inside closure run 5 (run record ``closure_5``), the one ``make
 - ``crb_top-eco``: SIGNOFF PASS, 30 checks, with ``[frozen]`` finding 0 changes of ports, logic, pins, pin order and outline: setup +41.5 ps, hold +7.2 ps at FF and +23.8 ps at SS, clock slew 51.4 ps at TT, port skew 35.8 ps, IR drop 1.42% and 1.59% (fed over the M9 pin shapes, because the ECO's configuration did not yet include the bump pad sources; the same figures at the pads in run ``release_1_0_checks``), levels pass on the partition ECO's release run. Its first run under the release bars failed the ``rtl`` check under a load above the core count (run record ``closure_5``); the repeated run passed that check in full and ended in SIGNOFF PASS, 31 checks.
 - The project's checks on the ECO's layouts (``make eco-checks``) all pass, flat timing in both modes at SS and FF and no withdrawn instance at either level among them.
 
-At the outline of release 1.1 the ECO ran inside closure runs 7 and 8 (run records ``closure_7`` and ``closure_8``). In ``closure_7`` the frozen partition missed setup at SS by 2.4 ps with the updated kit; the twins left +3.4 ps, repair read +15.2 ps on the estimate of the global route, and the routed and extracted layout read -6.8 ps at 5 endpoints, so ``crb_chan-eco`` failed sign-off on ``slack`` and ``crb_top-eco`` on ``levels``. The twins on the routed layout (the eighth step of the ECO above, commit ``86e16a4``) followed from that. In ``closure_8``, on the same frozen layouts, the partition's routed layout read +8.0 ps and its twins took it to +15.2 ps:
+At the outline of release 1.1 the ECO ran inside closure runs 7, 8 and 9 (run records ``closure_7``, ``closure_8`` and ``closure_9``; the last two build the same commit and give the same figures). In ``closure_7`` the frozen partition missed setup at SS by 2.4 ps with the updated kit; the twins left +3.4 ps, repair read +15.2 ps on the estimate of the global route, and the routed and extracted layout read -6.8 ps at 5 endpoints, so ``crb_chan-eco`` failed sign-off on ``slack`` and ``crb_top-eco`` on ``levels``. The twins on the routed layout (the eighth step of the ECO above, commit ``86e16a4``) followed from that. In ``closure_8``, on the same frozen layouts, the partition's routed layout read +8.0 ps and its twins took it to +15.2 ps:
 
 - ``crb_chan-eco``: SIGNOFF PASS, 28 checks, and SIGNOFF PASS under the release bars, 29 checks: setup +15.2 ps at SS, hold +1.7 ps at FF and +20.1 ps at SS, clock slew 48.7 ps at TT, IR drop 0.34%; ``[frozen]`` found 4 cells added, 311 resized, 4 moved and 111 nets routed again. The ECO took 58 minutes at 4 threads.
 - ``crb_top-eco``: SIGNOFF PASS, 30 checks: setup +15.8 ps at SS, hold +6.2 ps at FF and +25.2 ps at SS, clock slew 50.3 ps at TT, port skew 35.9 ps, IR drop 1.44% and 1.60% at the bump pads, levels pass on the partition ECO's run; 25 twins, nothing routed, 18 minutes at 8 threads.
 - The project's checks on the ECO's layouts all pass; flat timing reads setup +6.1 ps at SS on a scan input path that crosses the partition's edge (README, Open items).
 
-The before-and-after tables are in the run records ``eco_1``, ``closure_4``, ``closure_5``, ``closure_7`` and ``closure_8``, written by ``flow/eco/eco_table.py`` from the sign-off reports and the ECO's logs. ``make signoff`` runs the ECO of both levels after the frozen design.
+The before-and-after tables are in the run records ``eco_1``, ``closure_4``, ``closure_5``, ``closure_7`` and ``closure_8`` (``closure_9`` gives the same tables but the run times), written by ``flow/eco/eco_table.py`` from the sign-off reports and the ECO's logs. ``make signoff`` runs the ECO of both levels after the frozen design.
 
 Earlier attempts, each fixed in the scripts: on the first pass's partition the detailed route stopped with DRT-1231 on a pin that the ECO left untouched (now the router is started again with that pin's net rerouted); the repair after the twins stopped with EST-0104 (now the estimate and the parasitics are read again first); the incremental global route, started before the twins, stripped 481 nets whose cells had only taken a twin (now it starts after them); and the filler placer refused SLVT neighbours with DPL-0050 (now it gets fillers of every flavour).
