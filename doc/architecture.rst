@@ -145,7 +145,7 @@ The only clock is ``clk``, at 1.25 ns in functional mode and 10 ns in scan shift
 Size
 ----
 
-The requirements estimated 25,000 instances for each partition and 16,000 for the top's own logic, about 116,000 for the block as placed. The measured design is more than twice that, and the plan takes the measured size. The table gives the figures of run ``first_pass`` (partition RTL of ``c61bfaa``, top RTL of ``31c9516``, ``SEARCH_WIDTH`` at 128), of release 1.0 as built by run ``closure_6`` (RTL of ``a57807b``), and of release 1.1 at its outline as built by run ``closure_7`` (RTL of ``51c76c5``), whose frozen layouts run ``closure_8`` and ``closure_9``, the two ``make signoff`` runs of release 1.1, reproduced in every figure of their sign-off reports but the mutant draw at the top. The sign-off limits plan 50,000 cells for the partition and 32,000 for the top's own logic, and both levels pass the size check against them.
+The requirements estimated 25,000 instances for each partition and 16,000 for the top's own logic, about 116,000 for the block as placed. The measured design is more than twice that, and the plan takes the measured size. The table gives the figures of run ``first_pass`` (partition RTL of ``c61bfaa``, top RTL of ``31c9516``, ``SEARCH_WIDTH`` at 128), of release 1.0 as built by run ``closure_6`` (RTL of ``a57807b``), and of release 1.1 at its outline as built by run ``closure_7`` (RTL of ``51c76c5``), whose frozen layouts runs ``closure_8`` and ``closure_9``, the two ``make signoff`` runs of release 1.1, reproduced in every figure of their sign-off reports but the mutant draw at the top. The sign-off limits plan 50,000 cells for the partition and 32,000 for the top's own logic, and both levels pass the size check against them.
 
 .. list-table:: Size by level
    :header-rows: 1
