@@ -327,7 +327,7 @@ RELOC of an unmapped page answers UNMAPPED, and so does RELOC of a page whose en
 CONFIG
 ~~~~~~
 
-A CONFIG write sets a register and has no response. A CONFIG read answers OK with the register in bits [31:0]. Reads of unknown addresses return zero, and writes to them are ignored.
+A CONFIG write sets a register and has no response. A CONFIG read answers OK with the register in bits [31:0]. Reads of unknown addresses and of write-only registers return zero, and writes to unknown addresses and to read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +346,7 @@ A CONFIG write sets a register and has no response. A CONFIG read answers OK wit
      - INVALIDATE
      - W
      -
-     - invalidates the cached line that holds page [24:0]
+     - invalidates the cached line that holds page [24:0]. An entry may be changed outside the block only while no MAP or RELOC of its page is in flight and after the block's entry writes of the page have reached the metadata engine, because a queued entry write overwrites any change made before it arrives. The change must then be followed by INVALIDATE of its line.
    * - 0x0010 + c
      - WINDOW_BASE
      - RW
@@ -366,7 +366,7 @@ A CONFIG write sets a register and has no response. A CONFIG read answers OK wit
      - BW_WINDOW
      - RW
      - 1024
-     - length of the bandwidth window in cycles, bits [15:0]; a value below 16 counts as 16
+     - length of the bandwidth window in cycles, bits [15:0]; a value below 16 counts as 16 and reads back as written
    * - 0x0050 + c
      - FREE_COUNT
      - R
@@ -388,7 +388,9 @@ A CONFIG write sets a register and has no response. A CONFIG read answers OK wit
      - 0
      - chunk count [31:16] and live-sector count [15:0] of extent e of channel c
 
-A channel's bandwidth counters add its read and write sectors, from the traffic report and from its own moves, over each window. At the end of a window the totals are copied to BW_READ and BW_WRITE. The channel is over its ceiling while the sum of the last complete window's totals exceeds BW_CEILING, so a new ceiling takes effect at once. A new window length takes effect at once too.
+A channel's bandwidth counters add its read and write sectors, from the traffic report and from its own moves, over each window. A move counts in full in the window in which its command transfers on the channel port. At the end of a window the totals are copied to BW_READ and BW_WRITE. The channel is over its ceiling while the sum of the last complete window's totals exceeds BW_CEILING.
+
+A new ceiling or window length takes effect when its WRITE_REG message reaches the partition, which can be after the 256-cycle bitmap clear of an earlier WINDOW_BASE write. The balance policy sees the new over-ceiling state only when the partition's next STATUS message arrives, so an ALLOC accepted shortly after a ceiling write can still see the old state, even on an idle block. Until that STATUS has arrived, the order of such a write and a later ALLOC or RELOC is free.
 
 Window management
 ~~~~~~~~~~~~~~~~~
@@ -427,9 +429,9 @@ Requests take effect in the order of their transfer, with the exceptions below. 
    * - ALLOC and FREE of the same channel
      - A FREE takes effect before any ALLOC accepted after it. Whether it helps an ALLOC accepted before it is free.
    * - ALLOC while a CONFIG write changes CH_ENABLE
-     - An ALLOC accepted after the write's transfer sees the new enables.
+     - An ALLOC accepted after the write's transfer sees the new enables. An ALLOC or RELOC accepted before the write can see either.
    * - CONFIG read of a partition register
-     - The value includes every request to the channel accepted before the read.
+     - The value includes every request to the channel accepted before the read, and can include requests accepted after it.
    * - RELOC commit and a line read outstanding for the same line
      - The entry write and the line read reach the metadata engine in the order issued, and a fill that was outstanding during the commit is dropped and read again.
 
@@ -498,7 +500,7 @@ A link direction has a message lane (64 bits) and a data lane (256 bits and ``la
 
 ``part_id`` is tied at the top to the partition's channel number. The outer partitions' ``nbr_up_*`` inputs and ``nbr_*_credit`` inputs are tied low, and their ``nbr_dn_*`` outputs are left open.
 
-A partition takes a down message whose channel field equals ``part_id`` and passes every other down message to ``nbr_dn``. Down data beats follow the MOVE_WRITE messages in order: a partition takes the beats of its own MOVE_WRITE messages and passes the beats of its neighbour's on, in the order of the messages. Up messages and data of its own and from ``nbr_up`` share the ``up`` link. Data bursts are never interleaved on a lane.
+A partition takes a down message whose channel field equals ``part_id`` and passes every other down message to ``nbr_dn``. Down data beats follow the MOVE_WRITE messages in order: a partition takes the beats of its own MOVE_WRITE messages and passes the beats of its neighbour's on, in the order of the messages. A burst can reach a partition before its message, and the partition holds it until the message is taken. Up messages and data of its own and from ``nbr_up`` share the ``up`` link. Data bursts are never interleaved on a lane.
 
 Message format
 ~~~~~~~~~~~~~~
@@ -544,7 +546,7 @@ Bits [63:62] carry the channel (the destination of a down message, the sender of
      - fields
    * - 0
      - ALLOC_DONE
-     - start sector [23:0], size [28:24], tag [36:29], channels tried [40:37], from the compactor [41], full [42]
+     - start sector [23:0], size [28:24], tag [36:29], channels tried [40:37], from the compactor [41], full [42]. Size, tag, channels tried and the compactor bit echo the ALLOC, and the start sector is zero when full is set.
    * - 1
      - READ_DATA
      - data [31:0], tag [39:32]
