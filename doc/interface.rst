@@ -430,6 +430,8 @@ Requests take effect in the order of their transfer, with the exceptions below. 
      - A FREE takes effect before any ALLOC accepted after it. Whether it helps an ALLOC accepted before it is free.
    * - ALLOC while a CONFIG write changes CH_ENABLE
      - An ALLOC accepted after the write's transfer sees the new enables. An ALLOC or RELOC accepted before the write can see either.
+   * - ALLOC or RELOC while a CONFIG write changes BW_CEILING or BW_WINDOW
+     - Free until the partition's next STATUS message after the write has reached the balance policy (see `CONFIG`_).
    * - CONFIG read of a partition register
      - The value includes every request to the channel accepted before the read, and can include requests accepted after it.
    * - RELOC commit and a line read outstanding for the same line
