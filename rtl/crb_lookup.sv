@@ -100,6 +100,8 @@ module crb_lookup (
   logic [3:0]  park_release_index;
   logic        fill_release_valid;
   logic [1:0]  fill_release_index;
+  logic        replay_map_parked;
+  logic        replay_map_match;
 
   // hazard tracker
   logic [24:0] tracker_probe_page;
@@ -222,6 +224,8 @@ module crb_lookup (
     .replay_credit(replay_credit),
     .replay_admit(replay_admit),
     .replay_leave(replay_leave),
+    .replay_map_parked(replay_map_parked),
+    .replay_map_match(replay_map_match),
     .park_valid(park_valid),
     .park_again(park_again),
     .park_own_slot(park_own_slot),
@@ -315,6 +319,9 @@ module crb_lookup (
     .park_own_slot(park_own_slot),
     .done_valid(done_valid),
     .done_slot(done_slot),
+    .order_page(host_page),
+    .map_parked(replay_map_parked),
+    .map_match(replay_map_match),
     .park_map(park_map),
     .park_page(park_page),
     .park_tag(park_tag),

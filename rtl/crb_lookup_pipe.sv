@@ -31,6 +31,8 @@ module crb_lookup_pipe
   input  logic         replay_credit,
   output logic         replay_admit,
   output logic         replay_leave,
+  input  logic         replay_map_parked,
+  input  logic         replay_map_match,
   output logic         park_valid,
   output logic         park_again,
   output logic [3:0]   park_own_slot,
@@ -230,6 +232,7 @@ module crb_lookup_pipe
   logic             release_ok;
   logic             comp_ok;
   logic             replay_ok;
+  logic             reloc_in_order;
   logic             host_ok;
   logic             sel_write;
   logic             sel_fill;
@@ -267,10 +270,35 @@ module crb_lookup_pipe
       host_ok = replay_credit && meta_credit && rsp_credit && !set_held(host_page[9:2]);
     if (host_map && host_busy)
       host_ok = rsp_credit;
-    if (host_reloc || host_error)
+    if (host_reloc)
+      host_ok = rsp_credit && reloc_in_order;
+    if (host_error)
       host_ok = rsp_credit;
     if (host_invalidate)
       host_ok = !set_held(host_page[9:2]);
+  end
+
+  // A RELOC waits at L0 while an earlier MAP of its page is still in L2, L3 or the replay queue, because
+  // its tracker entry would turn that MAP busy. The wait is registered. It ends when no MAP at all can
+  // take effect in the next cycle, or when the RELOC has held the head for a cycle with no MAP of its
+  // page left, since no MAP can enter the pipeline while a RELOC holds the head.
+  logic l2_map_open;
+  logic l3_map_open;
+  logic map_open;
+  logic map_of_host_page;
+
+  assign l2_map_open = l2_valid && l2_kind[K_MAP] && !l2_forced_busy;
+  assign l3_map_open = l3_valid && l3_kind[K_MAP] && !l3_forced_busy;
+  assign map_open = replay_map_parked || l2_map_open || l3_map_open || (sel_host && host_map && !host_busy);
+  assign map_of_host_page = replay_map_match
+                         || (l2_map_open && l2_page == host_page)
+                         || (l3_map_open && l3_page == host_page);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reloc_in_order <= 1'b0;
+    else
+      reloc_in_order <= !map_open || (host_valid && host_reloc && !sel_host && !map_of_host_page);
   end
 
   // priority: line write, fill, commit, release, compactor lookup, replay, host
@@ -827,6 +855,8 @@ module crb_lookup_pipe
     !line_change || !(l2_valid && l2_page[9:2] == l3_page[9:2] && (l2_kind[K_FILL] || l2_kind[K_COMMIT] || l2_kind[K_INVALIDATE] || (l2_kind[K_MAP] && !l2_forced_busy))));
   busy_at_port_never_parks: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(l3_valid && l3_forced_busy) || (!park_valid && rsp_push_valid && rsp_push_status == STATUS_BUSY));
+  reloc_behind_earlier_maps: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(sel_host && host_reloc) || !map_of_host_page);
   line_write_takes_first_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(write_valid && !init_active) || sel_write);
 `endif

@@ -26,6 +26,11 @@ module crb_replay_queue #(
   input  logic        done_valid,
   input  logic [3:0]  done_slot,
 
+  // MAPs that have not yet taken effect, against the page at the head of L0
+  input  logic [24:0] order_page,
+  output logic        map_parked,
+  output logic        map_match,
+
   // wake-up events of this cycle
   input  logic        fill_release_valid,
   input  logic [1:0]  fill_release_index,
@@ -102,6 +107,18 @@ module crb_replay_queue #(
       if (oldest[i])
         issue_slot = 4'(i);
   end
+
+  // parked MAPs, including a replayed one in L1 to L3
+  logic [DEPTH-1:0] map_valid;
+  logic [DEPTH-1:0] map_page_match;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_map
+    assign map_valid[i] = valid[i] && fields[i][WIDTH-1];
+    assign map_page_match[i] = map_valid[i] && fields[i][WIDTH-2 -: 25] == order_page;
+  end
+
+  assign map_parked = map_valid != '0;
+  assign map_match = map_page_match != '0;
 
   // an issued entry keeps its slot, and so its age, until it leaves the pipeline
   always_comb begin
