@@ -99,6 +99,8 @@ Hazard tracker and relocation
 
 The hazard tracker holds up to 16 relocations, each with its page, the tag of its RELOC and its state. An entry is allocated when RELOC reaches L2, and every lookup of that page that reaches L2 after it is held until the entry is released. MAP of a relocating page, and RELOC of a page that is already relocating, are answered BUSY.
 
+A RELOC waits at L0 while an earlier MAP of its page has not yet taken effect, which is while that MAP is in L2 or L3 or holds a replay slot. The MAP can hold a slot while it waits for a fill or for a free miss entry, after a line write sent it back, or while it replays. Without the wait, the MAP would meet the RELOC's tracker entry when it replays and be answered BUSY, although no relocation was in flight when it transferred. The replay queue compares the page at the head of L0 with its parked MAPs, and L2 and L3 are compared beside it, so the condition is registered. A RELOC that has just reached the head issues at once only if no MAP of any page was in L1 to L3 or the replay queue in the cycle before. Otherwise it issues after a cycle at the head in which no MAP of its page was left. No MAP can enter the pipeline while the RELOC holds the head, and the MAPs that it waits for need only fills, miss entries and credits that the RELOC does not hold, so the wait always ends. A RELOC behind a MAP that waits at L0 for a replay slot stays behind it in L0 and then waits for it in the same way. The RELOC takes no credit and no replay slot while it waits.
+
 The compactor takes one relocation at a time. It looks the page up from its own retry register, never from the replay queue, so held host lookups cannot block it. After a miss it retries when any fill has been written since its lookup was requested. It then asks the balance policy for a destination other than the source channel and sends an ALLOC there, falling back to the other eligible channels. A relocation that finds no destination releases its tracker entry and answers FULL.
 
 The move reads the chunk from the source channel into the move buffer and writes it from there to the destination. The move buffer is two 64 by 256 SRAMs that hold beats 0 to 63 and 64 to 127 of a chunk. The drain of one overlaps the fill of the other, so the largest chunk of 16 sectors (128 beats) takes 128 cycles at each channel port. The destination partition reports WRITE_DONE once its controller has accepted the last write beat, and only then does the compactor commit. The commit is a line read-modify-write, when the line is cached, and an entry write to the metadata engine. It releases the tracker entry and the held lookups, queues the RELOC response, and sends the extent deltas of both channels. The source run is freed 1,024 cycles after the RELOC response transfers, so every response that carried the old location has been out for at least that long.
