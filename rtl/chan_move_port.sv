@@ -1,6 +1,7 @@
 module chan_move_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         active,
 
@@ -70,7 +71,7 @@ module chan_move_port (
   assign load_write = command_load && !load_read && write_state == MOVE_PENDING;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       ch_cmd_valid <= 1'b0;
     end else if (command_load) begin
       ch_cmd_valid <= load_read || load_write;
@@ -163,7 +164,7 @@ module chan_move_port (
   assign skid_next = skid_count + 2'(read_valid_q) - 2'(up_pop);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
       ch_rd_ready <= 1'b0;
     else
       ch_rd_ready <= active && read_state == MOVE_ISSUED && {1'b0, skid_next} + {2'b0, ch_rd_ready} < 3'd3;
@@ -258,17 +259,19 @@ module chan_move_port (
   assign hold_load = !output_free && beat_take;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n)
       ch_wr_valid <= 1'b0;
+    else if (output_free)
+      ch_wr_valid <= hold_valid || beat_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       hold_valid <= 1'b0;
-    end else begin
-      if (output_free)
-        ch_wr_valid <= hold_valid || beat_take;
-      if (output_free)
-        hold_valid <= hold_valid && beat_take;
-      else if (beat_take)
-        hold_valid <= 1'b1;
-    end
+    else if (output_free)
+      hold_valid <= hold_valid && beat_take;
+    else if (beat_take)
+      hold_valid <= 1'b1;
   end
 
   crb_clock_gate u_output_gate (

@@ -3,6 +3,7 @@ module chan_relay
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         active,
   input  logic [1:0]   part_id,
@@ -85,6 +86,7 @@ module chan_relay
   crb_link_rx #(.WIDTH(MSG_WIDTH)) u_dn_msg (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(dn_msg_valid),
     .in_data(dn_msg_data),
@@ -97,6 +99,7 @@ module chan_relay
   crb_link_rx #(.WIDTH(DATA_WIDTH)) u_dn_dat (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(dn_dat_valid),
     .in_data({dn_dat_last, dn_dat_data}),
@@ -109,6 +112,7 @@ module chan_relay
   crb_link_rx #(.WIDTH(MSG_WIDTH)) u_nbr_up_msg (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(nbr_up_msg_valid),
     .in_data(nbr_up_msg_data),
@@ -121,6 +125,7 @@ module chan_relay
   crb_link_rx #(.WIDTH(DATA_WIDTH)) u_nbr_up_dat (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(nbr_up_dat_valid),
     .in_data({nbr_up_dat_last, nbr_up_dat_data}),
@@ -133,6 +138,7 @@ module chan_relay
   crb_link_tx #(.WIDTH(MSG_WIDTH)) u_up_msg (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(up_msg_send),
     .in_data(up_msg_next),
@@ -145,6 +151,7 @@ module chan_relay
   crb_link_tx #(.WIDTH(DATA_WIDTH)) u_up_dat (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(up_beat_send),
     .in_data(up_beat_next),
@@ -157,6 +164,7 @@ module chan_relay
   crb_link_tx #(.WIDTH(MSG_WIDTH)) u_nbr_dn_msg (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(relay_msg_send),
     .in_data(down_msg),
@@ -169,6 +177,7 @@ module chan_relay
   crb_link_tx #(.WIDTH(DATA_WIDTH)) u_nbr_dn_dat (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(relay_beat_send),
     .in_data(down_beat),

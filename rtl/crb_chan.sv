@@ -61,6 +61,7 @@ module crb_chan #(
 
   // reset and initialization
   logic       rst_n_int;
+  logic       port_rst_n;
   logic [1:0] channel;
   logic       active;
   logic       runs_clearing;
@@ -69,7 +70,8 @@ module crb_chan #(
   crb_reset_pipe u_reset (
     .clk(clk),
     .rst_n_in(rst_n),
-    .rst_n_out(rst_n_int)
+    .rst_n_out(rst_n_int),
+    .port_rst_n(port_rst_n)
   );
 
   always_ff @(posedge clk) begin
@@ -104,6 +106,7 @@ module crb_chan #(
   chan_relay u_relay (
     .clk(clk),
     .rst_n(rst_n_int),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .active(active),
     .part_id(channel),
@@ -307,6 +310,7 @@ module crb_chan #(
   chan_move_port u_move (
     .clk(clk),
     .rst_n(rst_n_int),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .active(active),
     .read_request(move_read),

@@ -3,6 +3,7 @@ module crb_host_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        enable,
 
@@ -132,7 +133,6 @@ module crb_host_port
       head_valid <= 1'b0;
       head_complete <= 1'b0;
       skid_valid <= 1'b0;
-      host_req_ready <= 1'b0;
     end else begin
       if (load_header)
         head_valid <= 1'b1;
@@ -145,8 +145,14 @@ module crb_host_port
         head_complete <= 1'b1;
 
       skid_valid <= load_skid;
-      host_req_ready <= enable && !load_skid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      host_req_ready <= 1'b0;
+    else
+      host_req_ready <= enable && !load_skid;
   end
 
   always_ff @(posedge clk) begin

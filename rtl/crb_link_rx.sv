@@ -5,6 +5,7 @@ module crb_link_rx
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             test_enable,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -88,15 +89,20 @@ module crb_link_rx
       write_slot <= SLOTS'(1);
       read_slot <= SLOTS'(1);
       count <= 3'd0;
-      credit <= 1'b0;
     end else begin
       if (write)
         write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
       if (pop)
         read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
       count <= count + 3'(write) - 3'(pop);
-      credit <= pop;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      credit <= 1'b0;
+    else
+      credit <= pop;
   end
 
 `ifndef SYNTHESIS

@@ -5,6 +5,7 @@ module crb_link_tx
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             test_enable,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -25,12 +26,17 @@ module crb_link_tx
     if (!rst_n) begin
       credit_q <= 1'b0;
       credits <= 4'(LINK_PLACES);
-      out_valid <= 1'b0;
     end else begin
       credit_q <= credit;
       credits <= credits - 4'(send) + 4'(credit_q);
-      out_valid <= send;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= send;
   end
 
   // payload

@@ -1,6 +1,7 @@
 module crb_lookup (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // host port
@@ -169,6 +170,7 @@ module crb_lookup (
   crb_host_port u_host_port (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .enable(running),
     .host_req_valid(host_req_valid),
@@ -394,6 +396,7 @@ module crb_lookup (
   crb_meta_queue u_meta (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .enable(running),
     .credit_take(meta_take),
@@ -422,6 +425,7 @@ module crb_lookup (
   crb_rsp_queue u_rsp (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .credit_take(rsp_take),
     .credit_return(rsp_return),

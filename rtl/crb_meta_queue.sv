@@ -3,6 +3,7 @@ module crb_meta_queue #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         enable,
 
@@ -152,21 +153,25 @@ module crb_meta_queue #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
       write_index <= '0;
       read_index <= '0;
       fill <= '0;
       free <= COUNT'(CAPACITY);
       credit_available <= 1'b0;
     end else begin
-      if (port_open)
-        port_valid <= port_load;
       write_index <= write_index + INDEX'(write0) + INDEX'(write1);
       read_index <= read_index + INDEX'(port_load);
       fill <= fill + COUNT'(write0) + COUNT'(write1) - COUNT'(port_load);
       free <= free_next;
       credit_available <= free_next != '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      port_valid <= 1'b0;
+    else if (port_open)
+      port_valid <= port_load;
   end
 
   assign meta_req_valid = port_valid;
@@ -193,15 +198,20 @@ module crb_meta_queue #(
       order_head <= 2'd0;
       order_count <= 3'd0;
       captured_count <= 3'd0;
-      meta_rsp_ready <= 1'b0;
     end else begin
       order_tail <= order_tail + 2'(order_push0) + 2'(order_push1);
       order_capture <= order_capture + 2'(capture);
       order_head <= order_head + 2'(fill_pop);
       order_count <= order_count + 3'(order_push0) + 3'(order_push1) - 3'(fill_pop);
       captured_count <= captured_count + 3'(capture) - 3'(fill_pop);
-      meta_rsp_ready <= enable;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      meta_rsp_ready <= 1'b0;
+    else
+      meta_rsp_ready <= enable;
   end
 
   assign fill_pending = captured_count != 3'd0;

@@ -5,6 +5,7 @@ module crb_rsp_queue
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        credit_take,
@@ -160,7 +161,6 @@ module crb_rsp_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
       write_index <= '0;
       read_slot <= DEPTH'(1);
       fill <= '0;
@@ -169,8 +169,6 @@ module crb_rsp_queue
       side_rsp_can_reserve <= 1'b0;
       reloc_sent_valid <= 1'b0;
     end else begin
-      if (port_open)
-        port_valid <= port_load;
       write_index <= write_index + INDEX'(write0) + INDEX'(write1);
       if (port_load)
         read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
@@ -180,6 +178,13 @@ module crb_rsp_queue
       side_rsp_can_reserve <= free_next >= COUNT'(2);
       reloc_sent_valid <= source_sent;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      port_valid <= 1'b0;
+    else if (port_open)
+      port_valid <= port_load;
   end
 
   assign host_rsp_valid = port_valid;

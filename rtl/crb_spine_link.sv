@@ -3,6 +3,7 @@ module crb_spine_link
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   output logic         init_done,
 
@@ -116,6 +117,7 @@ module crb_spine_link
   crb_link_tx #(.WIDTH(MSG_WIDTH)) u_west_dn_msg (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(west_message_valid),
     .in_data(west_message_data),
@@ -128,6 +130,7 @@ module crb_spine_link
   crb_link_tx #(.WIDTH(MSG_WIDTH)) u_east_dn_msg (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(east_message_valid),
     .in_data(east_message_data),
@@ -146,6 +149,7 @@ module crb_spine_link
   crb_link_tx #(.WIDTH(DATA_WIDTH)) u_west_dn_dat (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(drain_valid && !drain_link),
     .in_data({drain_last, drain_data}),
@@ -158,6 +162,7 @@ module crb_spine_link
   crb_link_tx #(.WIDTH(DATA_WIDTH)) u_east_dn_dat (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(drain_valid && drain_link),
     .in_data({drain_last, drain_data}),
@@ -178,6 +183,7 @@ module crb_spine_link
   crb_link_rx #(.WIDTH(MSG_WIDTH)) u_west_up_msg (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(west_up_msg_valid),
     .in_data(west_up_msg_data),
@@ -190,6 +196,7 @@ module crb_spine_link
   crb_link_rx #(.WIDTH(MSG_WIDTH)) u_east_up_msg (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(scan_en),
     .in_valid(east_up_msg_valid),
     .in_data(east_up_msg_data),
@@ -342,14 +349,20 @@ module crb_spine_link
       beat_write_slot <= SLOTS'(1);
       beat_read_slot <= SLOTS'(1);
       beat_count <= 3'd0;
-      west_up_dat_credit <= 1'b0;
-      east_up_dat_credit <= 1'b0;
     end else begin
       if (beat_write)
         beat_write_slot <= {beat_write_slot[SLOTS-2:0], beat_write_slot[SLOTS-1]};
       if (beat_pop)
         beat_read_slot <= {beat_read_slot[SLOTS-2:0], beat_read_slot[SLOTS-1]};
       beat_count <= beat_count + 3'(beat_write) - 3'(beat_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      west_up_dat_credit <= 1'b0;
+      east_up_dat_credit <= 1'b0;
+    end else begin
       west_up_dat_credit <= beat_pop && !fill_link;
       east_up_dat_credit <= beat_pop && fill_link;
     end

@@ -95,11 +95,13 @@ module crb_top (
 );
 
   logic core_rst_n;
+  logic port_rst_n;
 
   crb_reset_pipe u_reset_pipe (
     .clk(clk),
     .rst_n_in(rst_n),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(core_rst_n),
+    .port_rst_n(port_rst_n)
   );
 
   // u_chan0 link
@@ -205,6 +207,7 @@ module crb_top (
   crb_lookup u_lookup (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .host_req_valid(host_req_valid),
     .host_req_data(host_req_data),
@@ -446,6 +449,7 @@ module crb_top (
   crb_spine_link u_spine_link (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .init_done(spine_init_done),
     .west_up_msg_valid(chan1_up_msg_valid),
