@@ -142,7 +142,7 @@ The counters add the read and write sectors of the channel over a configurable w
 Clocks, resets and test
 -----------------------
 
-The only clock is ``clk``, at 1.25 ns in functional mode and 10 ns in scan shift. Clock gates are ASAP7 ICG cells behind a wrapper, with their test enable on ``scan_en``. ``rst_n`` is synchronous and reaches each level's logic through a two-stage register pipeline. The top passes its ``rst_n`` pin straight to each partition, which has its own pipeline, so every unit leaves reset in the same cycle. Scan is full scan with muxed-D flops. Each level has its own chains of at most 2,000 flops, stitched by location: eight at the top and six in each partition, whose chains are brought to top ports.
+The only clock is ``clk``, at 1.25 ns in functional mode and 10 ns in scan shift. Clock gates are ASAP7 ICG cells behind a wrapper, with their test enable on ``scan_en``. ``rst_n`` is synchronous and reaches each level's logic through a two-stage register pipeline. The registers that drive the ready, valid and credit outputs of each level, at the block's ports and at both ends of every partition link, take a port reset that is asserted while either stage is low. They are cleared one cycle before the logic behind them and released with it, so every port is closed from the third edge that samples ``rst_n`` low until the internal reset ends. The top passes its ``rst_n`` pin straight to each partition, which has its own pipeline, so every unit leaves reset in the same cycle. Both ends of a link therefore restart together with full credits, empty buffers and no credit pulse in flight. Scan is full scan with muxed-D flops. Each level has its own chains of at most 2,000 flops, stitched by location: eight at the top and six in each partition, whose chains are brought to top ports.
 
 Size
 ----
