@@ -141,10 +141,11 @@ module chan_run_allocator
   assign head_compactor = head.compactor;
   assign head_position = head.position;
 
-  // an exchange reads the next group first and writes the old one back in the next slot
+  // an exchange reads each beat of the next group and writes the same beat of the old one in the next slot
   logic                  exchange;
   logic                  swap_exchange;
   logic                  write_owed;
+  logic                  owing;
   logic [GROUP_BITS-1:0] owed_group;
 
   // window registers and allocation state
@@ -161,7 +162,6 @@ module chan_run_allocator
   logic                    tried_current;
   logic                    wrap;
   logic                    selecting;
-  logic [4:0]              last_size;
   logic [8:0]              window_base;
   logic [GROUPS*5-1:0]     bounds;
   logic                    clear_wait;
@@ -241,6 +241,7 @@ module chan_run_allocator
   logic [1:0]              search_select;
   logic [SEARCH_WIDTH-1:0] cursor_mask;
   logic                    spare_usable;
+  logic                    spare_coming;
   logic                    search_allowed;
   logic                    found;
   logic [OFFSET_BITS-1:0]  found_offset;
@@ -285,6 +286,8 @@ module chan_run_allocator
   assign found_offset = (window_offset[0] & {OFFSET_BITS{search_select[0]}})
                       | (window_offset[1] & {OFFSET_BITS{search_select[1]}});
   assign spare_usable = spare_state == SPARE_VALID && spare_threshold <= head_size;
+  // a request waits for a spare that is loading for it rather than select a group of its own
+  assign spare_coming = spare_state == SPARE_LOADING && spare_threshold <= head_size;
   assign search_allowed = !search_other || spare_usable;
 
   logic searching;
@@ -301,13 +304,16 @@ module chan_run_allocator
   logic                  select_found;
   logic [GROUP_BITS-1:0] select_group;
   logic                  bound_write;
-  logic                  bound_raise;
+  logic                  bound_notice;
   logic [GROUP_BITS-1:0] bound_index;
   logic [4:0]            bound_value;
   logic                  bounds_reset;
 
-  assign prefetch_threshold = selecting ? head_size : last_size;
-  assign spare_ahead = spare_state == SPARE_VALID && spare_threshold <= prefetch_threshold;
+  // The spare is the next group with any free sector, whatever the sizes asked for, and a request that it
+  // cannot serve selects for its own size. A spare that is still loading is already the base of the next choice.
+  assign prefetch_threshold = selecting ? head_size : 5'd1;
+  assign spare_ahead = (spare_state == SPARE_VALID || spare_state == SPARE_LOADING)
+                    && spare_threshold <= prefetch_threshold;
   assign select_base = spare_ahead ? window_group[spare] : window_group[current];
 
   chan_group_select #(
@@ -316,7 +322,7 @@ module chan_run_allocator
     .clk(clk),
     .rst_n(rst_n),
     .bounds(bounds),
-    .bounds_changed(bound_raise || bounds_reset),
+    .bounds_changed(bound_notice || bounds_reset),
     .base_group(select_base),
     .current_group(window_group[current]),
     .threshold(prefetch_threshold),
@@ -359,7 +365,7 @@ module chan_run_allocator
   assign part_group = part_offset[14 -: GROUP_BITS];
   assign part_in_current = current ? part_match[1] : part_match[0];
   assign part_in_spare = current ? part_match[0] : part_match[1];
-  assign part_waits = part_valid && (write_owed || (!part_in_current && part_in_spare
+  assign part_waits = part_valid && (owing || (!part_in_current && part_in_spare
                    && (spare_state == SPARE_LOADING || spare_state == SPARE_WRITEBACK)));
 
   // each step ends at the part's end or at the next unit boundary, worked out a cycle ahead
@@ -582,8 +588,9 @@ module chan_run_allocator
 
   assign swap = hit && search_other;
 
-  // a swap starts the exchange at once when the next group is already chosen, so a group with one or two runs still hands over in time
-  assign swap_exchange = swap && BEATS == 1 && spare_ahead && select_fresh && select_found
+  // A swap starts the exchange at once when the next group is already chosen, so a group that serves two
+  // allocations (four when a group is two rows) still hands over in time.
+  assign swap_exchange = swap && spare_ahead && select_fresh && select_found
                       && !bitmap_clearing && !clear_wait;
   assign clear_now = head_valid && head_kind == RUN_CLEAR && idle;
   assign window_clear = clear_now || !rst_n;
@@ -703,12 +710,10 @@ module chan_run_allocator
       tried_current <= 1'b0;
       wrap <= 1'b0;
       selecting <= 1'b0;
-      last_size <= 5'd1;
     end else begin
       if (hit) begin
         cursor_start <= found_offset;
         cursor <= {1'b0, found_offset} + (OFFSET_BITS + 1)'(head_size);
-        last_size <= head_size;
         if (swap) begin
           current <= spare;
           spare <= current;
@@ -720,12 +725,13 @@ module chan_run_allocator
         selecting <= 1'b0;
       end else if (searching) begin
         tried_current <= 1'b1;
-        if (search_other || !spare_usable)
+        if (!spare_coming)
           selecting <= 1'b1;
       end else if (alloc_active && selecting) begin
+        // a choice made past a spare that is still loading says nothing of the spare itself
         if (spare_usable)
           selecting <= 1'b0;
-        else if (select_fresh && !select_found) begin
+        else if (select_fresh && !select_found && !spare_ahead) begin
           wrap <= 1'b1;
           selecting <= 1'b0;
         end
@@ -754,13 +760,16 @@ module chan_run_allocator
     end else begin
       capture_valid <= 1'b0;
       if (transfer_grant) begin
-        transfer_beat <= transfer_beat + 1'b1;
+        // in an exchange a beat is read and then written back, and the beat advances after the write
+        if (transfer_write || !(owing || exchange || swap_exchange))
+          transfer_beat <= transfer_beat + 1'b1;
         if (!transfer_write) begin
           capture_valid <= 1'b1;
           capture_beat <= transfer_beat;
         end
         if (transfer_beat == BEAT_BITS'(BEATS - 1)) begin
-          transfer_beat <= '0;
+          if (transfer_write || !(owing || exchange || swap_exchange))
+            transfer_beat <= '0;
           if (!transfer_write)
             loading_issued <= 1'b1;
         end
@@ -804,14 +813,19 @@ module chan_run_allocator
     end
   end
 
-  // write-back owed by an exchange
+  // write-back owed by an exchange, one beat after each read
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_now)
+    if (!rst_n || clear_now) begin
       write_owed <= 1'b0;
-    else if (exchange || swap_exchange)
+      owing <= 1'b0;
+    end else if (exchange || swap_exchange) begin
       write_owed <= 1'b1;
-    else if (transfer_grant)
-      write_owed <= 1'b0;
+      owing <= 1'b1;
+    end else if (transfer_grant) begin
+      write_owed <= owing && !transfer_write;
+      if (transfer_write && transfer_beat == BEAT_BITS'(BEATS - 1))
+        owing <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -870,7 +884,8 @@ module chan_run_allocator
   logic       measure_failure;
   logic [4:0] measured_bound;
 
-  assign measure_writeback = transfer_grant && transfer_write && transfer_beat == BEAT_BITS'(BEATS - 1);
+  // the first beat of a write-back is measured, because an exchange loads the spare one beat at a time
+  assign measure_writeback = transfer_grant && transfer_write && transfer_beat == '0;
   assign measure_failure = searching && !hit && search_other && spare_usable;
   assign measured_bound = longest_free(measure_bits);
 
@@ -899,10 +914,13 @@ module chan_run_allocator
 
   // bound writes land a cycle later, off the allocation loop
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_now)
+    if (!rst_n || clear_now) begin
       bound_write <= 1'b0;
-    else
+      bound_notice <= 1'b0;
+    end else begin
       bound_write <= bound_request;
+      bound_notice <= part_raise || measure_failure;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -912,8 +930,9 @@ module chan_run_allocator
 
   assign bounds_reset = !rst_n || clear_now;
 
-  // only a raise can hide a group from a selection already made, and a measured bound never raises
-  assign bound_raise = bound_write && bound_value == 5'd16;
+  // A raise by FREE can hide a group from a selection already made, and a spare that failed its search
+  // must not be chosen again from its old bound, so both hold the selection back until they land. The
+  // measured bound of a write-back only ever lowers a bound and never does.
 
   // one clock gate per group, all groups share the data
   localparam int LOW_BITS = GROUP_BITS / 2;
