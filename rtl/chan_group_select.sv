@@ -8,10 +8,13 @@ module chan_group_select #(
   input  logic                  bounds_changed,
   input  logic [GROUP_BITS-1:0] base_group,
   input  logic [GROUP_BITS-1:0] current_group,
+  input  logic [GROUP_BITS-1:0] spare_group,
   input  logic [4:0]            threshold,
   output logic                  fresh,
   output logic                  found,
-  output logic [GROUP_BITS-1:0] group
+  output logic [GROUP_BITS-1:0] group,
+  output logic [4:0]            reach,
+  output logic                  wide
 );
 
   localparam int LOW_BITS = GROUP_BITS / 2;
@@ -19,6 +22,7 @@ module chan_group_select #(
 
   logic [GROUPS-1:0]     base_one;
   logic [GROUPS-1:0]     current_one;
+  logic [GROUPS-1:0]     spare_one;
   logic [GROUPS-1:0]     after_base;
   logic [GROUPS-1:0]     eligible;
   logic                  found_above;
@@ -73,6 +77,7 @@ module chan_group_select #(
   // groups that may serve, in ring order after the base group
   assign base_one = one_hot(base_group);
   assign current_one = one_hot(current_group);
+  assign spare_one = one_hot(spare_group);
   assign after_base = above(base_group);
 
   always_comb begin
@@ -96,6 +101,55 @@ module chan_group_select #(
       changed_q <= 1'b1;
     else
       changed_q <= bounds_changed;
+  end
+
+  // Groups that lie between the base and the chosen group, in ring order, and the sizes that one of them
+  // might hold. The chosen group serves any size above those, in steps of powers of two, a cycle later.
+  logic [GROUPS-1:0] after_chosen;
+  logic [GROUPS-1:0] chosen_one;
+  logic [GROUPS-1:0] between;
+  logic [3:0]        between_holds;
+
+  assign after_chosen = above(group);
+  assign chosen_one = one_hot(group);
+
+  always_comb begin
+    if (group > base_group_q)
+      between = above(base_group_q) & ~after_chosen & ~chosen_one;
+    else
+      between = above(base_group_q) | (~after_chosen & ~chosen_one);
+    between_holds = '0;
+    for (int i = 0; i < GROUPS; i++) begin
+      between_holds[0] = between_holds[0] || (between[i] && |bounds[5*i +: 5]);
+      between_holds[1] = between_holds[1] || (between[i] && |bounds[5*i+1 +: 4]);
+      between_holds[2] = between_holds[2] || (between[i] && |bounds[5*i+2 +: 3]);
+      between_holds[3] = between_holds[3] || (between[i] && |bounds[5*i+3 +: 2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (between_holds[3])
+      reach <= 5'd16;
+    else if (between_holds[2])
+      reach <= 5'd8;
+    else if (between_holds[1])
+      reach <= 5'd4;
+    else if (between_holds[0])
+      reach <= 5'd2;
+    else
+      reach <= 5'd1;
+  end
+
+  // a run of 16 somewhere outside the two group registers
+  logic [GROUPS-1:0] outside_wide;
+
+  always_comb begin
+    for (int i = 0; i < GROUPS; i++)
+      outside_wide[i] = bounds[5*i+4] && !current_one[i] && !spare_one[i];
+  end
+
+  always_ff @(posedge clk) begin
+    wide <= |outside_wide;
   end
 
   // a swap makes the old base current, and that group was already left out

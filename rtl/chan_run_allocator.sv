@@ -303,15 +303,19 @@ module chan_run_allocator
   logic                  select_fresh;
   logic                  select_found;
   logic [GROUP_BITS-1:0] select_group;
+  logic [4:0]            select_reach;
+  logic                  select_wide;
   logic                  bound_write;
   logic                  bound_notice;
   logic [GROUP_BITS-1:0] bound_index;
   logic [4:0]            bound_value;
   logic                  bounds_reset;
 
-  // The spare is the next group with any free sector, whatever the sizes asked for, and a request that it
-  // cannot serve selects for its own size. A spare that is still loading is already the base of the next choice.
-  assign prefetch_threshold = selecting ? head_size : 5'd1;
+  // The spare is the next group with a run of 16, or with any free sector once no group outside the two
+  // registers has a run of 16, whatever the sizes asked for. It serves every size that no group before it
+  // can hold, and a request that it cannot serve selects for its own size. A spare that is still loading is
+  // already the base of the next choice.
+  assign prefetch_threshold = selecting ? head_size : select_wide ? 5'd16 : 5'd1;
   assign spare_ahead = (spare_state == SPARE_VALID || spare_state == SPARE_LOADING)
                     && spare_threshold <= prefetch_threshold;
   assign select_base = spare_ahead ? window_group[spare] : window_group[current];
@@ -325,10 +329,13 @@ module chan_run_allocator
     .bounds_changed(bound_notice || bounds_reset),
     .base_group(select_base),
     .current_group(window_group[current]),
+    .spare_group(window_group[spare]),
     .threshold(prefetch_threshold),
     .fresh(select_fresh),
     .found(select_found),
-    .group(select_group)
+    .group(select_group),
+    .reach(select_reach),
+    .wide(select_wide)
   );
 
   // the spare is left alone while it is searched or a part may touch it
@@ -748,6 +755,19 @@ module chan_run_allocator
   logic spare_loaded;
   assign spare_loaded = capture_valid && capture_beat == BEAT_BITS'(BEATS - 1);
 
+  // a new spare takes the sizes that the groups before it leave, known a cycle after its choice
+  logic spare_chosen;
+  logic spare_refine;
+
+  assign spare_chosen = exchange || swap_exchange || start_load || retarget_spare;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now)
+      spare_refine <= 1'b0;
+    else
+      spare_refine <= spare_chosen && !(part_rmw && !rmw_write && part_free);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear_now) begin
       spare_state <= SPARE_VALID;
@@ -758,6 +778,9 @@ module chan_run_allocator
       capture_valid <= 1'b0;
       capture_beat <= '0;
     end else begin
+      if (spare_refine && select_reach < spare_threshold)
+        spare_threshold <= select_reach;
+
       capture_valid <= 1'b0;
       if (transfer_grant) begin
         // in an exchange a beat is read and then written back, and the beat advances after the write
