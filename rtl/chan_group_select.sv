@@ -8,12 +8,11 @@ module chan_group_select #(
   input  logic                  bounds_changed,
   input  logic [GROUP_BITS-1:0] base_group,
   input  logic [GROUP_BITS-1:0] current_group,
-  input  logic [GROUP_BITS-1:0] spare_group,
   input  logic [4:0]            threshold,
   output logic                  fresh,
   output logic                  found,
   output logic [GROUP_BITS-1:0] group,
-  output logic [4:0]            reach,
+  output logic                  passed_free,
   output logic                  wide
 );
 
@@ -22,7 +21,6 @@ module chan_group_select #(
 
   logic [GROUPS-1:0]     base_one;
   logic [GROUPS-1:0]     current_one;
-  logic [GROUPS-1:0]     spare_one;
   logic [GROUPS-1:0]     after_base;
   logic [GROUPS-1:0]     eligible;
   logic                  found_above;
@@ -74,10 +72,25 @@ module chan_group_select #(
     return result;
   endfunction
 
+  function automatic logic [GROUPS-1:0] below(input logic [GROUP_BITS-1:0] value);
+    logic [(1 << LOW_BITS)-1:0]  low_lt;
+    logic [(1 << HIGH_BITS)-1:0] high_lt;
+    logic [(1 << HIGH_BITS)-1:0] high_eq;
+    logic [GROUPS-1:0]           result;
+    for (int j = 0; j < (1 << LOW_BITS); j++)
+      low_lt[j] = LOW_BITS'(j) < value[LOW_BITS-1:0];
+    for (int k = 0; k < (1 << HIGH_BITS); k++) begin
+      high_lt[k] = HIGH_BITS'(k) < value[GROUP_BITS-1:LOW_BITS];
+      high_eq[k] = HIGH_BITS'(k) == value[GROUP_BITS-1:LOW_BITS];
+    end
+    for (int i = 0; i < GROUPS; i++)
+      result[i] = high_lt[i >> LOW_BITS] || (high_eq[i >> LOW_BITS] && low_lt[i % (1 << LOW_BITS)]);
+    return result;
+  endfunction
+
   // groups that may serve, in ring order after the base group
   assign base_one = one_hot(base_group);
   assign current_one = one_hot(current_group);
-  assign spare_one = one_hot(spare_group);
   assign after_base = above(base_group);
 
   always_comb begin
@@ -103,49 +116,30 @@ module chan_group_select #(
       changed_q <= bounds_changed;
   end
 
-  // Groups that lie between the base and the chosen group, in ring order, and the sizes that one of them
-  // might hold. The chosen group serves any size above those, in steps of powers of two, a cycle later.
-  logic [GROUPS-1:0] after_chosen;
-  logic [GROUPS-1:0] chosen_one;
+  // Whether a group between the base and the chosen one, in ring order, has a free sector, a cycle after
+  // the choice. The base decode is the live one, which equals the registered base whenever the choice is used.
+  logic [GROUPS-1:0] before_chosen;
   logic [GROUPS-1:0] between;
-  logic [3:0]        between_holds;
+  logic [GROUPS-1:0] between_free;
 
-  assign after_chosen = above(group);
-  assign chosen_one = one_hot(group);
+  assign before_chosen = below(group);
+  assign between = group > base_group_q ? after_base & before_chosen : after_base | before_chosen;
 
   always_comb begin
-    if (group > base_group_q)
-      between = above(base_group_q) & ~after_chosen & ~chosen_one;
-    else
-      between = above(base_group_q) | (~after_chosen & ~chosen_one);
-    between_holds = '0;
-    for (int i = 0; i < GROUPS; i++) begin
-      between_holds[0] = between_holds[0] || (between[i] && |bounds[5*i +: 5]);
-      between_holds[1] = between_holds[1] || (between[i] && |bounds[5*i+1 +: 4]);
-      between_holds[2] = between_holds[2] || (between[i] && |bounds[5*i+2 +: 3]);
-      between_holds[3] = between_holds[3] || (between[i] && |bounds[5*i+3 +: 2]);
-    end
+    for (int i = 0; i < GROUPS; i++)
+      between_free[i] = between[i] && |bounds[5*i +: 5];
   end
 
   always_ff @(posedge clk) begin
-    if (between_holds[3])
-      reach <= 5'd16;
-    else if (between_holds[2])
-      reach <= 5'd8;
-    else if (between_holds[1])
-      reach <= 5'd4;
-    else if (between_holds[0])
-      reach <= 5'd2;
-    else
-      reach <= 5'd1;
+    passed_free <= |between_free;
   end
 
-  // a run of 16 somewhere outside the two group registers
+  // a run of 16 somewhere outside the current group, whose own bound is out of date
   logic [GROUPS-1:0] outside_wide;
 
   always_comb begin
     for (int i = 0; i < GROUPS; i++)
-      outside_wide[i] = bounds[5*i+4] && !current_one[i] && !spare_one[i];
+      outside_wide[i] = bounds[5*i+4] && !current_one[i];
   end
 
   always_ff @(posedge clk) begin

@@ -303,7 +303,7 @@ module chan_run_allocator
   logic                  select_fresh;
   logic                  select_found;
   logic [GROUP_BITS-1:0] select_group;
-  logic [4:0]            select_reach;
+  logic                  select_passed_free;
   logic                  select_wide;
   logic                  bound_write;
   logic                  bound_notice;
@@ -311,10 +311,10 @@ module chan_run_allocator
   logic [4:0]            bound_value;
   logic                  bounds_reset;
 
-  // The spare is the next group with a run of 16, or with any free sector once no group outside the two
-  // registers has a run of 16, whatever the sizes asked for. It serves every size that no group before it
-  // can hold, and a request that it cannot serve selects for its own size. A spare that is still loading is
-  // already the base of the next choice.
+  // The spare is the next group with a run of 16, or with any free sector once no group outside the current
+  // one has a run of 16, whatever the sizes asked for. It serves every size when no group before it has a
+  // free sector, and a request that it cannot serve selects for its own size. A spare that is still loading
+  // is already the base of the next choice.
   assign prefetch_threshold = selecting ? head_size : select_wide ? 5'd16 : 5'd1;
   assign spare_ahead = (spare_state == SPARE_VALID || spare_state == SPARE_LOADING)
                     && spare_threshold <= prefetch_threshold;
@@ -329,12 +329,11 @@ module chan_run_allocator
     .bounds_changed(bound_notice || bounds_reset),
     .base_group(select_base),
     .current_group(window_group[current]),
-    .spare_group(window_group[spare]),
     .threshold(prefetch_threshold),
     .fresh(select_fresh),
     .found(select_found),
     .group(select_group),
-    .reach(select_reach),
+    .passed_free(select_passed_free),
     .wide(select_wide)
   );
 
@@ -755,7 +754,7 @@ module chan_run_allocator
   logic spare_loaded;
   assign spare_loaded = capture_valid && capture_beat == BEAT_BITS'(BEATS - 1);
 
-  // a new spare takes the sizes that the groups before it leave, known a cycle after its choice
+  // a new spare serves every size once the group select finds no free sector before it, a cycle after its choice
   logic spare_chosen;
   logic spare_refine;
 
@@ -778,8 +777,8 @@ module chan_run_allocator
       capture_valid <= 1'b0;
       capture_beat <= '0;
     end else begin
-      if (spare_refine && select_reach < spare_threshold)
-        spare_threshold <= select_reach;
+      if (spare_refine && !select_passed_free)
+        spare_threshold <= 5'd1;
 
       capture_valid <= 1'b0;
       if (transfer_grant) begin
