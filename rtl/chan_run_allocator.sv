@@ -141,7 +141,7 @@ module chan_run_allocator
   assign head_compactor = head.compactor;
   assign head_position = head.position;
 
-  // an exchange reads each beat of the next group and writes the same beat of the old one in the next slot
+  // an exchange reads each row of the next group and writes the same row of the old one in the next slot
   logic                  exchange;
   logic                  swap_exchange;
   logic                  write_owed;
@@ -953,8 +953,8 @@ module chan_run_allocator
   assign bounds_reset = !rst_n || clear_now;
 
   // A raise by FREE can hide a group from a selection already made, and a spare that failed its search
-  // must not be chosen again from its old bound, so both hold the selection back until they land. The
-  // measured bound of a write-back only ever lowers a bound and never does.
+  // must not be chosen again from its old bound, so both hold the selection back until they land. A
+  // write-back only lowers a bound, so it does not.
 
   // one clock gate per group, all groups share the data
   localparam int LOW_BITS = GROUP_BITS / 2;
