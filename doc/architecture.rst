@@ -130,9 +130,22 @@ The extent table is two 256 by 128 banks (bank extent[9], row extent[8:1], half 
 Bitmap and run allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bitmap is two 256 by 64 SRAMs, and row r of both holds window sectors 128r to 128r + 127. The allocator holds the current group of ``SEARCH_WIDTH`` sectors in flops, finds the first run of n free sectors at or after its cursor in one cycle, marks it and answers. Both group registers are searched in the same cycle and the choice between them is made on the results, so that the cursor and the choice of group never stand in front of the run-length logic. The search also reports whether another run of the same size remains, so that the next request of that size or larger takes the other group register when none does. The cursor is held as a mask of the positions at or above the end of the last run, which the search produces by a prefix OR of its candidates shifted by the run's size, so no adder follows the priority encoder. A second group register holds the next group, prefetched while the current one serves. After the two are exchanged, the group after that is read in the slot that the write-back of the old group would have used, and the write-back follows in the next slot.
+The bitmap is two 256 by 64 SRAMs without a write mask. Row r of both holds window sectors 128r to 128r + 127, the low 64 in the first SRAM and the high 64 in the second, so a group of ``SEARCH_WIDTH`` sectors is one word of one SRAM at 64, one row of both at 128 and two rows at 256. The allocator holds the current group in flops, finds the first run of n free sectors at or after its cursor in one cycle, marks it and answers. Both group registers are searched in the same cycle and the choice between them is made on the results, so that the cursor and the choice of group never stand in front of the run-length logic. The cursor is registered as the end of the last run and decoded into a mask of the positions at or above it, which is applied to the candidates of the current group.
 
-A summary of each group's longest free run, capped at 16, is kept in flops so that the prefetch skips groups that cannot serve. The summary is exact: every write of a bitmap row, whether a write-back or the read-modify-write of a FREE or MARK, measures the group's longest free run and stores it, and so does a failed search of the prefetched group. Even at 64 sectors a group serves at least four allocations of 16, so allocation stays at one per cycle except after a group that held a single run of the requested size. FREE and MARK change bits in either group register, or in the SRAM row by read-modify-write in an idle slot. A free-sector count is kept for the balance policy, and a STATUS is held back in the cycle in which an allocation answer is queued, so that the spine never counts an allocation twice.
+A summary of each group's longest free run, capped at 16, is kept in flops for the group select. The summary never understates a group's longest run. Every write-back measures it, a FREE raises it to 16, a failed search of the spare measures it, and at 64 and 128 sectors so does every read-modify-write of a FREE or MARK. At 256 such a read-modify-write covers half a group, so a MARK there leaves the summary high until the group is next written back. FREE and MARK change bits in either group register, or in the SRAM row by read-modify-write in an idle slot.
+
+The second group register, the spare, holds the next group after the current one that has a run of 16, or the next group with any free sector once no group but the current one has a run of 16. The choice does not depend on the sizes requested. One cycle after it, the group select also reports whether any group that it passed over has a free sector. When none has, the spare serves every size, and otherwise only the size that it was chosen for and larger, which is 16 unless a request of its own selected it. A request that the current group cannot serve after its cursor is therefore answered from the spare in the same cycle whenever the spare holds a run of its size and no group before the spare can hold one. A request that the spare cannot serve selects the first group after the current one whose summary admits its size, loads it into the spare and is answered from there.
+
+When a request is answered from the spare, the two registers swap roles, and the group after the spare, which the group select has already chosen, is exchanged at once into the register that the old group leaves. The exchange reads one row of the new group and writes the same row of the old group back in the next slot, before the read data lands, so it takes two SRAM slots at 64 and 128 sectors and four at 256. The group select works from the spare from the start of its load, so its next choice is ready two cycles after an exchange starts.
+
+A stream of ALLOC is answered one per cycle while every group that it enters serves at least two allocations at 64 and 128 sectors, or four at 256, and the spare can serve each request that leaves a group. The SRAMs are single-port and every row of a group costs a read and a write-back slot, so a group of 256 sectors that serves k allocations, k below four, takes four cycles. The stream is therefore slower in these cases:
+
+* A group that serves a single allocation takes two cycles at 64 and 128 sectors, and four at 256. A window whose every group holds one run of the requested size is served at 500 answers per 1,000 cycles at 64 and 128, and 250 at 256.
+* At 256 sectors, groups that serve two or three allocations give 500 and 750 answers per 1,000 cycles.
+* A request that the spare cannot serve waits for the group select and for a load of the group that it selects.
+* FREE and MARK take SRAM slots of their own, and a nearly full window can take several cycles per group searched.
+
+A free-sector count is kept for the balance policy, and a STATUS is held back in the cycle in which an allocation answer is queued, so that the spine never counts an allocation twice.
 
 Bandwidth counters
 ~~~~~~~~~~~~~~~~~~
@@ -392,5 +405,7 @@ The relay loses 1,300 flops and the spine link 782. Their senders, the relay's f
 The figures are those of each release's synthesized netlist, counted by unit with ``flow/common/unit_sizes.py``; cells leave out the SRAMs and the partitions, and flops are every flip-flop cell. The block has 6.0% fewer cells and 10.1% fewer flops.
 
 The run allocator answers one allocation every cycle from 128-sector groups held in flops. Its 3,197 flops are mostly the longest free run of each of the 256 groups, 5 bits behind a clock gate of its own (1,280 flops, 2,816 cells with the gates), the free runs of 1, 2, 4, 8 and 16 sectors registered beside both group registers so that the search starts at flops (1,280), and the two group registers (256). Its logic is the search of both group registers (3,326 cells), the choice of the next group from the 256 summaries (5,308 cells), and about 12,500 cells that update the group registers and their free runs, split FREE and MARK into parts, rewrite SRAM rows, measure the summary of every group written and keep the free count.
+
+The spare choice of Bitmap and run allocator, which tests the groups passed over for a free sector and looks for a run of 16 outside the current group, takes the group select from 5,308 to 6,798 cells after synthesis. The allocator then has 25,840 cells and 3,199 flops and the partition 44,054 cells and 10,335 flops, counted with ``flow/common/unit_sizes.py`` on a synthesis of the partition alone that has not been placed.
 
 At the top the lookup pipeline keeps its queues in flops: the response queue of 32 entries (1,772 flops), the replay queue of 16 (1,358), the metadata queue (832) and the hazard tracker, whose 16-entry compares take 5,309 cells.
