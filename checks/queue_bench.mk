@@ -5,7 +5,11 @@ QUEUE_BENCH_BUILD ?= $(QUEUE_BENCH_HOME)/build/queue_bench
 QUEUE_BENCH_RTL ?= $(QUEUE_BENCH_HOME)
 QUEUE_BENCH_JOBS ?= 2
 QUEUE_BENCH_ARGS ?=
-QUEUE_BENCH_RUNS = alloc_chan0 parked_hits meta_backpressure extent_rows
+QUEUE_BENCH_RUNS = alloc_chan0 parked_hits meta_backpressure extent_rows map_reloc_order alloc_mixed alloc_fragmented
+
+# reset runs from random start states, one for each Verilator seed
+QUEUE_RESET_SEEDS = 11 12 13
+QUEUE_RESET_RUNS = $(addprefix reset_,$(QUEUE_RESET_SEEDS))
 
 # the RTL list of design.json, the locked models and the bench
 QUEUE_BENCH_FILES = $(addprefix $(QUEUE_BENCH_RTL)/,$(shell python3 -c \
@@ -14,9 +18,9 @@ QUEUE_BENCH_TB = $(wildcard $(QUEUE_BENCH_HOME)/tb/models/*.sv) \
 	$(addprefix $(QUEUE_BENCH_HOME)/tb/,crb_model.sv crb_meta_engine.sv crb_chan_ctrl.sv crb_queue_tb.sv)
 QUEUE_BENCH_BIN = $(QUEUE_BENCH_BUILD)/obj/queue_bench
 
-.PHONY: queue-bench queue-bench-build $(addprefix queue-bench-,$(QUEUE_BENCH_RUNS)) queue-bench-bad
+.PHONY: queue-bench queue-bench-build $(addprefix queue-bench-,$(QUEUE_BENCH_RUNS) $(QUEUE_RESET_RUNS)) queue-bench-bad
 
-queue-bench: $(addprefix queue-bench-,$(QUEUE_BENCH_RUNS))
+queue-bench: $(addprefix queue-bench-,$(QUEUE_BENCH_RUNS) $(QUEUE_RESET_RUNS))
 
 queue-bench-build:
 	mkdir -p $(QUEUE_BENCH_BUILD)
@@ -29,14 +33,21 @@ queue-bench-build:
 
 # A run passes when its last line before the simulator's report is BENCH PASS, it exits with 0, and no line
 # reports a failure or an error. The time-out fails it like any other exit.
+queue_bench_verdict = @grep -h "^FIGURE\|BENCH FAIL" $(QUEUE_BENCH_BUILD)/$(1).log | sed 's/^/$(1): /'; \
+	grep -v "^- \|^exit \|^$$" $(QUEUE_BENCH_BUILD)/$(1).log | tail -n 1 | grep -qx "BENCH PASS" \
+	  && tail -n 1 $(QUEUE_BENCH_BUILD)/$(1).log | grep -qx "exit 0" \
+	  && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(QUEUE_BENCH_BUILD)/$(1).log \
+	  && echo "$(1): BENCH PASS" || { echo "$(1): BENCH FAIL, see $(QUEUE_BENCH_BUILD)/$(1).log"; false; }
+
 $(addprefix queue-bench-,$(QUEUE_BENCH_RUNS)): queue-bench-%: queue-bench-build
 	cd $(QUEUE_BENCH_HOME) && { timeout 300 $(QUEUE_BENCH_BIN) +test=$* +seed=1 $(QUEUE_BENCH_ARGS) +period_ns=1.25 \
 	  >$(QUEUE_BENCH_BUILD)/$*.log 2>&1; echo "exit $$?" >>$(QUEUE_BENCH_BUILD)/$*.log; }
-	@grep -h "^FIGURE\|BENCH FAIL" $(QUEUE_BENCH_BUILD)/$*.log | sed 's/^/$*: /'
-	@grep -v "^- \|^exit \|^$$" $(QUEUE_BENCH_BUILD)/$*.log | tail -n 1 | grep -qx "BENCH PASS" \
-	  && tail -n 1 $(QUEUE_BENCH_BUILD)/$*.log | grep -qx "exit 0" \
-	  && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(QUEUE_BENCH_BUILD)/$*.log \
-	  && echo "$*: BENCH PASS" || { echo "$*: BENCH FAIL, see $(QUEUE_BENCH_BUILD)/$*.log"; false; }
+	$(call queue_bench_verdict,$*)
+
+$(addprefix queue-bench-,$(QUEUE_RESET_RUNS)): queue-bench-reset_%: queue-bench-build
+	cd $(QUEUE_BENCH_HOME) && { timeout 300 $(QUEUE_BENCH_BIN) +test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+$* \
+	  $(QUEUE_BENCH_ARGS) +period_ns=1.25 >$(QUEUE_BENCH_BUILD)/reset_$*.log 2>&1; echo "exit $$?" >>$(QUEUE_BENCH_BUILD)/reset_$*.log; }
+	$(call queue_bench_verdict,reset_$*)
 
 # bad inputs
 # Each run must fail on a copy of the RTL with the queue or limit that it covers made too small, and the hit

@@ -4,6 +4,7 @@ module crb_queue_tb;
   import crb_model_pkg::*;
 
   localparam int RESET_CYCLES = 8;
+  localparam int INIT_CYCLES = 256;
   localparam int READY_LIMIT = 300;
   localparam int STALL_LIMIT = 3000;
   localparam int STREAM = 1024;
@@ -222,6 +223,20 @@ module crb_queue_tb;
   longint last_size_cycle = -8;
   longint ready_deadline = RESET_CYCLES + READY_LIMIT;
   bit ready_seen = 1'b0;
+
+  // reset pin and the outputs that must stay low behind it
+  longint reset_from = 0;
+  longint reset_until = RESET_CYCLES;
+  int reset_edges = 0;
+  int resets_done = 0;
+  longint reset_fall = 0;
+  longint reset_rise = -1;
+  longint quiet_until = 0;
+  bit quiet = 1'b0;
+  bit reset_watch = 1'b0;
+  int quiet_edges = 0;
+  int loud_edges = 0;
+  int ready_cycles = 0;
   bit rsp_pending = 1'b0;
   logic [63:0] rsp_held;
 
@@ -460,6 +475,65 @@ module crb_queue_tb;
     cycle = cycle + 1;
     model.tick(cycle);
 
+    // reset edges
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges == 1) begin
+        reset_fall = cycle;
+        loud_edges = 0;
+      end
+      if (reset_edges == 1 && resets_done > 0) begin
+        model.reset(cycle);
+        send_queue.delete();
+        send_words = 0;
+        for (int t = 0; t < 256; t++)
+          tag_busy[t] = 1'b0;
+        rsp_pending = 1'b0;
+        allocs_open = 0;
+        writes_owed = 0;
+      end
+      if (reset_edges == 3)
+        quiet = 1'b1;
+    end else if (reset_edges > 0) begin
+      reset_edges = 0;
+      reset_rise = cycle;
+      quiet_until = cycle + INIT_CYCLES - 1;
+      ready_deadline = cycle + READY_LIMIT - 1;
+      ready_seen = 1'b0;
+      if (resets_done > 0)
+        foreach (page_list[i])
+          model.set_page(page_list[i], u_meta.entry(page_list[i]));
+      resets_done++;
+      last_progress = cycle;
+    end
+
+    // Every ready and valid output is low from the third edge that samples rst_n low until the block can accept
+    // again, so a transfer offered there must not happen.
+    if (quiet && rst_n && (host_req_ready || cycle > quiet_until)) begin
+      quiet = 1'b0;
+      ready_cycles = int'(cycle - reset_rise);
+    end
+    if (quiet && reset_watch) begin
+      automatic string active = "";
+      if (host_req_ready) active = {active, " host_req_ready"};
+      if (host_rsp_valid) active = {active, " host_rsp_valid"};
+      if (meta_req_valid) active = {active, " meta_req_valid"};
+      if (meta_rsp_ready) active = {active, " meta_rsp_ready"};
+      for (int c = 0; c < 4; c++) begin
+        if (cmd_valid[c]) active = {active, $sformatf(" ch%0d_cmd_valid", c)};
+        if (rd_ready[c]) active = {active, $sformatf(" ch%0d_rd_ready", c)};
+        if (wr_valid[c]) active = {active, $sformatf(" ch%0d_wr_valid", c)};
+      end
+      quiet_edges++;
+      if (active != "") begin
+        loud_edges++;
+        if (loud_edges == 1 && !rst_n)
+          bench_fail($sformatf("reset %0d: outputs high at edge %0d that samples rst_n low (from cycle %0d), while the block is in reset:%s", resets_done, reset_edges, reset_fall, active));
+        else if (loud_edges == 1)
+          bench_fail($sformatf("reset %0d: outputs high %0d cycles after rst_n rose, before host_req_ready, while the block is in reset:%s", resets_done, cycle - reset_rise, active));
+      end
+    end
+
     if (rst_n) begin
       if (host_req_ready)
         ready_seen = 1'b1;
@@ -567,8 +641,8 @@ module crb_queue_tb;
       end
     end
 
-    // reset, once
-    rst_n <= cycle >= RESET_CYCLES;
+    // reset pin
+    rst_n <= !(cycle >= reset_from && cycle < reset_until);
 
     // host ports
     if (!rst_n) begin
@@ -1034,6 +1108,229 @@ module crb_queue_tb;
     model.counted("extent_rows");
   endtask
 
+  // reset pin low for the stated length, from the next edge
+  task automatic reset_block();
+    int count_before = resets_done;
+    reset_from = cycle + 1;
+    reset_until = cycle + 1 + RESET_CYCLES;
+    while (resets_done == count_before)
+      @(posedge clk);
+  endtask
+
+  // Power-up from the start state (random with +verilator+rand+reset+2), then a reset of the idle block after an
+  // answered LOOKUP. The monitor checks every ready and valid output from the third edge of each reset.
+  task automatic test_reset();
+    int page = line_of(1, 20) * 4 + 1;
+    request first;
+    request again;
+    request after;
+    add_line(line_of(1, 20), -1);
+    setup_windows(4'b0001);
+    $display("FIGURE reset_power_up_edges_high %0d", loud_edges);
+    $display("FIGURE reset_power_up_ready_cycles %0d", ready_cycles);
+
+    first = lookup(page);
+    again = lookup(page);
+    send(first);
+    wait_idle(CLEAN_CYCLES);
+    send(again);
+    wait_idle(16);
+    if (!again.answered || int'(again.response[51:48]) != ST_OK)
+      bench_fail($sformatf("LOOKUP %0h before the reset not answered OK", page));
+
+    // the request waits at the port from the first cycle after the pin rises
+    reset_block();
+    after = lookup(page);
+    send(after);
+    wait_idle(16);
+    $display("FIGURE reset_idle_edges_high %0d", loud_edges);
+    $display("FIGURE reset_idle_ready_cycles %0d", ready_cycles);
+    $display("FIGURE reset_edges_checked %0d", quiet_edges);
+    if (quiet_edges < 2 * (RESET_CYCLES - 2))
+      bench_fail($sformatf("the reset monitor checked %0d edges, fewer than the two resets hold", quiet_edges));
+    if (!after.answered || int'(after.response[51:48]) != ST_OK)
+      bench_fail($sformatf("LOOKUP %0h offered from the first cycle after the reset not answered OK", page));
+    model.counted("reset_check");
+  endtask
+
+  // A MAP of an uncached page with a RELOC of the page right behind it. The MAP transferred first and no
+  // relocation of the page was in flight, so it is answered OK and writes its entry through, and the RELOC then
+  // moves the run that the MAP installed. The LOOKUPs of other lines ahead of it can hold every miss entry.
+  task automatic map_then_reloc(string what, int page, bit [31:0] entry, int others [$]);
+    request m = map(page, entry);
+    request r = reloc(page);
+    bit [31:0] previous = model.current_value(page);
+    bit [31:0] moved;
+    int writes_before = entry_writes.exists(page) ? entry_writes[page].size() : 0;
+    int read_move = -1;
+
+    foreach (others[i])
+      send(lookup(others[i]));
+    send(m);
+    send(r);
+    wait_idle();
+    $display("FIGURE %s_map_status %0d", what, m.response[51:48]);
+    $display("FIGURE %s_reloc_after_map_cycles %0d", what, r.accept_time - m.accept_time);
+
+    if (!m.answered || int'(m.response[51:48]) != ST_OK || m.response[31:0] != previous)
+      bench_fail($sformatf("%s: MAP %0h transferred at cycle %0d, ahead of the RELOC of the page at cycle %0d, answered status %0d %s, expected OK with the previous entry %s", what, page, m.accept_time, r.accept_time, m.response[51:48], entry_text(m.response[31:0]), entry_text(previous)));
+    if (!entry_writes.exists(page) || entry_writes[page].size() <= writes_before || entry_writes[page][writes_before] != entry)
+      bench_fail($sformatf("%s: the first entry write of page %0h after the MAP is not the MAP's %s (%0d entry writes of the page in all)", what, page, entry_text(entry), entry_writes.exists(page) ? entry_writes[page].size() - writes_before : 0));
+
+    moved = r.response[31:0];
+    foreach (model.moves[i])
+      if (!model.moves[i].write && model.moves[i].channel == entry_channel(entry) && model.moves[i].sector == entry_start(entry)
+          && model.moves[i].len == entry_size(entry) && model.moves[i].issued > r.accept_time && model.moves[i].issued < r.response_time)
+        read_move = i;
+    if (!r.answered || int'(r.response[51:48]) != ST_OK || read_move < 0 || entry_size(moved) != entry_size(entry)
+        || entry_channel(moved) == entry_channel(entry))
+      bench_fail($sformatf("%s: RELOC %0h behind the MAP answered status %0d %s, expected OK with the MAP's run %s read from its channel and moved to another", what, page, r.response[51:48], entry_text(moved), entry_text(entry)));
+    else if (u_meta.entry(page) != moved)
+      bench_fail($sformatf("%s: the metadata engine holds %s for page %0h, the RELOC answered %s", what, entry_text(u_meta.entry(page)), page, entry_text(moved)));
+  endtask
+
+  task automatic test_map_reloc_order();
+    int first_page = 'h19455;
+    int second_page = line_of(3, 'h65) * 4 + 2;
+    bit [31:0] second_entry = entry_of(3, 'h90, 16);
+    int cached [$] = '{first_page, second_page};
+    int others [$];
+    int none [$];
+
+    add_page(first_page, outside_run(1, 8));
+    add_page(second_page, outside_run(2, 12));
+    for (int k = 0; k < 4; k++) begin
+      add_line(line_of(2, 60 + k), -1);
+      others.push_back(line_of(2, 60 + k) * 4);
+    end
+    setup_windows(4'b1111);
+
+    // the host owns both new runs on channel 3, and both lines were cached and then invalidated
+    send(config_write(REG_MARK + 3, 32'h0010_0080));
+    send(config_write(REG_MARK + 3, 32'h0010_0090));
+    meta_delay_min = 20;
+    meta_delay_max = 20;
+    warm(cached);
+    send(config_write(REG_INVALIDATE, 32'(first_page)));
+    send(config_write(REG_INVALIDATE, 32'(second_page)));
+    wait_idle(CLEAN_CYCLES);
+
+    map_then_reloc("fill", first_page, 32'hE000_1010, none);
+    map_then_reloc("miss_entry", second_page, second_entry, others);
+    model.counted("map_reloc_order");
+  endtask
+
+  // gaps between answers of a stream, in the order of the answers
+  function automatic void count_gaps(request list [$], output int gaps, output int gap_cycles);
+    longint times [$];
+    foreach (list[i])
+      times.push_back(list[i].response_time);
+    times.sort();
+    gaps = 0;
+    gap_cycles = 0;
+    for (int i = 1; i < times.size(); i++)
+      if (times[i] > times[i - 1] + 1) begin
+        gaps++;
+        gap_cycles += int'(times[i] - times[i - 1] - 1);
+      end
+  endfunction
+
+  // ALLOCs of random sizes to a fresh window of u_chan0
+  task automatic test_alloc_mixed();
+    request measured [$];
+    longint first;
+    longint last;
+    int rate;
+    int gaps;
+    int gap_cycles;
+    int wrong = 0;
+    setup_windows(4'b0000);
+    send(config_write(REG_WINDOW_BASE, 32'd2));
+    send(config_write(REG_CH_ENABLE, 32'd1));
+    wait_sent();
+    repeat (300) @(posedge clk);
+    for (int i = 0; i < 400; i++) begin
+      request r = alloc(pick(1, 16));
+      measured.push_back(r);
+      send(r);
+    end
+    wait_idle();
+    rate = answer_rate(measured, first, last);
+    count_gaps(measured, gaps, gap_cycles);
+    foreach (measured[i])
+      if (int'(measured[i].response[51:48]) != ST_OK || entry_channel(measured[i].response[31:0]) != 0)
+        wrong++;
+    $display("FIGURE alloc_mixed_per_kcycle %0d", rate);
+    $display("FIGURE alloc_mixed_gaps %0d", gaps);
+    $display("FIGURE alloc_mixed_gap_cycles %0d", gap_cycles);
+    if (wrong > 0)
+      bench_fail($sformatf("%0d of 400 ALLOC of mixed sizes were not answered OK on channel 0", wrong));
+    if (rate < alloc_target)
+      bench_fail($sformatf("mixed-size ALLOC stream to u_chan0 answered %0d per 1000 cycles with %0d gaps of %0d cycles in all (cycles %0d to %0d), target %0d", rate, gaps, gap_cycles, first, last, alloc_target));
+    model.counted("alloc_mixed");
+  endtask
+
+  // groups that each stream over a fragmented window fills
+  int fragmented_groups = 50;
+
+  // A window of u_chan0 at a new base in which every group holds exactly k free runs of 16, spread over the group.
+  // Only the groups that the stream fills, and two more, are marked, which keeps the run short.
+  task automatic fragmented_stream(int k, int base, output int rate);
+    int slots = model.group_sectors / 16;
+    int groups = WINDOW_SECTORS / model.group_sectors;
+    int filled = fragmented_groups < groups ? fragmented_groups : groups;
+    int count = filled * k;
+    int reached = filled + 2 < groups ? filled + 2 : groups;
+    bit free_slot [];
+    request measured [$];
+    longint first;
+    longint last;
+    int gaps;
+    int gap_cycles;
+    int wrong = 0;
+
+    free_slot = new[slots];
+    for (int j = 0; j < k; j++)
+      free_slot[j * slots / k] = 1'b1;
+    send(config_write(REG_CH_ENABLE, 32'd0));
+    send(config_write(REG_WINDOW_BASE, 32'(base)));
+    for (int g = 0; g < reached; g++)
+      for (int s = 0; s < slots; s++)
+        if (!free_slot[s])
+          send(config_write(REG_MARK, (32'd16 << 16) | 32'(g * model.group_sectors + s * 16)));
+    send(config_write(REG_CH_ENABLE, 32'd1));
+    wait_idle(QUIET_CYCLES + 8);
+
+    for (int i = 0; i < count; i++) begin
+      request r = alloc(16);
+      measured.push_back(r);
+      send(r);
+    end
+    wait_idle();
+    rate = answer_rate(measured, first, last);
+    count_gaps(measured, gaps, gap_cycles);
+    foreach (measured[i])
+      if (int'(measured[i].response[51:48]) != ST_OK || entry_channel(measured[i].response[31:0]) != 0)
+        wrong++;
+    $display("FIGURE fragmented_k%0d_per_kcycle %0d", k, rate);
+    $display("FIGURE fragmented_k%0d_gaps %0d", k, gaps);
+    if (wrong > 0)
+      bench_fail($sformatf("fragmented window, k = %0d: %0d of %0d ALLOC 16 were not answered OK on channel 0", k, wrong, count));
+  endtask
+
+  // k = 1 leaves a gap after every group, which the specification allows, so it is printed and not judged
+  task automatic test_alloc_fragmented();
+    int rate;
+    void'($value$plusargs("fragmented_groups=%d", fragmented_groups));
+    setup_windows(4'b0000);
+    for (int k = 4; k >= 1; k--) begin
+      fragmented_stream(k, 8 - k, rate);
+      if (k > 1 && rate < alloc_target)
+        bench_fail($sformatf("fragmented window, k = %0d free runs of 16 in every group: ALLOC 16 stream to u_chan0 answered %0d per 1000 cycles, target %0d", k, rate, alloc_target));
+    end
+    model.counted("alloc_fragmented");
+  endtask
+
   task automatic finish_run(string stream);
     wait_idle(16);
     model.drain_check();
@@ -1060,6 +1357,7 @@ module crb_queue_tb;
     void'($value$plusargs("alloc_target=%d", alloc_target));
     void'($value$plusargs("hit_target=%d", hit_target));
     void'($urandom(seed));
+    reset_watch = test_name == "reset";
     model = new();
     for (int i = 0; i < 256; i++)
       tag_busy[i] = 1'b0;
@@ -1083,6 +1381,22 @@ module crb_queue_tb;
       "extent_rows": begin
         test_extent_rows();
         finish_run("extent_rows");
+      end
+      "reset": begin
+        test_reset();
+        finish_run("reset_check");
+      end
+      "map_reloc_order": begin
+        test_map_reloc_order();
+        finish_run("map_reloc_order");
+      end
+      "alloc_mixed": begin
+        test_alloc_mixed();
+        finish_run("alloc_mixed");
+      end
+      "alloc_fragmented": begin
+        test_alloc_fragmented();
+        finish_run("alloc_fragmented");
       end
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
