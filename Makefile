@@ -7,6 +7,8 @@ include checks/checks.mk
 include flow/kit/kit.mk
 include flow/eco/eco.mk
 include checks/queue_bench.mk
+include checks/chan_bench.mk
+include checks/repair_tests.mk
 include checks/link_depth.mk
 
 .PHONY: all ci ci-function-chan ci-function-top ci-chan ci-top model lock bench bench-top bench-chan mutants mutants-top mutants-chan coverage coverage-chan coverage-top early early-chan early-top floorplan-bad clean
@@ -64,6 +66,7 @@ ci: lock
 
 ci-function-chan:
 	$(MAKE) bench-chan
+	$(MAKE) chan-bench
 	$(MAKE) coverage-chan
 	$(MAKE) mutants-chan
 

@@ -70,8 +70,13 @@ output_ns = [0.0, 2.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# the partition alone, for link traffic that the top never sends
+# the partition alone, for link traffic that the top never sends, resets and allocation rates at its ports
 [[extra_bench]]
 top = "crb_chan_tb"
 files = ["tb/crb_chan_ctrl.sv", "tb/crb_chan_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = [
+  "+test=link +seed=1", "+test=alloc_mixed +seed=1", "+test=alloc_fragmented +seed=1",
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+23",
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+27"
+]

@@ -9,12 +9,20 @@ module crb_chan_tb;
   localparam int CREDITS = 6;
   localparam int CYCLE_LIMIT = 20000;
 
+  // the partition's search width, 128 unless the build defines CHAN_SEARCH_WIDTH
+`ifdef CHAN_SEARCH_WIDTH
+  localparam int SEARCH_WIDTH = `CHAN_SEARCH_WIDTH;
+`else
+  localparam int SEARCH_WIDTH = 128;
+`endif
+
   // the bench stands in for the spine on the inner side and for channel 0 on the outer side
   localparam logic [1:0] PART = 2'd1;
   localparam logic [1:0] NEIGHBOUR = 2'd0;
 
   localparam logic [3:0] DN_ALLOC = 4'd0;
   localparam logic [3:0] DN_MARK = 4'd2;
+  localparam logic [3:0] DN_WRITE_REG = 4'd4;
   localparam logic [3:0] DN_READ_REG = 4'd5;
   localparam logic [3:0] DN_MOVE_READ = 4'd6;
   localparam logic [3:0] DN_MOVE_WRITE = 4'd7;
@@ -32,8 +40,16 @@ module crb_chan_tb;
   real period_ns = 1.25;
   longint cycle = 0;
   int seed = 1;
+  string test_name = "link";
   int failures = 0;
   longint reset_rise = -1;
+
+  // reset pin and the outputs that must stay low behind it
+  int reset_edges = 0;
+  int resets_seen = 0;
+  int quiet_edges = 0;
+  int loud_edges = 0;
+  longint alloc_done_cycles [$];
 
   // ports
   logic         ch_cmd_valid;
@@ -82,7 +98,13 @@ module crb_chan_tb;
   logic         nbr_dn_dat_credit = 1'b0;
   logic [5:0]   scan_out;
 
+`ifdef CHAN_SEARCH_WIDTH
+  crb_chan #(
+    .SEARCH_WIDTH(SEARCH_WIDTH)
+  ) dut (
+`else
   crb_chan dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
@@ -180,6 +202,12 @@ module crb_chan_tb;
     $error("%s", text);
   endfunction
 
+  // a port figure that misses its bound fails the run at its end, so that every figure is still printed
+  function automatic void miss(string text);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, text);
+  endfunction
+
   function automatic int pick(int low, int high);
     return low + int'($urandom % (high - low + 1));
   endfunction
@@ -224,6 +252,39 @@ module crb_chan_tb;
       $display("BENCH FAIL");
       $finish;
     end
+
+    // every valid, ready and credit output is low from the third edge that samples rst_n low
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges == 1) begin
+        resets_seen++;
+        loud_edges = 0;
+      end
+      if (reset_edges >= 3) begin
+        automatic string active = "";
+        if (ch_cmd_valid) active = {active, " ch_cmd_valid"};
+        if (ch_rd_ready) active = {active, " ch_rd_ready"};
+        if (ch_wr_valid) active = {active, " ch_wr_valid"};
+        if (up_msg_valid) active = {active, " up_msg_valid"};
+        if (up_dat_valid) active = {active, " up_dat_valid"};
+        if (nbr_dn_msg_valid) active = {active, " nbr_dn_msg_valid"};
+        if (nbr_dn_dat_valid) active = {active, " nbr_dn_dat_valid"};
+        if (dn_msg_credit) active = {active, " dn_msg_credit"};
+        if (dn_dat_credit) active = {active, " dn_dat_credit"};
+        if (nbr_up_msg_credit) active = {active, " nbr_up_msg_credit"};
+        if (nbr_up_dat_credit) active = {active, " nbr_up_dat_credit"};
+        quiet_edges++;
+        if (active != "") begin
+          loud_edges++;
+          if (loud_edges == 1)
+            miss($sformatf("reset %0d: outputs high at edge %0d that samples rst_n low, while the partition is in reset:%s", resets_seen, reset_edges, active));
+        end
+      end
+    end else if (reset_edges > 0) begin
+      $display("reset %0d: rst_n sampled low at %0d edges up to cycle %0d", resets_seen, reset_edges, cycle - 1);
+      reset_edges = 0;
+    end
+
     if (!rst_n) begin
       message_credits = CREDITS;
       beat_credits = CREDITS;
@@ -252,6 +313,8 @@ module crb_chan_tb;
       receive(NBR_DAT, nbr_dn_dat_valid);
       if (up_msg_valid)
         up_messages.push_back(up_msg_data);
+      if (up_msg_valid && up_msg_data[61:58] == UP_ALLOC_DONE)
+        alloc_done_cycles.push_back(cycle);
       if (up_dat_valid)
         up_beats.push_back({up_dat_last, up_dat_data});
       if (nbr_dn_msg_valid)
@@ -532,6 +595,7 @@ module crb_chan_tb;
   bit window_taken [WINDOW_SECTORS];
   int window_free;
   int alloc_tag;
+  int window_base = 0;
 
   function automatic logic [63:0] alloc_message(int size, int tag);
     logic [63:0] word = '0;
@@ -598,19 +662,19 @@ module crb_chan_tb;
       if (answers_waiting() == 0)
         return;
       word = next_answer();
-      start = int'(word[23:0]);
+      start = int'(word[23:0]) - window_base * WINDOW_SECTORS;
       if (word[63:62] != PART || word[61:58] != UP_ALLOC_DONE || word[57:43] != '0 || word[42] || word[41:37] != '0
           || word[36:29] != 8'(first_tag + i) || word[28:24] != 5'(sizes[i])) begin
         fail($sformatf("%s: ALLOC %0d of size %0d answered %016h", what, first_tag + i, sizes[i], word));
         continue;
       end
-      if (start + sizes[i] > WINDOW_SECTORS) begin
-        fail($sformatf("%s: ALLOC %0d answered sector %0d, outside the window at base 0", what, first_tag + i, start));
+      if (start < 0 || start + sizes[i] > WINDOW_SECTORS) begin
+        fail($sformatf("%s: ALLOC %0d answered sector %0d, outside the window at base %0d", what, first_tag + i, word[23:0], window_base));
         continue;
       end
       for (int sector = start; sector < start + sizes[i]; sector++)
         if (window_taken[sector]) begin
-          fail($sformatf("%s: ALLOC %0d answered sectors %0d to %0d, and sector %0d is not free", what, first_tag + i,
+          fail($sformatf("%s: ALLOC %0d answered window sectors %0d to %0d, and sector %0d is not free", what, first_tag + i,
                          start, start + sizes[i] - 1, sector));
           break;
         end
@@ -666,19 +730,199 @@ module crb_chan_tb;
     steady = 1'b0;
   endtask
 
+  function automatic logic [63:0] window_base_message(int base);
+    logic [63:0] word = '0;
+    word[63:62] = PART;
+    word[61:58] = DN_WRITE_REG;
+    word[27:4] = 24'(base);
+    return word;
+  endfunction
+
+  // a new window base, which clears the bitmap before the partition takes the next message
+  task automatic new_window(int base);
+    down_messages.push_back(window_base_message(base));
+    window_base = base;
+    window_taken = '{default: 1'b0};
+    window_free = WINDOW_SECTORS;
+  endtask
+
+  task automatic wait_down_sent(int extra);
+    longint stop = cycle + 20000;
+    while ((down_messages.size() > 0 || message_credits < CREDITS) && cycle < stop)
+      @(posedge clk);
+    repeat (extra) @(posedge clk);
+  endtask
+
+  // answers per 1000 cycles from the first ALLOC_DONE to the last, and the gaps between them
+  function automatic int alloc_rate(output int gaps, output longint first, output longint last);
+    gaps = 0;
+    first = alloc_done_cycles[0];
+    last = alloc_done_cycles[alloc_done_cycles.size() - 1];
+    for (int i = 1; i < alloc_done_cycles.size(); i++)
+      if (alloc_done_cycles[i] > alloc_done_cycles[i - 1] + 1)
+        gaps++;
+    return int'(1000 * alloc_done_cycles.size() / (last - first + 1));
+  endfunction
+
+  // Power-up from the start state (random with +verilator+rand+reset+2), a reset in the middle of an ALLOC stream
+  // and a MOVE_READ, and a reset of the idle partition after an answered ALLOC. Each is checked from its third edge.
+  task automatic test_reset();
+    int one [$] = '{16};
+
+    // The first edge of the run reaches the task but not the always blocks, so one more edge keeps the pin low
+    // for the stated length.
+    @(posedge clk);
+    reset_partition();
+    $display("FIGURE reset_power_up_edges_high %0d", loud_edges);
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+
+    // mid-traffic: the down lane takes a message in every cycle and the up data lane carries a chunk
+    steady = 1'b1;
+    alloc_tag = 0;
+    down_messages.push_back(move_message(PART, DN_MOVE_READ, pick(0, 100000), 4));
+    for (int i = 0; i < 100; i++)
+      send_alloc(16);
+    while (!up_dat_valid && cycle < reset_rise + INIT_CYCLES + 2000)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+    reset_partition();
+    $display("FIGURE reset_traffic_edges_high %0d", loud_edges);
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+
+    // idle after an answered ALLOC, then an ALLOC in the first cycle after the reset
+    window_base = 0;
+    window_taken = '{default: 1'b0};
+    window_free = WINDOW_SECTORS;
+    alloc_tag = 0;
+    send_alloc(16);
+    check_allocs("ALLOC before the idle reset", one, 0);
+    repeat (40) @(posedge clk);
+    reset_partition();
+    $display("FIGURE reset_idle_edges_high %0d", loud_edges);
+    window_taken = '{default: 1'b0};
+    window_free = WINDOW_SECTORS;
+    alloc_tag = 0;
+    send_alloc(16);
+    check_allocs("ALLOC in the first cycle after the reset", one, 0);
+    steady = 1'b0;
+    $display("FIGURE reset_edges_checked %0d", quiet_edges);
+    if (quiet_edges < 3 * (RESET_CYCLES - 2))
+      fail($sformatf("the reset monitor checked %0d edges, fewer than the three resets hold", quiet_edges));
+  endtask
+
+  // ALLOCs of random sizes to a fresh window
+  task automatic test_alloc_mixed();
+    int sizes [$];
+    int rate;
+    int gaps;
+    longint first;
+    longint last;
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    new_window(2);
+    wait_down_sent(300);
+    alloc_done_cycles.delete();
+    for (int i = 0; i < 400; i++) begin
+      sizes.push_back(pick(1, 16));
+      send_alloc(sizes[i]);
+    end
+    check_allocs("mixed-size ALLOC stream", sizes, 0);
+    rate = alloc_rate(gaps, first, last);
+    $display("FIGURE alloc_mixed_per_kcycle %0d", rate);
+    $display("FIGURE alloc_mixed_gaps %0d", gaps);
+    if (rate < 1000)
+      miss($sformatf("mixed-size ALLOC stream at search width %0d answered %0d per 1000 cycles with %0d gaps (cycles %0d to %0d), target 1000", SEARCH_WIDTH, rate, gaps, first, last));
+    steady = 1'b0;
+  endtask
+
+  // Answers per 1000 cycles asked of a window with k free runs of 16 in every group. At 256 sectors a group is two
+  // rows of each single-port bitmap SRAM, so a change of group costs four SRAM slots (two reads and two
+  // write-backs) and the bound there is k answers in four cycles below k = 4.
+  function automatic int fragmented_target(int k);
+    if (SEARCH_WIDTH > 128 && k < 4)
+      return 250 * k;
+    return 1000;
+  endfunction
+
+  int fragmented_groups = 50;
+
+  // every group of the window holds exactly k free runs of 16, spread over the group, and only the groups
+  // that the stream fills, and two more, are marked
+  task automatic fragmented_stream(int k, int base, output int rate);
+    int slots = SEARCH_WIDTH / 16;
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int filled = fragmented_groups < groups ? fragmented_groups : groups;
+    int reached = filled + 2 < groups ? filled + 2 : groups;
+    int sizes [$];
+    bit free_slot [];
+    int gaps;
+    longint first;
+    longint last;
+
+    free_slot = new[slots];
+    for (int j = 0; j < k; j++)
+      free_slot[j * slots / k] = 1'b1;
+    new_window(base);
+    for (int g = 0; g < reached; g++)
+      for (int s = 0; s < slots; s++)
+        if (!free_slot[s]) begin
+          down_messages.push_back(mark_message(g * SEARCH_WIDTH + s * 16, 16));
+          mark_model(g * SEARCH_WIDTH + s * 16, 16);
+        end
+    wait_down_sent(64);
+
+    alloc_done_cycles.delete();
+    for (int i = 0; i < filled * k; i++) begin
+      sizes.push_back(16);
+      send_alloc(16);
+    end
+    check_allocs($sformatf("fragmented window, k = %0d", k), sizes, alloc_tag - filled * k);
+    rate = alloc_rate(gaps, first, last);
+    $display("FIGURE fragmented_k%0d_per_kcycle %0d", k, rate);
+    $display("FIGURE fragmented_k%0d_gaps %0d", k, gaps);
+    $display("FIGURE fragmented_k%0d_target %0d", k, k > 1 ? fragmented_target(k) : 0);
+  endtask
+
+  // k = 1 leaves a gap after every group, which the specification allows, so it is printed and not judged
+  task automatic test_alloc_fragmented();
+    int rate;
+    void'($value$plusargs("fragmented_groups=%d", fragmented_groups));
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    for (int k = 4; k >= 1; k--) begin
+      fragmented_stream(k, 8 - k, rate);
+      if (k > 1 && rate < fragmented_target(k))
+        miss($sformatf("fragmented window at search width %0d, k = %0d free runs of 16 in every group: ALLOC 16 stream answered %0d per 1000 cycles, target %0d", SEARCH_WIDTH, k, rate, fragmented_target(k)));
+    end
+    steady = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
-    $display("partition link bench, seed %0d, period %0.3f ns", seed, period_ns);
+    $display("partition bench, test %s, search width %0d, seed %0d, period %0.3f ns", test_name, SEARCH_WIDTH, seed, period_ns);
     fork
       forever #(period_ns / 2.0) clk = ~clk;
     join_none
-    test_initialization();
-    test_owners();
-    test_two_writes();
-    test_neighbour_up();
-    test_mark_at_exchange();
+    case (test_name)
+      "link": begin
+        test_initialization();
+        test_owners();
+        test_two_writes();
+        test_neighbour_up();
+        test_mark_at_exchange();
+      end
+      "reset": test_reset();
+      "alloc_mixed": test_alloc_mixed();
+      "alloc_fragmented": test_alloc_fragmented();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
     $display("cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");

@@ -1,0 +1,51 @@
+# partition bench of crb_chan at each search width that the architecture accepts
+CHAN_BENCH_MK := $(lastword $(MAKEFILE_LIST))
+CHAN_BENCH_HOME := $(abspath $(dir $(CHAN_BENCH_MK))..)
+CHAN_BENCH_BUILD ?= $(CHAN_BENCH_HOME)/build/chan_bench
+CHAN_BENCH_RTL ?= $(CHAN_BENCH_HOME)
+CHAN_BENCH_JOBS ?= 2
+CHAN_BENCH_ARGS ?=
+CHAN_BENCH_WIDTHS = 64 128 256
+
+# The rate run goes at every width, the others at the planned width. Each reset run starts from the random state
+# of its Verilator seed.
+CHAN_RESET_SEEDS = 7 23 27
+CHAN_BENCH_RUNS = $(addprefix alloc_fragmented_,$(CHAN_BENCH_WIDTHS)) alloc_mixed_128 link_128 $(addprefix reset_,$(CHAN_RESET_SEEDS))
+
+CHAN_BENCH_FILES = $(addprefix $(CHAN_BENCH_RTL)/,$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHAN_BENCH_HOME)/designs/crb_chan.json))
+CHAN_BENCH_TB = $(wildcard $(CHAN_BENCH_HOME)/tb/models/*.sv) $(addprefix $(CHAN_BENCH_HOME)/tb/,crb_chan_ctrl.sv crb_chan_tb.sv)
+
+.PHONY: chan-bench $(addprefix chan-bench-build-,$(CHAN_BENCH_WIDTHS)) $(addprefix chan-bench-,$(CHAN_BENCH_RUNS))
+
+chan-bench: $(addprefix chan-bench-,$(CHAN_BENCH_RUNS))
+
+$(addprefix chan-bench-build-,$(CHAN_BENCH_WIDTHS)): chan-bench-build-%:
+	mkdir -p $(CHAN_BENCH_BUILD)/w$*
+	cd $(CHAN_BENCH_HOME) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DCHAN_SEARCH_WIDTH=$* \
+	  --x-initial unique --x-assign unique -j $(CHAN_BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --Mdir $(CHAN_BENCH_BUILD)/w$*/obj --top-module crb_chan_tb -o chan_bench \
+	  $(CHAN_BENCH_FILES) $(CHAN_BENCH_TB) >$(CHAN_BENCH_BUILD)/w$*/build.log 2>&1 \
+	  || { tail -n 20 $(CHAN_BENCH_BUILD)/w$*/build.log; false; }
+
+# run NAME WIDTH PLUSARGS, judged as the queue bench's runs are
+chan_bench_run = cd $(CHAN_BENCH_HOME) && { timeout 300 $(CHAN_BENCH_BUILD)/w$(2)/obj/chan_bench $(3) $(CHAN_BENCH_ARGS) \
+	  +period_ns=1.25 >$(CHAN_BENCH_BUILD)/$(1).log 2>&1; echo "exit $$?" >>$(CHAN_BENCH_BUILD)/$(1).log; }; \
+	grep -h "^FIGURE\|BENCH FAIL" $(CHAN_BENCH_BUILD)/$(1).log | sed 's/^/$(1): /'; \
+	grep -v "^- \|^exit \|^$$" $(CHAN_BENCH_BUILD)/$(1).log | tail -n 1 | grep -qx "BENCH PASS" \
+	  && tail -n 1 $(CHAN_BENCH_BUILD)/$(1).log | grep -qx "exit 0" \
+	  && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(CHAN_BENCH_BUILD)/$(1).log \
+	  && echo "$(1): BENCH PASS" || { echo "$(1): BENCH FAIL, see $(CHAN_BENCH_BUILD)/$(1).log"; false; }
+
+$(addprefix chan-bench-alloc_fragmented_,$(CHAN_BENCH_WIDTHS)): chan-bench-alloc_fragmented_%: chan-bench-build-%
+	@$(call chan_bench_run,alloc_fragmented_$*,$*,+test=alloc_fragmented +seed=1)
+
+chan-bench-alloc_mixed_128: chan-bench-build-128
+	@$(call chan_bench_run,alloc_mixed_128,128,+test=alloc_mixed +seed=1)
+
+chan-bench-link_128: chan-bench-build-128
+	@$(call chan_bench_run,link_128,128,+test=link +seed=1)
+
+$(addprefix chan-bench-reset_,$(CHAN_RESET_SEEDS)): chan-bench-reset_%: chan-bench-build-128
+	@$(call chan_bench_run,reset_$*,128,+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+$*)

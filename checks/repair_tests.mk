@@ -1,0 +1,36 @@
+# The runs for the four port faults of release 1.1 must each fail on that release's RTL, with the message of
+# their fault. Outside ci, since they fail until the RTL is mended.
+REPAIR_MK := $(lastword $(MAKEFILE_LIST))
+REPAIR_HOME := $(abspath $(dir $(REPAIR_MK))..)
+REPAIR_BUILD ?= $(REPAIR_HOME)/build/repair_tests
+REPAIR_RELEASE = 035647e
+REPAIR_RTL = $(REPAIR_BUILD)/release
+repair_comma := ,
+
+# expect NAME PATTERN MAKEFILE TARGET VARIABLES...
+repair_expect = sh $(REPAIR_HOME)/checks/expect_fail.sh repair-$(1) "$(2)" $(REPAIR_BUILD)/$(1).log \
+	$(MAKE) --no-print-directory -C $(REPAIR_HOME) -f checks/$(3) $(4) $(5)
+repair_queue = $(call repair_expect,$(1),$(2),queue_bench.mk,queue-bench-$(1),QUEUE_BENCH_RTL=$(REPAIR_RTL) QUEUE_BENCH_BUILD=$(REPAIR_BUILD)/queue)
+repair_chan = $(call repair_expect,chan_$(1),$(2),chan_bench.mk,chan-bench-$(1),CHAN_BENCH_RTL=$(REPAIR_RTL) CHAN_BENCH_BUILD=$(REPAIR_BUILD)/chan)
+
+.PHONY: repair-tests-before repair-tests-release repair-tests-bad
+
+repair-tests-release:
+	rm -rf $(REPAIR_RTL) && mkdir -p $(REPAIR_RTL)
+	git -C $(REPAIR_HOME) archive $(REPAIR_RELEASE) rtl | tar -x -C $(REPAIR_RTL)
+
+repair-tests-before: repair-tests-release
+	@status=0; \
+	for seed in 11 12 13; do $(call repair_queue,reset_$$seed,while the block is in reset) || status=1; done; \
+	$(call repair_queue,map_reloc_order,ahead of the RELOC of the page) || status=1; \
+	$(call repair_queue,alloc_mixed,mixed-size ALLOC stream to u_chan0 answered) || status=1; \
+	$(call repair_queue,alloc_fragmented,fragmented window$(repair_comma) k = 2 free runs of 16) || status=1; \
+	for seed in 7 23 27; do $(call repair_chan,reset_$$seed,while the partition is in reset) || status=1; done; \
+	$(call repair_chan,alloc_mixed_128,mixed-size ALLOC stream at search width 128) || status=1; \
+	for width in 64 128 256; do $(call repair_chan,alloc_fragmented_$$width,fragmented window at search width $$width$(repair_comma) k = 2) || status=1; done; \
+	exit $$status
+
+# The check itself must refuse a run that passes on release 1.1, and a failing run whose message names another fault.
+repair-tests-bad: repair-tests-release
+	! $(call repair_queue,alloc_chan0,ALLOC stream to u_chan0 answered)
+	! $(call repair_chan,alloc_mixed_128,fragmented window)
