@@ -8,7 +8,7 @@ QUEUE_BENCH_ARGS ?=
 QUEUE_BENCH_RUNS = alloc_chan0 parked_hits meta_backpressure extent_rows map_reloc_order alloc_mixed alloc_fragmented
 
 # reset runs from random start states, one for each Verilator seed
-QUEUE_RESET_SEEDS = 11 12 13
+QUEUE_RESET_SEEDS = 11 12 16
 QUEUE_RESET_RUNS = $(addprefix reset_,$(QUEUE_RESET_SEEDS))
 
 # the RTL list of design.json, the locked models and the bench

@@ -21,7 +21,7 @@ repair-tests-release:
 
 repair-tests-before: repair-tests-release
 	@status=0; \
-	for seed in 11 12 13; do $(call repair_queue,reset_$$seed,while the block is in reset) || status=1; done; \
+	for seed in 11 12 16; do $(call repair_queue,reset_$$seed,while the block is in reset) || status=1; done; \
 	$(call repair_queue,map_reloc_order,ahead of the RELOC of the page) || status=1; \
 	$(call repair_queue,alloc_mixed,mixed-size ALLOC stream to u_chan0 answered) || status=1; \
 	$(call repair_queue,alloc_fragmented,fragmented window$(repair_comma) k = 2 free runs of 16) || status=1; \

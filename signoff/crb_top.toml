@@ -89,5 +89,5 @@ plusargs = [
   "+test=map_reloc_order +seed=1", "+test=alloc_mixed +seed=1", "+test=alloc_fragmented +seed=1",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+12",
-  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+13"
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+16"
 ]
