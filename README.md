@@ -178,7 +178,9 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | --- | --- |
 | `make ci` | the test command: lock, design and bench at both levels, coverage, mutants, the partition through placement with its checks, and the early sign-off of both levels |
 | `make bench` | lock, design and bench at both levels |
-| `make queue-bench` | the queue bench of the top: an ALLOC stream to `u_chan0`, hits with 13 lookups parked, hits under metadata backpressure, and extent table traffic (design review, DR-21 to DR-23) |
+| `make queue-bench` | the queue bench of the top: an ALLOC stream to `u_chan0`, hits with 13 lookups parked, hits under metadata backpressure, and extent table traffic (design review, DR-21 to DR-23); outputs during reset from three random start states, a MAP with a RELOC of its page right behind it, and ALLOC streams of mixed sizes and over fragmented windows |
+| `make chan-bench` | the partition's own bench: the ALLOC rate over fragmented windows at search widths of 64, 128 and 256 sectors, mixed sizes, resets from three random start states, and the link runs |
+| `make repair-tests-before` | the runs for the four port faults of release 1.1, each expected to fail on that release's RTL with its fault's message (not in CI) |
 | `make link-depth` | the locked testbench's workload at the committed link depth and at one place fewer; passes when the first meets the goals and the second misses one |
 | `make model` | builds and runs the Murphi models (not in CI) |
 | `make chan-place` | synthesis, floorplan and placement of `crb_chan` |
