@@ -138,9 +138,9 @@ The second group register, the spare, holds the next group after the current one
 
 When a request is answered from the spare, the two registers swap roles, and the group after the spare, which the group select has already chosen, is exchanged at once into the register that the old group leaves. The exchange reads one row of the new group and writes the same row of the old group back in the next slot, before the read data lands, so it takes two SRAM slots at 64 and 128 sectors and four at 256. The group select works from the spare from the start of its load, so its next choice is ready two cycles after an exchange starts.
 
-A stream of ALLOC is answered one per cycle while every group that it enters serves at least two allocations at 64 and 128 sectors, or four at 256, and the spare can serve each request that leaves a group. The SRAMs are single-port and every row of a group costs a read and a write-back slot, so a group of 256 sectors that serves k allocations, k below four, takes four cycles. The stream is therefore slower in these cases:
+A stream of ALLOC to one channel is answered one per cycle while every group of ``SEARCH_WIDTH`` sectors that the stream enters holds at least two runs of the requested size, or four at a ``SEARCH_WIDTH`` of 256, and every group that it passes over is full or the request is for 16 sectors. A group that holds fewer runs takes two cycles, or four at 256, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles at a ``SEARCH_WIDTH`` of 64 or 128 and at 250 at 256. Other requests can wait several cycles for their group to be read. The SRAMs are single-port and every row of a group costs a read and a write-back slot, so a group of 256 sectors that serves fewer than four allocations still takes four cycles. The cases that are slower than one per cycle are these:
 
-* A group that serves a single allocation takes two cycles at 64 and 128 sectors, and four at 256. A window whose every group holds one run of the requested size is served at 500 answers per 1,000 cycles at 64 and 128, and 250 at 256.
+* A group that serves a single allocation takes two cycles at 64 and 128 sectors, and four at 256.
 * At 256 sectors, groups that serve two or three allocations give 500 and 750 answers per 1,000 cycles.
 * A request that the spare cannot serve waits for the group select and for a load of the group that it selects.
 * FREE and MARK take SRAM slots of their own, and a nearly full window can take several cycles per group searched.
