@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each fault below was shown with a failing case. The fix is now part of the specification, and the last column names the testbench run, model or layout run that covers it. A run named in that column is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. DR-18 and DR-19 record architecture changes made after the trial placement, with the hazard that each change brings or removes, and DR-20 a case that the testbench found later. DR-21 to DR-23 come from the review of the link receivers' reduction to the six places of their credit loop. Each gives the case that the top would fail if one of its other queues were made shallower, and the depth that is kept for the loop that the queue serves. Their runs belong to the queue bench (``make queue-bench``), a bench of ``crb_top`` beside the top-level testbench that reuses its reference model and neighbour models.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each fault below was shown with a failing case. The fix is now part of the specification, and the last column names the testbench run, model or layout run that covers it. A run named in that column is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. DR-18 and DR-19 record architecture changes made after the trial placement, with the hazard that each change brings or removes, and DR-20 a case that the testbench found later. DR-21 to DR-23 come from the review of the link receivers' reduction to the six places of their credit loop. DR-24 to DR-27 are faults found at the ports of release 1.1, each with a run that fails on that release's RTL (``make repair-tests-before``). Each gives the case that the top would fail if one of its other queues were made shallower, and the depth that is kept for the loop that the queue serves. Their runs belong to the queue bench (``make queue-bench``), a bench of ``crb_top`` beside the top-level testbench that reuses its reference model and neighbour models.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,26 @@ The plan was reviewed before design work by reading it against the requirements 
      - Hits mixed with MAP and misses while the metadata engine holds ``meta_req_ready`` low. Every LOOKUP takes a metadata credit at L1 because it may miss, and a hit returns it at L3, so a credit taken in cycle t is free again at L1 in cycle t + 3 and a hit stream holds three. A line read or entry write pushed at L3 leaves the port register in cycle t + 3 at the earliest, so it holds its credit four cycles, and one more for every cycle that ``meta_req_ready`` is low. With two entries and the port register, an entry write and a line read left waiting on a stalled port leave one credit for the hits, and the stream falls to one hit in three cycles, answered 8 cycles after its transfer.
      - The metadata queue keeps four entries behind its port register. Its five credits hold the three of a hit stream and two requests waiting on a stalled port, or four requests in flight with one cycle of backpressure. Under a long stall the block answers five MAPs, then stops issuing LOOKUP and MAP, and every entry write leaves once and in order when the port resumes.
      - queue bench run ``meta_backpressure``: 1000 hits per 1000 cycles, worst hit 4 cycles, with an entry write and a line read waiting, and every response and entry write checked under random stalls. It fails with two entries (333) and with ``+meta_waiting=3`` (667).
+   * - DR-24
+     - medium
+     - The block is idle after an answered LOOKUP and ``rst_n`` is driven low. The port registers were cleared by the internal reset, which leaves its two-stage pipeline after the second edge, so at the third edge that samples ``rst_n`` low ``host_req_ready`` and ``meta_rsp_ready`` were still high and a request or a metadata response offered there transferred. From a random power-up state valid outputs of the top and valid, ready and credit outputs of a partition were high there too.
+     - Every ready, valid and credit register at a port of either level is cleared by a port reset that the reset pipeline asserts from its first stage and releases with the internal reset, so the ports close one edge ahead of the logic behind them and open only after it. Every port output stays driven by a flop.
+     - queue bench runs ``reset`` (three start states), partition bench runs ``reset`` (three start states)
+   * - DR-25
+     - high
+     - A MAP of a page whose line is not cached misses and waits in the replay queue for its fill. A RELOC of the same page, accepted two cycles later, issues from L0 because no replay entry is ready, allocates its tracker entry at L2, and the MAP, replayed after the fill, meets that entry and is answered BUSY. The RELOC then moves the old entry.
+     - A RELOC waits at L0 while an earlier MAP of its page is in L2, in L3 or in the replay queue, whatever that MAP waits for. The RELOC takes no credit and no replay slot while it waits. The assertion ``reloc_behind_earlier_maps`` checks the rule.
+     - queue bench run ``map_reloc_order`` (the MAP waiting for a fill, and for a free miss entry)
+   * - DR-26
+     - medium
+     - A stream of ALLOC of random sizes from 1 to 16 on a cleared window of 128-sector groups lost 35 cycles in 400 answers, at most group changes, because the spare group was chosen for the size of the last request and was refused for a smaller one.
+     - The spare is the next group with a run of 16, or with any free sector once no other group has one, whatever sizes are requested. It serves every size when the groups passed over are full.
+     - queue bench run ``alloc_mixed``, partition bench run ``alloc_mixed``
+   * - DR-27
+     - medium
+     - MARK leaves two free runs of 16 in every group of 128 sectors. A stream of ALLOC 16 ran at 669 answers per 1,000 cycles, because the spare was refilled only after the group select had settled, the row had been read and the write-back slot had passed. At 256 sectors four runs a group gave 670.
+     - The group select works from the spare from the start of its load, and the next group is exchanged at once when the spare takes over, one row read and one write-back a slot. A group that serves fewer allocations than its exchange takes slots (two at 64 and 128 sectors, four at 256) still costs cycles, as the interface specification states under Throughput and latency.
+     - queue bench run ``alloc_fragmented``, partition bench run ``alloc_fragmented`` at ``SEARCH_WIDTH`` 64, 128 and 256 (``make chan-bench``)
 
 Status
 ------

@@ -6,7 +6,20 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Release 1.0 is commit 3cc1699, signed off by run `closure_6`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with every project check passing, and `make release` on the same build passed all four under the release bars.**
 
+**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired RTL is not yet laid out and signed off: its `make signoff` is run `closure_10`, and until it passes, release 1.1 stays the signed-off release.**
+
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
+
+## The repaired design
+
+The table gives what is measured of the RTL after release 1.1 so far, from run `port_repair_benches` (a tree equal to commit 25a4e71). Layout and sign-off figures follow from run `closure_10`.
+
+| target | specification | repaired RTL |
+| --- | --- | --- |
+| ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload and on a stream of mixed sizes. Missed on fragmented windows: A stream of ALLOC to one channel is answered one per cycle while every group of `SEARCH_WIDTH` sectors that the stream enters holds at least two runs of the requested size, or four at a `SEARCH_WIDTH` of 256, and every group that it passes over is full or the request is for 16 sectors. A group that holds fewer runs takes two cycles, or four at 256, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles at a `SEARCH_WIDTH` of 64 or 128 and at 250 at 256. Other requests can wait several cycles for their group to be read. Measured over 50 groups with one run of 16 each: 510 per 1000 cycles at 64 and 128 (the top), 257 at 256; at 256 with two and three runs a group, 510 and 757 |
+| ready, valid and credit outputs at the third edge of reset | low | low at both levels, from three random start states each |
+| a RELOC after a MAP of the same page | the MAP takes effect first | MAP answered OK and written through, then the RELOC moves the new entry, with the MAP waiting for a fill and for a free miss entry |
+| bench runs | all pass | queue bench 10 of 10, partition bench 8 of 8 at its three widths, locked testbench 13 of 13 at each level |
 
 ## Targets of release 1.1
 
@@ -139,6 +152,10 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
+- The repaired RTL (main after release 1.1) is not laid out or signed off until run `closure_10` passes. Its allocator adds about 1,600 cells to the partition after synthesis (42,219 to 44,054 in a synthesis of the partition alone), on the outline frozen for release 1.1, whose partition closed with 16.3 ps of setup at SS.
+- Allocation misses the requirements' one per cycle on fragmented windows, as the interface specification states under Throughput and latency: a group that holds one run of the requested size, or fewer than four at a `SEARCH_WIDTH` of 256, takes two cycles (four at 256), because each row of a group costs a read and a write-back slot of the single-port bitmap SRAMs (run record `port_repair_benches`). A request that the spare group cannot serve, such as a small size after groups with short free runs were passed over, waits for the group select and a load.
+- A RELOC accepted after a CONFIG write of CH_ENABLE can, by a reading of the RTL, still choose its destination from the old enables while ALLOC retries are queued, because the write waits behind the retries and the compactor reads the enables directly. The interface specification's rule of order covers that RELOC. No run has shown the case.
+- The reset runs take Verilator's random start states by seed. The seeds were chosen because their start states put outputs high at the third edge on release 1.1's RTL in the benches' own builds (`make queue-bench`, `make chan-bench`); the sign-off command's builds of the same benches may give other start states for the same seed, and whether those fail on release 1.1 was not checked.
 - In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock. In `closure_8` and `closure_9` every run compared it.
 - The partition of release 1.1 keeps 16.3 ps of setup at SS after its closure, less than the 20 ps that the closure keeps in reserve for the kit update (release 1.0: 20.9 ps). The new outline starts 22 ps worse before the closure (-91.2 against -68.8 ps), and 16 rounds of Vt twins recover all but 4.6 ps; the kit update cost 2.4 ps of it before the ECO's twins, and the ECO closed at +15.2 ps (`closure_8`).
 - The top's clock tree repair at the outline of release 1.1 inserted 2,350 hold buffers (334 in release 1.0), nearly all at the inputs of the lookup's SRAMs. Their clock pins arrive 83 to 85 ps after the mean of the top's registers after the tree (21 to 37 ps in release 1.0), because the flow hangs each SRAM beside the leaf driver of its nearest register, and at this outline those leaves are on late branches of the tree (run record `closure_7`). The rule is unchanged in 1.1; choosing the leaf by its arrival would save most of these buffers and has not been tried.
