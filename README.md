@@ -154,6 +154,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 - The repaired RTL (main after release 1.1) is not laid out or signed off until run `closure_10` passes. Its allocator adds about 1,600 cells to the partition after synthesis (42,219 to 44,054 in a synthesis of the partition alone), on the outline frozen for release 1.1, whose partition closed with 16.3 ps of setup at SS.
 - Allocation misses the requirements' one per cycle on fragmented windows, as the interface specification states under Throughput and latency: a group that holds one run of the requested size, or fewer than four at a `SEARCH_WIDTH` of 256, takes two cycles (four at 256), because each row of a group costs a read and a write-back slot of the single-port bitmap SRAMs (run record `port_repair_benches`). A request that the spare group cannot serve, such as a small size after groups with short free runs were passed over, waits for the group select and a load.
+- Mutants of the repaired RTL (CI rehearsal of commit 25a4e71): the partition reaches 26 of 30 and 19 of 20 with its own bench, the top 26 of 30 and 17 of 20 (bars 26 and 14). By the top-level testbench alone, which binds at a release, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar. Four of the partition's new survivors lie in the allocator's group select and summaries (the eligibility of group 124, bit 3 of group 41's summary, the spare's rule for any free sector, the free-sector flag of group 141) and one in its spare state; the top's new survivor holds every RELOC behind a MAP parked in replay slot 11. Better tests for them are not yet written.
 - A RELOC accepted after a CONFIG write of CH_ENABLE can, by a reading of the RTL, still choose its destination from the old enables while ALLOC retries are queued, because the write waits behind the retries and the compactor reads the enables directly. The interface specification's rule of order covers that RELOC. No run has shown the case.
 - The reset runs take Verilator's random start states by seed. The seeds were chosen because their start states put outputs high at the third edge on release 1.1's RTL in the benches' own builds (`make queue-bench`, `make chan-bench`); the sign-off command's builds of the same benches may give other start states for the same seed, and whether those fail on release 1.1 was not checked.
 - In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock. In `closure_8` and `closure_9` every run compared it.
@@ -211,6 +212,6 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make checks` | the project's own checks on the final netlists and layouts: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing, bump sources |
 | `make final-images` | pictures of both levels' final layouts, as committed in `runs/` |
 
-CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its last rehearsal in a fresh clone with an empty HOME passed in 20 minutes 36 seconds at commit 035647e (release 1.1), at the lowest priority beside the partition's flow of run `closure_8` at 12 threads; the top's full mutant run (about 18 minutes) is its longest step.
+CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its last rehearsal in a fresh clone with an empty HOME passed in 41 minutes 4 seconds at commit 25a4e71, at the lowest priority beside the partition's flow of run `closure_10` at 12 threads. Its mutant runs had ended after 28 minutes and its own placement of the partition, beside the flow's, ended last. The rehearsal at commit 035647e (release 1.1), in the same setting beside run `closure_8`, took 20 minutes 36 seconds. The new runs of both benches and the placement's longer timing repair account for part of the difference; a rehearsal on an idle machine has not run.
 
 `build/` holds every result and is not committed. Each result is rebuilt from the committed files.
