@@ -7,10 +7,12 @@ CHAN_BENCH_JOBS ?= 2
 CHAN_BENCH_ARGS ?=
 CHAN_BENCH_WIDTHS = 64 128 256
 
-# The rate run goes at every width, the others at the planned width. Each reset run starts from the random state
-# of its Verilator seed.
+# The rate runs and the first-fit runs go at every width, the others at the planned width. Each reset run starts
+# from the random state of its Verilator seed.
 CHAN_RESET_SEEDS = 7 23 27
-CHAN_BENCH_RUNS = $(addprefix alloc_fragmented_,$(CHAN_BENCH_WIDTHS)) alloc_mixed_128 link_128 $(addprefix reset_,$(CHAN_RESET_SEEDS))
+CHAN_WIDTH_TESTS = alloc_fragmented alloc_passed dense_groups alloc_random
+CHAN_BENCH_RUNS = $(foreach test,$(CHAN_WIDTH_TESTS),$(addprefix $(test)_,$(CHAN_BENCH_WIDTHS))) alloc_mixed_128 link_128 \
+	$(addprefix reset_,$(CHAN_RESET_SEEDS))
 
 CHAN_BENCH_FILES = $(addprefix $(CHAN_BENCH_RTL)/,$(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHAN_BENCH_HOME)/designs/crb_chan.json))
@@ -40,6 +42,15 @@ chan_bench_run = cd $(CHAN_BENCH_HOME) && { timeout 300 $(CHAN_BENCH_BUILD)/w$(2
 
 $(addprefix chan-bench-alloc_fragmented_,$(CHAN_BENCH_WIDTHS)): chan-bench-alloc_fragmented_%: chan-bench-build-%
 	@$(call chan_bench_run,alloc_fragmented_$*,$*,+test=alloc_fragmented +seed=1)
+
+$(addprefix chan-bench-alloc_passed_,$(CHAN_BENCH_WIDTHS)): chan-bench-alloc_passed_%: chan-bench-build-%
+	@$(call chan_bench_run,alloc_passed_$*,$*,+test=alloc_passed +seed=1)
+
+$(addprefix chan-bench-dense_groups_,$(CHAN_BENCH_WIDTHS)): chan-bench-dense_groups_%: chan-bench-build-%
+	@$(call chan_bench_run,dense_groups_$*,$*,+test=dense_groups +seed=1)
+
+$(addprefix chan-bench-alloc_random_,$(CHAN_BENCH_WIDTHS)): chan-bench-alloc_random_%: chan-bench-build-%
+	@$(call chan_bench_run,alloc_random_$*,$*,+test=alloc_random +seed=1)
 
 chan-bench-alloc_mixed_128: chan-bench-build-128
 	@$(call chan_bench_run,alloc_mixed_128,128,+test=alloc_mixed +seed=1)

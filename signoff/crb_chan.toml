@@ -70,12 +70,14 @@ output_ns = [0.0, 2.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# the partition alone, for link traffic that the top never sends, resets and allocation rates at its ports
+# the partition alone, for link traffic that the top never sends, resets, allocation rates at its ports and
+# first-fit answers on dense windows
 [[extra_bench]]
 top = "crb_chan_tb"
 files = ["tb/crb_chan_ctrl.sv", "tb/crb_chan_tb.sv"]
 plusargs = [
   "+test=link +seed=1", "+test=alloc_mixed +seed=1", "+test=alloc_fragmented +seed=1",
+  "+test=dense_groups +seed=1", "+test=alloc_random +seed=1", "+test=alloc_passed +seed=1",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+23",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+27"

@@ -7,7 +7,6 @@ module crb_chan_tb;
   // typed in from the interface specification (Partition link) rather than read from crb_pkg, so that a
   // partition built with another count fails here
   localparam int CREDITS = 6;
-  localparam int CYCLE_LIMIT = 20000;
 
   // the partition's search width, 128 unless the build defines CHAN_SEARCH_WIDTH
 `ifdef CHAN_SEARCH_WIDTH
@@ -43,6 +42,7 @@ module crb_chan_tb;
   string test_name = "link";
   int failures = 0;
   longint reset_rise = -1;
+  longint cycle_limit = 20000;
 
   // reset pin and the outputs that must stay low behind it
   int reset_edges = 0;
@@ -247,8 +247,8 @@ module crb_chan_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
-    if (cycle > CYCLE_LIMIT) begin
-      fail($sformatf("watchdog: run exceeded %0d cycles", CYCLE_LIMIT));
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
       $display("BENCH FAIL");
       $finish;
     end
@@ -596,6 +596,7 @@ module crb_chan_tb;
   int window_free;
   int alloc_tag;
   int window_base = 0;
+  int window_cursor = 0;
 
   function automatic logic [63:0] alloc_message(int size, int tag);
     logic [63:0] word = '0;
@@ -744,6 +745,7 @@ module crb_chan_tb;
     window_base = base;
     window_taken = '{default: 1'b0};
     window_free = WINDOW_SECTORS;
+    window_cursor = 0;
   endtask
 
   task automatic wait_down_sent(int extra);
@@ -901,6 +903,297 @@ module crb_chan_tb;
     steady = 1'b0;
   endtask
 
+  // first-fit reference of the window, answer by answer
+  typedef struct {
+    bit          is_alloc;
+    int          size;
+    logic [63:0] word;
+  } answer_t;
+
+  typedef struct {
+    int start;
+    int size;
+  } run_t;
+
+  answer_t expected [$];
+  run_t    owned [$];
+  int      read_tag = 0;
+  int      answers_checked = 0;
+
+  function automatic logic [63:0] free_message(int sector, int size);
+    logic [63:0] word = '0;
+    word[63:62] = PART;
+    word[61:58] = 4'd1;
+    word[23:0] = 24'(sector);
+    word[28:24] = 5'(size);
+    return word;
+  endfunction
+
+  // first start in [from, to) of a run of size free sectors that ends inside the group
+  function automatic int first_run(int group, int from, int to, int size);
+    int length = 0;
+    for (int sector = from; sector < (group + 1) * SEARCH_WIDTH; sector++) begin
+      if (sector - size + 1 >= to)
+        return -1;
+      length = window_taken[sector] ? 0 : length + 1;
+      if (length >= size)
+        return sector - size + 1;
+    end
+    return -1;
+  endfunction
+
+  // the cursor's group from the cursor, every other group in ring order, then the cursor's group from its start
+  function automatic int first_fit(int size);
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int home = window_cursor / SEARCH_WIDTH;
+    int start = first_run(home, window_cursor, (home + 1) * SEARCH_WIDTH, size);
+    for (int step = 1; step < groups && start < 0; step++) begin
+      int group = (home + step) % groups;
+      start = first_run(group, group * SEARCH_WIDTH, (group + 1) * SEARCH_WIDTH, size);
+    end
+    if (start < 0)
+      start = first_run(home, home * SEARCH_WIDTH, window_cursor, size);
+    return start;
+  endfunction
+
+  function automatic int request_alloc(int size);
+    answer_t answer;
+    int start = first_fit(size);
+    answer.is_alloc = 1'b1;
+    answer.size = size;
+    answer.word = '0;
+    answer.word[63:62] = PART;
+    answer.word[61:58] = UP_ALLOC_DONE;
+    answer.word[42] = start < 0;
+    answer.word[36:29] = 8'(alloc_tag);
+    answer.word[28:24] = 5'(size);
+    if (start >= 0) begin
+      answer.word[23:0] = 24'(window_base * WINDOW_SECTORS + start);
+      mark_model(start, size);
+      owned.push_back('{start, size});
+      window_cursor = (start + size) % WINDOW_SECTORS;
+    end
+    expected.push_back(answer);
+    send_alloc(size);
+    return start;
+  endfunction
+
+  function automatic void request_free(int start, int size);
+    for (int sector = start; sector < start + size; sector++) begin
+      if (window_taken[sector])
+        window_free++;
+      window_taken[sector] = 1'b0;
+    end
+    down_messages.push_back(free_message(window_base * WINDOW_SECTORS + start, size));
+  endfunction
+
+  function automatic void request_mark(int offset, int size);
+    mark_model(offset, size);
+    down_messages.push_back(mark_message(offset, size));
+  endfunction
+
+  function automatic void request_free_count();
+    answer_t answer;
+    answer.is_alloc = 1'b0;
+    answer.size = 0;
+    answer.word = {PART, UP_READ_DATA, 18'd0, 8'(read_tag), 32'(window_free)};
+    expected.push_back(answer);
+    down_messages.push_back({PART, DN_READ_REG, 36'd0, 8'(read_tag), READ_FREE_COUNT, 10'd0});
+    read_tag = (read_tag + 1) % 256;
+  endfunction
+
+  function automatic string answer_text(logic [63:0] word);
+    if (word[61:58] == UP_READ_DATA)
+      return $sformatf("FREE_COUNT %0d", word[31:0]);
+    if (word[42])
+      return $sformatf("ALLOC %0d tag %0d full", word[28:24], word[36:29]);
+    return $sformatf("ALLOC %0d tag %0d at window sector %0d (group %0d)", word[28:24], word[36:29],
+                     int'(word[23:0]) - window_base * WINDOW_SECTORS, (int'(word[23:0]) % WINDOW_SECTORS) / SEARCH_WIDTH);
+  endfunction
+
+  // every answer as the reference gives it, in the order of the requests
+  task automatic check_expected(string what);
+    int count = expected.size();
+    int wrong = 0;
+    longint stop = cycle + 2000 + 8 * count;
+    while (answers_waiting() < count && cycle < stop)
+      @(posedge clk);
+    if (answers_waiting() < count)
+      fail($sformatf("%s: %0d of %0d answers after %0d cycles", what, answers_waiting(), count, 2000 + 8 * count));
+    while (expected.size() > 0 && answers_waiting() > 0) begin
+      answer_t answer = expected.pop_front();
+      logic [63:0] word = next_answer();
+      answers_checked++;
+      if (word != answer.word) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s: answered %s, expected %s", what, answer_text(word), answer_text(answer.word)));
+      end
+    end
+    if (wrong > 4)
+      fail($sformatf("%s: %0d of %0d answers differ from the first-fit reference", what, wrong, count));
+    expected.delete();
+  endtask
+
+  function automatic void alloc_until_full(int size);
+    while (request_alloc(size) >= 0);
+  endfunction
+
+  function automatic void free_group(int group);
+    for (int offset = 0; offset < SEARCH_WIDTH; offset += 16)
+      request_free(group * SEARCH_WIDTH + offset, 16);
+  endfunction
+
+  // Full windows with a few groups freed again. The bound and spare choices of groups 41, 124 and 141 (at 128
+  // sectors) can change an answer only when every other group is full.
+  task automatic test_dense_groups();
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int lone = 41 % groups;
+    int last = 124 % groups;
+    int between = 141 % groups;
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+
+    // the window full but for two neighbouring groups, which are marked and later freed
+    new_window(3);
+    for (int offset = 0; offset < 2 * SEARCH_WIDTH; offset += 16)
+      request_mark(last * SEARCH_WIDTH + offset, 16);
+    alloc_until_full(16);
+    check_expected("ALLOC 16 until the window is full");
+
+    // a lone free run of 8, whose bound of 8 admits every size up to 8
+    request_free(lone * SEARCH_WIDTH + 40, 8);
+    void'(request_alloc(8));
+    void'(request_alloc(1));
+    check_expected("lone run of 8 in a full window");
+
+    // The last two groups with a run of 16, the first of them current while the spare holds the second. Two runs
+    // of 8 elsewhere keep the free count above 16, so that only the bitmap can refuse the last ALLOC 16.
+    free_group(last);
+    free_group(last + 1);
+    request_free(10 * SEARCH_WIDTH, 8);
+    request_free((groups - 8) * SEARCH_WIDTH + 8, 8);
+    alloc_until_full(16);
+    void'(request_alloc(8));
+    void'(request_alloc(8));
+    void'(request_alloc(8));
+    check_expected("last two groups with a run of 16");
+
+    // a run of 8 between the current group and a spare chosen for a run of 16
+    request_free((between - 1) * SEARCH_WIDTH + 48, 16);
+    request_free(between * SEARCH_WIDTH + 80, 8);
+    free_group(between + 1);
+    void'(request_alloc(16));
+    wait_down_sent(16);
+    for (int i = 0; i < 4; i++)
+      void'(request_alloc(4));
+    request_free_count();
+    check_expected("run of 8 before the spare");
+    $display("FIGURE dense_answers_checked %0d", answers_checked);
+    steady = 1'b0;
+  endtask
+
+  // random ALLOC, FREE and MARK on a window kept nearly full, each answer against the reference
+  task automatic test_alloc_random();
+    int operations = 1500;
+    void'($value$plusargs("operations=%d", operations));
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    cycle_limit = 60000;
+    new_window(5);
+    while (request_alloc(pick(1, 16)) >= 0);
+    check_expected("random sizes until the window is full");
+
+    for (int i = 0; i < operations; i++) begin
+      int choice = pick(0, 99);
+      if (choice < 45 && owned.size() > 0) begin
+        int index = pick(0, owned.size() - 1);
+        request_free(owned[index].start, owned[index].size);
+        owned.delete(index);
+      end else if (choice < 92) begin
+        void'(request_alloc(pick(1, 16)));
+      end else if (choice < 98) begin
+        int size = pick(1, 16);
+        int offset = pick(0, WINDOW_SECTORS - size);
+        int free_sectors = 0;
+        for (int sector = offset; sector < offset + size; sector++)
+          free_sectors += int'(!window_taken[sector]);
+        if (free_sectors == size) begin
+          request_mark(offset, size);
+          owned.push_back('{offset, size});
+        end
+      end else begin
+        request_free_count();
+      end
+      if (expected.size() >= 64)
+        check_expected("random ALLOC, FREE and MARK");
+    end
+    request_free_count();
+    check_expected("random ALLOC, FREE and MARK");
+    $display("FIGURE random_answers_checked %0d", answers_checked);
+    $display("FIGURE random_free_sectors %0d", window_free);
+    steady = 1'b0;
+  endtask
+
+  // One answer per cycle for ALLOC 16 past groups with short free runs, and for ALLOC 4 over groups without a run
+  // of 16. Each stream starts in a full window whose groups were then freed in part.
+  function automatic int promised_runs();
+    return SEARCH_WIDTH > 128 ? 4 : 2;
+  endfunction
+
+  task automatic passed_stream(string what, int base, int size, bit alternate, int entered, output int rate);
+    int slots = SEARCH_WIDTH / 16;
+    int runs = promised_runs();
+    int count = 0;
+    int gaps;
+    longint first;
+    longint last;
+    new_window(base);
+    alloc_until_full(16);
+    check_expected($sformatf("%s: ALLOC 16 until the window is full", what));
+    for (int g = 0; g < entered; g++) begin
+      int group = 100 + (alternate ? 2 * g : g);
+      if (size == 16) begin
+        for (int j = 0; j < runs; j++)
+          request_free(group * SEARCH_WIDTH + (j * slots / runs) * 16, 16);
+      end else begin
+        for (int j = 0; j < 2 * runs; j++)
+          request_free(group * SEARCH_WIDTH + j * (SEARCH_WIDTH / (2 * runs)), size);
+      end
+      if (alternate)
+        request_free((group + 1) * SEARCH_WIDTH + 20, 4);
+    end
+    wait_down_sent(64);
+    alloc_done_cycles.delete();
+    for (int i = 0; i < entered * (size == 16 ? runs : 2 * runs); i++) begin
+      void'(request_alloc(size));
+      count++;
+    end
+    check_expected(what);
+    rate = alloc_rate(gaps, first, last);
+    $display("FIGURE %s_per_kcycle %0d", what, rate);
+    $display("FIGURE %s_gaps %0d", what, gaps);
+    if (rate < 1000)
+      miss($sformatf("%s at search width %0d: %0d ALLOC %0d answered %0d per 1000 cycles with %0d gaps (cycles %0d to %0d), target 1000",
+                     what, SEARCH_WIDTH, count, size, rate, gaps, first, last));
+  endtask
+
+  task automatic test_alloc_passed();
+    int rate;
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    passed_stream("passed_short_runs", 6, 16, 1'b1, 12, rate);
+    passed_stream("no_run_of_16", 7, 4, 1'b0, 12, rate);
+    $display("FIGURE passed_answers_checked %0d", answers_checked);
+    steady = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
@@ -921,6 +1214,9 @@ module crb_chan_tb;
       "reset": test_reset();
       "alloc_mixed": test_alloc_mixed();
       "alloc_fragmented": test_alloc_fragmented();
+      "dense_groups": test_dense_groups();
+      "alloc_random": test_alloc_random();
+      "alloc_passed": test_alloc_passed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d", cycle);
