@@ -1220,6 +1220,60 @@ module crb_queue_tb;
     model.counted("map_reloc_order");
   endtask
 
+  // MAPs of twelve other lines wait in replay slots 0 to 11 for line reads that the metadata engine holds, and a
+  // RELOC of a cached page follows them. A RELOC waits at L0 only for an earlier MAP of its own page, so it must
+  // move its chunk and be answered while the MAPs are still parked.
+  task automatic test_reloc_past_map();
+    int reloc_page = line_of(5, 90) * 4 + 1;
+    int cached [$] = '{reloc_page};
+    request parked_maps [$];
+    request r;
+    longint limit;
+    int answered_maps = 0;
+
+    for (int k = 0; k < 12; k++)
+      add_line(line_of(5, 20 + k), -1);
+    add_line(line_of(5, 90), 1);
+    setup_windows(4'b1111);
+    warm(cached);
+
+    meta_hold_cycles = 1000000;
+    for (int k = 0; k < 12; k++) begin
+      request m = map(line_of(5, 20 + k) * 4 + 2, outside_run(pick(0, 3), pick(1, 16)));
+      parked_maps.push_back(m);
+      send(m);
+    end
+    wait_sent();
+    repeat (CLEAN_CYCLES) @(posedge clk);
+    foreach (parked_maps[i])
+      if (parked_maps[i].answered)
+        bench_fail($sformatf("MAP %0h (tag %0d) was answered with its line read held, so it was not parked", parked_maps[i].page, parked_maps[i].tag));
+
+    r = reloc(reloc_page);
+    send(r);
+    limit = cycle + 1500;
+    while (!r.answered && cycle < limit)
+      @(posedge clk);
+    foreach (parked_maps[i])
+      answered_maps += int'(parked_maps[i].answered);
+    $display("FIGURE reloc_past_map_cycles %0d", r.answered ? r.response_time - r.accept_time : -1);
+    $display("FIGURE reloc_past_map_maps_answered %0d", answered_maps);
+    if (!r.answered)
+      bench_fail($sformatf("RELOC %0h of a cached page not answered within 1500 cycles while 12 MAPs of other pages wait for their line reads", reloc_page));
+    else if (int'(r.response[51:48]) != ST_OK)
+      bench_fail($sformatf("RELOC %0h past 12 parked MAPs of other pages answered status %0d", reloc_page, r.response[51:48]));
+    if (answered_maps > 0)
+      bench_fail($sformatf("%0d MAPs were answered before the line reads were released", answered_maps));
+
+    meta_hold_cycles = 0;
+    u_meta.answer_all(2);
+    wait_idle();
+    foreach (parked_maps[i])
+      if (!parked_maps[i].answered || int'(parked_maps[i].response[51:48]) != ST_OK)
+        bench_fail($sformatf("MAP %0h answered status %0d after its line read", parked_maps[i].page, parked_maps[i].response[51:48]));
+    model.counted("reloc_past_map");
+  endtask
+
   // gaps between answers of a stream, in the order of the answers
   function automatic void count_gaps(request list [$], output int gaps, output int gap_cycles);
     longint times [$];
@@ -1389,6 +1443,10 @@ module crb_queue_tb;
       "map_reloc_order": begin
         test_map_reloc_order();
         finish_run("map_reloc_order");
+      end
+      "reloc_past_map": begin
+        test_reloc_past_map();
+        finish_run("reloc_past_map");
       end
       "alloc_mixed": begin
         test_alloc_mixed();
