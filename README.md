@@ -12,14 +12,15 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 ## The repaired design
 
-The table gives what is measured of the RTL after release 1.1 so far, from run `port_repair_benches` (a tree equal to commit 25a4e71). Layout and sign-off figures follow from run `closure_10`.
+The table gives what is measured of the RTL after release 1.1 so far, from run `port_repair_benches` (a tree equal to commit 25a4e71) and, for the benches' later runs and the mutants, run `surviving_mutants`. Layout and sign-off figures follow from run `closure_10`.
 
 | target | specification | repaired RTL |
 | --- | --- | --- |
 | ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload and on a stream of mixed sizes. Missed on fragmented windows: A stream of ALLOC to one channel is answered one per cycle while every group of `SEARCH_WIDTH` sectors that the stream enters holds at least two runs of the requested size, or four at a `SEARCH_WIDTH` of 256, and every group that it passes over is full or the request is for 16 sectors. A group that holds fewer runs takes two cycles, or four at 256, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles at a `SEARCH_WIDTH` of 64 or 128 and at 250 at 256. Other requests can wait several cycles for their group to be read. Measured over 50 groups with one run of 16 each: 510 per 1000 cycles at 64 and 128 (the top), 257 at 256; at 256 with two and three runs a group, 510 and 757 |
 | ready, valid and credit outputs at the third edge of reset | low | low at both levels, from three random start states each |
 | a RELOC after a MAP of the same page | the MAP takes effect first | MAP answered OK and written through, then the RELOC moves the new entry, with the MAP waiting for a fill and for a free miss entry |
-| bench runs | all pass | queue bench 10 of 10, partition bench 8 of 8 at its three widths, locked testbench 13 of 13 at each level |
+| bench runs | all pass | queue bench 11 of 11; partition bench 16 of 17, the rate run past short free runs failing at a `SEARCH_WIDTH` of 256 (see Open items); locked testbench 13 of 13 at each level |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20, top 27 of 30 and 17 of 20 (run record `surviving_mutants`) |
 
 ## Targets of release 1.1
 
@@ -154,7 +155,8 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 - The repaired RTL (main after release 1.1) is not laid out or signed off until run `closure_10` passes. Its allocator adds about 1,600 cells to the partition after synthesis (42,219 to 44,054 in a synthesis of the partition alone), on the outline frozen for release 1.1, whose partition closed with 16.3 ps of setup at SS.
 - Allocation misses the requirements' one per cycle on fragmented windows, as the interface specification states under Throughput and latency: a group that holds one run of the requested size, or fewer than four at a `SEARCH_WIDTH` of 256, takes two cycles (four at 256), because each row of a group costs a read and a write-back slot of the single-port bitmap SRAMs (run record `port_repair_benches`). A request that the spare group cannot serve, such as a small size after groups with short free runs were passed over, waits for the group select and a load.
-- Mutants of the repaired RTL (CI rehearsal of commit 25a4e71): the partition reaches 26 of 30 and 19 of 20 with its own bench, the top 26 of 30 and 17 of 20 (bars 26 and 14). By the top-level testbench alone, which binds at a release, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar. Four of the partition's new survivors lie in the allocator's group select and summaries (the eligibility of group 124, bit 3 of group 41's summary, the spare's rule for any free sector, the free-sector flag of group 141) and one in its spare state; the top's new survivor holds every RELOC behind a MAP parked in replay slot 11. Better tests for them are not yet written.
+- At a `SEARCH_WIDTH` of 256 the partition bench's `alloc_passed` run (`make chan-bench-alloc_passed_256`) fails: a stream of ALLOC 16 past groups whose short free runs were made by FREE is answered at 384 per 1,000 cycles, where the interface specification promises one per cycle. By a reading of the RTL, a FREE sets its group's summary to 16, and at 256 its read-modify-write covers half a group and does not measure it again, so the group select offers each passed group as the spare and every ALLOC 16 fails there first. The run meets the rate at 64 and 128 sectors.
+- Mutants of the repaired RTL: in the CI rehearsal of commit 25a4e71, before the runs of run record `surviving_mutants`, the partition reached 26 of 30 and 19 of 20 with its own bench and the top 26 of 30 and 17 of 20 (bars 26 and 14). With the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). By the top-level testbench alone, which binds at a release and is locked, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar; the top reaches 26 of 30 and 16 of 20. The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach.
 - A RELOC accepted after a CONFIG write of CH_ENABLE can, by a reading of the RTL, still choose its destination from the old enables while ALLOC retries are queued, because the write waits behind the retries and the compactor reads the enables directly. The interface specification's rule of order covers that RELOC. No run has shown the case.
 - The reset runs take Verilator's random start states by seed. The seeds were chosen because their start states put outputs high at the third edge on release 1.1's RTL in the benches' own builds (`make queue-bench`, `make chan-bench`); the sign-off command's builds of the same benches may give other start states for the same seed, and whether those fail on release 1.1 was not checked.
 - In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock. In `closure_8` and `closure_9` every run compared it.
@@ -167,6 +169,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 - No check of `signoff` judges the slew at a partition pin, since the models set no limit there (flow manual, Partition views); `closure_3` left 12 partition inputs between 70.6 and 96.5 ps after the tree.
 - Mutants of release 1.0: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). Under the release bars, where extra benches count for nothing, the partition reached 29 of 30 and 17 of 20 (bars 26 and 14).
 - Mutants of release 1.1: the six-place links left two new survivors that the top-level testbench caught in 1.0, each now caught by a better test of an extra bench (mutant 92 of the top by the queue bench's `extent_rows`, mutant 98 of the partition by the partition bench). With them the top reaches 27 of 30 and 17 of 20 and the partition 30 of 30 and 19 of 20, the survivors being those of release 1.0; by the top-level testbench alone, as under the release bars, 27 and 16 at the top and 28 and 16 in the partition. Both new tests hit a window of one cycle that the current link and decoder timing gives, and would pass without reaching it if that timing changed. In `closure_8` the top's control mutants reached 18 of 20: mutant 104 (the allocator's transfer request with the bitmap's clear ignored), a survivor in `closure_7`, was set aside by the sign-off command's analysis of SRAM pins while idle, which had not finished under the load of `closure_7`, so that figure depends on the load; in `closure_9` it survived again (17 of 20).
+- Mutants of the repaired RTL: with the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach.
 - The partition ECO's sign-off configuration runs the top-level testbench alone, without the partition's own bench that the frozen configuration adds, as in release 1.0. Its mutant figures (28 of 30 and 16 of 20 in `closure_8`, bars 26 and 14) therefore leave two survivors of its draw, a slot's write enable in the relay's link receiver stuck at 1 and the partition's `active` with both clears ignored, that the partition's bench catches in the frozen configuration's draw (run record `closure_8`).
 - Flat timing of the ECO's layouts met setup at SS by 6.1 ps in `closure_8`, 9.7 ps less than the top ECO's own sign-off (+15.8 ps), on a scan input path in the functional mode: from `scan_in[26]` through the top's buffers and a hold buffer in `u_chan3` to a scan input pin there. The top's sign-off times the partition through its views and the flat check reads both netlists with every SPEF. The path's input delay counts from a register at the clock's mean arrival, which in the flat netlist is a relay register in `u_chan3` clocked at 470.2 ps (late, at SS), while the top ECO's sign-off reports a mean arrival of 434.7 ps (run record `closure_9`); how much of the difference comes from that reference is not established, and the frozen layouts' figure for the same path is not in the check's report (at least +16.3 ps).
 - `scan_en` is timed against the shift clock in the flow, on the interface rule that it changes only at the shift period, so capture at speed is not supported.
@@ -196,8 +199,8 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | --- | --- |
 | `make ci` | the test command: lock, design and bench at both levels, coverage, mutants, the partition through placement with its checks, and the early sign-off of both levels |
 | `make bench` | lock, design and bench at both levels |
-| `make queue-bench` | the queue bench of the top: an ALLOC stream to `u_chan0`, hits with 13 lookups parked, hits under metadata backpressure, and extent table traffic (design review, DR-21 to DR-23); outputs during reset from three random start states, a MAP with a RELOC of its page right behind it, and ALLOC streams of mixed sizes and over fragmented windows |
-| `make chan-bench` | the partition's own bench: the ALLOC rate over fragmented windows at search widths of 64, 128 and 256 sectors, mixed sizes, resets from three random start states, and the link runs |
+| `make queue-bench` | the queue bench of the top: an ALLOC stream to `u_chan0`, hits with 13 lookups parked, hits under metadata backpressure, and extent table traffic (design review, DR-21 to DR-23); outputs during reset from three random start states, a MAP with a RELOC of its page right behind it, a RELOC of another page past twelve parked MAPs, and ALLOC streams of mixed sizes and over fragmented windows |
+| `make chan-bench` | the partition's own bench: at search widths of 64, 128 and 256 sectors, the ALLOC rate over fragmented windows and past groups with short free runs, and first-fit answers on full windows and under a random ALLOC, FREE and MARK workload; at 128, mixed sizes, resets from three random start states, and the link runs |
 | `make repair-tests-before` | the runs for the four port faults of release 1.1, each expected to fail on that release's RTL with its fault's message (not in CI) |
 | `make link-depth` | the locked testbench's workload at the committed link depth and at one place fewer; passes when the first meets the goals and the second misses one |
 | `make model` | builds and runs the Murphi models (not in CI) |
