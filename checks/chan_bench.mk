@@ -32,13 +32,20 @@ $(addprefix chan-bench-build-,$(CHAN_BENCH_WIDTHS)): chan-bench-build-%:
 	  || { tail -n 20 $(CHAN_BENCH_BUILD)/w$*/build.log; false; }
 
 # run NAME WIDTH PLUSARGS, judged as the queue bench's runs are
+# A run listed in CHAN_BENCH_PENDING under chan-bench-NAME is a known miss: its failure is printed and does not
+# stop the target, and the target fails if such a run passes, so that the list never outlives the miss.
+CHAN_BENCH_PENDING ?= $(CHAN_BENCH_HOME)/signoff/pending
 chan_bench_run = cd $(CHAN_BENCH_HOME) && { timeout 300 $(CHAN_BENCH_BUILD)/w$(2)/obj/chan_bench $(3) $(CHAN_BENCH_ARGS) \
 	  +period_ns=1.25 >$(CHAN_BENCH_BUILD)/$(1).log 2>&1; echo "exit $$?" >>$(CHAN_BENCH_BUILD)/$(1).log; }; \
 	grep -h "^FIGURE\|BENCH FAIL" $(CHAN_BENCH_BUILD)/$(1).log | sed 's/^/$(1): /'; \
-	grep -v "^- \|^exit \|^$$" $(CHAN_BENCH_BUILD)/$(1).log | tail -n 1 | grep -qx "BENCH PASS" \
+	listed=$$(grep -c "^chan-bench-$(1)[[:space:]]" $(CHAN_BENCH_PENDING) 2>/dev/null); \
+	if grep -v "^- \|^exit \|^$$" $(CHAN_BENCH_BUILD)/$(1).log | tail -n 1 | grep -qx "BENCH PASS" \
 	  && tail -n 1 $(CHAN_BENCH_BUILD)/$(1).log | grep -qx "exit 0" \
-	  && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(CHAN_BENCH_BUILD)/$(1).log \
-	  && echo "$(1): BENCH PASS" || { echo "$(1): BENCH FAIL, see $(CHAN_BENCH_BUILD)/$(1).log"; false; }
+	  && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(CHAN_BENCH_BUILD)/$(1).log; then \
+	  if [ "$${listed:-0}" != 0 ]; then echo "$(1): BENCH PASS, but listed as a miss in signoff/pending"; false; \
+	  else echo "$(1): BENCH PASS"; fi; \
+	elif [ "$${listed:-0}" != 0 ]; then echo "$(1): BENCH FAIL, listed as a miss in signoff/pending, see $(CHAN_BENCH_BUILD)/$(1).log"; \
+	else echo "$(1): BENCH FAIL, see $(CHAN_BENCH_BUILD)/$(1).log"; false; fi
 
 $(addprefix chan-bench-alloc_fragmented_,$(CHAN_BENCH_WIDTHS)): chan-bench-alloc_fragmented_%: chan-bench-build-%
 	@$(call chan_bench_run,alloc_fragmented_$*,$*,+test=alloc_fragmented +seed=1)
@@ -60,3 +67,16 @@ chan-bench-link_128: chan-bench-build-128
 
 $(addprefix chan-bench-reset_,$(CHAN_RESET_SEEDS)): chan-bench-reset_%: chan-bench-build-128
 	@$(call chan_bench_run,reset_$*,128,+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+$*)
+
+# bad inputs of the list of known misses: a listed run that passes, and a failing run that is not listed
+.PHONY: chan-bench-pending-bad
+chan-bench-pending-bad: chan-bench-build-128 chan-bench-build-256
+	mkdir -p $(CHAN_BENCH_BUILD)/pending_bad
+	printf 'chan-bench-alloc_passed_128  listed to see the list refused\n' >$(CHAN_BENCH_BUILD)/pending_bad/listed
+	: >$(CHAN_BENCH_BUILD)/pending_bad/empty
+	sh $(CHAN_BENCH_HOME)/checks/expect_fail.sh chan-bench-pending-listed 'listed as a miss in signoff/pending' \
+	  $(CHAN_BENCH_BUILD)/pending_bad/listed.log $(MAKE) --no-print-directory -f $(CHAN_BENCH_MK) chan-bench-alloc_passed_128 \
+	  CHAN_BENCH_PENDING=$(CHAN_BENCH_BUILD)/pending_bad/listed
+	sh $(CHAN_BENCH_HOME)/checks/expect_fail.sh chan-bench-pending-unlisted 'alloc_passed_256: BENCH FAIL, see' \
+	  $(CHAN_BENCH_BUILD)/pending_bad/unlisted.log $(MAKE) --no-print-directory -f $(CHAN_BENCH_MK) chan-bench-alloc_passed_256 \
+	  CHAN_BENCH_PENDING=$(CHAN_BENCH_BUILD)/pending_bad/empty
