@@ -138,7 +138,7 @@ The second group register, the spare, holds the next group after the current one
 
 When a request is answered from the spare, the two registers swap roles, and the group after the spare, which the group select has already chosen, is exchanged at once into the register that the old group leaves. The exchange reads one row of the new group and writes the same row of the old group back in the next slot, before the read data lands, so it takes two SRAM slots at 64 and 128 sectors and four at 256. The group select works from the spare from the start of its load, so its next choice is ready two cycles after an exchange starts.
 
-A stream of ALLOC to one channel is answered one per cycle while every group of ``SEARCH_WIDTH`` sectors that the stream enters holds at least two runs of the requested size, or four at a ``SEARCH_WIDTH`` of 256, and every group that it passes over is full or the request is for 16 sectors. A group that holds fewer runs takes two cycles, or four at 256, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles at a ``SEARCH_WIDTH`` of 64 or 128 and at 250 at 256. Other requests can wait several cycles for their group to be read. The SRAMs are single-port and every row of a group costs a read and a write-back slot, so a group of 256 sectors that serves fewer than four allocations still takes four cycles. The cases that are slower than one per cycle are these:
+A stream of ALLOC to one channel is answered one per cycle while every group of ``SEARCH_WIDTH`` sectors that the stream enters holds at least two runs of the requested size, or four at a ``SEARCH_WIDTH`` of 256, and every group that it passes over is full or the request is for 16 sectors. A group that holds fewer runs takes two cycles, or four at 256, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles at a ``SEARCH_WIDTH`` of 64 or 128 and at 250 at 256. Other requests can wait several cycles for their group to be read. At a ``SEARCH_WIDTH`` of 256 a group whose free sectors a FREE has changed since it was last written back can also cost the stream a load, because a FREE there leaves the group's summary at 16 until its next write-back. The SRAMs are single-port and every row of a group costs a read and a write-back slot, so a group of 256 sectors that serves fewer than four allocations still takes four cycles. The cases that are slower than one per cycle are these:
 
 * A group that serves a single allocation takes two cycles at 64 and 128 sectors, and four at 256.
 * At 256 sectors, groups that serve two or three allocations give 500 and 750 answers per 1,000 cycles.

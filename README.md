@@ -16,7 +16,7 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 
 | target | specification | repaired RTL |
 | --- | --- | --- |
-| ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload and on a stream of mixed sizes. Missed on fragmented windows: A stream of ALLOC to one channel is answered one per cycle while every group of `SEARCH_WIDTH` sectors that the stream enters holds at least two runs of the requested size, or four at a `SEARCH_WIDTH` of 256, and every group that it passes over is full or the request is for 16 sectors. A group that holds fewer runs takes two cycles, or four at 256, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles at a `SEARCH_WIDTH` of 64 or 128 and at 250 at 256. Other requests can wait several cycles for their group to be read. Measured over 50 groups with one run of 16 each: 510 per 1000 cycles at 64 and 128 (the top), 257 at 256; at 256 with two and three runs a group, 510 and 757 |
+| ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload and on a stream of mixed sizes. Missed on fragmented windows: A stream of ALLOC to one channel is answered one per cycle while every group of `SEARCH_WIDTH` sectors that the stream enters holds at least two runs of the requested size, or four at a `SEARCH_WIDTH` of 256, and every group that it passes over is full or the request is for 16 sectors. A group that holds fewer runs takes two cycles, or four at 256, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles at a `SEARCH_WIDTH` of 64 or 128 and at 250 at 256. Other requests can wait several cycles for their group to be read. At a `SEARCH_WIDTH` of 256 a group whose free sectors a FREE has changed since it was last written back can also cost the stream a load, because a FREE there leaves the group's summary at 16 until its next write-back. Measured over 50 groups with one run of 16 each: 510 per 1000 cycles at 64 and 128 (the top), 257 at 256; at 256 with two and three runs a group, 510 and 757 |
 | ready, valid and credit outputs at the third edge of reset | low | low at both levels, from three random start states each |
 | a RELOC after a MAP of the same page | the MAP takes effect first | MAP answered OK and written through, then the RELOC moves the new entry, with the MAP waiting for a fill and for a free miss entry |
 | bench runs | all pass | queue bench 11 of 11; partition bench 16 of 17, the rate run past short free runs failing at a `SEARCH_WIDTH` of 256 (see Open items); locked testbench 13 of 13 at each level |
