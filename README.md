@@ -155,7 +155,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 - The repaired RTL (main after release 1.1) is not laid out or signed off until run `closure_10` passes. Its allocator adds about 1,600 cells to the partition after synthesis (42,219 to 44,054 in a synthesis of the partition alone), on the outline frozen for release 1.1, whose partition closed with 16.3 ps of setup at SS.
 - Allocation misses the requirements' one per cycle on fragmented windows, as the interface specification states under Throughput and latency: a group that holds one run of the requested size, or fewer than four at a `SEARCH_WIDTH` of 256, takes two cycles (four at 256), because each row of a group costs a read and a write-back slot of the single-port bitmap SRAMs (run record `port_repair_benches`). A request that the spare group cannot serve, such as a small size after groups with short free runs were passed over, waits for the group select and a load.
-- At a `SEARCH_WIDTH` of 256 the partition bench's `alloc_passed` run (`make chan-bench-alloc_passed_256`) fails: a stream of ALLOC 16 past groups whose short free runs were made by FREE is answered at 384 per 1,000 cycles, where the interface specification promises one per cycle. By a reading of the RTL, a FREE sets its group's summary to 16, and at 256 its read-modify-write covers half a group and does not measure it again, so the group select offers each passed group as the spare and every ALLOC 16 fails there first. The run meets the rate at 64 and 128 sectors.
+- At a `SEARCH_WIDTH` of 256 the partition bench's `alloc_passed` run (`make chan-bench-alloc_passed_256`) fails: a stream of ALLOC 16 past groups whose short free runs were made by FREE is answered at 384 per 1,000 cycles, where the requirements ask for one per cycle and the interface specification states the exception. By a reading of the RTL, a FREE sets its group's summary to 16, and at 256 its read-modify-write covers half a group and does not measure it again, so the group select offers each passed group as the spare and every ALLOC 16 fails there first. The run meets the rate at 64 and 128 sectors.
 - Mutants of the repaired RTL: in the CI rehearsal of commit 25a4e71, before the runs of run record `surviving_mutants`, the partition reached 26 of 30 and 19 of 20 with its own bench and the top 26 of 30 and 17 of 20 (bars 26 and 14). With the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). By the top-level testbench alone, which binds at a release and is locked, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar; the top reaches 26 of 30 and 16 of 20. The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach.
 - A RELOC accepted after a CONFIG write of CH_ENABLE can, by a reading of the RTL, still choose its destination from the old enables while ALLOC retries are queued, because the write waits behind the retries and the compactor reads the enables directly. The interface specification's rule of order covers that RELOC. No run has shown the case.
 - The reset runs take Verilator's random start states by seed. The seeds were chosen because their start states put outputs high at the third edge on release 1.1's RTL in the benches' own builds (`make queue-bench`, `make chan-bench`); the sign-off command's builds of the same benches may give other start states for the same seed, and whether those fail on release 1.1 was not checked.
