@@ -1,0 +1,42 @@
+Closure run 10: make signoff of the repaired RTL
+================================================
+
+``make signoff`` (``--record``) in a fresh clone of ``25a4e71``, the first commit with the repair of the four port faults of release 1.1 (design review, DR-24 to DR-27), its ``build/`` a new empty folder under ``/var/cache``, the locked files reachable from the clone's folder before the first step, started at 18:39:25. The outline, pin order, SRAM placement and flow are those of release 1.1; only the RTL changed. The kit update's ECO is the script of release 1.1 (``flow/eco/``), which names no instance of the layout, so no ECO script or patch is left unused by the new layout.
+
+This record was written while the run went on, and gives what had ended by then.
+
+Partition
+---------
+
+The partition's flow took 142 minutes (18:39 to 21:01) at 12 threads, against 66 in ``closure_9``. A rehearsal of ``.ci/run`` at the lowest priority ran beside its placement (18:39 to 19:20), and a mutant run of each level at three threads and the benches of both levels beside its routing, so the figure is not comparable with ``closure_9``'s. The router reported 50.6 minutes of its own and ended with 0 violations (19,520 after its first pass, 2,853 and 2,163 after the next two).
+
+.. list-table:: Stage times (file times of each stage's logs)
+   :header-rows: 1
+
+   * - stage
+     - ``crb_chan`` (12 threads)
+   * - synthesis, floorplan
+     - 6.2 min
+   * - placement
+     - 29.2 min
+   * - clock tree
+     - 24.2 min
+   * - global route with its repair
+     - 13.0 min
+   * - detailed route
+     - 56.2 min
+   * - fill, extraction, closure, final fill and GDS
+     - 13.2 min
+
+Placement's timing repair ended at -10.0 ps, on the free count's ``count_delta`` register, where the same placement of the RTL before the allocator's repair ended at 0.0 ps. The setup closure on the routed layout started from -105.4 ps and -5,168.7 ps of TNS at SS (release 1.1: -91.2 ps and -2,216 ps) and after 16 rounds of Vt twins ended at +2.2 ps with 1,086 cells to SLVT for setup and 2 for slew (SLVT 2.05%), and hold at FF at +5.2 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0192] before: setup WNS -105.4 ps, TNS -5168.7 ps at SS, hold WNS 5.2 ps at FF, SLVT 0.00%
+   [INFO FLW-0193] round 1: 140 paths under 20 ps, 471 cells to SLVT, setup WNS -66.4 ps, TNS -1177.1 ps
+   [INFO FLW-0193] round 16: 19 paths under 20 ps, 23 cells to SLVT, setup WNS 2.2 ps, TNS 0.0 ps
+   [INFO FLW-0194] after: setup WNS 2.2 ps, TNS 0.0 ps at SS, hold WNS 5.2 ps at FF, 1086 cells to SLVT for setup and 2 for slew, 0 to RVT, SLVT 2.05%
+
+The partition therefore keeps 2.2 ps of setup after its closure by the flow's own timing, far below the 20 ps that the closure keeps in reserve for the kit update (release 1.1: 16.3 ps). The allocator's repair adds about 1,600 cells to the partition's synthesis on an outline that was frozen before it, and the placer reports 56% design utilization after placement.
+
+Not yet ended when this was written: the partition's sign-off, its ECO and the ECO's sign-off, the top's flow, sign-off and ECO, and the project's checks.
