@@ -186,8 +186,10 @@ utl::info FLW 412 "repair of slew and load: $repair_slew, of setup: $repair_setu
 if {$repair_slew} {
   repair_design -slew_margin 10 -cap_margin 10
 }
+# Buffer removal is skipped: it merges two nets, which the incremental global route cannot follow (GRT-0013 on
+# the partition of the repaired RTL).
 if {$repair_setup} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 250
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -max_iterations 250 -skip_buffer_removal
 }
 if {$repair_hold} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 30
