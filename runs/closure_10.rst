@@ -42,7 +42,7 @@ The partition therefore keeps 2.2 ps of setup after its closure by the flow's ow
 Partition ECO
 -------------
 
-The kit update's ECO of the partition (from 21:09, beside the partition's sign-off and the top's flow) started at -15.1 ps of setup at SS on the frozen layout with the updated kit (release 1.1: -2.4 ps), and its Vt twins brought that to -2.4 ps on two endpoints, so the ECO went on to its setup repair. The repair stopped the ECO at 21:25, and with it the first step of ``make signoff`` after the running parts:
+The kit update's ECO of the partition (from 21:09, beside the partition's sign-off and the top's flow) read -15.1 ps of setup at SS on the frozen layout after swapping the withdrawn cells (release 1.1: -2.4 ps), and its Vt twins brought that to -2.4 ps on two endpoints (release 1.1: +6.8 ps), so the ECO went on to its setup repair. The repair stopped the ECO at 21:25, and with it the first step of ``make signoff`` after the running parts:
 
 .. code-block:: text
 
@@ -50,6 +50,6 @@ The kit update's ECO of the partition (from 21:09, beside the partition's sign-o
    [INFO FLW-0412] repair of slew and load: 0, of setup: 1, of hold: 0
    [ERROR GRT-0013] Net net16665 is not present in FastRouteCore structures when trying to merge with net u_runs/net15450
 
-The repair removed a buffer, which merges its two nets, and the incremental global route that the ECO keeps open during repair has no record of one of them. Release 1.1's ECOs never reached the setup repair, because the twins closed them. Commit ``fa1a94e`` runs the setup repair without buffer removal. The ECO was started again from that commit's ``flow/eco/eco.tcl`` at 21:52 on the same frozen database (``make signoff-chan-eco`` in the same clone, the rest of the clone at ``25a4e71``).
+The repair removed a buffer, which merges its two nets, and the incremental global route that the ECO keeps open during repair has no record of one of them. Release 1.1's partition ECO ran the same repair (3 buffers inserted and 31 instances resized in ``closure_8``) without this stop. Commit ``fa1a94e`` runs the setup repair without buffer removal. The ECO was started again from that commit's ``flow/eco/eco.tcl`` at 21:52 on the same frozen database (``make signoff-chan-eco`` in the same clone, the rest of the clone at ``25a4e71``).
 
 Not yet ended when this was written: the partition's sign-off, the partition ECO's second attempt and its sign-off, the top's flow, sign-off and ECO, and the project's checks. ``make signoff`` itself cannot pass: its first step has failed.
