@@ -39,6 +39,45 @@ Placement's timing repair ended at -10.0 ps, on the free count's ``count_delta``
 
 The partition therefore keeps 2.2 ps of setup after its closure by the flow's own timing, far below the 20 ps that the closure keeps in reserve for the kit update (release 1.1: 16.3 ps). The allocator's repair adds about 1,600 cells to the partition's synthesis on an outline that was frozen before it, and the placer reports 56% design utilization after placement.
 
+The partition's record run (``signoff run --record``, from 21:05 beside the top's flow and the ECO) gave SIGNOFF PASS with 27 checks, the lock among them. Its main figures:
+
+.. list-table:: ``crb_chan`` sign-off, ``closure_10`` against release 1.1 (``closure_8``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - ``closure_10``
+   * - setup at SS, hold at FF
+     - +16.3 ps, +1.9 ps
+     - +2.2 ps, +4.4 ps
+   * - hold at SS
+     - +19.8 ps
+     - +9.8 ps
+   * - cells after synthesis, cell area
+     - 42,219, 7,820 um²
+     - 44,671, 8,165 um²
+   * - wire length
+     - 428,080 um
+     - 490,297 um
+   * - power at the workload
+     - 24.69 mW
+     - 24.83 mW
+   * - utilization (release 1.1: the project's check; closure_10: the sign-off command)
+     - 54.1%
+     - 55.6%
+   * - IR drop
+     - 0.34%
+     - 0.39%
+   * - clock slew at TT, port skew
+     - 47.3 ps, 19.3 ps
+     - 47.4 ps, 22.7 ps
+   * - mutants, all and control
+     - 30 of 30, 19 of 20
+     - 26 of 30, 19 of 20 (the benches of ``25a4e71``)
+   * - coverage, lines and branches
+     - 99.0%, 97.3%
+     - 99.3%, 98.3%
+
 Partition ECO
 -------------
 
@@ -52,4 +91,4 @@ The kit update's ECO of the partition (from 21:09, beside the partition's sign-o
 
 The repair removed a buffer, which merges its two nets, and the incremental global route that the ECO keeps open during repair has no record of one of them. Release 1.1's partition ECO ran the same repair (3 buffers inserted and 31 instances resized in ``closure_8``) without this stop. Commit ``fa1a94e`` runs the setup repair without buffer removal. The ECO was started again from that commit's ``flow/eco/eco.tcl`` at 21:52 on the same frozen database (``make signoff-chan-eco`` in the same clone, the rest of the clone at ``25a4e71``).
 
-Not yet ended when this was written: the partition's sign-off, the partition ECO's second attempt and its sign-off, the top's flow, sign-off and ECO, and the project's checks. ``make signoff`` itself cannot pass: its first step has failed.
+Not yet ended when this was written: the partition ECO's second attempt and its sign-off, the top's flow, sign-off and ECO, and the project's checks. ``make signoff`` itself cannot pass: its first step has failed.

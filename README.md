@@ -6,7 +6,7 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Release 1.0 is commit 3cc1699, signed off by run `closure_6`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with every project check passing, and `make release` on the same build passed all four under the release bars.**
 
-**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired RTL is not yet signed off: its first `make signoff` (run `closure_10`, commit 25a4e71) was still running when this was written, and its partition closed setup at SS with only +2.2 ps by the flow's own timing (release 1.1: +16.3 ps). Until a `make signoff` of main passes, release 1.1 stays the signed-off release.**
+**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired RTL is not yet signed off: its first `make signoff` (run `closure_10`, commit 25a4e71) gave SIGNOFF PASS for the partition with 27 checks, at +2.2 ps of setup at SS (release 1.1: +16.3 ps) and 55.6% utilization, but the partition's ECO stopped on an error of the incremental global route, which commit fa1a94e avoids, so that `make signoff` cannot pass. Until a `make signoff` of main passes, release 1.1 stays the signed-off release.**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
