@@ -431,6 +431,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 from the router
      - 52.0% of the spine of 144.480 um, die 130,691 um²
+   * - ``closure_10``
+     - ``crb_chan``
+     - ``25a4e71`` (repaired RTL), flow of release 1.1, one ``make signoff``
+     - GDS, views, sign-off with ``--record`` PASS (27 checks); ECO stopped on GRT-0013 in its setup repair, restarted from ``fa1a94e``
+     - +2.2 ps
+     - 0
+     - +4.4 ps at FF
+     - 0
+     - 0 from the router
+     - 55.6%
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -463,3 +473,6 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    closure_7
    closure_8
    closure_9
+   port_repair_benches
+   surviving_mutants
+   closure_10
