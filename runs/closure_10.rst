@@ -91,4 +91,18 @@ The kit update's ECO of the partition (from 21:09, beside the partition's sign-o
 
 The repair removed a buffer, which merges its two nets, and the incremental global route that the ECO keeps open during repair has no record of one of them. Release 1.1's partition ECO ran the same repair (3 buffers inserted and 31 instances resized in ``closure_8``) without this stop. Commit ``fa1a94e`` runs the setup repair without buffer removal. The ECO was started again from that commit's ``flow/eco/eco.tcl`` at 21:52 on the same frozen database (``make signoff-chan-eco`` in the same clone, the rest of the clone at ``25a4e71``).
 
-Not yet ended when this was written: the partition ECO's second attempt and its sign-off, the top's flow, sign-off and ECO, and the project's checks. ``make signoff`` itself cannot pass: its first step has failed.
+Top
+---
+
+The top's flow ran from 21:06 to 23:22 at 8 threads (91 minutes in ``closure_9``), beside the partition's record run and both attempts of the partition ECO; its detailed route took 59.4 minutes by the router's own count and ended with 0 violations. The setup closure found nothing to do at SS (+47.0 ps) but reported hold at FF at -14.7 ps, on 71 paths, which its hold round (3 cells to RVT) did not change:
+
+.. code-block:: text
+
+   [INFO FLW-0192] before: setup WNS 47.0 ps, TNS 0.0 ps at SS, hold WNS -14.7 ps at FF, SLVT 0.00%
+   [INFO FLW-0194] after: setup WNS 47.0 ps, TNS 0.0 ps at SS, hold WNS -14.7 ps at FF, 0 cells to SLVT for setup and 0 for slew, 3 to RVT, SLVT 0.00%
+
+The worst of them run from a partition's up data output into the spine's receiver register (``u_chan2/up_dat_data[227]`` to ``u_spine_link/east_entry[227]``): the data leaves the partition's timing view 263.2 ps after its clock pin, whose clock arrives at 96.6 ps, and the spine register's clock arrives at 331.0 ps, so with 38 ps of uncertainty the path is 14.7 ps early. The flow's report after the global route gave +10.0 ps of hold at FF. Release 1.1's top closed hold at +5.3 ps. Why these paths lost their margin after the detailed route is not established here.
+
+``make signoff`` ended with exit status 2 at about 23:27, once the top's flow and views had ended, because its first step had failed at the partition ECO; it never reached its second step (the top's sign-off, the top ECO and the project's checks). The top's record run (``make signoff-top-run``) and the project's checks on the frozen layouts (``make signoff-checks``) were then started by hand in the same clone at 23:28.
+
+Not yet ended when this was written: the partition ECO's second attempt (in its second detailed route, after a stop as in release 1.1) and its sign-off, the top's record run and the project's checks. The top's ECO was not started. ``make signoff`` failed.
