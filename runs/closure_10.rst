@@ -105,4 +105,4 @@ The worst of them run from a partition's up data output into the spine's receive
 
 ``make signoff`` ended with exit status 2 at about 23:27, once the top's flow and views had ended, because its first step had failed at the partition ECO; it never reached its second step (the top's sign-off, the top ECO and the project's checks). The top's record run (``make signoff-top-run``) and the project's checks on the frozen layouts (``make signoff-checks``) were then started by hand in the same clone at 23:28.
 
-Not yet ended when this was written: the partition ECO's second attempt (in its second detailed route, after a stop as in release 1.1) and its sign-off, the top's record run and the project's checks. The top's ECO was not started. ``make signoff`` failed.
+The partition ECO's second attempt passed its setup repair (+11.7 ps at SS on the global route's estimate) and was in its second detailed route (the first stopped on DRT-1231 at a scan enable pin, as in release 1.1) when it was ended by hand at 23:39: the machine's memory in use had reached 41 of its 47 GB beside the top's record run and the project's checks, and the ECO could not have reached its sign-off before the end of the working time. Not yet ended when this was written: the top's record run and the project's checks. The top's ECO was not started. ``make signoff`` failed.
