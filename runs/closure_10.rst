@@ -105,4 +105,29 @@ The worst of them run from a partition's up data output into the spine's receive
 
 ``make signoff`` ended with exit status 2 at about 23:27, once the top's flow and views had ended, because its first step had failed at the partition ECO; it never reached its second step (the top's sign-off, the top ECO and the project's checks). The top's record run (``make signoff-top-run``) and the project's checks on the frozen layouts (``make signoff-checks``) were then started by hand in the same clone at 23:28.
 
-The partition ECO's second attempt passed its setup repair (+11.7 ps at SS on the global route's estimate) and was in its second detailed route (the first stopped on DRT-1231 at a scan enable pin, as in release 1.1) when it was ended by hand at 23:39: the machine's memory in use had reached 41 of its 47 GB beside the top's record run and the project's checks, and the ECO could not have reached its sign-off before the end of the working time. Not yet ended when this was written: the top's record run and the project's checks. The top's ECO was not started. ``make signoff`` failed.
+The partition ECO's second attempt passed its setup repair (+11.7 ps at SS on the global route's estimate) and was in its second detailed route (the first stopped on DRT-1231 at a scan enable pin, as in release 1.1) when it was ended by hand at 23:39: the machine's memory in use had reached 41 of its 47 GB beside the top's record run and the project's checks, and the ECO could not have reached its sign-off before the end of the working time.
+
+Project checks on the frozen layouts
+------------------------------------
+
+``make signoff-checks`` (from 23:28) gave these lines before this was written:
+
+.. code-block:: text
+
+   check-scan: PASS, 6 chains, 10335 of 10335 registers, longest 1723, every chain shifts 256 bits through in exactly its length
+   check-xprop: PASS, no control output unknown (crb_chan netlist, 15 control outputs, ...)
+   check-xprop: PASS, no control output unknown (crb_top netlist, 24 control outputs, ...)
+   check-vt: PASS, 1089 SLVT of 53354 logic cells, 2.0% against 28%, crb_chan
+   check-vt: PASS, 1 SLVT of 46947 logic cells, 0.0% against 28%, crb_top
+   check-util: PASS, 55.6% against 54% +/- 2, cells 8269 um2 (taps 103 um2) and SRAMs 4213 um2 over 22439 um2, crb_chan
+   check-util: PASS, 52.1% against 52% +/- 2, ... (the spine, 144.480 um wide), crb_top
+   check-channels: PASS, widest channel 5.00 um against 10 um, 2 pairs, crb_top
+   check-pin-order: PASS, 2687 south pins against 2687 entries of flow/crb_top/pin_order.txt, 0 out of order or unmatched, crb_top
+   check-bumps: PASS, 2400 VSS sources, 2200 VDD sources against crb_top_bumps.toml, crb_top 570.132 by 229.230 um
+   check-flat-timing func slow: PASS, setup WNS 0.0 ps TNS 0.0 ps (0 endpoints failing), hold WNS 0.0 ps TNS 0.0 ps (0 endpoints failing)
+   check-flat-timing func fast: FAIL, setup WNS 0.0 ps TNS 0.0 ps (0 endpoints failing), hold WNS -2.4 ps TNS -5.9 ps (4 endpoints failing)
+   check-flat-timing shift fast: FAIL, ... hold WNS -2.4 ps TNS -5.9 ps (4 endpoints failing)
+
+The flat check fails hold at FF in both modes on four endpoints of the top. The worst runs from the move buffer's output register to the spine's east down data payload (``u_move_buffer/out_data[221]`` to ``u_spine_link/u_east_dn_dat/payload[221]``), whose clock leaf ``clkbuf_leaf_92`` adds 73.3 ps where its neighbours on the path add about 23 ps, so the capture clock is late. The closure step's hold misses of -14.7 ps through the partition's timing view (section Top) end at the same spine receivers. The partition's utilization of 55.6% passes at 0.4 points from the limit.
+
+Not yet ended when this was written: the top's record run, and the top's scan shift check. The top's ECO was not started. ``make signoff`` failed.
