@@ -130,4 +130,6 @@ Project checks on the frozen layouts
 
 The flat check fails hold at FF in both modes on four endpoints of the top. The worst runs from the move buffer's output register to the spine's east down data payload (``u_move_buffer/out_data[221]`` to ``u_spine_link/u_east_dn_dat/payload[221]``), whose clock leaf ``clkbuf_leaf_92`` adds 73.3 ps where its neighbours on the path add about 23 ps, so the capture clock is late. The closure step's hold misses of -14.7 ps through the partition's timing view (section Top) end at the same spine receivers. The partition's utilization of 55.6% passes at 0.4 points from the limit.
 
-Not yet ended when this was written: the top's record run, and the top's scan shift check. The top's ECO was not started. ``make signoff`` failed.
+The top's scan shift check then passed (32 chains, 52,841 of 52,841 registers, the longest 1,723, every chain shifting 256 bits through in exactly its length), and ``make signoff-checks`` ended with its status file ``checks`` written for the two flat timing failures.
+
+Not yet ended when this was written: the top's record run. The top's ECO was not started. ``make signoff`` failed.
