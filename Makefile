@@ -153,6 +153,7 @@ signoff-top:
 	$(MAKE) top-global-route NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) top-route NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) top-close NUM_CORES=$(SIGNOFF_THREADS)
+	$(MAKE) top-hold NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) top-final NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) top-gds NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) top-views NUM_CORES=$(SIGNOFF_THREADS)

@@ -75,6 +75,8 @@ Settings and hooks
      - ``common/pre_detail_route.tcl`` and ``common/post_detail_route.tcl`` around the router (``common/sram_keepout.tcl``): an M2 obstruction 0.072 um wide, two M2 pitches, along the pin edge of each SRAM, which exists only in the router's session. The SRAMs' pins are on M4 over an obstruction that covers M1 to M4 of the macro, and the router reaches them from the M3 track just outside the edge. At the outline of release 1.1 it ended an M2 jog of the partition's net ``u_runs/bitmap_rdata[59]`` on that track, 13 nm from the SRAM's M2 obstruction, and no later pass of the 57 moved it (run record ``outline_1_1``). The kit update's ECO keeps the same obstruction whenever it routes.
    * - setup closure
      - ``common/close_setup.tcl`` (``chan-close``) on the routed and filled database, before the final stage: extraction as in the final report, then the cells of every path under ``CLOSE_SETUP_MARGIN`` (20 ps, the flow's repair margin, kept in reserve for the kit update) of setup slack at SS take their SLVT twin, in up to ``CLOSE_ROUNDS`` (16) rounds; at the outline of release 1.1 the partition's eighth round still gained 1.1 ps with seven paths under the margin, where eight rounds had been the limit and under ``CLOSE_SLVT_SHARE`` (20%) of the cells. Flops, clock cells and gates of four or more inputs keep their Vt, since the kit update withdraws the x1 SLVT flops and the SLVT complex gates. The twins have the same footprint and pins, so no wire moves. The procedures of the twins stand in ``common/vt_twins.tcl``, which the kit update's ECO uses too (Kit update manual, ECO). This stage and the later ones read the SLVT views (``ASAP7_USE_VT = LVT RVT SLVT``).
+   * - hold repair of the top
+     - ``make top-hold``, after the setup closure of the top: the kit update's ECO steps (``flow/eco/eco.tcl``, ``route.tcl``, ``twins_routed.tcl``; Kit update manual, ECO) run with the frozen kit (``ECO_KIT=frozen``, which withdraws no cell) on the closed database ``5_4_close.odb``, with a hold margin of ``TOP_HOLD_MARGIN`` (5 ps) and the flow SDC's margins of that ECO (10 ps behind the partitions' outputs, none at the SRAMs): extraction, Vt twins, hold buffers only where a miss is left, the ECO's detailed route of the changed nets, and the twins again on the routed layout, written back as ``5_route.odb``. The flow repairs hold at global route on the estimate, and a capture clock can come later on the extracted layout: in run ``closure_10`` a leaf buffer 90 um from its driver in front of the spine's east down data payload took 73.3 ps at FF against 61.1 ps on the estimate, and four endpoints that held +11.6 to +13.3 ps at global route missed by up to 2.4 ps in sign-off.
    * - all
      - ``CORNERS = slow fast`` with the SS and FF libraries of both Vt flavours, the SRAMs' typical view in both, and at the top the partition's model of each corner
 

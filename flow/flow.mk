@@ -231,6 +231,7 @@ top-close:
 	@test -f $(TOP_RESULTS)/5_3_fillcell.odb || { echo "top-close: no routed database, run top-route"; false; }
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT_HOME)/flow/common/close_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(TOP_FLOW) $(CLOSE_VT) run RUN_SCRIPT=$(PROJECT_HOME)/flow/common/close_setup.tcl RUN_LOG_NAME_STEM=5_4_close
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_close.odb
 
 top-final:
 	@test -f $(TOP_RESULTS)/5_route.odb || { echo "top-final: no routed database, run top-route"; false; }

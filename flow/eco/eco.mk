@@ -124,6 +124,35 @@ top-eco: $(KIT_WITHDRAWN)
 	  $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_4_final.log flow/eco/figures.tcl
 	date +%s > $(TOP_ECO_LOGS)/6_9_end.stamp
 
+# Hold repair of the top on its routed and extracted layout, between the setup closure (5_4_close.odb) and
+# the final report, by the ECO's steps with the frozen kit: extraction, Vt twins, hold buffers where a miss
+# is left, the ECO's detailed route and the twins again on the routed layout. The flow repairs hold at global
+# route on the estimate, and a capture clock can arrive later on the extracted layout than that estimate has
+# it: in run closure_10 a leaf buffer 90 um from its driver (clkbuf_leaf_92, in front of the spine's east
+# down data payload) took 73.3 ps at FF against 61.1 ps on the estimate, and four endpoints that held
+# +11.6 to +13.3 ps at global route missed by up to 2.4 ps in sign-off. The margins of the flow SDC that
+# stand for that loss are those of the kit update's ECO. The repaired layout is written as 5_route.odb.
+TOP_HOLD_MARGIN ?= 5
+TOP_HOLD_RESULTS = $(TOP_WORK)/hold
+TOP_HOLD_MACROS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+TOP_HOLD_ENV = $(ECO_ENV) ECO_PLATFORM=$(FLOW_HOME)/platforms/asap7 ECO_KIT=frozen ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	ECO_SDC=constraints/crb_top_flow.sdc ECO_RESULTS=$(TOP_HOLD_RESULTS) ECO_REPORTS=$(TOP_HOLD_RESULTS) \
+	ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M5-M7 ECO_PLACEMENT_ARGS='-max_displacement {1100 220}' \
+	ECO_SLOW_LIBS='$(TOP_HOLD_MACROS) $(CHAN_VIEWS)/crb_chan_slow.lib' \
+	ECO_FAST_LIBS='$(TOP_HOLD_MACROS) $(CHAN_VIEWS)/crb_chan_fast.lib'
+
+.PHONY: top-hold
+top-hold:
+	@test -f $(TOP_RESULTS)/5_4_close.odb || { echo "top-hold: no closed database, run top-close"; false; }
+	rm -rf $(TOP_HOLD_RESULTS) && mkdir -p $(TOP_HOLD_RESULTS)
+	$(TOP_HOLD_ENV) ECO_START=$(TOP_RESULTS)/5_4_close.odb ECO_SPEF=$(TOP_HOLD_RESULTS)/6_0_start.spef ECO_STAGE=start \
+	  $(ECO_OPENROAD) -log $(TOP_HOLD_RESULTS)/6_0_start.log flow/eco/figures.tcl
+	$(TOP_HOLD_ENV) ECO_START=$(TOP_RESULTS)/5_4_close.odb $(ECO_OPENROAD) -log $(TOP_HOLD_RESULTS)/6_0_eco.log flow/eco/eco.tcl
+	$(call eco_route,$(TOP_HOLD_ENV),$(TOP_HOLD_RESULTS))
+	$(call eco_routed_twins,$(TOP_HOLD_ENV),$(TOP_HOLD_RESULTS),$(TOP_HOLD_RESULTS))
+	cp $(TOP_HOLD_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/5_route.odb
+	grep -h "^eco " $(TOP_HOLD_RESULTS)/6_0_start.log $(TOP_HOLD_RESULTS)/6_0_eco.log $(TOP_HOLD_RESULTS)/6_1_twins.log
+
 # The swap alone on the partition with its cells turned to their SLVT twins (check-banned-bad), which must
 # leave no withdrawn cell behind.
 ECO_SWAP_TEST = $(KIT_BUILD)/swap_test

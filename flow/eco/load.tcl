@@ -45,15 +45,21 @@ foreach {corner process} {slow SS fast FF} {
 
 # withdrawn cells, as the updated Liberty marks them
 # They are taken before the database is read, which marks every cell without an abstract dont-use too.
+# ECO_KIT=frozen runs the same steps with the frozen kit, as the top's hold repair on its routed layout
+# (make top-hold): that kit withdraws nothing, and no cell is swapped for it.
 set withdrawn [dict create]
-foreach cell [get_lib_cells */*] {
-  if {[get_property $cell dont_use]} {
-    dict set withdrawn [get_name $cell] 1
+if {[info exists ::env(ECO_KIT)] && $::env(ECO_KIT) eq "frozen"} {
+  utl::info FLW 423 "frozen kit in $platform: no withdrawn cells"
+} else {
+  foreach cell [get_lib_cells */*] {
+    if {[get_property $cell dont_use]} {
+      dict set withdrawn [get_name $cell] 1
+    }
   }
-}
-utl::info FLW 401 "[dict size $withdrawn] withdrawn cells in the updated Liberty"
-if {![dict size $withdrawn]} {
-  utl::error FLW 403 "the Liberty of $platform withdraws no cell, so it is not the updated kit"
+  utl::info FLW 401 "[dict size $withdrawn] withdrawn cells in the updated Liberty"
+  if {![dict size $withdrawn]} {
+    utl::error FLW 403 "the Liberty of $platform withdraws no cell, so it is not the updated kit"
+  }
 }
 
 # The top's flow SDC adds hold uncertainty behind the partitions' outputs for the loss from global route to
