@@ -71,3 +71,59 @@ foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] {
 if {[llength $sram_clock_pins] && $sram_hold_margin > 0} {
   set_clock_uncertainty -hold [expr {8 + $sram_hold_margin}] [get_pins $sram_clock_pins]
 }
+
+# hold margin behind far clock leaves
+# A leaf buffer that stands far from its driver takes longer on the extracted layout than on the global
+# route's estimate. In run closure_10 the leaf in front of the spine's east down data payload stood more than
+# 90 um from its driver and took 73.3 ps at FF against 61.1 ps on the estimate, and four endpoints behind it
+# that held +11.6 to +13.3 ps at global route missed hold in sign-off by up to 2.4 ps. Of that tree's 252 leaf
+# buffers, 220 stood within 40 um of their drivers and 26 beyond 60 um. Once the tree is built, the flow adds
+# 15 ps of hold uncertainty at the clock pins of the registers behind every leaf more than 50 um from its
+# driver, through the leaf's clock gates and buffers. The kit update's ECO and the hold repair on the routed
+# top, which time the extracted layout, set leaf_hold_margin to 0.
+if {![info exists leaf_hold_margin]} {
+  set leaf_hold_margin 15
+}
+if {![info exists far_leaf_distance]} {
+  set far_leaf_distance 50
+}
+set far_leaf_clocks {}
+if {$leaf_hold_margin > 0 && [info exists ::clock_tree_built] && $::clock_tree_built
+    && [info commands sta::sta_to_db_inst] ne ""} {
+  set partition_capture [dict create]
+  foreach name $partition_capture_clocks {
+    dict set partition_capture $name 1
+  }
+  foreach leaf [get_cells -quiet clkbuf_leaf_*] {
+    if {[string match *_twin [get_full_name $leaf]]} {
+      continue
+    }
+    set input_net [get_nets -quiet -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $input_net -filter "direction == output"]]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst $leaf] getLocation] x y
+    lassign [[sta::sta_to_db_inst $driver] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_leaf_distance * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      continue
+    }
+    set nets [get_nets -quiet -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master] || [string match BUF* $master]} {
+          lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {[string match */CLK [set name [get_full_name $pin]]] && ![dict exists $partition_capture $name]} {
+          lappend far_leaf_clocks $name
+        }
+      }
+    }
+  }
+}
+if {[llength $far_leaf_clocks]} {
+  set_clock_uncertainty -hold [expr {8 + $leaf_hold_margin}] [get_pins $far_leaf_clocks]
+}

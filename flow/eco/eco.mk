@@ -27,6 +27,7 @@ ECO_MAX_SLEW ?= 300
 ECO_MAX_CLOCK_SLEW ?= 70
 ECO_PARTITION_HOLD_MARGIN ?= 10
 ECO_SRAM_HOLD_MARGIN ?= 0
+ECO_LEAF_HOLD_MARGIN ?= 0
 ECO_REPAIR_VT ?= LVT RVT SLVT
 ECO_STOP ?=
 ECO_ENV = cd $(PROJECT_HOME) && ECO_PLATFORM=$(KIT_PLATFORM) ECO_DONT_USE='$(FLOW_DONT_USE)' \
@@ -34,7 +35,7 @@ ECO_ENV = cd $(PROJECT_HOME) && ECO_PLATFORM=$(KIT_PLATFORM) ECO_DONT_USE='$(FLO
 	ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) ECO_MAX_SLEW=$(ECO_MAX_SLEW) ECO_MAX_CLOCK_SLEW=$(ECO_MAX_CLOCK_SLEW) \
 	ECO_PARTITION_HOLD_MARGIN=$(ECO_PARTITION_HOLD_MARGIN) ECO_SRAM_HOLD_MARGIN=$(ECO_SRAM_HOLD_MARGIN) \
-	ECO_REPAIR_VT='$(ECO_REPAIR_VT)' ECO_STOP=$(ECO_STOP)
+	ECO_LEAF_HOLD_MARGIN=$(ECO_LEAF_HOLD_MARGIN) ECO_REPAIR_VT='$(ECO_REPAIR_VT)' ECO_STOP=$(ECO_STOP)
 
 # Detailed route of the ECO, again after a stop on a pin without an access point (DRT-1231): route.tcl then
 # takes the wires off the nets of the pins that the earlier attempts' logs name, and the router routes them
@@ -128,15 +129,16 @@ top-eco: $(KIT_WITHDRAWN)
 # the final report, by the ECO's steps with the frozen kit: extraction, Vt twins, hold buffers where a miss
 # is left, the ECO's detailed route and the twins again on the routed layout. The flow repairs hold at global
 # route on the estimate, and a capture clock can arrive later on the extracted layout than that estimate has
-# it: in run closure_10 a leaf buffer 90 um from its driver (clkbuf_leaf_92, in front of the spine's east
-# down data payload) took 73.3 ps at FF against 61.1 ps on the estimate, and four endpoints that held
-# +11.6 to +13.3 ps at global route missed by up to 2.4 ps in sign-off. The margins of the flow SDC that
-# stand for that loss are those of the kit update's ECO. The repaired layout is written as 5_route.odb.
+# it (see the flow SDC's hold margin behind far clock leaves). The margins of the flow SDC that stand for that
+# loss are those of the kit update's ECO. Buffers are added only for a hold miss left after the twins, to
+# TOP_HOLD_MARGIN, because each detailed route of the top takes 20 to 45 minutes. The repaired layout is
+# written as 5_route.odb.
 TOP_HOLD_MARGIN ?= 5
+TOP_HOLD_TRIGGER ?= 0
 TOP_HOLD_RESULTS = $(TOP_WORK)/hold
 TOP_HOLD_MACROS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 TOP_HOLD_ENV = $(ECO_ENV) ECO_PLATFORM=$(FLOW_HOME)/platforms/asap7 ECO_KIT=frozen ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	ECO_SDC=constraints/crb_top_flow.sdc ECO_RESULTS=$(TOP_HOLD_RESULTS) ECO_REPORTS=$(TOP_HOLD_RESULTS) \
+	ECO_HOLD_TRIGGER=$(TOP_HOLD_TRIGGER) ECO_SDC=constraints/crb_top_flow.sdc ECO_RESULTS=$(TOP_HOLD_RESULTS) ECO_REPORTS=$(TOP_HOLD_RESULTS) \
 	ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M5-M7 ECO_PLACEMENT_ARGS='-max_displacement {1100 220}' \
 	ECO_SLOW_LIBS='$(TOP_HOLD_MACROS) $(CHAN_VIEWS)/crb_chan_slow.lib' \
 	ECO_FAST_LIBS='$(TOP_HOLD_MACROS) $(CHAN_VIEWS)/crb_chan_fast.lib'

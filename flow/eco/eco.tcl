@@ -178,10 +178,12 @@ foreach corner {slow fast} {
 }
 
 # Repair runs only where the twins left a miss, so that a layout that they close keeps every cell in place
-# and every wire.
+# and every wire. Hold is repaired to ECO_HOLD_MARGIN once the worst hold slack is under ECO_HOLD_TRIGGER,
+# which is the margin itself unless set.
 set repair_slew [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 set repair_setup [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}]
-set repair_hold [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}]
+set hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : $::env(ECO_HOLD_MARGIN)}]
+set repair_hold [expr {[worst_slack -min] < $hold_trigger}]
 utl::info FLW 412 "repair of slew and load: $repair_slew, of setup: $repair_setup, of hold: $repair_hold"
 if {$repair_slew} {
   repair_design -slew_margin 10 -cap_margin 10

@@ -65,9 +65,10 @@ if {[info exists ::env(ECO_KIT)] && $::env(ECO_KIT) eq "frozen"} {
 # The top's flow SDC adds hold uncertainty behind the partitions' outputs for the loss from global route to
 # the extracted layout; on the extracted layout only the flat read's own loss is kept.
 set ::partition_hold_margin $::env(ECO_PARTITION_HOLD_MARGIN)
-# Its hold margin at the top's SRAM clock pins covers the same loss from global route to the extracted layout,
-# which the ECO does not have.
+# Its hold margins at the top's SRAM clock pins and behind far clock leaves cover the same loss from global
+# route to the extracted layout, which the ECO does not have.
 set ::sram_hold_margin $::env(ECO_SRAM_HOLD_MARGIN)
+set ::leaf_hold_margin $::env(ECO_LEAF_HOLD_MARGIN)
 
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
