@@ -27,6 +27,7 @@ VARIANTS := \
   crb_messages/compactor_uses_replay/BUG_COMPACTOR_USES_REPLAY=true/deadlock \
   crb_messages/full_keeps_entry/BUG_FULL_KEEPS_ENTRY=true/liveness \
   crb_messages/map_not_busy/BUG_MAP_NOT_BUSY=true/source \
+  crb_messages/reloc_passes_map/BUG_RELOC_PASSES_MAP=true/BUSY \
   crb_messages/reloc_not_busy_overlap/BUG_RELOC_NOT_BUSY=true,COMPACTOR_OVERLAP=true/source \
   crb_messages/no_stale_mark/BUG_NO_STALE_MARK=true/stale \
   crb_messages/split_meta_queues/BUG_SPLIT_META_QUEUES=true/stale \
@@ -49,7 +50,8 @@ VARIANTS := \
   crb_pipeline/replay_any_order/BUG_REPLAY_ANY_ORDER=true/replaced \
   crb_pipeline/park_order_age/BUG_PARK_ORDER_AGE=true,$(SIZE_crb_pipeline_one_miss)/replaced \
   crb_pipeline/hazard_at_l1/BUG_HAZARD_AT_L1=true/ended \
-  crb_pipeline/no_l0_busy/BUG_NO_L0_BUSY=true/accepted
+  crb_pipeline/no_l0_busy/BUG_NO_L0_BUSY=true/accepted \
+  crb_pipeline/reloc_passes_map/BUG_RELOC_PASSES_MAP=true/ahead
 
 # copy a model and set its constants: source, target, settings separated by commas
 configure = cp $(1) $(2) && \

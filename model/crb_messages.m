@@ -31,6 +31,7 @@ const
   BUG_DONE_PER_BEAT : false;
   BUG_REREAD_AT_MARK : false;
   BUG_FREE_AT_COMMIT : false;
+  BUG_RELOC_PASSES_MAP : false;
 
 type
   RunId : 0..RUNS-1;
@@ -175,6 +176,7 @@ var
   -- reference state
   mapping : RunId;
   page_version : Version;
+  map_met_reloc : boolean;
 
 function channel_of(run : RunId) : ChannelId;
 begin
@@ -236,6 +238,11 @@ begin
     end;
   end;
   return found;
+end;
+
+function map_parked() : boolean;
+begin
+  return exists s : ReplaySlot do replay[s].valid & replay[s].op = OpMap endexists;
 end;
 
 function tracker_free() : boolean;
@@ -385,6 +392,8 @@ begin
     park(s, op, run, WaitRelease, holding_entry());
   elsif relocating() & op = OpMap & !BUG_MAP_NOT_BUSY then
     cover "MAP answered busy" true;
+    assert map_met_reloc "MAP answered BUSY with no relocation of its page in flight at its transfer";
+    undefine map_met_reloc;
     unpark(s);
     respond(RspMapBusy, run, 0);
   elsif !line_valid then
@@ -399,6 +408,10 @@ begin
     respond(RspEntry, line_entry, 0);
   else
     unpark(s);
+    undefine map_met_reloc;
+    if request.valid & request.op = OpReloc then
+      cover "MAP ahead of a waiting RELOC installs its run" true;
+    end;
     prev := line_entry;
     assert prev = mapping "MAP replaced an entry other than the current one";
     assert owner[run] = HostNew "MAP of a run the host did not allocate";
@@ -485,6 +498,7 @@ begin
   meta_entry := 0;
   mapping := 0;
   page_version := 0;
+  undefine map_met_reloc;
   undefine timers;
   timer_count := 0;
 end;
@@ -530,6 +544,7 @@ begin
   undefine host_new_run;
   maps_left := maps_left - 1;
   pending_maps := pending_maps + 1;
+  map_met_reloc := relocating();
 end;
 
 rule "host gives up MAP"
@@ -597,10 +612,11 @@ begin
   request.valid := false;
 end;
 
+-- a RELOC waits in L0 while an earlier MAP of its page waits in the replay queue
 rule "pipeline takes RELOC"
   request.valid & request.op = OpReloc
   & !commit_due() & !front_due() & !replay_ready()
-  & response_free()
+  & response_free() & (!map_parked() | BUG_RELOC_PASSES_MAP)
 ==>
 var slot : EntryId;
 begin
@@ -1011,6 +1027,10 @@ invariant "a location the host holds is intact"
        & content[timers[i].run].beats = BEATS
        & content[timers[i].run].version = timers[i].version)
   endforall;
+
+cover "RELOC waits in L0 for a MAP in the replay queue"
+  request.valid & request.op = OpReloc & map_parked()
+  & !commit_due() & !front_due() & !replay_ready() & response_free();
 
 cover "relocation finds no destination"
   front.state = FrontAllocate

@@ -32,6 +32,7 @@ const
   BUG_PARK_ORDER_AGE : false;
   BUG_HAZARD_AT_L1 : false;
   BUG_NO_L0_BUSY : false;
+  BUG_RELOC_PASSES_MAP : false;
 
 type
   Way : 0..WAYS-1;
@@ -185,6 +186,9 @@ var
   tracker_valid : boolean;
   compactor : Compactor;
 
+  -- registered L0 condition of a RELOC, kept only while a RELOC is at L0
+  reloc_in_order : boolean;
+
   -- metadata port and engine
   meta_queue : array [0..META_DEPTH-1] of MetaRequest;
   meta_count : 0..META_DEPTH;
@@ -196,6 +200,7 @@ var
   map_pending : boolean;
   map_overlaps : boolean;
   map_met_reloc : boolean;
+  map_ahead_of_reloc : boolean;
   reloc_phase : RelocPhase;
   current : Version;
   next_version : 0..VERSIONS;
@@ -391,6 +396,7 @@ begin
   map_pending := false;
   undefine map_overlaps;
   undefine map_met_reloc;
+  undefine map_ahead_of_reloc;
   if request.valid then
     undefine request.after_map;
   end;
@@ -606,7 +612,7 @@ begin
       else
         cover "MAP answered busy at L2" true;
       end;
-      assert map_met_reloc "MAP answered BUSY with no relocation of its page in flight";
+      assert map_met_reloc "MAP answered BUSY with no relocation of its page in flight at its transfer";
       map_done();
       done(next_l2);
     elsif killed then
@@ -615,6 +621,9 @@ begin
       assert l3.data.line = 0 "MAP merged into another line";
       assert l3.data.version = current "MAP returned a stale previous entry";
       assert !map_overlaps "MAP accepted during a relocation of its page changed the entry";
+      if map_ahead_of_reloc then
+        cover "MAP ahead of a waiting RELOC writes its entry" true;
+      end;
       line_write.valid := true;
       line_write.op := OpMap;
       line_write.set := 0;
@@ -858,6 +867,25 @@ begin
   return exists x : ReplaySlot do ready(x) endexists;
 end;
 
+-- a MAP that has not yet taken effect, leaving out one flagged at L0
+function open_map(s : Stage) : boolean;
+begin
+  return s.valid & s.op = OpMap & !s.busy;
+end;
+
+-- an issued entry is counted in L2 or L3 instead
+function map_parked() : boolean;
+begin
+  return exists x : ReplaySlot do waiting(x) & replay[x].op = OpMap endexists;
+end;
+
+function map_of_page(p : Page) : boolean;
+begin
+  return (exists x : ReplaySlot do waiting(x) & replay[x].op = OpMap & replay[x].page = p endexists)
+    | (open_map(l2) & l2.page = p)
+    | (open_map(l3) & l3.page = p);
+end;
+
 -- the oldest ready entry goes first, and a MAP that waits for its set stops the others
 function replay_turn(s : ReplaySlot) : boolean;
 begin
@@ -895,7 +923,10 @@ begin
     end;
     return replay_credit() & meta_credit() & !set_held(0);
   case OpReloc:
-    return true;
+    if BUG_RELOC_PASSES_MAP then
+      return true;
+    end;
+    return reloc_in_order;
   case OpInvalidate:
     return !set_held(0);
   end;
@@ -1072,8 +1103,21 @@ var pending : LineWrite;
 var parking : Parking;
 var allocate : boolean;
 var l0_match : boolean;
+var in_order : boolean;
 begin
   sel := select(slot);
+
+  -- a RELOC at L0 issues after a cycle with no MAP in flight, or with none of its page while it held L0
+  in_order := !(map_parked() | open_map(l2) | open_map(l3)
+                | (sel = SelHost & request.op = OpMap & !request.busy));
+  if request.valid & sel != SelHost then
+    if request.op = OpReloc then
+      in_order := in_order | !map_of_page(request.page);
+      if !reloc_in_order & map_pending then
+        cover "RELOC waits at L0 for an earlier MAP of its page" true;
+      end;
+    end;
+  end;
 
   -- hazard compare of the L0 word, on the tracker at the start of the cycle
   l0_match := false;
@@ -1138,6 +1182,9 @@ begin
   settle(parking, next_l2);
 
   if allocate then
+    if map_pending then
+      assert !map_ahead_of_reloc "RELOC took effect before a MAP sent ahead of it";
+    end;
     tracker_valid := true;
     compactor.state := CompQueued;
   end;
@@ -1185,19 +1232,25 @@ begin
     map_pending := true;
     map_overlaps := reloc_phase = RelocMoving;
     map_met_reloc := reloc_in_flight();
+    map_ahead_of_reloc := false;
     maps_left := maps_left - 1;
   elsif host = PAGES + 1 then
     request.op := OpReloc;
     request.page := 0;
     reloc_phase := RelocMoving;
     if map_pending then
-      map_met_reloc := true;
+      map_ahead_of_reloc := true;
     end;
     relocs_left := relocs_left - 1;
   elsif host = PAGES + 2 then
     request.op := OpInvalidate;
     request.page := 0;
     invalidates_left := invalidates_left - 1;
+  end;
+  if request.valid & request.op = OpReloc then
+    reloc_in_order := in_order;
+  else
+    undefine reloc_in_order;
   end;
 end;
 
@@ -1238,6 +1291,7 @@ begin
   tracker_valid := false;
   undefine compactor;
   compactor.state := CompIdle;
+  undefine reloc_in_order;
 
   undefine meta_queue;
   meta_count := 0;
@@ -1248,6 +1302,7 @@ begin
   map_pending := false;
   undefine map_overlaps;
   undefine map_met_reloc;
+  undefine map_ahead_of_reloc;
   reloc_phase := RelocNone;
   current := 0;
   next_version := 1;
