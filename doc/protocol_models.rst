@@ -13,7 +13,7 @@ A variant is selected by the ``BUG_`` constants at the top of each model. All of
 Message model
 -------------
 
-The host sends LOOKUP, MAP with the ALLOC before it and the FREE after it, and RELOC through the L0 register, one request at a time and in any order within its budget. A request passes L1 to L3 in one step, in the priority of the architecture (commit, compactor lookup, replay, host). A LOOKUP is held while the page relocates, misses when the line is not cached, and waits in the replay queue. A MAP needs the previous entry, so a MAP that misses waits in the replay queue like a LOOKUP. The line of the page can be evicted at any time, which stands for the fills of other lines of its set.
+The host sends LOOKUP, MAP with the ALLOC before it and the FREE after it, and RELOC through the L0 register, one request at a time and in any order within its budget. A request passes L1 to L3 in one step, in the priority of the architecture (commit, compactor lookup, replay, host). A LOOKUP is held while the page relocates, misses when the line is not cached, and waits in the replay queue. A MAP needs the previous entry, so a MAP that misses waits in the replay queue like a LOOKUP. A RELOC stays in L0 while a MAP waits in the replay queue, so that the MAP takes effect first. The line of the page can be evicted at any time, which stands for the fills of other lines of its set.
 
 The compactor takes a relocation from the tracker, looks the page up from its retry register, allocates a destination on another channel or answers FULL, and hands the chunk to the mover. The mover sends the write beats to the destination partition over a data lane with credits. The destination controller accepts them one at a time, and the partition reports WRITE_DONE after the last accepted beat. The commit updates the cached line, marks an outstanding line read stale, queues the entry write, releases the tracker entry and queues the RELOC response. The metadata engine serves line reads and entry writes strictly in order.
 
@@ -70,9 +70,11 @@ One rule firing is one clock cycle, and every stage works on the registers at th
 
 L1 selects one operation in the priority of the RTL: a line write from the merge register, a fill or the drop and re-read of a stale fill, the commit, the release of a relocation without a destination, the compactor lookup, the oldest ready replay entry and the host request. It reads the tag row and the data row of the set. L2 compares the page of a LOOKUP or MAP with the hazard tracker, and a RELOC allocates its tracker entry there. L3 decides hit, miss, held or BUSY. The RTL compares the tags at L2, but on the row that L1 read, so the model makes the compare as the row is read, with the same result. A line change merges at L3 against the copy that it read and writes in the next L1 slot, and its set is held from its read to its write. When the write takes L1, every lookup of that set in L2 or L3 is sent back to the replay queue, ready at once, or to the compactor. A MAP answered BUSY is never sent back.
 
+A RELOC at L0 issues on the registered condition of the RTL. It can issue in its first cycle at L0 only if, in the cycle of its transfer, no MAP was in L2, L3 or the replay queue and no MAP issued from L0. Otherwise it waits for a cycle at L0 in which no MAP of its page is in L2, L3 or the replay queue, and can issue in the cycle after. The RTL keeps the slot of a replayed MAP until the MAP leaves L3, and the model counts that MAP in L2 or L3 instead.
+
 A replay entry is written after the releases of its cycle and checks its condition then, while a release wakes only the entries already written. An entry that issues keeps its slot, and so its age, until it leaves L3, and a lookup that misses again goes back into its own slot. A MAP or RELOC that waits at L0 in a cycle in which the tracker holds its page is flagged, issues without a replay slot or a metadata credit, and is answered BUSY at L3. The compactor looks the page up from its own register and, after a miss, asks again once any fill has been written since its lookup was requested.
 
-Each data row carries two fields for checking that the hardware does not store: the line it belongs to and, for line A, the epoch of the INVALIDATE that it was read after. A LOOKUP of P also carries marks for checking when it was sent after a MAP that is still outstanding, or during a relocation.
+Each data row carries two fields for checking that the hardware does not store: the line it belongs to and, for line A, the epoch of the INVALIDATE that it was read after. A LOOKUP of P also carries marks for checking when it was sent after a MAP that is still outstanding, or during a relocation. The MAP is marked when a relocation of P was in flight or moving at its transfer, and when the RELOC was sent while the MAP was outstanding.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -125,7 +127,7 @@ Each data row carries two fields for checking that the hardware does not store: 
 
 Each size runs in under four minutes, and none of them holds every collision. INVALIDATE meets a relocation only with two LOOKUPs, because with three the model passed 6 million states and its liveness pass did not end within 15 minutes. A fill of another set that frees the miss entry a MAP waits for, while a LOOKUP sent after the MAP is in L2, is reached only in ``crb_pipeline_one_miss``. It needs a replay slot for a lookup on every miss entry, for the MAP and for the LOOKUP, which is more than the other sizes have.
 
-The pipeline model leaves out L4 and the response queue with its credits (including the commit's wait for a free relocation source), the skid register behind L0 and the extra cycle of a RELOC taken from it, the two transfers of a MAP (the model transfers it whole), lookups held for other pages, a second relocation (so RELOC is never answered BUSY), UNMAPPED entries, ALLOC, FREE, SIZE and the other CONFIG registers. The compactor's fixed latencies are replaced by a delay of any length.
+The pipeline model leaves out L4 and the response queue with its credits (including the commit's wait for a free relocation source), the skid register behind L0 and the extra cycle of a RELOC taken from it, the two transfers of a MAP (the model transfers it whole), lookups held for other pages, MAPs of other pages (so a RELOC never passes a waiting MAP), a second relocation (so RELOC is never answered BUSY), UNMAPPED entries, ALLOC, FREE, SIZE and the other CONFIG registers. The compactor's fixed latencies are replaced by a delay of any length.
 
 Properties
 ----------
@@ -140,7 +142,7 @@ Properties
    * - ownership
      - exactly one run holds the page, a run changes owner only by the protocol's steps, and a relocation moves the run that the page maps
      - message
-     - M3, M4
+     - M4, M11
    * - ownership
      - no line is in two ways
      - pipeline
@@ -170,7 +172,15 @@ Properties
      - pipeline
      - P15
    * - order
-     - a MAP transferred before the relocation of its page has moved its last beat is answered BUSY, and a MAP is answered BUSY only when a relocation of its page was in flight after its transfer
+     - a MAP transferred before a RELOC of its page takes effect before the RELOC allocates its tracker entry
+     - pipeline
+     - P17
+   * - order
+     - a MAP is answered BUSY only when a relocation of its page was in flight at its transfer
+     - both
+     - M3
+   * - order
+     - a MAP transferred after a RELOC of its page and before the relocation has moved its last beat is answered BUSY
      - pipeline
      - P16
    * - messages
@@ -186,7 +196,7 @@ Properties
      - both
      - M1, M2, P3, P9, P11
 
-Cover statements show that the collisions are reached in the normal run: the compactor looks up with the replay queue full of held lookups, a relocation finds no destination, MAP and RELOC are answered BUSY, a stale line is dropped, an old location leaves the port after the commit, a run is allocated while a lease is live, lookups and the compactor lookup are sent back by a line write, a replay entry is ready as it is written, a miss waits for a free miss entry, a fill releases a miss entry while a lookup waits for one, a fill replaces the victim, a commit meets an outstanding read of its line, a LOOKUP sent after a MAP waits for it, a LOOKUP is held by a relocation, a MAP is answered BUSY at L0 and at L2, and a replayed entry keeps its age ahead of a younger one.
+Cover statements show that the collisions are reached in the normal run: the compactor looks up with the replay queue full of held lookups, a relocation finds no destination, MAP and RELOC are answered BUSY, a stale line is dropped, an old location leaves the port after the commit, a run is allocated while a lease is live, lookups and the compactor lookup are sent back by a line write, a replay entry is ready as it is written, a miss waits for a free miss entry, a fill releases a miss entry while a lookup waits for one, a fill replaces the victim, a commit meets an outstanding read of its line, a LOOKUP sent after a MAP waits for it, a LOOKUP is held by a relocation, a MAP is answered BUSY at L0 and at L2, a RELOC waits at L0 for an earlier MAP of its page, which then writes its entry ahead of the RELOC, and a replayed entry keeps its age ahead of a younger one.
 
 Results
 -------
@@ -380,7 +390,8 @@ Writing the models required the decisions below. The first group concerns the lo
 #. L1 issues a LOOKUP, MAP, compactor lookup or commit only while the metadata request queue has a free slot for it and for each such operation in L2 and L3, and a stale fill is dropped only with a free slot (P12). The fill buffer holds one line per miss entry, so ``meta_rsp_ready`` stays high as the interface specification requires.
 #. INVALIDATE clears only the way of its line and marks only that line's miss entry stale, as the interface specification's register table states.
 #. The tracker entry is allocated when RELOC reaches L2, and every LOOKUP and MAP is compared with the tracker at L2. Operations pass L2 in L1 order, so lookups that left L1 before the RELOC return the old location and every later one is held. The compare and the allocation must sit in the same stage: a compare at L1 misses an entry allocated at L2 by the operation one cycle ahead (P15). A held lookup that reaches L3 after the release parks ready.
-#. A MAP or RELOC that waits at L0 in a cycle in which the tracker holds its page is answered BUSY at L3, even when the relocation ends before it issues, and takes neither a replay slot nor a tracker entry. Otherwise a MAP held at L0 by a full replay queue for the whole relocation takes effect after the commit, although it was transferred during the move (P16). A MAP is answered BUSY only when a relocation of its page was in flight after its transfer.
+#. A MAP or RELOC that waits at L0 in a cycle in which the tracker holds its page is answered BUSY at L3, even when the relocation ends before it issues, and takes neither a replay slot nor a tracker entry. Otherwise a MAP held at L0 by a full replay queue for the whole relocation takes effect after the commit, although it was transferred during the move (P16). A MAP is answered BUSY only when a relocation of its page was in flight at its transfer.
+#. A RELOC waits at L0 while an earlier MAP of its page is in L2, L3 or the replay queue, as the architecture states, and takes no credit or replay slot while it waits. Otherwise a MAP that missed or waits for a miss entry meets the tracker entry of a RELOC sent after it when it replays, and is answered BUSY although no relocation was in flight at its transfer (M3, P17). With the wait, the MAP answers with the previous entry and writes its new entry through, and the relocation moves the MAP's new run.
 #. The compactor asks for its lookup again after any fill written since the lookup was requested, not only after the fill of its own miss entry, so it needs no record of which entry it waits for.
 #. The commit takes a response-queue credit, a relocation source and a metadata request slot in its own L1 cycle and waits for them and for its set.
 #. RELOC is answered BUSY when all tracker entries are in use, and FULL only when no eligible channel other than the source can take the chunk, as the interface specification states.
@@ -398,7 +409,7 @@ M1, hot page under relocation (DR-3, run ``hot_page``). P's line is not cached. 
 
 M2, relocation without a destination (DR-3, run ``hot_page``). Every eligible channel other than P's is full, and the host holds the last free run of the other channel from an ALLOC for a MAP of P. RELOC P is accepted, two LOOKUPs of P are held, and MAP P waits at L0 behind them. Correct: RELOC is answered FULL, the held LOOKUPs return P's current entry, and the MAP completes. Broken: the compactor keeps the entry and retries for space that only the blocked host can free.
 
-M3, MAP that replays into a relocation (DR-4, run ``map_reloc``). P's line is not cached. ALLOC, then MAP P with the new run, which misses, then RELOC P, which is accepted before the fill. After the fill the compactor reads P's old entry and the MAP replays. Correct: the MAP is answered BUSY and changes nothing, the relocation moves the old run, and the host still holds its new run. Broken: the MAP installs the new run, the host frees the old one, and the relocation copies and later frees a run that the host no longer owns.
+M3, RELOC behind a MAP that missed (DR-25, queue bench run ``map_reloc_order``). P's line is not cached. ALLOC, then MAP P with the new run, which misses and waits for its fill, then RELOC P before the fill. Correct: the RELOC waits at L0 until the MAP has replayed. The MAP answers OK with the previous entry and writes its new entry through, and the relocation then moves the MAP's new run. Broken: the RELOC is accepted while the MAP waits, and the MAP replays into the relocation and is answered BUSY, although it was transferred before the RELOC.
 
 M4, second RELOC during a move. This case applies only to a compactor that looks up the next relocation during a move. ALLOC and MAP P, then two RELOCs of P back to back. Correct: the second RELOC is answered BUSY. Broken: the second relocation reads the source that the first then frees, and commits over the first's new entry.
 
@@ -413,6 +424,8 @@ M8, early WRITE_DONE (DR-14, run ``reloc_hold``). As M7, with ``wr_ready`` low a
 M9, single re-read per stale fill (run ``same_set``). As M5, with the engine answering the outstanding line read after the commit. Correct: exactly one ``meta_rsp`` transfer for each line read on ``meta_req``, and LOOKUP P returns the new entry. Broken: a re-read is sent at the commit, the stale line is filled, and the second line arrives with no read outstanding.
 
 M10, source freed under a live location (DR-7, run ``backpressure``). LOOKUP P misses and is answered with P's old location, which stays in the response queue while ``host_rsp_ready`` is low. RELOC P then commits. ``host_rsp_ready`` rises, and ALLOCs to P's old channel are sent until one returns P's old run. Correct: no ALLOC or relocation returns any sector of the old run earlier than 1,024 cycles after the RELOC response transfers, which is later than 1,024 cycles after the LOOKUP response transfers. Broken: the run is handed out 1,024 cycles after the commit, while the host may still read it.
+
+M11, MAP during a relocation (DR-4, run ``map_reloc``). P's line is not cached. ALLOC, then RELOC P, which is accepted, then MAP P with the new run, which reaches the pipeline while the compactor waits for P's line. Correct: the MAP is answered BUSY and changes nothing, the relocation moves the old run, and the host still holds its new run. Broken: the MAP misses, replays after the fill and installs the new run, the host frees the old one, and the relocation copies and later frees a run that the host no longer owns.
 
 P1, lookup behind a MAP's line write (DR-2, pipeline model, run ``same_set``). P's line is not cached. MAP P, then LOOKUP P one cycle later, then a second LOOKUP P. The MAP and the first LOOKUP miss and wait for the same fill. After the fill the MAP replays and the LOOKUP follows one cycle behind, so the LOOKUP reaches L3 in the cycle of the MAP's line write. Correct: the LOOKUP is sent back and returns the MAP's entry, after the MAP's response. Broken: it returns the replaced entry after the MAP's response.
 
@@ -446,9 +459,11 @@ P15, LOOKUP one cycle behind a RELOC (run ``hot_page``). P's line is cached. REL
 
 P16, MAP behind a full replay queue (DR-4, run ``map_reloc``). Sixteen lookups wait in the replay queue, for instance LOOKUPs of Q whose line read the metadata engine holds. RELOC P is accepted, and MAP P is sent during the move and waits at L0 for a replay slot until after the commit. Correct: the MAP is answered BUSY and the entry stays the relocation's. Broken: the MAP takes effect after the commit, although it was transferred before the last write beat.
 
+P17, RELOC one cycle behind a MAP (DR-25, queue bench run ``map_reloc_order``). P's line is not cached. MAP P, then RELOC P in the next cycle. Correct: the RELOC waits at L0 until the MAP has missed, replayed after its fill and written its entry, and the relocation moves the MAP's new run. Broken: the RELOC issues one cycle behind the MAP and allocates its tracker entry at L2 in the cycle in which the MAP misses at L3, so the relocation takes effect before a MAP that was transferred ahead of it.
+
 Parts of the RTL that the models leave out
 ------------------------------------------
 
-The pipeline model follows the RTL's stage assignment, replay ageing and L0 flag. What it leaves out is listed with its sizes above. The message model has no L0 and no stage timing: a MAP that meets a relocation waits in the replay queue and is answered BUSY when it replays, where the RTL answers it BUSY at L0 or at L3 without a slot. Case M2 is met in the RTL by a MAP that completes or is answered BUSY.
+The pipeline model follows the RTL's stage assignment, replay ageing, L0 flag and RELOC wait at L0. What it leaves out is listed with its sizes above. Its only MAP is of P, so a RELOC that passes MAPs of other pages waiting in the replay queue is left to the queue bench (run ``reloc_past_map``). The message model has no stage timing. A MAP of a relocating page is answered BUSY in its pass through L1 to L3, where the RTL flags it at L0 or finds the tracker entry at L2 and answers it at L3 without a slot. A RELOC there waits only for a MAP in the replay queue, because a MAP passes L1 to L3 in one step. Case M2 is met in the RTL by a MAP that completes or is answered BUSY.
 
 The skid register behind L0 lets one more word transfer while L0 waits. A RELOC taken from it issues one cycle later, so that a release in that cycle is still seen, and a RELOC whose page was released while it waited there is answered BUSY. Neither rule is checked, because the model has one RELOC. A MAP never waits in the skid register with both words transferred, because its second word transfers only once its header is at L0, so the L0 flag covers every MAP.
