@@ -6,7 +6,7 @@ The ordering and replay rules of the lookup pipeline, the hazard tracker and the
 Running the models
 ------------------
 
-``make -C model`` generates each verifier into ``build/model/`` (``BUILD`` selects another folder), compiles it with ``cc -O2 -mcx16`` and runs it on two threads (``THREADS``). The pipeline model runs with its own constants and as two copies in which the makefile sets other sizes, ``crb_pipeline_invalidate`` and ``crb_pipeline_one_miss``. A model passes only when the verifier prints ``No error found``, which requires every invariant, assertion, liveness property and cover statement to hold. ``make -C model check-bugs`` builds each broken variant listed in the makefile, runs it on one thread so that the trace is the shortest and the same on every run, and fails unless the variant fails on its expected property. Neither target runs in CI. The normal run takes about 9 minutes, no single model runs longer than 4 minutes, and ``check-bugs`` takes about 19 minutes.
+``make -C model`` generates each verifier into ``build/model/`` (``BUILD`` selects another folder), compiles it with ``cc -O2 -mcx16`` and runs it on two threads (``THREADS``). The pipeline model runs with its own constants and as two copies in which the makefile sets other sizes, ``crb_pipeline_invalidate`` and ``crb_pipeline_one_miss``. A model passes only when the verifier prints ``No error found``, which requires every invariant, assertion, liveness property and cover statement to hold. ``make -C model check-bugs`` builds each broken variant listed in the makefile, runs it on one thread so that the trace is the shortest and the same on every run, and fails unless the variant fails on its expected property. Neither target runs in CI. The normal run takes about 8 minutes, no single model runs longer than 3 minutes, and ``check-bugs`` takes about 17 minutes.
 
 A variant is selected by the ``BUG_`` constants at the top of each model. All of them are false in the normal run.
 
@@ -125,7 +125,7 @@ Each data row carries two fields for checking that the hardware does not store: 
      - any number of cycles
      - any number of cycles
 
-Each size runs in under four minutes, and none of them holds every collision. INVALIDATE meets a relocation only with two LOOKUPs, because with three the model passed 6 million states and its liveness pass did not end within 15 minutes. A fill of another set that frees the miss entry a MAP waits for, while a LOOKUP sent after the MAP is in L2, is reached only in ``crb_pipeline_one_miss``. It needs a replay slot for a lookup on every miss entry, for the MAP and for the LOOKUP, which is more than the other sizes have.
+Each size runs in under three minutes, and none of them holds every collision. INVALIDATE meets a relocation only with two LOOKUPs, because with three the model passed 6 million states and its liveness pass did not end within 15 minutes. A fill of another set that frees the miss entry a MAP waits for, while a LOOKUP sent after the MAP is in L2, is reached only in ``crb_pipeline_one_miss``. It needs a replay slot for a lookup on every miss entry, for the MAP and for the LOOKUP, which is more than the other sizes have.
 
 The pipeline model leaves out L4 and the response queue with its credits (including the commit's wait for a free relocation source), the skid register behind L0 and the extra cycle of a RELOC taken from it, the two transfers of a MAP (the model transfers it whole), lookups held for other pages, MAPs of other pages (so a RELOC never passes a waiting MAP), a second relocation (so RELOC is never answered BUSY), UNMAPPED entries, ALLOC, FREE, SIZE and the other CONFIG registers. The compactor's fixed latencies are replaced by a delay of any length.
 
@@ -201,7 +201,7 @@ Cover statements show that the collisions are reached in the normal run: the com
 Results
 -------
 
-The figures below are from the models of this commit, run with Rumur 2025.02.02 on two threads while other jobs loaded the machine. The time includes the liveness pass, which is single-threaded and takes most of it.
+The figures below were measured on this machine by ``make model`` with the models of this commit, run with Rumur 2025.02.02 on two threads while other jobs loaded the machine. Every model ends with ``No error found``. The time includes the liveness pass, which is single-threaded and takes most of it.
 
 .. list-table::
    :header-rows: 1
@@ -212,27 +212,27 @@ The figures below are from the models of this commit, run with Rumur 2025.02.02 
      - time
      - verdict
    * - message
-     - 1,263,404
-     - 4,830,627
-     - 28 s (8 s exploration)
+     - 1,213,846
+     - 4,621,688
+     - 20 s (6 s exploration)
      - no error
    * - ``crb_pipeline``
-     - 1,322,667
-     - 3,877,262
-     - 209 s (47 s exploration)
+     - 1,250,380
+     - 3,646,410
+     - 179 s (41 s exploration)
      - no error
    * - ``crb_pipeline_invalidate``
-     - 995,396
-     - 2,628,598
-     - 161 s (32 s exploration)
+     - 930,254
+     - 2,431,844
+     - 131 s (26 s exploration)
      - no error
    * - ``crb_pipeline_one_miss``
-     - 509,015
-     - 1,383,479
-     - 121 s (22 s exploration)
+     - 442,630
+     - 1,186,641
+     - 104 s (19 s exploration)
      - no error
 
-Each variant below was run on one thread with the models of this commit. The pipeline variants run with the model's own constants, except that P3, P9 and P11 run with one set (lines A, B and C), whose liveness pass is shorter, P4 and P6 at the size of ``crb_pipeline_invalidate``, and P14 at the size of ``crb_pipeline_one_miss``. The variant of P14 finds no error at the model's own size.
+Each variant below was run by ``make -C model check-bugs`` on one thread with the models of this commit, and each failed on its expected property. The whole target took 16 minutes 29 seconds. The pipeline variants run with the model's own constants, except that P3, P9 and P11 run with one set (lines A, B and C), whose liveness pass is shorter, P4 and P6 at the size of ``crb_pipeline_invalidate``, and P14 at the size of ``crb_pipeline_one_miss``. At the model's own size the variant of P14 breaks no invariant, assertion or liveness property, and its only error is the cover statement of the replay age that it removes.
 
 .. list-table::
    :header-rows: 1
@@ -245,58 +245,63 @@ Each variant below was run on one thread with the models of this commit. The pip
    * - M1
      - ``compactor_uses_replay``
      - deadlock
-     - 2,740
+     - 2,612
      - 0 s
    * - M2
      - ``full_keeps_entry``
      - every request completes
-     - 1,191,995
-     - 37 s
+     - 1,139,640
+     - 30 s
    * - M3
-     - ``map_not_busy``
-     - relocation source is no longer the page's run
-     - 11,270
+     - ``reloc_passes_map``
+     - MAP answered BUSY with no relocation of its page in flight at its transfer
+     - 2,550
      - 0 s
    * - M4
      - ``reloc_not_busy_overlap``
      - relocation source is no longer the page's run
-     - 847,543
-     - 10 s
+     - 781,185
+     - 8 s
    * - M5
      - ``no_stale_mark``
      - LOOKUP returned a stale location
-     - 240,300
-     - 3 s
+     - 219,642
+     - 2 s
    * - M6
      - ``split_meta_queues``
      - LOOKUP returned a stale location
-     - 17,379
+     - 16,276
      - 0 s
    * - M7
      - ``done_on_last_sent``
      - commit before the last write beat was accepted
-     - 18,407
+     - 17,004
      - 0 s
    * - M8
      - ``done_per_beat``
      - WRITE_DONE while no move waits for it
-     - 12,424
+     - 11,537
      - 0 s
    * - M9
      - ``reread_at_mark``
      - line with no read outstanding
-     - 259,700
-     - 3 s
+     - 237,079
+     - 2 s
    * - M10
      - ``free_at_commit``
      - a location the host holds is intact
-     - 109,745
+     - 100,036
      - 1 s
+   * - M11
+     - ``map_not_busy``
+     - relocation source is no longer the page's run
+     - 11,223
+     - 0 s
    * - P1
      - ``no_replay_on_write``
      - LOOKUP returned a stale location
-     - 224,710
-     - 16 s
+     - 212,044
+     - 14 s
    * - P2
      - ``no_reuse_no_replay``
      - no line in two ways
@@ -305,75 +310,80 @@ Each variant below was run on one thread with the models of this commit. The pip
    * - P3
      - ``no_wake_check``
      - every lookup is answered
-     - 546,653
-     - 120 s
+     - 514,025
+     - 102 s
    * - P4
      - ``no_set_hold``
      - an invalidate is never undone
-     - 75,928
+     - 61,107
      - 3 s
    * - P5
      - ``no_set_hold_no_map``
      - LOOKUP returned an entry of another line
      - 317,240
-     - 20 s
+     - 19 s
    * - P6
      - ``no_stale_mark``
      - an invalidate is never undone
-     - 63,852
+     - 54,252
      - 4 s
    * - P7
      - ``no_stale_mark_no_invalidate``
      - MAP returned a stale previous entry
-     - 1,322,511
-     - 103 s
+     - 1,250,070
+     - 88 s
    * - P8
      - ``split_meta_queues``
      - compactor read a stale location
-     - 1,425,054
-     - 120 s
+     - 1,339,121
+     - 97 s
    * - P9
      - ``compactor_uses_replay``
      - every lookup is answered
-     - 506,440
-     - 111 s
+     - 476,662
+     - 97 s
    * - P10
      - ``admit_on_one_slot``
      - replay queue full, lookup lost
-     - 19,108
-     - 0 s
+     - 16,294
+     - 1 s
    * - P11
      - ``no_miss_retry``
      - every lookup is answered
-     - 561,208
-     - 117 s
+     - 528,580
+     - 114 s
    * - P12
      - ``no_meta_credit``
      - metadata request queue overflow
-     - 886,174
-     - 55 s
+     - 1,000,288
+     - 64 s
    * - P13
      - ``replay_any_order``
      - LOOKUP sent after a MAP returned the entry that the MAP replaced
-     - 139,060
+     - 130,720
      - 9 s
    * - P14
      - ``park_order_age``
      - LOOKUP sent after a MAP returned the entry that the MAP replaced
-     - 383,093
-     - 32 s
+     - 302,151
+     - 22 s
    * - P15
      - ``hazard_at_l1``
      - LOOKUP sent after a RELOC answered before the relocation ended
-     - 234,672
-     - 14 s
+     - 220,314
+     - 13 s
    * - P16
      - ``no_l0_busy``
      - MAP accepted during a relocation of its page changed the entry
-     - 668,653
-     - 40 s
+     - 561,833
+     - 34 s
+   * - P17
+     - ``reloc_passes_map``
+     - RELOC took effect before a MAP sent ahead of it
+     - 1,523
+     - 0 s
 
-Two rules were found to carry no safety on their own. With the send-back and one miss entry per line, a fill never finds its line already in the set, so the variant without the reuse rule passes, and P2 needs the send-back removed as well. The rule stays as a guard, and no test can reach it. With a compactor that takes one relocation at a time, a second RELOC of a relocating page would only queue a second move, so the variant that accepts it passes. The BUSY answer becomes necessary as soon as the compactor looks up the next relocation during a move (M4).
+Two rules were found to carry no safety on their own. With the send-back and one miss entry per line, a fill never finds its line already in the set, so the variant without the reuse rule finds no error (1,250,380 states, the same as the normal run), and P2 needs the send-back removed as well. The rule stays as a guard, and no test can reach it. With a compactor that takes one relocation at a time, a second RELOC of a relocating page would only queue a second move. The variant that accepts it breaks no invariant, assertion or liveness property (1,705,746 states), and its only error is the cover statement of the RELOC's BUSY answer. The BUSY answer becomes necessary as soon as the compactor looks up the next relocation during a move (M4).
 
 Decisions for the specification
 -------------------------------
