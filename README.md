@@ -154,7 +154,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 ## Open items
 
 - The repaired RTL (main after release 1.1) is not signed off. Its allocator adds about 1,600 cells to the partition after synthesis (42,219 to 44,054 in a synthesis of the partition alone), on the outline frozen for release 1.1. In run `closure_10` the partition's setup closure started at -105.4 ps (release 1.1: -91.2 ps) and ended at +2.2 ps, far below the closure's 20 ps reserve for the kit update (run record `closure_10`). Main's benches and pending list changed after the commit of `closure_10`, so a `make signoff` of main's head is still needed.
-- The top of the repaired RTL (run `closure_10`) ended its flow with hold at FF of -14.7 ps on 71 paths from the partitions' up data outputs into the spine's receiver registers, by the closure step's own timing, which carries the flow SDC's 30 ps margin behind the partitions' outputs; sign-off read +15.3 ps there. The project's flat timing check and the top's sign-off failed hold at FF by 2.4 ps on four endpoints at the spine's east down data receiver, which held +11.6 to +13.3 ps at global route. Their clock leaf `clkbuf_leaf_92` stands more than 90 um from its driver and took 73.3 ps on the extracted layout against 61.1 ps on the global route's estimate. The flow SDC now adds 15 ps of hold uncertainty behind every leaf more than 50 um from its driver, and `make top-hold` repairs any hold miss left on the routed and extracted top before its final report (flow manual, Constraints and Settings and hooks). Neither has yet run in a `make signoff`.
+- The top of the repaired RTL (run `closure_10`) ended its flow with hold at FF of -14.7 ps on 71 paths from the partitions' up data outputs into the spine's receiver registers, by the closure step's own timing, which carries the flow SDC's 30 ps margin behind the partitions' outputs; sign-off read +15.3 ps there. The project's flat timing check and the flow's final report failed hold at FF by 2.4 ps on four endpoints at the spine's east down data receiver, which held +11.6 to +13.3 ps at global route. Their clock leaf `clkbuf_leaf_92` stands more than 90 um from its driver and took 73.3 ps on the extracted layout against 61.1 ps on the global route's estimate. The flow SDC now adds 15 ps of hold uncertainty behind every leaf more than 50 um from its driver, and `make top-hold` repairs any hold miss left on the routed and extracted top before its final report (flow manual, Constraints and Settings and hooks). Neither has yet run in a `make signoff`.
 - Allocation misses the requirements' one per cycle on fragmented windows, as the interface specification states under Throughput and latency: a group that holds one run of the requested size, or fewer than four at a `SEARCH_WIDTH` of 256, takes two cycles (four at 256), because each row of a group costs a read and a write-back slot of the single-port bitmap SRAMs (run record `port_repair_benches`). A request that the spare group cannot serve, such as a small size after groups with short free runs were passed over, waits for the group select and a load.
 - At a `SEARCH_WIDTH` of 256 the partition bench's `alloc_passed` run (`make chan-bench-alloc_passed_256`) fails: a stream of ALLOC 16 past groups whose short free runs were made by FREE is answered at 384 per 1,000 cycles, where the requirements ask for one per cycle and the interface specification states the exception. By a reading of the RTL, a FREE sets its group's summary to 16, and at 256 its read-modify-write covers half a group and does not measure it again, so the group select offers each passed group as the spare and every ALLOC 16 fails there first. The run meets the rate at 64 and 128 sectors.
 - Mutants of the repaired RTL: in the CI rehearsal of commit 25a4e71, before the runs of run record `surviving_mutants`, the partition reached 26 of 30 and 19 of 20 with its own bench and the top 26 of 30 and 17 of 20 (bars 26 and 14). With the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). By the top-level testbench alone, which binds at a release and is locked, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar; the top reaches 26 of 30 and 16 of 20. The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach.
