@@ -72,7 +72,7 @@ Settings and hooks
    * - global route
      - ``common/global_route.tcl`` after it (``SKIP_INCREMENTAL_REPAIR = 1``): slew and load repair with a 10% load margin and a slew margin of ``GRT_SLEW_MARGIN`` (10% in the partition, 25% at the top, whose long spine nets came out up to 18% over the limit once extracted), and hold repair, on the routed parasitics. The top first repairs setup there (``crb_top/post_global_route.tcl``).
    * - detailed route
-     - ``common/pre_detail_route.tcl`` and ``common/post_detail_route.tcl`` around the router (``common/sram_keepout.tcl``): an M2 obstruction 0.072 um wide, two M2 pitches, along the pin edge of each SRAM, which exists only in the router's session. The SRAMs' pins are on M4 over an obstruction that covers M1 to M4 of the macro, and the router reaches them from the M3 track just outside the edge. At the outline of release 1.1 it ended an M2 jog of the partition's net ``u_runs/bitmap_rdata[59]`` on that track, 13 nm from the SRAM's M2 obstruction, and no later pass of the 57 moved it (run record ``outline_1_1``). The kit update's ECO keeps the same obstruction whenever it routes.
+     - ``common/pre_detail_route.tcl`` and ``common/post_detail_route.tcl`` around the router (``common/sram_keepout.tcl``): an M2 obstruction 0.072 um wide, two M2 pitches, along the pin edge of each SRAM, which exists only in the router's session. The SRAMs' pins are on M4 over an obstruction that covers M1 to M4 of the macro, and the router reaches them from the M3 track just outside the edge. At the outline of release 1.1 it ended an M2 jog of the partition's net ``u_runs/bitmap_rdata[59]`` on that track, 13 nm from the SRAM's M2 obstruction, and no later pass of the 57 moved it (run record ``outline_1_1``). The kit update's ECO keeps the same obstruction whenever it routes. At the top, ``make top-route`` then reads the router's markers with ``common/route_markers.tcl`` (``make top-route-check``), which fails on every marker except one whose only sources are a net and an obstruction on M2, inside a keep-out strip and clear of the SRAM, since such a shape breaks no rule of the kit once the keep-out is gone; ``make top-route-check-bad`` adds a short between two nets to the report and must fail. In run ``closure_11`` the router left one such marker, a via's M2 enclosure 5 nm into the keep-out and 67 nm from the pin edge of the move buffer's second SRAM, on the write data net that feeds both banks. The sign-off command's DRC judges the layout without the keep-out.
    * - setup closure
      - ``common/close_setup.tcl`` (``chan-close``) on the routed and filled database, before the final stage: extraction as in the final report, then the cells of every path under ``CLOSE_SETUP_MARGIN`` (20 ps, the flow's repair margin, kept in reserve for the kit update) of setup slack at SS take their SLVT twin, in up to ``CLOSE_ROUNDS`` (16) rounds; at the outline of release 1.1 the partition's eighth round still gained 1.1 ps with seven paths under the margin, where eight rounds had been the limit and under ``CLOSE_SLVT_SHARE`` (20%) of the cells. Flops, clock cells and gates of four or more inputs keep their Vt, since the kit update withdraws the x1 SLVT flops and the SLVT complex gates. The twins have the same footprint and pins, so no wire moves. The procedures of the twins stand in ``common/vt_twins.tcl``, which the kit update's ECO uses too (Kit update manual, ECO). This stage and the later ones read the SLVT views (``ASAP7_USE_VT = LVT RVT SLVT``).
    * - hold repair of the top

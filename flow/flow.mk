@@ -157,7 +157,7 @@ TOP_CHECK_ENV = cd $(PROJECT_HOME) && PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 
 	FLOW_CONFIG=flow/crb_top/config.mk FLOW_SDC=constraints/crb_top_flow.sdc
 
 .PHONY: top-synth top-floorplan top-place top-grt top-check top-check-unmirrored top-loops top-band top-pin-order top-clean
-.PHONY: top-cts top-global-route top-route top-close top-final top-gds top-views top-clock top-timing top-flat-clock
+.PHONY: top-cts top-global-route top-route top-route-check top-route-check-bad top-close top-final top-gds top-views top-clock top-timing top-flat-clock
 
 # The partition is a black box here, so the top's netlist needs no views. The slang frontend writes the
 # partition's default parameter on each copy, which OpenROAD's netlist reader refuses, so it is dropped.
@@ -219,11 +219,28 @@ top-global-route:
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -log $(TOP_LOGS)/5_4_timing_report.log -exit flow/crb_top/timing_report.tcl
 
 # detailed route and filler cells
+# The router's markers are read by route_markers.tcl, which passes only markers against the M2 keep-out at the
+# SRAMs' pin edges that lie clear of the SRAM: the keep-out exists only in the router's session. In closure_11
+# the router ended with one such marker, a via's M2 enclosure 5 nm into the keep-out and 67 nm from the pin
+# edge of the move buffer's second SRAM.
+TOP_ROUTE_DRC = $(TOP_WORK)/reports/asap7/crb_top/base/5_route_drc.rpt
 top-route:
 	@test -f $(TOP_GLOBAL_ROUTED) || { echo "top-route: no global route, run top-global-route"; false; }
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	@! grep -q "violation" $(TOP_WORK)/reports/asap7/crb_top/base/5_route_drc.rpt 2>/dev/null || \
-	  { echo "top-route: the router left violations in 5_route_drc.rpt"; false; }
+	$(MAKE) top-route-check
+
+top-route-check:
+	@test -f $(TOP_ROUTE_DRC) || { echo "top-route: no report $(TOP_ROUTE_DRC)"; false; }
+	$(TOP_CHECK_ENV) ROUTED_ODB=$(TOP_RESULTS)/5_2_route.odb ROUTE_DRC=$(TOP_ROUTE_DRC) \
+	  $(OPENROAD) -no_init -log $(TOP_LOGS)/5_2_route_markers.log -exit flow/common/route_markers.tcl
+
+# expected to fail: the router's report with a short between two nets added
+top-route-check-bad:
+	mkdir -p $(TOP_WORK)/bad
+	cat $(TOP_ROUTE_DRC) tests/cases/route_markers_short.rpt > $(TOP_WORK)/bad/5_route_drc.rpt
+	! ( $(TOP_CHECK_ENV) ROUTED_ODB=$(TOP_RESULTS)/5_2_route.odb ROUTE_DRC=$(TOP_WORK)/bad/5_route_drc.rpt \
+	  $(OPENROAD) -no_init -log $(TOP_WORK)/bad/route_markers.log -exit flow/common/route_markers.tcl )
+	grep -q "FLW-0239" $(TOP_WORK)/bad/route_markers.log
 
 # extraction, final database, netlist and SPEF, then timing and clock figures of both corners from the SPEF
 # setup closure on the routed database, as in the partition
