@@ -476,3 +476,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    port_repair_benches
    surviving_mutants
    closure_10
+   closure_11
