@@ -109,6 +109,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
 
+# the partition alone, for link traffic that the top never sends, resets, allocation rates at its ports and
+# first-fit answers on dense windows
+[[extra_bench]]
+top = "crb_chan_tb"
+files = ["tb/crb_chan_ctrl.sv", "tb/crb_chan_tb.sv"]
+plusargs = [
+  "+test=link +seed=1", "+test=alloc_mixed +seed=1", "+test=alloc_fragmented +seed=1",
+  "+test=dense_groups +seed=1", "+test=alloc_random +seed=1", "+test=alloc_passed +seed=1",
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+23",
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+27"
+]
+
 # partition budgets, derived in the flow manual
 [[timing.port]]
 name = "ch_*"
