@@ -3,63 +3,63 @@ crb_chan,bench_alloc_per_kcycle,1000
 crb_chan,bench_chunk_move_cycles,128
 crb_chan,bench_hit_latency_cycles,4
 crb_chan,bench_hit_lookups_per_kcycle,1000
-crb_chan,cell_area_um2,7820.19
+crb_chan,cell_area_um2,8165.12
 crb_chan,core_area_um2,22438.8
 crb_chan,die_area_um2,22589.5
 crb_chan,excepted_endpoints,0
 crb_chan,exceptions,2
-crb_chan,hold_slack_ns,0.001885
+crb_chan,hold_slack_ns,0.004396
 crb_chan,period_ns,1.25
-crb_chan,power_mw,24.6885
-crb_chan,setup_slack_ns,0.01632
-crb_chan,synth_cells,42219
-crb_chan,timed_endpoints,45124
-crb_chan,wire_length_um,428080
+crb_chan,power_mw,24.8349
+crb_chan,setup_slack_ns,0.002162
+crb_chan,synth_cells,44671
+crb_chan,timed_endpoints,45160
+crb_chan,wire_length_um,490297
 crb_chan-eco,bench_alloc_per_kcycle,1000
 crb_chan-eco,bench_chunk_move_cycles,128
 crb_chan-eco,bench_hit_latency_cycles,4
 crb_chan-eco,bench_hit_lookups_per_kcycle,1000
-crb_chan-eco,cell_area_um2,7820.57
+crb_chan-eco,cell_area_um2,8168.97
 crb_chan-eco,core_area_um2,22438.8
 crb_chan-eco,die_area_um2,22589.5
 crb_chan-eco,excepted_endpoints,0
 crb_chan-eco,exceptions,2
-crb_chan-eco,hold_slack_ns,0.001685
+crb_chan-eco,hold_slack_ns,0.004887
 crb_chan-eco,period_ns,1.25
-crb_chan-eco,power_mw,24.7658
-crb_chan-eco,setup_slack_ns,0.015162
-crb_chan-eco,synth_cells,42219
-crb_chan-eco,timed_endpoints,45124
-crb_chan-eco,wire_length_um,428096
+crb_chan-eco,power_mw,24.9233
+crb_chan-eco,setup_slack_ns,0.010918
+crb_chan-eco,synth_cells,44671
+crb_chan-eco,timed_endpoints,45160
+crb_chan-eco,wire_length_um,490309
 crb_top,bench_alloc_per_kcycle,1000
 crb_top,bench_chunk_move_cycles,128
 crb_top,bench_hit_latency_cycles,4
 crb_top,bench_hit_lookups_per_kcycle,1000
-crb_top,cell_area_um2,7796.42
+crb_top,cell_area_um2,7939.09
 crb_top,core_area_um2,130285
 crb_top,die_area_um2,130691
 crb_top,excepted_endpoints,0
 crb_top,exceptions,2
-crb_top,hold_slack_ns,0.005335
+crb_top,hold_slack_ns,0.00761
 crb_top,period_ns,1.25
-crb_top,power_mw,141.048
-crb_top,setup_slack_ns,0.027679
-crb_top,synth_cells,38646
-crb_top,timed_endpoints,58562
-crb_top,wire_length_um,522927
+crb_top,power_mw,141.777
+crb_top,setup_slack_ns,0.03075
+crb_top,synth_cells,39170
+crb_top,timed_endpoints,58604
+crb_top,wire_length_um,531537
 crb_top-eco,bench_alloc_per_kcycle,1000
 crb_top-eco,bench_chunk_move_cycles,128
 crb_top-eco,bench_hit_latency_cycles,4
 crb_top-eco,bench_hit_lookups_per_kcycle,1000
-crb_top-eco,cell_area_um2,7796.42
+crb_top-eco,cell_area_um2,7939.09
 crb_top-eco,core_area_um2,130285
 crb_top-eco,die_area_um2,130691
 crb_top-eco,excepted_endpoints,0
 crb_top-eco,exceptions,2
-crb_top-eco,hold_slack_ns,0.006198
+crb_top-eco,hold_slack_ns,0.007754
 crb_top-eco,period_ns,1.25
-crb_top-eco,power_mw,141.479
-crb_top-eco,setup_slack_ns,0.015831
-crb_top-eco,synth_cells,38646
-crb_top-eco,timed_endpoints,58562
-crb_top-eco,wire_length_um,522927
+crb_top-eco,power_mw,42.5578
+crb_top-eco,setup_slack_ns,0.017518
+crb_top-eco,synth_cells,39170
+crb_top-eco,timed_endpoints,58604
+crb_top-eco,wire_length_um,531537
