@@ -80,3 +80,76 @@ A fresh session on the same database, the start of ``make top-hold`` with its ow
    eco start: hold at fast, worst slack 5.8 ps, total negative slack 0.0 ps, 0 endpoints
    [INFO FLW-0412] repair of slew and load: 0, of setup: 0, of hold: 0
    eco routed_twins: hold at fast, worst slack 5.8 ps, total negative slack 0.0 ps, 0 endpoints
+
+The final report (``make top-final``, 07:09 to 07:17) read the extracted layout at each corner in a session of its own: setup +30.7 ps at SS and hold +7.6 ps at FF, the latter on the spine's receivers of the partitions' up data, where ``closure_10`` had read -2.4 ps at the east down data receivers. ``make top-gds`` and ``make top-views`` ended at 07:21. The picture of the final layout is ``runs/crb_top_closure_11.png`` and that of the partition ``runs/crb_chan_closure_11.png``, both written by ``make final-images`` from the final databases of this run.
+
+Top ECO
+-------
+
+With ``make -j3 signoff-late`` (07:30, at ``9c95f3b`` with the partition ECO's configuration of ``3f20d86`` in the work tree), the kit update's ECO of the top read the frozen top with the updated kit and the partition ECO's views at +17.5 ps of setup at SS and +7.8 ps of hold at FF, with one slew miss, which four Vt twins mended. Nothing else was repaired and no net was routed again; the ECO ended at 07:49 with those figures.
+
+Sign-off
+--------
+
+.. list-table:: Sign-off runs of ``closure_11`` (``--record``)
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup at SS
+     - hold at FF
+     - clock slew at TT, port skew
+     - IR drop
+     - coverage, lines and branches
+     - mutants
+   * - ``crb_chan``
+     - SIGNOFF PASS, 27 checks (04:55 to 05:33)
+     - +2.2 ps
+     - +4.4 ps
+     - 47.4 ps, 22.7 ps
+     - 0.39%
+     - 99.3%, 98.3%
+     - 30 of 30, 19 of 20
+   * - ``crb_chan-eco``, first run (at ``e477263``)
+     - SIGNOFF FAIL on ``mutants``, 27 passed
+     - +10.9 ps
+     - +4.9 ps
+     - 48.3 ps, 23.5 ps
+     - 0.41%
+     - 99.3%, 98.3%
+     - 24 of 30 (bar 85%)
+   * - ``crb_chan-eco``, second run (at ``3f20d86``, ended 08:20)
+     - SIGNOFF PASS, 28 checks
+     - +10.9 ps
+     - +4.9 ps
+     - 48.3 ps, 23.5 ps
+     - 0.41%
+     - 99.3%, 98.3%
+     - 30 of 30, 19 of 20
+   * - ``crb_top`` (ended 08:30)
+     - SIGNOFF PASS, 29 checks
+     - +30.7 ps
+     - +7.6 ps (+23.5 ps at SS)
+     - 54.6 ps, 36.8 ps
+     - 1.49% VDD, 1.60% VSS
+     - 99.6%, 98.9%
+     - 27 of 30, 17 of 20
+   * - ``crb_top-eco``, first run (ended 08:51)
+     - SIGNOFF FAIL on ``levels``, 29 passed
+     - +17.5 ps
+     - +7.8 ps
+     - 57.9 ps, 38.2 ps
+     - 1.50% VDD, 1.61% VSS
+     - 99.4%, 98.2%
+     - 26 of 30, 17 of 20
+
+The partition ECO's first run judged the partition by the top-level testbench alone, since its configuration, unlike the partition's, did not name the partition's own bench; the top-level testbench catches 24 of the 30 mutants of the partition (run record ``surviving_mutants``). Commit ``3f20d86`` gives the ECO's configuration the partition's own bench, as the partition's has, and the second run passed.
+
+The top ECO's run began while the partition ECO's second run was still going, so its ``levels`` check found no passing run of the partition on the partition ECO's GDS ("no run of its own has judged this GDS"). Without that run the power check also left the partitions out of the top's power: 42.56 mW, of which 33.53 mW in macros, against 141.78 mW and 132.87 mW in the top's own run, a difference of four times the partition's 24.8 mW.
+
+Every other check of the five runs passed: 0 DRC markers and router violations, LVS, no slew or capacitance over its limit, 100% of pins annotated for power. The top's sign-off read 141.8 mW at the workload at SS (release 1.1: 141.05 mW) and 39,170 cells after synthesis.
+
+Project checks
+--------------
+
+``make -j2 -k checks`` and ``make -j2 -k eco-checks`` (from 07:30 beside the sign-off runs) passed every check: flat timing in both modes at SS and FF on the frozen layouts and on the ECO's, with no failing endpoint; scan shift (partition 6 chains of 10,335 registers, top 32 chains of 52,841, each shifting 256 bits through in exactly its length); four-state after reset (15 control outputs in the partition, 24 at the top); SLVT share (partition 2.0%, 2.8% after the ECO; top 0.0%); utilization (partition 55.6% against 54 +/- 2, spine 52.4% against 52 +/- 2); channels (5.00 um); pin order (2,687 south pins); bump sources; the updated kit; withdrawn cells (none at either level); macros (4 in the partition, 11 at the top).

@@ -441,6 +441,26 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 from the router
      - 55.6%
+   * - ``closure_11``
+     - ``crb_chan``
+     - ``795b3b5`` (repaired RTL, flow of ``closure_10``), ``make signoff``'s steps at three commits
+     - GDS, views, sign-off with ``--record`` PASS (27 checks); ECO routed at its third attempt, its sign-off PASS (28 checks) with the partition's own bench
+     - +2.2 ps (ECO +10.9 ps)
+     - 0
+     - +4.4 ps at FF (ECO +4.9 ps)
+     - 0
+     - 0 from the router
+     - 55.6%
+   * - ``closure_11``
+     - ``crb_top``
+     - ``e477263`` to ``9c95f3b`` (far-leaf hold margin, route marker check)
+     - GDS, views, sign-off with ``--record`` PASS (29 checks); ECO's sign-off FAIL on ``levels`` only, run before the partition ECO's had passed
+     - +30.7 ps (ECO +17.5 ps)
+     - 0
+     - +7.6 ps at FF (ECO +7.8 ps)
+     - 0
+     - 1 router marker against the router's SRAM keep-out alone; 0 in sign-off
+     - spine 52.4%
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
