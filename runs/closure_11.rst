@@ -18,10 +18,15 @@ Closure run 11: make signoff of the repaired RTL with the top's far-leaf hold ma
    * - the top's route check (``make top-route-check``), then ``top-close``, ``top-hold``, ``top-final``, ``top-gds`` and ``top-views``, by hand in the same order as ``signoff-top``
      - ``9c95f3b``
      - 06:58
+   * - the top's ECO, both top sign-off runs and the project's checks (``make -j3 signoff-late``)
+     - ``9c95f3b``, with the partition ECO's configuration of ``3f20d86``
+     - 07:30
+   * - the partition ECO's sign-off again (``signoff run`` as ``make signoff`` calls it), after its configuration gained the partition's own bench
+     - ``3f20d86``
+     - 07:40
 
 From ``795b3b5`` to ``e477263`` only the top's flow SDC, the ECO scripts (``flow/eco/``), the protocol models and documents changed, none of which the partition's flow reads. From ``e477263`` to ``9c95f3b`` only the top's route check (``flow/flow.mk``, ``flow/common/route_markers.tcl``, a test input) and documents changed.
 
-This record was written while the run went on, and gives what had ended by then.
 
 Partition
 ---------
