@@ -6,13 +6,13 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Release 1.0 is commit 3cc1699, signed off by run `closure_6`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with every project check passing, and `make release` on the same build passed all four under the release bars.**
 
-**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired RTL is not yet signed off: its first `make signoff` (run `closure_10`, commit 25a4e71) gave SIGNOFF PASS for the partition with 27 checks, at +2.2 ps of setup at SS (release 1.1: +16.3 ps) and 55.6% utilization, but the partition's ECO stopped on an error of the incremental global route, which commit fa1a94e avoids, so that `make signoff` failed, and the top's flow ended with hold at FF of -14.7 ps on partition-to-spine data paths by its closure's own timing (run record `closure_10`). Until a `make signoff` of main passes, release 1.1 stays the signed-off release.**
+**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is not yet signed off by one `make signoff` of main. Run `closure_11` ran `make signoff`'s steps at commits 795b3b5 to 3f20d86, which differ only in the top's flow SDC and route check, the ECO scripts and the partition ECO's sign-off configuration: `crb_chan` SIGNOFF PASS (27 checks, setup +2.2 ps at SS, hold +4.4 ps at FF), `crb_chan-eco` SIGNOFF PASS (28 checks, +10.9 and +4.9 ps) at its second run, once its configuration named the partition's own bench, and `crb_top` SIGNOFF PASS (29 checks, +30.7 and +7.6 ps), with every project check passing. Its `crb_top-eco` run failed only its `levels` check, because it ran before the partition ECO's passing run existed (run record `closure_11`). Until a `make signoff` of main passes, release 1.1 stays the signed-off release.**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
 ## The repaired design
 
-The table gives what is measured of the RTL after release 1.1 so far, from run `port_repair_benches` (a tree equal to commit 25a4e71) and, for the benches' later runs and the mutants, run `surviving_mutants`. Layout and sign-off figures follow from run `closure_10`.
+The table gives what is measured of the RTL after release 1.1 so far, from run `port_repair_benches` (a tree equal to commit 25a4e71) and, for the benches' later runs and the mutants, run `surviving_mutants`. Layout and sign-off figures are from run `closure_11` (`make signoff`'s steps at commits 795b3b5 to 3f20d86, run record `closure_11`), which is not one `make signoff` of main and signs nothing off; its final layouts are in `runs/crb_top_closure_11.png` and `runs/crb_chan_closure_11.png`.
 
 | target | specification | repaired RTL |
 | --- | --- | --- |
@@ -21,6 +21,21 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | a RELOC after a MAP of the same page | the MAP takes effect first | MAP answered OK and written through, then the RELOC moves the new entry, with the MAP waiting for a fill and for a free miss entry |
 | bench runs | all pass | queue bench 11 of 11; partition bench 16 of 17, the rate run past short free runs failing at a `SEARCH_WIDTH` of 256 (see Open items); locked testbench 13 of 13 at each level |
 | mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20, top 27 of 30 and 17 of 20 (run record `surviving_mutants`) |
+| verdict, partition; its ECO | SIGNOFF PASS | SIGNOFF PASS, 27 checks; ECO SIGNOFF PASS, 28 checks, at its second run (the first, without the partition's own bench, failed its mutant bar at 24 of 30) |
+| verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF FAIL on `levels` alone (29 passed), run before the partition ECO's passing run existed |
+| setup at SS, partition; its ECO | met | +2.2 ps (below the closure's 20 ps reserve, see Open items); +10.9 ps (updated kit on the frozen layout: -15.1 ps, flow timing) |
+| hold, partition; its ECO | met | +4.4 ps at FF, +9.8 ps at SS; +4.9 ps at FF |
+| setup at SS, top; its ECO | met | +30.7 ps; +17.5 ps |
+| hold, top; its ECO | met | +7.6 ps at FF, +23.5 ps at SS; +7.8 ps at FF |
+| clock slew at TT, port skew | at most 60 ps, at most 62.5 ps | partition 47.4 and 22.7 ps (ECO 48.3, 23.5); top 54.6 and 36.8 ps (ECO 57.9, 38.2) |
+| IR drop | partition 0.5%, top 2% | partition 0.39% (ECO 0.41%); top 1.49% VDD and 1.60% VSS at the bump pads |
+| coverage | 90% of lines and of branches | partition 99.3% and 98.3%, top 99.6% and 98.9% |
+| DRC, LVS, routing | clean | pass at both levels and after both ECOs, 0 router violations in sign-off (see Open items for the top router's marker) |
+| utilization | partition 54% +/- 2, spine 52% +/- 2 | 55.6%, 52.4% |
+| SLVT share | at most 28% | partition 2.0% (2.8% after the ECO), top 0.0% |
+| flat timing, scan, four-state, pin order, channels, bumps, withdrawn cells | met | all pass on the frozen layouts and on the ECO's |
+| cells after synthesis, partition and top's own | \- | 44,671 and 39,170 (release 1.1: 42,219 and 38,646) |
+| power at the workload, block (SS) | \- | 141.8 mW (release 1.1: 141.05 mW) |
 
 ## Targets of release 1.1
 
@@ -153,8 +168,11 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- The repaired RTL (main after release 1.1) is not signed off. Its allocator adds about 1,600 cells to the partition after synthesis (42,219 to 44,054 in a synthesis of the partition alone), on the outline frozen for release 1.1. In run `closure_10` the partition's setup closure started at -105.4 ps (release 1.1: -91.2 ps) and ended at +2.2 ps, far below the closure's 20 ps reserve for the kit update (run record `closure_10`). Main's benches and pending list changed after the commit of `closure_10`, so a `make signoff` of main's head is still needed.
-- The top of the repaired RTL (run `closure_10`) ended its flow with hold at FF of -14.7 ps on 71 paths from the partitions' up data outputs into the spine's receiver registers, by the closure step's own timing, which carries the flow SDC's 30 ps margin behind the partitions' outputs; sign-off read +15.3 ps there. The project's flat timing check and the flow's final report failed hold at FF by 2.4 ps on four endpoints at the spine's east down data receiver, which held +11.6 to +13.3 ps at global route. Their clock leaf `clkbuf_leaf_92` stands more than 90 um from its driver and took 73.3 ps on the extracted layout against 61.1 ps on the global route's estimate. The flow SDC now adds 15 ps of hold uncertainty behind every leaf more than 50 um from its driver, and `make top-hold` repairs any hold miss left on the routed and extracted top before its final report (flow manual, Constraints and Settings and hooks). Neither has yet run in a `make signoff`.
+- The repaired design (main after release 1.1) is not signed off: no single `make signoff` of main has passed. Run `closure_11` ran its steps by hand at four commits (run record `closure_11`), and its top ECO's sign-off failed `levels` because it started before the partition ECO's passing run; that run has not been repeated after it in the same build. Its allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1. The partition's setup closure started at -105.4 ps (release 1.1: -91.2 ps) and ended at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO started at -15.1 ps with the updated kit and closed at +10.9 ps (runs `closure_10`, `closure_11`).
+- The top's hold at FF of `closure_10` (-14.7 ps by the closure step's timing, -2.4 ps at four east receivers by the flat check, behind a clock leaf 90 um from its driver) did not recur in `closure_11`: with 15 ps of hold uncertainty behind every leaf more than 50 um from its driver in the flow SDC, the tree's and global route's repairs left +10.0 ps at global route, the final report read +7.6 ps at FF and the flat check passed in both modes (flow manual, Constraints).
+- The top's router ended `closure_11` with one marker, an M2 short of the move buffer's write data bit 66 against the router's own keep-out strip at the second move buffer SRAM's pin edge, 5 nm into the 72 nm strip and 67 nm from the SRAM. The strip exists only in the router's session, and sign-off found no DRC marker or short. `make top-route` now passes only markers of one net against that keep-out and fails on any other (`make top-route-check-bad` shows it failing on a short between two nets); rerouting the net on the routed database stopped on DRT-1231 at an untouched pin.
+- The top's setup closure on the routed layout (`make top-close`) reported -3,640.8 ps of setup at SS after it took two clock leaf drivers to SLVT in `closure_11`, while a fresh session on the same database read +30.7 ps; the closure's own incremental timing is wrong after those swaps, and its hold round chose its three swaps on that timing. The cause is not established.
+- The partition ECO's detailed route stopped twice on DRT-1231 at pins of nets that it had not changed before it routed clean at the third attempt, with those nets' wires taken off, and the ECO took 118 minutes at 4 threads in `closure_11` (66 in `closure_9`).
 - Allocation misses the requirements' one per cycle on fragmented windows, as the interface specification states under Throughput and latency: a group that holds one run of the requested size, or fewer than four at a `SEARCH_WIDTH` of 256, takes two cycles (four at 256), because each row of a group costs a read and a write-back slot of the single-port bitmap SRAMs (run record `port_repair_benches`). A request that the spare group cannot serve, such as a small size after groups with short free runs were passed over, waits for the group select and a load.
 - At a `SEARCH_WIDTH` of 256 the partition bench's `alloc_passed` run (`make chan-bench-alloc_passed_256`) fails: a stream of ALLOC 16 past groups whose short free runs were made by FREE is answered at 384 per 1,000 cycles, where the requirements ask for one per cycle and the interface specification states the exception. By a reading of the RTL, a FREE sets its group's summary to 16, and at 256 its read-modify-write covers half a group and does not measure it again, so the group select offers each passed group as the spare and every ALLOC 16 fails there first. The run meets the rate at 64 and 128 sectors.
 - Mutants of the repaired RTL: in the CI rehearsal of commit 25a4e71, before the runs of run record `surviving_mutants`, the partition reached 26 of 30 and 19 of 20 with its own bench and the top 26 of 30 and 17 of 20 (bars 26 and 14). With the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). By the top-level testbench alone, which binds at a release and is locked, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar; the top reaches 26 of 30 and 16 of 20. The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach.
@@ -171,7 +189,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 - Mutants of release 1.0: survivors at the top (three of 30, three of 20) and in the partition (one of 20) are argued equivalent at the ports (the relay's owner count and the spine's beat buffer with one move at a time; the bitmap clear and the extent table's repeated write-back; a delayed write-back in the partition). Under the release bars, where extra benches count for nothing, the partition reached 29 of 30 and 17 of 20 (bars 26 and 14).
 - Mutants of release 1.1: the six-place links left two new survivors that the top-level testbench caught in 1.0, each now caught by a better test of an extra bench (mutant 92 of the top by the queue bench's `extent_rows`, mutant 98 of the partition by the partition bench). With them the top reaches 27 of 30 and 17 of 20 and the partition 30 of 30 and 19 of 20, the survivors being those of release 1.0; by the top-level testbench alone, as under the release bars, 27 and 16 at the top and 28 and 16 in the partition. Both new tests hit a window of one cycle that the current link and decoder timing gives, and would pass without reaching it if that timing changed. In `closure_8` the top's control mutants reached 18 of 20: mutant 104 (the allocator's transfer request with the bitmap's clear ignored), a survivor in `closure_7`, was set aside by the sign-off command's analysis of SRAM pins while idle, which had not finished under the load of `closure_7`, so that figure depends on the load; in `closure_9` it survived again (17 of 20).
 - Mutants of the repaired RTL: with the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach.
-- The partition ECO's sign-off configuration runs the top-level testbench alone, without the partition's own bench that the frozen configuration adds, as in release 1.0. Its mutant figures (28 of 30 and 16 of 20 in `closure_8`, bars 26 and 14) therefore leave two survivors of its draw, a slot's write enable in the relay's link receiver stuck at 1 and the partition's `active` with both clears ignored, that the partition's bench catches in the frozen configuration's draw (run record `closure_8`).
+- Until commit 3f20d86 the partition ECO's sign-off configuration ran the top-level testbench alone, without the partition's own bench that the frozen configuration adds, as in releases 1.0 and 1.1. Its mutant figures there (28 of 30 and 16 of 20 in `closure_8`, bars 26 and 14) left two survivors of its draw, a slot's write enable in the relay's link receiver stuck at 1 and the partition's `active` with both clears ignored, that the partition's bench catches (run record `closure_8`); with the repaired RTL it caught 24 of 30 and failed (run `closure_11`). The configuration now names the partition's own bench too.
 - Flat timing of the ECO's layouts met setup at SS by 6.1 ps in `closure_8`, 9.7 ps less than the top ECO's own sign-off (+15.8 ps), on a scan input path in the functional mode: from `scan_in[26]` through the top's buffers and a hold buffer in `u_chan3` to a scan input pin there. The top's sign-off times the partition through its views and the flat check reads both netlists with every SPEF. The path's input delay counts from a register at the clock's mean arrival, which in the flat netlist is a relay register in `u_chan3` clocked at 470.2 ps (late, at SS), while the top ECO's sign-off reports a mean arrival of 434.7 ps (run record `closure_9`); how much of the difference comes from that reference is not established, and the frozen layouts' figure for the same path is not in the check's report (at least +16.3 ps).
 - The top-level testbench, which is locked, accepts the fault of DR-25: its reference model (`reloc_overlaps` in `tb/crb_model.sv`) allows a BUSY answer to a MAP accepted before a RELOC of its page, and its comment on case M3 in `tb/crb_tb.sv` describes the RELOC as overtaking the MAP. The queue bench's `map_reloc_order` run checks the order instead (protocol models manual, case M3).
 - `scan_en` is timed against the shift clock in the flow, on the interface rule that it changes only at the shift period, so capture at speed is not supported.
