@@ -147,10 +147,20 @@ Sign-off
      - 1.50% VDD, 1.61% VSS
      - 99.4%, 98.2%
      - 26 of 30, 17 of 20
+   * - ``crb_top-eco``, second run (at ``3f20d86`` in the work tree, 15:31 to 17:31 of the next day, 3 jobs)
+     - SIGNOFF PASS, 30 checks
+     - +17.5 ps
+     - +7.8 ps
+     - 57.9 ps, 38.2 ps
+     - 1.50% VDD, 1.61% VSS
+     - 99.4%, 98.2%
+     - 26 of 30, 17 of 20
 
 The partition ECO's first run judged the partition by the top-level testbench alone, since its configuration, unlike the partition's, did not name the partition's own bench; the top-level testbench catches 24 of the 30 mutants of the partition (run record ``surviving_mutants``). Commit ``3f20d86`` gives the ECO's configuration the partition's own bench, as the partition's has, and the second run passed.
 
 The top ECO's run began while the partition ECO's second run was still going, so its ``levels`` check found no passing run of the partition on the partition ECO's GDS ("no run of its own has judged this GDS"). Without that run the power check also left the partitions out of the top's power: 42.56 mW, of which 33.53 mW in macros, against 141.78 mW and 132.87 mW in the top's own run, a difference of four times the partition's 24.8 mW.
+
+The top ECO's sign-off ran again on the same build with the command that ``make signoff`` calls, at 3 jobs beside the first steps of a later run (``closure_12``): its ``levels`` check then found the partition ECO's passing run, and it gave SIGNOFF PASS with 30 checks, with every figure of the first run but the power, now 142.3 mW with the partitions counted (release 1.1's top ECO: 141.48 mW). With it, each of the four configurations has a passing run on the layouts of ``closure_11``, but the steps ran at four commits and partly by hand, so the run signs nothing off; ``runs/signoff.csv`` holds the figures of its last run of each configuration.
 
 Every other check of the five runs passed: 0 DRC markers and router violations, LVS, no slew or capacitance over its limit, 100% of pins annotated for power. The top's sign-off read 141.8 mW at the workload at SS (release 1.1: 141.05 mW) and 39,170 cells after synthesis.
 

@@ -454,7 +454,7 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
    * - ``closure_11``
      - ``crb_top``
      - ``e477263`` to ``9c95f3b`` (far-leaf hold margin, route marker check)
-     - GDS, views, sign-off with ``--record`` PASS (29 checks); ECO's sign-off FAIL on ``levels`` only, run before the partition ECO's had passed
+     - GDS, views, sign-off with ``--record`` PASS (29 checks); ECO's sign-off FAIL on ``levels`` only, run before the partition ECO's had passed; PASS (30 checks) run again after it
      - +30.7 ps (ECO +17.5 ps)
      - 0
      - +7.6 ps at FF (ECO +7.8 ps)

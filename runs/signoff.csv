@@ -58,7 +58,7 @@ crb_top-eco,excepted_endpoints,0
 crb_top-eco,exceptions,2
 crb_top-eco,hold_slack_ns,0.007754
 crb_top-eco,period_ns,1.25
-crb_top-eco,power_mw,42.5578
+crb_top-eco,power_mw,142.251
 crb_top-eco,setup_slack_ns,0.017518
 crb_top-eco,synth_cells,39170
 crb_top-eco,timed_endpoints,58604

@@ -6,7 +6,7 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Release 1.0 is commit 3cc1699, signed off by run `closure_6`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with every project check passing, and `make release` on the same build passed all four under the release bars.**
 
-**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is not yet signed off by one `make signoff` of main. Run `closure_11` ran `make signoff`'s steps at commits 795b3b5 to 3f20d86, which differ only in the top's flow SDC and route check, the ECO scripts and the partition ECO's sign-off configuration: `crb_chan` SIGNOFF PASS (27 checks, setup +2.2 ps at SS, hold +4.4 ps at FF), `crb_chan-eco` SIGNOFF PASS (28 checks, +10.9 and +4.9 ps) at its second run, once its configuration named the partition's own bench, and `crb_top` SIGNOFF PASS (29 checks, +30.7 and +7.6 ps), with every project check passing. Its `crb_top-eco` run failed only its `levels` check, because it ran before the partition ECO's passing run existed (run record `closure_11`). Until a `make signoff` of main passes, release 1.1 stays the signed-off release.**
+**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is not yet signed off by one `make signoff` of main. Run `closure_11` ran `make signoff`'s steps at commits 795b3b5 to 3f20d86, which differ only in the top's flow SDC and route check, the ECO scripts and the partition ECO's sign-off configuration: `crb_chan` SIGNOFF PASS (27 checks, setup +2.2 ps at SS, hold +4.4 ps at FF), `crb_chan-eco` SIGNOFF PASS (28 checks, +10.9 and +4.9 ps) at its second run, once its configuration named the partition's own bench, and `crb_top` SIGNOFF PASS (29 checks, +30.7 and +7.6 ps), with every project check passing. Its `crb_top-eco` run failed only its `levels` check, because it ran before the partition ECO's passing run existed, and passed with 30 checks (+17.5 and +7.8 ps) when run again on the same build (run record `closure_11`). A `make signoff` of main in one piece (run `closure_12`) is under way. Until a `make signoff` of main passes, release 1.1 stays the signed-off release.**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
@@ -22,7 +22,7 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | bench runs | all pass | queue bench 11 of 11; partition bench 16 of 17, the rate run past short free runs failing at a `SEARCH_WIDTH` of 256 (see Open items); locked testbench 13 of 13 at each level |
 | mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20, top 27 of 30 and 17 of 20 (run record `surviving_mutants`) |
 | verdict, partition; its ECO | SIGNOFF PASS | SIGNOFF PASS, 27 checks; ECO SIGNOFF PASS, 28 checks, at its second run (the first, without the partition's own bench, failed its mutant bar at 24 of 30) |
-| verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF FAIL on `levels` alone (29 passed), run before the partition ECO's passing run existed |
+| verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF PASS, 30 checks, at its second run (the first, run before the partition ECO's passing run existed, failed `levels` alone) |
 | setup at SS, partition; its ECO | met | +2.2 ps (below the closure's 20 ps reserve, see Open items); +10.9 ps (updated kit on the frozen layout: -15.1 ps, flow timing) |
 | hold, partition; its ECO | met | +4.4 ps at FF, +9.8 ps at SS; +4.9 ps at FF |
 | setup at SS, top; its ECO | met | +30.7 ps; +17.5 ps |
@@ -35,7 +35,7 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | SLVT share | at most 28% | partition 2.0% (2.8% after the ECO), top 0.0% |
 | flat timing, scan, four-state, pin order, channels, bumps, withdrawn cells | met | all pass on the frozen layouts and on the ECO's |
 | cells after synthesis, partition and top's own | \- | 44,671 and 39,170 (release 1.1: 42,219 and 38,646) |
-| power at the workload, block (SS) | \- | 141.8 mW (release 1.1: 141.05 mW) |
+| power at the workload, block (SS) | \- | 141.8 mW, 142.3 mW after the ECO (release 1.1: 141.05 and 141.48 mW) |
 
 ## Targets of release 1.1
 
@@ -168,7 +168,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- The repaired design (main after release 1.1) is not signed off: no single `make signoff` of main has passed. Run `closure_11` ran its steps by hand at four commits (run record `closure_11`), and its top ECO's sign-off failed `levels` because it started before the partition ECO's passing run; that run has not been repeated after it in the same build. Its allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1. The partition's setup closure started at -105.4 ps (release 1.1: -91.2 ps) and ended at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO started at -15.1 ps with the updated kit and closed at +10.9 ps (runs `closure_10`, `closure_11`).
+- The repaired design (main after release 1.1) is not signed off: no single `make signoff` of main has passed. Run `closure_11` ran its steps by hand at four commits (run record `closure_11`), and its top ECO's sign-off failed `levels` because it started before the partition ECO's passing run; run again after it on the same build, it passed. Its allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1. The partition's setup closure started at -105.4 ps (release 1.1: -91.2 ps) and ended at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO started at -15.1 ps with the updated kit and closed at +10.9 ps (runs `closure_10`, `closure_11`).
 - The top's hold at FF of `closure_10` (-14.7 ps by the closure step's timing, -2.4 ps at four east receivers by the flat check, behind a clock leaf 90 um from its driver) did not recur in `closure_11`: with 15 ps of hold uncertainty behind every leaf more than 50 um from its driver in the flow SDC, the tree's and global route's repairs left +10.0 ps at global route, the final report read +7.6 ps at FF and the flat check passed in both modes (flow manual, Constraints).
 - The top's router ended `closure_11` with one marker, an M2 short of the move buffer's write data bit 66 against the router's own keep-out strip at the second move buffer SRAM's pin edge, 5 nm into the 72 nm strip and 67 nm from the SRAM. The strip exists only in the router's session, and sign-off found no DRC marker or short. `make top-route` now passes only markers of one net against that keep-out and fails on any other (`make top-route-check-bad` shows it failing on a short between two nets); rerouting the net on the routed database stopped on DRT-1231 at an untouched pin.
 - The top's setup closure on the routed layout (`make top-close`) reported -3,640.8 ps of setup at SS after it took two clock leaf drivers to SLVT in `closure_11`, while a fresh session on the same database read +30.7 ps; the closure's own incremental timing is wrong after those swaps, and its hold round chose its three swaps on that timing. The cause is not established.
