@@ -147,7 +147,7 @@ Sign-off
      - 1.50% VDD, 1.61% VSS
      - 99.4%, 98.2%
      - 26 of 30, 17 of 20
-   * - ``crb_top-eco``, second run (at ``3f20d86`` in the work tree, 15:31 to 17:31 of the next day, 3 jobs)
+   * - ``crb_top-eco``, second run (at ``3f20d86`` in the work tree, 15:31 to 17:31 the same day, 3 jobs)
      - SIGNOFF PASS, 30 checks
      - +17.5 ps
      - +7.8 ps
