@@ -77,7 +77,9 @@ The setup closure on the extracted layout then found +47.3 ps at SS and -14.2 ps
    [INFO FLW-0192] before: setup WNS 47.3 ps, TNS 0.0 ps at SS, hold WNS -14.2 ps at FF, SLVT 0.00%
    [INFO FLW-0194] after: setup WNS -3640.8 ps, TNS -2460715.0 ps at SS, hold WNS -14.2 ps at FF, 0 cells to SLVT for setup and 1 for slew, 3 to RVT, SLVT 0.01%
 
-A fresh session on the same database, the start of ``make top-hold`` with its own extraction, read +30.7 ps of setup at SS and +5.8 ps of hold at FF with the ECO's margins (10 ps behind the partitions' outputs, none behind far leaves), so the closure's last figure is an error of its incremental timing, as the kit update's ECO found after many swaps. With no hold miss, ``make top-hold`` added no cell and routed nothing (9 minutes):
+A fresh session on the same database, the start of ``make top-hold`` with its own extraction, read +30.7 ps of setup at SS and +5.8 ps of hold at FF with the ECO's margins (10 ps behind the partitions' outputs, none behind far leaves), so the closure's last figure is an error of its incremental timing, as the kit update's ECO found after many swaps. Later, a copy of the closure step outside the project ran on this run's routed database (the step's input, ``5_3_fillcell.odb``, with its extraction), through the same ``make`` call at 2 threads in place of 8, with the worst setup slack printed after each stage and without writing a database. It made the same swaps (one driver for slew, two clock leaf drivers, three cells to RVT, hold still -14.2 ps) and read +47.3 ps after every stage and at its end. The wrong figure therefore comes from the step's own incremental timing, at 8 threads or without the reads between the stages; which of the two was not separated.
+
+With no hold miss, ``make top-hold`` added no cell and routed nothing (9 minutes):
 
 .. code-block:: text
 

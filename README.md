@@ -171,7 +171,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 - The repaired design (main after release 1.1) is not signed off: no single `make signoff` of main has passed. Run `closure_11` ran its steps by hand at four commits (run record `closure_11`), and its top ECO's sign-off failed `levels` because it started before the partition ECO's passing run; run again after it on the same build, it passed. Its allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1. The partition's setup closure started at -105.4 ps (release 1.1: -91.2 ps) and ended at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO started at -15.1 ps with the updated kit and closed at +10.9 ps (runs `closure_10`, `closure_11`).
 - The top's hold at FF of `closure_10` (-14.7 ps by the closure step's timing, -2.4 ps at four east receivers by the flat check, behind a clock leaf 90 um from its driver) did not recur in `closure_11`: with 15 ps of hold uncertainty behind every leaf more than 50 um from its driver in the flow SDC, the tree's and global route's repairs left +10.0 ps at global route, the final report read +7.6 ps at FF and the flat check passed in both modes (flow manual, Constraints).
 - The top's router ended `closure_11` with one marker, an M2 short of the move buffer's write data bit 66 against the router's own keep-out strip at the second move buffer SRAM's pin edge, 5 nm into the 72 nm strip and 67 nm from the SRAM. The strip exists only in the router's session, and sign-off found no DRC marker or short. `make top-route` now passes only markers of one net against that keep-out and fails on any other (`make top-route-check-bad` shows it failing on a short between two nets); rerouting the net on the routed database stopped on DRT-1231 at an untouched pin.
-- The top's setup closure on the routed layout (`make top-close`) reported -3,640.8 ps of setup at SS after it took two clock leaf drivers to SLVT in `closure_11`, while a fresh session on the same database read +30.7 ps; the closure's own incremental timing is wrong after those swaps, and its hold round chose its three swaps on that timing. The cause is not established.
+- The top's setup closure on the routed layout (`make top-close`) reports -3,640.8 ps of setup at SS after its hold round, while a fresh session on the database that it writes reads +30.7 ps; the figure recurred unchanged in a second run of the same flow (`closure_12`). A copy of the step that read the worst slack after each of its stages, at 2 threads on `closure_11`'s routed database, made the same swaps (1 driver for slew, 2 clock leaf drivers, 3 cells to RVT) and read +47.3 ps throughout, so the error lies in the incremental timing of the step's own session, at 8 threads and without those reads. Its hold round chose its swaps before the wrong figure appeared. The cause inside the timer is not established.
 - The partition ECO's detailed route stopped twice on DRT-1231 at pins of nets that it had not changed before it routed clean at the third attempt, with those nets' wires taken off, and the ECO took 118 minutes at 4 threads in `closure_11` (66 in `closure_9`).
 - Allocation misses the requirements' one per cycle on fragmented windows, as the interface specification states under Throughput and latency: a group that holds one run of the requested size, or fewer than four at a `SEARCH_WIDTH` of 256, takes two cycles (four at 256), because each row of a group costs a read and a write-back slot of the single-port bitmap SRAMs (run record `port_repair_benches`). A request that the spare group cannot serve, such as a small size after groups with short free runs were passed over, waits for the group select and a load.
 - At a `SEARCH_WIDTH` of 256 the partition bench's `alloc_passed` run (`make chan-bench-alloc_passed_256`) fails: a stream of ALLOC 16 past groups whose short free runs were made by FREE is answered at 384 per 1,000 cycles, where the requirements ask for one per cycle and the interface specification states the exception. By a reading of the RTL, a FREE sets its group's summary to 16, and at 256 its read-modify-write covers half a group and does not measure it again, so the group select offers each passed group as the spare and every ALLOC 16 fails there first. The run meets the rate at 64 and 128 sectors.
