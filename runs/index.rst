@@ -461,6 +461,26 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 1 router marker against the router's SRAM keep-out alone; 0 in sign-off
      - spine 52.4%
+   * - ``closure_12``
+     - ``crb_chan``
+     - ``3572539``, one ``make signoff``
+     - GDS, views, sign-off with ``--record`` PASS (26 checks, ``lock`` not applicable); ECO PASS (27 checks, ``lock`` not applicable)
+     - +2.2 ps (ECO +10.9 ps)
+     - 0
+     - +4.4 ps at FF (ECO +4.9 ps)
+     - 0
+     - 0 from the router
+     - 55.6%
+   * - ``closure_12``
+     - ``crb_top``
+     - ``3572539``, one ``make signoff``
+     - GDS, views, sign-off with ``--record`` PASS (29 checks); ECO's run not ended at the record's writing
+     - +30.7 ps
+     - 0
+     - +7.6 ps at FF
+     - 0
+     - 1 router marker against the router's SRAM keep-out alone; 0 in sign-off
+     - spine 52.4%
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -497,3 +517,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    surviving_mutants
    closure_10
    closure_11
+   closure_12

@@ -6,7 +6,7 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Release 1.0 is commit 3cc1699, signed off by run `closure_6`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with every project check passing, and `make release` on the same build passed all four under the release bars.**
 
-**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is not yet signed off by one `make signoff` of main. Run `closure_11` ran `make signoff`'s steps at commits 795b3b5 to 3f20d86, which differ only in the top's flow SDC and route check, the ECO scripts and the partition ECO's sign-off configuration: `crb_chan` SIGNOFF PASS (27 checks, setup +2.2 ps at SS, hold +4.4 ps at FF), `crb_chan-eco` SIGNOFF PASS (28 checks, +10.9 and +4.9 ps) at its second run, once its configuration named the partition's own bench, and `crb_top` SIGNOFF PASS (29 checks, +30.7 and +7.6 ps), with every project check passing. Its `crb_top-eco` run failed only its `levels` check, because it ran before the partition ECO's passing run existed, and passed with 30 checks (+17.5 and +7.8 ps) when run again on the same build (run record `closure_11`). A `make signoff` of main in one piece (run `closure_12`) is under way. Until a `make signoff` of main passes, release 1.1 stays the signed-off release.**
+**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is not yet signed off by one `make signoff` of main. Run `closure_11` ran `make signoff`'s steps at commits 795b3b5 to 3f20d86, which differ only in the top's flow SDC and route check, the ECO scripts and the partition ECO's sign-off configuration: `crb_chan` SIGNOFF PASS (27 checks, setup +2.2 ps at SS, hold +4.4 ps at FF), `crb_chan-eco` SIGNOFF PASS (28 checks, +10.9 and +4.9 ps) at its second run, once its configuration named the partition's own bench, and `crb_top` SIGNOFF PASS (29 checks, +30.7 and +7.6 ps), with every project check passing. Its `crb_top-eco` run failed only its `levels` check, because it ran before the partition ECO's passing run existed, and passed with 30 checks (+17.5 and +7.8 ps) when run again on the same build (run record `closure_11`). One `make signoff` of commit 3572539 (run `closure_12`, the flow and RTL of 3f20d86) has given SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27) and `crb_top` (29) with the figures of `closure_11`; the partition's two runs compared no lock, which was not reachable from the run's clone until 19:27 and passed alone there after (run record `closure_12`). Its top ECO's run and the project's checks had not ended when this was written. Until a `make signoff` of main passes, release 1.1 stays the signed-off release.**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
