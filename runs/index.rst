@@ -474,10 +474,10 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
    * - ``closure_12``
      - ``crb_top``
      - ``3572539``, one ``make signoff``
-     - GDS, views, sign-off with ``--record`` PASS (29 checks); ECO's run not ended at the record's writing
-     - +30.7 ps
+     - GDS, views, sign-off with ``--record`` PASS (29 checks); ECO PASS (30 checks); every project check passes
+     - +30.7 ps (ECO +17.5 ps)
      - 0
-     - +7.6 ps at FF
+     - +7.6 ps at FF (ECO +7.8 ps)
      - 0
      - 1 router marker against the router's SRAM keep-out alone; 0 in sign-off
      - spine 52.4%

@@ -6,13 +6,13 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Release 1.0 is commit 3cc1699, signed off by run `closure_6`: one `make signoff` of that commit from an empty build folder gave SIGNOFF PASS at `crb_chan`, `crb_chan-eco`, `crb_top` and `crb_top-eco` with every project check passing, and `make release` on the same build passed all four under the release bars.**
 
-**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is not yet signed off by one `make signoff` of main. Run `closure_11` ran `make signoff`'s steps at commits 795b3b5 to 3f20d86, which differ only in the top's flow SDC and route check, the ECO scripts and the partition ECO's sign-off configuration: `crb_chan` SIGNOFF PASS (27 checks, setup +2.2 ps at SS, hold +4.4 ps at FF), `crb_chan-eco` SIGNOFF PASS (28 checks, +10.9 and +4.9 ps) at its second run, once its configuration named the partition's own bench, and `crb_top` SIGNOFF PASS (29 checks, +30.7 and +7.6 ps), with every project check passing. Its `crb_top-eco` run failed only its `levels` check, because it ran before the partition ECO's passing run existed, and passed with 30 checks (+17.5 and +7.8 ps) when run again on the same build (run record `closure_11`). One `make signoff` of commit 3572539 (run `closure_12`, the flow and RTL of 3f20d86) has given SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27) and `crb_top` (29) with the figures of `closure_11`; the partition's two runs compared no lock, which was not reachable from the run's clone until 19:27 and passed alone there after (run record `closure_12`). Its top ECO's run and the project's checks had not ended when this was written. Until a `make signoff` of main passes, release 1.1 stays the signed-off release.**
+**Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is signed off at commit 3572539 by run `closure_12`: one `make signoff` of that commit from an empty build folder (5 h 34 min) gave SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed: setup +2.2 ps and hold +4.4 ps at FF in the partition, +10.9 and +4.9 ps after its ECO; +30.7 and +7.6 ps at the top, +17.5 and +7.8 ps after its ECO. The partition's two runs compared no lock, since the locked files were not reachable from the run's clone until after they had started; the lock passed alone there later (run record `closure_12`). Run `closure_11`, the same steps at commits 795b3b5 to 3f20d86, gave the same figures. No release run has been made of it, and under the release bars the partition would fail its mutant bar by the locked testbench alone and the pending ALLOC rate row would count as open (see Open items), so release 1.1 stays the latest release.**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
 ## The repaired design
 
-The table gives what is measured of the RTL after release 1.1 so far, from run `port_repair_benches` (a tree equal to commit 25a4e71) and, for the benches' later runs and the mutants, run `surviving_mutants`. Layout and sign-off figures are from run `closure_11` (`make signoff`'s steps at commits 795b3b5 to 3f20d86, run record `closure_11`), which is not one `make signoff` of main and signs nothing off; its final layouts are in `runs/crb_top_closure_11.png` and `runs/crb_chan_closure_11.png`.
+The table gives what is measured of the RTL after release 1.1 so far, from run `port_repair_benches` (a tree equal to commit 25a4e71) and, for the benches' later runs and the mutants, run `surviving_mutants`. Layout and sign-off figures are from run `closure_12` (one `make signoff` of commit 3572539, run record `closure_12`), which equal those of run `closure_11` (the same steps at commits 795b3b5 to 3f20d86, whose final layouts are in `runs/crb_top_closure_11.png` and `runs/crb_chan_closure_11.png`), except where a cell names `closure_11`.
 
 | target | specification | repaired RTL |
 | --- | --- | --- |
@@ -21,8 +21,8 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | a RELOC after a MAP of the same page | the MAP takes effect first | MAP answered OK and written through, then the RELOC moves the new entry, with the MAP waiting for a fill and for a free miss entry |
 | bench runs | all pass | queue bench 11 of 11; partition bench 16 of 17, the rate run past short free runs failing at a `SEARCH_WIDTH` of 256 (see Open items); locked testbench 13 of 13 at each level |
 | mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20, top 27 of 30 and 17 of 20 (run record `surviving_mutants`) |
-| verdict, partition; its ECO | SIGNOFF PASS | SIGNOFF PASS, 27 checks; ECO SIGNOFF PASS, 28 checks, at its second run (the first, without the partition's own bench, failed its mutant bar at 24 of 30) |
-| verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF PASS, 30 checks, at its second run (the first, run before the partition ECO's passing run existed, failed `levels` alone) |
+| verdict, partition; its ECO | SIGNOFF PASS | SIGNOFF PASS, 26 checks; ECO SIGNOFF PASS, 27 checks, both without a lock comparison (in `closure_11` 27 and 28 with the lock; the ECO's first run there, without the partition's own bench, failed its mutant bar at 24 of 30) |
+| verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF PASS, 30 checks (in `closure_11` at its second run; the first, run before the partition ECO's passing run existed, failed `levels` alone) |
 | setup at SS, partition; its ECO | met | +2.2 ps (below the closure's 20 ps reserve, see Open items); +10.9 ps (updated kit on the frozen layout: -15.1 ps, flow timing) |
 | hold, partition; its ECO | met | +4.4 ps at FF, +9.8 ps at SS; +4.9 ps at FF |
 | setup at SS, top; its ECO | met | +30.7 ps; +17.5 ps |
@@ -36,6 +36,7 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | flat timing, scan, four-state, pin order, channels, bumps, withdrawn cells | met | all pass on the frozen layouts and on the ECO's |
 | cells after synthesis, partition and top's own | \- | 44,671 and 39,170 (release 1.1: 42,219 and 38,646) |
 | power at the workload, block (SS) | \- | 141.8 mW, 142.3 mW after the ECO (release 1.1: 141.05 and 141.48 mW) |
+| `make signoff` | \- | 5 h 34 min (`closure_12`), of which 46 min with the top's record run waiting for the partition ECO's |
 
 ## Targets of release 1.1
 
@@ -168,7 +169,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- The repaired design (main after release 1.1) is not signed off: no single `make signoff` of main has passed. Run `closure_11` ran its steps by hand at four commits (run record `closure_11`), and its top ECO's sign-off failed `levels` because it started before the partition ECO's passing run; run again after it on the same build, it passed. Its allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1. The partition's setup closure started at -105.4 ps (release 1.1: -91.2 ps) and ended at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO started at -15.1 ps with the updated kit and closed at +10.9 ps (runs `closure_10`, `closure_11`).
+- The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) and the pending row `chan-bench-alloc_passed_256` would fail it. In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
 - The top's hold at FF of `closure_10` (-14.7 ps by the closure step's timing, -2.4 ps at four east receivers by the flat check, behind a clock leaf 90 um from its driver) did not recur in `closure_11`: with 15 ps of hold uncertainty behind every leaf more than 50 um from its driver in the flow SDC, the tree's and global route's repairs left +10.0 ps at global route, the final report read +7.6 ps at FF and the flat check passed in both modes (flow manual, Constraints).
 - The top's router ended `closure_11` with one marker, an M2 short of the move buffer's write data bit 66 against the router's own keep-out strip at the second move buffer SRAM's pin edge, 5 nm into the 72 nm strip and 67 nm from the SRAM. The strip exists only in the router's session, and sign-off found no DRC marker or short. `make top-route` now passes only markers of one net against that keep-out and fails on any other (`make top-route-check-bad` shows it failing on a short between two nets); rerouting the net on the routed database stopped on DRT-1231 at an untouched pin.
 - The top's setup closure on the routed layout (`make top-close`) reports -3,640.8 ps of setup at SS after its hold round, while a fresh session on the database that it writes reads +30.7 ps; the figure recurred unchanged in a second run of the same flow (`closure_12`). A copy of the step that read the worst slack after each of its stages, at 2 threads on `closure_11`'s routed database, made the same swaps (1 driver for slew, 2 clock leaf drivers, 3 cells to RVT) and read +47.3 ps throughout, so the error lies in the incremental timing of the step's own session, at 8 threads and without those reads. Its hold round chose its swaps before the wrong figure appeared. The cause inside the timer is not established.
