@@ -30,6 +30,7 @@ module chan_run_allocator
 
   localparam int BEATS = SEARCH_WIDTH > 128 ? SEARCH_WIDTH / 128 : 1;
   localparam int BEAT_BITS = BEATS > 1 ? $clog2(BEATS) : 1;
+  localparam bit PAIRED = BEATS > 1;
   localparam int PART_UNIT = SEARCH_WIDTH < 128 ? SEARCH_WIDTH : 128;
   localparam int UNIT_WIDTH = SEARCH_WIDTH > 128 ? SEARCH_WIDTH : 128;
   localparam int UNIT_BITS = $clog2(UNIT_WIDTH);
@@ -182,6 +183,7 @@ module chan_run_allocator
   logic [7:0]   bitmap_row;
   logic [127:0] bitmap_wdata;
   logic [127:0] bitmap_rdata;
+  logic [127:0] read_data;
 
   chan_bitmap u_bitmap (
     .clk(clk),
@@ -194,6 +196,31 @@ module chan_run_allocator
     .wdata(bitmap_wdata),
     .rdata(bitmap_rdata)
   );
+
+  // rows left full by an exchange and not written since read as all ones
+  if (PAIRED) begin : g_full_rows
+    logic [255:0] full_rows;
+    logic         read_full;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear_now) begin
+        full_rows <= '0;
+      end else begin
+        if (owed_skip)
+          full_rows[{owed_group, transfer_beat}] <= 1'b1;
+        if (bitmap_we && bitmap_ce != 2'b00)
+          full_rows[bitmap_row] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_full <= full_rows[bitmap_row];
+    end
+
+    assign read_data = bitmap_rdata | {128{read_full}};
+  end else begin : g_rows
+    assign read_data = bitmap_rdata;
+  end
 
   assign clearing = bitmap_clearing || clear_wait;
   assign busy = head_valid || clearing;
@@ -288,7 +315,13 @@ module chan_run_allocator
   assign spare_usable = spare_state == SPARE_VALID && spare_threshold <= head_size;
   // a request waits for a spare that is loading for it rather than select a group of its own
   assign spare_coming = spare_state == SPARE_LOADING && spare_threshold <= head_size;
-  assign search_allowed = !search_other || spare_usable;
+  // At 256 sectors a spare whose first row has landed serves a run inside that row while its second row arrives,
+  // in the cycle that leaves out the last write-back of the old group, so that the next exchange can start.
+  logic spare_partial;
+  logic spare_early;
+
+  assign spare_early = PAIRED && spare_partial && owed_done && spare_threshold <= head_size;
+  assign search_allowed = !search_other || spare_usable || spare_early;
 
   logic searching;
   assign searching = alloc_active && size_ok && !count_short && (!selecting || spare_usable);
@@ -318,7 +351,43 @@ module chan_run_allocator
   assign prefetch_threshold = selecting ? head_size : select_wide ? 5'd16 : 5'd1;
   assign spare_ahead = (spare_state == SPARE_VALID || spare_state == SPARE_LOADING)
                     && spare_threshold <= prefetch_threshold;
-  assign select_base = spare_ahead ? window_group[spare] : window_group[current];
+
+  // A spare chosen past groups with free sectors serves the sizes above the longest run that those groups may
+  // hold. That length is found a bit at a time, each step asking the select whether the spare is still the
+  // first group from the current one at the tested size.
+  logic       refine_active;
+  logic [1:0] refine_bit;
+  logic [3:0] refine_prefix;
+  logic [4:0] refine_test;
+  logic       refining;
+  logic       refine_known;
+  logic       refine_decide;
+  logic       refine_good;
+  logic [4:0] select_threshold;
+
+  // the next choice is held while the select answers the refinement, so that a swap still finds it
+  logic                  choice_held;
+  logic                  held_found;
+  logic [GROUP_BITS-1:0] held_group;
+  logic [GROUP_BITS-1:0] held_base;
+  logic [GROUP_BITS-1:0] held_current;
+  logic [4:0]            held_threshold;
+  logic                  choice_found;
+  logic [GROUP_BITS-1:0] choice_group;
+  logic                  refine_from_held;
+  logic                  hold_capture;
+  logic                  hold_keep;
+
+  assign refine_test = {1'b0, refine_prefix | (4'd1 << refine_bit)};
+  assign refining = refine_active && !selecting && choice_held;
+  assign choice_found = refining ? held_found : select_found;
+  assign choice_group = refining ? held_group : select_group;
+  assign refine_known = refine_test >= spare_threshold;
+  assign refine_decide = refining && (refine_known || select_fresh);
+  assign refine_good = refine_known || (select_found && select_group == window_group[spare]);
+
+  assign select_base = spare_ahead && !refining ? window_group[spare] : window_group[current];
+  assign select_threshold = refining ? refine_test : prefetch_threshold;
 
   chan_group_select #(
     .GROUPS(GROUPS)
@@ -329,7 +398,7 @@ module chan_run_allocator
     .bounds_changed(bound_notice || bounds_reset),
     .base_group(select_base),
     .current_group(window_group[current]),
-    .threshold(prefetch_threshold),
+    .threshold(select_threshold),
     .fresh(select_fresh),
     .found(select_found),
     .group(select_group),
@@ -338,7 +407,7 @@ module chan_run_allocator
   );
 
   // the spare is left alone while it is searched or a part may touch it
-  assign prefetch_active = !spare_ahead && select_fresh && select_found
+  assign prefetch_active = !spare_ahead && !refining && select_fresh && select_found
                         && !bitmap_clearing && !clear_wait && !part_valid && !rmw_write
                         && !(alloc_active && spare_usable);
 
@@ -354,7 +423,7 @@ module chan_run_allocator
     retarget_spare = 1'b0;
     exchange = 1'b0;
     if (prefetch_active) begin
-      if (spare_state == SPARE_VALID && window_group[spare] == select_group)
+      if (spare_state == SPARE_VALID && window_group[spare] == choice_group)
         retarget_spare = 1'b1;
       else if (spare_state == SPARE_EMPTY)
         start_load = 1'b1;
@@ -362,7 +431,7 @@ module chan_run_allocator
         start_writeback = 1'b1;
       else if (spare_state == SPARE_VALID)
         drop_spare = 1'b1;
-      else if (spare_state == SPARE_WRITEBACK && BEATS == 1 && window_group[spare] != select_group)
+      else if (spare_state == SPARE_WRITEBACK && BEATS == 1 && window_group[spare] != choice_group)
         exchange = 1'b1;
     end
   end
@@ -465,7 +534,7 @@ module chan_run_allocator
 
   always_comb begin
     update_source = '0;
-    update_source[127:0] = bitmap_rdata & {128{rmw_write}};
+    update_source[127:0] = read_data & {128{rmw_write}};
     update_source[SEARCH_WIDTH-1:0] = update_source[SEARCH_WIDTH-1:0]
                                     | (window[0] & {SEARCH_WIDTH{source_select[0]}})
                                     | (window[1] & {SEARCH_WIDTH{source_select[1]}});
@@ -525,12 +594,40 @@ module chan_run_allocator
   logic         transfer_write;
   logic [GROUP_BITS-1:0] transfer_group;
 
+  // At 256 sectors an exchange leaves out the write-back of a row that is left full and marks the row instead,
+  // so that the read of the next row takes its slot. A group that serves two allocations then hands over in time.
+  logic                 owed_skip;
+  logic                 owed_done;
+  logic [BEAT_BITS-1:0] port_beat;
+  logic                 owed_write;
+
+  if (PAIRED) begin : g_skip
+    logic [127:0] owed_bits;
+
+    always_comb begin
+      owed_bits = '0;
+      for (int k = 0; k < BEATS; k++)
+        owed_bits = owed_bits
+                  | (window[0][128*k +: 128] & {128{is_spare[0] && transfer_beat == BEAT_BITS'(k)}})
+                  | (window[1][128*k +: 128] & {128{is_spare[1] && transfer_beat == BEAT_BITS'(k)}});
+    end
+
+    assign owed_skip = write_owed && &owed_bits;
+  end else begin : g_no_skip
+    assign owed_skip = 1'b0;
+  end
+
+  assign owed_done = owed_skip && transfer_beat == BEAT_BITS'(BEATS - 1);
+  assign port_beat = owed_skip ? BEAT_BITS'(transfer_beat + 1'b1) : transfer_beat;
+  assign owed_write = write_owed && !owed_skip;
+
   // a valid spare moves only through an exchange at a swap, so its row address need not wait for the search
-  assign transfer_group = write_owed ? owed_group
-                        : (start_load || exchange || spare_state == SPARE_VALID) ? select_group : window_group[spare];
-  assign transfer_write = write_owed || (spare_state == SPARE_WRITEBACK && !exchange);
+  assign transfer_group = owed_write ? owed_group
+                        : (start_load || exchange || (PAIRED && swap_exchange) || spare_state == SPARE_VALID)
+                          ? choice_group : window_group[spare];
+  assign transfer_write = owed_write || (spare_state == SPARE_WRITEBACK && !exchange);
   assign transfer_request = !bitmap_clearing && !clear_wait
-                         && (write_owed || swap_exchange || spare_state == SPARE_WRITEBACK || start_load
+                         && ((write_owed && !owed_done) || swap_exchange || spare_state == SPARE_WRITEBACK || start_load
                              || (spare_state == SPARE_LOADING && !loading_issued));
 
   logic       rmw_read;
@@ -539,9 +636,21 @@ module chan_run_allocator
   // a write-back waits while a FREE raises a bound, so that the bound table takes one write a cycle
   logic part_raise;
 
-  assign rmw_read = part_rmw && !rmw_write;
+  // at 256 sectors a row is half a group, so the other half is read first and the written group is measured whole
+  logic pair_read;
+  logic pair_done;
+
+  assign pair_read = PAIRED && part_rmw && !pair_done;
+  assign rmw_read = part_rmw && (!PAIRED || pair_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now)
+      pair_done <= 1'b0;
+    else
+      pair_done <= pair_read;
+  end
   assign part_raise = part_valid && !part_waits && part_free && !rmw_write;
-  assign transfer_grant = transfer_request && !rmw_read && !rmw_write && !(transfer_write && part_raise);
+  assign transfer_grant = transfer_request && !part_rmw && !rmw_write && !(transfer_write && part_raise);
   // a read-modify-write takes the port ahead of a write-back, so the spare is left out of its data
   assign writeback_select = is_spare & {2{(write_owed || spare_state == SPARE_WRITEBACK) && !rmw_write}};
 
@@ -555,7 +664,7 @@ module chan_run_allocator
     assign transfer_ce = 2'b11;
     assign transfer_wdata = (window[0] & {128{writeback_select[0]}}) | (window[1] & {128{writeback_select[1]}});
   end else begin : g_map_wide
-    assign transfer_row = {transfer_group, transfer_beat};
+    assign transfer_row = {transfer_group, port_beat};
     assign transfer_ce = 2'b11;
     always_comb begin
       transfer_wdata = '0;
@@ -576,6 +685,9 @@ module chan_run_allocator
       bitmap_ce = 2'b11;
       bitmap_we = 1'b1;
       bitmap_row = rmw_row;
+    end else if (pair_read) begin
+      bitmap_ce = 2'b11;
+      bitmap_row = {part_offset[14:8], !part_offset[7]};
     end else if (rmw_read) begin
       bitmap_ce = 2'b11;
       bitmap_row = part_offset[14:7];
@@ -596,8 +708,8 @@ module chan_run_allocator
 
   // A swap starts the exchange at once when the next group is already chosen, so a group that serves two
   // allocations (four when a group is two rows) still hands over in time.
-  assign swap_exchange = swap && spare_ahead && select_fresh && select_found
-                      && !bitmap_clearing && !clear_wait;
+  assign swap_exchange = swap && spare_ahead && (refining ? held_found : select_fresh && select_found)
+                      && !(PAIRED && owed_write) && !bitmap_clearing && !clear_wait;
   assign clear_now = head_valid && head_kind == RUN_CLEAR && idle;
   assign window_clear = clear_now || !rst_n;
 
@@ -620,7 +732,7 @@ module chan_run_allocator
       if (SEARCH_WIDTH > 128) begin : g_beat
         assign slice_capture = capture_here && capture_beat == BEAT_BITS'(k);
         assign slice_next = (updated[SLICE*k +: SLICE] & {SLICE{update_here}})
-                          | (bitmap_rdata & {SLICE{slice_capture}});
+                          | (read_data & {SLICE{slice_capture}});
       end else if (SEARCH_WIDTH == 64) begin : g_half
         // a 64-sector group takes the half of the row that its lowest group bit names
         logic low_half;
@@ -630,12 +742,12 @@ module chan_run_allocator
         assign high_half = capture_here && window_group[x][0];
         assign slice_capture = capture_here;
         assign slice_next = (updated[SLICE-1:0] & {SLICE{update_here}})
-                          | (bitmap_rdata[63:0] & {SLICE{low_half}})
-                          | (bitmap_rdata[127:64] & {SLICE{high_half}});
+                          | (read_data[63:0] & {SLICE{low_half}})
+                          | (read_data[127:64] & {SLICE{high_half}});
       end else begin : g_row
         assign slice_capture = capture_here;
         assign slice_next = (updated[SLICE-1:0] & {SLICE{update_here}})
-                          | (bitmap_rdata & {SLICE{slice_capture}});
+                          | (read_data & {SLICE{slice_capture}});
       end
 
       assign slice_load[k] = window_clear || update_here || slice_capture;
@@ -669,10 +781,19 @@ module chan_run_allocator
     logic                         runs_clk;
     logic [4:0][SEARCH_WIDTH-1:0] runs_next;
 
+    // the second half still holds the old group while only the first row of a load has landed
+    logic [SEARCH_WIDTH-1:0] runs_source;
+
+    if (PAIRED) begin : g_first_row
+      assign runs_source = bits_next | {{(SEARCH_WIDTH - 128){capture_here && capture_beat == '0}}, 128'b0};
+    end else begin : g_whole_group
+      assign runs_source = bits_next;
+    end
+
     chan_free_runs #(
       .WIDTH(SEARCH_WIDTH)
     ) u_runs (
-      .allocated(bits_next),
+      .allocated(runs_source),
       .runs(runs_next)
     );
 
@@ -743,9 +864,9 @@ module chan_run_allocator
         end
       end
       if (start_load || exchange)
-        window_group[spare] <= select_group;
+        window_group[spare] <= choice_group;
       if (swap_exchange)
-        window_group[current] <= select_group;
+        window_group[current] <= choice_group;
     end
   end
 
@@ -777,8 +898,10 @@ module chan_run_allocator
       capture_valid <= 1'b0;
       capture_beat <= '0;
     end else begin
-      if (spare_refine && !select_passed_free)
+      if (spare_refine && !select_passed_free && !refine_from_held)
         spare_threshold <= 5'd1;
+      if (refine_decide && refine_good && !refine_known)
+        spare_threshold <= refine_test;
 
       capture_valid <= 1'b0;
       if (transfer_grant) begin
@@ -787,15 +910,17 @@ module chan_run_allocator
           transfer_beat <= transfer_beat + 1'b1;
         if (!transfer_write) begin
           capture_valid <= 1'b1;
-          capture_beat <= transfer_beat;
+          capture_beat <= port_beat;
         end
-        if (transfer_beat == BEAT_BITS'(BEATS - 1)) begin
-          if (transfer_write || !(owing || exchange || swap_exchange))
-            transfer_beat <= '0;
-          if (!transfer_write)
-            loading_issued <= 1'b1;
-        end
+        if (transfer_beat == BEAT_BITS'(BEATS - 1) && (transfer_write || !(owing || exchange || swap_exchange)))
+          transfer_beat <= '0;
+        if (!transfer_write && port_beat == BEAT_BITS'(BEATS - 1))
+          loading_issued <= 1'b1;
       end
+      if (owed_skip)
+        transfer_beat <= port_beat;
+      if (PAIRED && (exchange || swap_exchange || start_load))
+        loading_issued <= 1'b0;
 
       if (exchange || swap_exchange) begin
         spare_state <= SPARE_LOADING;
@@ -835,6 +960,69 @@ module chan_run_allocator
     end
   end
 
+  // refinement steps, from the highest bit of the passed groups' longest run
+  logic refine_stop;
+
+  assign refine_stop = swap || spare_chosen || selecting
+                    || (spare_state != SPARE_VALID && spare_state != SPARE_LOADING) || spare_threshold == UNUSABLE
+                    || (searching && search_other && spare_usable)
+                    || (part_rmw && !rmw_write && part_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now || refine_stop) begin
+      refine_active <= 1'b0;
+    end else if (spare_refine && (select_passed_free || refine_from_held)) begin
+      refine_active <= 1'b1;
+      refine_bit <= 2'd3;
+      refine_prefix <= 4'd0;
+    end else if (refine_decide) begin
+      if (!refine_good)
+        refine_prefix <= refine_prefix | (4'd1 << refine_bit);
+      if (refine_bit == 2'd0)
+        refine_active <= 1'b0;
+      else
+        refine_bit <= refine_bit - 2'd1;
+    end
+  end
+
+  // a spare taken from the held choice has no passed-group flag of its own, so it is refined in full
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now)
+      refine_from_held <= 1'b0;
+    else
+      refine_from_held <= swap_exchange && refining;
+  end
+
+  assign hold_capture = refine_active && !choice_held && !selecting && spare_ahead && select_fresh;
+  assign hold_keep = choice_held && !bound_notice && spare_ahead
+                  && held_base == window_group[spare] && held_current == window_group[current]
+                  && held_threshold == prefetch_threshold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now || !refine_active || refine_stop)
+      choice_held <= 1'b0;
+    else
+      choice_held <= hold_capture || hold_keep;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_capture) begin
+      held_found <= select_found;
+      held_group <= select_group;
+      held_base <= window_group[spare];
+      held_current <= window_group[current];
+      held_threshold <= prefetch_threshold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now || !PAIRED)
+      spare_partial <= 1'b0;
+    else
+      spare_partial <= spare_state == SPARE_LOADING && !exchange && !swap_exchange && !swap && !spare_loaded
+                    && (spare_partial || (capture_valid && capture_beat == '0));
+  end
+
   // write-back owed by an exchange, one beat after each read
   always_ff @(posedge clk) begin
     if (!rst_n || clear_now) begin
@@ -843,6 +1031,9 @@ module chan_run_allocator
     end else if (exchange || swap_exchange) begin
       write_owed <= 1'b1;
       owing <= 1'b1;
+    end else if (owed_done) begin
+      write_owed <= 1'b0;
+      owing <= 1'b0;
     end else if (transfer_grant) begin
       write_owed <= owing && !transfer_write;
       if (transfer_write && transfer_beat == BEAT_BITS'(BEATS - 1))
@@ -896,10 +1087,21 @@ module chan_run_allocator
     assign measure_bits = (bitmap_wdata & {128{rmw_write}})
                         | (window[0] & {128{is_spare[0] && !rmw_write}}) | (window[1] & {128{is_spare[1] && !rmw_write}});
   end else begin : g_row_wide
-    // a row is only part of a group, so a read-modify-write keeps the bound as an upper bound
-    assign row_exact = 1'b0;
-    assign row_group = '0;
-    assign measure_bits = (window[0] & {SEARCH_WIDTH{is_spare[0]}}) | (window[1] & {SEARCH_WIDTH{is_spare[1]}});
+    logic         pair_capture;
+    logic [127:0] pair_bits;
+    logic [255:0] written_group;
+
+    always_ff @(posedge clk) begin
+      pair_capture <= pair_read;
+      if (pair_capture)
+        pair_bits <= read_data;
+    end
+
+    assign written_group = rmw_row[0] ? {bitmap_wdata, pair_bits} : {pair_bits, bitmap_wdata};
+    assign row_exact = rmw_write;
+    assign row_group = rmw_row[7:1];
+    assign measure_bits = (written_group & {256{rmw_write}})
+                        | (window[0] & {256{is_spare[0] && !rmw_write}}) | (window[1] & {256{is_spare[1] && !rmw_write}});
   end
 
   logic       measure_writeback;
@@ -907,7 +1109,7 @@ module chan_run_allocator
   logic [4:0] measured_bound;
 
   // the first beat of a write-back is measured, because an exchange loads the spare one beat at a time
-  assign measure_writeback = transfer_grant && transfer_write && transfer_beat == '0;
+  assign measure_writeback = ((transfer_grant && transfer_write) || owed_skip) && transfer_beat == '0;
   assign measure_failure = searching && !hit && search_other && spare_usable;
   assign measured_bound = longest_free(measure_bits);
 
@@ -1020,12 +1222,12 @@ module chan_run_allocator
   logic [1:0] match_next;
 
   for (genvar x = 0; x < 2; x++) begin : g_match
-    assign group_after[x] = (start_load || exchange) && spare == 1'(x) ? select_group : window_group[x];
+    assign group_after[x] = (start_load || exchange) && spare == 1'(x) ? choice_group : window_group[x];
     assign match_next[x] = match_group == group_after[x];
   end
 
   always_ff @(posedge clk) begin
-    if (head_part || part_register || (part_rmw && !rmw_write)) begin
+    if (head_part || part_register || rmw_read) begin
       part_match <= match_next;
       part_side <= (current ? match_next[1] : match_next[0]) ? is_current : is_spare;
     end
@@ -1044,7 +1246,7 @@ module chan_run_allocator
         part_length <= head_length;
         part_step <= head_step;
         part_limit <= limit_of(head_offset[OFFSET_BITS-1:0], head_step);
-      end else if (part_register || (part_rmw && !rmw_write)) begin
+      end else if (part_register || rmw_read) begin
         part_offset <= next_offset;
         part_length <= next_length;
         part_step <= next_step;
@@ -1052,7 +1254,7 @@ module chan_run_allocator
         if (part_length == part_step)
           part_valid <= 1'b0;
       end
-      if (part_rmw && !rmw_write) begin
+      if (rmw_read) begin
         rmw_write <= 1'b1;
         rmw_free <= part_free;
         rmw_row <= part_offset[14:7];
@@ -1155,11 +1357,13 @@ module chan_run_allocator
   keep_complement: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !head_valid || head.size_keep == ~head.size_offset);
   one_bound_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     32'(row_exact) + 32'(measure_writeback) + 32'(measure_failure) + 32'(part_raise) <= 1);
-  owed_write_taken: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !write_owed || transfer_grant);
+  owed_write_taken: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !write_owed || transfer_grant || owed_done);
   rmw_data: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !rmw_write || bitmap_wdata == updated[127:0]);
   valid_spare_moves: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(transfer_grant && spare_state == SPARE_VALID && !write_owed) || swap_exchange);
   spare_index: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) spare == !current);
+  skip_read_taken: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(owed_skip && !owed_done) || transfer_grant);
   one_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(rmw_write && transfer_grant));
 `endif
 

@@ -839,15 +839,6 @@ module crb_chan_tb;
     steady = 1'b0;
   endtask
 
-  // Answers per 1000 cycles asked of a window with k free runs of 16 in every group. At 256 sectors a group is two
-  // rows of each single-port bitmap SRAM, so a change of group costs four SRAM slots (two reads and two
-  // write-backs) and the bound there is k answers in four cycles below k = 4.
-  function automatic int fragmented_target(int k);
-    if (SEARCH_WIDTH > 128 && k < 4)
-      return 250 * k;
-    return 1000;
-  endfunction
-
   int fragmented_groups = 50;
 
   // every group of the window holds exactly k free runs of 16, spread over the group, and only the groups
@@ -884,7 +875,7 @@ module crb_chan_tb;
     rate = alloc_rate(gaps, first, last);
     $display("FIGURE fragmented_k%0d_per_kcycle %0d", k, rate);
     $display("FIGURE fragmented_k%0d_gaps %0d", k, gaps);
-    $display("FIGURE fragmented_k%0d_target %0d", k, k > 1 ? fragmented_target(k) : 0);
+    $display("FIGURE fragmented_k%0d_target %0d", k, k > 1 ? 1000 : 0);
   endtask
 
   // k = 1 leaves a gap after every group, which the specification allows, so it is printed and not judged
@@ -897,8 +888,8 @@ module crb_chan_tb;
     alloc_tag = 0;
     for (int k = 4; k >= 1; k--) begin
       fragmented_stream(k, 8 - k, rate);
-      if (k > 1 && rate < fragmented_target(k))
-        miss($sformatf("fragmented window at search width %0d, k = %0d free runs of 16 in every group: ALLOC 16 stream answered %0d per 1000 cycles, target %0d", SEARCH_WIDTH, k, rate, fragmented_target(k)));
+      if (k > 1 && rate < 1000)
+        miss($sformatf("fragmented window at search width %0d, k = %0d free runs of 16 in every group: ALLOC 16 stream answered %0d per 1000 cycles, target 1000", SEARCH_WIDTH, k, rate));
     end
     steady = 1'b0;
   endtask
