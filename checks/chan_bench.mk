@@ -10,7 +10,7 @@ CHAN_BENCH_WIDTHS = 64 128 256
 # The rate runs and the first-fit runs go at every width, the others at the planned width. Each reset run starts
 # from the random state of its Verilator seed.
 CHAN_RESET_SEEDS = 7 23 27
-CHAN_WIDTH_TESTS = alloc_fragmented alloc_passed dense_groups alloc_random
+CHAN_WIDTH_TESTS = alloc_fragmented alloc_passed dense_groups alloc_random sparse_groups fragmented_window freed_runs
 CHAN_BENCH_RUNS = $(foreach test,$(CHAN_WIDTH_TESTS),$(addprefix $(test)_,$(CHAN_BENCH_WIDTHS))) alloc_mixed_128 link_128 \
 	$(addprefix reset_,$(CHAN_RESET_SEEDS))
 
@@ -59,6 +59,15 @@ $(addprefix chan-bench-dense_groups_,$(CHAN_BENCH_WIDTHS)): chan-bench-dense_gro
 $(addprefix chan-bench-alloc_random_,$(CHAN_BENCH_WIDTHS)): chan-bench-alloc_random_%: chan-bench-build-%
 	@$(call chan_bench_run,alloc_random_$*,$*,+test=alloc_random +seed=1)
 
+$(addprefix chan-bench-sparse_groups_,$(CHAN_BENCH_WIDTHS)): chan-bench-sparse_groups_%: chan-bench-build-%
+	@$(call chan_bench_run,sparse_groups_$*,$*,+test=sparse_groups +seed=1)
+
+$(addprefix chan-bench-fragmented_window_,$(CHAN_BENCH_WIDTHS)): chan-bench-fragmented_window_%: chan-bench-build-%
+	@$(call chan_bench_run,fragmented_window_$*,$*,+test=fragmented_window +seed=1)
+
+$(addprefix chan-bench-freed_runs_,$(CHAN_BENCH_WIDTHS)): chan-bench-freed_runs_%: chan-bench-build-%
+	@$(call chan_bench_run,freed_runs_$*,$*,+test=freed_runs +seed=1)
+
 chan-bench-alloc_mixed_128: chan-bench-build-128
 	@$(call chan_bench_run,alloc_mixed_128,128,+test=alloc_mixed +seed=1)
 
@@ -68,15 +77,21 @@ chan-bench-link_128: chan-bench-build-128
 $(addprefix chan-bench-reset_,$(CHAN_RESET_SEEDS)): chan-bench-reset_%: chan-bench-build-128
 	@$(call chan_bench_run,reset_$*,128,+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+$*)
 
-# bad inputs of the list of known misses: a listed run that passes, and a failing run that is not listed
+# bad inputs of the list of known misses: a listed run that passes, and a failing run that is not listed, the
+# latter on the allocator of 3f20d86, which misses the rate past short runs made by FREE at 256 sectors
+PENDING_BAD_RTL = $(CHAN_BENCH_BUILD)/pending_bad/rtl_3f20d86
+
 .PHONY: chan-bench-pending-bad
-chan-bench-pending-bad: chan-bench-build-128 chan-bench-build-256
+chan-bench-pending-bad: chan-bench-build-128
 	mkdir -p $(CHAN_BENCH_BUILD)/pending_bad
 	printf 'chan-bench-alloc_passed_128  listed to see the list refused\n' >$(CHAN_BENCH_BUILD)/pending_bad/listed
 	: >$(CHAN_BENCH_BUILD)/pending_bad/empty
 	sh $(CHAN_BENCH_HOME)/checks/expect_fail.sh chan-bench-pending-listed 'listed as a miss in signoff/pending' \
 	  $(CHAN_BENCH_BUILD)/pending_bad/listed.log $(MAKE) --no-print-directory -f $(CHAN_BENCH_MK) chan-bench-alloc_passed_128 \
 	  CHAN_BENCH_PENDING=$(CHAN_BENCH_BUILD)/pending_bad/listed
-	sh $(CHAN_BENCH_HOME)/checks/expect_fail.sh chan-bench-pending-unlisted 'alloc_passed_256: BENCH FAIL, see' \
-	  $(CHAN_BENCH_BUILD)/pending_bad/unlisted.log $(MAKE) --no-print-directory -f $(CHAN_BENCH_MK) chan-bench-alloc_passed_256 \
-	  CHAN_BENCH_PENDING=$(CHAN_BENCH_BUILD)/pending_bad/empty
+	rm -rf $(PENDING_BAD_RTL) && mkdir -p $(PENDING_BAD_RTL)
+	git -C $(CHAN_BENCH_HOME) archive 3f20d86 rtl | tar -x -C $(PENDING_BAD_RTL)
+	sh $(CHAN_BENCH_HOME)/checks/expect_fail.sh chan-bench-pending-unlisted 'freed_runs_256: BENCH FAIL, see' \
+	  $(CHAN_BENCH_BUILD)/pending_bad/unlisted.log $(MAKE) --no-print-directory -f $(CHAN_BENCH_MK) chan-bench-freed_runs_256 \
+	  CHAN_BENCH_PENDING=$(CHAN_BENCH_BUILD)/pending_bad/empty CHAN_BENCH_RTL=$(PENDING_BAD_RTL) \
+	  CHAN_BENCH_BUILD=$(CHAN_BENCH_BUILD)/pending_bad/build

@@ -34,3 +34,24 @@ repair-tests-before: repair-tests-release
 repair-tests-bad: repair-tests-release
 	! $(call repair_queue,alloc_chan0,ALLOC stream to u_chan0 answered)
 	! $(call repair_chan,alloc_mixed_128,fragmented window)
+
+# The allocation-rate runs must each fail on the RTL of 3f20d86, before the allocator's mend, with the message of
+# their case. The runs that already pass there (fragmented_window and freed_runs at 64 and 128) are left out.
+RATE_RELEASE = 3f20d86
+RATE_RTL = $(REPAIR_BUILD)/rate_rtl
+rate_queue = $(call repair_expect,rate_$(1),$(2),queue_bench.mk,queue-bench-$(1),QUEUE_BENCH_RTL=$(RATE_RTL) QUEUE_BENCH_BUILD=$(REPAIR_BUILD)/rate_queue)
+rate_chan = $(call repair_expect,rate_chan_$(1)$(3),$(2),chan_bench.mk,chan-bench-$(1),CHAN_BENCH_RTL=$(RATE_RTL) CHAN_BENCH_BUILD=$(REPAIR_BUILD)/rate_chan)
+
+.PHONY: rate-tests-before rate-tests-rtl
+
+rate-tests-rtl:
+	rm -rf $(RATE_RTL) && mkdir -p $(RATE_RTL)
+	git -C $(REPAIR_HOME) archive $(RATE_RELEASE) rtl | tar -x -C $(RATE_RTL)
+
+rate-tests-before: rate-tests-rtl
+	@status=0; \
+	$(call rate_queue,sparse_groups,ALLOC 4 past groups with single free sectors at search width 128) || status=1; \
+	for width in 64 128 256; do $(call rate_chan,sparse_groups_$$width,ALLOC 4 past groups with single free sectors at search width $$width) || status=1; done; \
+	for k in 2 3; do $(call rate_chan,fragmented_window_256,window fragmented in every group at search width 256$(repair_comma) k = $$k runs,_k$$k) || status=1; done; \
+	$(call rate_chan,freed_runs_256,ALLOC 16 past groups whose run of 4 was made by FREE$(repair_comma) at search width 256) || status=1; \
+	exit $$status

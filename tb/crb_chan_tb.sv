@@ -1185,6 +1185,176 @@ module crb_chan_tb;
     steady = 1'b0;
   endtask
 
+  // every sector of the group outside keep is marked, in runs that stay inside 16-sector slots
+  function automatic void mark_group(int group, bit keep []);
+    for (int slot = 0; slot < SEARCH_WIDTH; slot += 16) begin
+      int from = -1;
+      for (int offset = slot; offset <= slot + 16; offset++) begin
+        if (offset < slot + 16 && !keep[offset]) begin
+          if (from < 0)
+            from = offset;
+        end else if (from >= 0) begin
+          request_mark(group * SEARCH_WIDTH + from, offset - from);
+          from = -1;
+        end
+      end
+    end
+  endfunction
+
+  // runs of 16 at a quarter of the group apart
+  function automatic void keep_quarters(ref bit keep []);
+    for (int j = 0; j < 4; j++)
+      for (int offset = 0; offset < 16; offset++)
+        keep[j * SEARCH_WIDTH / 4 + offset] = 1'b1;
+  endfunction
+
+  int stream_gaps;
+  longint stream_first;
+  longint stream_last;
+  string stream_gap;
+
+  // a back-to-back stream of ALLOC of one size, each answer against the reference, timed at the up port
+  task automatic timed_stream(string what, int size, int count, output int rate);
+    int starts [$];
+    int widest = 0;
+    wait_down_sent(64);
+    alloc_done_cycles.delete();
+    for (int i = 0; i < count; i++)
+      starts.push_back(request_alloc(size));
+    foreach (starts[i])
+      if (starts[i] < 0) begin
+        fail($sformatf("%s: the window holds only %0d of the %0d runs of %0d that the stream asks", what, i, count, size));
+        break;
+      end
+    check_expected(what);
+    if (alloc_done_cycles.size() != count) begin
+      fail($sformatf("%s: %0d ALLOC answers seen for %0d requests", what, alloc_done_cycles.size(), count));
+      rate = 0;
+      return;
+    end
+    rate = alloc_rate(stream_gaps, stream_first, stream_last);
+    stream_gap = "no gap";
+    for (int i = 1; i < count; i++) begin
+      int step = int'(alloc_done_cycles[i] - alloc_done_cycles[i - 1]);
+      if (step > 1 && step > widest) begin
+        widest = step;
+        stream_gap = $sformatf("widest step %0d cycles from the answer at sector 0x%06h to 0x%06h", step,
+                               window_base * WINDOW_SECTORS + starts[i - 1], window_base * WINDOW_SECTORS + starts[i]);
+      end
+    end
+  endtask
+
+  // ALLOC 4 past groups that hold only single free sectors, after a first stream has searched every group once
+  task automatic test_sparse_groups();
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int count = 600;
+    int rate;
+    bit keep_odd [];
+    bit keep_even [];
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    cycle_limit = 40000;
+
+    keep_odd = new[SEARCH_WIDTH];
+    keep_even = new[SEARCH_WIDTH];
+    keep_quarters(keep_odd);
+    keep_even[5] = 1'b1;
+    keep_even[SEARCH_WIDTH / 2 + 6] = 1'b1;
+    new_window(40);
+    for (int g = 0; g < groups; g++)
+      mark_group(g, g % 2 == 1 ? keep_odd : keep_even);
+    wait_down_sent(64);
+
+    // first stream, then every run freed again
+    for (int i = 0; i < groups / 2 * 16; i++)
+      void'(request_alloc(4));
+    check_expected("sparse groups: ALLOC 4 over every run");
+    for (int g = 1; g < groups; g += 2)
+      for (int j = 0; j < 4; j++)
+        request_free(g * SEARCH_WIDTH + j * SEARCH_WIDTH / 4, 16);
+
+    timed_stream("sparse groups", 4, count, rate);
+    $display("FIGURE sparse_groups_per_kcycle %0d", rate);
+    $display("FIGURE sparse_groups_gaps %0d", stream_gaps);
+    $display("FIGURE sparse_groups_cycles %0d", stream_last - stream_first + 1);
+    if (rate < 1000)
+      miss($sformatf("ALLOC 4 past groups with single free sectors at search width %0d: %0d answers in %0d cycles, %0d per 1000 cycles with %0d gaps, %s, target 1000",
+                     SEARCH_WIDTH, count, stream_last - stream_first + 1, rate, stream_gaps, stream_gap));
+    steady = 1'b0;
+  endtask
+
+  // a single run of 16 in every group is allowed two cycles a group, or four at 256
+  function automatic int window_target(int k);
+    if (k > 1)
+      return 1000;
+    return SEARCH_WIDTH > 128 ? 250 : 500;
+  endfunction
+
+  // every group of the window marked but for k runs of 16, one at the start of each of k equal parts
+  task automatic test_fragmented_window();
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int slots = SEARCH_WIDTH / 16;
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    cycle_limit = 40000;
+    for (int k = 4; k >= 1; k--) begin
+      int count = groups * k - 4 < 600 ? groups * k - 4 : 600;
+      int rate;
+      bit keep [];
+      keep = new[SEARCH_WIDTH];
+      for (int j = 0; j < k; j++)
+        for (int offset = 0; offset < 16; offset++)
+          keep[(j * slots / k) * 16 + offset] = 1'b1;
+      new_window(20 + k);
+      for (int g = 0; g < groups; g++)
+        mark_group(g, keep);
+      timed_stream($sformatf("fragmented window, k = %0d", k), 16, count, rate);
+      $display("FIGURE window_k%0d_per_kcycle %0d", k, rate);
+      $display("FIGURE window_k%0d_gaps %0d", k, stream_gaps);
+      $display("FIGURE window_k%0d_target %0d", k, window_target(k));
+      if (rate < window_target(k))
+        miss($sformatf("window fragmented in every group at search width %0d, k = %0d runs of 16 per group: %0d ALLOC 16 in %0d cycles, %0d per 1000 cycles with %0d gaps, %s, target %0d",
+                       SEARCH_WIDTH, k, count, stream_last - stream_first + 1, rate, stream_gaps, stream_gap, window_target(k)));
+    end
+    steady = 1'b0;
+  endtask
+
+  // ALLOC 16 past whole groups in which a FREE has made a run of 4, stopping two odd groups short of the window's end
+  task automatic test_freed_runs();
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int count = groups / 2 * 4 - 8 < 600 ? groups / 2 * 4 - 8 : 600;
+    int rate;
+    bit keep_odd [];
+    bit keep_even [];
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    cycle_limit = 40000;
+
+    keep_odd = new[SEARCH_WIDTH];
+    keep_even = new[SEARCH_WIDTH];
+    keep_quarters(keep_odd);
+    new_window(41);
+    for (int g = 0; g < groups; g++)
+      mark_group(g, g % 2 == 1 ? keep_odd : keep_even);
+    for (int g = 0; g < groups; g += 2)
+      request_free(g * SEARCH_WIDTH + 20, 4);
+
+    timed_stream("freed short runs", 16, count, rate);
+    $display("FIGURE freed_runs_per_kcycle %0d", rate);
+    $display("FIGURE freed_runs_gaps %0d", stream_gaps);
+    $display("FIGURE freed_runs_cycles %0d", stream_last - stream_first + 1);
+    if (rate < 1000)
+      miss($sformatf("ALLOC 16 past groups whose run of 4 was made by FREE, at search width %0d: %0d answers in %0d cycles, %0d per 1000 cycles with %0d gaps, %s, target 1000",
+                     SEARCH_WIDTH, count, stream_last - stream_first + 1, rate, stream_gaps, stream_gap));
+    steady = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
@@ -1208,6 +1378,9 @@ module crb_chan_tb;
       "dense_groups": test_dense_groups();
       "alloc_random": test_alloc_random();
       "alloc_passed": test_alloc_passed();
+      "sparse_groups": test_sparse_groups();
+      "fragmented_window": test_fragmented_window();
+      "freed_runs": test_freed_runs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d", cycle);

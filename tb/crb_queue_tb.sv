@@ -1385,6 +1385,108 @@ module crb_queue_tb;
     model.counted("alloc_fragmented");
   endtask
 
+  // every sector of the group outside keep is marked on u_chan0, in runs that stay inside 16-sector slots
+  task automatic mark_group(int group, bit keep []);
+    int width = model.group_sectors;
+    for (int slot = 0; slot < width; slot += 16) begin
+      int from = -1;
+      for (int offset = slot; offset <= slot + 16; offset++) begin
+        if (offset < slot + 16 && !keep[offset]) begin
+          if (from < 0)
+            from = offset;
+        end else if (from >= 0) begin
+          send(config_write(REG_MARK, (32'(offset - from) << 16) | 32'(group * width + from)));
+          from = -1;
+        end
+      end
+    end
+  endtask
+
+  function automatic request free_run(int c, int sector, int size);
+    bit [63:0] header = '0;
+    request r;
+    header[23:0] = 24'(sector);
+    header[25:24] = 2'(c);
+    header[30:26] = 5'(size);
+    r = make(OP_FREE, header, 64'h0, 1, 1'b0);
+    r.page = 0;
+    return r;
+  endfunction
+
+  // ALLOC 4 past groups that hold only single free sectors, after a first stream has searched every group once.
+  // Every answer is held to the model's first-fit check.
+  task automatic test_sparse_groups();
+    int width = model.group_sectors;
+    int groups = WINDOW_SECTORS / width;
+    int base = 40;
+    int count = 600;
+    bit keep_odd [];
+    bit keep_even [];
+    request filling [$];
+    request measured [$];
+    longint first;
+    longint last;
+    int rate;
+    int gaps;
+    int gap_cycles;
+    int wrong = 0;
+    int checked;
+
+    keep_odd = new[width];
+    keep_even = new[width];
+    for (int j = 0; j < 4; j++)
+      for (int offset = 0; offset < 16; offset++)
+        keep_odd[j * width / 4 + offset] = 1'b1;
+    keep_even[5] = 1'b1;
+    keep_even[width / 2 + 6] = 1'b1;
+    setup_windows(4'b0000);
+    send(config_write(REG_WINDOW_BASE, 32'(base)));
+    for (int g = 0; g < groups; g++)
+      mark_group(g, g % 2 == 1 ? keep_odd : keep_even);
+    send(config_write(REG_CH_ENABLE, 32'd1));
+    wait_idle(QUIET_CYCLES + 8);
+
+    // first stream, then every run freed again
+    checked = model.checks("first_fit");
+    for (int i = 0; i < groups / 2 * 16; i++) begin
+      request r = alloc(4);
+      filling.push_back(r);
+      send(r);
+    end
+    wait_idle();
+    for (int g = 1; g < groups; g += 2)
+      for (int j = 0; j < 4; j++)
+        send(free_run(0, base * WINDOW_SECTORS + g * width + j * width / 4, 16));
+    wait_idle(QUIET_CYCLES + 8);
+
+    for (int i = 0; i < count; i++) begin
+      request r = alloc(4);
+      measured.push_back(r);
+      send(r);
+    end
+    wait_idle();
+    rate = answer_rate(measured, first, last);
+    count_gaps(measured, gaps, gap_cycles);
+    foreach (filling[i])
+      if (int'(filling[i].response[51:48]) != ST_OK || entry_channel(filling[i].response[31:0]) != 0)
+        wrong++;
+    foreach (measured[i])
+      if (int'(measured[i].response[51:48]) != ST_OK || entry_channel(measured[i].response[31:0]) != 0)
+        wrong++;
+    checked = model.checks("first_fit") - checked;
+    $display("FIGURE sparse_groups_per_kcycle %0d", rate);
+    $display("FIGURE sparse_groups_gaps %0d", gaps);
+    $display("FIGURE sparse_groups_gap_cycles %0d", gap_cycles);
+    $display("FIGURE sparse_groups_first_fit_checked %0d", checked);
+    if (wrong > 0)
+      bench_fail($sformatf("sparse groups: %0d of %0d ALLOC 4 were not answered OK on channel 0", wrong, filling.size() + count));
+    if (checked != filling.size() + count)
+      bench_fail($sformatf("sparse groups: %0d of %0d ALLOC answers held to the first-fit check", checked, filling.size() + count));
+    if (rate < alloc_target)
+      bench_fail($sformatf("ALLOC 4 past groups with single free sectors at search width %0d: stream to u_chan0 answered %0d per 1000 cycles with %0d gaps of %0d cycles in all (cycles %0d to %0d), target %0d", width, rate, gaps, gap_cycles, first, last, alloc_target));
+    model.counted("sparse_groups");
+  endtask
+
   task automatic finish_run(string stream);
     wait_idle(16);
     model.drain_check();
@@ -1455,6 +1557,10 @@ module crb_queue_tb;
       "alloc_fragmented": begin
         test_alloc_fragmented();
         finish_run("alloc_fragmented");
+      end
+      "sparse_groups": begin
+        test_sparse_groups();
+        finish_run("sparse_groups");
       end
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
