@@ -10,7 +10,8 @@ CHAN_BENCH_WIDTHS = 64 128 256
 # The rate runs and the first-fit runs go at every width, the others at the planned width. Each reset run starts
 # from the random state of its Verilator seed.
 CHAN_RESET_SEEDS = 7 23 27
-CHAN_WIDTH_TESTS = alloc_fragmented alloc_passed dense_groups alloc_random sparse_groups fragmented_window freed_runs
+CHAN_WIDTH_TESTS = alloc_fragmented alloc_passed dense_groups alloc_random sparse_groups fragmented_window freed_runs \
+	alloc_churn marks_in_stream
 CHAN_BENCH_RUNS = $(foreach test,$(CHAN_WIDTH_TESTS),$(addprefix $(test)_,$(CHAN_BENCH_WIDTHS))) alloc_mixed_128 link_128 \
 	$(addprefix reset_,$(CHAN_RESET_SEEDS))
 
@@ -67,6 +68,12 @@ $(addprefix chan-bench-fragmented_window_,$(CHAN_BENCH_WIDTHS)): chan-bench-frag
 
 $(addprefix chan-bench-freed_runs_,$(CHAN_BENCH_WIDTHS)): chan-bench-freed_runs_%: chan-bench-build-%
 	@$(call chan_bench_run,freed_runs_$*,$*,+test=freed_runs +seed=1)
+
+$(addprefix chan-bench-alloc_churn_,$(CHAN_BENCH_WIDTHS)): chan-bench-alloc_churn_%: chan-bench-build-%
+	@$(call chan_bench_run,alloc_churn_$*,$*,+test=alloc_churn +seed=1)
+
+$(addprefix chan-bench-marks_in_stream_,$(CHAN_BENCH_WIDTHS)): chan-bench-marks_in_stream_%: chan-bench-build-%
+	@$(call chan_bench_run,marks_in_stream_$*,$*,+test=marks_in_stream +seed=1)
 
 chan-bench-alloc_mixed_128: chan-bench-build-128
 	@$(call chan_bench_run,alloc_mixed_128,128,+test=alloc_mixed +seed=1)

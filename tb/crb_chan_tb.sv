@@ -686,7 +686,7 @@ module crb_chan_tb;
   // a MARK right behind the ALLOC that leaves a group arrives while the next group is read into the spare
   // register and the old group's write-back is still owed. The MARK covers the start of that next group (at
   // the 128-sector search width), so the ALLOC that later moves into it must skip the marked sectors.
-  task automatic test_mark_at_exchange();
+  task automatic test_mark_at_exchange(int mark_sector);
     int first_group [$] = '{16, 16, 16, 16, 16, 16, 16};
     int leave_group [$] = '{15, 15};
     int second_group [$] = '{16, 16, 16, 16, 16, 16, 16, 16, 16, 16};
@@ -709,9 +709,9 @@ module crb_chan_tb;
     // two ALLOCs of one new size back to back, then the MARK, so that the allocator takes them in three cycles
     foreach (leave_group[i])
       send_alloc(leave_group[i]);
-    down_messages.push_back(mark_message(256, 16));
+    down_messages.push_back(mark_message(mark_sector, 16));
     check_allocs("ALLOC that leaves the group", leave_group, 7);
-    mark_model(256, 16);
+    mark_model(mark_sector, 16);
 
     // the next ALLOCs leave the second group for the one holding the MARK
     foreach (second_group[i])
@@ -1185,6 +1185,90 @@ module crb_chan_tb;
     steady = 1'b0;
   endtask
 
+  // A half-full window under a back-to-back mix of ALLOC, FREE and MARK, so that parts meet loads, write-backs
+  // and exchanges of the spare. Every answer is held to the reference and the free count is read at the end.
+  task automatic test_alloc_churn();
+    int operations = 3000;
+    void'($value$plusargs("operations=%d", operations));
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    cycle_limit = 80000;
+    new_window(9);
+    while (window_free > WINDOW_SECTORS / 2)
+      void'(request_alloc(pick(1, 16)));
+    check_expected("random sizes until half the window is taken");
+
+    for (int i = 0; i < operations; i++) begin
+      int choice = pick(0, 99);
+      if (choice < 35 && owned.size() > 0) begin
+        int index = pick(0, owned.size() - 1);
+        request_free(owned[index].start, owned[index].size);
+        owned.delete(index);
+      end else if (choice < 90) begin
+        void'(request_alloc(pick(1, 16)));
+      end else begin
+        int size = pick(1, 16);
+        int offset = choice < 95 ? pick(0, WINDOW_SECTORS - size) : pick(1, WINDOW_SECTORS / SEARCH_WIDTH - 1) * SEARCH_WIDTH - size;
+        int free_sectors = 0;
+        for (int sector = offset; sector < offset + size; sector++)
+          free_sectors += int'(!window_taken[sector]);
+        if (free_sectors == size) begin
+          request_mark(offset, size);
+          owned.push_back('{offset, size});
+        end
+      end
+      if (expected.size() >= 64)
+        check_expected("ALLOC, FREE and MARK back to back");
+    end
+    request_free_count();
+    check_expected("ALLOC, FREE and MARK back to back");
+
+    // a lost write-back or a part applied to the wrong sectors shows when the window is filled
+    while (request_alloc(16) >= 0);
+    while (request_alloc(1) >= 0);
+    request_free_count();
+    check_expected("ALLOC until the window is full");
+    $display("FIGURE churn_answers_checked %0d", answers_checked);
+    $display("FIGURE churn_free_sectors %0d", window_free);
+    steady = 1'b0;
+  endtask
+
+  // A MARK of the end of the group that the stream has just entered, sent between its two ALLOCs, so that at
+  // 256 sectors it waits for the exchange that the first ALLOC started.
+  task automatic test_marks_in_stream();
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    bit keep [];
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    cycle_limit = 40000;
+    keep = new[SEARCH_WIDTH];
+    for (int offset = 0; offset < 16; offset++) begin
+      keep[offset] = 1'b1;
+      keep[SEARCH_WIDTH - 16 + offset] = 1'b1;
+    end
+    new_window(12);
+    for (int g = 0; g < groups; g++)
+      mark_group(g, keep);
+    wait_down_sent(64);
+
+    for (int g = 1; g < groups - 2; g++) begin
+      void'(request_alloc(16));
+      if (g % 2 == 1)
+        request_mark(g * SEARCH_WIDTH + SEARCH_WIDTH - 8 + g % 8, 8 - g % 8);
+      void'(request_alloc(16));
+    end
+    while (request_alloc(16) >= 0);
+    while (request_alloc(1) >= 0);
+    request_free_count();
+    check_expected("MARK between ALLOC at group changes");
+    $display("FIGURE marks_answers_checked %0d", answers_checked);
+    steady = 1'b0;
+  endtask
+
   // every sector of the group outside keep is marked, in runs that stay inside 16-sector slots
   function automatic void mark_group(int group, bit keep []);
     for (int slot = 0; slot < SEARCH_WIDTH; slot += 16) begin
@@ -1370,7 +1454,9 @@ module crb_chan_tb;
         test_owners();
         test_two_writes();
         test_neighbour_up();
-        test_mark_at_exchange();
+        // the second MARK ends at the group's last sector
+        test_mark_at_exchange(256);
+        test_mark_at_exchange(368);
       end
       "reset": test_reset();
       "alloc_mixed": test_alloc_mixed();
@@ -1378,6 +1464,8 @@ module crb_chan_tb;
       "dense_groups": test_dense_groups();
       "alloc_random": test_alloc_random();
       "alloc_passed": test_alloc_passed();
+      "alloc_churn": test_alloc_churn();
+      "marks_in_stream": test_marks_in_stream();
       "sparse_groups": test_sparse_groups();
       "fragmented_window": test_fragmented_window();
       "freed_runs": test_freed_runs();
