@@ -132,18 +132,18 @@ Bitmap and run allocator
 
 The bitmap is two 256 by 64 SRAMs without a write mask. Row r of both holds window sectors 128r to 128r + 127, the low 64 in the first SRAM and the high 64 in the second, so a group of ``SEARCH_WIDTH`` sectors is one word of one SRAM at 64, one row of both at 128 and two rows at 256. The allocator holds the current group in flops, finds the first run of n free sectors at or after its cursor in one cycle, marks it and answers. Both group registers are searched in the same cycle and the choice between them is made on the results, so that the cursor and the choice of group never stand in front of the run-length logic. The cursor is registered as the end of the last run and decoded into a mask of the positions at or above it, which is applied to the candidates of the current group.
 
-A summary of each group's longest free run, capped at 16, is kept in flops for the group select. The summary never understates a group's longest run. Every write-back measures it, a FREE raises it to 16, a failed search of the spare measures it, and at 64 and 128 sectors so does every read-modify-write of a FREE or MARK. At 256 such a read-modify-write covers half a group, so a MARK there leaves the summary high until the group is next written back. FREE and MARK change bits in either group register, or in the SRAM row by read-modify-write in an idle slot.
+A summary of each group's longest free run, capped at 16, is kept in flops for the group select. The summary never understates a group's longest run. Every write-back measures it, a FREE raises it to 16, a failed search of the spare measures it, and so does every read-modify-write of a FREE or MARK. At 256 sectors such a read-modify-write covers one row, half a group, so it reads the other row of the group first and measures the group whole when it writes. FREE and MARK change bits in either group register, or in the SRAM row by read-modify-write in an idle slot.
 
-The second group register, the spare, holds the next group after the current one that has a run of 16, or the next group with any free sector once no group but the current one has a run of 16. The choice does not depend on the sizes requested. One cycle after it, the group select also reports whether any group that it passed over has a free sector. When none has, the spare serves every size, and otherwise only the size that it was chosen for and larger, which is 16 unless a request of its own selected it. A request that the current group cannot serve after its cursor is therefore answered from the spare in the same cycle whenever the spare holds a run of its size and no group before the spare can hold one. A request that the spare cannot serve selects the first group after the current one whose summary admits its size, loads it into the spare and is answered from there.
+The second group register, the spare, holds the next group after the current one that has a run of 16, or the next group with any free sector once no group but the current one has a run of 16. The choice does not depend on the sizes requested. The spare serves every size above the longest run that a group between the current group and the spare may hold, so that a request answered from it gets the same run as a search of every group in order. One cycle after the choice, the group select reports whether any group that it passed over has a free sector. When none has, the spare serves every size. Otherwise its lower limit is found a bit at a time from the summaries, in four steps of two cycles, each asking the group select whether the spare is still the first group after the current one at the tested size. The choice of the group after the spare is held in registers while the select answers these steps, so a swap in the meantime still exchanges at once. A request that the current group cannot serve after its cursor is therefore answered from the spare in the same cycle whenever the spare holds a run of its size. A request that the spare cannot serve yet selects the first group after the current one whose summary admits its size, loads it into the spare and is answered from there.
 
-When a request is answered from the spare, the two registers swap roles, and the group after the spare, which the group select has already chosen, is exchanged at once into the register that the old group leaves. The exchange reads one row of the new group and writes the same row of the old group back in the next slot, before the read data lands, so it takes two SRAM slots at 64 and 128 sectors and four at 256. The group select works from the spare from the start of its load, so its next choice is ready two cycles after an exchange starts.
+When a request is answered from the spare, the two registers swap roles, and the group after the spare, which the group select has already chosen, is exchanged at once into the register that the old group leaves. The exchange reads one row of the new group and writes the same row of the old group back in the next slot, before the read data lands, so it takes two SRAM slots at 64 and 128 sectors. At 256 sectors a group is two rows. An exchange there leaves out the write-back of a row that the old group leaves full, and records the row in a 256-bit register of full rows instead, so that the read of the next row takes its slot. A row in that register reads as all ones until it is written again. The spare also serves a run inside its first row while the second row lands, in the cycle that leaves out the old group's last write-back. A group of 256 sectors that is left full therefore hands over in two cycles, and each row that it leaves with a free sector adds one.
 
-A stream of ALLOC to one channel is answered one per cycle while every group of ``SEARCH_WIDTH`` sectors that the stream enters holds at least two runs of the requested size, or four at a ``SEARCH_WIDTH`` of 256, and every group that it passes over is full or the request is for 16 sectors. A group that holds fewer runs takes two cycles, or four at 256, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles at a ``SEARCH_WIDTH`` of 64 or 128 and at 250 at 256. Other requests can wait several cycles for their group to be read. At a ``SEARCH_WIDTH`` of 256 a group whose free sectors a FREE has changed since it was last written back can also cost the stream a load, because a FREE there leaves the group's summary at 16 until its next write-back. The SRAMs are single-port and every row of a group costs a read and a write-back slot, so a group of 256 sectors that serves fewer than four allocations still takes four cycles. The cases that are slower than one per cycle are these:
+A stream of ALLOC to one channel is answered one per cycle while every group that the stream enters holds at least two runs of the requested size. A group that holds a single run takes two cycles, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles. The cases that are slower than one per cycle are these:
 
-* A group that serves a single allocation takes two cycles at 64 and 128 sectors, and four at 256.
-* At 256 sectors, groups that serve two or three allocations give 500 and 750 answers per 1,000 cycles.
-* A request that the spare cannot serve waits for the group select and for a load of the group that it selects.
-* FREE and MARK take SRAM slots of their own, and a nearly full window can take several cycles per group searched.
+* A group that serves a single allocation takes two cycles.
+* At 256 sectors each row that a group leaves with a free sector costs its change of group one more cycle, so a group that serves two allocations and keeps free sectors in both rows takes four cycles. The bitmap gives 128 bits a cycle, and reading a group of 256 sectors already takes two, so no order of the slots removes this cost.
+* A request that the spare cannot serve yet waits for the group select and for a load of the group that it selects. This happens when the request comes within about ten cycles of the spare's choice and the groups passed over hold free sectors.
+* FREE and MARK take SRAM slots of their own, three a row at 256 sectors, and a nearly full window can take several cycles per group searched.
 
 A free-sector count is kept for the balance policy, and a STATUS is held back in the cycle in which an allocation answer is queued, so that the spine never counts an allocation twice.
 

@@ -173,7 +173,7 @@ Responses leave in the order in which the block produced them, which is not alwa
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With the response port ready, a LOOKUP that hits the cache is answered with ``host_rsp_valid`` high in the fourth cycle after its request transfer, and a stream of hits is accepted and answered one per cycle. A stream of ALLOC to one channel is answered one per cycle while every group of ``SEARCH_WIDTH`` sectors that the stream enters holds at least two runs of the requested size, or four at a ``SEARCH_WIDTH`` of 256, and every group that it passes over is full or the request is for 16 sectors. A group that holds fewer runs takes two cycles, or four at 256, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles at a ``SEARCH_WIDTH`` of 64 or 128 and at 250 at 256. Other requests can wait several cycles for their group to be read. At a ``SEARCH_WIDTH`` of 256 a group whose free sectors a FREE has changed since it was last written back can also cost the stream a load, because a FREE there leaves the group's summary at 16 until its next write-back. SIZE may be sent at most every other cycle.
+With the response port ready, a LOOKUP that hits the cache is answered with ``host_rsp_valid`` high in the fourth cycle after its request transfer, and a stream of hits is accepted and answered one per cycle. A stream of ALLOC to one channel is answered one per cycle while every group of ``SEARCH_WIDTH`` sectors that the stream enters holds at least two runs of the requested size. A group that holds a single run takes two cycles, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles. The rate is also lower in three cases. At a ``SEARCH_WIDTH`` of 256, each row of 128 sectors that a group leaves with a free sector adds a cycle to the change of group. When no group outside the current one has a run of 16, a stream that passes over groups with shorter free runs waits at each of them. A request below 16 sectors that reaches the next group within about ten cycles of that group's choice, past groups with free sectors, waits about three cycles. Other requests can wait several cycles for their group to be read. SIZE may be sent at most every other cycle.
 
 ``host_req_ready`` can fall at any time for backpressure. The block accepts a request only when it can also hold its response, so a host that keeps ``host_rsp_ready`` low eventually stops the request port but loses nothing.
 

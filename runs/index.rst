@@ -518,3 +518,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    closure_10
    closure_11
    closure_12
+   alloc_rate_mend

@@ -1369,11 +1369,9 @@ module crb_chan_tb;
     steady = 1'b0;
   endtask
 
-  // a single run of 16 in every group is allowed two cycles a group, or four at 256
+  // a single run of 16 in every group is allowed two cycles a group
   function automatic int window_target(int k);
-    if (k > 1)
-      return 1000;
-    return SEARCH_WIDTH > 128 ? 250 : 500;
+    return k > 1 ? 1000 : 500;
   endfunction
 
   // every group of the window marked but for k runs of 16, one at the start of each of k equal parts

@@ -8,6 +8,8 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is signed off at commit 3572539 by run `closure_12`: one `make signoff` of that commit from an empty build folder (5 h 34 min) gave SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed: setup +2.2 ps and hold +4.4 ps at FF in the partition, +10.9 and +4.9 ps after its ECO; +30.7 and +7.6 ps at the top, +17.5 and +7.8 ps after its ECO. The partition's two runs compared no lock, since the locked files were not reachable from the run's clone until after they had started; the lock passed alone there later (run record `closure_12`). Run `closure_11`, the same steps at commits 795b3b5 to 3f20d86, gave the same figures. No release run has been made of it, and under the release bars the partition would fail its mutant bar by the locked testbench alone and the pending ALLOC rate row would count as open (see Open items), so release 1.1 stays the latest release.**
 
+**Commits c85e294 to e7ab0cc change the run allocator after that sign-off, so that ALLOC keeps one answer per cycle past groups with a few free sectors, on windows with two or three runs of 16 in every group at a `SEARCH_WIDTH` of 256, and past short runs made by FREE at 256 (run record `alloc_rate_mend`). Their new bench runs fail on the allocator of 3f20d86 and pass on the mend. The changed design has not been signed off: run `closure_13`, one `make signoff` of commit c6cb63c (whose RTL equals e7ab0cc's), started at 00:06 and has not ended. Until it has, the layout and sign-off figures below are those of 3572539.**
+
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
 ## The repaired design
@@ -16,11 +18,11 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 
 | target | specification | repaired RTL |
 | --- | --- | --- |
-| ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload and on a stream of mixed sizes. Missed on fragmented windows: A stream of ALLOC to one channel is answered one per cycle while every group of `SEARCH_WIDTH` sectors that the stream enters holds at least two runs of the requested size, or four at a `SEARCH_WIDTH` of 256, and every group that it passes over is full or the request is for 16 sectors. A group that holds fewer runs takes two cycles, or four at 256, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles at a `SEARCH_WIDTH` of 64 or 128 and at 250 at 256. Other requests can wait several cycles for their group to be read. At a `SEARCH_WIDTH` of 256 a group whose free sectors a FREE has changed since it was last written back can also cost the stream a load, because a FREE there leaves the group's summary at 16 until its next write-back. Measured over 50 groups with one run of 16 each: 510 per 1000 cycles at 64 and 128 (the top), 257 at 256; at 256 with two and three runs a group, 510 and 757 |
+| ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload, on a stream of mixed sizes, past groups with single free sectors at every `SEARCH_WIDTH`, and with two to four runs of 16 in every group at every `SEARCH_WIDTH` (run record `alloc_rate_mend`, commit e7ab0cc). Missed where the interface specification states it under Throughput and latency: a group that holds a single run of the requested size takes two cycles (500 per 1000 cycles at 64 and 128 sectors, 504 at 256, with one run of 16 in every group); at 256 each row that a group leaves with a free sector adds a cycle (670 with two runs a group and a free sector in one row, 504 with free sectors in both); with no run of 16 outside the current group, a stream past groups with shorter free runs waits at each (735 and 576 per 1000 for ALLOC 4 past single sectors with runs of 8 and 4) |
 | ready, valid and credit outputs at the third edge of reset | low | low at both levels, from three random start states each |
 | a RELOC after a MAP of the same page | the MAP takes effect first | MAP answered OK and written through, then the RELOC moves the new entry, with the MAP waiting for a fill and for a free miss entry |
-| bench runs | all pass | queue bench 11 of 11; partition bench 16 of 17, the rate run past short free runs failing at a `SEARCH_WIDTH` of 256 (see Open items); locked testbench 13 of 13 at each level |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20, top 27 of 30 and 17 of 20 (run record `surviving_mutants`) |
+| bench runs | all pass | queue bench 12 of 12, partition bench 32 of 32 and locked testbench 13 of 13 at each level at e7ab0cc (run record `alloc_rate_mend`) |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 17 of 20, top 27 of 30 and 17 of 20 at c6cb63c (run record `alloc_rate_mend`; 30 and 19 in the partition at 3572539, run record `surviving_mutants`) |
 | verdict, partition; its ECO | SIGNOFF PASS | SIGNOFF PASS, 26 checks; ECO SIGNOFF PASS, 27 checks, both without a lock comparison (in `closure_11` 27 and 28 with the lock; the ECO's first run there, without the partition's own bench, failed its mutant bar at 24 of 30) |
 | verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF PASS, 30 checks (in `closure_11` at its second run; the first, run before the partition ECO's passing run existed, failed `levels` alone) |
 | setup at SS, partition; its ECO | met | +2.2 ps (below the closure's 20 ps reserve, see Open items); +10.9 ps (updated kit on the frozen layout: -15.1 ps, flow timing) |
@@ -29,12 +31,12 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | hold, top; its ECO | met | +7.6 ps at FF, +23.5 ps at SS; +7.8 ps at FF |
 | clock slew at TT, port skew | at most 60 ps, at most 62.5 ps | partition 47.4 and 22.7 ps (ECO 48.3, 23.5); top 54.6 and 36.8 ps (ECO 57.9, 38.2) |
 | IR drop | partition 0.5%, top 2% | partition 0.39% (ECO 0.41%); top 1.49% VDD and 1.60% VSS at the bump pads |
-| coverage | 90% of lines and of branches | partition 99.3% and 98.3%, top 99.6% and 98.9% |
+| coverage | 90% of lines and of branches | partition 99.3% and 98.4%, top 99.6% and 98.8% at c6cb63c (99.3 and 98.3, 99.6 and 98.9 at 3572539) |
 | DRC, LVS, routing | clean | pass at both levels and after both ECOs, 0 router violations in sign-off (see Open items for the top router's marker) |
 | utilization | partition 54% +/- 2, spine 52% +/- 2 | 55.6%, 52.4% |
 | SLVT share | at most 28% | partition 2.0% (2.8% after the ECO), top 0.0% |
 | flat timing, scan, four-state, pin order, channels, bumps, withdrawn cells | met | all pass on the frozen layouts and on the ECO's |
-| cells after synthesis, partition and top's own | \- | 44,671 and 39,170 (release 1.1: 42,219 and 38,646) |
+| cells after synthesis, partition and top's own | \- | 44,671 and 39,170 (release 1.1: 42,219 and 38,646); the partition of c6cb63c alone 44,349 cells and 10,545.5 um2 with the SRAMs, against 44,675 and 10,565.0 um2 for 3f20d86 in the same flow (run record `alloc_rate_mend`) |
 | power at the workload, block (SS) | \- | 141.8 mW, 142.3 mW after the ECO (release 1.1: 141.05 and 141.48 mW) |
 | `make signoff` | \- | 5 h 34 min (`closure_12`), of which 46 min with the top's record run waiting for the partition ECO's |
 
@@ -169,14 +171,13 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) and the pending row `chan-bench-alloc_passed_256` would fail it. In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
+- The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) would fail it; with the allocator of c6cb63c its control mutants by that testbench alone also fall to 12 of 20 (bar 70%, run record `alloc_rate_mend`). The allocator of c85e294 to e7ab0cc is not yet laid out or signed off (run `closure_13` is under way). In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
 - The top's hold at FF of `closure_10` (-14.7 ps by the closure step's timing, -2.4 ps at four east receivers by the flat check, behind a clock leaf 90 um from its driver) did not recur in `closure_11`: with 15 ps of hold uncertainty behind every leaf more than 50 um from its driver in the flow SDC, the tree's and global route's repairs left +10.0 ps at global route, the final report read +7.6 ps at FF and the flat check passed in both modes (flow manual, Constraints).
 - The top's router ended `closure_11` with one marker, an M2 short of the move buffer's write data bit 66 against the router's own keep-out strip at the second move buffer SRAM's pin edge, 5 nm into the 72 nm strip and 67 nm from the SRAM. The strip exists only in the router's session, and sign-off found no DRC marker or short. `make top-route` now passes only markers of one net against that keep-out and fails on any other (`make top-route-check-bad` shows it failing on a short between two nets); rerouting the net on the routed database stopped on DRT-1231 at an untouched pin.
 - The top's setup closure on the routed layout (`make top-close`) reports -3,640.8 ps of setup at SS after its hold round, while a fresh session on the database that it writes reads +30.7 ps; the figure recurred unchanged in a second run of the same flow (`closure_12`). A copy of the step that read the worst slack after each of its stages, at 2 threads on `closure_11`'s routed database, made the same swaps (1 driver for slew, 2 clock leaf drivers, 3 cells to RVT) and read +47.3 ps throughout, so the error lies in the incremental timing of the step's own session, at 8 threads and without those reads. Its hold round chose its swaps before the wrong figure appeared. The cause inside the timer is not established.
 - The partition ECO's detailed route stopped twice on DRT-1231 at pins of nets that it had not changed before it routed clean at the third attempt, with those nets' wires taken off, and the ECO took 118 minutes at 4 threads in `closure_11` (66 in `closure_9`).
-- Allocation misses the requirements' one per cycle on fragmented windows, as the interface specification states under Throughput and latency: a group that holds one run of the requested size, or fewer than four at a `SEARCH_WIDTH` of 256, takes two cycles (four at 256), because each row of a group costs a read and a write-back slot of the single-port bitmap SRAMs (run record `port_repair_benches`). A request that the spare group cannot serve, such as a small size after groups with short free runs were passed over, waits for the group select and a load.
-- At a `SEARCH_WIDTH` of 256 the partition bench's `alloc_passed` run (`make chan-bench-alloc_passed_256`) fails: a stream of ALLOC 16 past groups whose short free runs were made by FREE is answered at 384 per 1,000 cycles, where the requirements ask for one per cycle and the interface specification states the exception. By a reading of the RTL, a FREE sets its group's summary to 16, and at 256 its read-modify-write covers half a group and does not measure it again, so the group select offers each passed group as the spare and every ALLOC 16 fails there first. The run meets the rate at 64 and 128 sectors.
-- Mutants of the repaired RTL: in the CI rehearsal of commit 25a4e71, before the runs of run record `surviving_mutants`, the partition reached 26 of 30 and 19 of 20 with its own bench and the top 26 of 30 and 17 of 20 (bars 26 and 14). With the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). By the top-level testbench alone, which binds at a release and is locked, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar; the top reaches 26 of 30 and 16 of 20. The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach.
+- Allocation still misses the requirements' one per cycle in three cases that the interface specification states under Throughput and latency (run record `alloc_rate_mend`). A group that holds a single run of the requested size takes two cycles. At a `SEARCH_WIDTH` of 256 each row that a group leaves with a free sector adds a cycle to the change of group: the bitmap gives 128 bits a cycle and a group of 256 sectors takes two cycles to read, so a group that serves two allocations leaves no slot for a write-back, and no order of the slots removes this (504 per 1000 cycles with two runs of 16 and free sectors in both rows). When no group outside the current one has a run of 16, the spare is the next group with any free sector, and a stream of a larger size waits at each group that cannot hold it (576 and 735 per 1000 in the record's variants, the same as at 3f20d86). A request below 16 sectors that reaches the spare within about ten cycles of its choice, past groups with free sectors, also waits about three cycles, since the spare's lower size limit takes four steps of the group select.
+- Mutants of the repaired RTL: in the CI rehearsal of commit 25a4e71, before the runs of run record `surviving_mutants`, the partition reached 26 of 30 and 19 of 20 with its own bench and the top 26 of 30 and 17 of 20 (bars 26 and 14). With the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). By the top-level testbench alone, which binds at a release and is locked, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar; the top reaches 26 of 30 and 16 of 20. The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach. With the allocator of c6cb63c the partition's control draw leaves 3 of 20 (17 caught): the write-back survivor above, a spare transfer granted during a part's read-modify-write, which at 128 sectors only a MARK in the cycle of a replaced dirty spare meets and no run makes, and a part limit loaded in every cycle, which `marks_in_stream` at 256 catches and no run at 128 does (run record `alloc_rate_mend`).
 - A RELOC accepted after a CONFIG write of CH_ENABLE can, by a reading of the RTL, still choose its destination from the old enables while ALLOC retries are queued, because the write waits behind the retries and the compactor reads the enables directly. The interface specification's rule of order covers that RELOC. No run has shown the case.
 - The reset runs take Verilator's random start states by seed. The seeds were chosen because their start states put outputs high at the third edge on release 1.1's RTL in the benches' own builds (`make queue-bench`, `make chan-bench`); the sign-off command's builds of the same benches may give other start states for the same seed, and whether those fail on release 1.1 was not checked.
 - In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock. In `closure_8` and `closure_9` every run compared it.
@@ -221,8 +222,9 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make ci` | the test command: lock, design and bench at both levels, coverage, mutants, the partition through placement with its checks, and the early sign-off of both levels |
 | `make bench` | lock, design and bench at both levels |
 | `make queue-bench` | the queue bench of the top: an ALLOC stream to `u_chan0`, hits with 13 lookups parked, hits under metadata backpressure, and extent table traffic (design review, DR-21 to DR-23); outputs during reset from three random start states, a MAP with a RELOC of its page right behind it, a RELOC of another page past twelve parked MAPs, and ALLOC streams of mixed sizes and over fragmented windows |
-| `make chan-bench` | the partition's own bench: at search widths of 64, 128 and 256 sectors, the ALLOC rate over fragmented windows and past groups with short free runs, and first-fit answers on full windows and under a random ALLOC, FREE and MARK workload; at 128, mixed sizes, resets from three random start states, and the link runs |
+| `make chan-bench` | the partition's own bench: at search widths of 64, 128 and 256 sectors, the ALLOC rate over fragmented windows, past groups with short free runs or single free sectors and past runs made by FREE, and first-fit answers on full windows, under a random ALLOC, FREE and MARK workload, on a half-full window under back-to-back traffic and with MARKs between ALLOCs at group changes; at 128, mixed sizes, resets from three random start states, and the link runs |
 | `make repair-tests-before` | the runs for the four port faults of release 1.1, each expected to fail on that release's RTL with its fault's message (not in CI) |
+| `make rate-tests-before` | the allocation-rate runs past single free sectors, over windows fragmented in every group and past runs made by FREE, each expected to fail on the allocator of 3f20d86 with its own message (not in CI) |
 | `make link-depth` | the locked testbench's workload at the committed link depth and at one place fewer; passes when the first meets the goals and the second misses one |
 | `make model` | builds and runs the Murphi models (not in CI) |
 | `make chan-place` | synthesis, floorplan and placement of `crb_chan` |
