@@ -238,6 +238,6 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make checks` | the project's own checks on the final netlists and layouts: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing, bump sources |
 | `make final-images` | pictures of both levels' final layouts, as committed in `runs/` |
 
-CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its last rehearsal in a fresh clone with an empty HOME passed in 41 minutes 4 seconds at commit 25a4e71, at the lowest priority beside the partition's flow of run `closure_10` at 12 threads. Its mutant runs had ended after 28 minutes and its own placement of the partition, beside the flow's, ended last. The rehearsal at commit 035647e (release 1.1), in the same setting beside run `closure_8`, took 20 minutes 36 seconds. The cause of the difference is not established (the new runs of both benches and the placement's timing repair are candidates), and a rehearsal on an idle machine has not run.
+CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its rehearsal at commit c6cb63c, in a fresh clone with an empty HOME at the lowest priority beside the partition's flow of run `closure_13` at 12 threads, passed in 26 minutes 6 seconds. Its last rehearsal in a fresh clone with an empty HOME passed in 41 minutes 4 seconds at commit 25a4e71, at the lowest priority beside the partition's flow of run `closure_10` at 12 threads. Its mutant runs had ended after 28 minutes and its own placement of the partition, beside the flow's, ended last. The rehearsal at commit 035647e (release 1.1), in the same setting beside run `closure_8`, took 20 minutes 36 seconds. The cause of the difference is not established (the new runs of both benches and the placement's timing repair are candidates), and a rehearsal on an idle machine has not run.
 
 `build/` holds every result and is not committed. Each result is rebuilt from the committed files.
