@@ -481,6 +481,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 1 router marker against the router's SRAM keep-out alone; 0 in sign-off
      - spine 52.4%
+   * - ``closure_13``
+     - ``crb_chan``
+     - ``c6cb63c``, one ``make signoff`` (under way)
+     - GDS, views, sign-off with ``--record`` FAIL on ``electrical`` alone (26 checks pass): one hold buffer's output at 345.6 ps of slew against 320 ps; ECO flow +14.6 ps, its sign-off not ended
+     - +7.6 ps
+     - 0
+     - +5.1 ps at FF
+     - 0
+     - 0 from the router
+     - 55.7%
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -519,3 +529,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    closure_11
    closure_12
    alloc_rate_mend
+   closure_13

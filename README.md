@@ -8,7 +8,7 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is signed off at commit 3572539 by run `closure_12`: one `make signoff` of that commit from an empty build folder (5 h 34 min) gave SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed: setup +2.2 ps and hold +4.4 ps at FF in the partition, +10.9 and +4.9 ps after its ECO; +30.7 and +7.6 ps at the top, +17.5 and +7.8 ps after its ECO. The partition's two runs compared no lock, since the locked files were not reachable from the run's clone until after they had started; the lock passed alone there later (run record `closure_12`). Run `closure_11`, the same steps at commits 795b3b5 to 3f20d86, gave the same figures. No release run has been made of it, and under the release bars the partition would fail its mutant bar by the locked testbench alone and the pending ALLOC rate row would count as open (see Open items), so release 1.1 stays the latest release.**
 
-**Commits c85e294 to e7ab0cc change the run allocator after that sign-off, so that ALLOC keeps one answer per cycle past groups with a few free sectors, on windows with two or three runs of 16 in every group at a `SEARCH_WIDTH` of 256, and past short runs made by FREE at 256 (run record `alloc_rate_mend`). Their new bench runs fail on the allocator of 3f20d86 and pass on the mend. The changed design has not been signed off: run `closure_13`, one `make signoff` of commit c6cb63c (whose RTL equals e7ab0cc's), started at 00:06 and has not ended. Until it has, the layout and sign-off figures below are those of 3572539.**
+**Commits c85e294 to e7ab0cc change the run allocator after that sign-off, so that ALLOC keeps one answer per cycle past groups with a few free sectors, on windows with two or three runs of 16 in every group at a `SEARCH_WIDTH` of 256, and past short runs made by FREE at 256 (run record `alloc_rate_mend`). Their new bench runs fail on the allocator of 3f20d86 and pass on the mend. The changed design has not been signed off. In run `closure_13`, one `make signoff` of commit c6cb63c (whose RTL equals e7ab0cc's) started at 00:06, the partition met setup (+7.6 ps at SS, against +2.2 ps in `closure_12`) and hold (+5.1 ps at FF), but its record run failed `electrical` alone: one hold buffer in front of a bitmap SRAM's write-data pin drives 345.6 ps of slew against the 320 ps limit, which the flow's slew round did not see (run record `closure_13`, written while the run went on). The layout and sign-off figures below are those of 3572539.**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
@@ -172,6 +172,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 ## Open items
 
 - The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) would fail it; with the allocator of c6cb63c its control mutants by that testbench alone also fall to 12 of 20 (bar 70%, run record `alloc_rate_mend`). The allocator of c85e294 to e7ab0cc is not yet laid out or signed off (run `closure_13` is under way). In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
+- The partition of c6cb63c fails sign-off's slew limit at one pin (run `closure_13`): the output of the hold buffer `u_runs/u_bitmap/u_low/hold18510` reads 345.6 ps at SS against 320 ps. The setup closure's slew round judges only a net's load pins, where the SRAM's pin reads 259.7 ps in its two-corner session, and leaves hold buffers out of the Vt twins, whose SLVT versions the flow's Liberty does not hold. The buffer's SLVT twin would give 241 ps with 52.7 ps of minimum-path slack at FF, by a query outside the flow; the round has not been changed.
 - The top's hold at FF of `closure_10` (-14.7 ps by the closure step's timing, -2.4 ps at four east receivers by the flat check, behind a clock leaf 90 um from its driver) did not recur in `closure_11`: with 15 ps of hold uncertainty behind every leaf more than 50 um from its driver in the flow SDC, the tree's and global route's repairs left +10.0 ps at global route, the final report read +7.6 ps at FF and the flat check passed in both modes (flow manual, Constraints).
 - The top's router ended `closure_11` with one marker, an M2 short of the move buffer's write data bit 66 against the router's own keep-out strip at the second move buffer SRAM's pin edge, 5 nm into the 72 nm strip and 67 nm from the SRAM. The strip exists only in the router's session, and sign-off found no DRC marker or short. `make top-route` now passes only markers of one net against that keep-out and fails on any other (`make top-route-check-bad` shows it failing on a short between two nets); rerouting the net on the routed database stopped on DRT-1231 at an untouched pin.
 - The top's setup closure on the routed layout (`make top-close`) reports -3,640.8 ps of setup at SS after its hold round, while a fresh session on the database that it writes reads +30.7 ps; the figure recurred unchanged in a second run of the same flow (`closure_12`). A copy of the step that read the worst slack after each of its stages, at 2 threads on `closure_11`'s routed database, made the same swaps (1 driver for slew, 2 clock leaf drivers, 3 cells to RVT) and read +47.3 ps throughout, so the error lies in the incremental timing of the step's own session, at 8 threads and without those reads. Its hold round chose its swaps before the wrong figure appeared. The cause inside the timer is not established.
