@@ -1,7 +1,7 @@
 closure_13: make signoff of the mended allocator (interim)
 =========================================================
 
-Run ``closure_13`` is one ``make signoff`` of commit ``c6cb63c``, whose RTL equals that of ``e7ab0cc`` (run record ``alloc_rate_mend``), from an empty build folder in a fresh clone, started at 00:06:06 with the locked files reachable from the clone's folder before the first step. The outline, pin order and SRAM placement are those frozen for release 1.1. This record was written at 02:50, while the top's detailed route and the partition ECO's sign-off were still running, and gives what had ended by then.
+Run ``closure_13`` is one ``make signoff`` of commit ``c6cb63c``, whose RTL equals that of ``e7ab0cc`` (run record ``alloc_rate_mend``), from an empty build folder in a fresh clone, started at 00:06:06 with the locked files reachable from the clone's folder before the first step. The outline, pin order and SRAM placement are those frozen for release 1.1. This record was written at 02:45, while the top's detailed route and the partition ECO's sign-off were still running, and gives what had ended by then.
 
 Partition
 ---------
