@@ -1,7 +1,7 @@
 closure_13: make signoff of the mended allocator (interim)
 =========================================================
 
-Run ``closure_13`` is one ``make signoff`` of commit ``c6cb63c``, whose RTL equals that of ``e7ab0cc`` (run record ``alloc_rate_mend``), from an empty build folder in a fresh clone, started at 00:06:06 with the locked files reachable from the clone's folder before the first step. The outline, pin order and SRAM placement are those frozen for release 1.1. This record was written at 02:45, while the top's detailed route and the partition ECO's sign-off were still running, and gives what had ended by then.
+Run ``closure_13`` is one ``make signoff`` of commit ``c6cb63c``, whose RTL equals that of ``e7ab0cc`` (run record ``alloc_rate_mend``), from an empty build folder in a fresh clone, started at 00:06:06 with the locked files reachable from the clone's folder before the first step. The outline, pin order and SRAM placement are those frozen for release 1.1. This record was written from 02:45 to 03:20, while the top's flow was still running, and gives what had ended by then.
 
 Partition
 ---------
@@ -66,9 +66,9 @@ The pin over the limit is the output of a hold buffer (``HB4xp67_ASAP7_75t_R``) 
 Partition ECO and top
 ---------------------
 
-The kit update's ECO of the partition ended its routed twins at +14.6 ps at SS (67 cells to SLVT for setup), reporting no net over 300 ps of slew, which its session reads the same way as the closure's. Its sign-off run had not ended. The top's global route gave +17.7 ps of setup at SS and +10.0 ps of hold at FF, and its detailed route was running.
+The kit update's ECO of the partition ended its routed twins at +14.6 ps at SS (67 cells to SLVT for setup), reporting no net over 300 ps of slew, which its session reads the same way as the closure's. Its repair stage had resized the hold buffer to ``BUFx2_ASAP7_75t_R`` and routed its net again, and its sign-off run (03:15) gave SIGNOFF PASS with 28 checks, ``lock`` and ``frozen`` included: setup +14.6 ps at SS, hold +5.0 ps at FF and +16.5 ps at SS, worst slew 285.7 ps at SS, IR drop 0.40%, clock slew 57.3 ps, port skew 31.9 ps, coverage 99.3% and 98.4%, mutants 30 of 30 and 17 of 20, 24.93 mW. The top's global route gave +17.7 ps of setup at SS and +10.0 ps of hold at FF, and its detailed route was running.
 
 Not run or not checked
 ----------------------
 
-The top's figures after routing, its sign-off, both ECOs' sign-off runs and the project's checks had not ended when this record was written. The top's record run will fail ``levels`` while the partition's fails. The fix of the slew round, and its effect on hold at the top, were not tried.
+The top's figures after routing, its sign-off, the top ECO's sign-off and the project's checks had not ended when this record was written. The top's record run will fail ``levels`` while the partition's fails. The fix of the slew round, and its effect on hold at the top, were not tried.

@@ -484,10 +484,10 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
    * - ``closure_13``
      - ``crb_chan``
      - ``c6cb63c``, one ``make signoff`` (under way)
-     - GDS, views, sign-off with ``--record`` FAIL on ``electrical`` alone (26 checks pass): one hold buffer's output at 345.6 ps of slew against 320 ps; ECO flow +14.6 ps, its sign-off not ended
-     - +7.6 ps
+     - GDS, views, sign-off with ``--record`` FAIL on ``electrical`` alone (26 checks pass): one hold buffer's output at 345.6 ps of slew against 320 ps; ECO PASS (28 checks, its repair resized the buffer)
+     - +7.6 ps (ECO +14.6 ps)
      - 0
-     - +5.1 ps at FF
+     - +5.1 ps at FF (ECO +5.0 ps)
      - 0
      - 0 from the router
      - 55.7%

@@ -8,7 +8,7 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is signed off at commit 3572539 by run `closure_12`: one `make signoff` of that commit from an empty build folder (5 h 34 min) gave SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed: setup +2.2 ps and hold +4.4 ps at FF in the partition, +10.9 and +4.9 ps after its ECO; +30.7 and +7.6 ps at the top, +17.5 and +7.8 ps after its ECO. The partition's two runs compared no lock, since the locked files were not reachable from the run's clone until after they had started; the lock passed alone there later (run record `closure_12`). Run `closure_11`, the same steps at commits 795b3b5 to 3f20d86, gave the same figures. No release run has been made of it, and under the release bars the partition would fail its mutant bar by the locked testbench alone and the pending ALLOC rate row would count as open (see Open items), so release 1.1 stays the latest release.**
 
-**Commits c85e294 to e7ab0cc change the run allocator after that sign-off, so that ALLOC keeps one answer per cycle past groups with a few free sectors, on windows with two or three runs of 16 in every group at a `SEARCH_WIDTH` of 256, and past short runs made by FREE at 256 (run record `alloc_rate_mend`). Their new bench runs fail on the allocator of 3f20d86 and pass on the mend. The changed design has not been signed off. In run `closure_13`, one `make signoff` of commit c6cb63c (whose RTL equals e7ab0cc's) started at 00:06, the partition met setup (+7.6 ps at SS, against +2.2 ps in `closure_12`) and hold (+5.1 ps at FF), but its record run failed `electrical` alone: one hold buffer in front of a bitmap SRAM's write-data pin drives 345.6 ps of slew against the 320 ps limit, which the flow's slew round did not see (run record `closure_13`, written while the run went on). The layout and sign-off figures below are those of 3572539.**
+**Commits c85e294 to e7ab0cc change the run allocator after that sign-off, so that ALLOC keeps one answer per cycle past groups with a few free sectors, on windows with two or three runs of 16 in every group at a `SEARCH_WIDTH` of 256, and past short runs made by FREE at 256 (run record `alloc_rate_mend`). Their new bench runs fail on the allocator of 3f20d86 and pass on the mend. The changed design has not been signed off. In run `closure_13`, one `make signoff` of commit c6cb63c (whose RTL equals e7ab0cc's) started at 00:06, the partition met setup (+7.6 ps at SS, against +2.2 ps in `closure_12`) and hold (+5.1 ps at FF), but its record run failed `electrical` alone: one hold buffer in front of a bitmap SRAM's write-data pin drives 345.6 ps of slew against the 320 ps limit, which the flow's slew round did not see. The partition's kit-update ECO, whose repair resized that buffer, gave SIGNOFF PASS with 28 checks (setup +14.6 ps, hold +5.0 ps at FF). The top had not finished (run record `closure_13`, written while the run went on). The layout and sign-off figures below are those of 3572539.**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
