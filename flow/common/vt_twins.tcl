@@ -4,15 +4,15 @@
 # loads the libraries of every flavour and the parasitics of both corners first.
 #
 # SLVT twins are never taken by flops, clock cells or gates of four or more inputs, because the kit update
-# withdraws the x1 SLVT flops and the SLVT complex gates of four or more inputs, and never by a cell within
-# ::twin_guard(hold) of a hold miss at FF.
+# withdraws the x1 SLVT flops and the SLVT complex gates of four or more inputs. For setup they are never taken
+# by hold buffers or by a cell within ::twin_guard(hold) of a hold miss at FF.
 
-proc slvt_twin {inst} {
+proc slvt_twin {inst {for_slew 0}} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} {
     return ""
   }
-  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB|TAP|FILL|DECAP|TIE)} $base]} {
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $base] || (!$for_slew && [string match HB* $base])} {
     return ""
   }
   set inputs 0
@@ -30,7 +30,7 @@ proc slvt_twin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin ne "" && [get_property $pin slack_min] < $::twin_guard(hold)} {
+      if {!$for_slew && $pin ne "" && [get_property $pin slack_min] < $::twin_guard(hold)} {
         return ""
       }
     }
@@ -102,33 +102,58 @@ proc vt_setup {margin rounds share_limit} {
   return $swapped
 }
 
-# slew: the driver of a pin over max_slew at SS takes its SLVT twin, which drives harder from the same
-# footprint; returns the number of swaps
-proc vt_slew {max_slew} {
+# slew: the driver of a net with a pin over max_slew at SS, its own output pin included, takes its SLVT twin,
+# which drives harder from the same footprint. Hold buffers take theirs too. A driver goes back to its own
+# flavour where the twin leaves a hold miss at FF. Returns the number of swaps.
+proc pin_slew {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc slew_drivers {max_slew} {
   set drivers {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [set driver [$net getFirstOutput]] eq "NULL"} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "" && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $max_slew} {
-          dict set drivers [$driver getInst] 1
-          break
-        }
+      if {[pin_slew $iterm] > $max_slew} {
+        dict set drivers [$driver getInst] [pin_slew $driver]
+        break
       }
     }
   }
+  return $drivers
+}
+
+proc vt_slew {max_slew} {
+  set drivers [slew_drivers $max_slew]
   set strengthened 0
-  foreach inst [dict keys $drivers] {
-    set base [slvt_twin $inst]
-    if {$base ne ""} {
-      replace_cell [$inst getName] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+  set restored 0
+  dict for {inst slew} $drivers {
+    set base [slvt_twin $inst 1]
+    if {$base eq ""} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    replace_cell [$inst getName] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+    set output [$inst getFirstOutput]
+    set pin [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"]
+    if {[get_property $pin slack_min] < 0} {
+      replace_cell [$inst getName] [lindex [get_lib_cells */$master] 0]
+      incr restored
+    } else {
       incr strengthened
     }
   }
-  utl::info FLW 196 "[dict size $drivers] nets over $max_slew ps of slew, $strengthened drivers to SLVT"
+  utl::info FLW 196 "[dict size $drivers] nets over $max_slew ps of slew, $strengthened drivers to SLVT, $restored kept for hold"
+  set left [slew_drivers $max_slew]
+  dict for {inst slew} $left {
+    utl::warn FLW 199 [format "%s (%s) still drives %.1f ps, over %.0f ps" [$inst getName] [[$inst getMaster] getName] $slew $max_slew]
+  }
   return $strengthened
 }
 
