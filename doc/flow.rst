@@ -74,9 +74,9 @@ Settings and hooks
    * - detailed route
      - ``common/pre_detail_route.tcl`` and ``common/post_detail_route.tcl`` around the router (``common/sram_keepout.tcl``): an M2 obstruction 0.072 um wide, two M2 pitches, along the pin edge of each SRAM, which exists only in the router's session. The SRAMs' pins are on M4 over an obstruction that covers M1 to M4 of the macro, and the router reaches them from the M3 track just outside the edge. At the outline of release 1.1 it ended an M2 jog of the partition's net ``u_runs/bitmap_rdata[59]`` on that track, 13 nm from the SRAM's M2 obstruction, and no later pass of the 57 moved it (run record ``outline_1_1``). The kit update's ECO keeps the same obstruction whenever it routes. At the top, ``make top-route`` then reads the router's markers with ``common/route_markers.tcl`` (``make top-route-check``), which fails on every marker except one whose only sources are a net and an obstruction on M2, inside a keep-out strip and clear of the SRAM, since such a shape breaks no rule of the kit once the keep-out is gone; ``make top-route-check-bad`` adds a short between two nets to the report and must fail. In run ``closure_11`` the router left one such marker, a via's M2 enclosure 5 nm into the keep-out and 67 nm from the pin edge of the move buffer's second SRAM, on the write data net that feeds both banks. The sign-off command's DRC judges the layout without the keep-out.
    * - setup closure
-     - ``common/close_setup.tcl`` (``chan-close``) on the routed and filled database, before the final stage: extraction as in the final report, then the cells of every path under ``CLOSE_SETUP_MARGIN`` (20 ps, the flow's repair margin, kept in reserve for the kit update) of setup slack at SS take their SLVT twin, in up to ``CLOSE_ROUNDS`` (16) rounds; at the outline of release 1.1 the partition's eighth round still gained 1.1 ps with seven paths under the margin, where eight rounds had been the limit and under ``CLOSE_SLVT_SHARE`` (20%) of the cells. Flops, clock cells and gates of four or more inputs keep their Vt, since the kit update withdraws the x1 SLVT flops and the SLVT complex gates. The twins have the same footprint and pins, so no wire moves. The procedures of the twins stand in ``common/vt_twins.tcl``, which the kit update's ECO uses too (Kit update manual, ECO). This stage and the later ones read the SLVT views (``ASAP7_USE_VT = LVT RVT SLVT``).
+     - ``common/close_setup.tcl`` (``chan-close``) on the routed and filled database, before the final stage: extraction as in the final report, then the cells of every path under ``CLOSE_SETUP_MARGIN`` (20 ps, the flow's repair margin, kept in reserve for the kit update) of setup slack at SS take their SLVT twin, in up to ``CLOSE_ROUNDS`` (16) rounds; at the outline of release 1.1 the partition's eighth round still gained 1.1 ps with seven paths under the margin, where eight rounds had been the limit and under ``CLOSE_SLVT_SHARE`` (20%) of the cells. Flops, clock cells and gates of four or more inputs keep their Vt, since the kit update withdraws the x1 SLVT flops and the SLVT complex gates. The slew round then gives its SLVT twin to the driver of every net with a pin over ``CLOSE_MAX_SLEW`` (300 ps) at SS, the driver's own output pin included, hold buffers too, and takes it back where it leaves a hold miss at FF; a driver still over the limit is named in a warning (FLW-0199). Clock leaf drivers over ``CLOSE_MAX_CLOCK_SLEW`` (70 ps) at SS take theirs. The twins have the same footprint and pins, so no wire moves. The procedures of the twins stand in ``common/vt_twins.tcl``, which the kit update's ECO uses too (Kit update manual, ECO). This stage and the later ones read the SLVT views (``ASAP7_USE_VT = LVT RVT SLVT``).
    * - hold repair of the top
-     - ``make top-hold``, after the setup closure of the top: the kit update's ECO steps (``flow/eco/eco.tcl``, ``route.tcl``, ``twins_routed.tcl``; Kit update manual, ECO) run with the frozen kit (``ECO_KIT=frozen``, which withdraws no cell) on the closed database ``5_4_close.odb``, with the flow SDC's margins of that ECO (10 ps behind the partitions' outputs, none at the SRAMs or behind far clock leaves): extraction, Vt twins, and hold buffers to ``TOP_HOLD_MARGIN`` (5 ps) only where a hold miss is left after the twins (``TOP_HOLD_TRIGGER``, 0 ps), then the ECO's detailed route of the changed nets and the twins again on the routed layout, written back as ``5_route.odb``. Buffers are kept to real misses because each detailed route of the top takes 20 to 45 minutes and can stop on a pin without an access point (DRT-1231), after which ``route.tcl`` strips the nets of those pins and routes again. The flow repairs hold at global route on the estimate, and a capture clock can come later on the extracted layout (see Constraints).
+     - ``make top-hold``, after the setup closure of the top: the kit update's ECO steps (``flow/eco/eco.tcl``, ``route.tcl``, ``twins_routed.tcl``; Kit update manual, ECO) run with the frozen kit (``ECO_KIT=frozen``, which withdraws no cell) on the closed database ``5_4_close.odb``, with the flow SDC's margins of that ECO (10 ps behind the partitions' outputs, none at the SRAMs or behind far clock leaves): extraction, the split of clock leaves with a register clock pin over ``TOP_CLOCK_SLEW_TARGET`` (55 ps) at TT (Kit update manual, ECO), Vt twins, and hold buffers to ``TOP_HOLD_MARGIN`` (5 ps) only where a hold miss is left after the twins (``TOP_HOLD_TRIGGER``, 0 ps), then the ECO's detailed route of the changed nets and the twins again on the routed layout, written back as ``5_route.odb``. Buffers are kept to real misses because each detailed route of the top takes 20 to 45 minutes and can stop on a pin without an access point (DRT-1231), after which ``route.tcl`` strips the nets of those pins and routes again. The flow repairs hold at global route on the estimate, and a capture clock can come later on the extracted layout (see Constraints).
    * - all
      - ``CORNERS = slow fast`` with the SS and FF libraries of both Vt flavours, the SRAMs' typical view in both, and at the top the partition's model of each corner
 

@@ -63,7 +63,8 @@ The ECO runs on one level's frozen final database. The partition goes first. Its
 #. ``flow/eco/figures.tcl`` extracts the frozen database with the updated rules and times it with the flow SDC. These are the ECO's figures before. Extraction drops the router's patches from the database in memory, so it runs in a session of its own that writes only the SPEF.
 #. ``flow/eco/eco.tcl`` reads the frozen database with that SPEF. At the top the flow SDC adds hold uncertainty at the registers behind the partitions' outputs; the ECO, which times the extracted layout, sets it to ``ECO_PARTITION_HOLD_MARGIN`` (10 ps, for the flat read's loss against the partition's fast model) in place of the flow's 30 ps. The flow SDC's 20 ps of hold uncertainty at the top's SRAM clock pins, which covers the loss from global route to the extracted layout, is set to ``ECO_SRAM_HOLD_MARGIN`` (0 ps). The filler cells are removed and an incremental global route is started from the guides that the database holds. Unchanged nets keep their extracted parasitics, and repair estimates the nets that it changes from the global route.
 #. Every banned instance is swapped (see below).
-#. Vt twins, with the procedures of the frozen flow's setup closure (``flow/common/vt_twins.tcl``; flow manual, Settings and hooks): the cells of every path under ``ECO_SETUP_MARGIN`` (15 ps) of setup slack at SS take their SLVT twin, round by round, in up to ``ECO_ROUNDS`` (16) rounds and while the SLVT share stays under ``ECO_SLVT_SHARE`` (20%); drivers of nets over ``ECO_MAX_SLEW`` (300 ps) at SS, and clock leaf drivers over ``ECO_MAX_CLOCK_SLEW`` (70 ps), take theirs; and LVT cells of paths that miss hold at FF take their RVT twin where they keep ``ECO_SETUP_GUARD`` (40 ps) of setup slack. No flop, clock gate, gate of four or more inputs or withdrawn cell takes an SLVT twin, and no cell within ``ECO_HOLD_GUARD`` (15 ps) of a hold miss does. A twin has the same footprint and pins, so these swaps move no cell and no wire.
+#. Vt twins, with the procedures of the frozen flow's setup closure (``flow/common/vt_twins.tcl``; flow manual, Settings and hooks): the cells of every path under ``ECO_SETUP_MARGIN`` (15 ps) of setup slack at SS take their SLVT twin, round by round, in up to ``ECO_ROUNDS`` (16) rounds and while the SLVT share stays under ``ECO_SLVT_SHARE`` (20%); the driver of every net with a pin over ``ECO_MAX_SLEW`` (300 ps) at SS, the driver's own output pin included and hold buffers too, takes its twin unless the twin leaves a hold miss at FF, and clock leaf drivers over ``ECO_MAX_CLOCK_SLEW`` (70 ps) take theirs; and LVT cells of paths that miss hold at FF take their RVT twin where they keep ``ECO_SETUP_GUARD`` (40 ps) of setup slack. No flop, clock gate, gate of four or more inputs or withdrawn cell takes an SLVT twin, and no cell within ``ECO_HOLD_GUARD`` (15 ps) of a hold miss does. A twin has the same footprint and pins, so these swaps move no cell and no wire.
+#. At the top (``make top-eco``, and ``make top-hold`` of the frozen flow), clock leaves are split for clock slew. Before ``eco.tcl``, ``flow/eco/clock_slew.tcl`` times the start database on the same SPEF in a session of its own that loads the typical Liberty alone, since sign-off judges clock slew at TT and the ECO's session holds SS and FF only, and lists every register clock pin over ``TOP_CLOCK_SLEW_TARGET`` (55 ps, 5 ps inside the limit of 60 ps). In ``eco.tcl``, after the incremental global route has started, ``flow/eco/clock_leaves.tcl`` gives each listed pin's leaf a copy of its driver, a clock gate on the same clock, enable and test enable or a buffer on the same input net. The copy takes the leaf's sinks that lie nearer to the centroid of the listed pins than to the driver (the farther half of them if that would be all) and stands at their centroid; the legalizer then places it, and the changed nets are routed again with the rest. A far pin's slew is mostly the delay of the wire to it, which no twin or stronger driver takes off. The same session times the routed layout again afterwards (``6_1_clock_slew.log``). The partition's ECO lists no pin.
 #. Repair runs only where the twins left a miss: slew and load with margins of 10%, setup to ``ECO_SETUP_MARGIN`` at SS over the worst tenth of the failing endpoints in at most 250 iterations, and hold to ``ECO_HOLD_MARGIN`` (0 ps) with the HB hold buffers. Repair keeps to the frozen flow's cell list in every flavour (``ECO_REPAIR_VT``, LVT, RVT and SLVT), and never to a withdrawn cell. Before it, the global-route estimate and the extracted parasitics are read again, because swaps under loaded parasitics leave the estimator in a state that repair refuses (EST-0104).
 #. The legalizer runs with every unchanged cell locked, so that only new and resized cells move, each with a site of padding on both sides so that the wires next to it leave its pins an access. A cell that only took its Vt twin counts as unchanged. SRAMs and partitions are fixed, and no pin is touched.
 #. The wires of every net whose pins changed, or whose cells moved or changed footprint, are removed, and those nets are routed again globally. ``flow/eco/route.tcl`` then routes them in detail in a session without the libraries; with no such net it places the fillers alone. The router leaves every net that keeps its wires alone in its first passes and afterwards repairs any violation next to the new wires. Where it stops on a pin without an access point (DRT-1231), the make recipe starts it again, and each new attempt first removes the wires of the nets of the pins that the earlier attempts' logs name, up to ``ECO_ROUTE_ATTEMPTS`` (6). The fillers go back and the supplies are connected.

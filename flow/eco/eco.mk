@@ -26,6 +26,9 @@ ECO_SLVT_SHARE ?= 20
 ECO_MAX_SLEW ?= 300
 ECO_MAX_CLOCK_SLEW ?= 70
 ECO_PARTITION_HOLD_MARGIN ?= 10
+# clock slew target at TT for the top's clock leaf split (clock_slew.tcl, clock_leaves.tcl), 5 ps inside the
+# limit of 60 ps that sign-off judges at TT
+TOP_CLOCK_SLEW_TARGET ?= 55
 ECO_SRAM_HOLD_MARGIN ?= 0
 ECO_LEAF_HOLD_MARGIN ?= 0
 ECO_REPAIR_VT ?= LVT RVT SLVT
@@ -64,6 +67,15 @@ define eco_routed_twins
 	  $(ECO_OPENROAD) -log $(3)/6_1_twins.log flow/eco/twins_routed.tcl
 endef
 
+# Register clock pins over a clock slew target at TT (flow/eco/clock_slew.tcl), in a session of its own with
+# the typical Liberty alone: before the ECO, whose session splits their leaves (flow/eco/clock_leaves.tcl),
+# and after its route, for the record. $(1) is the level's environment with its target
+# (ECO_CLOCK_SLEW_TARGET) and its macros' typical views (ECO_TYPICAL_LIBS), $(2) the database, $(3) its
+# parasitics, $(4) the list written, $(5) the log.
+define clock_slew_list
+	$(1) ECO_START=$(2) ECO_SPEF=$(3) ECO_CLOCK_SLEW_LIST=$(4) $(ECO_OPENROAD) -log $(5) flow/eco/clock_slew.tcl
+endef
+
 CHAN_ECO_ENV = $(ECO_ENV) ECO_SDC=constraints/crb_chan_flow.sdc ECO_RESULTS=$(CHAN_ECO_RESULTS) \
 	ECO_REPORTS=$(CHAN_ECO_REPORTS) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_PLACEMENT_ARGS= \
 	ECO_SLOW_LIBS='$(foreach macro,fakeram_256x128 fakeram_256x64,$(KIT_PLATFORM)/lib/NLDM/$(macro).lib)' \
@@ -75,6 +87,9 @@ TOP_ECO_ENV = $(ECO_ENV) ECO_SDC=constraints/crb_top_flow.sdc ECO_RESULTS=$(TOP_
 	ECO_PLACEMENT_ARGS='-max_displacement {1100 220}' \
 	ECO_SLOW_LIBS='$(TOP_ECO_MACROS) $(CHAN_ECO_VIEWS)/crb_chan_slow.lib' \
 	ECO_FAST_LIBS='$(TOP_ECO_MACROS) $(CHAN_ECO_VIEWS)/crb_chan_fast.lib'
+
+TOP_ECO_SLEW_ENV = $(TOP_ECO_ENV) ECO_CLOCK_SLEW_TARGET=$(TOP_CLOCK_SLEW_TARGET) \
+	ECO_TYPICAL_LIBS='$(TOP_ECO_MACROS) $(CHAN_ECO_VIEWS)/crb_chan_typical.lib'
 
 # the ORFS steps after the ECO: final report with extraction, then the GDS, all with the updated kit
 CHAN_ECO_FLOW = cd $(PROJECT_HOME) && $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
@@ -117,9 +132,12 @@ top-eco: $(KIT_WITHDRAWN)
 	date +%s > $(TOP_ECO_LOGS)/6_0_begin.stamp
 	$(TOP_ECO_ENV) ECO_START=$(TOP_FINAL) ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_start.spef ECO_STAGE=start \
 	  $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_0_start.log flow/eco/figures.tcl
-	$(TOP_ECO_ENV) ECO_START=$(TOP_FINAL) $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_0_eco.log flow/eco/eco.tcl
+	$(call clock_slew_list,$(TOP_ECO_SLEW_ENV),$(TOP_FINAL),$(TOP_ECO_RESULTS)/6_0_start.spef,$(TOP_ECO_RESULTS)/6_0_clock_slew.txt,$(TOP_ECO_LOGS)/6_0_clock_slew.log)
+	$(TOP_ECO_ENV) ECO_START=$(TOP_FINAL) ECO_CLOCK_SLEW_LIST=$(TOP_ECO_RESULTS)/6_0_clock_slew.txt \
+	  $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_0_eco.log flow/eco/eco.tcl
 	$(call eco_route,$(TOP_ECO_ENV),$(TOP_ECO_LOGS))
 	$(call eco_routed_twins,$(TOP_ECO_ENV),$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS))
+	$(call clock_slew_list,$(TOP_ECO_SLEW_ENV),$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_RESULTS)/6_1_routed.spef,$(TOP_ECO_RESULTS)/6_1_clock_slew.txt,$(TOP_ECO_LOGS)/6_1_clock_slew.log)
 	$(TOP_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 	$(TOP_ECO_ENV) ECO_START=$(TOP_ECO_FINAL) ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_STAGE=final \
 	  $(ECO_OPENROAD) -log $(TOP_ECO_LOGS)/6_4_final.log flow/eco/figures.tcl
@@ -143,17 +161,52 @@ TOP_HOLD_ENV = $(ECO_ENV) ECO_PLATFORM=$(FLOW_HOME)/platforms/asap7 ECO_KIT=froz
 	ECO_SLOW_LIBS='$(TOP_HOLD_MACROS) $(CHAN_VIEWS)/crb_chan_slow.lib' \
 	ECO_FAST_LIBS='$(TOP_HOLD_MACROS) $(CHAN_VIEWS)/crb_chan_fast.lib'
 
+TOP_HOLD_SLEW_ENV = $(TOP_HOLD_ENV) ECO_CLOCK_SLEW_TARGET=$(TOP_CLOCK_SLEW_TARGET) \
+	ECO_TYPICAL_LIBS='$(TOP_HOLD_MACROS) $(CHAN_VIEWS)/crb_chan_typical.lib'
+
 .PHONY: top-hold
 top-hold:
 	@test -f $(TOP_RESULTS)/5_4_close.odb || { echo "top-hold: no closed database, run top-close"; false; }
 	rm -rf $(TOP_HOLD_RESULTS) && mkdir -p $(TOP_HOLD_RESULTS)
 	$(TOP_HOLD_ENV) ECO_START=$(TOP_RESULTS)/5_4_close.odb ECO_SPEF=$(TOP_HOLD_RESULTS)/6_0_start.spef ECO_STAGE=start \
 	  $(ECO_OPENROAD) -log $(TOP_HOLD_RESULTS)/6_0_start.log flow/eco/figures.tcl
-	$(TOP_HOLD_ENV) ECO_START=$(TOP_RESULTS)/5_4_close.odb $(ECO_OPENROAD) -log $(TOP_HOLD_RESULTS)/6_0_eco.log flow/eco/eco.tcl
+	$(call clock_slew_list,$(TOP_HOLD_SLEW_ENV),$(TOP_RESULTS)/5_4_close.odb,$(TOP_HOLD_RESULTS)/6_0_start.spef,$(TOP_HOLD_RESULTS)/6_0_clock_slew.txt,$(TOP_HOLD_RESULTS)/6_0_clock_slew.log)
+	$(TOP_HOLD_ENV) ECO_START=$(TOP_RESULTS)/5_4_close.odb ECO_CLOCK_SLEW_LIST=$(TOP_HOLD_RESULTS)/6_0_clock_slew.txt \
+	  $(ECO_OPENROAD) -log $(TOP_HOLD_RESULTS)/6_0_eco.log flow/eco/eco.tcl
 	$(call eco_route,$(TOP_HOLD_ENV),$(TOP_HOLD_RESULTS))
 	$(call eco_routed_twins,$(TOP_HOLD_ENV),$(TOP_HOLD_RESULTS),$(TOP_HOLD_RESULTS))
+	$(call clock_slew_list,$(TOP_HOLD_SLEW_ENV),$(TOP_HOLD_RESULTS)/6_1_fill.odb,$(TOP_HOLD_RESULTS)/6_1_routed.spef,$(TOP_HOLD_RESULTS)/6_1_clock_slew.txt,$(TOP_HOLD_RESULTS)/6_1_clock_slew.log)
 	cp $(TOP_HOLD_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/5_route.odb
-	grep -h "^eco " $(TOP_HOLD_RESULTS)/6_0_start.log $(TOP_HOLD_RESULTS)/6_0_eco.log $(TOP_HOLD_RESULTS)/6_1_twins.log
+	grep -h "^eco \|FLW-043[1-7]" $(TOP_HOLD_RESULTS)/6_0_start.log $(TOP_HOLD_RESULTS)/6_0_clock_slew.log $(TOP_HOLD_RESULTS)/6_0_eco.log \
+	  $(TOP_HOLD_RESULTS)/6_1_twins.log $(TOP_HOLD_RESULTS)/6_1_clock_slew.log
+
+# Trial of the clock leaf split on the partition's frozen layout: the steps of make top-hold with the frozen
+# kit, no setup margin and a clock slew target of CHAN_SPLIT_TARGET at TT, below the partition's own clock
+# slew, so that some of its leaves are split, routed and measured again. It writes nothing outside its folder
+# and is not part of make signoff.
+CHAN_SPLIT_TARGET ?= 45
+CHAN_SPLIT_RESULTS = $(FLOW_BUILD)/crb_chan_split_trial
+CHAN_SPLIT_MACROS = $(foreach macro,fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+CHAN_SPLIT_ENV = $(ECO_ENV) ECO_PLATFORM=$(FLOW_HOME)/platforms/asap7 ECO_KIT=frozen ECO_SETUP_MARGIN=0 \
+	ECO_SDC=constraints/crb_chan_flow.sdc ECO_RESULTS=$(CHAN_SPLIT_RESULTS) ECO_REPORTS=$(CHAN_SPLIT_RESULTS) \
+	ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M4-M6 ECO_PLACEMENT_ARGS= \
+	ECO_SLOW_LIBS='$(CHAN_SPLIT_MACROS)' ECO_FAST_LIBS='$(CHAN_SPLIT_MACROS)'
+CHAN_SPLIT_SLEW_ENV = $(CHAN_SPLIT_ENV) ECO_CLOCK_SLEW_TARGET=$(CHAN_SPLIT_TARGET) ECO_TYPICAL_LIBS='$(CHAN_SPLIT_MACROS)'
+
+.PHONY: chan-clock-split-trial
+chan-clock-split-trial:
+	@test -f $(CHAN_FINAL) || { echo "chan-clock-split-trial: no frozen database $(CHAN_FINAL)"; false; }
+	rm -rf $(CHAN_SPLIT_RESULTS) && mkdir -p $(CHAN_SPLIT_RESULTS)
+	$(CHAN_SPLIT_ENV) ECO_START=$(CHAN_FINAL) ECO_SPEF=$(CHAN_SPLIT_RESULTS)/6_0_start.spef ECO_STAGE=start \
+	  $(ECO_OPENROAD) -log $(CHAN_SPLIT_RESULTS)/6_0_start.log flow/eco/figures.tcl
+	$(call clock_slew_list,$(CHAN_SPLIT_SLEW_ENV),$(CHAN_FINAL),$(CHAN_SPLIT_RESULTS)/6_0_start.spef,$(CHAN_SPLIT_RESULTS)/6_0_clock_slew.txt,$(CHAN_SPLIT_RESULTS)/6_0_clock_slew.log)
+	$(CHAN_SPLIT_ENV) ECO_START=$(CHAN_FINAL) ECO_CLOCK_SLEW_LIST=$(CHAN_SPLIT_RESULTS)/6_0_clock_slew.txt \
+	  $(ECO_OPENROAD) -log $(CHAN_SPLIT_RESULTS)/6_0_eco.log flow/eco/eco.tcl
+	$(call eco_route,$(CHAN_SPLIT_ENV),$(CHAN_SPLIT_RESULTS))
+	$(call eco_routed_twins,$(CHAN_SPLIT_ENV),$(CHAN_SPLIT_RESULTS),$(CHAN_SPLIT_RESULTS))
+	$(call clock_slew_list,$(CHAN_SPLIT_SLEW_ENV),$(CHAN_SPLIT_RESULTS)/6_1_fill.odb,$(CHAN_SPLIT_RESULTS)/6_1_routed.spef,$(CHAN_SPLIT_RESULTS)/6_1_clock_slew.txt,$(CHAN_SPLIT_RESULTS)/6_1_clock_slew.log)
+	grep -h "^eco \|FLW-043[1-7]" $(CHAN_SPLIT_RESULTS)/6_0_start.log $(CHAN_SPLIT_RESULTS)/6_0_clock_slew.log \
+	  $(CHAN_SPLIT_RESULTS)/6_0_eco.log $(CHAN_SPLIT_RESULTS)/6_1_twins.log $(CHAN_SPLIT_RESULTS)/6_1_clock_slew.log
 
 # The swap alone on the partition with its cells turned to their SLVT twins (check-banned-bad), which must
 # leave no withdrawn cell behind.

@@ -177,6 +177,14 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/6_0_start.spef
 }
 
+# clock leaves over the clock slew target at TT, which clock_slew.tcl lists in a session of its own, where
+# the level's recipe names that list (the top's hold repair and its kit update)
+if {[info exists ::env(ECO_CLOCK_SLEW_LIST)] && $::env(ECO_CLOCK_SLEW_LIST) ne ""} {
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+  split_clock_leaves $::env(ECO_CLOCK_SLEW_LIST)
+  report_figures split
+}
+
 # Repair runs only where the twins left a miss, so that a layout that they close keeps every cell in place
 # and every wire. Hold is repaired to ECO_HOLD_MARGIN once the worst hold slack is under ECO_HOLD_TRIGGER,
 # which is the margin itself unless set.
