@@ -172,16 +172,26 @@ remove_fillers
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ECO_SIGNAL_LAYERS) 0.25
 global_route -start_incremental
+
+# clock leaves over the clock slew target at TT, which clock_slew.tcl lists in a session of its own, where
+# the level's recipe names that list (the top's hold repair and its kit update). The split changes nets, so
+# it comes before the estimate and the extracted parasitics, as the swaps do. A split leaf's new net has no
+# global route, which the estimate needs (EST-0005), so the incremental route ends once for the split nets
+# and starts again.
+set split_leaves [expr {[info exists ::env(ECO_CLOCK_SLEW_LIST)] && $::env(ECO_CLOCK_SLEW_LIST) ne ""}]
+if {$split_leaves} {
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+  if {[split_clock_leaves $::env(ECO_CLOCK_SLEW_LIST)] > 0} {
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+}
+
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $results/6_0_start.spef
 }
-
-# clock leaves over the clock slew target at TT, which clock_slew.tcl lists in a session of its own, where
-# the level's recipe names that list (the top's hold repair and its kit update)
-if {[info exists ::env(ECO_CLOCK_SLEW_LIST)] && $::env(ECO_CLOCK_SLEW_LIST) ne ""} {
-  source [file join [file dirname [info script]] clock_leaves.tcl]
-  split_clock_leaves $::env(ECO_CLOCK_SLEW_LIST)
+if {$split_leaves} {
   report_figures split
 }
 
