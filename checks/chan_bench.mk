@@ -11,7 +11,7 @@ CHAN_BENCH_WIDTHS = 64 128 256
 # from the random state of its Verilator seed.
 CHAN_RESET_SEEDS = 7 23 27
 CHAN_WIDTH_TESTS = alloc_fragmented alloc_passed dense_groups alloc_random sparse_groups fragmented_window freed_runs \
-	alloc_churn marks_in_stream
+	alloc_churn marks_in_stream short_runs single_run_groups kept_sectors
 CHAN_BENCH_RUNS = $(foreach test,$(CHAN_WIDTH_TESTS),$(addprefix $(test)_,$(CHAN_BENCH_WIDTHS))) alloc_mixed_128 link_128 \
 	$(addprefix reset_,$(CHAN_RESET_SEEDS))
 
@@ -74,6 +74,15 @@ $(addprefix chan-bench-alloc_churn_,$(CHAN_BENCH_WIDTHS)): chan-bench-alloc_chur
 
 $(addprefix chan-bench-marks_in_stream_,$(CHAN_BENCH_WIDTHS)): chan-bench-marks_in_stream_%: chan-bench-build-%
 	@$(call chan_bench_run,marks_in_stream_$*,$*,+test=marks_in_stream +seed=1)
+
+$(addprefix chan-bench-short_runs_,$(CHAN_BENCH_WIDTHS)): chan-bench-short_runs_%: chan-bench-build-%
+	@$(call chan_bench_run,short_runs_$*,$*,+test=short_runs +seed=1)
+
+$(addprefix chan-bench-single_run_groups_,$(CHAN_BENCH_WIDTHS)): chan-bench-single_run_groups_%: chan-bench-build-%
+	@$(call chan_bench_run,single_run_groups_$*,$*,+test=single_run_groups +seed=1)
+
+$(addprefix chan-bench-kept_sectors_,$(CHAN_BENCH_WIDTHS)): chan-bench-kept_sectors_%: chan-bench-build-%
+	@$(call chan_bench_run,kept_sectors_$*,$*,+test=kept_sectors +seed=1)
 
 chan-bench-alloc_mixed_128: chan-bench-build-128
 	@$(call chan_bench_run,alloc_mixed_128,128,+test=alloc_mixed +seed=1)

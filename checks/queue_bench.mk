@@ -6,7 +6,7 @@ QUEUE_BENCH_RTL ?= $(QUEUE_BENCH_HOME)
 QUEUE_BENCH_JOBS ?= 2
 QUEUE_BENCH_ARGS ?=
 QUEUE_BENCH_RUNS = alloc_chan0 parked_hits meta_backpressure extent_rows map_reloc_order reloc_past_map alloc_mixed \
-	alloc_fragmented sparse_groups
+	alloc_fragmented sparse_groups short_runs single_run_groups
 
 # reset runs from random start states, one for each Verilator seed
 QUEUE_RESET_SEEDS = 11 12 16
@@ -33,12 +33,18 @@ queue-bench-build:
 	  || { tail -n 20 $(QUEUE_BENCH_BUILD)/build.log; false; }
 
 # A run passes when its last line before the simulator's report is BENCH PASS, it exits with 0, and no line
-# reports a failure or an error. The time-out fails it like any other exit.
+# reports a failure or an error. The time-out fails it like any other exit. A run listed in QUEUE_BENCH_PENDING
+# under queue-bench-NAME is a known miss, judged as the partition bench judges its listed runs.
+QUEUE_BENCH_PENDING ?= $(QUEUE_BENCH_HOME)/signoff/pending
 queue_bench_verdict = @grep -h "^FIGURE\|BENCH FAIL" $(QUEUE_BENCH_BUILD)/$(1).log | sed 's/^/$(1): /'; \
-	grep -v "^- \|^exit \|^$$" $(QUEUE_BENCH_BUILD)/$(1).log | tail -n 1 | grep -qx "BENCH PASS" \
+	listed=$$(grep -c "^queue-bench-$(1)[[:space:]]" $(QUEUE_BENCH_PENDING) 2>/dev/null); \
+	if grep -v "^- \|^exit \|^$$" $(QUEUE_BENCH_BUILD)/$(1).log | tail -n 1 | grep -qx "BENCH PASS" \
 	  && tail -n 1 $(QUEUE_BENCH_BUILD)/$(1).log | grep -qx "exit 0" \
-	  && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(QUEUE_BENCH_BUILD)/$(1).log \
-	  && echo "$(1): BENCH PASS" || { echo "$(1): BENCH FAIL, see $(QUEUE_BENCH_BUILD)/$(1).log"; false; }
+	  && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(QUEUE_BENCH_BUILD)/$(1).log; then \
+	  if [ "$${listed:-0}" != 0 ]; then echo "$(1): BENCH PASS, but listed as a miss in signoff/pending"; false; \
+	  else echo "$(1): BENCH PASS"; fi; \
+	elif [ "$${listed:-0}" != 0 ]; then echo "$(1): BENCH FAIL, listed as a miss in signoff/pending, see $(QUEUE_BENCH_BUILD)/$(1).log"; \
+	else echo "$(1): BENCH FAIL, see $(QUEUE_BENCH_BUILD)/$(1).log"; false; fi
 
 $(addprefix queue-bench-,$(QUEUE_BENCH_RUNS)): queue-bench-%: queue-bench-build
 	cd $(QUEUE_BENCH_HOME) && { timeout 300 $(QUEUE_BENCH_BIN) +test=$* +seed=1 $(QUEUE_BENCH_ARGS) +period_ns=1.25 \
@@ -73,3 +79,22 @@ queue-bench-bad:
 	$(call queue_bad_run,meta_2,meta_backpressure,metadata requests waiting answered)
 	$(call queue_bad_copy,extent_bank1,chan_extent_table.sv,end else if (miss_here) begin,end else if (b == 1 ? !miss_here : miss_here) begin)
 	$(call queue_bad_run,extent_bank1,extent_rows,of ch0 reads chunks)
+
+# bad inputs of the list of known misses: a listed run that passes, and a failing run that is not listed, the
+# latter on the allocator of 18b18d6, which misses the rate over groups with runs of 8 and no run of 16
+QUEUE_PENDING_BAD = $(QUEUE_BENCH_BUILD)/pending_bad
+
+.PHONY: queue-bench-pending-bad
+queue-bench-pending-bad:
+	mkdir -p $(QUEUE_PENDING_BAD)
+	printf 'queue-bench-sparse_groups  listed to see the list refused\n' >$(QUEUE_PENDING_BAD)/listed
+	: >$(QUEUE_PENDING_BAD)/empty
+	sh $(QUEUE_BENCH_HOME)/checks/expect_fail.sh queue-bench-pending-listed 'listed as a miss in signoff/pending' \
+	  $(QUEUE_PENDING_BAD)/listed.log $(MAKE) --no-print-directory -f $(QUEUE_BENCH_MK) queue-bench-sparse_groups \
+	  QUEUE_BENCH_PENDING=$(QUEUE_PENDING_BAD)/listed
+	rm -rf $(QUEUE_PENDING_BAD)/rtl_18b18d6 && mkdir -p $(QUEUE_PENDING_BAD)/rtl_18b18d6
+	git -C $(QUEUE_BENCH_HOME) archive 18b18d6 rtl | tar -x -C $(QUEUE_PENDING_BAD)/rtl_18b18d6
+	sh $(QUEUE_BENCH_HOME)/checks/expect_fail.sh queue-bench-pending-unlisted 'short_runs: BENCH FAIL, see' \
+	  $(QUEUE_PENDING_BAD)/unlisted.log $(MAKE) --no-print-directory -f $(QUEUE_BENCH_MK) queue-bench-short_runs \
+	  QUEUE_BENCH_PENDING=$(QUEUE_PENDING_BAD)/empty QUEUE_BENCH_RTL=$(QUEUE_PENDING_BAD)/rtl_18b18d6 \
+	  QUEUE_BENCH_BUILD=$(QUEUE_PENDING_BAD)/build

@@ -55,3 +55,34 @@ rate-tests-before: rate-tests-rtl
 	for k in 2 3; do $(call rate_chan,fragmented_window_256,window fragmented in every group at search width 256$(repair_comma) k = $$k runs,_k$$k) || status=1; done; \
 	$(call rate_chan,freed_runs_256,ALLOC 16 past groups whose run of 4 was made by FREE$(repair_comma) at search width 256) || status=1; \
 	exit $$status
+
+# The runs of the three allocation-rate cases that 18b18d6 misses must each fail on its RTL with the message of
+# their case. kept_sectors at 64 and 128 sectors and its k = 3 variant a at 256 pass there and are left out. The
+# list of known misses is emptied for these runs, since a listed failure would pass the target.
+ALLOC_RATE_RELEASE = 18b18d6
+ALLOC_RATE_RTL = $(REPAIR_BUILD)/alloc_rate_rtl
+ALLOC_RATE_PENDING = $(REPAIR_BUILD)/alloc_rate_pending
+alloc_rate_queue = $(call repair_expect,alloc_rate_$(1),$(2),queue_bench.mk,queue-bench-$(1),QUEUE_BENCH_RTL=$(ALLOC_RATE_RTL) \
+	QUEUE_BENCH_BUILD=$(REPAIR_BUILD)/alloc_rate_queue QUEUE_BENCH_PENDING=$(ALLOC_RATE_PENDING))
+alloc_rate_chan = $(call repair_expect,alloc_rate_chan_$(1)$(3),$(2),chan_bench.mk,chan-bench-$(1),CHAN_BENCH_RTL=$(ALLOC_RATE_RTL) \
+	CHAN_BENCH_BUILD=$(REPAIR_BUILD)/alloc_rate_chan CHAN_BENCH_PENDING=$(ALLOC_RATE_PENDING))
+
+.PHONY: alloc-rate-tests-before alloc-rate-tests-rtl
+
+alloc-rate-tests-rtl:
+	rm -rf $(ALLOC_RATE_RTL) && mkdir -p $(ALLOC_RATE_RTL)
+	git -C $(REPAIR_HOME) archive $(ALLOC_RATE_RELEASE) rtl | tar -x -C $(ALLOC_RATE_RTL)
+	: >$(ALLOC_RATE_PENDING)
+
+alloc-rate-tests-before: alloc-rate-tests-rtl
+	@status=0; \
+	$(call alloc_rate_queue,short_runs,ALLOC 4 over groups with runs of 8 and no run of 16 at search width 128: stream to u_chan0) || status=1; \
+	$(call alloc_rate_queue,single_run_groups,ALLOC 4 over groups with one free run of 16 at search width 128: stream to u_chan0) || status=1; \
+	for width in 64 128 256; do \
+	  $(call alloc_rate_chan,short_runs_$$width,ALLOC 4 over groups with runs of 8 and no run of 16 at search width $$width:) || status=1; \
+	  $(call alloc_rate_chan,single_run_groups_$$width,ALLOC 4 over groups with one free run of 16 at search width $$width:) || status=1; \
+	done; \
+	for case in 2a 2b 2c 3b 3c; do k=$${case%?}; variant=$${case#?}; \
+	  $(call alloc_rate_chan,kept_sectors_256,variant $$variant$(repair_comma) at search width 256$(repair_comma) k = $$k runs,_k$$case) || status=1; \
+	done; \
+	exit $$status

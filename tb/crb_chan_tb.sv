@@ -1437,6 +1437,131 @@ module crb_chan_tb;
     steady = 1'b0;
   endtask
 
+  // ALLOC 4 over odd groups that keep the sectors of keep_odd, past even groups with free runs of 3 alone. A first
+  // stream takes runs of the odd groups, runs_per_group in each, and FREE returns every one of them.
+  task automatic searched_stream(string name, string what, int base, bit keep_odd [], int runs_per_group, int count);
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int starts [$];
+    int rate;
+    bit keep_even [];
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    cycle_limit = 40000;
+
+    keep_even = new[SEARCH_WIDTH];
+    for (int offset = 0; offset < SEARCH_WIDTH; offset++)
+      keep_even[offset] = offset % 4 != 3;
+    new_window(base);
+    for (int g = 0; g < groups; g++)
+      mark_group(g, g % 2 == 1 ? keep_odd : keep_even);
+    wait_down_sent(64);
+
+    // first stream, then every run freed again
+    for (int i = 0; i < groups / 2 * runs_per_group; i++)
+      starts.push_back(request_alloc(4));
+    check_expected($sformatf("%s: first ALLOC 4 stream", what));
+    foreach (starts[i])
+      if (starts[i] >= 0)
+        request_free(starts[i], 4);
+
+    timed_stream(what, 4, count, rate);
+    $display("FIGURE %s_per_kcycle %0d", name, rate);
+    $display("FIGURE %s_gaps %0d", name, stream_gaps);
+    $display("FIGURE %s_cycles %0d", name, stream_last - stream_first + 1);
+    if (rate < 1000)
+      miss($sformatf("%s at search width %0d: %0d answers in %0d cycles, %0d per 1000 cycles with %0d gaps, %s, target 1000",
+                     what, SEARCH_WIDTH, count, stream_last - stream_first + 1, rate, stream_gaps, stream_gap));
+    steady = 1'b0;
+  endtask
+
+  // no group of the window holds a run of 16
+  task automatic test_short_runs();
+    bit keep_odd [];
+    keep_odd = new[SEARCH_WIDTH];
+    for (int offset = 0; offset < SEARCH_WIDTH; offset++)
+      keep_odd[offset] = offset % 16 < 8;
+    searched_stream("short_runs", "ALLOC 4 over groups with runs of 8 and no run of 16", 60, keep_odd, SEARCH_WIDTH / 8, 600);
+  endtask
+
+  // A run of 16 holds four runs of 4, so these groups are not the single-run groups that the specification allows
+  // two cycles. The stream stops two odd groups short of the window's end.
+  task automatic test_single_run_groups();
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int count = groups / 2 * 4 - 8 < 600 ? groups / 2 * 4 - 8 : 600;
+    bit keep_odd [];
+    keep_odd = new[SEARCH_WIDTH];
+    for (int offset = 0; offset < 16; offset++)
+      keep_odd[offset] = 1'b1;
+    searched_stream("single_run_groups", "ALLOC 4 over groups with one free run of 16", 61, keep_odd, 4, count);
+  endtask
+
+  function automatic bit touches_kept(bit keep [], int offset);
+    return keep[offset] || (offset > 0 && keep[offset - 1]) || (offset + 1 < SEARCH_WIDTH && keep[offset + 1]);
+  endfunction
+
+  // every group keeps k runs of 16, one at the start of each of k equal parts, and the single free sectors of
+  // the variant, which the stream of ALLOC 16 passes
+  task automatic kept_stream(int k, string variant, int base);
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int count = groups * k - 4 < 600 ? groups * k - 4 : 600;
+    int singles [$];
+    int rate;
+    bit keep [];
+    string what;
+    string layout = "";
+    keep = new[SEARCH_WIDTH];
+    for (int j = 0; j < k; j++)
+      for (int offset = 0; offset < 16; offset++)
+        keep[j * SEARCH_WIDTH / k + offset] = 1'b1;
+    case (variant)
+      "a": singles = '{SEARCH_WIDTH / 2 - 8};
+      "b": singles = '{SEARCH_WIDTH / 2 - 8, SEARCH_WIDTH - 6};
+      default: singles = '{20, SEARCH_WIDTH / 2 + 20};
+    endcase
+
+    // Below 256 sectors some of these offsets lie on or next to a run, where the stream would take them as part
+    // of a longer run, so they move up until they stand alone.
+    foreach (singles[i]) begin
+      while (singles[i] < SEARCH_WIDTH && touches_kept(keep, singles[i]))
+        singles[i]++;
+      if (singles[i] >= SEARCH_WIDTH)
+        fail($sformatf("kept sectors, k = %0d, variant %s: no place for a single free sector", k, variant));
+      else
+        keep[singles[i]] = 1'b1;
+      layout = {layout, $sformatf(" %0d", singles[i])};
+    end
+    $display("kept sectors, k = %0d, variant %s: single free sectors at offsets%s", k, variant, layout);
+
+    what = $sformatf("ALLOC 16 past single free sectors kept in every group, variant %s", variant);
+    new_window(base);
+    for (int g = 0; g < groups; g++)
+      mark_group(g, keep);
+    timed_stream($sformatf("%s, k = %0d", what, k), 16, count, rate);
+    $display("FIGURE kept_sectors_k%0d_%s_per_kcycle %0d", k, variant, rate);
+    $display("FIGURE kept_sectors_k%0d_%s_gaps %0d", k, variant, stream_gaps);
+    $display("FIGURE kept_sectors_k%0d_%s_cycles %0d", k, variant, stream_last - stream_first + 1);
+    if (rate < 1000)
+      miss($sformatf("%s, at search width %0d, k = %0d runs of 16 per group: %0d answers in %0d cycles, %0d per 1000 cycles with %0d gaps, %s, target 1000",
+                     what, SEARCH_WIDTH, k, count, stream_last - stream_first + 1, rate, stream_gaps, stream_gap));
+  endtask
+
+  // at 256 sectors variant a leaves a free sector in the first row of 128, b one near the end of each row and c one
+  // near the start of each row
+  task automatic test_kept_sectors();
+    string variants [3] = '{"a", "b", "c"};
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    cycle_limit = 80000;
+    for (int k = 2; k <= 3; k++)
+      foreach (variants[v])
+        kept_stream(k, variants[v], 62 + 3 * (k - 2) + v);
+    steady = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
@@ -1467,6 +1592,9 @@ module crb_chan_tb;
       "sparse_groups": test_sparse_groups();
       "fragmented_window": test_fragmented_window();
       "freed_runs": test_freed_runs();
+      "short_runs": test_short_runs();
+      "single_run_groups": test_single_run_groups();
+      "kept_sectors": test_kept_sectors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d", cycle);

@@ -1487,6 +1487,97 @@ module crb_queue_tb;
     model.counted("sparse_groups");
   endtask
 
+  // ALLOC 4 on u_chan0 over odd groups that keep the sectors of keep_odd, past even groups with free runs of 3
+  // alone. A first stream takes runs of the odd groups, runs_per_group in each, and FREE returns every one of them.
+  task automatic searched_stream(string name, string what, int base, bit keep_odd [], int runs_per_group, int count);
+    int width = model.group_sectors;
+    int groups = WINDOW_SECTORS / width;
+    bit keep_even [];
+    request filling [$];
+    request measured [$];
+    longint first;
+    longint last;
+    int rate;
+    int gaps;
+    int gap_cycles;
+    int wrong = 0;
+    int checked;
+
+    keep_even = new[width];
+    for (int offset = 0; offset < width; offset++)
+      keep_even[offset] = offset % 4 != 3;
+    setup_windows(4'b0000);
+    send(config_write(REG_WINDOW_BASE, 32'(base)));
+    wait_sent();
+    repeat (300) @(posedge clk);
+    for (int g = 0; g < groups; g++)
+      mark_group(g, g % 2 == 1 ? keep_odd : keep_even);
+    send(config_write(REG_CH_ENABLE, 32'd1));
+    wait_idle(QUIET_CYCLES + 8);
+
+    // first stream, then every run freed again
+    checked = model.checks("first_fit");
+    for (int i = 0; i < groups / 2 * runs_per_group; i++) begin
+      request r = alloc(4);
+      filling.push_back(r);
+      send(r);
+    end
+    wait_idle();
+    foreach (filling[i])
+      if (int'(filling[i].response[51:48]) == ST_OK)
+        send(free_run(0, entry_start(filling[i].response[31:0]), 4));
+    wait_idle(QUIET_CYCLES + 8);
+
+    for (int i = 0; i < count; i++) begin
+      request r = alloc(4);
+      measured.push_back(r);
+      send(r);
+    end
+    wait_idle();
+    rate = answer_rate(measured, first, last);
+    count_gaps(measured, gaps, gap_cycles);
+    foreach (filling[i])
+      if (int'(filling[i].response[51:48]) != ST_OK || entry_channel(filling[i].response[31:0]) != 0)
+        wrong++;
+    foreach (measured[i])
+      if (int'(measured[i].response[51:48]) != ST_OK || entry_channel(measured[i].response[31:0]) != 0)
+        wrong++;
+    checked = model.checks("first_fit") - checked;
+    $display("FIGURE %s_per_kcycle %0d", name, rate);
+    $display("FIGURE %s_gaps %0d", name, gaps);
+    $display("FIGURE %s_gap_cycles %0d", name, gap_cycles);
+    $display("FIGURE %s_cycles %0d", name, last - first + 1);
+    $display("FIGURE %s_first_fit_checked %0d", name, checked);
+    if (wrong > 0)
+      bench_fail($sformatf("%s: %0d of %0d ALLOC 4 were not answered OK on channel 0", what, wrong, filling.size() + count));
+    if (checked != filling.size() + count)
+      bench_fail($sformatf("%s: %0d of %0d ALLOC answers held to the first-fit check", what, checked, filling.size() + count));
+    if (rate < alloc_target)
+      bench_fail($sformatf("%s at search width %0d: stream to u_chan0 answered %0d ALLOC in %0d cycles, %0d per 1000 cycles with %0d gaps of %0d cycles in all (cycles %0d to %0d), target %0d", what, width, count, last - first + 1, rate, gaps, gap_cycles, first, last, alloc_target));
+  endtask
+
+  // no group of the window holds a run of 16
+  task automatic test_short_runs();
+    bit keep_odd [];
+    keep_odd = new[model.group_sectors];
+    for (int offset = 0; offset < model.group_sectors; offset++)
+      keep_odd[offset] = offset % 16 < 8;
+    searched_stream("short_runs", "ALLOC 4 over groups with runs of 8 and no run of 16", 60, keep_odd, model.group_sectors / 8, 600);
+    model.counted("short_runs");
+  endtask
+
+  // a run of 16 holds four runs of 4, so these are not the single-run groups that the specification allows two cycles
+  task automatic test_single_run_groups();
+    int groups = WINDOW_SECTORS / model.group_sectors;
+    int count = groups / 2 * 4 - 8 < 600 ? groups / 2 * 4 - 8 : 600;
+    bit keep_odd [];
+    keep_odd = new[model.group_sectors];
+    for (int offset = 0; offset < 16; offset++)
+      keep_odd[offset] = 1'b1;
+    searched_stream("single_run_groups", "ALLOC 4 over groups with one free run of 16", 61, keep_odd, 4, count);
+    model.counted("single_run_groups");
+  endtask
+
   task automatic finish_run(string stream);
     wait_idle(16);
     model.drain_check();
@@ -1561,6 +1652,14 @@ module crb_queue_tb;
       "sparse_groups": begin
         test_sparse_groups();
         finish_run("sparse_groups");
+      end
+      "short_runs": begin
+        test_short_runs();
+        finish_run("short_runs");
+      end
+      "single_run_groups": begin
+        test_single_run_groups();
+        finish_run("single_run_groups");
       end
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
