@@ -134,16 +134,11 @@ The bitmap is two 256 by 64 SRAMs without a write mask. Row r of both holds wind
 
 A summary of each group's longest free run, capped at 16, is kept in flops for the group select. The summary never understates a group's longest run. Every write-back measures it, a FREE raises it to 16, a failed search of the spare measures it, and so does every read-modify-write of a FREE or MARK. At 256 sectors such a read-modify-write covers one row, half a group, so it reads the other row of the group first and measures the group whole when it writes. FREE and MARK change bits in either group register, or in the SRAM row by read-modify-write in an idle slot.
 
-The second group register, the spare, holds the next group after the current one that has a run of 16, or the next group with any free sector once no group but the current one has a run of 16. The choice does not depend on the sizes requested. The spare serves every size above the longest run that a group between the current group and the spare may hold, so that a request answered from it gets the same run as a search of every group in order. One cycle after the choice, the group select reports whether any group that it passed over has a free sector. When none has, the spare serves every size. Otherwise its lower limit is found a bit at a time from the summaries, in four steps of two cycles, each asking the group select whether the spare is still the first group after the current one at the tested size. The choice of the group after the spare is held in registers while the select answers these steps, so a swap in the meantime still exchanges at once. A request that the current group cannot serve after its cursor is therefore answered from the spare in the same cycle whenever the spare holds a run of its size. A request that the spare cannot serve yet selects the first group after the current one whose summary admits its size, loads it into the spare and is answered from there.
+The second group register, the spare, holds the next group after the current one whose summary admits the size of the last request that had to select a group of its own (16 after reset and after WINDOW_BASE). A stream of one size therefore keeps finding its spare, and a request of another size selects once and sets the size of the next choice. The spare serves the size that it was chosen for and every larger size, since no group between the current group and the spare can hold a run of that size, so a request answered from it gets the same run as a search of every group in order. One cycle after the choice, the group select reports whether any group that it passed over has a free sector. When none has, the spare serves every size. A request that the current group cannot serve after its cursor is answered from the spare in the same cycle whenever the spare holds a run of its size. A request below the spare's limit, or one that the spare cannot hold, selects the first group after the current one whose summary admits its size, loads it into the spare and is answered from there.
 
 When a request is answered from the spare, the two registers swap roles, and the group after the spare, which the group select has already chosen, is exchanged at once into the register that the old group leaves. The exchange reads one row of the new group and writes the same row of the old group back in the next slot, before the read data lands, so it takes two SRAM slots at 64 and 128 sectors. At 256 sectors a group is two rows. An exchange there leaves out the write-back of a row that the old group leaves full, and records the row in a 256-bit register of full rows instead, so that the read of the next row takes its slot. A row in that register reads as all ones until it is written again. The spare also serves a run inside its first row while the second row lands, in the cycle that leaves out the old group's last write-back. A group of 256 sectors that is left full therefore hands over in two cycles, and each row that it leaves with a free sector adds one.
 
-A stream of ALLOC to one channel is answered one per cycle while every group that the stream enters holds at least two runs of the requested size. A group that holds a single run takes two cycles, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles. The cases that are slower than one per cycle are these:
-
-* A group that serves a single allocation takes two cycles.
-* At 256 sectors each row that a group leaves with a free sector costs its change of group one more cycle, so a group that serves two allocations and keeps free sectors in both rows takes four cycles. The bitmap gives 128 bits a cycle, and reading a group of 256 sectors already takes two, so no order of the slots removes this cost.
-* A request that the spare cannot serve yet waits for the group select and for a load of the group that it selects. This happens when the request comes within about ten cycles of the spare's choice and the groups passed over hold free sectors.
-* FREE and MARK take SRAM slots of their own, three a row at 256 sectors, and a nearly full window can take several cycles per group searched.
+A stream of ALLOC to one channel is answered one per cycle. A group that serves a single allocation takes two cycles, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles. FREE and MARK take SRAM slots of their own, three a row at 256 sectors, and a nearly full window can take several cycles per group searched.
 
 A free-sector count is kept for the balance policy, and a STATUS is held back in the cycle in which an allocation answer is queued, so that the spine never counts an allocation twice.
 
@@ -406,6 +401,6 @@ The figures are those of each release's synthesized netlist, counted by unit wit
 
 The run allocator answers one allocation every cycle from 128-sector groups held in flops. Its 3,197 flops are mostly the longest free run of each of the 256 groups, 5 bits behind a clock gate of its own (1,280 flops, 2,816 cells with the gates), the free runs of 1, 2, 4, 8 and 16 sectors registered beside both group registers so that the search starts at flops (1,280), and the two group registers (256). Its logic is the search of both group registers (3,326 cells), the choice of the next group from the 256 summaries (5,308 cells), and about 12,500 cells that update the group registers and their free runs, split FREE and MARK into parts, rewrite SRAM rows, measure the summary of every group written and keep the free count.
 
-The spare choice of Bitmap and run allocator, which tests the groups passed over for a free sector and looks for a run of 16 outside the current group, takes the group select from 5,308 to 6,798 cells after synthesis. The allocator then has 25,840 cells and 3,199 flops and the partition 44,054 cells and 10,335 flops, counted with ``flow/common/unit_sizes.py`` on a synthesis of the partition alone that has not been placed.
+The spare choice of Bitmap and run allocator, which tests the groups passed over for a free sector, takes the group select from 5,308 to 6,470 cells after synthesis. The allocator then has 26,038 cells and 3,203 flops and the partition 44,098 cells and 10,339 flops, counted with ``flow/common/unit_sizes.py`` on a synthesis of the partition alone that has not been placed.
 
 At the top the lookup pipeline keeps its queues in flops: the response queue of 32 entries (1,772 flops), the replay queue of 16 (1,358), the metadata queue (832) and the hazard tracker, whose 16-entry compares take 5,309 cells.

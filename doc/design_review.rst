@@ -140,12 +140,12 @@ The plan was reviewed before design work by reading it against the requirements 
    * - DR-26
      - medium
      - A stream of ALLOC of random sizes from 1 to 16 on a cleared window of 128-sector groups lost 35 cycles in 400 answers, at most group changes, because the spare group was chosen for the size of the last request and was refused for a smaller one.
-     - The spare is the next group with a run of 16, or with any free sector once no other group has one, whatever sizes are requested. It serves every size when the groups passed over are full.
+     - The spare serves every size when the groups that its choice passed over hold no free sector, as on a cleared window. It is chosen for the size of the last request that had to select a group of its own, so a smaller request is refused only where a passed group has a free sector, and it then sets the size of the next choice.
      - queue bench run ``alloc_mixed``, partition bench run ``alloc_mixed``
    * - DR-27
      - medium
      - MARK leaves two free runs of 16 in every group of 128 sectors. A stream of ALLOC 16 ran at 669 answers per 1,000 cycles, because the spare was refilled only after the group select had settled, the row had been read and the write-back slot had passed. At 256 sectors four runs a group gave 670.
-     - The group select works from the spare from the start of its load, and the next group is exchanged at once when the spare takes over, one row read and one write-back a slot. A group that serves fewer allocations than its exchange takes slots (two at 64 and 128 sectors, four at 256) still costs cycles, as the interface specification states under Throughput and latency.
+     - The group select works from the spare from the start of its load, and the next group is exchanged at once when the spare takes over, one row read and one write-back a slot. A group that serves fewer allocations than its exchange takes slots (two at 64 and 128 sectors, four at 256) still costs cycles.
      - queue bench run ``alloc_fragmented``, partition bench run ``alloc_fragmented`` at ``SEARCH_WIDTH`` 64, 128 and 256 (``make chan-bench``)
 
 Status

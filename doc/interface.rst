@@ -173,7 +173,7 @@ Responses leave in the order in which the block produced them, which is not alwa
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With the response port ready, a LOOKUP that hits the cache is answered with ``host_rsp_valid`` high in the fourth cycle after its request transfer, and a stream of hits is accepted and answered one per cycle. A stream of ALLOC to one channel is answered one per cycle while every group of ``SEARCH_WIDTH`` sectors that the stream enters holds at least two runs of the requested size. A group that holds a single run takes two cycles, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles. The rate is also lower in three cases. At a ``SEARCH_WIDTH`` of 256, each row of 128 sectors that a group leaves with a free sector adds a cycle to the change of group. When no group outside the current one has a run of 16, a stream that passes over groups with shorter free runs waits at each of them. A request below 16 sectors that reaches the next group within about ten cycles of that group's choice, past groups with free sectors, waits about three cycles. Other requests can wait several cycles for their group to be read. SIZE may be sent at most every other cycle.
+With the response port ready, a LOOKUP that hits the cache is answered with ``host_rsp_valid`` high in the fourth cycle after its request transfer, and a stream of hits is accepted and answered one per cycle. A stream of ALLOC to one channel is answered one per cycle. A group that holds a single run of the requested size takes two cycles, so a window whose every group holds one run of 16 serves a stream of ALLOC 16 at 500 answers per 1,000 cycles. On a nearly full window a request can wait several cycles while groups are read. SIZE may be sent at most every other cycle.
 
 ``host_req_ready`` can fall at any time for backpressure. The block accepts a request only when it can also hold its response, so a host that keeps ``host_rsp_ready`` low eventually stops the request port but loses nothing.
 

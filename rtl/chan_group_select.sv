@@ -12,8 +12,7 @@ module chan_group_select #(
   output logic                  fresh,
   output logic                  found,
   output logic [GROUP_BITS-1:0] group,
-  output logic                  passed_free,
-  output logic                  wide
+  output logic                  passed_free
 );
 
   localparam int LOW_BITS = GROUP_BITS / 2;
@@ -132,18 +131,6 @@ module chan_group_select #(
 
   always_ff @(posedge clk) begin
     passed_free <= |between_free;
-  end
-
-  // a run of 16 somewhere outside the current group, whose own bound is out of date
-  logic [GROUPS-1:0] outside_wide;
-
-  always_comb begin
-    for (int i = 0; i < GROUPS; i++)
-      outside_wide[i] = bounds[5*i+4] && !current_one[i];
-  end
-
-  always_ff @(posedge clk) begin
-    wide <= |outside_wide;
   end
 
   // a swap makes the old base current, and that group was already left out

@@ -337,57 +337,22 @@ module chan_run_allocator
   logic                  select_found;
   logic [GROUP_BITS-1:0] select_group;
   logic                  select_passed_free;
-  logic                  select_wide;
   logic                  bound_write;
   logic                  bound_notice;
   logic [GROUP_BITS-1:0] bound_index;
   logic [4:0]            bound_value;
   logic                  bounds_reset;
 
-  // The spare is the next group with a run of 16, or with any free sector once no group outside the current
-  // one has a run of 16, whatever the sizes asked for. It serves every size when no group before it has a
-  // free sector, and a request that it cannot serve selects for its own size. A spare that is still loading
-  // is already the base of the next choice.
-  assign prefetch_threshold = selecting ? head_size : select_wide ? 5'd16 : 5'd1;
+  // The spare is chosen for the size of the last request that had to select a group of its own, so that a
+  // stream of one size keeps finding its spare. It serves that size and above, and every size once the group
+  // select reports, a cycle after the choice, that no group passed over has a free sector. A spare that is
+  // still loading is already the base of the next choice.
+  logic [4:0] choice_size;
+
+  assign prefetch_threshold = selecting ? head_size : choice_size;
   assign spare_ahead = (spare_state == SPARE_VALID || spare_state == SPARE_LOADING)
                     && spare_threshold <= prefetch_threshold;
-
-  // A spare chosen past groups with free sectors serves the sizes above the longest run that those groups may
-  // hold. That length is found a bit at a time, each step asking the select whether the spare is still the
-  // first group from the current one at the tested size.
-  logic       refine_active;
-  logic [1:0] refine_bit;
-  logic [3:0] refine_prefix;
-  logic [4:0] refine_test;
-  logic       refining;
-  logic       refine_known;
-  logic       refine_decide;
-  logic       refine_good;
-  logic [4:0] select_threshold;
-
-  // the next choice is held while the select answers the refinement, so that a swap still finds it
-  logic                  choice_held;
-  logic                  held_found;
-  logic [GROUP_BITS-1:0] held_group;
-  logic [GROUP_BITS-1:0] held_base;
-  logic [GROUP_BITS-1:0] held_current;
-  logic [4:0]            held_threshold;
-  logic                  choice_found;
-  logic [GROUP_BITS-1:0] choice_group;
-  logic                  refine_from_held;
-  logic                  hold_capture;
-  logic                  hold_keep;
-
-  assign refine_test = {1'b0, refine_prefix | (4'd1 << refine_bit)};
-  assign refining = refine_active && !selecting && choice_held;
-  assign choice_found = refining ? held_found : select_found;
-  assign choice_group = refining ? held_group : select_group;
-  assign refine_known = refine_test >= spare_threshold;
-  assign refine_decide = refining && (refine_known || select_fresh);
-  assign refine_good = refine_known || (select_found && select_group == window_group[spare]);
-
-  assign select_base = spare_ahead && !refining ? window_group[spare] : window_group[current];
-  assign select_threshold = refining ? refine_test : prefetch_threshold;
+  assign select_base = spare_ahead ? window_group[spare] : window_group[current];
 
   chan_group_select #(
     .GROUPS(GROUPS)
@@ -398,16 +363,15 @@ module chan_run_allocator
     .bounds_changed(bound_notice || bounds_reset),
     .base_group(select_base),
     .current_group(window_group[current]),
-    .threshold(select_threshold),
+    .threshold(prefetch_threshold),
     .fresh(select_fresh),
     .found(select_found),
     .group(select_group),
-    .passed_free(select_passed_free),
-    .wide(select_wide)
+    .passed_free(select_passed_free)
   );
 
   // the spare is left alone while it is searched or a part may touch it
-  assign prefetch_active = !spare_ahead && !refining && select_fresh && select_found
+  assign prefetch_active = !spare_ahead && select_fresh && select_found
                         && !bitmap_clearing && !clear_wait && !part_valid && !rmw_write
                         && !(alloc_active && spare_usable);
 
@@ -423,7 +387,7 @@ module chan_run_allocator
     retarget_spare = 1'b0;
     exchange = 1'b0;
     if (prefetch_active) begin
-      if (spare_state == SPARE_VALID && window_group[spare] == choice_group)
+      if (spare_state == SPARE_VALID && window_group[spare] == select_group)
         retarget_spare = 1'b1;
       else if (spare_state == SPARE_EMPTY)
         start_load = 1'b1;
@@ -431,7 +395,7 @@ module chan_run_allocator
         start_writeback = 1'b1;
       else if (spare_state == SPARE_VALID)
         drop_spare = 1'b1;
-      else if (spare_state == SPARE_WRITEBACK && BEATS == 1 && window_group[spare] != choice_group)
+      else if (spare_state == SPARE_WRITEBACK && BEATS == 1 && window_group[spare] != select_group)
         exchange = 1'b1;
     end
   end
@@ -624,7 +588,7 @@ module chan_run_allocator
   // a valid spare moves only through an exchange at a swap, so its row address need not wait for the search
   assign transfer_group = owed_write ? owed_group
                         : (start_load || exchange || (PAIRED && swap_exchange) || spare_state == SPARE_VALID)
-                          ? choice_group : window_group[spare];
+                          ? select_group : window_group[spare];
   assign transfer_write = owed_write || (spare_state == SPARE_WRITEBACK && !exchange);
   assign transfer_request = !bitmap_clearing && !clear_wait
                          && ((write_owed && !owed_done) || swap_exchange || spare_state == SPARE_WRITEBACK || start_load
@@ -708,7 +672,7 @@ module chan_run_allocator
 
   // A swap starts the exchange at once when the next group is already chosen, so a group that serves two
   // allocations (four when a group is two rows) still hands over in time.
-  assign swap_exchange = swap && spare_ahead && (refining ? held_found : select_fresh && select_found)
+  assign swap_exchange = swap && spare_ahead && select_fresh && select_found
                       && !(PAIRED && owed_write) && !bitmap_clearing && !clear_wait;
   assign clear_now = head_valid && head_kind == RUN_CLEAR && idle;
   assign window_clear = clear_now || !rst_n;
@@ -837,6 +801,7 @@ module chan_run_allocator
       tried_current <= 1'b0;
       wrap <= 1'b0;
       selecting <= 1'b0;
+      choice_size <= 5'd16;
     end else begin
       if (hit) begin
         cursor_start <= found_offset;
@@ -852,8 +817,10 @@ module chan_run_allocator
         selecting <= 1'b0;
       end else if (searching) begin
         tried_current <= 1'b1;
-        if (!spare_coming)
+        if (!spare_coming) begin
           selecting <= 1'b1;
+          choice_size <= head_size;
+        end
       end else if (alloc_active && selecting) begin
         // a choice made past a spare that is still loading says nothing of the spare itself
         if (spare_usable)
@@ -864,9 +831,9 @@ module chan_run_allocator
         end
       end
       if (start_load || exchange)
-        window_group[spare] <= choice_group;
+        window_group[spare] <= select_group;
       if (swap_exchange)
-        window_group[current] <= choice_group;
+        window_group[current] <= select_group;
     end
   end
 
@@ -877,15 +844,15 @@ module chan_run_allocator
 
   // a new spare serves every size once the group select finds no free sector before it, a cycle after its choice
   logic spare_chosen;
-  logic spare_refine;
+  logic spare_check;
 
   assign spare_chosen = exchange || swap_exchange || start_load || retarget_spare;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear_now)
-      spare_refine <= 1'b0;
+      spare_check <= 1'b0;
     else
-      spare_refine <= spare_chosen && !(part_rmw && !rmw_write && part_free);
+      spare_check <= spare_chosen && !(part_rmw && !rmw_write && part_free);
   end
 
   always_ff @(posedge clk) begin
@@ -898,10 +865,8 @@ module chan_run_allocator
       capture_valid <= 1'b0;
       capture_beat <= '0;
     end else begin
-      if (spare_refine && !select_passed_free && !refine_from_held)
+      if (spare_check && !select_passed_free)
         spare_threshold <= 5'd1;
-      if (refine_decide && refine_good && !refine_known)
-        spare_threshold <= refine_test;
 
       capture_valid <= 1'b0;
       if (transfer_grant) begin
@@ -957,61 +922,6 @@ module chan_run_allocator
         spare_dirty <= 1'b1;
       if (part_rmw && !rmw_write && part_free)
         spare_threshold <= UNUSABLE;
-    end
-  end
-
-  // refinement steps, from the highest bit of the passed groups' longest run
-  logic refine_stop;
-
-  assign refine_stop = swap || spare_chosen || selecting
-                    || (spare_state != SPARE_VALID && spare_state != SPARE_LOADING) || spare_threshold == UNUSABLE
-                    || (searching && search_other && spare_usable)
-                    || (part_rmw && !rmw_write && part_free);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_now || refine_stop) begin
-      refine_active <= 1'b0;
-    end else if (spare_refine && (select_passed_free || refine_from_held)) begin
-      refine_active <= 1'b1;
-      refine_bit <= 2'd3;
-      refine_prefix <= 4'd0;
-    end else if (refine_decide) begin
-      if (!refine_good)
-        refine_prefix <= refine_prefix | (4'd1 << refine_bit);
-      if (refine_bit == 2'd0)
-        refine_active <= 1'b0;
-      else
-        refine_bit <= refine_bit - 2'd1;
-    end
-  end
-
-  // a spare taken from the held choice has no passed-group flag of its own, so it is refined in full
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_now)
-      refine_from_held <= 1'b0;
-    else
-      refine_from_held <= swap_exchange && refining;
-  end
-
-  assign hold_capture = refine_active && !choice_held && !selecting && spare_ahead && select_fresh;
-  assign hold_keep = choice_held && !bound_notice && spare_ahead
-                  && held_base == window_group[spare] && held_current == window_group[current]
-                  && held_threshold == prefetch_threshold;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_now || !refine_active || refine_stop)
-      choice_held <= 1'b0;
-    else
-      choice_held <= hold_capture || hold_keep;
-  end
-
-  always_ff @(posedge clk) begin
-    if (hold_capture) begin
-      held_found <= select_found;
-      held_group <= select_group;
-      held_base <= window_group[spare];
-      held_current <= window_group[current];
-      held_threshold <= prefetch_threshold;
     end
   end
 
@@ -1222,7 +1132,7 @@ module chan_run_allocator
   logic [1:0] match_next;
 
   for (genvar x = 0; x < 2; x++) begin : g_match
-    assign group_after[x] = (start_load || exchange) && spare == 1'(x) ? choice_group : window_group[x];
+    assign group_after[x] = (start_load || exchange) && spare == 1'(x) ? select_group : window_group[x];
     assign match_next[x] = match_group == group_after[x];
   end
 
