@@ -483,11 +483,21 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - spine 52.4%
    * - ``closure_13``
      - ``crb_chan``
-     - ``c6cb63c``, one ``make signoff`` (under way)
+     - ``c6cb63c``, one ``make signoff`` (ended with its session before the top had finished)
      - GDS, views, sign-off with ``--record`` FAIL on ``electrical`` alone (26 checks pass): one hold buffer's output at 345.6 ps of slew against 320 ps; ECO PASS (28 checks, its repair resized the buffer)
      - +7.6 ps (ECO +14.6 ps)
      - 0
      - +5.1 ps at FF (ECO +5.0 ps)
+     - 0
+     - 0 from the router
+     - 55.7%
+   * - ``closure_14``
+     - ``crb_chan``
+     - ``6d9b37b``, one ``make signoff`` (ended with its session after the partition's sign-off)
+     - GDS, views, sign-off with ``--record`` PASS (27 checks), worst slew 294.3 ps at SS; the ECO's and the top's runs did not finish
+     - +7.6 ps
+     - 0
+     - +5.1 ps at FF
      - 0
      - 0 from the router
      - 55.7%
@@ -530,3 +540,5 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    closure_12
    alloc_rate_mend
    closure_13
+   closure_14
+   alloc_rate_cases

@@ -8,7 +8,7 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is signed off at commit 3572539 by run `closure_12`: one `make signoff` of that commit from an empty build folder (5 h 34 min) gave SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed: setup +2.2 ps and hold +4.4 ps at FF in the partition, +10.9 and +4.9 ps after its ECO; +30.7 and +7.6 ps at the top, +17.5 and +7.8 ps after its ECO. The partition's two runs compared no lock, since the locked files were not reachable from the run's clone until after they had started; the lock passed alone there later (run record `closure_12`). Run `closure_11`, the same steps at commits 795b3b5 to 3f20d86, gave the same figures. No release run has been made of it, and under the release bars the partition would fail its mutant bar by the locked testbench alone and the pending ALLOC rate row would count as open (see Open items), so release 1.1 stays the latest release.**
 
-**Commits c85e294 to e7ab0cc change the run allocator after that sign-off, so that ALLOC keeps one answer per cycle past groups with a few free sectors, on windows with two or three runs of 16 in every group at a `SEARCH_WIDTH` of 256, and past short runs made by FREE at 256 (run record `alloc_rate_mend`). Their new bench runs fail on the allocator of 3f20d86 and pass on the mend. The changed design has not been signed off. In run `closure_13`, one `make signoff` of commit c6cb63c (whose RTL equals e7ab0cc's) started at 00:06, the partition met setup (+7.6 ps at SS, against +2.2 ps in `closure_12`) and hold (+5.1 ps at FF), but its record run failed `electrical` alone: one hold buffer in front of a bitmap SRAM's write-data pin drives 345.6 ps of slew against the 320 ps limit, which the flow's slew round did not see. The partition's kit-update ECO, whose repair resized that buffer, gave SIGNOFF PASS with 28 checks (setup +14.6 ps, hold +5.0 ps at FF). The top had not finished (run record `closure_13`, written while the run went on). The layout and sign-off figures below are those of 3572539.**
+**Commits c85e294 to 7df16df change the run allocator after that sign-off. ALLOC now keeps one answer per cycle past groups with a few free sectors, over windows with two to four runs of 16 in every group, past short runs made by FREE, over groups with runs of 8 when no group has a run of 16, and over groups whose only free run is one of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`). At a `SEARCH_WIDTH` of 256 a stream of ALLOC 16 over groups that keep a free sector in the rows that it changes still misses one per cycle (504 to 752 per 1,000 cycles, listed in the pending list; see Open items). **The RTL of main is not signed off: no layout of the allocator of 7df16df has run. The last finished layout that passed sign-off is that of 3572539 (run `closure_12`).** Run `closure_15`, one `make signoff` of commit d9065a9 from an empty build folder, started at 02:45 on 2026-12-31 to check the flow's mends of the partition's hold buffer over the slew limit and of the top's clock slew at TT on the allocator of c85e294 to e7ab0cc; it is under way (run record `closure_14` for the partition's first run of the slew mend, which passed sign-off with 27 checks). The layout and sign-off figures below are those of 3572539.**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
@@ -18,10 +18,10 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 
 | target | specification | repaired RTL |
 | --- | --- | --- |
-| ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload, on a stream of mixed sizes, past groups with single free sectors at every `SEARCH_WIDTH`, and with two to four runs of 16 in every group at every `SEARCH_WIDTH` (run record `alloc_rate_mend`, commit e7ab0cc). Missed where the interface specification states it under Throughput and latency: a group that holds a single run of the requested size takes two cycles (500 per 1000 cycles at 64 and 128 sectors, 504 at 256, with one run of 16 in every group); at 256 each row that a group leaves with a free sector adds a cycle (670 with two runs a group and a free sector in one row, 504 with free sectors in both); with no run of 16 outside the current group, a stream past groups with shorter free runs waits at each (735 and 576 per 1000 for ALLOC 4 past single sectors with runs of 8 and 4) |
+| ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload, on a stream of mixed sizes, past groups with single free sectors, with two to four runs of 16 in every group, past runs made by FREE, over groups with runs of 8 and no run of 16, and over groups with one run of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`, commit 7df16df). A group that holds a single run of the requested size takes two cycles, the exception that the interface specification states (500 per 1000 cycles at 64 and 128 sectors, 504 at 256, with one run of 16 in every group). **Missed** at a `SEARCH_WIDTH` of 256 by ALLOC 16 over groups that keep single free sectors in the rows that the stream changes: 670 with two runs of 16 a group and a free sector in one row, 504 with free sectors in both rows, 752 with three runs and free sectors in both rows (partition bench `kept_sectors_256`, run record `alloc_rate_cases`) |
 | ready, valid and credit outputs at the third edge of reset | low | low at both levels, from three random start states each |
 | a RELOC after a MAP of the same page | the MAP takes effect first | MAP answered OK and written through, then the RELOC moves the new entry, with the MAP waiting for a fill and for a free miss entry |
-| bench runs | all pass | queue bench 12 of 12, partition bench 32 of 32 and locked testbench 13 of 13 at each level at e7ab0cc (run record `alloc_rate_mend`) |
+| bench runs | all pass | queue bench 14 of 14, partition bench 40 of 41 and locked testbench 13 of 13 at each level at 7df16df (run record `alloc_rate_cases`); the partition bench's `kept_sectors_256` fails and is listed in the pending list |
 | mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 17 of 20, top 27 of 30 and 17 of 20 at c6cb63c (run record `alloc_rate_mend`; 30 and 19 in the partition at 3572539, run record `surviving_mutants`) |
 | verdict, partition; its ECO | SIGNOFF PASS | SIGNOFF PASS, 26 checks; ECO SIGNOFF PASS, 27 checks, both without a lock comparison (in `closure_11` 27 and 28 with the lock; the ECO's first run there, without the partition's own bench, failed its mutant bar at 24 of 30) |
 | verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF PASS, 30 checks (in `closure_11` at its second run; the first, run before the partition ECO's passing run existed, failed `levels` alone) |
@@ -36,7 +36,7 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | utilization | partition 54% +/- 2, spine 52% +/- 2 | 55.6%, 52.4% |
 | SLVT share | at most 28% | partition 2.0% (2.8% after the ECO), top 0.0% |
 | flat timing, scan, four-state, pin order, channels, bumps, withdrawn cells | met | all pass on the frozen layouts and on the ECO's |
-| cells after synthesis, partition and top's own | \- | 44,671 and 39,170 (release 1.1: 42,219 and 38,646); the partition of c6cb63c alone 44,349 cells and 10,545.5 um2 with the SRAMs, against 44,675 and 10,565.0 um2 for 3f20d86 in the same flow (run record `alloc_rate_mend`) |
+| cells after synthesis, partition and top's own | \- | 44,671 and 39,170 (release 1.1: 42,219 and 38,646); the partition of 7df16df alone 44,102 cells and 10,520.1 um2 with the SRAMs (run record `alloc_rate_cases`), of c6cb63c 44,349 and 10,545.5 um2, of 3f20d86 44,675 and 10,565.0 um2 in the same flow (run record `alloc_rate_mend`) |
 | power at the workload, block (SS) | \- | 141.8 mW, 142.3 mW after the ECO (release 1.1: 141.05 and 141.48 mW) |
 | `make signoff` | \- | 5 h 34 min (`closure_12`), of which 46 min with the top's record run waiting for the partition ECO's |
 
@@ -171,13 +171,14 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) would fail it; with the allocator of c6cb63c its control mutants by that testbench alone also fall to 12 of 20 (bar 70%, run record `alloc_rate_mend`). The allocator of c85e294 to e7ab0cc is not yet laid out or signed off (run `closure_13` is under way). In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
-- The partition of c6cb63c fails sign-off's slew limit at one pin (run `closure_13`): the output of the hold buffer `u_runs/u_bitmap/u_low/hold18510` reads 345.6 ps at SS against 320 ps. The setup closure's slew round judges only a net's load pins, where the SRAM's pin reads 259.7 ps in its two-corner session, and leaves hold buffers out of the Vt twins, whose SLVT versions the flow's Liberty does not hold. The buffer's SLVT twin would give 241 ps with 52.7 ps of minimum-path slack at FF, by a query outside the flow; the round has not been changed.
+- The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) would fail it; with the allocator of c6cb63c its control mutants by that testbench alone also fall to 12 of 20 (bar 70%, run record `alloc_rate_mend`). The allocator of c85e294 to 7df16df is not signed off. Run `closure_13` (c6cb63c) failed the partition on `electrical` and had not finished the top, run `closure_14` (6d9b37b) passed the partition with 27 checks and ended with its session before the top had finished, and run `closure_15` (d9065a9, with the allocator of c85e294 to e7ab0cc) is under way. No layout of 7df16df has run. In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
+- The partition of c6cb63c failed sign-off's slew limit at one pin (run `closure_13`), and `make signoff` of fc2c083 from a clean checkout failed it on two machines: the output of the hold buffer `u_runs/u_bitmap/u_low/hold18510` read 345.6 ps at SS against 320 ps in the functional and the scan shift mode. The setup closure's slew round judged only a net's load pins and left hold buffers out of the Vt twins. It now judges every pin of a net, the driver's output included, and gives a hold buffer its SLVT twin when the buffer's minimum path keeps its slack. In run `closure_14` the round gave two drivers their SLVT twins, the buffer became `HB4xp67_ASAP7_75t_SL`, and the partition passed `electrical` with a worst slew of 294.3 ps at SS and sign-off with 27 checks (run record `closure_14`). The partition ECO and the top of that run did not finish, so no finished `make signoff` has shown the mend yet.
+- `make signoff` of fc2c083 from a clean checkout failed `clocks` at the top and after its ECO: the clock slew at TT read 75.7 ps (80.6 ps after the ECO) against 60 ps at `u_lookup/u_pipe/g_row[2].u_l3_row/q[63]$_DFF_P_/CLK`, one of 11,501 register clock pins, in the functional and the scan shift mode. The top's hold repair and its kit update's ECO now list the register clock pins over 55 ps at TT in a session of their own (`flow/eco/clock_slew.tcl`) and split each of their clock leaves, a copy of the leaf's driver taking the sinks nearer to the listed pins (`flow/eco/clock_leaves.tcl`). On the partition's frozen layout, with a target of 45 ps, the split took 17 pins over the target to none and the worst to 43.1 ps, with 0 router violations (`make chan-clock-split-trial`, run record `closure_14`). The top has not run it yet: run `closure_15` is under way.
 - The top's hold at FF of `closure_10` (-14.7 ps by the closure step's timing, -2.4 ps at four east receivers by the flat check, behind a clock leaf 90 um from its driver) did not recur in `closure_11`: with 15 ps of hold uncertainty behind every leaf more than 50 um from its driver in the flow SDC, the tree's and global route's repairs left +10.0 ps at global route, the final report read +7.6 ps at FF and the flat check passed in both modes (flow manual, Constraints).
 - The top's router ended `closure_11` with one marker, an M2 short of the move buffer's write data bit 66 against the router's own keep-out strip at the second move buffer SRAM's pin edge, 5 nm into the 72 nm strip and 67 nm from the SRAM. The strip exists only in the router's session, and sign-off found no DRC marker or short. `make top-route` now passes only markers of one net against that keep-out and fails on any other (`make top-route-check-bad` shows it failing on a short between two nets); rerouting the net on the routed database stopped on DRT-1231 at an untouched pin.
 - The top's setup closure on the routed layout (`make top-close`) reports -3,640.8 ps of setup at SS after its hold round, while a fresh session on the database that it writes reads +30.7 ps; the figure recurred unchanged in a second run of the same flow (`closure_12`). A copy of the step that read the worst slack after each of its stages, at 2 threads on `closure_11`'s routed database, made the same swaps (1 driver for slew, 2 clock leaf drivers, 3 cells to RVT) and read +47.3 ps throughout, so the error lies in the incremental timing of the step's own session, at 8 threads and without those reads. Its hold round chose its swaps before the wrong figure appeared. The cause inside the timer is not established.
 - The partition ECO's detailed route stopped twice on DRT-1231 at pins of nets that it had not changed before it routed clean at the third attempt, with those nets' wires taken off, and the ECO took 118 minutes at 4 threads in `closure_11` (66 in `closure_9`).
-- Allocation still misses the requirements' one per cycle in three cases that the interface specification states under Throughput and latency (run record `alloc_rate_mend`). A group that holds a single run of the requested size takes two cycles. At a `SEARCH_WIDTH` of 256 each row that a group leaves with a free sector adds a cycle to the change of group: the bitmap gives 128 bits a cycle and a group of 256 sectors takes two cycles to read, so a group that serves two allocations leaves no slot for a write-back, and no order of the slots removes this (504 per 1000 cycles with two runs of 16 and free sectors in both rows). When no group outside the current one has a run of 16, the spare is the next group with any free sector, and a stream of a larger size waits at each group that cannot hold it (576 and 735 per 1000 in the record's variants, the same as at 3f20d86). A request below 16 sectors that reaches the spare within about ten cycles of its choice, past groups with free sectors, also waits about three cycles, since the spare's lower size limit takes four steps of the group select.
+- Allocation misses the requirements' one per cycle at a `SEARCH_WIDTH` of 256 over groups that keep single free sectors in the rows that a stream of ALLOC 16 changes: 670 per 1000 cycles with two runs of 16 a group and a free sector in one row, 504 with free sectors in both rows, and 752 with three runs and free sectors in both rows (partition bench `kept_sectors_256`, listed in the pending list, run record `alloc_rate_cases`). At that width a group is two rows of the bitmap, whose two single-port SRAMs give 128 bits a slot, and each row that the old group keeps with a free sector is written back in a slot that the stream needs. The mend found, a bitmap of 256 bits a slot at that width (two 256 by 128 SRAMs in place of two 256 by 64), adds 1,375.9 um2, 13% of the partition after synthesis, which the frozen outline at 54 ± 2% utilization does not hold, and it was not attempted. The delivered width of 128 is not affected. A request smaller than the spare's choice size that arrives past groups with free sectors is refused by the spare once and waits for a select and a load; this follows from the RTL and no bench run measures it.
 - Mutants of the repaired RTL: in the CI rehearsal of commit 25a4e71, before the runs of run record `surviving_mutants`, the partition reached 26 of 30 and 19 of 20 with its own bench and the top 26 of 30 and 17 of 20 (bars 26 and 14). With the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). By the top-level testbench alone, which binds at a release and is locked, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar; the top reaches 26 of 30 and 16 of 20. The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach. With the allocator of c6cb63c the partition's control draw leaves 3 of 20 (17 caught): the write-back survivor above, a spare transfer granted during a part's read-modify-write, which at 128 sectors only a MARK in the cycle of a replaced dirty spare meets and no run makes, and a part limit loaded in every cycle, which `marks_in_stream` at 256 catches and no run at 128 does (run record `alloc_rate_mend`).
 - A RELOC accepted after a CONFIG write of CH_ENABLE can, by a reading of the RTL, still choose its destination from the old enables while ALLOC retries are queued, because the write waits behind the retries and the compactor reads the enables directly. The interface specification's rule of order covers that RELOC. No run has shown the case.
 - The reset runs take Verilator's random start states by seed. The seeds were chosen because their start states put outputs high at the third edge on release 1.1's RTL in the benches' own builds (`make queue-bench`, `make chan-bench`); the sign-off command's builds of the same benches may give other start states for the same seed, and whether those fail on release 1.1 was not checked.
@@ -222,10 +223,11 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | --- | --- |
 | `make ci` | the test command: lock, design and bench at both levels, coverage, mutants, the partition through placement with its checks, and the early sign-off of both levels |
 | `make bench` | lock, design and bench at both levels |
-| `make queue-bench` | the queue bench of the top: an ALLOC stream to `u_chan0`, hits with 13 lookups parked, hits under metadata backpressure, and extent table traffic (design review, DR-21 to DR-23); outputs during reset from three random start states, a MAP with a RELOC of its page right behind it, a RELOC of another page past twelve parked MAPs, and ALLOC streams of mixed sizes and over fragmented windows |
-| `make chan-bench` | the partition's own bench: at search widths of 64, 128 and 256 sectors, the ALLOC rate over fragmented windows, past groups with short free runs or single free sectors and past runs made by FREE, and first-fit answers on full windows, under a random ALLOC, FREE and MARK workload, on a half-full window under back-to-back traffic and with MARKs between ALLOCs at group changes; at 128, mixed sizes, resets from three random start states, and the link runs |
+| `make queue-bench` | the queue bench of the top: an ALLOC stream to `u_chan0`, hits with 13 lookups parked, hits under metadata backpressure, and extent table traffic (design review, DR-21 to DR-23); outputs during reset from three random start states, a MAP with a RELOC of its page right behind it, a RELOC of another page past twelve parked MAPs, and ALLOC streams of mixed sizes, over fragmented windows, past single free sectors, over groups with runs of 8 and over groups with one run of 16; a run listed in the pending list is a known miss, and `make queue-bench-pending-bad` shows the list refusing a listed run that passes and an unlisted one that fails |
+| `make chan-bench` | the partition's own bench: at search widths of 64, 128 and 256 sectors, the ALLOC rate over fragmented windows, past groups with short free runs or single free sectors, past runs made by FREE, over groups with runs of 8 or one run of 16, and past single free sectors kept in changed rows, and first-fit answers on full windows, under a random ALLOC, FREE and MARK workload, on a half-full window under back-to-back traffic and with MARKs between ALLOCs at group changes; at 128, mixed sizes, resets from three random start states, and the link runs |
 | `make repair-tests-before` | the runs for the four port faults of release 1.1, each expected to fail on that release's RTL with its fault's message (not in CI) |
 | `make rate-tests-before` | the allocation-rate runs past single free sectors, over windows fragmented in every group and past runs made by FREE, each expected to fail on the allocator of 3f20d86 with its own message (not in CI) |
+| `make alloc-rate-tests-before` | the allocation-rate runs over groups with runs of 8 and no run of 16, over groups with one run of 16, and at 256 sectors past single free sectors kept in changed rows, each expected to fail on the allocator of 18b18d6 with its own message (not in CI) |
 | `make link-depth` | the locked testbench's workload at the committed link depth and at one place fewer; passes when the first meets the goals and the second misses one |
 | `make model` | builds and runs the Murphi models (not in CI) |
 | `make chan-place` | synthesis, floorplan and placement of `crb_chan` |
@@ -235,6 +237,7 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make release` | `signoff run --release` of the four configurations on an existing build, after `make signoff` in the same checkout: the top ECO beside both partition runs, then the top alone, since the two top runs side by side can exhaust the machine's 47 GB |
 | `make kit-update`, `make check-kit` | the kit update applied to a copy of the installed kit under `build/kit`, and its check against the installed kit (manual Kit update) |
 | `make chan-eco`, `make top-eco`, `make eco-checks` | the kit update's ECO of each level on its frozen database, and the checks of the ECO's layouts (Kit update manual) |
+| `make chan-clock-split-trial` | the top's clock leaf split tried on the partition's frozen layout with a target of 45 ps at TT, in a folder of its own (not in `make signoff`) |
 | `make chan-views`, `make top-views` | the hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode (`chan-eco-views`, `top-eco-views` for the ECO) |
 | `make checks` | the project's own checks on the final netlists and layouts: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing, bump sources |
 | `make final-images` | pictures of both levels' final layouts, as committed in `runs/` |
