@@ -86,3 +86,21 @@ alloc-rate-tests-before: alloc-rate-tests-rtl
 	  $(call alloc_rate_chan,kept_sectors_256,variant $$variant$(repair_comma) at search width 256$(repair_comma) k = $$k runs,_k$$case) || status=1; \
 	done; \
 	exit $$status
+
+# Two mutants that survived the sign-off command's draw on the allocator of 7df16df, each applied to a copy of the
+# RTL, must fail the run written for it: the write-back's summary measured at the wrong beat (wrapped_stream) and
+# a summary bit of one group stuck low (runs_of_15).
+SURVIVOR_BUILD = $(REPAIR_BUILD)/survivors
+
+.PHONY: survivor-tests
+survivor-tests:
+	rm -rf $(SURVIVOR_BUILD) && mkdir -p $(SURVIVOR_BUILD)/writeback $(SURVIVOR_BUILD)/bound
+	cp -r $(REPAIR_HOME)/rtl $(SURVIVOR_BUILD)/writeback/rtl
+	cp -r $(REPAIR_HOME)/rtl $(SURVIVOR_BUILD)/bound/rtl
+	sed -i "s/owed_skip) \&\& transfer_beat == '0;/owed_skip) \&\& transfer_beat != '0;/" $(SURVIVOR_BUILD)/writeback/rtl/chan_run_allocator.sv
+	grep -q "owed_skip) && transfer_beat != '0;" $(SURVIVOR_BUILD)/writeback/rtl/chan_run_allocator.sv
+	perl -0pi -e 's/\.q\(bounds\[5\*g \+: 5\]\)\n    \);/.q(bound_raw)\n    );\n    logic [4:0] bound_raw;\n    assign bounds[5*g +: 5] = g == 110 ? bound_raw & 5'"'"'b11011 : bound_raw;/' \
+	  $(SURVIVOR_BUILD)/bound/rtl/chan_run_allocator.sv
+	grep -q "bound_raw & 5'b11011" $(SURVIVOR_BUILD)/bound/rtl/chan_run_allocator.sv
+	$(call repair_expect,survivor_writeback,ALLOC 16 across the end of the window past full groups$(repair_comma) at search width 128,chan_bench.mk,chan-bench-wrapped_stream_128,CHAN_BENCH_RTL=$(SURVIVOR_BUILD)/writeback CHAN_BENCH_BUILD=$(SURVIVOR_BUILD)/writeback/bench)
+	$(call repair_expect,survivor_bound,but the free run at offset 14080 comes first,queue_bench.mk,queue-bench-runs_of_15,QUEUE_BENCH_RTL=$(SURVIVOR_BUILD)/bound QUEUE_BENCH_BUILD=$(SURVIVOR_BUILD)/bound/bench)

@@ -80,6 +80,7 @@ plusargs = [
   "+test=dense_groups +seed=1", "+test=alloc_random +seed=1", "+test=alloc_passed +seed=1",
   "+test=sparse_groups +seed=1", "+test=fragmented_window +seed=1", "+test=freed_runs +seed=1",
   "+test=kept_sectors +seed=1", "+test=short_runs +seed=1", "+test=single_run_groups +seed=1",
+  "+test=wrapped_stream +seed=1",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+23",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+27"

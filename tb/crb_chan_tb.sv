@@ -1562,6 +1562,39 @@ module crb_chan_tb;
     steady = 1'b0;
   endtask
 
+  // ALLOC 16 across the end of the window, past groups that a first stream left full, which the group select
+  // must skip at once from the summaries that their write-backs measured
+  task automatic test_wrapped_stream();
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int room = WINDOW_SECTORS / 4 / 16 + groups / 4 * 2;
+    int count = room - 4 < 600 ? room - 4 : 600;
+    int rate;
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    cycle_limit = 40000;
+    new_window(68);
+
+    // the first three quarters full, then two runs of 16 freed in each group of the second quarter
+    for (int i = 0; i < WINDOW_SECTORS / 4 * 3 / 16; i++)
+      void'(request_alloc(16));
+    check_expected("wrapped stream: first three quarters of the window");
+    for (int g = groups / 4; g < groups / 2; g++) begin
+      request_free(g * SEARCH_WIDTH, 16);
+      request_free(g * SEARCH_WIDTH + SEARCH_WIDTH / 2, 16);
+    end
+
+    timed_stream("wrapped stream", 16, count, rate);
+    $display("FIGURE wrapped_stream_per_kcycle %0d", rate);
+    $display("FIGURE wrapped_stream_gaps %0d", stream_gaps);
+    $display("FIGURE wrapped_stream_cycles %0d", stream_last - stream_first + 1);
+    if (rate < 1000)
+      miss($sformatf("ALLOC 16 across the end of the window past full groups, at search width %0d: %0d answers in %0d cycles, %0d per 1000 cycles with %0d gaps, %s, target 1000",
+                     SEARCH_WIDTH, count, stream_last - stream_first + 1, rate, stream_gaps, stream_gap));
+    steady = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
@@ -1595,6 +1628,7 @@ module crb_chan_tb;
       "short_runs": test_short_runs();
       "single_run_groups": test_single_run_groups();
       "kept_sectors": test_kept_sectors();
+      "wrapped_stream": test_wrapped_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d", cycle);

@@ -1578,6 +1578,55 @@ module crb_queue_tb;
     model.counted("single_run_groups");
   endtask
 
+  // Every group holds one free run of 15 sectors, whose summary has its four low bits set, and a stream of
+  // ALLOC 15 must take every group's run in turn. A summary bit stuck low makes the select pass over its group,
+  // so the answer comes from a later group.
+  task automatic test_runs_of_15();
+    int width = model.group_sectors;
+    int groups = WINDOW_SECTORS / width;
+    int base = 69;
+    bit keep [];
+    request stream [$];
+    int wrong = 0;
+    int checked;
+
+    keep = new[width];
+    for (int offset = 0; offset < 15; offset++)
+      keep[offset] = 1'b1;
+    setup_windows(4'b0000);
+    send(config_write(REG_WINDOW_BASE, 32'(base)));
+    wait_sent();
+    repeat (300) @(posedge clk);
+    for (int g = 0; g < groups; g++)
+      mark_group(g, keep);
+    send(config_write(REG_CH_ENABLE, 32'd1));
+    wait_idle(QUIET_CYCLES + 8);
+
+    checked = model.checks("first_fit");
+    for (int g = 0; g < groups; g++) begin
+      request r = alloc(15);
+      stream.push_back(r);
+      send(r);
+    end
+    wait_idle();
+    foreach (stream[g])
+      if (int'(stream[g].response[51:48]) != ST_OK || entry_channel(stream[g].response[31:0]) != 0
+          || entry_start(stream[g].response[31:0]) != base * WINDOW_SECTORS + g * width) begin
+        if (wrong == 0)
+          bench_fail($sformatf("runs of 15: ALLOC %0d answered %08h, not the run of group %0d at sector %0d",
+                               g, stream[g].response[31:0], g, base * WINDOW_SECTORS + g * width));
+        wrong++;
+      end
+    checked = model.checks("first_fit") - checked;
+    $display("FIGURE runs_of_15_wrong %0d", wrong);
+    $display("FIGURE runs_of_15_first_fit_checked %0d", checked);
+    if (wrong > 0)
+      bench_fail($sformatf("runs of 15 at search width %0d: %0d of %0d ALLOC 15 not answered from their group's run", width, wrong, groups));
+    if (checked != groups)
+      bench_fail($sformatf("runs of 15: %0d of %0d ALLOC answers held to the first-fit check", checked, groups));
+    model.counted("runs_of_15");
+  endtask
+
   task automatic finish_run(string stream);
     wait_idle(16);
     model.drain_check();
@@ -1660,6 +1709,10 @@ module crb_queue_tb;
       "single_run_groups": begin
         test_single_run_groups();
         finish_run("single_run_groups");
+      end
+      "runs_of_15": begin
+        test_runs_of_15();
+        finish_run("runs_of_15");
       end
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
