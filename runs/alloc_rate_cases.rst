@@ -66,10 +66,30 @@ The figures after the mend are from ``make -f checks/chan_bench.mk chan-bench`` 
 
 Every other run kept its figures: 40 of the 41 partition bench runs pass (``kept_sectors_256`` is the listed miss), the queue bench passes 14 of 14, and ``make bench`` passed the locked testbench 13 of 13 at both levels on the mended RTL. ``make chan-synth`` gave 44,102 cells and 10,520.1 um² with the SRAMs, against 44,349 and 10,545.5 um² for ``c6cb63c``.
 
+Mutants and coverage
+--------------------
+
+The CI rehearsal of ``7df16df`` (fresh clone, empty HOME, lowest priority, 23 min 21 s) passed with the partition's mutant draws at 30 of 30 and 16 of 20 and the top's at 26 of 30 and 17 of 20. Two survivors were new:
+
+.. code-block:: text
+
+   94,control,survived,,"rtl/chan_run_allocator.sv:1022: 'transfer_beat == '0' inverted in '((transfer_grant && transfer_write) || owed_skip) && transfer_beat == '0', in the logic of u_runs.measure_writeback"
+   24,all,survived,,"rtl/crb_gated_register.sv:20: u_chan0.u_runs.g_bound[110].u_bound.q[2] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 5)"
+
+Mutant 94 leaves every summary at its value before the group was used, since no write-back measures it at 64 and 128 sectors. On the allocator of ``18b18d6``, ``alloc_passed`` caught it through the flag for a run of 16 outside the current group, which ``7df16df`` removed. ``wrapped_stream`` (commit ``862ee34``, partition bench at every width) fills three quarters of the window, frees two runs of 16 in each group of the second quarter and times ALLOC 16 across the window's end, where the select must pass the full groups at once. It gives 1000 per 1,000 cycles at 64, 128 and 256 sectors, and 609 on mutant 94 at 128, with one gap of 385 cycles.
+
+Mutant 24 understates one group's summary. A spare chosen for a size below the understated value still takes the group, so only a select at a threshold above it shows the fault. ``runs_of_15`` (queue bench) leaves one free run of 15 in every group of ``u_chan0``'s window, whose summaries have their four low bits set, and sends an ALLOC 15 for each group. On mutant 24 the first-fit check fails at group 110:
+
+.. code-block:: text
+
+   runs_of_15: BENCH FAIL cycle 7343: ALLOC 15 (tag 114, cycles 7304 to 7343): ch0 answered window offset 14208, but the free run at offset 14080 comes first after the cursor at 13967
+
+``make survivor-tests`` applies both mutants to copies of the RTL and saw each run fail with its own message. The CI rehearsal of ``862ee34`` (27 min 24 s, beside the top's flow of run ``closure_15``) passed with the partition's draws at 30 of 30 and 17 of 20 and the top's at 27 of 30 and 17 of 20. The survivors are those listed before: in the partition a write-back that turns into a valid spare while it waits for the port, a transfer granted during a part's read-modify-write and a part limit loaded in every cycle, and at the top the survivors of release 1.0. Coverage there was 99.3% of lines and 98.1% of branches in the partition, and 99.6% and 98.8% at the top.
+
 Not checked
 -----------
 
 * A request smaller than the spare's choice size that arrives past groups with free sectors is refused by the spare once, selects its group and waits for the load, and it then sets the choice size. This follows from the RTL and no bench run measures it. A stream of one size pays it at most once, and a stream of mixed sizes pays it at each smaller size that a passed group could hold.
 * In ``kept_sectors`` at 64 and 128 some of the single sectors lie on or next to a run and are moved up until they stand alone (the run prints the offsets that it used). Only 256 reproduces the case, so the runs at 64 and 128 guard against a regression alone.
 * One pending row covers all six streams of ``kept_sectors_256``. It stands until every stream runs at one per cycle.
-* The mended RTL has not been laid out, and its coverage and mutants have run only in the CI rehearsal of commit ``7df16df``, under way when this record was written.
+* The mended RTL has not been laid out. Its coverage and mutants have run only in the CI rehearsals above, whose draws are those of the sign-off command on each commit's own synthesis.

@@ -21,8 +21,8 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload, on a stream of mixed sizes, past groups with single free sectors, with two to four runs of 16 in every group, past runs made by FREE, over groups with runs of 8 and no run of 16, and over groups with one run of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`, commit 7df16df). A group that holds a single run of the requested size takes two cycles, the exception that the interface specification states (500 per 1000 cycles at 64 and 128 sectors, 504 at 256, with one run of 16 in every group). **Missed** at a `SEARCH_WIDTH` of 256 by ALLOC 16 over groups that keep single free sectors in the rows that the stream changes: 670 with two runs of 16 a group and a free sector in one row, 504 with free sectors in both rows, 752 with three runs and free sectors in both rows (partition bench `kept_sectors_256`, run record `alloc_rate_cases`) |
 | ready, valid and credit outputs at the third edge of reset | low | low at both levels, from three random start states each |
 | a RELOC after a MAP of the same page | the MAP takes effect first | MAP answered OK and written through, then the RELOC moves the new entry, with the MAP waiting for a fill and for a free miss entry |
-| bench runs | all pass | queue bench 14 of 14, partition bench 40 of 41 and locked testbench 13 of 13 at each level at 7df16df (run record `alloc_rate_cases`); the partition bench's `kept_sectors_256` fails and is listed in the pending list |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 17 of 20, top 27 of 30 and 17 of 20 at c6cb63c (run record `alloc_rate_mend`; 30 and 19 in the partition at 3572539, run record `surviving_mutants`) |
+| bench runs | all pass | queue bench 15 of 15, partition bench 43 of 44 and locked testbench 13 of 13 at each level at 862ee34 (run record `alloc_rate_cases`); the partition bench's `kept_sectors_256` fails and is listed in the pending list |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 17 of 20, top 27 of 30 and 17 of 20 at 862ee34, in its CI rehearsal, the survivors being those listed under Open items (run record `alloc_rate_cases`; at 7df16df 30 and 16, 26 and 17, whose two new survivors the runs of 862ee34 catch) |
 | verdict, partition; its ECO | SIGNOFF PASS | SIGNOFF PASS, 26 checks; ECO SIGNOFF PASS, 27 checks, both without a lock comparison (in `closure_11` 27 and 28 with the lock; the ECO's first run there, without the partition's own bench, failed its mutant bar at 24 of 30) |
 | verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF PASS, 30 checks (in `closure_11` at its second run; the first, run before the partition ECO's passing run existed, failed `levels` alone) |
 | setup at SS, partition; its ECO | met | +2.2 ps (below the closure's 20 ps reserve, see Open items); +10.9 ps (updated kit on the frozen layout: -15.1 ps, flow timing) |
@@ -31,7 +31,7 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | hold, top; its ECO | met | +7.6 ps at FF, +23.5 ps at SS; +7.8 ps at FF |
 | clock slew at TT, port skew | at most 60 ps, at most 62.5 ps | partition 47.4 and 22.7 ps (ECO 48.3, 23.5); top 54.6 and 36.8 ps (ECO 57.9, 38.2) |
 | IR drop | partition 0.5%, top 2% | partition 0.39% (ECO 0.41%); top 1.49% VDD and 1.60% VSS at the bump pads |
-| coverage | 90% of lines and of branches | partition 99.3% and 98.4%, top 99.6% and 98.8% at c6cb63c (99.3 and 98.3, 99.6 and 98.9 at 3572539) |
+| coverage | 90% of lines and of branches | partition 99.3% and 98.1%, top 99.6% and 98.8% at 7df16df, in its CI rehearsal (c6cb63c: 99.3 and 98.4, 99.6 and 98.8) |
 | DRC, LVS, routing | clean | pass at both levels and after both ECOs, 0 router violations in sign-off (see Open items for the top router's marker) |
 | utilization | partition 54% +/- 2, spine 52% +/- 2 | 55.6%, 52.4% |
 | SLVT share | at most 28% | partition 2.0% (2.8% after the ECO), top 0.0% |
@@ -179,7 +179,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 - The top's setup closure on the routed layout (`make top-close`) reports -3,640.8 ps of setup at SS after its hold round, while a fresh session on the database that it writes reads +30.7 ps; the figure recurred unchanged in a second run of the same flow (`closure_12`). A copy of the step that read the worst slack after each of its stages, at 2 threads on `closure_11`'s routed database, made the same swaps (1 driver for slew, 2 clock leaf drivers, 3 cells to RVT) and read +47.3 ps throughout, so the error lies in the incremental timing of the step's own session, at 8 threads and without those reads. Its hold round chose its swaps before the wrong figure appeared. The cause inside the timer is not established.
 - The partition ECO's detailed route stopped twice on DRT-1231 at pins of nets that it had not changed before it routed clean at the third attempt, with those nets' wires taken off, and the ECO took 118 minutes at 4 threads in `closure_11` (66 in `closure_9`).
 - Allocation misses the requirements' one per cycle at a `SEARCH_WIDTH` of 256 over groups that keep single free sectors in the rows that a stream of ALLOC 16 changes: 670 per 1000 cycles with two runs of 16 a group and a free sector in one row, 504 with free sectors in both rows, and 752 with three runs and free sectors in both rows (partition bench `kept_sectors_256`, listed in the pending list, run record `alloc_rate_cases`). At that width a group is two rows of the bitmap, whose two single-port SRAMs give 128 bits a slot, and each row that the old group keeps with a free sector is written back in a slot that the stream needs. The mend found, a bitmap of 256 bits a slot at that width (two 256 by 128 SRAMs in place of two 256 by 64), adds 1,375.9 um2, 13% of the partition after synthesis, which the frozen outline at 54 ± 2% utilization does not hold, and it was not attempted. The delivered width of 128 is not affected. A request smaller than the spare's choice size that arrives past groups with free sectors is refused by the spare once and waits for a select and a load; this follows from the RTL and no bench run measures it.
-- Mutants of the repaired RTL: in the CI rehearsal of commit 25a4e71, before the runs of run record `surviving_mutants`, the partition reached 26 of 30 and 19 of 20 with its own bench and the top 26 of 30 and 17 of 20 (bars 26 and 14). With the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). By the top-level testbench alone, which binds at a release and is locked, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar; the top reaches 26 of 30 and 16 of 20. The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach. With the allocator of c6cb63c the partition's control draw leaves 3 of 20 (17 caught): the write-back survivor above, a spare transfer granted during a part's read-modify-write, which at 128 sectors only a MARK in the cycle of a replaced dirty spare meets and no run makes, and a part limit loaded in every cycle, which `marks_in_stream` at 256 catches and no run at 128 does (run record `alloc_rate_mend`).
+- Mutants of the repaired RTL: in the CI rehearsal of commit 25a4e71, before the runs of run record `surviving_mutants`, the partition reached 26 of 30 and 19 of 20 with its own bench and the top 26 of 30 and 17 of 20 (bars 26 and 14). With the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). By the top-level testbench alone, which binds at a release and is locked, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar; the top reaches 26 of 30 and 16 of 20. The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach. With the allocator of c6cb63c the partition's control draw leaves 3 of 20 (17 caught): the write-back survivor above, a spare transfer granted during a part's read-modify-write, which at 128 sectors only a MARK in the cycle of a replaced dirty spare meets and no run makes, and a part limit loaded in every cycle, which `marks_in_stream` at 256 catches and no run at 128 does (run record `alloc_rate_mend`). With the allocator of 7df16df the same draw also left the write-back's summary measured at the wrong beat (16 of 20), and the top's full draw a summary bit of one group stuck low (26 of 30); `wrapped_stream` and `runs_of_15` of 862ee34 catch them (`make survivor-tests`), and in the CI rehearsal of 862ee34 the partition's draws reached 30 of 30 and 17 of 20 and the top's 27 of 30 and 17 of 20, with the survivors above and those of release 1.0 (run record `alloc_rate_cases`).
 - A RELOC accepted after a CONFIG write of CH_ENABLE can, by a reading of the RTL, still choose its destination from the old enables while ALLOC retries are queued, because the write waits behind the retries and the compactor reads the enables directly. The interface specification's rule of order covers that RELOC. No run has shown the case.
 - The reset runs take Verilator's random start states by seed. The seeds were chosen because their start states put outputs high at the third edge on release 1.1's RTL in the benches' own builds (`make queue-bench`, `make chan-bench`); the sign-off command's builds of the same benches may give other start states for the same seed, and whether those fail on release 1.1 was not checked.
 - In `closure_7` the partition's record run found no locked files from its checkout's folder and reported its `lock` check as not applicable; its release run, and every other run, compared the lock. In `closure_8` and `closure_9` every run compared it.
@@ -228,6 +228,7 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make repair-tests-before` | the runs for the four port faults of release 1.1, each expected to fail on that release's RTL with its fault's message (not in CI) |
 | `make rate-tests-before` | the allocation-rate runs past single free sectors, over windows fragmented in every group and past runs made by FREE, each expected to fail on the allocator of 3f20d86 with its own message (not in CI) |
 | `make alloc-rate-tests-before` | the allocation-rate runs over groups with runs of 8 and no run of 16, over groups with one run of 16, and at 256 sectors past single free sectors kept in changed rows, each expected to fail on the allocator of 18b18d6 with its own message (not in CI) |
+| `make survivor-tests` | two surviving mutants of the allocator applied to copies of the RTL, each expected to fail the bench run written for it (not in CI) |
 | `make link-depth` | the locked testbench's workload at the committed link depth and at one place fewer; passes when the first meets the goals and the second misses one |
 | `make model` | builds and runs the Murphi models (not in CI) |
 | `make chan-place` | synthesis, floorplan and placement of `crb_chan` |
@@ -242,6 +243,6 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | `make checks` | the project's own checks on the final netlists and layouts: scan shift, four-state, SLVT share, utilization, channels, pin order, flat timing, bump sources |
 | `make final-images` | pictures of both levels' final layouts, as committed in `runs/` |
 
-CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its rehearsal at commit c6cb63c, in a fresh clone with an empty HOME at the lowest priority beside the partition's flow of run `closure_13` at 12 threads, passed in 26 minutes 6 seconds. Its last rehearsal in a fresh clone with an empty HOME passed in 41 minutes 4 seconds at commit 25a4e71, at the lowest priority beside the partition's flow of run `closure_10` at 12 threads. Its mutant runs had ended after 28 minutes and its own placement of the partition, beside the flow's, ended last. The rehearsal at commit 035647e (release 1.1), in the same setting beside run `closure_8`, took 20 minutes 36 seconds. The cause of the difference is not established (the new runs of both benches and the placement's timing repair are candidates), and a rehearsal on an idle machine has not run.
+CI runs `.ci/run`, which installs what the checks call and runs `make ci`. Its rehearsal at commit 862ee34, in a fresh clone with an empty HOME at the lowest priority beside the top's flow and the partition ECO of run `closure_15`, passed in 27 minutes 24 seconds, and at 7df16df in the same setting in 23 minutes 21 seconds. Its rehearsal at commit c6cb63c, in a fresh clone with an empty HOME at the lowest priority beside the partition's flow of run `closure_13` at 12 threads, passed in 26 minutes 6 seconds. Its last rehearsal in a fresh clone with an empty HOME passed in 41 minutes 4 seconds at commit 25a4e71, at the lowest priority beside the partition's flow of run `closure_10` at 12 threads. Its mutant runs had ended after 28 minutes and its own placement of the partition, beside the flow's, ended last. The rehearsal at commit 035647e (release 1.1), in the same setting beside run `closure_8`, took 20 minutes 36 seconds. The cause of the difference is not established (the new runs of both benches and the placement's timing repair are candidates), and a rehearsal on an idle machine has not run.
 
 `build/` holds every result and is not committed. Each result is rebuilt from the committed files.
