@@ -501,6 +501,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 from the router
      - 55.7%
+   * - ``closure_15``
+     - ``crb_chan``, ``crb_top``
+     - ``d9065a9``, one ``make signoff``
+     - four SIGNOFF PASS with ``--record`` (27, 28, 29, 30 checks), every project check passes; clock slew at TT 52.2 ps at the top (ECO 53.8 ps)
+     - partition +7.6 ps (ECO +13.6 ps), top +29.1 ps (ECO +15.9 ps)
+     - 0
+     - partition +5.1 ps (ECO +5.4 ps), top +7.0 ps (ECO +6.7 ps) at FF
+     - 0
+     - 0 in sign-off
+     - 55.7%
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -542,3 +552,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    closure_13
    closure_14
    alloc_rate_cases
+   closure_15

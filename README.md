@@ -8,7 +8,7 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is signed off at commit 3572539 by run `closure_12`: one `make signoff` of that commit from an empty build folder (5 h 34 min) gave SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed: setup +2.2 ps and hold +4.4 ps at FF in the partition, +10.9 and +4.9 ps after its ECO; +30.7 and +7.6 ps at the top, +17.5 and +7.8 ps after its ECO. The partition's two runs compared no lock, since the locked files were not reachable from the run's clone until after they had started; the lock passed alone there later (run record `closure_12`). Run `closure_11`, the same steps at commits 795b3b5 to 3f20d86, gave the same figures. No release run has been made of it, and under the release bars the partition would fail its mutant bar by the locked testbench alone and the pending ALLOC rate row would count as open (see Open items), so release 1.1 stays the latest release.**
 
-**Commits c85e294 to 7df16df change the run allocator after that sign-off. ALLOC now keeps one answer per cycle past groups with a few free sectors, over windows with two to four runs of 16 in every group, past short runs made by FREE, over groups with runs of 8 when no group has a run of 16, and over groups whose only free run is one of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`). At a `SEARCH_WIDTH` of 256 a stream of ALLOC 16 over groups that keep a free sector in the rows that it changes still misses one per cycle (504 to 752 per 1,000 cycles, listed in the pending list; see Open items). **The RTL of main is not signed off: no layout of the allocator of 7df16df has run. The last finished layout that passed sign-off is that of 3572539 (run `closure_12`).** Run `closure_15`, one `make signoff` of commit d9065a9 from an empty build folder, started at 02:45 on 2026-12-31 to check the flow's mends of the partition's hold buffer over the slew limit and of the top's clock slew at TT on the allocator of c85e294 to e7ab0cc; it is under way (run record `closure_14` for the partition's first run of the slew mend, which passed sign-off with 27 checks). The layout and sign-off figures below are those of 3572539.**
+**Commits c85e294 to 7df16df change the run allocator after that sign-off. ALLOC now keeps one answer per cycle past groups with a few free sectors, over windows with two to four runs of 16 in every group, past short runs made by FREE, over groups with runs of 8 when no group has a run of 16, and over groups whose only free run is one of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`). At a `SEARCH_WIDTH` of 256 a stream of ALLOC 16 over groups that keep a free sector in the rows that it changes still misses one per cycle (504 to 752 per 1,000 cycles, listed in the pending list; see Open items). **The RTL of main is not signed off: no layout of the allocator of 7df16df has run. The last finished layout that passed sign-off is that of commit d9065a9 (run `closure_15`), whose RTL is the allocator of c85e294 to e7ab0cc: one `make signoff` of d9065a9 from an empty build folder (5 h 37 min) gave SIGNOFF PASS at `crb_chan` (27 checks), `crb_chan-eco` (28), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed, with the partition's worst slew at SS 294.3 ps (ECO 314.0 ps) against 320 ps and the top's clock slew at TT 52.2 ps (ECO 53.8 ps) against 60 ps (run records `closure_14` and `closure_15`). The layout and sign-off figures in the table below are those of 3572539 (`closure_12`) unless a cell names `closure_15`.**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
@@ -29,7 +29,7 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | hold, partition; its ECO | met | +4.4 ps at FF, +9.8 ps at SS; +4.9 ps at FF |
 | setup at SS, top; its ECO | met | +30.7 ps; +17.5 ps |
 | hold, top; its ECO | met | +7.6 ps at FF, +23.5 ps at SS; +7.8 ps at FF |
-| clock slew at TT, port skew | at most 60 ps, at most 62.5 ps | partition 47.4 and 22.7 ps (ECO 48.3, 23.5); top 54.6 and 36.8 ps (ECO 57.9, 38.2) |
+| clock slew at TT, port skew | at most 60 ps, at most 62.5 ps | partition 47.4 and 22.7 ps (ECO 48.3, 23.5); top 54.6 and 36.8 ps (ECO 57.9, 38.2); `closure_15`: partition 56.8 ps (ECO 57.3), top 52.2 ps (ECO 53.8) |
 | IR drop | partition 0.5%, top 2% | partition 0.39% (ECO 0.41%); top 1.49% VDD and 1.60% VSS at the bump pads |
 | coverage | 90% of lines and of branches | partition 99.3% and 98.1%, top 99.6% and 98.8% at 7df16df, in its CI rehearsal (c6cb63c: 99.3 and 98.4, 99.6 and 98.8) |
 | DRC, LVS, routing | clean | pass at both levels and after both ECOs, 0 router violations in sign-off (see Open items for the top router's marker) |
@@ -171,9 +171,9 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) would fail it; with the allocator of c6cb63c its control mutants by that testbench alone also fall to 12 of 20 (bar 70%, run record `alloc_rate_mend`). The allocator of c85e294 to 7df16df is not signed off. Run `closure_13` (c6cb63c) failed the partition on `electrical` and had not finished the top, run `closure_14` (6d9b37b) passed the partition with 27 checks and ended with its session before the top had finished, and run `closure_15` (d9065a9, with the allocator of c85e294 to e7ab0cc) is under way. No layout of 7df16df has run. In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
-- The partition of c6cb63c failed sign-off's slew limit at one pin (run `closure_13`), and `make signoff` of fc2c083 from a clean checkout failed it on two machines: the output of the hold buffer `u_runs/u_bitmap/u_low/hold18510` read 345.6 ps at SS against 320 ps in the functional and the scan shift mode. The setup closure's slew round judged only a net's load pins and left hold buffers out of the Vt twins. It now judges every pin of a net, the driver's output included, and gives a hold buffer its SLVT twin when the buffer's minimum path keeps its slack. In run `closure_14` the round gave two drivers their SLVT twins, the buffer became `HB4xp67_ASAP7_75t_SL`, and the partition passed `electrical` with a worst slew of 294.3 ps at SS and sign-off with 27 checks (run record `closure_14`). The partition ECO and the top of that run did not finish, so no finished `make signoff` has shown the mend yet.
-- `make signoff` of fc2c083 from a clean checkout failed `clocks` at the top and after its ECO: the clock slew at TT read 75.7 ps (80.6 ps after the ECO) against 60 ps at `u_lookup/u_pipe/g_row[2].u_l3_row/q[63]$_DFF_P_/CLK`, one of 11,501 register clock pins, in the functional and the scan shift mode. The top's hold repair and its kit update's ECO now list the register clock pins over 55 ps at TT in a session of their own (`flow/eco/clock_slew.tcl`) and split each of their clock leaves, a copy of the leaf's driver taking the sinks nearer to the listed pins (`flow/eco/clock_leaves.tcl`). On the partition's frozen layout, with a target of 45 ps, the split took 17 pins over the target to none and the worst to 43.1 ps, with 0 router violations (`make chan-clock-split-trial`, run record `closure_14`). The top has not run it yet: run `closure_15` is under way.
+- The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) would fail it; with the allocator of c6cb63c its control mutants by that testbench alone also fall to 12 of 20 (bar 70%, run record `alloc_rate_mend`). The allocator of c85e294 to 7df16df is not signed off. Run `closure_13` (c6cb63c) failed the partition on `electrical` and had not finished the top, run `closure_14` (6d9b37b) passed the partition with 27 checks and ended with its session before the top had finished, and run `closure_15` (d9065a9, with the allocator of c85e294 to e7ab0cc) passed at every level. No layout of 7df16df has run. In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
+- The partition of c6cb63c failed sign-off's slew limit at one pin (run `closure_13`), and `make signoff` of fc2c083 from a clean checkout failed it on two machines: the output of the hold buffer `u_runs/u_bitmap/u_low/hold18510` read 345.6 ps at SS against 320 ps in the functional and the scan shift mode. The setup closure's slew round judged only a net's load pins and left hold buffers out of the Vt twins. It now judges every pin of a net, the driver's output included, and gives a hold buffer its SLVT twin when the buffer's minimum path keeps its slack. In runs `closure_14` and `closure_15` the round gave two drivers their SLVT twins, the buffer became `HB4xp67_ASAP7_75t_SL`, and the partition passed `electrical` with a worst slew of 294.3 ps at SS (314.0 ps after its ECO); `make signoff` of d9065a9 passed at every level (run records `closure_14`, `closure_15`). The ECO's figure leaves 6 ps below the limit.
+- `make signoff` of fc2c083 from a clean checkout failed `clocks` at the top and after its ECO: the clock slew at TT read 75.7 ps (80.6 ps after the ECO) against 60 ps at `u_lookup/u_pipe/g_row[2].u_l3_row/q[63]$_DFF_P_/CLK`, one of 11,501 register clock pins, in the functional and the scan shift mode. The top's hold repair and its kit update's ECO now list the register clock pins over 55 ps at TT in a session of their own (`flow/eco/clock_slew.tcl`) and split each of their clock leaves, a copy of the leaf's driver taking the sinks nearer to the listed pins (`flow/eco/clock_leaves.tcl`). On the partition's frozen layout, with a target of 45 ps, the split took 17 pins over the target to none and the worst to 43.1 ps, with 0 router violations (`make chan-clock-split-trial`, run record `closure_14`). In run `closure_15` the top's hold repair split the two leaves of its three pins over 55 ps and the route took the worst from 75.7 ps to 52.2 ps; the ECO split one more and ended at 53.8 ps, and both top runs passed `clocks` (run record `closure_15`).
 - The top's hold at FF of `closure_10` (-14.7 ps by the closure step's timing, -2.4 ps at four east receivers by the flat check, behind a clock leaf 90 um from its driver) did not recur in `closure_11`: with 15 ps of hold uncertainty behind every leaf more than 50 um from its driver in the flow SDC, the tree's and global route's repairs left +10.0 ps at global route, the final report read +7.6 ps at FF and the flat check passed in both modes (flow manual, Constraints).
 - The top's router ended `closure_11` with one marker, an M2 short of the move buffer's write data bit 66 against the router's own keep-out strip at the second move buffer SRAM's pin edge, 5 nm into the 72 nm strip and 67 nm from the SRAM. The strip exists only in the router's session, and sign-off found no DRC marker or short. `make top-route` now passes only markers of one net against that keep-out and fails on any other (`make top-route-check-bad` shows it failing on a short between two nets); rerouting the net on the routed database stopped on DRT-1231 at an untouched pin.
 - The top's setup closure on the routed layout (`make top-close`) reports -3,640.8 ps of setup at SS after its hold round, while a fresh session on the database that it writes reads +30.7 ps; the figure recurred unchanged in a second run of the same flow (`closure_12`). A copy of the step that read the worst slack after each of its stages, at 2 threads on `closure_11`'s routed database, made the same swaps (1 driver for slew, 2 clock leaf drivers, 3 cells to RVT) and read +47.3 ps throughout, so the error lies in the incremental timing of the step's own session, at 8 threads and without those reads. Its hold round chose its swaps before the wrong figure appeared. The cause inside the timer is not established.
