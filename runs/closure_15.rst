@@ -1,5 +1,5 @@
 closure_15: make signoff of the flow's slew mends
-================================================
+=================================================
 
 Run ``closure_15`` is one ``make signoff`` of commit ``d9065a9`` from an empty build folder in a fresh clone, with the locked files reachable from the clone's folder, started at 02:45:31 on 2026-12-31. Its RTL is the allocator of ``c85e294`` to ``e7ab0cc``, before the mends of ``7df16df``. It checks the two sign-off failures of ``make signoff`` at ``fc2c083``: the partition's hold buffer over the slew limit at SS, and the top's clock slew at TT.
 
