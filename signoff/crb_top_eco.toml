@@ -152,8 +152,17 @@ names = [
 ]
 reason = "no request header defines bits [51:50] or [47:42], and unused bits must be zero (Interface specification, Request words)"
 
-# the queue bench, for queue depths and extent table traffic that the top-level testbench does not reach
+# the queue bench, the same runs as the frozen top's configuration: queue depths, extent table traffic, RELOC
+# order and allocation rate that the top-level testbench does not reach
 [[extra_bench]]
 top = "crb_queue_tb"
 files = ["tb/crb_model.sv", "tb/crb_meta_engine.sv", "tb/crb_chan_ctrl.sv", "tb/crb_queue_tb.sv"]
-plusargs = ["+test=alloc_chan0 +seed=1", "+test=parked_hits +seed=1", "+test=meta_backpressure +seed=1", "+test=extent_rows +seed=1"]
+plusargs = [
+  "+test=alloc_chan0 +seed=1", "+test=parked_hits +seed=1", "+test=meta_backpressure +seed=1", "+test=extent_rows +seed=1",
+  "+test=map_reloc_order +seed=1", "+test=reloc_past_map +seed=1", "+test=alloc_mixed +seed=1",
+  "+test=alloc_fragmented +seed=1", "+test=sparse_groups +seed=1", "+test=short_runs +seed=1",
+  "+test=single_run_groups +seed=1", "+test=runs_of_15 +seed=1",
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+12",
+  "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+16"
+]
