@@ -511,6 +511,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 in sign-off
      - 55.7%
+   * - ``closure_16``
+     - ``crb_chan``, ``crb_top``
+     - ``c486bb9``, one ``make signoff``
+     - SIGNOFF PASS at ``crb_chan``, ``crb_chan-eco``, ``crb_top`` (27, 28, 29 checks); ``crb_top-eco`` fails ``mutants`` (25 of 30); project flat timing fails in the functional mode at SS (-4.5 ps frozen, -9.4 ps ECO)
+     - partition +20.1 ps (ECO +15.4 ps), top +28.0 ps (ECO +22.4 ps)
+     - 0 in sign-off; flat -4.5 ps (ECO -24.4 ps)
+     - partition +3.0 ps (ECO +4.6 ps), top +4.4 ps (ECO +6.8 ps) at FF
+     - 0
+     - 0 in sign-off
+     - 55.3%
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -553,3 +563,4 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    closure_14
    alloc_rate_cases
    closure_15
+   closure_16

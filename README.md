@@ -8,13 +8,15 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is signed off at commit 3572539 by run `closure_12`: one `make signoff` of that commit from an empty build folder (5 h 34 min) gave SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed: setup +2.2 ps and hold +4.4 ps at FF in the partition, +10.9 and +4.9 ps after its ECO; +30.7 and +7.6 ps at the top, +17.5 and +7.8 ps after its ECO. The partition's two runs compared no lock, since the locked files were not reachable from the run's clone until after they had started; the lock passed alone there later (run record `closure_12`). Run `closure_11`, the same steps at commits 795b3b5 to 3f20d86, gave the same figures. No release run has been made of it, and under the release bars the partition would fail its mutant bar by the locked testbench alone and the pending ALLOC rate row would count as open (see Open items), so release 1.1 stays the latest release.**
 
-**Commits c85e294 to 7df16df change the run allocator after that sign-off. ALLOC now keeps one answer per cycle past groups with a few free sectors, over windows with two to four runs of 16 in every group, past short runs made by FREE, over groups with runs of 8 when no group has a run of 16, and over groups whose only free run is one of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`). At a `SEARCH_WIDTH` of 256 a stream of ALLOC 16 over groups that keep a free sector in the rows that it changes still misses one per cycle (504 to 752 per 1,000 cycles, listed in the pending list; see Open items). **The RTL of main is not signed off: no layout of the allocator of 7df16df has run. The last finished layout that passed sign-off is that of commit d9065a9 (run `closure_15`), whose RTL is the allocator of c85e294 to e7ab0cc: one `make signoff` of d9065a9 from an empty build folder (5 h 37 min) gave SIGNOFF PASS at `crb_chan` (27 checks), `crb_chan-eco` (28), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed, with the partition's worst slew at SS 294.3 ps (ECO 314.0 ps) against 320 ps and the top's clock slew at TT 52.2 ps (ECO 53.8 ps) against 60 ps (run records `closure_14` and `closure_15`). The layout and sign-off figures in the table below are those of 3572539 (`closure_12`) unless a cell names `closure_15`.**
+**Commits c85e294 to 7df16df change the run allocator after that sign-off. ALLOC now keeps one answer per cycle past groups with a few free sectors, over windows with two to four runs of 16 in every group, past short runs made by FREE, over groups with runs of 8 when no group has a run of 16, and over groups whose only free run is one of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`). At a `SEARCH_WIDTH` of 256 a stream of ALLOC 16 over groups that keep a free sector in the rows that it changes still misses one per cycle (504 to 752 per 1,000 cycles, listed in the pending list; see Open items).**
+
+**The RTL of main is not signed off. Run `closure_16`, one `make signoff` of commit c486bb9 (the allocator of 7df16df, the first layout of it) from an empty build folder in a fresh clone, gave SIGNOFF PASS at `crb_chan` (27 checks), `crb_chan-eco` (28) and `crb_top` (29) with `--record`, and SIGNOFF FAIL at `crb_top-eco` on `mutants` alone (25 of 30, bar 85%: the ECO's configuration ran 4 of the queue bench's 15 runs, and not `runs_of_15`, which catches the added survivor in the frozen top's run; it now runs all 15). The project's flat timing failed in the functional mode at SS: -4.5 ps at one scan input of `u_chan3` on the frozen layout and -9.4 ps at six endpoints on the ECO's, each behind a top input port and a partition's input path (see Open items; listed in the pending list). Every other project check passed. The last finished layout that passed sign-off with every project check is that of commit d9065a9 (run `closure_15`), whose RTL is the allocator of c85e294 to e7ab0cc: one `make signoff` of d9065a9 (5 h 37 min) gave SIGNOFF PASS at all four levels with 27, 28, 29 and 30 checks. The layout and sign-off figures in the table below are those of `closure_16` (run record `closure_16`; layouts in `runs/crb_top_closure_16.png` and `runs/crb_chan_closure_16.png`).**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
 ## The repaired design
 
-The table gives what is measured of the RTL after release 1.1 so far, from run `port_repair_benches` (a tree equal to commit 25a4e71) and, for the benches' later runs and the mutants, run `surviving_mutants`. Layout and sign-off figures are from run `closure_12` (one `make signoff` of commit 3572539, run record `closure_12`), which equal those of run `closure_11` (the same steps at commits 795b3b5 to 3f20d86, whose final layouts are in `runs/crb_top_closure_11.png` and `runs/crb_chan_closure_11.png`), except where a cell names `closure_11`.
+The table gives what is measured of the RTL after release 1.1 so far, from run `port_repair_benches` (a tree equal to commit 25a4e71) and, for the benches' later runs and the mutants, runs `surviving_mutants` and `alloc_rate_cases`. Layout and sign-off figures are from run `closure_16` (one `make signoff` of commit c486bb9, the RTL of main, run record `closure_16`) unless a cell names another run; run `closure_12` (commit 3572539) and run `closure_15` (commit d9065a9) are the earlier layouts of the repaired design that passed with every project check.
 
 | target | specification | repaired RTL |
 | --- | --- | --- |
@@ -22,23 +24,24 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 | ready, valid and credit outputs at the third edge of reset | low | low at both levels, from three random start states each |
 | a RELOC after a MAP of the same page | the MAP takes effect first | MAP answered OK and written through, then the RELOC moves the new entry, with the MAP waiting for a fill and for a free miss entry |
 | bench runs | all pass | queue bench 15 of 15, partition bench 43 of 44 and locked testbench 13 of 13 at each level at 862ee34 (run record `alloc_rate_cases`); the partition bench's `kept_sectors_256` fails and is listed in the pending list |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 17 of 20, top 27 of 30 and 17 of 20 at 862ee34, in its CI rehearsal, the survivors being those listed under Open items (run record `alloc_rate_cases`; at 7df16df 30 and 16, 26 and 17, whose two new survivors the runs of 862ee34 catch) |
-| verdict, partition; its ECO | SIGNOFF PASS | SIGNOFF PASS, 26 checks; ECO SIGNOFF PASS, 27 checks, both without a lock comparison (in `closure_11` 27 and 28 with the lock; the ECO's first run there, without the partition's own bench, failed its mutant bar at 24 of 30) |
-| verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF PASS, 30 checks (in `closure_11` at its second run; the first, run before the partition ECO's passing run existed, failed `levels` alone) |
-| setup at SS, partition; its ECO | met | +2.2 ps (below the closure's 20 ps reserve, see Open items); +10.9 ps (updated kit on the frozen layout: -15.1 ps, flow timing) |
-| hold, partition; its ECO | met | +4.4 ps at FF, +9.8 ps at SS; +4.9 ps at FF |
-| setup at SS, top; its ECO | met | +30.7 ps; +17.5 ps |
-| hold, top; its ECO | met | +7.6 ps at FF, +23.5 ps at SS; +7.8 ps at FF |
-| clock slew at TT, port skew | at most 60 ps, at most 62.5 ps | partition 47.4 and 22.7 ps (ECO 48.3, 23.5); top 54.6 and 36.8 ps (ECO 57.9, 38.2); `closure_15`: partition 56.8 ps (ECO 57.3), top 52.2 ps (ECO 53.8) |
-| IR drop | partition 0.5%, top 2% | partition 0.39% (ECO 0.41%); top 1.49% VDD and 1.60% VSS at the bump pads |
-| coverage | 90% of lines and of branches | partition 99.3% and 98.1%, top 99.6% and 98.8% at 7df16df, in its CI rehearsal (c6cb63c: 99.3 and 98.4, 99.6 and 98.8) |
-| DRC, LVS, routing | clean | pass at both levels and after both ECOs, 0 router violations in sign-off (see Open items for the top router's marker) |
-| utilization | partition 54% +/- 2, spine 52% +/- 2 | 55.6%, 52.4% |
-| SLVT share | at most 28% | partition 2.0% (2.8% after the ECO), top 0.0% |
-| flat timing, scan, four-state, pin order, channels, bumps, withdrawn cells | met | all pass on the frozen layouts and on the ECO's |
-| cells after synthesis, partition and top's own | \- | 44,671 and 39,170 (release 1.1: 42,219 and 38,646); the partition of 7df16df alone 44,102 cells and 10,520.1 um2 with the SRAMs (run record `alloc_rate_cases`), of c6cb63c 44,349 and 10,545.5 um2, of 3f20d86 44,675 and 10,565.0 um2 in the same flow (run record `alloc_rate_mend`) |
-| power at the workload, block (SS) | \- | 141.8 mW, 142.3 mW after the ECO (release 1.1: 141.05 and 141.48 mW) |
-| `make signoff` | \- | 5 h 34 min (`closure_12`), of which 46 min with the top's record run waiting for the partition ECO's |
+| mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 17 of 20, top 27 of 30 and 17 of 20 at 862ee34, in its CI rehearsal, the survivors being those listed under Open items, and the same counts in the sign-off runs of `closure_16`, whose survivors were not compared (run record `alloc_rate_cases`; at 7df16df 30 and 16, 26 and 17, whose two new survivors the runs of 862ee34 catch) |
+| verdict, partition; its ECO | SIGNOFF PASS | SIGNOFF PASS, 27 checks; ECO SIGNOFF PASS, 28 checks, both with the lock (`closure_12`: 26 and 27 without a lock comparison) |
+| verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF FAIL on `mutants` alone, 29 of 30 checks passed (25 of 30 mutants caught, bar 85%; see Open items) |
+| setup at SS, partition; its ECO | met | +20.1 ps, the closure's 20 ps reserve kept (`closure_12` +2.2 ps, `closure_15` +7.6 ps); +15.4 ps |
+| hold, partition; its ECO | met | +3.0 ps at FF, +6.1 ps at SS; +4.6 ps at FF, +8.4 ps at SS |
+| setup at SS, top; its ECO | met | +28.0 ps; +22.4 ps |
+| hold, top; its ECO | met | +4.4 ps at FF, +13.3 ps at SS; +6.8 ps at FF, +17.0 ps at SS |
+| clock slew at TT, port skew | at most 60 ps, at most 62.5 ps | partition 45.9 and 18.3 ps (ECO 47.8, 19.4); top 49.6 and 30.4 ps (ECO 48.1, 31.6) |
+| IR drop | partition 0.5%, top 2% | partition 0.37% (ECO 0.38%); top 1.36% VDD and 1.60% VSS at the bump pads (ECO 1.36% and 1.60%) |
+| coverage | 90% of lines and of branches | partition 99.3% and 98.1%, top 99.6% and 98.8% in the sign-off runs of `closure_16`, the same as in the CI rehearsal of 7df16df (c6cb63c: 99.3 and 98.4, 99.6 and 98.8) |
+| DRC, LVS, routing | clean | pass at both levels and after both ECOs, 0 router violations in sign-off |
+| utilization | partition 54% +/- 2, spine 52% +/- 2 | 55.3%, 52.7% |
+| SLVT share | at most 28% | partition 1.4% (718 of 52,552 logic cells; 1.8% after the ECO), top 0.0% (3 of 48,732; 0.1% after the ECO) |
+| flat timing | met in every mode at SS and FF | **missed** in the functional mode at SS: -4.5 ps at one endpoint on the frozen layout (`scan_in[27]` to a scan input in `u_chan3`), -9.4 ps and 24.4 ps in total at six endpoints on the ECO's (`ch3_cmd_ready` and `ch0_cmd_ready` to `u_move/ch_cmd_sector`, `scan_in[26]`); met at FF and in the scan shift mode on both (`closure_15`: met on both) |
+| scan, four-state, pin order, channels, bumps, withdrawn cells | met | all pass on the frozen layouts and on the ECO's |
+| cells after synthesis, partition and top's own | \- | 44,098 and 39,170 (release 1.1: 42,219 and 38,646); the partition alone in the same flow 10,520.1 um2 with the SRAMs at 7df16df (run record `alloc_rate_cases`), 10,545.5 um2 at c6cb63c and 10,565.0 um2 at 3f20d86 (run record `alloc_rate_mend`) |
+| power at the workload, block (SS) | \- | 141.44 mW, 141.85 mW after the ECO (release 1.1: 141.05 and 141.48 mW) |
+| `make signoff` | \- | 4 h 58 min to its failure (`closure_16`); 5 h 34 min in `closure_12` and 5 h 37 min in `closure_15` |
 
 ## Targets of release 1.1
 
@@ -171,7 +174,9 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) would fail it; with the allocator of c6cb63c its control mutants by that testbench alone also fall to 12 of 20 (bar 70%, run record `alloc_rate_mend`). The allocator of c85e294 to 7df16df is not signed off. Run `closure_13` (c6cb63c) failed the partition on `electrical` and had not finished the top, run `closure_14` (6d9b37b) passed the partition with 27 checks and ended with its session before the top had finished, and run `closure_15` (d9065a9, with the allocator of c85e294 to e7ab0cc) passed at every level. No layout of 7df16df has run. In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
+- The RTL of main is not signed off: in run `closure_16`, one `make signoff` of c486bb9, the project's flat timing failed in the functional mode at SS on both layouts, and every other project check passed. On the frozen layout one endpoint fails by 4.5 ps: `scan_in[27]` through the top's buffers (`place9888` 76.1 ps, `pin_buffer_2010307` 116.8 ps) and the partition's hold buffer `u_chan3/hold17913` (198.8 ps) to a scan input of `u_chan3/u_runs`. On the ECO's layout six endpoints fail, the worst by 9.4 ps (24.4 ps in total): `ch3_cmd_ready` and `ch0_cmd_ready` to `u_move/ch_cmd_sector` in `u_chan3` and `u_chan0`, and `scan_in[26]`. The check counts port delays from the mean clock arrival over every register, the partitions' included (flow manual, Constraints); on the worst path the port's 500 ps count from 475.0 ps after the edge, the capturing register is clocked at 411.4 ps, and the port and the top's buffers bring the input to the partition pin 574.8 ps after the reference, where the partition's own constraints give that port 540 ps from its own reference register. The partition's and the top's sign-offs meet these paths, since each sees only its side. `closure_15` met flat timing on both layouts. A mend needs a new layout: either the partition's budget for these inputs counts the top's buffers and the later reference, or the top's closure times the port paths flat. None has run. Listed in the pending list as `flat-timing-func-ss` (run record `closure_16`).
+- The top ECO's sign-off of `closure_16` failed `mutants` alone: 25 of 30 mutants of the full draw caught, against 85%. Its configuration ran 4 of the queue bench's 15 runs, and mutant 24 (`u_chan0.u_runs.g_bound[110].u_bound.q[2]` stuck at 0), which the frozen top's run catches by `runs_of_15`, survived there. The configuration now runs the same 15 runs as the frozen top's; no full run of it has ended. Listed in the pending list as `top-eco-mutants-queue-bench` (run record `closure_16`).
+- The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) would fail it; with the allocator of c6cb63c its control mutants by that testbench alone also fall to 12 of 20 (bar 70%, run record `alloc_rate_mend`). Run `closure_13` (c6cb63c) failed the partition on `electrical` and had not finished the top, run `closure_14` (6d9b37b) passed the partition with 27 checks and ended with its session before the top had finished, and run `closure_15` (d9065a9, with the allocator of c85e294 to e7ab0cc) passed at every level. Run `closure_16` (c486bb9, the allocator of 7df16df) failed, as the next two items give. In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
 - The partition of c6cb63c failed sign-off's slew limit at one pin (run `closure_13`), and `make signoff` of fc2c083 from a clean checkout failed it on two machines: the output of the hold buffer `u_runs/u_bitmap/u_low/hold18510` read 345.6 ps at SS against 320 ps in the functional and the scan shift mode. The setup closure's slew round judged only a net's load pins and left hold buffers out of the Vt twins. It now judges every pin of a net, the driver's output included, and gives a hold buffer its SLVT twin when the buffer's minimum path keeps its slack. In runs `closure_14` and `closure_15` the round gave two drivers their SLVT twins, the buffer became `HB4xp67_ASAP7_75t_SL`, and the partition passed `electrical` with a worst slew of 294.3 ps at SS (314.0 ps after its ECO); `make signoff` of d9065a9 passed at every level (run records `closure_14`, `closure_15`). The ECO's figure leaves 6 ps below the limit.
 - `make signoff` of fc2c083 from a clean checkout failed `clocks` at the top and after its ECO: the clock slew at TT read 75.7 ps (80.6 ps after the ECO) against 60 ps at `u_lookup/u_pipe/g_row[2].u_l3_row/q[63]$_DFF_P_/CLK`, one of 11,501 register clock pins, in the functional and the scan shift mode. The top's hold repair and its kit update's ECO now list the register clock pins over 55 ps at TT in a session of their own (`flow/eco/clock_slew.tcl`) and split each of their clock leaves, a copy of the leaf's driver taking the sinks nearer to the listed pins (`flow/eco/clock_leaves.tcl`). On the partition's frozen layout, with a target of 45 ps, the split took 17 pins over the target to none and the worst to 43.1 ps, with 0 router violations (`make chan-clock-split-trial`, run record `closure_14`). In run `closure_15` the top's hold repair split the two leaves of its three pins over 55 ps and the route took the worst from 75.7 ps to 52.2 ps; the ECO split one more and ended at 53.8 ps, and both top runs passed `clocks` (run record `closure_15`).
 - The top's hold at FF of `closure_10` (-14.7 ps by the closure step's timing, -2.4 ps at four east receivers by the flat check, behind a clock leaf 90 um from its driver) did not recur in `closure_11`: with 15 ps of hold uncertainty behind every leaf more than 50 um from its driver in the flow SDC, the tree's and global route's repairs left +10.0 ps at global route, the final report read +7.6 ps at FF and the flat check passed in both modes (flow manual, Constraints).
