@@ -11,7 +11,7 @@ CHAN_BENCH_WIDTHS = 64 128 256
 # from the random state of its Verilator seed.
 CHAN_RESET_SEEDS = 7 23 27
 CHAN_WIDTH_TESTS = alloc_fragmented alloc_passed dense_groups alloc_random sparse_groups fragmented_window freed_runs \
-	alloc_churn marks_in_stream short_runs single_run_groups kept_sectors wrapped_stream
+	alloc_churn marks_in_stream short_runs single_run_groups kept_sectors wrapped_stream mixed_groups
 CHAN_BENCH_RUNS = $(foreach test,$(CHAN_WIDTH_TESTS),$(addprefix $(test)_,$(CHAN_BENCH_WIDTHS))) alloc_mixed_128 link_128 \
 	$(addprefix reset_,$(CHAN_RESET_SEEDS))
 
@@ -86,6 +86,9 @@ $(addprefix chan-bench-kept_sectors_,$(CHAN_BENCH_WIDTHS)): chan-bench-kept_sect
 
 $(addprefix chan-bench-wrapped_stream_,$(CHAN_BENCH_WIDTHS)): chan-bench-wrapped_stream_%: chan-bench-build-%
 	@$(call chan_bench_run,wrapped_stream_$*,$*,+test=wrapped_stream +seed=1)
+
+$(addprefix chan-bench-mixed_groups_,$(CHAN_BENCH_WIDTHS)): chan-bench-mixed_groups_%: chan-bench-build-%
+	@$(call chan_bench_run,mixed_groups_$*,$*,+test=mixed_groups +seed=1)
 
 chan-bench-alloc_mixed_128: chan-bench-build-128
 	@$(call chan_bench_run,alloc_mixed_128,128,+test=alloc_mixed +seed=1)

@@ -6,7 +6,7 @@ QUEUE_BENCH_RTL ?= $(QUEUE_BENCH_HOME)
 QUEUE_BENCH_JOBS ?= 2
 QUEUE_BENCH_ARGS ?=
 QUEUE_BENCH_RUNS = alloc_chan0 parked_hits meta_backpressure extent_rows map_reloc_order reloc_past_map alloc_mixed \
-	alloc_fragmented sparse_groups short_runs single_run_groups runs_of_15
+	alloc_fragmented sparse_groups short_runs single_run_groups runs_of_15 mixed_groups
 
 # reset runs from random start states, one for each Verilator seed
 QUEUE_RESET_SEEDS = 11 12 16

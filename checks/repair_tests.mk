@@ -104,3 +104,27 @@ survivor-tests:
 	grep -q "bound_raw & 5'b11011" $(SURVIVOR_BUILD)/bound/rtl/chan_run_allocator.sv
 	$(call repair_expect,survivor_writeback,ALLOC 16 across the end of the window past full groups$(repair_comma) at search width 128,chan_bench.mk,chan-bench-wrapped_stream_128,CHAN_BENCH_RTL=$(SURVIVOR_BUILD)/writeback CHAN_BENCH_BUILD=$(SURVIVOR_BUILD)/writeback/bench)
 	$(call repair_expect,survivor_bound,but the free run at offset 14080 comes first,queue_bench.mk,queue-bench-runs_of_15,QUEUE_BENCH_RTL=$(SURVIVOR_BUILD)/bound QUEUE_BENCH_BUILD=$(SURVIVOR_BUILD)/bound/bench)
+
+# The runs of the mixed-size case over groups with runs of 3 and of 8 must each fail on the RTL of 979b0ec with the
+# message of their case, with the list of known misses emptied as above.
+MIXED_GROUPS_RELEASE = 979b0ec
+MIXED_GROUPS_RTL = $(REPAIR_BUILD)/mixed_groups_rtl
+MIXED_GROUPS_PENDING = $(REPAIR_BUILD)/mixed_groups_pending
+MIXED_GROUPS_CASE = ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8 at search width
+mixed_groups_queue = $(call repair_expect,mixed_groups,$(MIXED_GROUPS_CASE) 128: stream to u_chan0,queue_bench.mk,queue-bench-mixed_groups, \
+	QUEUE_BENCH_RTL=$(MIXED_GROUPS_RTL) QUEUE_BENCH_BUILD=$(REPAIR_BUILD)/mixed_groups_queue QUEUE_BENCH_PENDING=$(MIXED_GROUPS_PENDING))
+mixed_groups_chan = $(call repair_expect,mixed_groups_chan_$(1),$(MIXED_GROUPS_CASE) $(1):,chan_bench.mk,chan-bench-mixed_groups_$(1), \
+	CHAN_BENCH_RTL=$(MIXED_GROUPS_RTL) CHAN_BENCH_BUILD=$(REPAIR_BUILD)/mixed_groups_chan CHAN_BENCH_PENDING=$(MIXED_GROUPS_PENDING))
+
+.PHONY: mixed-groups-tests-before mixed-groups-tests-rtl
+
+mixed-groups-tests-rtl:
+	rm -rf $(MIXED_GROUPS_RTL) && mkdir -p $(MIXED_GROUPS_RTL)
+	git -C $(REPAIR_HOME) archive $(MIXED_GROUPS_RELEASE) rtl | tar -x -C $(MIXED_GROUPS_RTL)
+	: >$(MIXED_GROUPS_PENDING)
+
+mixed-groups-tests-before: mixed-groups-tests-rtl
+	@status=0; \
+	$(call mixed_groups_queue) || status=1; \
+	for width in 64 128 256; do $(call mixed_groups_chan,$$width) || status=1; done; \
+	exit $$status

@@ -27,7 +27,7 @@ set outside [at_mean_arrival core_clk]
 # channel port
 set channel_inputs [get_ports -filter "direction == input" ch_*]
 set channel_outputs [get_ports -filter "direction == output" ch_*]
-set_input_delay {*}$outside -max 540 $channel_inputs
+set_input_delay {*}$outside -max 600 $channel_inputs
 set_input_delay {*}$outside -min 0 $channel_inputs
 set_output_delay {*}$outside -max 540 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
@@ -43,7 +43,7 @@ set_output_delay {*}$outside -min 0 $link_outputs
 # reset, partition number and scan
 set control_inputs [get_ports {rst_n part_id[*] scan_in[*]}]
 set control_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 750 $control_inputs
+set_input_delay {*}$outside -max 800 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 750 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
@@ -52,6 +52,6 @@ set_output_delay {*}$outside -min 0 $control_outputs
 # The flow SDC sets scan_enable_clock and times scan_en against the test clock instead. A port delay with a
 # reference pin cannot be replaced later, so it is left out here.
 if {![info exists scan_enable_clock]} {
-  set_input_delay {*}$outside -max 750 [get_ports scan_en]
+  set_input_delay {*}$outside -max 800 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }

@@ -134,7 +134,7 @@ The bitmap is two 256 by 64 SRAMs without a write mask. Row r of both holds wind
 
 A summary of each group's longest free run, capped at 16, is kept in flops for the group select. The summary never understates a group's longest run. Every write-back measures it, a FREE raises it to 16, a failed search of the spare measures it, and so does every read-modify-write of a FREE or MARK. At 256 sectors such a read-modify-write covers one row, half a group, so it reads the other row of the group first and measures the group whole when it writes. FREE and MARK change bits in either group register, or in the SRAM row by read-modify-write in an idle slot.
 
-The second group register, the spare, holds the next group after the current one whose summary admits the size of the last request that had to select a group of its own (16 after reset and after WINDOW_BASE). A stream of one size therefore keeps finding its spare, and a request of another size selects once and sets the size of the next choice. The spare serves the size that it was chosen for and every larger size, since no group between the current group and the spare can hold a run of that size, so a request answered from it gets the same run as a search of every group in order. One cycle after the choice, the group select reports whether any group that it passed over has a free sector. When none has, the spare serves every size. A request that the current group cannot serve after its cursor is answered from the spare in the same cycle whenever the spare holds a run of its size. A request below the spare's limit, or one that the spare cannot hold, selects the first group after the current one whose summary admits its size, loads it into the spare and is answered from there.
+The second group register, the spare, holds the next group after the current one whose summary admits the size of the last request that had to select a group of its own (16 after reset and after WINDOW_BASE). A stream of one size therefore keeps finding its spare, and a request of another size selects once and sets the size of the next choice. The spare serves the size that it was chosen for and every larger size, since no group between the current group and the spare can hold a run of that size, so a request answered from it gets the same run as a search of every group in order. One cycle after the choice, the group select reports the bitwise OR of the summaries of the groups that it passed over. This is never below their longest run and equals it when they share one summary, so from then on the spare serves every size above it, and every size when no group passed over has a free sector. Past groups with runs of 3 the spare therefore serves ALLOC 4, and past groups with runs of 8 it serves ALLOC 9 to 16, whatever size it was chosen for. A request that the current group cannot serve after its cursor is answered from the spare in the same cycle whenever the spare holds a run of its size. A request below the spare's limit, or one that the spare cannot hold, selects the first group after the current one whose summary admits its size, loads it into the spare and is answered from there.
 
 When a request is answered from the spare, the two registers swap roles, and the group after the spare, which the group select has already chosen, is exchanged at once into the register that the old group leaves. The exchange reads one row of the new group and writes the same row of the old group back in the next slot, before the read data lands, so it takes two SRAM slots at 64 and 128 sectors. At 256 sectors a group is two rows. An exchange there leaves out the write-back of a row that the old group leaves full, and records the row in a 256-bit register of full rows instead, so that the read of the next row takes its slot. A row in that register reads as all ones until it is written again. The spare also serves a run inside its first row while the second row lands, in the cycle that leaves out the old group's last write-back. A group of 256 sectors that is left full therefore hands over in two cycles, and each row that it leaves with a free sector adds one.
 

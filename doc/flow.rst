@@ -115,21 +115,27 @@ Each level has a sign-off SDC per mode and a flow SDC. The flow SDC reads the fu
 
 Every file sets 30 ps of setup and 8 ps of hold uncertainty, 5% early and late derates on cells and nets, and 10% on the cells of the SRAMs, which have only a typical view. Inputs are driven by ``BUFx4_ASAP7_75t_R``, except in the views SDC, which sets no driving cell because ``write_timing_model`` would count its delay into every arc of the model. Port delays count from the mean clock arrival at the registers (``at_mean_arrival``), and every minimum delay is 0. The top's budgets are those of the specification's limits. Its outputs load 4 fF, and 8 fF on the metadata and host ports. The top's flow SDC adds 30 ps of hold uncertainty at the clock pins of every register on a net that a partition output drives (535 registers of the spine link in run ``closure_3``, 610 clock pins on the placed top of ``closure_4``), because such paths read about 32 ps worse in the routed top's flat timing than at global route through the partition's fast model (run record ``closure_3``); sign-off keeps 8 ps. In run ``closure_4`` none of these paths missed hold in sign-off or flat timing. Only connected partition outputs are taken: an unconnected one has no net, which OpenSTA's ``get_nets`` returns as NULL, and the placed check counts the warnings that this gives as failures. The write data inputs of the move buffer's second SRAM still missed hold at FF by 7.2 ps on the routed top of ``closure_4``, with no such margin; the flow repairs hold only up to global route. Timed with the flow's libraries, that SRAM's worst hold slack fell from +10.1 ps at global route to -7.2 ps on the extracted layout, and the lookup's first data SRAM's from +20.9 to +8.5 ps, while the other five SRAMs of the top lost less or gained. So the top's flow SDC also adds 20 ps of hold uncertainty at the clock pin of each of the top's seven SRAMs, above the largest loss of 17.3 ps; with it, the global-routed top of ``closure_4`` shows the SRAM inputs 20 ps worse at FF (158 inputs under the flow's 10 ps hold margin), which the flow's repair at global route then buffers. The kit update's ECO sets this margin to 0, as it times the extracted layout. The repair at global route is judged on the estimate before ``global_route -end_incremental`` routes the nets that it changed, and on that top the new route shortened the write data net that feeds both move buffer SRAMs (30.2 to 19.9 fF), so the repair's +10.0 ps read -10.1 ps once rerouted (run record ``sram_hold_trial``). The top's ``post_global_route.tcl`` therefore repairs hold again on the rerouted estimate, in up to ``TOP_HOLD_ROUNDS`` (3) rounds, while the worst hold slack is under half of ``HOLD_SLACK_MARGIN``; in that trial one round with one more hold buffer took it to +10.0 ps. A leaf buffer of the top's tree that stands far from its driver also comes later on the extracted layout than on the estimate. In run ``closure_10`` the leaf in front of the spine's east down data payload stood more than 90 um from its driver and took 73.3 ps at FF against 61.1 ps on the estimate, and four endpoints behind it that held +11.6 to +13.3 ps at global route missed hold by up to 2.4 ps on the extracted layout (flat timing check and final report). Of that tree's 252 leaf buffers, 220 stood within 40 um of their drivers and 26 beyond 60 um, all of them under the four branches of the east spine. Once the tree is built, the top's flow SDC therefore adds 15 ps of hold uncertainty at the clock pins of the registers behind every leaf buffer more than 50 um from its driver, through the leaf's clock gates and twin buffers, except those that already carry the partition margin. The kit update's ECO and ``make top-hold`` set this margin to 0.
 
-The partition's budgets are derived from the top's. A channel port of the partition passes through one port buffer of the top, in the strip along the south edge, and about 5 um of wire. A ``BUFx2`` driving 5 fF takes 35 ps at SS with the 5% derate, so the top's 500 ps grows by 40 ps. A link port connects a register next to the partition's pin with one next to the pin of the spine or of the neighbouring partition. The cycle is split into 500 ps on each side and 250 ps for the top's wire, so the delay outside each pin is 750 ps. Reset, ``part_id`` and the scan ports come from the top's pins in the spine's segment of the south edge, up to about 225 um away. That route is buffered at the top and is allowed 125 ps on top of the top's 625 ps. In shift mode the same allowances are added to the top's 2,500 ps. Every output of the partition loads 4 fF.
+The partition's budgets are derived from the top's. A channel port of the partition passes through the top's port buffers, in the strip along the south edge, and about 5 um of wire. A ``BUFx2`` driving 5 fF takes 35 ps at SS with the 5% derate, so an output is given the top's 500 ps and 40 ps more. A link port connects a register next to the partition's pin with one next to the pin of the spine or of the neighbouring partition. The cycle is split into 500 ps on each side and 250 ps for the top's wire, so the delay outside each pin is 750 ps. Reset, ``part_id`` and the scan ports come from the top's pins in the spine's segment of the south edge, up to about 225 um away. That route is buffered at the top, and an output is allowed 125 ps on top of the top's 625 ps.
+
+An input that comes straight from a pin of the top needs a larger allowance. The top counts its port budgets from the mean clock arrival at its own registers, but the flat timing counts them from the mean over every register of the chip, partitions included, which is later (475.0 ps at SS in run ``closure_16``). In that run the frozen layout missed flat timing by 4.5 ps from ``scan_in[27]`` into ``u_chan3``, with 750 ps outside the partition's pin. After the ECO, ``ch3_cmd_ready`` reached the pin of ``u_chan3`` 574.8 ps after that reference and missed by 9.4 ps with 540 ps. The channel inputs are therefore allowed 100 ps on top of the top's 500 ps, and reset, ``part_id``, ``scan_en`` and ``scan_in`` 175 ps on top of its 625 ps. The outputs keep the smaller allowances, since every flat path out of a partition met them in that run. In shift mode the smaller allowances are added to the top's 2,500 ps, because the shift paths have nanoseconds of slack. Every output of the partition loads 4 fF.
 
 .. list-table:: Partition port budgets (maximum input and output delay)
    :header-rows: 1
 
    * - ports
-     - ``func``
+     - ``func`` inputs
+     - ``func`` outputs
      - ``shift``
    * - ``ch_*``
+     - 600 ps
      - 540 ps
      - 2,540 ps
    * - ``up_*``, ``dn_*``, ``nbr_*``
      - 750 ps
+     - 750 ps
      - 2,625 ps
    * - ``rst_n``, ``part_id``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 800 ps
      - 750 ps
      - 2,625 ps
 

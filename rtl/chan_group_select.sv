@@ -12,7 +12,7 @@ module chan_group_select #(
   output logic                  fresh,
   output logic                  found,
   output logic [GROUP_BITS-1:0] group,
-  output logic                  passed_free
+  output logic [4:0]            passed_bound
 );
 
   localparam int LOW_BITS = GROUP_BITS / 2;
@@ -115,23 +115,30 @@ module chan_group_select #(
       changed_q <= bounds_changed;
   end
 
-  // Whether a group between the base and the chosen one, in ring order, has a free sector, a cycle after
-  // the choice. The base decode is the live one, which equals the registered base whenever the choice is used.
+  // The bitwise OR of the run bounds of the groups between the base and the chosen one, in ring order, a
+  // cycle after the choice. It is zero when none of them has a free sector, and otherwise at least their longest
+  // bound and exactly that when they share one. The base decode is the live one, which equals the registered
+  // base whenever the choice is used.
   logic [GROUPS-1:0] before_chosen;
   logic [GROUPS-1:0] between;
-  logic [GROUPS-1:0] between_free;
+  logic [4:0]        between_bits;
+  logic [4:0]        passed_bits;
 
   assign before_chosen = below(group);
   assign between = group > base_group_q ? after_base & before_chosen : after_base | before_chosen;
 
   always_comb begin
+    between_bits = '0;
     for (int i = 0; i < GROUPS; i++)
-      between_free[i] = between[i] && |bounds[5*i +: 5];
+      between_bits = between_bits | (bounds[5*i +: 5] & {5{between[i]}});
   end
 
   always_ff @(posedge clk) begin
-    passed_free <= |between_free;
+    passed_bits <= between_bits;
   end
+
+  // a bound of 16 is the cap, so any value with that bit counts as 16
+  assign passed_bound = passed_bits[4] ? 5'd16 : passed_bits;
 
   // a swap makes the old base current, and that group was already left out
   assign fresh = !changed_q

@@ -336,7 +336,7 @@ module chan_run_allocator
   logic                  select_fresh;
   logic                  select_found;
   logic [GROUP_BITS-1:0] select_group;
-  logic                  select_passed_free;
+  logic [4:0]            select_passed_bound;
   logic                  bound_write;
   logic                  bound_notice;
   logic [GROUP_BITS-1:0] bound_index;
@@ -344,9 +344,10 @@ module chan_run_allocator
   logic                  bounds_reset;
 
   // The spare is chosen for the size of the last request that had to select a group of its own, so that a
-  // stream of one size keeps finding its spare. It serves that size and above, and every size once the group
-  // select reports, a cycle after the choice, that no group passed over has a free sector. A spare that is
-  // still loading is already the base of the next choice.
+  // stream of one size keeps finding its spare. It serves that size and above until the group select reports,
+  // a cycle after the choice, a bound on the longest run in the groups passed over. From then on it serves every
+  // longer request, and every size when no group passed over has a free sector. A spare that is still loading
+  // is already the base of the next choice.
   logic [4:0] choice_size;
 
   assign prefetch_threshold = selecting ? head_size : choice_size;
@@ -367,7 +368,7 @@ module chan_run_allocator
     .fresh(select_fresh),
     .found(select_found),
     .group(select_group),
-    .passed_free(select_passed_free)
+    .passed_bound(select_passed_bound)
   );
 
   // the spare is left alone while it is searched or a part may touch it
@@ -842,7 +843,7 @@ module chan_run_allocator
   logic spare_loaded;
   assign spare_loaded = capture_valid && capture_beat == BEAT_BITS'(BEATS - 1);
 
-  // a new spare serves every size once the group select finds no free sector before it, a cycle after its choice
+  // a new spare serves every size longer than the runs that the group select finds before it, a cycle after its choice
   logic spare_chosen;
   logic spare_check;
 
@@ -865,8 +866,8 @@ module chan_run_allocator
       capture_valid <= 1'b0;
       capture_beat <= '0;
     end else begin
-      if (spare_check && !select_passed_free)
-        spare_threshold <= 5'd1;
+      if (spare_check && select_passed_bound + 5'd1 < spare_threshold)
+        spare_threshold <= select_passed_bound + 5'd1;
 
       capture_valid <= 1'b0;
       if (transfer_grant) begin

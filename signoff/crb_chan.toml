@@ -41,7 +41,7 @@ reason = "scan flops are swapped in after floorplan and chains are stitched afte
 [[timing.port]]
 name = "ch_*"
 modes = ["func"]
-input_ns = [0.0, 0.54]
+input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
@@ -79,8 +79,8 @@ plusargs = [
   "+test=link +seed=1", "+test=alloc_mixed +seed=1", "+test=alloc_fragmented +seed=1",
   "+test=dense_groups +seed=1", "+test=alloc_random +seed=1", "+test=alloc_passed +seed=1",
   "+test=sparse_groups +seed=1", "+test=fragmented_window +seed=1", "+test=freed_runs +seed=1",
-  "+test=kept_sectors +seed=1", "+test=short_runs +seed=1", "+test=single_run_groups +seed=1",
-  "+test=wrapped_stream +seed=1",
+  "+test=kept_sectors +seed=1", "+test=short_runs +seed=1", "+test=mixed_groups +seed=1",
+  "+test=single_run_groups +seed=1", "+test=wrapped_stream +seed=1",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+23",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+27"

@@ -88,7 +88,7 @@ plusargs = [
   "+test=alloc_chan0 +seed=1", "+test=parked_hits +seed=1", "+test=meta_backpressure +seed=1", "+test=extent_rows +seed=1",
   "+test=map_reloc_order +seed=1", "+test=reloc_past_map +seed=1", "+test=alloc_mixed +seed=1",
   "+test=alloc_fragmented +seed=1", "+test=sparse_groups +seed=1", "+test=short_runs +seed=1",
-  "+test=single_run_groups +seed=1", "+test=runs_of_15 +seed=1",
+  "+test=mixed_groups +seed=1", "+test=single_run_groups +seed=1", "+test=runs_of_15 +seed=1",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+12",
   "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+16"

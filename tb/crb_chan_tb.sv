@@ -1299,15 +1299,23 @@ module crb_chan_tb;
 
   // a back-to-back stream of ALLOC of one size, each answer against the reference, timed at the up port
   task automatic timed_stream(string what, int size, int count, output int rate);
+    int sizes [$];
+    repeat (count) sizes.push_back(size);
+    timed_sizes(what, sizes, rate);
+  endtask
+
+  // the same for a stream of ALLOC whose sizes follow the list
+  task automatic timed_sizes(string what, int sizes [$], output int rate);
+    int count = sizes.size();
     int starts [$];
     int widest = 0;
     wait_down_sent(64);
     alloc_done_cycles.delete();
-    for (int i = 0; i < count; i++)
-      starts.push_back(request_alloc(size));
+    foreach (sizes[i])
+      starts.push_back(request_alloc(sizes[i]));
     foreach (starts[i])
       if (starts[i] < 0) begin
-        fail($sformatf("%s: the window holds only %0d of the %0d runs of %0d that the stream asks", what, i, count, size));
+        fail($sformatf("%s: the window holds only %0d of the %0d runs that the stream asks, and no run of %0d for the next", what, i, count, sizes[i]));
         break;
       end
     check_expected(what);
@@ -1595,6 +1603,70 @@ module crb_chan_tb;
     steady = 1'b0;
   endtask
 
+  // sizes that fill the two free groups of each block
+  function automatic void mixed_sizes(ref int sizes [$], input int blocks);
+    sizes.delete();
+    for (int b = 0; b < blocks; b++) begin
+      repeat (SEARCH_WIDTH / 4) sizes.push_back(4);
+      sizes.push_back(16);
+      repeat ((SEARCH_WIDTH - 16) / 4) sizes.push_back(4);
+    end
+  endfunction
+
+  // Blocks of four groups hold runs of 3 alone, a free group, runs of 8 alone and a free group. ALLOC 4 fills the
+  // first free group and one ALLOC 16 then ALLOC 4 the second, so every request that enters a free group has just
+  // passed a group of runs too short for it. The stream takes whole blocks until it has at least 600 answers.
+  task automatic test_mixed_groups();
+    int groups = WINDOW_SECTORS / SEARCH_WIDTH;
+    int per_block = SEARCH_WIDTH / 2 - 3;
+    int blocks = (600 + per_block - 1) / per_block;
+    string what = "ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8";
+    int sizes [$];
+    int starts [$];
+    int rate;
+    bit keep_threes [];
+    bit keep_eights [];
+    reset_partition();
+    repeat (INIT_CYCLES + 8) @(posedge clk);
+    steady = 1'b1;
+    alloc_tag = 0;
+    cycle_limit = 40000;
+
+    keep_threes = new[SEARCH_WIDTH];
+    keep_eights = new[SEARCH_WIDTH];
+    for (int offset = 0; offset < SEARCH_WIDTH; offset++) begin
+      keep_threes[offset] = offset % 4 != 3;
+      keep_eights[offset] = offset % 16 < 8;
+    end
+    new_window(70);
+    for (int g = 0; g < groups; g += 4) begin
+      mark_group(g, keep_threes);
+      mark_group(g + 2, keep_eights);
+    end
+    wait_down_sent(64);
+
+    // first stream over the whole window, then every run freed again
+    mixed_sizes(sizes, groups / 4);
+    foreach (sizes[i])
+      starts.push_back(request_alloc(sizes[i]));
+    check_expected($sformatf("%s: first stream", what));
+    foreach (starts[i])
+      if (starts[i] >= 0)
+        request_free(starts[i], sizes[i]);
+
+    mixed_sizes(sizes, blocks);
+    timed_sizes(what, sizes, rate);
+    $display("FIGURE mixed_groups_free_groups %0d", 2 * blocks);
+    $display("FIGURE mixed_groups_answers %0d", sizes.size());
+    $display("FIGURE mixed_groups_per_kcycle %0d", rate);
+    $display("FIGURE mixed_groups_gaps %0d", stream_gaps);
+    $display("FIGURE mixed_groups_cycles %0d", stream_last - stream_first + 1);
+    if (rate < 1000)
+      miss($sformatf("%s at search width %0d: %0d answers over %0d free groups in %0d cycles, %0d per 1000 cycles with %0d gaps, %s, target 1000",
+                     what, SEARCH_WIDTH, sizes.size(), 2 * blocks, stream_last - stream_first + 1, rate, stream_gaps, stream_gap));
+    steady = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
@@ -1629,6 +1701,7 @@ module crb_chan_tb;
       "single_run_groups": test_single_run_groups();
       "kept_sectors": test_kept_sectors();
       "wrapped_stream": test_wrapped_stream();
+      "mixed_groups": test_mixed_groups();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d", cycle);

@@ -1627,6 +1627,103 @@ module crb_queue_tb;
     model.counted("runs_of_15");
   endtask
 
+  // sizes that fill the two free groups of each block of four
+  function automatic void mixed_sizes(ref int sizes [$], input int blocks);
+    int width = model.group_sectors;
+    sizes.delete();
+    for (int b = 0; b < blocks; b++) begin
+      repeat (width / 4) sizes.push_back(4);
+      sizes.push_back(16);
+      repeat ((width - 16) / 4) sizes.push_back(4);
+    end
+  endfunction
+
+  // Blocks of four groups of u_chan0 hold runs of 3 alone, a free group, runs of 8 alone and a free group. ALLOC 4
+  // fills the first free group and one ALLOC 16 then ALLOC 4 the second, so every request that enters a free group
+  // has just passed a group of runs too short for it. The stream takes whole blocks until it has 600 answers.
+  task automatic test_mixed_groups();
+    int width = model.group_sectors;
+    int groups = WINDOW_SECTORS / width;
+    int per_block = width / 2 - 3;
+    int blocks = (600 + per_block - 1) / per_block;
+    int base = 70;
+    string what = "ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8";
+    int sizes [$];
+    bit keep_threes [];
+    bit keep_eights [];
+    request filling [$];
+    request measured [$];
+    longint first;
+    longint last;
+    int rate;
+    int gaps;
+    int gap_cycles;
+    int wrong = 0;
+    int checked;
+
+    keep_threes = new[width];
+    keep_eights = new[width];
+    for (int offset = 0; offset < width; offset++) begin
+      keep_threes[offset] = offset % 4 != 3;
+      keep_eights[offset] = offset % 16 < 8;
+    end
+    setup_windows(4'b0000);
+    send(config_write(REG_WINDOW_BASE, 32'(base)));
+    wait_sent();
+    repeat (300) @(posedge clk);
+    for (int g = 0; g < groups; g += 4) begin
+      mark_group(g, keep_threes);
+      mark_group(g + 2, keep_eights);
+    end
+    send(config_write(REG_CH_ENABLE, 32'd1));
+    wait_idle(QUIET_CYCLES + 8);
+
+    // first stream over the whole window, then every run freed again
+    checked = model.checks("first_fit");
+    mixed_sizes(sizes, groups / 4);
+    foreach (sizes[i]) begin
+      request r = alloc(sizes[i]);
+      filling.push_back(r);
+      send(r);
+    end
+    wait_idle();
+    foreach (filling[i])
+      if (int'(filling[i].response[51:48]) == ST_OK)
+        send(free_run(0, entry_start(filling[i].response[31:0]), sizes[i]));
+    wait_idle(QUIET_CYCLES + 8);
+
+    mixed_sizes(sizes, blocks);
+    foreach (sizes[i]) begin
+      request r = alloc(sizes[i]);
+      measured.push_back(r);
+      send(r);
+    end
+    wait_idle();
+    rate = answer_rate(measured, first, last);
+    count_gaps(measured, gaps, gap_cycles);
+    foreach (filling[i])
+      if (int'(filling[i].response[51:48]) != ST_OK || entry_channel(filling[i].response[31:0]) != 0)
+        wrong++;
+    foreach (measured[i])
+      if (int'(measured[i].response[51:48]) != ST_OK || entry_channel(measured[i].response[31:0]) != 0)
+        wrong++;
+    checked = model.checks("first_fit") - checked;
+    $display("FIGURE mixed_groups_free_groups %0d", 2 * blocks);
+    $display("FIGURE mixed_groups_answers %0d", measured.size());
+    $display("FIGURE mixed_groups_per_kcycle %0d", rate);
+    $display("FIGURE mixed_groups_gaps %0d", gaps);
+    $display("FIGURE mixed_groups_gap_cycles %0d", gap_cycles);
+    $display("FIGURE mixed_groups_cycles %0d", last - first + 1);
+    $display("FIGURE mixed_groups_first_fit_checked %0d", checked);
+    if (wrong > 0)
+      bench_fail($sformatf("%s: %0d of %0d ALLOC were not answered OK on channel 0", what, wrong, filling.size() + measured.size()));
+    if (checked != filling.size() + measured.size())
+      bench_fail($sformatf("%s: %0d of %0d ALLOC answers held to the first-fit check", what, checked, filling.size() + measured.size()));
+    if (rate < alloc_target)
+      bench_fail($sformatf("%s at search width %0d: stream to u_chan0 answered %0d ALLOC over %0d free groups in %0d cycles, %0d per 1000 cycles with %0d gaps of %0d cycles in all (cycles %0d to %0d), target %0d", what, width, measured.size(), 2 * blocks, last - first + 1, rate, gaps, gap_cycles, first, last, alloc_target));
+    model.counted("mixed_groups");
+  endtask
+
   task automatic finish_run(string stream);
     wait_idle(16);
     model.drain_check();
@@ -1713,6 +1810,10 @@ module crb_queue_tb;
       "runs_of_15": begin
         test_runs_of_15();
         finish_run("runs_of_15");
+      end
+      "mixed_groups": begin
+        test_mixed_groups();
+        finish_run("mixed_groups");
       end
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));

@@ -8,9 +8,9 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is signed off at commit 3572539 by run `closure_12`: one `make signoff` of that commit from an empty build folder (5 h 34 min) gave SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed: setup +2.2 ps and hold +4.4 ps at FF in the partition, +10.9 and +4.9 ps after its ECO; +30.7 and +7.6 ps at the top, +17.5 and +7.8 ps after its ECO. The partition's two runs compared no lock, since the locked files were not reachable from the run's clone until after they had started; the lock passed alone there later (run record `closure_12`). Run `closure_11`, the same steps at commits 795b3b5 to 3f20d86, gave the same figures. No release run has been made of it, and under the release bars the partition would fail its mutant bar by the locked testbench alone and the pending ALLOC rate row would count as open (see Open items), so release 1.1 stays the latest release.**
 
-**Commits c85e294 to 7df16df change the run allocator after that sign-off. ALLOC now keeps one answer per cycle past groups with a few free sectors, over windows with two to four runs of 16 in every group, past short runs made by FREE, over groups with runs of 8 when no group has a run of 16, and over groups whose only free run is one of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`). At a `SEARCH_WIDTH` of 256 a stream of ALLOC 16 over groups that keep a free sector in the rows that it changes still misses one per cycle (504 to 752 per 1,000 cycles, listed in the pending list; see Open items).**
+**Commits c85e294 to 7df16df change the run allocator after that sign-off. ALLOC now keeps one answer per cycle past groups with a few free sectors, over windows with two to four runs of 16 in every group, past short runs made by FREE, over groups with runs of 8 when no group has a run of 16, and over groups whose only free run is one of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`). The spare now serves every size above the bitwise OR of the run summaries of the groups that it passed over, so ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8 also run at one per cycle (`mixed_groups`, 1,000 per 1,000 cycles at 64, 128 and 256 and at the top, against 766, 875 and 930, and 875 at the top, on the allocator of 7df16df). At a `SEARCH_WIDTH` of 256 a stream of ALLOC 16 over groups that keep a free sector in the rows that it changes still misses one per cycle (504 to 752 per 1,000 cycles, listed in the pending list; see Open items).**
 
-**The RTL of main is not signed off. Run `closure_16`, one `make signoff` of commit c486bb9 (the allocator of 7df16df, the first layout of it) from an empty build folder in a fresh clone, gave SIGNOFF PASS at `crb_chan` (27 checks), `crb_chan-eco` (28) and `crb_top` (29) with `--record`, and SIGNOFF FAIL at `crb_top-eco` on `mutants` alone (25 of 30, bar 85%: the ECO's configuration ran 4 of the queue bench's 15 runs, and not `runs_of_15`, which catches the added survivor in the frozen top's run; it now runs all 15). The project's flat timing failed in the functional mode at SS: -4.5 ps at one scan input of `u_chan3` on the frozen layout and -9.4 ps at six endpoints on the ECO's, each behind a top input port and a partition's input path (see Open items; listed in the pending list). Every other project check passed. The last finished layout that passed sign-off with every project check is that of commit d9065a9 (run `closure_15`), whose RTL is the allocator of c85e294 to e7ab0cc: one `make signoff` of d9065a9 (5 h 37 min) gave SIGNOFF PASS at all four levels with 27, 28, 29 and 30 checks. The layout and sign-off figures in the table below are those of `closure_16` (run record `closure_16`; layouts in `runs/crb_top_closure_16.png` and `runs/crb_chan_closure_16.png`).**
+**The RTL of main is not signed off. Main changes the spare's limit and the partition's input budgets after run `closure_16`, and no layout of these changes has finished. Run `closure_16`, one `make signoff` of commit c486bb9 (the allocator of 7df16df, the first layout of it) from an empty build folder in a fresh clone, gave SIGNOFF PASS at `crb_chan` (27 checks), `crb_chan-eco` (28) and `crb_top` (29) with `--record`, and SIGNOFF FAIL at `crb_top-eco` on `mutants` alone (25 of 30, bar 85%: the ECO's configuration ran 4 of the queue bench's 15 runs, and not `runs_of_15`, which catches the added survivor in the frozen top's run; it now runs all 15). The project's flat timing failed in the functional mode at SS: -4.5 ps at one scan input of `u_chan3` on the frozen layout and -9.4 ps at six endpoints on the ECO's, each behind a top input port and a partition's input path (see Open items; listed in the pending list). Every other project check passed. The last finished layout that passed sign-off with every project check is that of commit d9065a9 (run `closure_15`), whose RTL is the allocator of c85e294 to e7ab0cc: one `make signoff` of d9065a9 (5 h 37 min) gave SIGNOFF PASS at all four levels with 27, 28, 29 and 30 checks. The layout and sign-off figures in the table below are those of `closure_16` (run record `closure_16`; layouts in `runs/crb_top_closure_16.png` and `runs/crb_chan_closure_16.png`).**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
@@ -174,7 +174,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- The RTL of main is not signed off: in run `closure_16`, one `make signoff` of c486bb9, the project's flat timing failed in the functional mode at SS on both layouts, and every other project check passed. On the frozen layout one endpoint fails by 4.5 ps: `scan_in[27]` through the top's buffers (`place9888` 76.1 ps, `pin_buffer_2010307` 116.8 ps) and the partition's hold buffer `u_chan3/hold17913` (198.8 ps) to a scan input of `u_chan3/u_runs`. On the ECO's layout six endpoints fail, the worst by 9.4 ps (24.4 ps in total): `ch3_cmd_ready` and `ch0_cmd_ready` to `u_move/ch_cmd_sector` in `u_chan3` and `u_chan0`, and `scan_in[26]`. The check counts port delays from the mean clock arrival over every register, the partitions' included (flow manual, Constraints); on the worst path the port's 500 ps count from 475.0 ps after the edge, the capturing register is clocked at 411.4 ps, and the port and the top's buffers bring the input to the partition pin 574.8 ps after the reference, where the partition's own constraints give that port 540 ps from its own reference register. The partition's and the top's sign-offs meet these paths, since each sees only its side. `closure_15` met flat timing on both layouts. A mend needs a new layout: either the partition's budget for these inputs counts the top's buffers and the later reference, or the top's closure times the port paths flat. None has run. Listed in the pending list as `flat-timing-func-ss` (run record `closure_16`).
+- The RTL of main is not signed off: in run `closure_16`, one `make signoff` of c486bb9, the project's flat timing failed in the functional mode at SS on both layouts, and every other project check passed. On the frozen layout one endpoint fails by 4.5 ps: `scan_in[27]` through the top's buffers (`place9888` 76.1 ps, `pin_buffer_2010307` 116.8 ps) and the partition's hold buffer `u_chan3/hold17913` (198.8 ps) to a scan input of `u_chan3/u_runs`. On the ECO's layout six endpoints fail, the worst by 9.4 ps (24.4 ps in total): `ch3_cmd_ready` and `ch0_cmd_ready` to `u_move/ch_cmd_sector` in `u_chan3` and `u_chan0`, and `scan_in[26]`. The check counts port delays from the mean clock arrival over every register, the partitions' included (flow manual, Constraints); on the worst path the port's 500 ps count from 475.0 ps after the edge, the capturing register is clocked at 411.4 ps, and the port and the top's buffers bring the input to the partition pin 574.8 ps after the reference, where the partition's own constraints give that port 540 ps from its own reference register. The partition's and the top's sign-offs meet these paths, since each sees only its side. `closure_15` met flat timing on both layouts. The partition's budgets for inputs that come straight from a pin of the top now count the top's buffers and the later reference (flow manual, Constraints): 600 ps for the channel inputs and 800 ps for reset, `part_id` and the scan inputs. No layout with these budgets has finished. Listed in the pending list as `flat-timing-func-ss` (run record `closure_16`).
 - The top ECO's sign-off of `closure_16` failed `mutants` alone: 25 of 30 mutants of the full draw caught, against 85%. Its configuration ran 4 of the queue bench's 15 runs, and mutant 24 (`u_chan0.u_runs.g_bound[110].u_bound.q[2]` stuck at 0), which the frozen top's run catches by `runs_of_15`, survived there. The configuration now runs the same 15 runs as the frozen top's; no full run of it has ended. Listed in the pending list as `top-eco-mutants-queue-bench` (run record `closure_16`).
 - The repaired design is signed off by run `closure_12` but is not released: `make release` has not run on its build, and under the release bars the partition's mutants by the locked top-level testbench alone (24 of 30, bar 85%) would fail it; with the allocator of c6cb63c its control mutants by that testbench alone also fall to 12 of 20 (bar 70%, run record `alloc_rate_mend`). Run `closure_13` (c6cb63c) failed the partition on `electrical` and had not finished the top, run `closure_14` (6d9b37b) passed the partition with 27 checks and ended with its session before the top had finished, and run `closure_15` (d9065a9, with the allocator of c85e294 to e7ab0cc) passed at every level. Run `closure_16` (c486bb9, the allocator of 7df16df) failed, as the next two items give. In `closure_12` the partition's two record runs reported `lock` as not applicable, because the locked files were not reachable from the clone's folder until 19:27; `signoff run --only lock` passed for both there afterwards, and the top's two runs compared the lock. The repaired allocator adds about 1,600 cells to the partition after synthesis, on the outline frozen for release 1.1: its setup closure starts at -105.4 ps (release 1.1: -91.2 ps) and ends at +2.2 ps, far below the closure's 20 ps reserve for the kit update; the ECO starts at -15.1 ps with the updated kit and closes at +10.9 ps (runs `closure_10` to `closure_12`).
 - The partition of c6cb63c failed sign-off's slew limit at one pin (run `closure_13`), and `make signoff` of fc2c083 from a clean checkout failed it on two machines: the output of the hold buffer `u_runs/u_bitmap/u_low/hold18510` read 345.6 ps at SS against 320 ps in the functional and the scan shift mode. The setup closure's slew round judged only a net's load pins and left hold buffers out of the Vt twins. It now judges every pin of a net, the driver's output included, and gives a hold buffer its SLVT twin when the buffer's minimum path keeps its slack. In runs `closure_14` and `closure_15` the round gave two drivers their SLVT twins, the buffer became `HB4xp67_ASAP7_75t_SL`, and the partition passed `electrical` with a worst slew of 294.3 ps at SS (314.0 ps after its ECO); `make signoff` of d9065a9 passed at every level (run records `closure_14`, `closure_15`). The ECO's figure leaves 6 ps below the limit.
@@ -183,7 +183,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 - The top's router ended `closure_11` with one marker, an M2 short of the move buffer's write data bit 66 against the router's own keep-out strip at the second move buffer SRAM's pin edge, 5 nm into the 72 nm strip and 67 nm from the SRAM. The strip exists only in the router's session, and sign-off found no DRC marker or short. `make top-route` now passes only markers of one net against that keep-out and fails on any other (`make top-route-check-bad` shows it failing on a short between two nets); rerouting the net on the routed database stopped on DRT-1231 at an untouched pin.
 - The top's setup closure on the routed layout (`make top-close`) reports -3,640.8 ps of setup at SS after its hold round, while a fresh session on the database that it writes reads +30.7 ps; the figure recurred unchanged in a second run of the same flow (`closure_12`). A copy of the step that read the worst slack after each of its stages, at 2 threads on `closure_11`'s routed database, made the same swaps (1 driver for slew, 2 clock leaf drivers, 3 cells to RVT) and read +47.3 ps throughout, so the error lies in the incremental timing of the step's own session, at 8 threads and without those reads. Its hold round chose its swaps before the wrong figure appeared. The cause inside the timer is not established.
 - The partition ECO's detailed route stopped twice on DRT-1231 at pins of nets that it had not changed before it routed clean at the third attempt, with those nets' wires taken off, and the ECO took 118 minutes at 4 threads in `closure_11` (66 in `closure_9`).
-- Allocation misses the requirements' one per cycle at a `SEARCH_WIDTH` of 256 over groups that keep single free sectors in the rows that a stream of ALLOC 16 changes: 670 per 1000 cycles with two runs of 16 a group and a free sector in one row, 504 with free sectors in both rows, and 752 with three runs and free sectors in both rows (partition bench `kept_sectors_256`, listed in the pending list, run record `alloc_rate_cases`). At that width a group is two rows of the bitmap, whose two single-port SRAMs give 128 bits a slot, and each row that the old group keeps with a free sector is written back in a slot that the stream needs. The mend found, a bitmap of 256 bits a slot at that width (two 256 by 128 SRAMs in place of two 256 by 64), adds 1,375.9 um2, 13% of the partition after synthesis, which the frozen outline at 54 ± 2% utilization does not hold, and it was not attempted. The delivered width of 128 is not affected. A request smaller than the spare's choice size that arrives past groups with free sectors is refused by the spare once and waits for a select and a load; this follows from the RTL and no bench run measures it.
+- Allocation misses the requirements' one per cycle at a `SEARCH_WIDTH` of 256 over groups that keep single free sectors in the rows that a stream of ALLOC 16 changes: 670 per 1000 cycles with two runs of 16 a group and a free sector in one row, 504 with free sectors in both rows, and 752 with three runs and free sectors in both rows (partition bench `kept_sectors_256`, listed in the pending list, run record `alloc_rate_cases`). At that width a group is two rows of the bitmap, whose two single-port SRAMs give 128 bits a slot, and each row that the old group keeps with a free sector is written back in a slot that the stream needs. The mend found, a bitmap of 256 bits a slot at that width (two 256 by 128 SRAMs in place of two 256 by 64), adds 1,375.9 um2, 13% of the partition after synthesis, which the frozen outline at 54 ± 2% utilization does not hold, and it was not attempted. The delivered width of 128 is not affected. The spare's limit is the bitwise OR of the run summaries of the groups passed over, which equals their longest run when they share one summary but can reach one less than twice it when they differ: past a group with runs of 3 and one with runs of 4 the spare serves 8 and above, and an ALLOC 5 to 7 there selects once and waits for a select and a load. This follows from the RTL, and no bench run measures it.
 - Mutants of the repaired RTL: in the CI rehearsal of commit 25a4e71, before the runs of run record `surviving_mutants`, the partition reached 26 of 30 and 19 of 20 with its own bench and the top 26 of 30 and 17 of 20 (bars 26 and 14). With the partition bench's first-fit and rate runs and the queue bench's RELOC past parked MAPs, the partition reaches 30 of 30 and 19 of 20 and the top 27 of 30 and 17 of 20 (run record `surviving_mutants`). By the top-level testbench alone, which binds at a release and is locked, the partition reaches 24 of 30 (80%, bar 85%) and 16 of 20, so the partition's release run would fail its mutant bar; the top reaches 26 of 30 and 16 of 20. The partition's survivor, a write-back that turns into a valid spare when it waits for the SRAM port, changes only timing after a FREE or MARK at 64 and 128 sectors and is caught at 256, which the sign-off command's build of the bench does not reach. With the allocator of c6cb63c the partition's control draw leaves 3 of 20 (17 caught): the write-back survivor above, a spare transfer granted during a part's read-modify-write, which at 128 sectors only a MARK in the cycle of a replaced dirty spare meets and no run makes, and a part limit loaded in every cycle, which `marks_in_stream` at 256 catches and no run at 128 does (run record `alloc_rate_mend`). With the allocator of 7df16df the same draw also left the write-back's summary measured at the wrong beat (16 of 20), and the top's full draw a summary bit of one group stuck low (26 of 30); `wrapped_stream` and `runs_of_15` of 862ee34 catch them (`make survivor-tests`), and in the CI rehearsal of 862ee34 the partition's draws reached 30 of 30 and 17 of 20 and the top's 27 of 30 and 17 of 20, with the survivors above and those of release 1.0 (run record `alloc_rate_cases`).
 - A RELOC accepted after a CONFIG write of CH_ENABLE can, by a reading of the RTL, still choose its destination from the old enables while ALLOC retries are queued, because the write waits behind the retries and the compactor reads the enables directly. The interface specification's rule of order covers that RELOC. No run has shown the case.
 - The reset runs take Verilator's random start states by seed. The seeds were chosen because their start states put outputs high at the third edge on release 1.1's RTL in the benches' own builds (`make queue-bench`, `make chan-bench`); the sign-off command's builds of the same benches may give other start states for the same seed, and whether those fail on release 1.1 was not checked.
@@ -228,11 +228,12 @@ The project needs the installed OpenROAD-flow-scripts with its asap7 platform (`
 | --- | --- |
 | `make ci` | the test command: lock, design and bench at both levels, coverage, mutants, the partition through placement with its checks, and the early sign-off of both levels |
 | `make bench` | lock, design and bench at both levels |
-| `make queue-bench` | the queue bench of the top: an ALLOC stream to `u_chan0`, hits with 13 lookups parked, hits under metadata backpressure, and extent table traffic (design review, DR-21 to DR-23); outputs during reset from three random start states, a MAP with a RELOC of its page right behind it, a RELOC of another page past twelve parked MAPs, and ALLOC streams of mixed sizes, over fragmented windows, past single free sectors, over groups with runs of 8 and over groups with one run of 16; a run listed in the pending list is a known miss, and `make queue-bench-pending-bad` shows the list refusing a listed run that passes and an unlisted one that fails |
-| `make chan-bench` | the partition's own bench: at search widths of 64, 128 and 256 sectors, the ALLOC rate over fragmented windows, past groups with short free runs or single free sectors, past runs made by FREE, over groups with runs of 8 or one run of 16, and past single free sectors kept in changed rows, and first-fit answers on full windows, under a random ALLOC, FREE and MARK workload, on a half-full window under back-to-back traffic and with MARKs between ALLOCs at group changes; at 128, mixed sizes, resets from three random start states, and the link runs |
+| `make queue-bench` | the queue bench of the top: an ALLOC stream to `u_chan0`, hits with 13 lookups parked, hits under metadata backpressure, and extent table traffic (design review, DR-21 to DR-23); outputs during reset from three random start states, a MAP with a RELOC of its page right behind it, a RELOC of another page past twelve parked MAPs, and ALLOC streams of mixed sizes, over fragmented windows, past single free sectors, over groups with runs of 8, over groups with one run of 16 and of ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8; a run listed in the pending list is a known miss, and `make queue-bench-pending-bad` shows the list refusing a listed run that passes and an unlisted one that fails |
+| `make chan-bench` | the partition's own bench: at search widths of 64, 128 and 256 sectors, the ALLOC rate over fragmented windows, past groups with short free runs or single free sectors, past runs made by FREE, over groups with runs of 8 or one run of 16, past single free sectors kept in changed rows, and of ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8, and first-fit answers on full windows, under a random ALLOC, FREE and MARK workload, on a half-full window under back-to-back traffic and with MARKs between ALLOCs at group changes; at 128, mixed sizes, resets from three random start states, and the link runs |
 | `make repair-tests-before` | the runs for the four port faults of release 1.1, each expected to fail on that release's RTL with its fault's message (not in CI) |
 | `make rate-tests-before` | the allocation-rate runs past single free sectors, over windows fragmented in every group and past runs made by FREE, each expected to fail on the allocator of 3f20d86 with its own message (not in CI) |
 | `make alloc-rate-tests-before` | the allocation-rate runs over groups with runs of 8 and no run of 16, over groups with one run of 16, and at 256 sectors past single free sectors kept in changed rows, each expected to fail on the allocator of 18b18d6 with its own message (not in CI) |
+| `make mixed-groups-tests-before` | the runs of ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8, at the top and at 64, 128 and 256 sectors, each expected to fail on the allocator of 979b0ec with its own message (not in CI) |
 | `make survivor-tests` | two surviving mutants of the allocator applied to copies of the RTL, each expected to fail the bench run written for it (not in CI) |
 | `make link-depth` | the locked testbench's workload at the committed link depth and at one place fewer; passes when the first meets the goals and the second misses one |
 | `make model` | builds and runs the Murphi models (not in CI) |
