@@ -117,15 +117,17 @@ module chan_group_select #(
 
   // The bitwise OR of the run bounds of the groups between the base and the chosen one, in ring order, a
   // cycle after the choice. It is zero when none of them has a free sector, and otherwise at least their longest
-  // bound and exactly that when they share one. The base decode is the live one, which equals the registered
-  // base whenever the choice is used.
+  // bound and exactly that when they share one. The groups are decoded from the registered base, which equals
+  // the live one whenever the choice is used, because the live base comes late through the spare's state.
+  logic [GROUPS-1:0] after_base_q;
   logic [GROUPS-1:0] before_chosen;
   logic [GROUPS-1:0] between;
   logic [4:0]        between_bits;
   logic [4:0]        passed_bits;
 
+  assign after_base_q = above(base_group_q);
   assign before_chosen = below(group);
-  assign between = group > base_group_q ? after_base & before_chosen : after_base | before_chosen;
+  assign between = group > base_group_q ? after_base_q & before_chosen : after_base_q | before_chosen;
 
   always_comb begin
     between_bits = '0;
