@@ -401,6 +401,6 @@ The figures are those of each release's synthesized netlist, counted by unit wit
 
 The run allocator answers one allocation every cycle from 128-sector groups held in flops. Its 3,197 flops are mostly the longest free run of each of the 256 groups, 5 bits behind a clock gate of its own (1,280 flops, 2,816 cells with the gates), the free runs of 1, 2, 4, 8 and 16 sectors registered beside both group registers so that the search starts at flops (1,280), and the two group registers (256). Its logic is the search of both group registers (3,326 cells), the choice of the next group from the 256 summaries (5,308 cells), and about 12,500 cells that update the group registers and their free runs, split FREE and MARK into parts, rewrite SRAM rows, measure the summary of every group written and keep the free count.
 
-The spare choice of Bitmap and run allocator, which tests the groups passed over for a free sector, takes the group select from 5,308 to 6,470 cells after synthesis. The allocator then has 26,038 cells and 3,203 flops and the partition 44,098 cells and 10,339 flops, counted with ``flow/common/unit_sizes.py`` on a synthesis of the partition alone that has not been placed.
+The spare choice of Bitmap and run allocator, which bounds the longest run of the groups passed over by the bitwise OR of their summaries, takes the group select from 5,308 to 7,668 cells after synthesis (run ``closure_17``). The allocator then has 27,425 cells and 3,207 flops and the partition 45,485 cells and 10,343 flops, counted with ``flow/common/unit_sizes.py`` on the same synthesis of the partition alone, before placement.
 
 At the top the lookup pipeline keeps its queues in flops: the response queue of 32 entries (1,772 flops), the replay queue of 16 (1,358), the metadata queue (832) and the hazard tracker, whose 16-entry compares take 5,309 cells.

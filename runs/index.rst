@@ -521,6 +521,16 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
      - 0
      - 0 in sign-off
      - 55.3%
+   * - ``closure_17``
+     - ``crb_chan``, ``crb_top``
+     - ``08ac4d2``, one ``make signoff``, not finished in its session
+     - the partition's flow ends with setup -12.2 ps at SS in its own timing and utilization 56.0% (54% +/- 2); the sign-off runs, the top and the flat timing had not ended
+     - partition -12.2 ps in the flow's own timing
+     - -30.9 ps in the flow's own timing
+     - partition +5.3 ps at FF in the flow's own timing
+     - 0
+     - not run
+     - 56.0%
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
 
@@ -564,3 +574,5 @@ The snapshots were copies of the RTL taken while it was being written, and no co
    alloc_rate_cases
    closure_15
    closure_16
+   spare_run_bound
+   closure_17

@@ -8,9 +8,9 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Main after release 1.1 repairs four faults at the ports (design review, DR-24 to DR-27): every ready, valid and credit output is low from the third edge that samples `rst_n` low, a RELOC waits for an earlier MAP of its page, and the run allocator keeps one allocation per cycle across group changes and on groups that hold two runs of the requested size. The new runs fail on release 1.1's RTL and pass on the repair (run record `port_repair_benches`). The repaired design is signed off at commit 3572539 by run `closure_12`: one `make signoff` of that commit from an empty build folder (5 h 34 min) gave SIGNOFF PASS at `crb_chan` (26 checks), `crb_chan-eco` (27), `crb_top` (29) and `crb_top-eco` (30) with `--record`, and every project check passed: setup +2.2 ps and hold +4.4 ps at FF in the partition, +10.9 and +4.9 ps after its ECO; +30.7 and +7.6 ps at the top, +17.5 and +7.8 ps after its ECO. The partition's two runs compared no lock, since the locked files were not reachable from the run's clone until after they had started; the lock passed alone there later (run record `closure_12`). Run `closure_11`, the same steps at commits 795b3b5 to 3f20d86, gave the same figures. No release run has been made of it, and under the release bars the partition would fail its mutant bar by the locked testbench alone and the pending ALLOC rate row would count as open (see Open items), so release 1.1 stays the latest release.**
 
-**Commits c85e294 to 7df16df change the run allocator after that sign-off. ALLOC now keeps one answer per cycle past groups with a few free sectors, over windows with two to four runs of 16 in every group, past short runs made by FREE, over groups with runs of 8 when no group has a run of 16, and over groups whose only free run is one of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`). The spare now serves every size above the bitwise OR of the run summaries of the groups that it passed over, so ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8 also run at one per cycle (`mixed_groups`, 1,000 per 1,000 cycles at 64, 128 and 256 and at the top, against 766, 875 and 930, and 875 at the top, on the allocator of 7df16df). At a `SEARCH_WIDTH` of 256 a stream of ALLOC 16 over groups that keep a free sector in the rows that it changes still misses one per cycle (504 to 752 per 1,000 cycles, listed in the pending list; see Open items).**
+**Commits c85e294 to 7df16df change the run allocator after that sign-off. ALLOC now keeps one answer per cycle past groups with a few free sectors, over windows with two to four runs of 16 in every group, past short runs made by FREE, over groups with runs of 8 when no group has a run of 16, and over groups whose only free run is one of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`). The spare now serves every size above the bitwise OR of the run summaries of the groups that it passed over, so ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8 also run at one per cycle (`mixed_groups`, 1,000 per 1,000 cycles at 64, 128 and 256 and at the top on commit 08ac4d2, against 766, 875 and 930, and 875 at the top, on 979b0ec; run record `spare_run_bound`). At a `SEARCH_WIDTH` of 256 a stream of ALLOC 16 over groups that keep a free sector in the rows that it changes still misses one per cycle (504 to 752 per 1,000 cycles, listed in the pending list; see Open items).**
 
-**The RTL of main is not signed off. Main changes the spare's limit and the partition's input budgets after run `closure_16`, and no layout of these changes has finished. Run `closure_16`, one `make signoff` of commit c486bb9 (the allocator of 7df16df, the first layout of it) from an empty build folder in a fresh clone, gave SIGNOFF PASS at `crb_chan` (27 checks), `crb_chan-eco` (28) and `crb_top` (29) with `--record`, and SIGNOFF FAIL at `crb_top-eco` on `mutants` alone (25 of 30, bar 85%: the ECO's configuration ran 4 of the queue bench's 15 runs, and not `runs_of_15`, which catches the added survivor in the frozen top's run; it now runs all 15). The project's flat timing failed in the functional mode at SS: -4.5 ps at one scan input of `u_chan3` on the frozen layout and -9.4 ps at six endpoints on the ECO's, each behind a top input port and a partition's input path (see Open items; listed in the pending list). Every other project check passed. The last finished layout that passed sign-off with every project check is that of commit d9065a9 (run `closure_15`), whose RTL is the allocator of c85e294 to e7ab0cc: one `make signoff` of d9065a9 (5 h 37 min) gave SIGNOFF PASS at all four levels with 27, 28, 29 and 30 checks. The layout and sign-off figures in the table below are those of `closure_16` (run record `closure_16`; layouts in `runs/crb_top_closure_16.png` and `runs/crb_chan_closure_16.png`).**
+**The RTL of main is not signed off. Run `closure_17`, one `make signoff` of commit 08ac4d2 (main's RTL, with the spare's run bound and the partition's new input budgets) from an empty build folder in a fresh clone, did not finish in its session. Its partition flow ended with setup at -12.2 ps at SS in the flow's own timing and a utilization of 56.0%, against 54% +/- 2, both because the run bound enlarged the group select by 1,198 cells (run record `closure_17`, layout in `runs/crb_chan_closure_17.png`; see Open items). The last finished layout is that of commit c486bb9. Run `closure_16`, one `make signoff` of commit c486bb9 (the allocator of 7df16df, the first layout of it) from an empty build folder in a fresh clone, gave SIGNOFF PASS at `crb_chan` (27 checks), `crb_chan-eco` (28) and `crb_top` (29) with `--record`, and SIGNOFF FAIL at `crb_top-eco` on `mutants` alone (25 of 30, bar 85%: the ECO's configuration ran 4 of the queue bench's 15 runs, and not `runs_of_15`, which catches the added survivor in the frozen top's run; it now runs all 15). The project's flat timing failed in the functional mode at SS: -4.5 ps at one scan input of `u_chan3` on the frozen layout and -9.4 ps at six endpoints on the ECO's, each behind a top input port and a partition's input path (see Open items; listed in the pending list). Every other project check passed. The last finished layout that passed sign-off with every project check is that of commit d9065a9 (run `closure_15`), whose RTL is the allocator of c85e294 to e7ab0cc: one `make signoff` of d9065a9 (5 h 37 min) gave SIGNOFF PASS at all four levels with 27, 28, 29 and 30 checks. The layout and sign-off figures in the table below are those of `closure_16` (run record `closure_16`; layouts in `runs/crb_top_closure_16.png` and `runs/crb_chan_closure_16.png`).**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
@@ -20,10 +20,10 @@ The table gives what is measured of the RTL after release 1.1 so far, from run `
 
 | target | specification | repaired RTL |
 | --- | --- | --- |
-| ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload, on a stream of mixed sizes, past groups with single free sectors, with two to four runs of 16 in every group, past runs made by FREE, over groups with runs of 8 and no run of 16, and over groups with one run of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`, commit 7df16df). A group that holds a single run of the requested size takes two cycles, the exception that the interface specification states (500 per 1000 cycles at 64 and 128 sectors, 504 at 256, with one run of 16 in every group). **Missed** at a `SEARCH_WIDTH` of 256 by ALLOC 16 over groups that keep single free sectors in the rows that the stream changes: 670 with two runs of 16 a group and a free sector in one row, 504 with free sectors in both rows, 752 with three runs and free sectors in both rows (partition bench `kept_sectors_256`, run record `alloc_rate_cases`) |
+| ALLOC throughput, one channel | 1000 per 1000 cycles | 1000 on the locked testbench's workload, on a stream of mixed sizes, past groups with single free sectors, with two to four runs of 16 in every group, past runs made by FREE, over groups with runs of 8 and no run of 16, and over groups with one run of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`, commit 7df16df), and by ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8 (run record `spare_run_bound`, commit 08ac4d2). A group that holds a single run of the requested size takes two cycles, the exception that the interface specification states (500 per 1000 cycles at 64 and 128 sectors, 504 at 256, with one run of 16 in every group). **Missed** at a `SEARCH_WIDTH` of 256 by ALLOC 16 over groups that keep single free sectors in the rows that the stream changes: 670 with two runs of 16 a group and a free sector in one row, 504 with free sectors in both rows, 752 with three runs and free sectors in both rows (partition bench `kept_sectors_256`, run record `alloc_rate_cases`) |
 | ready, valid and credit outputs at the third edge of reset | low | low at both levels, from three random start states each |
 | a RELOC after a MAP of the same page | the MAP takes effect first | MAP answered OK and written through, then the RELOC moves the new entry, with the MAP waiting for a fill and for a free miss entry |
-| bench runs | all pass | queue bench 15 of 15, partition bench 43 of 44 and locked testbench 13 of 13 at each level at 862ee34 (run record `alloc_rate_cases`); the partition bench's `kept_sectors_256` fails and is listed in the pending list |
+| bench runs | all pass | queue bench 16 of 16 and partition bench 46 of 47 at 08ac4d2 (run record `spare_run_bound`); locked testbench 13 of 13 at each level at 862ee34 (run record `alloc_rate_cases`); the partition bench's `kept_sectors_256` fails and is listed in the pending list |
 | mutants | 26 of 30, 14 of 20 | partition 30 of 30 and 17 of 20, top 27 of 30 and 17 of 20 at 862ee34, in its CI rehearsal, the survivors being those listed under Open items, and the same counts in the sign-off runs of `closure_16`, whose survivors were not compared (run record `alloc_rate_cases`; at 7df16df 30 and 16, 26 and 17, whose two new survivors the runs of 862ee34 catch) |
 | verdict, partition; its ECO | SIGNOFF PASS | SIGNOFF PASS, 27 checks; ECO SIGNOFF PASS, 28 checks, both with the lock (`closure_12`: 26 and 27 without a lock comparison) |
 | verdict, top; its ECO | SIGNOFF PASS | SIGNOFF PASS, 29 checks; ECO SIGNOFF FAIL on `mutants` alone, 29 of 30 checks passed (25 of 30 mutants caught, bar 85%; see Open items) |
@@ -173,6 +173,8 @@ Release 1.0's figures are those of run `closure_6` (commit 3cc1699), release 1.1
 A released commit builds from its own checkout with `make signoff`. In release 1.0 the top ECO's sign-off fed its IR-drop analysis over the 60 M9 pin shapes of each rail, while the frozen top's was fed at the 2,400 points under the bump pads (integration notes, Power); its figure of 1.42% and 1.59% was measured so. The ECO's configuration now takes the bump pads too.
 
 ## Open items
+
+- Run `closure_17`, one `make signoff` of 08ac4d2, did not finish in its session, and its partition misses two targets. The setup closure on the routed partition ended at -12.2 ps at SS (TNS -30.9 ps) in the flow's own timing, on the path from `u_runs/selecting` through the live base decode and first-eligible search of the group select to `u_runs/u_select/group[1]`. From its seventh round on, the path's slowest stages were gates of four or more inputs (`AOI22x1` 147.7 ps, `OA211x2` 110.8 ps), which the closure keeps at their Vt because the kit update withdraws their SLVT twins. The final partition held 56.0% of its core (12,572 um² over 22,438.8 um²; `make check-util-chan` fails against 54% +/- 2), 0.7 points over `closure_16`. Both come from the spare's run bound: the OR of five summary bits over 256 groups and the decode of the registered base add 1,198 cells to the group select (6,470 to 7,668 after synthesis), about 150 um² of the partition's synthesized area. A mend must give the bound at a cost that keeps the partition under 56% and the search's path as in `closure_16`; none has been laid out. The partition's sign-off runs, its ECO, the top and the flat timing with the new input budgets had not ended (run record `closure_17`).
 
 - The RTL of main is not signed off: in run `closure_16`, one `make signoff` of c486bb9, the project's flat timing failed in the functional mode at SS on both layouts, and every other project check passed. On the frozen layout one endpoint fails by 4.5 ps: `scan_in[27]` through the top's buffers (`place9888` 76.1 ps, `pin_buffer_2010307` 116.8 ps) and the partition's hold buffer `u_chan3/hold17913` (198.8 ps) to a scan input of `u_chan3/u_runs`. On the ECO's layout six endpoints fail, the worst by 9.4 ps (24.4 ps in total): `ch3_cmd_ready` and `ch0_cmd_ready` to `u_move/ch_cmd_sector` in `u_chan3` and `u_chan0`, and `scan_in[26]`. The check counts port delays from the mean clock arrival over every register, the partitions' included (flow manual, Constraints); on the worst path the port's 500 ps count from 475.0 ps after the edge, the capturing register is clocked at 411.4 ps, and the port and the top's buffers bring the input to the partition pin 574.8 ps after the reference, where the partition's own constraints give that port 540 ps from its own reference register. The partition's and the top's sign-offs meet these paths, since each sees only its side. `closure_15` met flat timing on both layouts. The partition's budgets for inputs that come straight from a pin of the top now count the top's buffers and the later reference (flow manual, Constraints): 600 ps for the channel inputs and 800 ps for reset, `part_id` and the scan inputs. No layout with these budgets has finished. Listed in the pending list as `flat-timing-func-ss` (run record `closure_16`).
 - The top ECO's sign-off of `closure_16` failed `mutants` alone: 25 of 30 mutants of the full draw caught, against 85%. Its configuration ran 4 of the queue bench's 15 runs, and mutant 24 (`u_chan0.u_runs.g_bound[110].u_bound.q[2]` stuck at 0), which the frozen top's run catches by `runs_of_15`, survived there. The configuration now runs the same 15 runs as the frozen top's; no full run of it has ended. Listed in the pending list as `top-eco-mutants-queue-bench` (run record `closure_16`).
