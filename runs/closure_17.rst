@@ -21,6 +21,8 @@ The setup closure on the routed layout did not reach zero:
 
 The worst path runs from ``u_runs/selecting`` through the choice size and the spare's state into the live base decode and the first-eligible search of the group select, to ``u_runs/u_select/group[1]`` (-12.18 ps) and ``group[4]`` (-9.71 ps). From round 7 on, its slowest stages are gates of four or more inputs, which the closure keeps at their Vt because the kit update withdraws their SLVT twins: ``AOI22x1_ASAP7_75t_R`` 147.7 ps, ``OA211x2_ASAP7_75t_L`` 110.8 ps, then ``AND5x1``, ``AND4x2`` and ``OR4x2`` stages of 45 to 59 ps each. The same path met timing in ``closure_16``, on a group select 1,198 cells smaller.
 
+The partition's sign-off run (``signoff run signoff/crb_chan.toml --record``) started at about 11:30. Its timing reports, read before the run had ended, give the same miss: setup -12.2 ps at SS on ``group[1]``, -9.7 ps on ``group[4]`` and -9.0 ps on a third endpoint, and hold +0.7 ps at FF and +18.7 ps at SS.
+
 The final partition holds 12,572 um² of cells and SRAMs over its 22,438.8 um², and the project's utilization check fails:
 
 .. code-block:: text
@@ -37,4 +39,4 @@ Both misses of the partition come from the size of the spare's run bound in the 
 Not checked
 -----------
 
-The session ended before the rest of the run. What had finished when this record was written is given above and in the README; the partition's sign-off runs, its ECO, the top's flow and sign-off, and the project's checks after them, the flat timing with the new input budgets included, had not ended.
+The rest of the run had not ended when this record was written: the partition's sign-off run (its verdict, mutants and the record comparison), its ECO, the top's flow and sign-off, and the project's checks after them, the flat timing with the new input budgets included. What had finished is given above and in the README.
