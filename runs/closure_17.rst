@@ -21,7 +21,42 @@ The setup closure on the routed layout did not reach zero:
 
 The worst path runs from ``u_runs/selecting`` through the choice size and the spare's state into the live base decode and the first-eligible search of the group select, to ``u_runs/u_select/group[1]`` (-12.18 ps) and ``group[4]`` (-9.71 ps). From round 7 on, its slowest stages are gates of four or more inputs, which the closure keeps at their Vt because the kit update withdraws their SLVT twins: ``AOI22x1_ASAP7_75t_R`` 147.7 ps, ``OA211x2_ASAP7_75t_L`` 110.8 ps, then ``AND5x1``, ``AND4x2`` and ``OR4x2`` stages of 45 to 59 ps each. The same path met timing in ``closure_16``, on a group select 1,198 cells smaller.
 
-The partition's sign-off run (``signoff run signoff/crb_chan.toml --record``) started at about 11:30. Its timing reports, read before the run had ended, give the same miss: setup -12.2 ps at SS on ``group[1]``, -9.7 ps on ``group[4]`` and -9.0 ps on a third endpoint, and hold +0.7 ps at FF and +18.7 ps at SS.
+The partition's sign-off run (``signoff run signoff/crb_chan.toml --record``, about 11:30 to 12:40) failed on ``slack`` and ``electrical``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.012182 ns (at least 0), u_runs/selecting$_SDFFE_PP0P_/QN to u_runs/u_select/group[1]$_DFF_P_/D; 3 of 21645 endpoints miss, by 0.03086 ns in all
+   fail slew/func/SS: 1 pins over; worst u_relay/u_nbr_dn_dat/_315_/A 0.3341 ns (at most 0.32)
+   SIGNOFF FAIL crb_chan (not signed off): 25 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The slew miss is at the same pin in the shift mode. Hold held +0.7 ps at FF and +18.7 ps at SS. The other figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``closure_17``
+     - ``closure_16``
+   * - mutants, control mutants
+     - 29 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 99.3%, 98.1%
+     - 99.3%, 98.1%
+   * - clock slew at TT, port skew at SS
+     - 47.0 ps, 24.0 ps
+     - 45.9 ps, 18.3 ps
+   * - IR drop
+     - 0.34%
+     - 0.37%
+   * - utilization, placed cells
+     - 56.0%, 54,079
+     - 55.3%, 52,552
+   * - power at the workload (SS)
+     - 24.80 mW
+     - 24.73 mW
+
+The mutant that survived was not compared with earlier draws in this session.
 
 The final partition holds 12,572 um² of cells and SRAMs over its 22,438.8 um², and the project's utilization check fails:
 
@@ -39,4 +74,4 @@ Both misses of the partition come from the size of the spare's run bound in the 
 Not checked
 -----------
 
-The rest of the run had not ended when this record was written: the partition's sign-off run (its verdict, mutants and the record comparison), its ECO, the top's flow and sign-off, and the project's checks after them, the flat timing with the new input budgets included. What had finished is given above and in the README.
+The rest of the run had not ended when this record was written: the partition's ECO, the top's flow and sign-off, and the project's checks after them, the flat timing with the new input budgets included. What had finished is given above and in the README.

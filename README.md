@@ -10,7 +10,7 @@ Vltava-CRB is the compressed-capacity rebalancer of a CXL memory expander. It tr
 
 **Commits c85e294 to 7df16df change the run allocator after that sign-off. ALLOC now keeps one answer per cycle past groups with a few free sectors, over windows with two to four runs of 16 in every group, past short runs made by FREE, over groups with runs of 8 when no group has a run of 16, and over groups whose only free run is one of 16, at every `SEARCH_WIDTH` from 64 to 256 (run records `alloc_rate_mend` and `alloc_rate_cases`). The spare now serves every size above the bitwise OR of the run summaries of the groups that it passed over, so ALLOC 4 and ALLOC 16 past groups with runs of 3 and of 8 also run at one per cycle (`mixed_groups`, 1,000 per 1,000 cycles at 64, 128 and 256 and at the top on commit 08ac4d2, against 766, 875 and 930, and 875 at the top, on 979b0ec; run record `spare_run_bound`). At a `SEARCH_WIDTH` of 256 a stream of ALLOC 16 over groups that keep a free sector in the rows that it changes still misses one per cycle (504 to 752 per 1,000 cycles, listed in the pending list; see Open items).**
 
-**The RTL of main is not signed off. Run `closure_17`, one `make signoff` of commit 08ac4d2 (main's RTL, with the spare's run bound and the partition's new input budgets) from an empty build folder in a fresh clone, did not finish in its session. Its partition flow ended with setup at -12.2 ps at SS in the flow's own timing and a utilization of 56.0%, against 54% +/- 2, both because the run bound enlarged the group select by 1,198 cells (run record `closure_17`, layout in `runs/crb_chan_closure_17.png`; see Open items). The last finished layout is that of commit c486bb9. Run `closure_16`, one `make signoff` of commit c486bb9 (the allocator of 7df16df, the first layout of it) from an empty build folder in a fresh clone, gave SIGNOFF PASS at `crb_chan` (27 checks), `crb_chan-eco` (28) and `crb_top` (29) with `--record`, and SIGNOFF FAIL at `crb_top-eco` on `mutants` alone (25 of 30, bar 85%: the ECO's configuration ran 4 of the queue bench's 15 runs, and not `runs_of_15`, which catches the added survivor in the frozen top's run; it now runs the same 16 runs as the frozen top's). The project's flat timing failed in the functional mode at SS: -4.5 ps at one scan input of `u_chan3` on the frozen layout and -9.4 ps at six endpoints on the ECO's, each behind a top input port and a partition's input path (see Open items; listed in the pending list). Every other project check passed. The last finished layout that passed sign-off with every project check is that of commit d9065a9 (run `closure_15`), whose RTL is the allocator of c85e294 to e7ab0cc: one `make signoff` of d9065a9 (5 h 37 min) gave SIGNOFF PASS at all four levels with 27, 28, 29 and 30 checks. The layout and sign-off figures in the table below are those of `closure_16` (run record `closure_16`; layouts in `runs/crb_top_closure_16.png` and `runs/crb_chan_closure_16.png`).**
+**The RTL of main is not signed off. Run `closure_17`, one `make signoff` of commit 08ac4d2 (main's RTL, with the spare's run bound and the partition's new input budgets) from an empty build folder in a fresh clone, did not finish in its session. Its partition's sign-off gave SIGNOFF FAIL on `slack` (setup -12.2 ps at SS) and `electrical` (one pin at 334.1 ps of slew at SS, limit 320 ps), and the project's utilization check fails at 56.0% against 54% +/- 2; the setup and area misses come about because the run bound enlarged the group select by 1,198 cells (run record `closure_17`, layout in `runs/crb_chan_closure_17.png`; see Open items). The last finished layout is that of commit c486bb9. Run `closure_16`, one `make signoff` of commit c486bb9 (the allocator of 7df16df, the first layout of it) from an empty build folder in a fresh clone, gave SIGNOFF PASS at `crb_chan` (27 checks), `crb_chan-eco` (28) and `crb_top` (29) with `--record`, and SIGNOFF FAIL at `crb_top-eco` on `mutants` alone (25 of 30, bar 85%: the ECO's configuration ran 4 of the queue bench's 15 runs, and not `runs_of_15`, which catches the added survivor in the frozen top's run; it now runs the same 16 runs as the frozen top's). The project's flat timing failed in the functional mode at SS: -4.5 ps at one scan input of `u_chan3` on the frozen layout and -9.4 ps at six endpoints on the ECO's, each behind a top input port and a partition's input path (see Open items; listed in the pending list). Every other project check passed. The last finished layout that passed sign-off with every project check is that of commit d9065a9 (run `closure_15`), whose RTL is the allocator of c85e294 to e7ab0cc: one `make signoff` of d9065a9 (5 h 37 min) gave SIGNOFF PASS at all four levels with 27, 28, 29 and 30 checks. The layout and sign-off figures in the table below are those of `closure_16` (run record `closure_16`; layouts in `runs/crb_top_closure_16.png` and `runs/crb_chan_closure_16.png`).**
 
 ![crb_top of release 1.1: the four partitions in a row with plain channels of 5.0 um between the outer and inner ones, the spine between the inner two with the lookup SRAMs in its north row and the move buffer SRAMs below them](runs/crb_top_closure_7.png)
 
@@ -174,7 +174,7 @@ A released commit builds from its own checkout with `make signoff`. In release 1
 
 ## Open items
 
-- Run `closure_17`, one `make signoff` of 08ac4d2, did not finish in its session, and its partition misses two targets. The setup closure on the routed partition ended at -12.2 ps at SS (TNS -30.9 ps) in the flow's own timing, on the path from `u_runs/selecting` through the live base decode and first-eligible search of the group select to `u_runs/u_select/group[1]`. From its seventh round on, the path's slowest stages were gates of four or more inputs (`AOI22x1` 147.7 ps, `OA211x2` 110.8 ps), which the closure keeps at their Vt because the kit update withdraws their SLVT twins. The final partition held 56.0% of its core (12,572 um² over 22,438.8 um²; `make check-util-chan` fails against 54% +/- 2), 0.7 points over `closure_16`. Both come from the spare's run bound: the OR of five summary bits over 256 groups and the decode of the registered base add 1,198 cells to the group select (6,470 to 7,668 after synthesis), about 150 um² of the partition's synthesized area. A mend must give the bound at a cost that keeps the partition under 56% and the search's path as in `closure_16`; none has been laid out. The partition's sign-off runs, its ECO, the top and the flat timing with the new input budgets had not ended (run record `closure_17`).
+- Run `closure_17`, one `make signoff` of 08ac4d2, did not finish in its session, and its partition misses three targets. Its sign-off failed `slack` and `electrical`, the latter with 334.1 ps of slew at `u_relay/u_nbr_dn_dat/_315_/A` at SS against 320 ps (in both modes); mutants 29 of 30 and 17 of 20. The setup closure on the routed partition ended at -12.2 ps at SS (TNS -30.9 ps) in the flow's own timing, on the path from `u_runs/selecting` through the live base decode and first-eligible search of the group select to `u_runs/u_select/group[1]`. From its seventh round on, the path's slowest stages were gates of four or more inputs (`AOI22x1` 147.7 ps, `OA211x2` 110.8 ps), which the closure keeps at their Vt because the kit update withdraws their SLVT twins. The final partition held 56.0% of its core (12,572 um² over 22,438.8 um²; `make check-util-chan` fails against 54% +/- 2), 0.7 points over `closure_16`. Both come from the spare's run bound: the OR of five summary bits over 256 groups and the decode of the registered base add 1,198 cells to the group select (6,470 to 7,668 after synthesis), about 150 um² of the partition's synthesized area. A mend must give the bound at a cost that keeps the partition under 56% and the search's path as in `closure_16`; none has been laid out. The partition's sign-off runs, its ECO, the top and the flat timing with the new input budgets had not ended (run record `closure_17`).
 
 - The RTL of main is not signed off: in run `closure_16`, one `make signoff` of c486bb9, the project's flat timing failed in the functional mode at SS on both layouts, and every other project check passed. On the frozen layout one endpoint fails by 4.5 ps: `scan_in[27]` through the top's buffers (`place9888` 76.1 ps, `pin_buffer_2010307` 116.8 ps) and the partition's hold buffer `u_chan3/hold17913` (198.8 ps) to a scan input of `u_chan3/u_runs`. On the ECO's layout six endpoints fail, the worst by 9.4 ps (24.4 ps in total): `ch3_cmd_ready` and `ch0_cmd_ready` to `u_move/ch_cmd_sector` in `u_chan3` and `u_chan0`, and `scan_in[26]`. The check counts port delays from the mean clock arrival over every register, the partitions' included (flow manual, Constraints); on the worst path the port's 500 ps count from 475.0 ps after the edge, the capturing register is clocked at 411.4 ps, and the port and the top's buffers bring the input to the partition pin 574.8 ps after the reference, where the partition's own constraints give that port 540 ps from its own reference register. The partition's and the top's sign-offs meet these paths, since each sees only its side. `closure_15` met flat timing on both layouts. The partition's budgets for inputs that come straight from a pin of the top now count the top's buffers and the later reference (flow manual, Constraints): 600 ps for the channel inputs and 800 ps for reset, `part_id` and the scan inputs. No layout with these budgets has finished. Listed in the pending list as `flat-timing-func-ss` (run record `closure_16`).
 - The top ECO's sign-off of `closure_16` failed `mutants` alone: 25 of 30 mutants of the full draw caught, against 85%. Its configuration ran 4 of the queue bench's 15 runs, and mutant 24 (`u_chan0.u_runs.g_bound[110].u_bound.q[2]` stuck at 0), which the frozen top's run catches by `runs_of_15`, survived there. The configuration now runs the same 16 runs as the frozen top's; no full run of it has ended. Listed in the pending list as `top-eco-mutants-queue-bench` (run record `closure_16`).
