@@ -56,7 +56,7 @@ The slew miss is at the same pin in the shift mode. Hold held +0.7 ps at FF and 
      - 24.80 mW
      - 24.73 mW
 
-The mutant that survived was not compared with earlier draws in this session.
+The routed wire length grew from 452,502 um to 518,141 um, 14.5%, and the cell area from 8,081.3 to 8,255.1 um², as the bound's OR trees and the second decode reach the summaries of all 256 groups across the partition. The mutant that survived was not compared with earlier draws in this session. The run's figures were not written to ``runs/signoff.csv``, which keeps those of ``closure_16``.
 
 The final partition holds 12,572 um² of cells and SRAMs over its 22,438.8 um², and the project's utilization check fails:
 

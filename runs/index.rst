@@ -524,12 +524,12 @@ Each row is one run of the flow or of sign-off that decided something. Slack is 
    * - ``closure_17``
      - ``crb_chan``, ``crb_top``
      - ``08ac4d2``, one ``make signoff``, not finished in its session
-     - the partition's flow ends with setup -12.2 ps at SS in its own timing and utilization 56.0% (54% +/- 2); the sign-off runs, the top and the flat timing had not ended
-     - partition -12.2 ps in the flow's own timing
-     - -30.9 ps in the flow's own timing
-     - partition +5.3 ps at FF in the flow's own timing
+     - partition SIGNOFF FAIL on ``slack`` (setup -12.2 ps at SS) and ``electrical`` (334.1 ps of slew at one pin), utilization 56.0% (54% +/- 2); its ECO, the top and the flat timing had not ended
+     - partition -12.2 ps
+     - -30.9 ps
+     - partition +0.7 ps at FF
      - 0
-     - not run
+     - pass in the partition's sign-off
      - 56.0%
 
 The snapshots were copies of the RTL taken while it was being written, and no commit holds them exactly. The records below give each run's cause and outcome.
